@@ -1,0 +1,266 @@
+Edenton-VPU interface
+=====================
+
+Edenton-VPU holds the 32 vector registers of one core (VLEN = 8,192 bits) and
+executes register moves, element-wise integer operations, rotates, interleave
+(zip), deinterleave (unzip) and the transposes of unit-stride and segmented
+loads and stores. This note gives what is seen at the ports and in the
+configuration registers, fully enough to verify the unit from it. The
+micro-architecture is in the specification.
+
+All times are in cycles of ``clk`` unless marked otherwise. A transfer on a
+valid/ready pair happens at a rising ``clk`` edge at which both are high.
+
+Ports of ``vpu_top``
+--------------------
+
+========================  =====  =====  ============================================================
+port                      dir    width  meaning
+========================  =====  =====  ============================================================
+``clk``                   in     1      core clock, 943 ps
+``rst_n``                 in     1      synchronous reset of the core domain, active low
+``issue_valid``           in     1      an operation is offered
+``issue_ready``           out    1      the unit takes the offered operation
+``issue_op``              in     96     decoded operation, see below
+``scalar_opnd``           in     64     scalar operand, taken with ``issue_op``
+``issue_done_valid``      out    1      one operation has completed (one-cycle pulse, no ready)
+``issue_done_tag``        out    5      tag of the completed operation
+``scalar_wb_valid``       out    1      scalar result of a ``MVXS`` is offered
+``scalar_wb_ready``       in     1      the core takes the scalar result
+``scalar_wb_data``        out    64     scalar result, sign-extended element 0
+``ld_valid``              in     1      a 256-bit load beat is offered
+``ld_ready``              out    1      the unit takes the load beat
+``ld_data``               in     256    load beat, bytes in memory order (byte 0 in bits 7:0)
+``ld_last``               in     1      marks the last beat of a load
+``st_valid``              out    1      a 256-bit store beat is offered
+``st_ready``              in     1      the load-store unit takes the store beat
+``st_data``               out    256    store beat, bytes in memory order
+``st_last``               out    1      marks the last beat of a store
+``axil_clk_en``           in     1      enable for the AXI4-Lite clock, timed on ``clk``
+``axil_aresetn``          in     1      synchronous reset of the AXI4-Lite domain, active low
+``axil_awvalid``          in     1      write address valid
+``axil_awready``          out    1      write address ready
+``axil_awaddr``           in     12     write byte address
+``axil_wvalid``           in     1      write data valid
+``axil_wready``           out    1      write data ready
+``axil_wdata``            in     32     write data
+``axil_wstrb``            in     4      write byte strobes
+``axil_bvalid``           out    1      write response valid
+``axil_bready``           in     1      write response ready
+``axil_bresp``            out    2      write response
+``axil_arvalid``          in     1      read address valid
+``axil_arready``          out    1      read address ready
+``axil_araddr``           in     12     read byte address
+``axil_rvalid``           out    1      read data valid
+``axil_rready``           in     1      read data ready
+``axil_rdata``            out    32     read data
+``axil_rresp``            out    2      read response
+``scan_en``               in     1      scan shift enable, low in functional mode
+``scan_in``               in     8      scan chain inputs
+``scan_out``              out    8      scan chain outputs
+========================  =====  =====  ============================================================
+
+The AXI4-Lite channel ports (``axil_aw*``, ``axil_w*``, ``axil_b*``,
+``axil_ar*``, ``axil_r*`` and ``axil_aresetn``) are timed on ``axi_clk``, the
+AXI clock that the unit makes from ``clk`` and ``axil_clk_en``. The others are
+timed on ``clk``.
+
+The AXI4-Lite clock
+-------------------
+
+``axi_clk`` is ``clk`` gated by a clock gate whose enable is a register that
+samples ``axil_clk_en``. The chip's clock controller drives ``axil_clk_en``
+high in every other ``clk`` cycle. Let the fabric's AXI clock rise at the
+``clk`` edges E(2k). Then ``axil_clk_en`` must be high when it is sampled at
+edge E(2k-1), so it is launched at edge E(2k-2), two cycles ahead of the AXI
+edge that it enables. The enable register holds 1 from E(2k-1) to E(2k), the
+gate passes the ``clk`` pulse that starts at E(2k), and ``axi_clk`` rises at
+E(2k), in phase with the fabric's clock. Its period is 1,886 ps.
+
+A controller that drives ``axil_clk_en`` one cycle later (high when sampled at
+E(2k)) puts ``axi_clk`` in antiphase with the fabric. This is a wrong
+connection, and the testbench shows it as failed AXI transfers.
+
+Operations
+----------
+
+``issue_op`` fields:
+
+==========  =======  =============================================================
+bits        field    meaning
+==========  =======  =============================================================
+3:0         opcode   see the operation table
+7:4         func     ALU function (``ALU_VV``, ``ALU_VX``)
+9:8         eew      element width: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits
+14:10       vd       destination register (first of a group)
+19:15       vs1      first source register (first of a group)
+24:20       vs2      second source register
+29:25       vt       scratch group of ``LOAD`` and ``STORE``
+32:30       nf       number of fields minus one (1 to 8 fields)
+33          vm       1 = unmasked, 0 = masked by the mask buffers
+34          ta       1 = tail agnostic, 0 = tail undisturbed
+35          ma       1 = mask agnostic, 0 = mask undisturbed
+46:36       vl       element count (segments for ``ZIP``, ``UNZIP``, ``LOAD``, ``STORE``)
+57:47       vstart   first element
+63:58       amount   rotate amount in elements (``ROTATE``)
+68:64       tag      returned on ``issue_done_tag``
+95:69       --       reserved, ignored
+==========  =======  =============================================================
+
+With ``E = 1024 / (eew bytes)`` elements in a register, ``vl`` may be 0 to E
+and ``vstart`` 0 to E-1.
+
+=======  ==========  =============================================================================
+code     name        result
+=======  ==========  =============================================================================
+0        ``MOVE``    vd[i] = vs1[i]
+1        ``ALU_VV``  vd[i] = func(vs1[i], vs2[i])
+2        ``ALU_VX``  vd[i] = func(vs1[i], scalar)
+3        ``ROTATE``  within each 512-bit row: vd[R*r + (p + amount) mod R] = vs1[R*r + p], R = 512/eew
+4        ``ZIP``     group vd (nf registers)[i*nf + f] = register (vs1 + f)[i], i < vl
+5        ``UNZIP``   register (vd + f)[i] = group vs1 (nf registers)[i*nf + f], i < vl
+6        ``LOAD``    register (vd + f)[i] = memory element i*nf + f, i < vl, through scratch group vt
+7        ``STORE``   memory element i*nf + f = register (vs1 + f)[i], i < vl, through scratch group vt
+8        ``MVXS``    scalar_wb_data = sign-extended vs1[0]
+9        ``SPLAT``   vd[i] = scalar
+10       ``MSET``    mask buffers: element i is active when vs1[i] is not zero
+11-15    --          illegal
+=======  ==========  =============================================================================
+
+``func``: 0 add, 1 sub (vs1 - B), 2 and, 3 or, 4 xor, 5 minu, 6 min, 7 maxu,
+8 max, 9 seq, 10 sltu, 11 slt, 12 sll, 13 srl, 14 sra, 15 move B. Compares
+write all ones when true and zero when false. Shifts use B modulo the element
+width. B is vs2[i] or the scalar operand truncated to the element width.
+
+Element i of a vector operation is *body* when vstart <= i < vl and, for a
+masked operation, its mask bit is set. Body elements are written. Elements
+below vstart are never written. Elements from vl up are tail elements, and
+masked-off elements are inactive. A tail element is left unchanged when
+``ta`` = 0 and may be written with the operation's result when ``ta`` = 1;
+likewise for inactive elements and ``ma``. A row of 512 bits that holds no
+body element is never written. ``vl`` = 0 writes nothing and completes.
+
+Mask bits are held in the lanes' mask buffers, one bit per element position of
+a register. ``MSET vs1`` sets the bit of element i at width eew when vs1[i] is
+not zero; compares therefore make masks directly. A masked operation uses the
+bit of its element i at its own eew, so ``MSET`` must be given the same eew.
+For ``UNZIP`` and ``LOAD`` the bit of segment i masks element i of every field.
+
+``ZIP``, ``UNZIP``, ``LOAD`` and ``STORE`` take register groups of ``nf``
+registers. The source, destination and scratch groups of one operation must
+not overlap and must lie within v0 to v31. ``ZIP``, ``UNZIP``, ``LOAD`` and
+``STORE`` need ``vstart`` = 0, and ``ZIP`` and ``STORE`` must be unmasked. The
+scratch group vt of ``LOAD`` and ``STORE`` holds no defined value afterwards.
+An operation that breaks one of these rules, or has an illegal opcode, is
+counted in ``ERRORS``, changes no register and completes with its tag.
+
+``LOAD`` takes ceil(vl * nf * eew / 256) beats from the load port, in memory
+order, and ``ld_last`` must mark the last of them. A beat with ``ld_last``
+that comes early ends the load, and the bytes not received are taken as the
+scratch group held them. If the last expected beat lacks ``ld_last``, the load
+ends there all the same. Both cases are counted in ``ERRORS``.
+
+``STORE`` sends ceil(vl * nf * eew / 256) beats. Bytes of the last beat past
+the end of the data are zero, and ``st_last`` is high on the last beat.
+
+Operations complete in issue order. ``issue_done_valid`` pulses for one cycle
+with the tag once every register write of the operation has reached the
+banks, the last store beat has been taken, or the scalar result has been
+taken. The core must accept every pulse.
+
+Ordering and shared resources
+-----------------------------
+
+* Operations execute one after another in issue order. A later operation sees
+  every register write of an earlier one. This holds for chained operations
+  too: a ``STORE`` or ``MVXS`` that reads the register written by the
+  operation just before it takes the rows from the shifter, and a dependent
+  lane operation reads them through the bank-write bypass.
+* ``issue_ready`` may stay high while a ``LOAD`` or ``STORE`` is in flight; the
+  unit holds up to two operations in its issue buffer.
+* ``ld_ready`` is high only while a ``LOAD`` is executing and a staging buffer
+  has room. Load beats offered at other times wait.
+* ``st_valid`` is high only while a ``STORE`` drains. A store holds its beats
+  until they are taken.
+* Only one ``MVXS`` result is outstanding at a time. The unit waits for
+  ``scalar_wb_ready`` before it completes the ``MVXS``.
+
+Configuration and counters
+--------------------------
+
+The AXI4-Lite slave has a 12-bit byte address space of 32-bit registers.
+Access is by whole words at addresses that are multiples of 4; ``axil_wstrb``
+selects the bytes written of a read-write register.
+
+=======  ===============  ======  ==================================================================
+address  name             access  meaning
+=======  ===============  ======  ==================================================================
+0x000    ``ID``           RO      0x5650_5531
+0x004    ``CTRL``         RW      bit 0: counters enabled (reset 1)
+0x008    ``STATUS``       RO      bit 0: an operation is in flight; bit 1: core domain in reset
+0x00C    ``CLEAR``        WO      writing bit 0 as 1 clears every counter and probe
+0x010    ``CYCLES``       RO      ``clk`` cycles while enabled
+0x014    ``OPS``          RO      operations completed
+0x018    ``SHF_BEATS``    RO      shifter beats (rows that a pass moves through the shifter)
+0x01C    ``SHF_BUSY``     RO      cycles from the first to the last beat of each pass
+0x020    ``SHF_BYTES``    RO      bytes marked valid in shifter beats
+0x024    ``BANK_STALLS``  RO      cycles in which a lane saw a bank conflict
+0x028    ``ROT_LAT``      RO      largest rotate latency measured, in cycles
+0x02C    ``CHAIN_LAT``    RO      largest chain latency measured, in cycles
+0x030    ``ERRORS``       RO      operations refused and loads with a wrong ``ld_last``
+0x034    ``SCRATCH``      RW      plain read-write register (reset 0)
+=======  ===============  ======  ==================================================================
+
+Counters are 32 bits and wrap. They count while ``CTRL`` bit 0 is 1.
+
+* A read of an unmapped address returns 0 with ``SLVERR`` (2'b10); a write to
+  an unmapped or read-only address changes nothing and returns ``SLVERR``. Other
+  accesses return ``OKAY``.
+* The write address and write data channels are independent. A write is
+  performed when both have been taken; ``axil_bvalid`` rises in the next
+  ``axi_clk`` cycle. One write and one read may be outstanding.
+* A write and a read of one register accepted at the same ``axi_clk`` edge:
+  the read returns the value from before the write.
+* A counter read while it counts returns its value at the ``clk`` edge at
+  which ``axil_arvalid`` and ``axil_arready`` are both high.
+* A ``CLEAR`` write taken at an edge makes every counter and probe read 0 at
+  the next edge; counting resumes from 0 after it.
+
+``ROT_LAT`` holds the largest number of cycles, over the passes since the last
+clear, from the cycle in which a pass's first row is in a lane's read register
+to the cycle in which it is in the destination lane's write register; the plan
+bounds it at 4. ``CHAIN_LAT`` holds the largest number of cycles from the
+cycle in which a producer's row is in its read register to the cycle in which a
+chained consumer holds it: for a ``STORE`` or ``MVXS`` the strip capture
+register, for a dependent lane operation its own read register. The bound is
+6.
+
+Resets
+------
+
+``rst_n`` is sampled at every ``clk`` edge. If it is low at edge E0, then:
+
+* A transfer that completes at E0 is void on both sides, since ``rst_n`` also
+  resets the core's issue stage and the load-store unit's vector ports.
+* From the cycle after E0, ``issue_ready``, ``issue_done_valid``,
+  ``scalar_wb_valid``, ``ld_ready`` and ``st_valid`` are low.
+* At E1 the core domain resets: the issue buffer, the sequencer, the
+  scoreboard, the lanes' pipelines, the staging buffer pointers, the scalar
+  result and every counter and probe. The contents of the vector registers and
+  mask buffers are kept.
+* The minimum length is 2 cycles (rst_n low at two successive edges).
+* After the first edge at which ``rst_n`` is high again, ``issue_ready`` is
+  high in the next cycle, so an operation offered in the first cycle after
+  reset is taken.
+
+The AXI domain is not touched by ``rst_n``: AXI transfers go on, and the
+counters read 0 while the core domain is in reset.
+
+``axil_aresetn`` is sampled at every ``axi_clk`` edge. If it is low at edge A0,
+a transfer at A0 is void, the AXI outputs ``axil_awready``, ``axil_wready``,
+``axil_bvalid``, ``axil_arready`` and ``axil_rvalid`` are low from the next
+cycle, and at A1 the AXI domain resets: ``CTRL`` and ``SCRATCH`` return to
+their reset values and transfers in progress are dropped. The minimum length is
+2 ``axi_clk`` cycles. The core domain is not touched, except that counting
+follows ``CTRL`` bit 0, which is 1 after reset. Neither reset stops
+``axi_clk``.
