@@ -228,8 +228,8 @@ Counters are 32 bits and wrap. They count while ``CTRL`` bit 0 is 1.
 
 ``ROT_LAT`` holds the largest number of cycles, over the passes since the last
 clear, from the cycle in which a pass's first row is in a lane's read register
-to the cycle in which it is in the destination lane's write register; the plan
-bounds it at 4. ``CHAIN_LAT`` holds the largest number of cycles from the
+to the cycle in which it is in the destination lane's write register; the
+bound is 4. ``CHAIN_LAT`` holds the largest number of cycles from the
 cycle in which a producer's row is in its read register to the cycle in which a
 chained consumer holds it: for a ``STORE`` or ``MVXS`` the strip capture
 register, for a dependent lane operation its own read register. The bound is
@@ -244,10 +244,12 @@ Resets
   resets the core's issue stage and the load-store unit's vector ports.
 * From the cycle after E0, ``issue_ready``, ``issue_done_valid``,
   ``scalar_wb_valid``, ``ld_ready`` and ``st_valid`` are low.
-* At E1 the core domain resets: the issue buffer, the sequencer, the
-  scoreboard, the lanes' pipelines, the staging buffer pointers, the scalar
-  result and every counter and probe. The contents of the vector registers and
-  mask buffers are kept.
+* At E1 the core domain of the top resets: the issue buffer, the sequencer,
+  the scoreboard, the staging buffer pointers, the scalar result and every
+  counter and probe. The lanes' pipelines reset at E2, from a second register
+  stage of the reset. The contents of the vector registers and mask buffers
+  are kept, except that a row whose write was in flight at E0 may hold its old
+  or its new value.
 * The minimum length is 2 cycles (rst_n low at two successive edges).
 * After the first edge at which ``rst_n`` is high again, ``issue_ready`` is
   high in the next cycle, so an operation offered in the first cycle after

@@ -153,8 +153,8 @@ lanes:
   reads O = (D + f, r) into port C (in the cycle of its parity).
 * Then for k = 0 to K-1, for rho = 0 to 3, two cycles. In each cycle, source
   lane x serves destination lane ``j = (x + rho) mod 4`` with
-  ``m = ((x - j*nf) mod 4) + 4k``. If m < nf, the source slice is
-  ``s = j*nf + m`` of the block, in source group row ``g = r*nf + s/4``; the
+  ``q = ((x - j*nf) mod 4) + 4k``. If q < nf, the source slice is
+  ``s = j*nf + q`` of the block, in source group row ``g = r*nf + s/4``; the
   lane reads it if its pair matches the cycle's parity, and fires with the
   descriptor (unzip, f, s, j).
 
@@ -174,7 +174,7 @@ body element.
   lane ``(y - rho) mod 4`` reads (S + f, r) and fires with the descriptor (zip,
   f, t) for each working lane y; the other cycle is idle.
 
-Each gather step ends with one idle cycle before the next operation, so that a
+A gather pass ends with one idle cycle before the next operation, so that a
 delayed bank write never meets the next operation's first write.
 
 Shuffle descriptors. The source lane computes, for each destination byte d of
@@ -219,8 +219,10 @@ Chaining
 
 A ``STORE`` with nf = 1 or a ``MVXS`` that reads the register written by the
 operation just before it, where that operation is an unmasked ``MOVE``,
-``ROTATE``, ``ALU_VX``, ``ALU_VV`` or ``SPLAT`` with vstart = 0 whose rows cover
-the consumer's, is *chained*. The producer's pass then also captures its
+``ROTATE``, ``ALU_VX``, ``ALU_VV`` or ``SPLAT`` with vstart = 0 and a vl no smaller than the
+consumer's, is *chained*, since every element that the consumer reads is then
+a body element of the producer and the rotated row at C5 already holds its
+final value. The producer's pass then also captures its
 rotated rows at the end of C5 into the store staging buffers or, for ``MVXS``,
 element 0 from the strip column under lane 0. The consumer reads no bank. Its
 chain latency is 3 cycles.

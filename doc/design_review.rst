@@ -1,0 +1,122 @@
+Edenton-VPU design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported only faults they could show. The first review gave R1 to R10. A
+second review of the plan gave S1 to S5. Each row below has the failing case,
+its severity, the fix as it now stands in the specification or the plan, and
+the test or run that covers it. No requirement was eased.
+
+In the first review one of the hunts (one kind of failure searched across the
+whole design) ended after its third finding, so that part is not complete.
+
+Where the specification fixes a finding differently from the plan, the row
+says so. There are three such changes:
+
+* The bank rule is a global cycle-parity rule with self-timed bank writes
+  instead of padded passes and row ordering by the sequencer.
+* ZIP and UNZIP are gathers out of place, and loads and stores go through a
+  scratch group.
+* A dependent lane operation chains through the bank-write bypass.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The plan's address ``8*v + row/2`` with the pair taken from row bit 1 puts rows 0 and 1 of a register on the same word of pair 0. ``MOVE v3, v1`` writes row 1 over row 0, and each bank uses only 128 of its 256 words.
+     - high
+     - The pair is ``r[0]`` and the address ``8*v + r[3:1]`` (the specification, section Register layout).
+     - model check map, bench run rows
+   * - R2
+     - A pass holds every lane's read and write slots and ``shf_out`` for all its rows. For a 16-row ``MOVE v2, v1`` followed by ``STORE v2``, the store's first read can leave a lane only after the pass ends, 16 cycles after the producer's first read, against the bound of 6.
+     - high
+     - A ``STORE`` with nf = 1 or a ``MVXS`` right behind an unmasked producer takes the rotated rows in the strip at the end of C5, 3 cycles after the producer's read register, and the chained store writes both store buffers at once (the specification, section Chaining). The specification adds the dependent-lane chain of S5.
+     - bench run chain, ``chain_latency`` of run workload, goal at most 6
+   * - R3
+     - ``ALU_VV`` reads two rows through one read slot for each row it writes, so it can't run at one row a cycle, and with the plan's skew a read then meets a write in one pair. A masked merge needs three reads a row.
+     - medium
+     - Two-read operations (class 2) run at one row every two cycles with a fixed table. Three-read operations (class 3) run at one row every five cycles, not three as the plan had, because with one collector entry a port two rows can't overlap (the specification, section Operation classes and schedules). The 512-bit rate is stated for one-read passes.
+     - model checks bank rule and collectors over the class 2 and 3 tables, bench run alu with ``BANK_STALLS`` at 0
+   * - R4
+     - A masked segmented load (nf = 2, e32, mask 0x5555) writes raw load data over the destination before the unzip passes read the old values of the masked-off elements. An in-place pass at nf = 2 can also write group row 16 before it reads it.
+     - medium
+     - The load fills the scratch group, and an ``UNZIP`` out of place then writes the destination under the mask, with the destination lane reading its own old row (the specification, section Transfers). The plan instead zipped the old group first and merged the fill into it. vl = 0 writes nothing.
+     - model check order, bench run masked at nf 2, 3 and 8 and vl = 0
+   * - R5
+     - With the pair on row bit 1 the skew holds only for passes of a multiple of four rows. At e64 and vl = 100 a 13-row move followed by another move conflicts in cycles t+14, t+16 and t+18, where t is the first move's start. With a read-to-write distance of 6, the diagonal four-row block transpose has no conflict-free order at all.
+     - medium
+     - In every cycle of parity s every lane reads only pair s, and the bank write register writes in the first cycle in which its pair is not read (the specification, section The bank rule). A straight pass writes at distance 7, in the other parity, at once, and a gather commit waits at most one cycle. The plan's padding of passes to an even length and its row ordering are gone, and gathers rotate by whole lanes.
+     - model check bank rule over passes of 1 to 16 rows and every gap, bench runs gaps and workload with ``bank_stalls`` at 0
+   * - R6
+     - ``rst_n`` falls in mid-load while ``ld_ready`` is still 1 from its register. The beat at the reset edge is taken and lost, and the load-store unit then offers beats 42 to 127 as a new load. A store cut by reset leaves a burst without ``st_last``.
+     - medium
+     - ``rst_n`` also resets the issue stage and the load-store unit's vector ports, so a transfer at the reset edge is void on both sides. Every ready and valid output is low from the next cycle, the minimum length is 2 cycles, and an operation offered in the first cycle after reset is taken (the interface note, section Resets).
+     - bench runs reset_core and reset_axi
+   * - R7
+     - ``axil_clk_en`` drives the clock gate's enable straight from the pin, so the gate is that port's first register and is clocked well ahead of the mean arrival of the AXI registers. The port-register skew rule fails, and so it would for any gate enabled from an input.
+     - medium
+     - A register samples ``axil_clk_en`` and drives the gate, and every gate's enable comes from a register (the specification, section Clocks and resets). The phase of that enable was corrected again under S4.
+     - sign-off clock check at the top, bench run axi
+   * - R8
+     - A 105 x 100 um lane with 22,000 cells of 0.10 to 0.14 um² (1,600 scan flops at 0.36 um²) is at 31 to 42% utilization, not 52%. A lane sized to 52% makes the outline about 4.2:1.
+     - medium
+     - The lane's area comes from the scan-swapped netlist at 52% and its height from the two stacked banks, about 95 x 88 um, and the east region's width closes 5:1 at about 510 x 102 um (the plan, sections Lane floorplan and Top floorplan).
+     - project's floorplan check in CI (utilization, aspect, channels of at most 12 um)
+   * - R9
+     - With each bump taken as a single point on a 50 um pitch, the staging buffers' 20 mW in the east region alone give about 2.9% drop, over a top share of 2%.
+     - medium
+     - The 3% is shared as 0.5% in the lane and 2.5% at the top, the bumps are given as feed points along the M9 straps under each 16 um pad, and the east region is strapped on every layer from M5 to M9 (the plan, section Power).
+     - sign-off IR check at both levels with the locked shares
+   * - R10
+     - A ``clk`` pin at the middle of the north edge (x = 255 um) lies over ``u_lane2``, not over a channel, and the spine's branches to the west end and to the east region differ by about 200 um.
+     - low
+     - ``clk`` is placed above the channel between ``u_lane1`` and ``u_lane2``, chosen from the branch lengths, with insertion delay at most 350 ps at SS and at most 30 ps of skew at the port registers (the plan, section Clocks).
+     - project's flat timing across the hierarchy, sign-off clock check at both levels
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An odd idle gap between two passes puts a read and a write on one single-port pair. A two-row ``MOVE v2, v1`` reads rows 0 and 1 in cycles 0 and 1 and writes them in cycles 7 and 8, to pairs 0 and 1. A ``MOVE v4, v3`` that issues one cycle late starts in cycle 3 and reads row 4 (pair 0) in cycle 7 and row 5 (pair 1) in cycle 8, each in the pair being written. Padding each pass to an even length does not help, because the gap comes from the issue stage.
+     - high
+     - The cycle-parity rule. Row 0 of ``v3`` can only be read in an even cycle, so the second move starts in cycle 4 and reads row 3 (pair 1) in cycle 7 while row 0 is written to pair 0 (the specification, section The bank rule).
+     - model check bank rule over every gap from 0 to 9 cycles on both parities, bench run gaps
+   * - S2
+     - A segmented store has nowhere to keep its intermediate rows without destroying its source registers. For ``STORE`` at nf = 2 and e32 from ``v4`` and ``v5``, memory row 0 is v4[0], v5[0], v4[1], v5[1] and so on to v5[7], so writing memory order in place overwrites rows of ``v4`` and ``v5`` that a store must leave unchanged. The store buffers can't take the rows instead, since they hold 64 rows and nf = 8 at full vl needs 128.
+     - high
+     - A ``ZIP`` writes the fields into the scratch group in memory order, and drain passes of at most 64 rows then send it (the specification, section Transfers). The scratch group holds no defined value afterwards.
+     - bench run store (memory image, sources read back unchanged), model check order
+   * - S3
+     - Masked ZIP and UNZIP overwrite the old destination before the merge needs it. A masked ``UNZIP`` of a two-field group into ``v8`` and ``v9`` at e32 with mask 0x5555, done as in-place passes through the destination, writes intermediate rows into row 0 of ``v8`` before the final merge reads the old v8[1], which is masked off.
+     - medium
+     - The gather is out of place (source and destination groups must not overlap), and at the start of each step the destination lane reads its own old row into port C, so the merge keeps masked-off elements (the specification, section Operation classes and schedules). A masked ``ZIP`` is not allowed and is counted in ``ERRORS``. A masked ``UNZIP`` keeps its masked-off elements.
+     - bench run masked, bench run errors for the masked ``ZIP``
+   * - S4
+     - With the ACLKEN convention that the plan cites, ``axil_clk_en`` is high in the ``clk`` cycle before the fabric's AXI edge E(2k) and is sampled there. The enable register then holds 1 from E(2k) to E(2k+1), the gate passes the pulse at E(2k+1), and ``axi_clk`` runs 943 ps behind the fabric's clock. An input that the fabric launches at E(2k) is captured at E(2k+1), which leaves 65 ps after the 850 ps budget and the uncertainty, while the constraints time it as 1,886 ps.
+     - high
+     - ``axil_clk_en`` is sampled one ``clk`` edge before the fabric's AXI edge, at E(2k-1), so it is launched two cycles ahead, at E(2k-2) (the interface note, section The AXI4-Lite clock). The bench makes the fabric's clock on its own and drives the AXI4-Lite ports on its edges, so a wrong phase shows as failed transfers.
+     - bench run axi
+   * - S5
+     - Dependent lane operations miss the 6-cycle chaining bound without any contention. A one-row ``MOVE v2, v1`` (e64, vl = 8) issues its read in cycle 1, holds it in the read register in cycle 3 and writes the bank at the end of cycle 8. A dependent ``ALU_VX v3, v2`` can read the bank only from cycle 9, so its read register holds the row in cycle 11, 8 cycles after the producer's.
+     - high
+     - In C2 a read of the row held in the bank write register takes that register's data (the bank-write bypass), and the scoreboard starts a dependent one-read pass 6 cycles after its producer. The dependent read is issued in cycle 7, the producer's C7, and its read register holds the row in cycle 9, 6 cycles after the producer's (the specification, sections Pipeline and Chaining).
+     - bench run chain (``CHAIN_LAT`` at most 6), model check order with the bypass rule

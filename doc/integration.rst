@@ -1,0 +1,228 @@
+Edenton-VPU integration notes
+=============================
+
+``vpu_top`` is a hard block of about 510 x 102 um, placed between the scalar
+core to the north and the L2 slice with the load-store unit to the south. It
+runs on the core clock at 943 ps, makes its own AXI4-Lite clock from it, and
+holds its own power grid up to M9. The meaning of every port and register is
+in the interface note. These notes give what the chip must provide around
+the block.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 18 12 14
+
+   * - group
+     - ports
+     - edge
+     - clock
+     - budget
+   * - clock
+     - ``clk``
+     - north, x = 205 um
+     -
+     -
+   * - reset
+     - ``rst_n``
+     - north
+     - ``clk``
+     - 350 ps
+   * - issue
+     - ``issue_valid``, ``issue_ready``, ``issue_op[95:0]``, ``issue_done_valid``, ``issue_done_tag[4:0]``
+     - north
+     - ``clk``
+     - 350 ps
+   * - scalar
+     - ``scalar_opnd[63:0]``, ``scalar_wb_valid``, ``scalar_wb_ready``, ``scalar_wb_data[63:0]``
+     - north
+     - ``clk``
+     - 350 ps
+   * - AXI clock enable
+     - ``axil_clk_en``
+     - north
+     - ``clk``
+     - 350 ps
+   * - AXI4-Lite
+     - ``axil_aresetn`` and the AW, W, B, AR and R channels
+     - north
+     - ``axi_clk``
+     - 850 ps of 1,886 ps
+   * - load
+     - ``ld_valid``, ``ld_ready``, ``ld_data[255:0]``, ``ld_last``
+     - south
+     - ``clk``
+     - 470 ps
+   * - store
+     - ``st_valid``, ``st_ready``, ``st_data[255:0]``, ``st_last``
+     - south
+     - ``clk``
+     - 470 ps
+   * - scan
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - ``clk`` in shift
+     - 3.0 ns of 10 ns
+
+The north pins lie above the east region (x = 420 to 510 um) and the load and
+store pins below it. The scan pins are on the south edge west of the load and
+store pins.
+
+Budgets are the external delays that the block allows on each side, input
+and output alike, counted from the mean clock arrival at its port registers.
+Hold budgets are 0. The block was timed with a ``BUFx4_ASAP7_75t_L`` driving
+each input and 4 fF on each output.
+
+Clocks
+------
+
+``clk`` is the only clock input. Inside the block its insertion delay is at
+most 350 ps at SS, and the block's Liberty view carries it.
+
+``axi_clk`` is ``clk`` gated by a clock gate whose enable register samples
+``axil_clk_en``. The chip's clock controller drives ``axil_clk_en`` high in
+every other ``clk`` cycle, and the phase matters. If the fabric's AXI clock
+rises at the ``clk`` edges E(2k), ``axil_clk_en`` must be high when sampled at
+E(2k-1), which means it is launched at E(2k-2), two cycles ahead of the AXI
+edge it enables. ``axi_clk`` then rises at E(2k) with the fabric's clock.
+
+Note that the ACLKEN convention, with the enable high in the cycle just
+before the AXI edge, is one cycle late for this block. It puts ``axi_clk`` in
+antiphase with the fabric, and the AXI4-Lite ports then have 943 ps where the
+block's constraints assume 1,886 ps. The block's own timing can't show this,
+because the phase of ``axil_clk_en`` is not in its constraints, so the chip's
+simulation must drive the AXI4-Lite ports from the fabric's own clock.
+
+``axil_clk_en`` must keep toggling whenever the AXI domain is to work or be
+reset. With it held low, ``axi_clk`` stops and ``axil_aresetn`` is not seen.
+In shift mode ``scan_en`` turns every clock gate on, so ``axil_clk_en`` does
+not matter there.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is registered in the block
+and takes effect one edge after it is sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 52
+
+   * - reset
+     - sampled on
+     - minimum
+     - effect
+   * - ``rst_n``
+     - ``clk``
+     - 2 ``clk`` cycles
+     - From the cycle after the first low sample, ``issue_ready``, ``issue_done_valid``, ``scalar_wb_valid``, ``ld_ready`` and ``st_valid`` are low. At the next edge the core domain resets: issue buffer, sequencer, scoreboard, lane pipelines, staging buffer pointers, scalar result, counters and probes. The vector registers and mask buffers keep their contents. ``issue_ready`` is high in the cycle after the first high sample.
+   * - ``axil_aresetn``
+     - ``axi_clk``
+     - 2 ``axi_clk`` cycles (4 ``clk`` cycles)
+     - From the next AXI cycle the AXI ready and valid outputs are low. At the next AXI edge ``CTRL`` and ``SCRATCH`` return to their reset values and AXI transfers in progress are dropped. Counting follows ``CTRL`` bit 0, which is 1 after reset.
+
+Each reset alone leaves the other domain running. During ``rst_n`` the AXI
+slave goes on working and the counters read 0. During ``axil_aresetn`` the
+core domain goes on executing. Asserted together, both must be held for
+their own minimum, so 4 ``clk`` cycles cover both, and they may be released
+in either order.
+
+A transfer at the edge that samples ``rst_n`` low is void on both sides. The
+chip must therefore reset the core's issue stage and the load-store unit's
+vector ports from the same ``rst_n``, at the same edge, or a beat taken at
+that edge is lost on one side only.
+
+Issue stage
+-----------
+
+* Operations complete in issue order. ``issue_done_valid`` pulses for one
+  cycle with the tag and has no ready, so the core must accept every pulse.
+  The block holds up to two operations in its issue buffer.
+* The source, destination and scratch groups of one operation must not
+  overlap and must lie within v0 to v31. ``ZIP``, ``UNZIP``, ``LOAD`` and
+  ``STORE`` need vstart = 0, and ``ZIP`` and ``STORE`` must be unmasked. An
+  operation that breaks a rule changes no register, is counted in
+  ``ERRORS`` and still completes with its tag.
+* ``LOAD`` and ``STORE`` need a free scratch group of nf registers in the
+  ``vt`` field. It holds no defined value afterwards, so the core must treat
+  it as overwritten.
+* A masked operation uses the mask bits set by the last ``MSET``, which must
+  have the same element width.
+* Only one ``MVXS`` result is outstanding. The ``MVXS`` completes only after
+  the core has taken ``scalar_wb_data``, and later operations wait behind it.
+* Chaining of a ``STORE`` or ``MVXS`` behind its producer, and of dependent
+  lane operations, needs nothing from the core.
+
+Load-store unit
+---------------
+
+* A ``LOAD`` takes ceil(vl x nf x eew / 256) beats in memory order, and
+  ``ld_last`` must mark the last of them. Beats carry no tag, so loads must be
+  delivered in the order in which the core issued them to the block.
+* ``ld_ready`` is high only while a ``LOAD`` executes and a staging buffer has
+  room. Beats offered at other times wait.
+* A beat with ``ld_last`` that comes early ends the load, and the bytes not
+  received keep the scratch group's old contents. If the last expected beat
+  lacks ``ld_last``, the load ends there all the same. Both are counted in
+  ``ERRORS``.
+* A ``STORE`` sends ceil(vl x nf x eew / 256) beats with ``st_last`` on the
+  last one. Bytes of the last beat past the end of the data are zero.
+* ``st_valid`` is high only while a store drains, and the block holds each
+  beat until it is taken. The ``STORE`` completes when its last beat has been
+  taken, so a slow ``st_ready`` holds back every later operation.
+
+Hand-off views
+--------------
+
+``make signoff`` builds both levels to GDS from a clean checkout, and
+``make handoff`` then collects the views of each level under
+``build/handoff/vpu_top/`` and ``build/handoff/vpu_lane/``. None of them is
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``vpu_top.gds``
+     - final layout with the lanes and the macros merged in
+   * - LEF
+     - ``vpu_top.lef``
+     - abstract with the pins on their edges, routing obstructions on M1 to M7 and the supply pins on M9
+   * - Liberty
+     - ``vpu_top_ss.lib``, ``vpu_top_ff.lib``, ``vpu_top_tt.lib``
+     - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C), each written in a session of its own
+   * - netlist
+     - ``vpu_top.v``, ``vpu_lane.v``
+     - final netlists, the top instantiating ``vpu_lane`` four times
+   * - SPEF
+     - ``vpu_top_max.spef``, ``vpu_top_min.spef``
+     - parasitics extracted at maximum and minimum RC, with the lanes' own under ``build/handoff/vpu_lane/``
+   * - SDC
+     - ``vpu_top_func.sdc``, ``vpu_top_shift.sdc``
+     - the block's constraints by mode, with the port budgets above
+
+The Liberty views are written from constraints without a driving cell on the
+clock port, so that the chip's clock tree is not counted twice.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
+straps, and it uses M8 and M9 for its own grid, so the chip routes no signal
+over it. The chip's bumps for each rail are on a 50 um pitch with 16 um pads
+over the block, and each pad must land on the block's M9 straps under it.
+
+The static drop inside the block is at most 3% of the supply per rail from
+the bumps to any cell, 2.5% in the top grid and 0.5% inside each lane. The
+chip's own drop up to the bumps is outside that share. The macros draw 3 mW
+per ``fakeram_256x64`` (48 mW in the four lanes) and 5 mW per
+``fakeram7_64x256`` (20 mW in the east region), so the east region is the
+densest load on the chip's grid under the block. The block's total power on
+the sustained workload is measured by the sign-off power check and recorded
+in the run records.
