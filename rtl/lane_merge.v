@@ -1,0 +1,160 @@
+// Write-back merge of one lane with its mask buffer and the old-destination pipe.
+module lane_merge (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire [1:0]   lane_id,
+
+    // C3 mask set and old take
+    input  wire [15:0]  mask_write,     // one-hot row
+    input  wire [15:0]  mask_flags,
+    input  wire         old_take,
+    input  wire [127:0] old_in,
+
+    // C5 active range
+    input  wire         range_valid,
+    input  wire [3:0]   range_row,
+    input  wire [1:0]   range_eew,
+    input  wire [10:0]  range_lo,
+    input  wire [10:0]  range_hi,
+
+    // C6 merge
+    input  wire         wr_valid,
+    input  wire         wr_first,
+    input  wire         wr_commit,
+    input  wire         wr_old,
+    input  wire         wr_masked,
+    input  wire [3:0]   wr_row,
+    input  wire [127:0] shf_in,
+    input  wire [15:0]  shf_in_be,
+
+    output reg  [127:0] write_data      // the write register, C7
+);
+
+    // MASK BUFFER
+    wire [255:0] mask_buffer;
+
+    genvar g;
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : g_mask
+            wire       mask_clk;
+            reg [15:0] flags;
+
+            vpu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (mask_write[g]),
+                .test_enable (scan_en),
+                .gated_clk   (mask_clk)
+            );
+
+            always @(posedge mask_clk) begin
+                flags <= mask_flags;
+            end
+
+            assign mask_buffer[16*g +: 16] = flags;
+        end
+    endgenerate
+
+    // OLD-DESTINATION PIPE
+    // The last stage holds its slice until the next take, because a gather step commits
+    // many beats after its old row was read.
+    reg [1:0]   old_valid;
+    wire [383:0] old_stage;
+    wire [2:0]  old_enable = {old_valid, old_take};
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            old_valid <= 2'd0;
+        else
+            old_valid <= {old_valid[0], old_take};
+    end
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_old
+            wire old_clk;
+
+            vpu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (old_enable[g]),
+                .test_enable (scan_en),
+                .gated_clk   (old_clk)
+            );
+
+            reg [127:0] value;
+
+            if (g == 0) begin : g_first
+                always @(posedge old_clk) begin
+                    value <= old_in;
+                end
+            end
+            else begin : g_next
+                always @(posedge old_clk) begin
+                    value <= old_stage[128*(g-1) +: 128];
+                end
+            end
+
+            assign old_stage[128*g +: 128] = value;
+        end
+    endgenerate
+
+    // ACTIVE RANGE (C5)
+    reg [15:0] next_in_range;
+    reg [9:0]  element_index;
+    integer d;
+
+    always @* begin
+        for (d = 0; d < 16; d = d + 1) begin
+            element_index = {range_row, lane_id, d[3:0]} >> range_eew;
+            next_in_range[d] = (range_lo <= {1'b0, element_index}) & ({1'b0, element_index} < range_hi);
+        end
+    end
+
+    wire range_clk;
+    reg [15:0] in_range;
+
+    vpu_clock_gate u_gate_range (
+        .clk         (clk),
+        .enable      (range_valid),
+        .test_enable (scan_en),
+        .gated_clk   (range_clk)
+    );
+
+    always @(posedge range_clk) begin
+        in_range <= next_in_range;
+    end
+
+    // MERGE (C6)
+    wire [15:0] mask_bits = mask_buffer[16*wr_row +: 16];
+    wire [15:0] active = in_range & (mask_bits | {16{~wr_masked}});
+    wire [15:0] keep_old = {16{wr_commit & wr_old}} & ~active;
+
+    reg [127:0] next_write;
+    integer k;
+
+    always @* begin
+        for (k = 0; k < 16; k = k + 1) begin
+            if (keep_old[k])
+                next_write[8*k +: 8] = old_stage[256 + 8*k +: 8];
+            else if (shf_in_be[k])
+                next_write[8*k +: 8] = shf_in[8*k +: 8];
+            else if (wr_first)
+                next_write[8*k +: 8] = 8'd0;
+            else
+                next_write[8*k +: 8] = write_data[8*k +: 8];
+        end
+    end
+
+    wire write_clk;
+
+    vpu_clock_gate u_gate_write (
+        .clk         (clk),
+        .enable      (wr_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        write_data <= next_write;
+    end
+
+endmodule

@@ -1,0 +1,1442 @@
+// Sequencer: runs each operation as passes and transfers and drives the lanes' control words.
+module vpu_sequencer (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          slot,              // cycle parity, from the top
+
+    // ISSUE BUFFER
+    input  wire          head_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [95:0]   head_op,           // ma and bits 95:69 unused
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [63:0]   head_scalar,
+    output wire          head_take,
+
+    // COMPLETION
+    output reg           done_valid,
+    output reg  [4:0]    done_tag,
+
+    // SCOREBOARD
+    output wire [3:0]    sb_commit_valid,
+    output wire [19:0]   sb_commit_reg,
+    output wire          sb_writer_start,
+    output wire          sb_writer_straight,
+    output wire [4:0]    sb_writer_reg,
+    output wire [3:0]    sb_writer_row,
+    output wire [31:0]   sb_read_mask,
+    output wire          sb_reader_straight,
+    output wire [4:0]    sb_reader_reg,
+    output wire [3:0]    sb_reader_row,
+    input  wire          sb_reads_clear,
+    input  wire          sb_follow_clear,
+    input  wire          sb_follow_bound,
+
+    // LANE CONTROL, ONE CYCLE AHEAD OF C0 (lane j in the j-th field)
+    output reg  [1:0]    ctl_eew,
+    output reg  [2:0]    ctl_nf,
+    output reg  [3:0]    ctl_func,
+    output reg           ctl_masked,
+    output reg  [63:0]   ctl_scalar,
+    output reg  [3:0]    ctl_rd_valid,
+    output reg  [19:0]   ctl_rd_reg,
+    output reg  [15:0]   ctl_rd_row,
+    output reg  [1:0]    ctl_rd_port,       // the same for every lane
+    output reg  [3:0]    ctl_fire,
+    output reg  [2:0]    ctl_fire_mode,     // the same for every lane
+    output reg           ctl_fire_alt,      // the same for every lane
+    output reg           ctl_fire_vx,       // the same for every lane
+    output reg  [15:0]   ctl_fire_row,
+    output reg  [2:0]    ctl_sh_field,      // the same for every lane
+    output reg  [19:0]   ctl_sh_slice,
+    output reg  [7:0]    ctl_sh_lane,
+    output reg  [3:0]    ctl_old_take,
+    output reg  [15:0]   ctl_old_row,
+    output reg  [3:0]    ctl_probe,
+    output reg  [3:0]    ctl_wr_valid,
+    output reg           ctl_wr_first,      // the same for every lane
+    output reg           ctl_wr_commit,     // the same for every lane
+    output reg           ctl_wr_old,        // the same for every lane
+    output reg  [19:0]   ctl_wr_reg,
+    output reg  [15:0]   ctl_wr_row,
+    output reg  [10:0]   ctl_wr_lo,         // the same for every lane
+    output reg  [43:0]   ctl_wr_hi,
+    output reg  [3:0]    ctl_wr_probe,
+
+    // LANE STATUS
+    input  wire [3:0]    stat_fire_probe,
+    input  wire [3:0]    stat_wr_probe,
+    input  wire [3:0]    stat_conflict,
+
+    // SHIFTER
+    output wire          beat_valid,        // C4
+    output wire [5:0]    amount,            // C4
+    input  wire [63:0]   shf_out_be,
+    input  wire          shf_out_valid,
+
+    // TRANSPOSE
+    output reg           load_start,
+    output reg  [8:0]    load_beats,
+    input  wire          load_beat_ready,
+    output wire          fill_read,         // C0
+    input  wire          load_received_all,
+    input  wire [8:0]    load_received,
+    input  wire          load_error,
+    output wire          capture_valid,     // C5
+    output wire [5:0]    capture_entry,
+    output reg           drain_start,
+    output reg  [7:0]    drain_beats,
+    output reg  [5:0]    drain_last_bytes,
+    output reg           drain_final,
+    input  wire          drain_done,
+    output wire          mvxs_capture,      // C5
+    output reg  [1:0]    mvxs_eew,
+    input  wire          mvxs_done,
+
+    // COUNTER EVENTS
+    output reg           ev_op_done,
+    output reg           ev_beat,
+    output reg           ev_busy,
+    output reg  [6:0]    ev_bytes,
+    output reg           ev_conflict,
+    output reg           ev_error,
+    output wire          rot_sample_valid,
+    output wire [7:0]    rot_sample,
+    output wire          chain_sample_valid,
+    output wire [7:0]    chain_sample,
+    output wire          status_busy
+);
+
+    // OPCODES AND CODES
+    localparam [3:0] OP_MOVE   = 4'd0;
+    localparam [3:0] OP_ALU_VV = 4'd1;
+    localparam [3:0] OP_ALU_VX = 4'd2;
+    localparam [3:0] OP_ROTATE = 4'd3;
+    localparam [3:0] OP_ZIP    = 4'd4;
+    localparam [3:0] OP_UNZIP  = 4'd5;
+    localparam [3:0] OP_LOAD   = 4'd6;
+    localparam [3:0] OP_STORE  = 4'd7;
+    localparam [3:0] OP_MVXS   = 4'd8;
+    localparam [3:0] OP_SPLAT  = 4'd9;
+    localparam [3:0] OP_MSET   = 4'd10;
+
+    localparam [2:0] MODE_PASS  = 3'd0;
+    localparam [2:0] MODE_ALU   = 3'd1;
+    localparam [2:0] MODE_UNZIP = 3'd2;
+    localparam [2:0] MODE_ZIP   = 3'd3;
+    localparam [2:0] MODE_MASK  = 3'd4;
+
+    localparam [1:0] PORT_A = 2'd0;
+    localparam [1:0] PORT_B = 2'd1;
+    localparam [1:0] PORT_C = 2'd2;
+
+    localparam [3:0] FUNC_MOVE_B = 4'd15;
+
+    localparam [1:0] KIND_STRAIGHT = 2'd0;
+    localparam [1:0] KIND_UNZIP    = 2'd1;
+    localparam [1:0] KIND_ZIP      = 2'd2;
+
+    localparam [1:0] CLASS_1     = 2'd0;
+    localparam [1:0] CLASS_2_VV  = 2'd1;
+    localparam [1:0] CLASS_2_OLD = 2'd2;
+    localparam [1:0] CLASS_3     = 2'd3;
+
+    localparam [1:0] AFTER_DONE    = 2'd0;
+    localparam [1:0] AFTER_PLAN    = 2'd1;
+    localparam [1:0] AFTER_CAPTURE = 2'd2;
+    localparam [1:0] AFTER_MVXS    = 2'd3;
+
+    localparam [3:0] ST_IDLE         = 4'd0;
+    localparam [3:0] ST_DECODE       = 4'd1;
+    localparam [3:0] ST_PLAN         = 4'd2;
+    localparam [3:0] ST_WAIT         = 4'd3;
+    localparam [3:0] ST_RUN          = 4'd4;
+    localparam [3:0] ST_LOAD_START   = 4'd5;
+    localparam [3:0] ST_LOAD_GAP     = 4'd6;
+    localparam [3:0] ST_FILL         = 4'd7;
+    localparam [3:0] ST_CAPTURE_WAIT = 4'd8;
+    localparam [3:0] ST_DRAIN        = 4'd9;
+    localparam [3:0] ST_MVXS_WAIT    = 4'd10;
+
+    // A pass's last write reaches the banks at C8 of its last beat, or one
+    // cycle later for a held gather commit. The done entry is pushed in the
+    // decision cycle, two cycles ahead of C0, and pulses 2 cycles after its
+    // count runs out, so 10 puts the pulse at C0 + 10.
+    localparam [3:0] DONE_AFTER_WRITE = 4'd10;
+
+    // Captures happen at C5, seven cycles after the decision. drain_start
+    // waits until the last one is in the staging buffer.
+    localparam [2:0] CAPTURE_HOLD = 3'd7;
+
+    integer x;
+
+    reg [3:0] state;
+
+    wire parity = ~slot;        // slot parity of C1 for the beat decided now
+
+    // ISSUE HEAD, FOR CHAINING
+    wire [3:0]  head_code   = head_op[3:0];
+    wire [1:0]  head_eew    = head_op[9:8];
+    wire [4:0]  head_vs1    = head_op[19:15];
+    wire [4:0]  head_vt     = head_op[29:25];
+    wire [2:0]  head_nf     = head_op[32:30];
+    wire        head_vm     = head_op[33];
+    wire [10:0] head_vl     = head_op[46:36];
+    wire [10:0] head_vstart = head_op[57:47];
+
+    wire [10:0] head_elements = 11'd1024 >> head_eew;
+    wire [13:0] head_bytes    = {3'd0, head_vl} << head_eew;
+    wire [13:0] head_lead     = 14'd1 << head_eew;
+
+    // CURRENT OPERATION
+    reg  [3:0]  op_code;
+    reg  [3:0]  op_func;
+    reg  [1:0]  op_eew;
+    reg  [4:0]  op_vd;
+    reg  [4:0]  op_vs1;
+    reg  [4:0]  op_vs2;
+    reg  [4:0]  op_vt;
+    reg  [2:0]  op_nf;          // fields minus one
+    reg         op_vm;
+    reg         op_ta;
+    reg  [10:0] op_vl;
+    reg  [10:0] op_vstart;
+    reg  [5:0]  op_amount;
+    reg  [4:0]  op_tag;
+    reg  [63:0] op_scalar;
+    reg         op_chained;     // the producer before it captured its rows
+    reg  [1:0]  op_phase;
+
+    // DECODE
+    wire [3:0]  nf_count   = {1'b0, op_nf} + 4'd1;
+    wire [10:0] elements   = 11'd1024 >> op_eew;
+
+    wire        is_group   = (op_code == OP_ZIP) | (op_code == OP_UNZIP) | (op_code == OP_LOAD) | (op_code == OP_STORE);
+    wire [4:0]  group_a    = ((op_code == OP_LOAD) ? op_vd : op_vs1);
+    wire [4:0]  group_b    = ((op_code == OP_LOAD) | (op_code == OP_STORE)) ? op_vt : op_vd;
+    wire [5:0]  group_a_end = {1'b0, group_a} + {3'd0, op_nf};
+    wire [5:0]  group_b_end = {1'b0, group_b} + {3'd0, op_nf};
+    wire        groups_apart = (group_a_end < {1'b0, group_b}) | (group_b_end < {1'b0, group_a});
+    wire        groups_inside = ~group_a_end[5] & ~group_b_end[5];
+    wire        needs_unmasked = (op_code == OP_ZIP) | (op_code == OP_STORE);
+
+    wire        bad_code   = (op_code > OP_MSET);
+    wire        bad_range  = (op_code != OP_MVXS) & ((op_vl > elements) | (op_vstart >= elements));
+    wire        bad_group  = is_group & (~groups_inside | ~groups_apart | (op_vstart != 11'd0) | (needs_unmasked & ~op_vm));
+    wire        illegal    = bad_code | bad_range | bad_group;
+
+    wire        nothing    = (op_code != OP_MVXS) & ((op_vl == 11'd0) | (op_vstart >= op_vl));
+
+    // Masked-off elements keep their old value under ma = 1 too. The lanes
+    // would otherwise write results into a row whose elements are all masked
+    // off, and such a row holds no body element and must stay unwritten.
+    wire        masked_policy = ~op_vm;
+    wire        needs_old  = (op_vstart != 11'd0) | masked_policy | (~op_ta & (op_vl != elements));
+
+    function [3:0] row_of;
+        input [9:3] index;
+        input [1:0] eew;
+        begin
+            case (eew)
+                2'd0: row_of = index[9:6];
+                2'd1: row_of = index[8:5];
+                2'd2: row_of = index[7:4];
+                default: row_of = index[6:3];
+            endcase
+        end
+    endfunction
+
+    wire [9:3]  vl_last    = op_vl[9:3] - {6'd0, (op_vl[2:0] == 3'd0)};
+    wire [3:0]  first_row  = row_of(op_vstart[9:3], op_eew);
+    wire [3:0]  last_row   = row_of(vl_last, op_eew);
+
+    // vl * nf, by shifts since nf is 1 to 8
+    wire [13:0] field_elements = (nf_count[0] ? {3'd0, op_vl} : 14'd0)
+                               + (nf_count[1] ? {2'd0, op_vl, 1'b0} : 14'd0)
+                               + (nf_count[2] ? {1'd0, op_vl, 2'b0} : 14'd0)
+                               + (nf_count[3] ? {op_vl, 3'b0} : 14'd0);
+
+    reg  [13:0] decoded_elements;   // vl * nf
+    reg  [13:0] decoded_bytes;
+    reg  [3:0]  decoded_first_row;
+    reg  [3:0]  decoded_last_row;
+    reg         decoded_needs_old;
+    reg  [13:0] decoded_new_bytes;  // bytes a chained consumer may take from the passes' output
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [13:0] elements_less = decoded_elements - 14'd1;   // whole rows only
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [6:0]  group_rows_less;
+
+    always @* begin
+        case (op_eew)
+            2'd0: group_rows_less = elements_less[12:6];
+            2'd1: group_rows_less = elements_less[11:5];
+            2'd2: group_rows_less = elements_less[10:4];
+            default: group_rows_less = elements_less[9:3];
+        endcase
+    end
+    wire [12:0] bytes_second = decoded_bytes[12:0] - 13'd4096;
+    wire        two_blocks = (decoded_bytes > 14'd4096);
+
+    // PASS CONFIGURATION
+    reg  [1:0]  pass_kind;
+    reg  [1:0]  pass_class;
+    reg  [4:0]  pass_src;
+    reg  [4:0]  pass_src2;
+    reg  [4:0]  pass_dst;
+    reg  [4:0]  pass_old;
+    reg  [6:0]  pass_first;
+    reg  [6:0]  pass_last;
+    reg         pass_read_src;
+    reg         pass_read_old;
+    reg  [2:0]  pass_mode;
+    reg         pass_vx;
+    reg         pass_wr;
+    reg         pass_shift;
+    reg  [5:0]  pass_amount;
+    reg  [3:0]  pass_lanes;
+    reg         pass_cap;
+    reg  [5:0]  pass_cap_base;
+    reg         pass_mvxs;
+    reg         pass_need_old;
+    reg  [10:0] pass_lo;
+    reg  [10:0] pass_hi;
+    reg  [1:0]  pass_eew;
+    reg  [2:0]  pass_nf;
+    reg  [3:0]  pass_func;
+    reg         pass_masked;
+    reg  [31:0] pass_read_mask;
+    reg         pass_gap2;
+    reg  [1:0]  pass_after;
+    reg         pass_mset;
+    reg         pass_producer;
+    reg  [13:0] pass_new_bytes;
+    reg  [13:0] pass_total;
+    reg  [6:0]  pass_group_last;
+    reg         pass_k_last;
+    reg  [1:0]  pass_zip_eew;
+
+    function [31:0] group_mask;
+        input [4:0] base;
+        input [2:0] fields_less;
+        begin
+            group_mask = (32'hff >> (3'd7 - fields_less)) << base;
+        end
+    endfunction
+
+    // RUN STATE
+    reg  [6:0]  run_g;          // row of a straight pass, block base r*nf of a gather pass
+    reg  [2:0]  run_sub;
+    reg  [3:0]  run_r;
+    reg  [2:0]  run_f;
+    reg         run_k;
+    reg  [1:0]  run_rho;
+    reg         run_half;
+    reg         run_in_old;
+    reg         run_chain_store;
+    reg         run_chain_mvxs;
+    reg         run_follow;
+    reg         run_probe_pending;
+    reg         run_busy_on;
+
+    reg         chain_pending;
+
+    reg  [1:0]  since_beat;     // cycles since the last beat, saturating
+    reg         last_gap2;
+    reg  [1:0]  since_masked;
+    reg  [2:0]  capture_hold;
+    reg  [8:0]  fill_count;
+    reg         store_block;
+    reg         drain_seen;
+    reg         mvxs_seen;
+
+    // START OF A PASS
+    wire gap_ok = (since_beat >= (last_gap2 ? 2'd2 : 2'd1));
+    wire reads_ok = sb_reads_clear | sb_follow_clear;
+    wire parity_ok = (pass_kind != KIND_STRAIGHT) | (parity == pass_first[0]);
+    wire mset_ok = ~pass_mset | (since_masked == 2'd3);
+    wire start = (state == ST_WAIT) & gap_ok & reads_ok & parity_ok & mset_ok;
+    wire running = start | (state == ST_RUN);
+
+    wire chain_store;
+    wire chain_mvxs;
+    wire chain_store_now = start ? chain_store : run_chain_store;
+    wire chain_mvxs_now = start ? chain_mvxs : run_chain_mvxs;
+    wire follow_now = start ? sb_follow_bound : run_follow;
+
+    // STRAIGHT PASS ROWS
+    wire [6:0] row_next = run_g + 7'd1;
+    wire       two_rows = (run_g != pass_last);
+
+    reg        straight_rd;
+    reg  [1:0] straight_port;
+    reg  [4:0] straight_reg_base;
+    reg  [6:0] straight_rd_g;
+    reg        straight_fire;
+    reg        straight_alt;
+    reg        straight_old_take;
+    reg  [6:0] straight_fire_g;
+    reg        straight_last;
+
+    always @* begin
+        straight_rd = 1'b0;
+        straight_port = PORT_A;
+        straight_reg_base = pass_src;
+        straight_rd_g = run_g;
+        straight_fire = 1'b0;
+        straight_alt = 1'b0;
+        straight_old_take = 1'b0;
+        straight_fire_g = run_g;
+        straight_last = 1'b0;
+        case (pass_class)
+            CLASS_1: begin
+                straight_rd = pass_read_src | pass_read_old;
+                straight_port = pass_read_old ? PORT_C : PORT_A;
+                straight_reg_base = pass_read_old ? pass_old : pass_src;
+                straight_fire = 1'b1;
+                straight_old_take = pass_read_old;
+                straight_last = ~two_rows;
+            end
+            CLASS_2_VV, CLASS_2_OLD: begin
+                case (run_sub[1:0])
+                    2'd0: begin
+                        straight_rd = 1'b1;
+                    end
+                    // A one-source pass with the old value sends the second
+                    // row's source to port A, entry (r+1) mod
+                    // COLLECTOR_ENTRIES, because the lane takes a first
+                    // operand only from port A or C. This needs at least two
+                    // entries a port.
+                    2'd1: begin
+                        straight_rd = two_rows;
+                        straight_port = (pass_class == CLASS_2_VV) ? PORT_C : PORT_A;
+                        straight_rd_g = row_next;
+                    end
+                    2'd2: begin
+                        straight_rd = 1'b1;
+                        straight_port = (pass_class == CLASS_2_VV) ? PORT_B : PORT_C;
+                        straight_reg_base = (pass_class == CLASS_2_VV) ? pass_src2 : pass_old;
+                        straight_fire = 1'b1;
+                        straight_old_take = (pass_class == CLASS_2_OLD);
+                        straight_last = ~two_rows;
+                    end
+                    default: begin
+                        straight_rd = two_rows;
+                        straight_port = (pass_class == CLASS_2_VV) ? PORT_B : PORT_C;
+                        straight_reg_base = (pass_class == CLASS_2_VV) ? pass_src2 : pass_old;
+                        straight_rd_g = row_next;
+                        straight_fire = two_rows;
+                        straight_alt = (pass_class == CLASS_2_VV);
+                        straight_old_take = (pass_class == CLASS_2_OLD) & two_rows;
+                        straight_fire_g = row_next;
+                        straight_last = (row_next == pass_last);
+                    end
+                endcase
+            end
+            default: begin
+                case (run_sub)
+                    3'd0: begin
+                        straight_rd = 1'b1;
+                    end
+                    3'd2: begin
+                        straight_rd = 1'b1;
+                        straight_port = PORT_B;
+                        straight_reg_base = pass_src2;
+                    end
+                    3'd4: begin
+                        straight_rd = 1'b1;
+                        straight_port = PORT_C;
+                        straight_reg_base = pass_old;
+                        straight_fire = 1'b1;
+                        straight_old_take = 1'b1;
+                        straight_last = ~two_rows;
+                    end
+                    default: begin
+                        straight_rd = 1'b0;
+                    end
+                endcase
+            end
+        endcase
+    end
+
+    wire [4:0] straight_rd_reg = straight_reg_base + {2'd0, straight_rd_g[6:4]};
+    wire [4:0] straight_wr_reg = pass_dst + {2'd0, straight_fire_g[6:4]};
+    wire [5:0] straight_cap_entry = straight_fire_g[5:0] - pass_cap_base;
+
+    // GATHER LANE ROLES
+    wire [4:0] nf_wide = {2'd0, pass_nf} + 5'd1;
+    wire       unzip_gather = ~run_in_old;
+    wire       unzip_step_first = ~run_k & (run_rho == 2'd0) & ~run_half;
+    wire       gather_step_last = (run_k == pass_k_last) & (run_rho == 2'd3) & run_half;
+    wire       zip_f_first = (run_f == 3'd0) & ~run_half;
+    wire       zip_f_last = (run_f == pass_nf) & run_half;
+    wire       zip_active = ~run_in_old & (parity == run_r[0]);
+
+    wire [3:0]  unzip_fire;
+    wire [19:0] unzip_reg;
+    wire [15:0] unzip_row;
+    wire [19:0] unzip_slice;
+    wire [7:0]  unzip_lane;
+
+    wire [3:0]  zip_working;
+    wire [19:0] zip_slice;          // by destination lane
+    wire [19:0] zip_wr_reg;
+    wire [15:0] zip_wr_row;
+    wire [43:0] zip_hi;
+
+    function [4:0] times_nf;
+        input [1:0] lane;
+        input [4:0] count;
+        begin
+            case (lane)
+                2'd0: times_nf = 5'd0;
+                2'd1: times_nf = count;
+                2'd2: times_nf = {count[3:0], 1'b0};
+                default: times_nf = count + {count[3:0], 1'b0};
+            endcase
+        end
+    endfunction
+
+    genvar j;
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : g_lane
+            // UNZIP: source lane j serves destination lane (j + rho) mod 4
+            wire [1:0] unzip_dest = j[1:0] + run_rho;
+            wire [4:0] unzip_base = times_nf(unzip_dest, nf_wide);
+            wire [1:0] unzip_low = j[1:0] - unzip_base[1:0];
+            wire [2:0] unzip_m = {run_k, unzip_low};
+            wire [4:0] unzip_s = unzip_base + {2'd0, unzip_m};
+            wire [6:0] unzip_g = run_g + {4'd0, unzip_s[4:2]};
+
+            assign unzip_fire[j] = unzip_gather & (unzip_m <= pass_nf) & (unzip_g[0] == parity);
+            assign unzip_reg[5*j +: 5] = pass_src + {2'd0, unzip_g[6:4]};
+            assign unzip_row[4*j +: 4] = unzip_g[3:0];
+            assign unzip_slice[5*j +: 5] = unzip_s;
+            assign unzip_lane[2*j +: 2] = unzip_dest;
+
+            // ZIP: destination lane j takes slices of source lane (j - rho) mod 4
+            wire [1:0] zip_source = j[1:0] - run_rho;
+            wire [4:0] zip_base = times_nf(zip_source, nf_wide);
+            wire [1:0] zip_low = j[1:0] - zip_base[1:0];
+            wire [2:0] zip_m = {run_k, zip_low};
+            wire [4:0] zip_t = zip_base + {2'd0, zip_m};
+            wire [6:0] zip_g = run_g + {4'd0, zip_t[4:2]};
+
+            wire [13:0] zip_skip = {1'b0, zip_g[6:4], 10'd0} >> pass_zip_eew;
+            wire [13:0] zip_left = pass_total - zip_skip;
+
+            assign zip_working[j] = (zip_m <= pass_nf) & (zip_g <= pass_group_last);
+            assign zip_slice[5*j +: 5] = zip_t;
+            assign zip_wr_reg[5*j +: 5] = pass_dst + {2'd0, zip_g[6:4]};
+            assign zip_wr_row[4*j +: 4] = zip_g[3:0];
+            assign zip_hi[11*j +: 11] = (zip_left > {3'd0, pass_hi}) ? pass_hi : zip_left[10:0];
+        end
+    endgenerate
+
+    wire zip_step_first = pass_need_old ? (run_in_old & ~run_half) : zip_f_first;
+    wire zip_skip_step = zip_step_first & (zip_working == 4'd0);
+    wire zip_step_end = zip_skip_step | (~run_in_old & zip_f_last);
+    wire gather_last_step = (run_r == pass_last[3:0]) & (run_k == pass_k_last) & (run_rho == 2'd3);
+
+    // BEAT
+    reg  [3:0]  next_rd_valid;
+    reg  [19:0] next_rd_reg;
+    reg  [15:0] next_rd_row;
+    reg  [1:0]  next_rd_port;
+    reg  [3:0]  next_fire;
+    reg  [2:0]  next_fire_mode;
+    reg         next_fire_alt;
+    reg  [15:0] next_fire_row;
+    reg  [19:0] next_sh_slice;
+    reg  [7:0]  next_sh_lane;
+    reg  [3:0]  next_old_take;
+    reg  [15:0] next_old_row;
+    reg  [3:0]  next_wr_valid;
+    reg         next_wr_first;
+    reg         next_wr_commit;
+    reg         next_wr_old;
+    reg  [19:0] next_wr_reg;
+    reg  [15:0] next_wr_row;
+    reg  [43:0] next_wr_hi;
+    reg         next_shift;
+    reg  [5:0]  next_amount;
+    reg         next_capture;
+    reg  [5:0]  next_capture_entry;
+    reg         next_mvxs;
+    reg         next_fill;
+    reg         next_last;
+    reg         next_beat;         // the lanes take a control word in this cycle
+    reg  [1:0]  zip_dest;
+
+    // The transpose sees fill_read two cycles after the decision, so its
+    // load_beat_ready can still count beats that are already taken. The fill
+    // therefore keeps its own count against load_received, with the staging
+    // buffer rule that the reader never enters the writer's buffer before the
+    // last beat.
+    wire fill_room = (fill_count < load_received) & ((fill_count[8:6] < load_received[8:6]) | load_received_all);
+    wire fill_go = (state == ST_FILL) & gap_ok & load_beat_ready & fill_room;
+
+    always @* begin
+        next_rd_valid = 4'd0;
+        next_rd_reg = 20'd0;
+        next_rd_row = 16'd0;
+        next_rd_port = PORT_A;
+        next_fire = 4'd0;
+        next_fire_mode = pass_mode;
+        next_fire_alt = 1'b0;
+        next_fire_row = 16'd0;
+        next_sh_slice = 20'd0;
+        next_sh_lane = 8'd0;
+        next_old_take = 4'd0;
+        next_old_row = 16'd0;
+        next_wr_valid = 4'd0;
+        next_wr_first = 1'b1;
+        next_wr_commit = 1'b1;
+        next_wr_old = pass_need_old;
+        next_wr_reg = 20'd0;
+        next_wr_row = 16'd0;
+        next_wr_hi = {4{pass_hi}};
+        next_shift = 1'b0;
+        next_amount = 6'd0;
+        next_capture = 1'b0;
+        next_capture_entry = 6'd0;
+        next_mvxs = 1'b0;
+        next_fill = 1'b0;
+        next_last = 1'b0;
+        next_beat = 1'b0;
+        zip_dest = 2'd0;
+
+        if (running & (pass_kind == KIND_STRAIGHT)) begin
+            next_beat = 1'b1;
+            next_rd_valid = straight_rd ? pass_lanes : 4'd0;
+            next_rd_reg = {4{straight_rd_reg}};
+            next_rd_row = {4{straight_rd_g[3:0]}};
+            next_rd_port = straight_port;
+            next_fire = straight_fire ? pass_lanes : 4'd0;
+            next_fire_alt = straight_alt;
+            next_fire_row = {4{straight_fire_g[3:0]}};
+            next_old_take = straight_old_take ? pass_lanes : 4'd0;
+            next_old_row = {4{straight_fire_g[3:0]}};
+            next_wr_valid = (straight_fire & pass_wr) ? pass_lanes : 4'd0;
+            next_wr_reg = {4{straight_wr_reg}};
+            next_wr_row = {4{straight_fire_g[3:0]}};
+            next_shift = straight_fire & pass_shift;
+            next_amount = pass_amount;
+            next_capture = straight_fire & (pass_cap | chain_store_now);
+            next_capture_entry = straight_cap_entry;
+            next_mvxs = straight_fire & (pass_mvxs | chain_mvxs_now) & (straight_fire_g == 7'd0);
+            next_last = straight_last;
+        end
+        else if (running & (pass_kind == KIND_UNZIP)) begin
+            next_beat = 1'b1;
+            next_shift = 1'b1;
+            next_amount = {run_rho, 4'd0};
+            next_last = gather_last_step & run_half & (run_f == pass_nf) & ~run_in_old;
+            if (run_in_old) begin
+                next_rd_valid = (parity == run_r[0]) ? 4'hf : 4'd0;
+                next_rd_reg = {4{pass_dst + {2'd0, run_f}}};
+                next_rd_row = {4{run_r}};
+                next_rd_port = PORT_C;
+                next_old_take = next_rd_valid;
+                next_old_row = {4{run_r}};
+            end
+            else begin
+                next_rd_valid = unzip_fire;
+                next_rd_reg = unzip_reg;
+                next_rd_row = unzip_row;
+                next_fire = unzip_fire;
+                next_fire_row = unzip_row;
+                next_sh_slice = unzip_slice;
+                next_sh_lane = unzip_lane;
+                next_wr_valid = 4'hf;
+                next_wr_first = unzip_step_first;
+                next_wr_commit = gather_step_last;
+                next_wr_reg = {4{pass_dst + {2'd0, run_f}}};
+                next_wr_row = {4{run_r}};
+            end
+        end
+        else if (running & (pass_kind == KIND_ZIP)) begin
+            next_beat = 1'b1;
+            next_shift = 1'b1;
+            next_amount = {run_rho, 4'd0};
+            next_last = gather_last_step & zip_step_end;
+            if (zip_skip_step) begin
+                next_rd_valid = 4'd0;
+            end
+            else if (run_in_old) begin
+                for (x = 0; x < 4; x = x + 1) begin
+                    next_rd_valid[x] = zip_working[x] & (zip_wr_row[4*x] == parity);
+                end
+                next_rd_reg = zip_wr_reg;
+                next_rd_row = zip_wr_row;
+                next_rd_port = PORT_C;
+                next_old_take = next_rd_valid;
+                next_old_row = zip_wr_row;
+            end
+            else begin
+                for (x = 0; x < 4; x = x + 1) begin
+                    zip_dest = x[1:0] + run_rho;
+                    next_fire[x] = zip_active & zip_working[zip_dest];
+                    next_sh_slice[5*x +: 5] = zip_slice[5*zip_dest +: 5];
+                end
+                next_rd_valid = next_fire;
+                next_rd_reg = {4{pass_src + {2'd0, run_f}}};
+                next_rd_row = {4{run_r}};
+                next_fire_row = {4{run_r}};
+                next_wr_valid = zip_working;
+                next_wr_first = zip_f_first;
+                next_wr_commit = zip_f_last;
+                next_wr_reg = zip_wr_reg;
+                next_wr_row = zip_wr_row;
+                next_wr_hi = zip_hi;
+            end
+        end
+        else if (fill_go) begin
+            next_beat = 1'b1;
+            next_fill = 1'b1;
+            next_wr_valid = fill_count[0] ? 4'b1100 : 4'b0011;
+            next_wr_old = 1'b0;
+            next_wr_reg = {4{op_vt + {1'b0, fill_count[8:5]}}};
+            next_wr_row = {4{fill_count[4:1]}};
+        end
+    end
+
+    // Probes mark the first beat of a pass in which a lane fires.
+    wire mark = running & run_probe_pending & (next_fire != 4'd0) & pass_shift;
+
+    // The scoreboard takes commits from the control word register, a cycle
+    // after the decision, to keep the gather arithmetic off its path. A pass
+    // starts at least two cycles after the last beat, since every pass is
+    // planned in ST_PLAN first, so it always sees those commits.
+    assign sb_commit_valid = ctl_wr_commit ? ctl_wr_valid : 4'd0;
+    assign sb_commit_reg = ctl_wr_reg;
+    assign sb_writer_start = (start & pass_wr) | (fill_go & (fill_count == 9'd0));
+    assign sb_writer_straight = ~fill_go & (pass_kind == KIND_STRAIGHT) & (pass_class == CLASS_1);
+    assign sb_writer_reg = pass_dst;
+    assign sb_writer_row = pass_first[3:0];
+    assign sb_read_mask = pass_read_mask;
+    assign sb_reader_straight = (pass_kind == KIND_STRAIGHT) & (pass_class == CLASS_1) & (pass_read_src | pass_read_old);
+    assign sb_reader_reg = pass_read_old ? pass_old : (pass_src + {2'd0, pass_first[6:4]});
+    assign sb_reader_row = pass_first[3:0];
+
+    // CONTROL WORD REGISTER
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ctl_rd_valid <= 4'd0;
+            ctl_fire <= 4'd0;
+            ctl_old_take <= 4'd0;
+            ctl_probe <= 4'd0;
+            ctl_wr_valid <= 4'd0;
+            ctl_wr_probe <= 4'd0;
+        end
+        else begin
+            ctl_rd_valid <= next_rd_valid;
+            ctl_fire <= next_fire;
+            ctl_old_take <= next_old_take;
+            ctl_probe <= mark ? next_fire : 4'd0;
+            ctl_wr_valid <= next_wr_valid;
+            ctl_wr_probe <= mark ? next_wr_valid : 4'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (next_beat) begin
+            ctl_rd_reg <= next_rd_reg;
+            ctl_rd_row <= next_rd_row;
+            ctl_rd_port <= next_rd_port;
+            ctl_fire_mode <= next_fire_mode;
+            ctl_fire_alt <= next_fire_alt;
+            ctl_fire_vx <= pass_vx;
+            ctl_fire_row <= next_fire_row;
+            ctl_sh_field <= run_f;
+            ctl_sh_slice <= next_sh_slice;
+            ctl_sh_lane <= next_sh_lane;
+            ctl_old_row <= next_old_row;
+            ctl_wr_first <= next_wr_first;
+            ctl_wr_commit <= next_wr_commit;
+            ctl_wr_old <= next_wr_old;
+            ctl_wr_reg <= next_wr_reg;
+            ctl_wr_row <= next_wr_row;
+            ctl_wr_lo <= pass_lo;
+            ctl_wr_hi <= next_wr_hi;
+        end
+    end
+
+    // Operation fields change only with the first beat of a pass.
+    always @(posedge clk) begin
+        if (start) begin
+            ctl_eew <= pass_eew;
+            ctl_nf <= pass_nf;
+            ctl_func <= pass_func;
+            ctl_masked <= pass_masked;
+            ctl_scalar <= op_scalar;
+        end
+    end
+
+    // BEAT SIDE SIGNALS
+    // Stage k of the line holds the beat decided k cycles earlier; C0 is
+    // stage 2, C4 stage 6 and C5 stage 7.
+    reg  [2:1] line_fill;
+    reg  [6:1] line_shift;
+    reg  [6:1] line_busy;
+    reg  [7:1] line_capture;
+    reg  [7:1] line_mvxs;
+    reg  [7:1] line_capture_mark;
+    reg  [5:0] line_amount [1:6];
+    reg  [5:0] line_entry [1:7];
+
+    wire next_busy = running & (next_shift | run_busy_on);
+    wire next_capture_mark = mark & (chain_store_now | chain_mvxs_now);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            line_fill <= 2'd0;
+            line_shift <= 6'd0;
+            line_busy <= 6'd0;
+            line_capture <= 7'd0;
+            line_mvxs <= 7'd0;
+            line_capture_mark <= 7'd0;
+        end
+        else begin
+            line_fill <= {line_fill[1], next_fill};
+            line_shift <= {line_shift[5:1], next_shift};
+            line_busy <= {line_busy[5:1], next_busy};
+            line_capture <= {line_capture[6:1], next_capture};
+            line_mvxs <= {line_mvxs[6:1], next_mvxs};
+            line_capture_mark <= {line_capture_mark[6:1], next_capture_mark};
+        end
+    end
+
+    integer stage;
+
+    always @(posedge clk) begin
+        line_amount[1] <= next_amount;
+        line_entry[1] <= next_capture_entry;
+        for (stage = 2; stage <= 6; stage = stage + 1)
+            line_amount[stage] <= line_amount[stage-1];
+        for (stage = 2; stage <= 7; stage = stage + 1)
+            line_entry[stage] <= line_entry[stage-1];
+    end
+
+    assign fill_read = line_fill[2];
+    assign beat_valid = line_shift[6];
+    assign amount = line_amount[6];
+    assign capture_valid = line_capture[7];
+    assign capture_entry = line_entry[7];
+    assign mvxs_capture = line_mvxs[7];
+
+    // COMPLETION QUEUE
+    reg  [4:0] done_tag_q [0:3];
+    reg  [3:0] done_wait [0:3];
+    reg  [1:0] done_head;
+    reg  [1:0] done_tail;
+    reg  [2:0] done_count;
+
+    reg        push_done;
+    reg  [3:0] push_wait;
+
+    wire done_pop = (done_count != 3'd0) & (done_wait[done_head] == 4'd0);
+
+    integer entry;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            done_head <= 2'd0;
+            done_tail <= 2'd0;
+            done_count <= 3'd0;
+            done_valid <= 1'b0;
+            done_tag <= 5'd0;
+        end
+        else begin
+            if (push_done)
+                done_tail <= done_tail + 2'd1;
+            if (done_pop)
+                done_head <= done_head + 2'd1;
+            done_count <= done_count + {2'd0, push_done} - {2'd0, done_pop};
+            done_valid <= done_pop;
+            if (done_pop)
+                done_tag <= done_tag_q[done_head];
+        end
+    end
+
+    always @(posedge clk) begin
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+            if (push_done & (done_tail == entry[1:0]))
+                done_wait[entry] <= push_wait;
+            else if (done_wait[entry] != 4'd0)
+                done_wait[entry] <= done_wait[entry] - 4'd1;
+        end
+        if (push_done)
+            done_tag_q[done_tail] <= op_tag;
+    end
+
+    // OPERATION STATE MACHINE
+    wire take = (state == ST_IDLE) & head_valid & (done_count < 3'd3);
+
+    assign head_take = take;
+
+    wire [12:0] block_bytes = store_block ? bytes_second : (two_blocks ? 13'd4096 : decoded_bytes[12:0]);
+    wire [12:0] block_bytes_less = block_bytes - 13'd1;
+
+    reg illegal_pulse;
+
+    always @* begin
+        push_done = 1'b0;
+        push_wait = 4'd0;
+        if ((state == ST_DECODE) & (illegal | nothing)) begin
+            push_done = 1'b1;
+        end
+        if (running & next_last & (pass_after == AFTER_DONE)) begin
+            push_done = 1'b1;
+            push_wait = DONE_AFTER_WRITE;
+        end
+        if ((state == ST_DRAIN) & (drain_seen | drain_done) & (drain_final)) begin
+            push_done = 1'b1;
+        end
+        if ((state == ST_MVXS_WAIT) & (mvxs_seen | mvxs_done)) begin
+            push_done = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            state <= ST_IDLE;
+            op_phase <= 2'd0;
+            chain_pending <= 1'b0;
+            op_chained <= 1'b0;
+            illegal_pulse <= 1'b0;
+            load_start <= 1'b0;
+            drain_start <= 1'b0;
+            store_block <= 1'b0;
+            fill_count <= 9'd0;
+        end
+        else begin
+            illegal_pulse <= 1'b0;
+            load_start <= 1'b0;
+            drain_start <= 1'b0;
+
+            if (fill_go)
+                fill_count <= fill_count + 9'd1;
+
+            case (state)
+                ST_IDLE: begin
+                    if (take) begin
+                        op_chained <= chain_pending;
+                        chain_pending <= 1'b0;
+                        op_phase <= 2'd0;
+                        store_block <= 1'b0;
+                        state <= ST_DECODE;
+                    end
+                end
+
+                ST_DECODE: begin
+                    if (illegal) begin
+                        illegal_pulse <= 1'b1;
+                        state <= ST_IDLE;
+                    end
+                    else if (nothing) begin
+                        state <= ST_IDLE;
+                    end
+                    else begin
+                        state <= ST_PLAN;
+                    end
+                end
+
+                ST_PLAN: begin
+                    if ((op_code == OP_LOAD) & (op_phase == 2'd0))
+                        state <= ST_LOAD_START;
+                    else if ((op_code == OP_STORE) & op_chained)
+                        state <= ST_CAPTURE_WAIT;
+                    else if ((op_code == OP_MVXS) & op_chained)
+                        state <= ST_MVXS_WAIT;
+                    else
+                        state <= ST_WAIT;
+                end
+
+                ST_WAIT, ST_RUN: begin
+                    if (start & (chain_store | chain_mvxs))
+                        chain_pending <= 1'b1;
+                    if (running) begin
+                        if (next_last) begin
+                            case (pass_after)
+                                AFTER_DONE: state <= ST_IDLE;
+                                AFTER_PLAN: begin
+                                    op_phase <= op_phase + 2'd1;
+                                    state <= ST_PLAN;
+                                end
+                                AFTER_CAPTURE: state <= ST_CAPTURE_WAIT;
+                                default: state <= ST_MVXS_WAIT;
+                            endcase
+                        end
+                        else begin
+                            state <= ST_RUN;
+                        end
+                    end
+                end
+
+                ST_LOAD_START: begin
+                    load_start <= 1'b1;
+                    fill_count <= 9'd0;
+                    state <= ST_LOAD_GAP;
+                end
+
+                ST_LOAD_GAP: begin
+                    state <= ST_FILL;
+                end
+
+                ST_FILL: begin
+                    if (~fill_go & load_received_all & (fill_count == load_received)) begin
+                        op_phase <= 2'd1;
+                        state <= ST_PLAN;
+                    end
+                end
+
+                ST_CAPTURE_WAIT: begin
+                    if (capture_hold == 3'd0) begin
+                        drain_start <= 1'b1;
+                        state <= ST_DRAIN;
+                    end
+                end
+
+                ST_DRAIN: begin
+                    if (drain_seen | drain_done) begin
+                        if (drain_final) begin
+                            state <= ST_IDLE;
+                        end
+                        else begin
+                            store_block <= 1'b1;
+                            op_phase <= op_phase + 2'd1;
+                            state <= ST_PLAN;
+                        end
+                    end
+                end
+
+                ST_MVXS_WAIT: begin
+                    if (mvxs_seen | mvxs_done)
+                        state <= ST_IDLE;
+                end
+
+                default: begin
+                    state <= ST_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // OPERATION REGISTERS
+    always @(posedge clk) begin
+        if (take) begin
+            op_code <= head_op[3:0];
+            op_func <= head_op[7:4];
+            op_eew <= head_op[9:8];
+            op_vd <= head_op[14:10];
+            op_vs1 <= head_op[19:15];
+            op_vs2 <= head_op[24:20];
+            op_vt <= head_op[29:25];
+            op_nf <= head_op[32:30];
+            op_vm <= head_op[33];
+            op_ta <= head_op[34];
+            op_vl <= head_op[46:36];
+            op_vstart <= head_op[57:47];
+            op_amount <= head_op[63:58];
+            op_tag <= head_op[68:64];
+            op_scalar <= head_scalar;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == ST_DECODE) begin
+            decoded_elements <= field_elements;
+            decoded_bytes <= field_elements << op_eew;
+            decoded_first_row <= first_row;
+            decoded_last_row <= last_row;
+            decoded_needs_old <= needs_old;
+            decoded_new_bytes <= op_ta ? ({4'd0, last_row, 6'd0} + 14'd64) : ({3'd0, op_vl} << op_eew);
+        end
+    end
+
+    // PASS PLAN
+    // A LOAD moves its scratch group with a MOVE or an UNZIP of its own
+    // fields, and a STORE with nf > 1 zips into its scratch group before
+    // draining it. Drain blocks hold at most 64 rows, one staging entry each.
+    wire load_second = (op_code == OP_LOAD);
+    wire store_zip = (op_code == OP_STORE) & (op_phase == 2'd0) & (op_nf != 3'd0);
+    wire store_drain = (op_code == OP_STORE) & ~store_zip;
+    wire plan_unzip = (op_code == OP_UNZIP) | (load_second & (op_nf != 3'd0));
+    wire plan_zip = (op_code == OP_ZIP) | store_zip;
+    wire [6:0] drain_first = store_block ? 7'd64 : 7'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [13:0] bytes_less = decoded_bytes - 14'd1;     // whole beats and rows only
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [6:0] drain_rows_last = bytes_less[12:6];
+    wire [6:0] drain_last = (~store_block & two_blocks) ? 7'd63 : drain_rows_last;
+    wire [4:0] drain_base = (op_nf != 3'd0) ? op_vt : op_vs1;
+    wire plan_old = decoded_needs_old & ~store_zip;
+
+    always @(posedge clk) begin
+        if (state == ST_PLAN) begin
+            pass_kind <= KIND_STRAIGHT;
+            pass_class <= CLASS_1;
+            pass_src <= op_vs1;
+            pass_src2 <= op_vs2;
+            pass_dst <= op_vd;
+            pass_old <= op_vd;
+            pass_first <= {3'd0, decoded_first_row};
+            pass_last <= {3'd0, decoded_last_row};
+            pass_read_src <= 1'b1;
+            pass_read_old <= 1'b0;
+            pass_mode <= MODE_PASS;
+            pass_vx <= 1'b0;
+            pass_wr <= 1'b1;
+            pass_shift <= 1'b1;
+            pass_amount <= 6'd0;
+            pass_lanes <= 4'hf;
+            pass_cap <= 1'b0;
+            pass_cap_base <= 6'd0;
+            pass_mvxs <= 1'b0;
+            pass_need_old <= plan_old;
+            pass_lo <= op_vstart;
+            pass_hi <= op_vl;
+            pass_eew <= op_eew;
+            pass_nf <= op_nf;
+            pass_func <= op_func;
+            pass_masked <= masked_policy;
+            pass_read_mask <= 32'd1 << op_vs1;
+            pass_gap2 <= 1'b0;
+            pass_after <= AFTER_DONE;
+            pass_mset <= 1'b0;
+            pass_producer <= 1'b0;
+            pass_new_bytes <= decoded_new_bytes;
+            pass_total <= decoded_elements;
+            pass_group_last <= group_rows_less;
+            pass_k_last <= (op_nf > 3'd3);
+            pass_zip_eew <= op_eew;
+
+            case (op_code)
+                OP_MOVE, OP_ROTATE, OP_ALU_VX: begin
+                    pass_class <= decoded_needs_old ? CLASS_2_OLD : CLASS_1;
+                    pass_mode <= (op_code == OP_ALU_VX) ? MODE_ALU : MODE_PASS;
+                    pass_vx <= (op_code == OP_ALU_VX);
+                    pass_amount <= (op_code == OP_ROTATE) ? ({op_amount} << op_eew) : 6'd0;
+                    pass_read_mask <= (32'd1 << op_vs1) | (decoded_needs_old ? (32'd1 << op_vd) : 32'd0);
+                    pass_producer <= op_vm & (op_vstart == 11'd0);
+                end
+                OP_ALU_VV: begin
+                    pass_class <= decoded_needs_old ? CLASS_3 : CLASS_2_VV;
+                    pass_mode <= MODE_ALU;
+                    pass_read_mask <= (32'd1 << op_vs1) | (32'd1 << op_vs2) | (decoded_needs_old ? (32'd1 << op_vd) : 32'd0);
+                    pass_producer <= op_vm & (op_vstart == 11'd0);
+                end
+                OP_SPLAT: begin
+                    pass_read_src <= 1'b0;
+                    pass_read_old <= decoded_needs_old;
+                    pass_mode <= MODE_ALU;
+                    pass_vx <= 1'b1;
+                    pass_func <= FUNC_MOVE_B;
+                    pass_read_mask <= decoded_needs_old ? (32'd1 << op_vd) : 32'd0;
+                    pass_producer <= op_vm & (op_vstart == 11'd0);
+                end
+                OP_MSET: begin
+                    pass_mode <= MODE_MASK;
+                    pass_wr <= 1'b0;
+                    pass_shift <= 1'b0;
+                    pass_need_old <= 1'b0;
+                    pass_masked <= 1'b0;
+                    pass_mset <= 1'b1;
+                end
+                OP_MVXS: begin
+                    pass_first <= 7'd0;
+                    pass_last <= 7'd0;
+                    pass_lanes <= 4'b0001;
+                    pass_wr <= 1'b0;
+                    pass_mvxs <= 1'b1;
+                    pass_need_old <= 1'b0;
+                    pass_masked <= 1'b0;
+                    pass_after <= AFTER_MVXS;
+                end
+                default: begin
+                end
+            endcase
+
+            if (load_second & ~plan_unzip) begin
+                pass_class <= decoded_needs_old ? CLASS_2_OLD : CLASS_1;
+                pass_src <= op_vt;
+                pass_first <= 7'd0;
+                pass_read_mask <= group_mask(op_vt, op_nf) | (decoded_needs_old ? (32'd1 << op_vd) : 32'd0);
+            end
+
+            if (plan_unzip) begin
+                pass_kind <= KIND_UNZIP;
+                pass_mode <= MODE_UNZIP;
+                pass_src <= load_second ? op_vt : op_vs1;
+                pass_lo <= 11'd0;
+                pass_gap2 <= 1'b1;
+                pass_read_mask <= group_mask(load_second ? op_vt : op_vs1, op_nf) | (decoded_needs_old ? group_mask(op_vd, op_nf) : 32'd0);
+            end
+
+            if (plan_zip) begin
+                pass_kind <= KIND_ZIP;
+                pass_mode <= MODE_ZIP;
+                pass_dst <= store_zip ? op_vt : op_vd;
+                pass_old <= store_zip ? op_vt : op_vd;
+                pass_lo <= 11'd0;
+                pass_hi <= elements;
+                pass_masked <= 1'b0;
+                pass_gap2 <= 1'b1;
+                pass_read_mask <= group_mask(op_vs1, op_nf) | (plan_old ? group_mask(op_vd, op_nf) : 32'd0);
+                pass_after <= store_zip ? AFTER_PLAN : AFTER_DONE;
+            end
+
+            if (store_drain) begin
+                pass_src <= drain_base;
+                pass_first <= drain_first;
+                pass_last <= drain_last;
+                pass_wr <= 1'b0;
+                pass_cap <= 1'b1;
+                pass_cap_base <= drain_first[5:0];
+                pass_need_old <= 1'b0;
+                pass_masked <= 1'b0;
+                pass_read_mask <= group_mask(drain_base, op_nf);
+                pass_after <= AFTER_CAPTURE;
+            end
+        end
+    end
+
+    // RUN STATE UPDATE
+    always @(posedge clk) begin
+        if (state == ST_PLAN) begin
+            if (store_drain)
+                run_g <= drain_first;
+            else if (plan_unzip | plan_zip | (op_code == OP_MVXS))
+                run_g <= 7'd0;
+            else
+                run_g <= {3'd0, decoded_first_row};
+            run_sub <= 3'd0;
+            run_r <= 4'd0;
+            run_f <= 3'd0;
+            run_k <= 1'b0;
+            run_rho <= 2'd0;
+            run_half <= 1'b0;
+            run_in_old <= plan_old;
+            run_probe_pending <= 1'b1;
+            run_busy_on <= 1'b0;
+        end
+        else if (running) begin
+            if (start) begin
+                run_chain_store <= chain_store;
+                run_chain_mvxs <= chain_mvxs;
+                run_follow <= sb_follow_bound;
+            end
+            if (mark)
+                run_probe_pending <= 1'b0;
+            if (next_shift)
+                run_busy_on <= 1'b1;
+            if (next_last)
+                run_busy_on <= 1'b0;
+
+            case (pass_kind)
+                KIND_STRAIGHT: begin
+                    case (pass_class)
+                        CLASS_1: begin
+                            run_g <= row_next;
+                        end
+                        CLASS_2_VV, CLASS_2_OLD: begin
+                            run_sub <= {1'b0, run_sub[1:0] + 2'd1};
+                            if (run_sub[1:0] == 2'd3)
+                                run_g <= run_g + 7'd2;
+                        end
+                        default: begin
+                            if (run_sub == 3'd4) begin
+                                run_sub <= 3'd0;
+                                run_g <= row_next;
+                            end
+                            else begin
+                                run_sub <= run_sub + 3'd1;
+                            end
+                        end
+                    endcase
+                end
+
+                KIND_UNZIP: begin
+                    run_half <= ~run_half;
+                    if (run_in_old) begin
+                        if (run_half)
+                            run_in_old <= 1'b0;
+                    end
+                    else if (run_half) begin
+                        run_rho <= run_rho + 2'd1;
+                        if (run_rho == 2'd3) begin
+                            run_k <= (run_k == pass_k_last) ? 1'b0 : 1'b1;
+                            if (run_k == pass_k_last) begin
+                                run_in_old <= pass_need_old;
+                                if (run_f == pass_nf) begin
+                                    run_f <= 3'd0;
+                                    run_r <= run_r + 4'd1;
+                                    run_g <= run_g + {2'd0, nf_wide};
+                                end
+                                else begin
+                                    run_f <= run_f + 3'd1;
+                                end
+                            end
+                        end
+                    end
+                end
+
+                default: begin
+                    if (zip_step_end) begin
+                        run_half <= 1'b0;
+                        run_f <= 3'd0;
+                        run_in_old <= pass_need_old;
+                        run_k <= (run_k == pass_k_last) ? 1'b0 : 1'b1;
+                        if (run_k == pass_k_last) begin
+                            run_rho <= run_rho + 2'd1;
+                            if (run_rho == 2'd3) begin
+                                run_r <= run_r + 4'd1;
+                                run_g <= run_g + {2'd0, nf_wide};
+                            end
+                        end
+                    end
+                    else if (run_in_old) begin
+                        run_half <= ~run_half;
+                        if (run_half)
+                            run_in_old <= 1'b0;
+                    end
+                    else begin
+                        run_half <= ~run_half;
+                        if (run_half)
+                            run_f <= run_f + 3'd1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // CHAINING
+    // The consumer must be the next operation in the issue buffer when the
+    // producer's pass starts, and the producer must write every byte that the
+    // consumer reads, since the capture is taken before the merge.
+    wire head_store_chain = (head_code == OP_STORE) & (head_nf == 3'd0) & (head_vstart == 11'd0) & head_vm
+                          & (head_vs1 != head_vt) & (head_vl != 11'd0) & (head_vl <= head_elements)
+                          & (head_bytes <= pass_new_bytes);
+    wire head_mvxs_chain = (head_code == OP_MVXS) & (head_lead <= pass_new_bytes);
+    wire head_chain = head_valid & pass_producer & (head_vs1 == pass_dst) & (pass_kind == KIND_STRAIGHT);
+
+    assign chain_store = head_chain & head_store_chain;
+    assign chain_mvxs = head_chain & head_mvxs_chain;
+
+    always @(posedge clk) begin
+        if (start)
+            mvxs_eew <= chain_mvxs ? head_eew : op_eew;
+    end
+
+    // GAPS AND HOLDS
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            since_beat <= 2'd3;
+            last_gap2 <= 1'b0;
+            since_masked <= 2'd3;
+            capture_hold <= 3'd0;
+            drain_seen <= 1'b0;
+            mvxs_seen <= 1'b0;
+        end
+        else begin
+            if (next_beat) begin
+                since_beat <= 2'd1;
+                last_gap2 <= next_fill | (running & pass_gap2);
+            end
+            else if (since_beat != 2'd3) begin
+                since_beat <= since_beat + 2'd1;
+            end
+
+            if (next_beat & (next_wr_valid != 4'd0) & ~next_fill & pass_masked)
+                since_masked <= 2'd0;
+            else if (since_masked != 2'd3)
+                since_masked <= since_masked + 2'd1;
+
+            if (next_capture)
+                capture_hold <= CAPTURE_HOLD;
+            else if (capture_hold != 3'd0)
+                capture_hold <= capture_hold - 3'd1;
+
+            if ((state == ST_CAPTURE_WAIT) & (capture_hold == 3'd0))
+                drain_seen <= 1'b0;
+            else if (drain_done)
+                drain_seen <= 1'b1;
+
+            if ((state == ST_MVXS_WAIT) & (mvxs_seen | mvxs_done))
+                mvxs_seen <= 1'b0;
+            else if (mvxs_done)
+                mvxs_seen <= 1'b1;
+        end
+    end
+
+    // TRANSFER PARAMETERS
+    always @(posedge clk) begin
+        if (state == ST_LOAD_START)
+            load_beats <= bytes_less[13:5] + 9'd1;
+        if (state == ST_CAPTURE_WAIT) begin
+            drain_beats <= block_bytes_less[12:5] + 8'd1;
+            drain_last_bytes <= {1'b0, block_bytes_less[4:0]} + 6'd1;
+            drain_final <= store_block | ~two_blocks;
+        end
+    end
+
+    // COUNTER EVENTS
+    reg [4:0] lane_bytes [0:3];
+    reg       bytes_valid;
+
+    function [4:0] count_ones;
+        input [15:0] bits;
+        integer b;
+        begin
+            count_ones = 5'd0;
+            for (b = 0; b < 16; b = b + 1)
+                count_ones = count_ones + {4'd0, bits[b]};
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        for (x = 0; x < 4; x = x + 1)
+            lane_bytes[x] <= count_ones(shf_out_be[16*x +: 16]);
+        ev_bytes <= bytes_valid ? ({2'd0, lane_bytes[0]} + {2'd0, lane_bytes[1]} + {2'd0, lane_bytes[2]} + {2'd0, lane_bytes[3]}) : 7'd0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bytes_valid <= 1'b0;
+            ev_op_done <= 1'b0;
+            ev_beat <= 1'b0;
+            ev_busy <= 1'b0;
+            ev_conflict <= 1'b0;
+            ev_error <= 1'b0;
+        end
+        else begin
+            bytes_valid <= shf_out_valid;
+            ev_op_done <= done_pop;
+            ev_beat <= line_shift[6];
+            ev_busy <= line_busy[6];
+            ev_conflict <= |stat_conflict;
+            ev_error <= illegal_pulse | load_error;
+        end
+    end
+
+    assign status_busy = head_valid | (state != ST_IDLE) | (done_count != 3'd0);
+
+    // LATENCY PROBES
+    vpu_sequencer_probe u_probe (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .mark_valid    (mark),
+        .mark_writes   (pass_wr),
+        .mark_follow   (follow_now),
+        .mark_chain    (chain_store_now | chain_mvxs_now),
+        .capture_mark  (line_capture_mark[7]),
+        .fire_probe    (stat_fire_probe),
+        .wr_probe      (stat_wr_probe),
+        .rot_valid     (rot_sample_valid),
+        .rot_value     (rot_sample),
+        .chain_valid   (chain_sample_valid),
+        .chain_value   (chain_sample)
+    );
+
+endmodule
