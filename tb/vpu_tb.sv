@@ -1,0 +1,2571 @@
+`timescale 1ns / 1ps
+
+module vpu_tb;
+
+  // OPCODES AND REGISTER MAP
+  localparam int OP_MOVE   = 0;
+  localparam int OP_ALU_VV = 1;
+  localparam int OP_ALU_VX = 2;
+  localparam int OP_ROTATE = 3;
+  localparam int OP_ZIP    = 4;
+  localparam int OP_UNZIP  = 5;
+  localparam int OP_LOAD   = 6;
+  localparam int OP_STORE  = 7;
+  localparam int OP_MVXS   = 8;
+  localparam int OP_SPLAT  = 9;
+  localparam int OP_MSET   = 10;
+
+  localparam logic [11:0] A_ID          = 12'h000;
+  localparam logic [11:0] A_CTRL        = 12'h004;
+  localparam logic [11:0] A_STATUS      = 12'h008;
+  localparam logic [11:0] A_CLEAR       = 12'h00C;
+  localparam logic [11:0] A_CYCLES      = 12'h010;
+  localparam logic [11:0] A_OPS         = 12'h014;
+  localparam logic [11:0] A_SHF_BEATS   = 12'h018;
+  localparam logic [11:0] A_SHF_BUSY    = 12'h01C;
+  localparam logic [11:0] A_SHF_BYTES   = 12'h020;
+  localparam logic [11:0] A_BANK_STALLS = 12'h024;
+  localparam logic [11:0] A_ROT_LAT     = 12'h028;
+  localparam logic [11:0] A_CHAIN_LAT   = 12'h02C;
+  localparam logic [11:0] A_ERRORS      = 12'h030;
+  localparam logic [11:0] A_SCRATCH     = 12'h034;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Test code acts just after a rising edge and the port models a little later,
+  // so that an operation queued by a test is offered in the same cycle.
+  localparam real THREAD_SKEW = 0.05;
+  localparam real ENGINE_SKEW = 0.10;
+  localparam real PIN_SKEW    = 0.15;
+
+  // CLOCK
+  real period_ns;
+  logic clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  longint edge_n = 0;
+
+  always @(posedge clk)
+    edge_n <= edge_n + 1;
+
+  // DUT PORTS
+  logic         rst_n = 1'b0;
+  logic         issue_valid = 1'b0;
+  wire          issue_ready;
+  logic [95:0]  issue_op = '0;
+  logic [63:0]  scalar_opnd = '0;
+  wire          issue_done_valid;
+  wire  [4:0]   issue_done_tag;
+  wire          scalar_wb_valid;
+  logic         scalar_wb_ready = 1'b0;
+  wire  [63:0]  scalar_wb_data;
+  logic         ld_valid = 1'b0;
+  wire          ld_ready;
+  logic [255:0] ld_data = '0;
+  logic         ld_last = 1'b0;
+  wire          st_valid;
+  logic         st_ready = 1'b0;
+  wire  [255:0] st_data;
+  wire          st_last;
+  logic         axil_clk_en = 1'b1;
+  logic         axil_aresetn = 1'b0;
+  logic         axil_awvalid = 1'b0;
+  wire          axil_awready;
+  logic [11:0]  axil_awaddr = '0;
+  logic         axil_wvalid = 1'b0;
+  wire          axil_wready;
+  logic [31:0]  axil_wdata = '0;
+  logic [3:0]   axil_wstrb = '0;
+  wire          axil_bvalid;
+  logic         axil_bready = 1'b0;
+  wire  [1:0]   axil_bresp;
+  logic         axil_arvalid = 1'b0;
+  wire          axil_arready;
+  logic [11:0]  axil_araddr = '0;
+  wire          axil_rvalid;
+  logic         axil_rready = 1'b0;
+  wire  [31:0]  axil_rdata;
+  wire  [1:0]   axil_rresp;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  wire  [7:0]   scan_out;
+
+  // PIN DRIVERS
+  // The bench's threads write the signals above and the pins follow them from
+  // module-level processes at fixed points of each cycle. Verilator does not
+  // re-evaluate logic behind a gated clock when a class method writes a
+  // signal, so a pin written straight from a class was seen one gated edge late.
+  logic  pin_rst_n;
+  logic  pin_issue_valid;
+  logic [95:0]  pin_issue_op;
+  logic [63:0]  pin_scalar_opnd;
+  logic  pin_scalar_wb_ready;
+  logic  pin_ld_valid;
+  logic [255:0]  pin_ld_data;
+  logic  pin_ld_last;
+  logic  pin_st_ready;
+  logic  pin_axil_aresetn;
+  logic  pin_axil_awvalid;
+  logic [11:0]  pin_axil_awaddr;
+  logic  pin_axil_wvalid;
+  logic [31:0]  pin_axil_wdata;
+  logic [3:0]  pin_axil_wstrb;
+  logic  pin_axil_bready;
+  logic  pin_axil_arvalid;
+  logic [11:0]  pin_axil_araddr;
+  logic  pin_axil_rready;
+  logic  pin_scan_en;
+  logic [7:0]  pin_scan_in;
+
+  task automatic copy_pins();
+    pin_rst_n = rst_n;
+    pin_issue_valid = issue_valid;
+    pin_issue_op = issue_op;
+    pin_scalar_opnd = scalar_opnd;
+    pin_scalar_wb_ready = scalar_wb_ready;
+    pin_ld_valid = ld_valid;
+    pin_ld_data = ld_data;
+    pin_ld_last = ld_last;
+    pin_st_ready = st_ready;
+    pin_axil_aresetn = axil_aresetn;
+    pin_axil_awvalid = axil_awvalid;
+    pin_axil_awaddr = axil_awaddr;
+    pin_axil_wvalid = axil_wvalid;
+    pin_axil_wdata = axil_wdata;
+    pin_axil_wstrb = axil_wstrb;
+    pin_axil_bready = axil_bready;
+    pin_axil_arvalid = axil_arvalid;
+    pin_axil_araddr = axil_araddr;
+    pin_axil_rready = axil_rready;
+    pin_scan_en = scan_en;
+    pin_scan_in = scan_in;
+  endtask
+
+  initial copy_pins();
+
+  always begin
+    @(posedge clk);
+    #(PIN_SKEW);
+    copy_pins();
+  end
+
+  always begin
+    @(negedge clk);
+    #(PIN_SKEW);
+    copy_pins();
+  end
+
+  vpu_top dut (
+    .clk              (clk),
+    .rst_n            (pin_rst_n),
+    .issue_valid      (pin_issue_valid),
+    .issue_ready      (issue_ready),
+    .issue_op         (pin_issue_op),
+    .scalar_opnd      (pin_scalar_opnd),
+    .issue_done_valid (issue_done_valid),
+    .issue_done_tag   (issue_done_tag),
+    .scalar_wb_valid  (scalar_wb_valid),
+    .scalar_wb_ready  (pin_scalar_wb_ready),
+    .scalar_wb_data   (scalar_wb_data),
+    .ld_valid         (pin_ld_valid),
+    .ld_ready         (ld_ready),
+    .ld_data          (pin_ld_data),
+    .ld_last          (pin_ld_last),
+    .st_valid         (st_valid),
+    .st_ready         (pin_st_ready),
+    .st_data          (st_data),
+    .st_last          (st_last),
+    .axil_clk_en      (axil_clk_en),
+    .axil_aresetn     (pin_axil_aresetn),
+    .axil_awvalid     (pin_axil_awvalid),
+    .axil_awready     (axil_awready),
+    .axil_awaddr      (pin_axil_awaddr),
+    .axil_wvalid      (pin_axil_wvalid),
+    .axil_wready      (axil_wready),
+    .axil_wdata       (pin_axil_wdata),
+    .axil_wstrb       (pin_axil_wstrb),
+    .axil_bvalid      (axil_bvalid),
+    .axil_bready      (pin_axil_bready),
+    .axil_bresp       (axil_bresp),
+    .axil_arvalid     (pin_axil_arvalid),
+    .axil_arready     (axil_arready),
+    .axil_araddr      (pin_axil_araddr),
+    .axil_rvalid      (axil_rvalid),
+    .axil_rready      (pin_axil_rready),
+    .axil_rdata       (axil_rdata),
+    .axil_rresp       (axil_rresp),
+    .scan_en          (pin_scan_en),
+    .scan_in          (pin_scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // FABRIC CLOCK ENABLE
+  // The fabric's AXI clock rises at even edges, so the enable is launched
+  // at every even edge and dropped at every odd one.
+  always begin
+    @(posedge clk);
+    #(ENGINE_SKEW);
+    axil_clk_en = (edge_n % 2 == 0);
+  end
+
+  // RUN STATE
+  string  test_name = "";
+  int     error_count = 0;
+  bit     checks_on = 1'b0;
+  bit     phase_check = 1'b0;
+  longint watchdog_edges = 200000;
+
+  // RANDOM NUMBERS
+  longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // OPERATIONS
+  class vop;
+    int          index;
+    int          opcode;
+    int          func;
+    int          eew;
+    int          vd;
+    int          vs1;
+    int          vs2;
+    int          vt;
+    int          nf = 1;
+    int          vm = 1;
+    int          ta = 1;
+    int          ma = 1;
+    int          vl;
+    int          vstart;
+    int          amount;
+    int          tag;
+    logic [63:0] scalar = '0;
+    logic [26:0] reserved = '0;
+    int          delay;
+    bit          legal;
+    longint      accept_edge = -1;
+    byte unsigned mem[];   // load image, whole beats
+    int          send_beats;
+    int          last_at;
+
+    function logic [95:0] word();
+      logic [95:0] w;
+      w = '0;
+      w[3:0]   = opcode[3:0];
+      w[7:4]   = func[3:0];
+      w[9:8]   = eew[1:0];
+      w[14:10] = vd[4:0];
+      w[19:15] = vs1[4:0];
+      w[24:20] = vs2[4:0];
+      w[29:25] = vt[4:0];
+      w[32:30] = 3'(nf - 1);
+      w[33]    = vm[0];
+      w[34]    = ta[0];
+      w[35]    = ma[0];
+      w[46:36] = vl[10:0];
+      w[57:47] = vstart[10:0];
+      w[63:58] = amount[5:0];
+      w[68:64] = tag[4:0];
+      w[95:69] = reserved;
+      return w;
+    endfunction
+
+    function string describe();
+      string names[16] = '{"MOVE", "ALU_VV", "ALU_VX", "ROTATE", "ZIP", "UNZIP", "LOAD", "STORE",
+                           "MVXS", "SPLAT", "MSET", "OP11", "OP12", "OP13", "OP14", "OP15"};
+      return $sformatf("#%0d %s tag %0d e%0d nf %0d vd v%0d vs1 v%0d vs2 v%0d vt v%0d vm %0d ta %0d ma %0d vl %0d vstart %0d func %0d amount %0d%s (taken at cycle %0d)",
+                       index, names[opcode], tag, 8 << eew, nf, vd, vs1, vs2, vt, vm, ta, ma, vl,
+                       vstart, func, amount, legal ? "" : " illegal", accept_edge);
+    endfunction
+  endclass
+
+  // REFERENCE MODEL STATE
+  // Every byte is exact, one of two values (agnostic writes) or unknown.
+  byte unsigned mval [32][1024];
+  byte unsigned malt [32][1024];
+  bit           mamb [32][1024];
+  bit           munk [32][1024];
+  bit           mbit [1024];
+  bit           mbit_unk [1024];
+  int           mask_eew = -1;
+  int           err_expected = 0;
+  int           ops_base = 0;
+  bit           ops_track = 1'b1;
+  longint       bytes_checked = 0;
+
+  logic [63:0]  rval [1024];
+  bit           rok  [1024];
+  vop           writer [32];   // last operation that wrote each register
+
+  localparam int ST_PRE      = 0;
+  localparam int ST_BODY     = 1;
+  localparam int ST_TAIL     = 2;
+  localparam int ST_INACTIVE = 3;
+  localparam int ST_MAYBE    = 4;
+
+  // PORT QUEUES
+  typedef struct packed {
+    logic         last;
+    logic [255:0] data;
+  } beat_t;
+
+  vop     pend_q[$];
+  vop     acc[$];
+  vop     cur_op;
+  beat_t  ld_q[$];
+  beat_t  st_q[$];
+  logic [63:0] wb_q[$];
+  int     done_count = 0;
+  int     chk_idx = 0;
+  int     idle_count = 1000;
+  int     tag_seq = 0;
+  bit     ld_on = 1'b0;
+  longint ld_beats_taken = 0;
+  longint st_beats_taken = 0;
+  int     void_issues = 0;
+
+  int     ld_gap_pct = 20;
+  int     st_stall_pct = 20;
+  int     wb_stall_pct = 30;
+
+  // FALLING-EDGE SAMPLES
+  // The port models run from the first rising edge, before the first sample.
+  logic         s_rst_n = 1'b0;
+  logic         s_issue_valid = 1'b0, s_issue_ready = 1'b0, s_done_valid = 1'b0;
+  logic [4:0]   s_done_tag = '0;
+  logic         s_wb_valid = 1'b0, s_wb_ready = 1'b0;
+  logic [63:0]  s_wb_data = '0;
+  logic         s_ld_valid = 1'b0, s_ld_ready = 1'b0;
+  logic         s_st_valid = 1'b0, s_st_ready = 1'b0, s_st_last = 1'b0;
+  logic [255:0] s_st_data = '0;
+  logic         s_aresetn = 1'b0;
+  logic         s_awvalid = 1'b0, s_awready = 1'b0, s_wvalid = 1'b0, s_wready = 1'b0;
+  logic         s_bvalid = 1'b0, s_bready = 1'b0;
+  logic [1:0]   s_bresp = '0, s_rresp = '0;
+  logic         s_arvalid = 1'b0, s_arready = 1'b0, s_rvalid = 1'b0, s_rready = 1'b0;
+  logic [31:0]  s_rdata = '0;
+  logic [40:0]  s_axi_out = '0, p_axi_out = '0;
+
+  // PORT MODELS
+  logic [1:0]   rst_hist = 2'b00;
+  bit           axi_rst_prev = 1'b0;
+  logic         p_st_valid = 1'b0, p_st_ready = 1'b0, p_st_last = 1'b0;
+  logic [255:0] p_st_data = '0;
+  logic         p_wb_valid = 1'b0, p_wb_ready = 1'b0;
+  logic [63:0]  p_wb_data = '0;
+
+  // TEST SETTINGS
+  int rb_scratch = 31;         // scratch register of readback stores
+  int axi_ready_max = 2;       // longest rready or bready delay
+  bit traffic_stop = 1'b0;
+  bit dirty [32];              // may differ from an exact model value
+  int rnd_mask_eew = -1;
+
+  // BENCH
+  class bench;
+
+    // REPORTING
+    function void fail(string msg);
+      error_count++;
+      if (error_count <= 40)
+        $display("ERROR cycle %0d [%s] %s", edge_n, test_name, msg);
+    endfunction
+
+    function void note(string msg);
+      $display("NOTE cycle %0d [%s] %s", edge_n, test_name, msg);
+    endfunction
+
+    // RANDOM NUMBERS
+    function longint unsigned rnd64();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 7;
+      rng_state ^= rng_state << 17;
+      return rng_state;
+    endfunction
+
+    function int urand(int lo, int hi);
+      longint unsigned span = longint'(hi - lo + 1);
+      return lo + int'(rnd64() % span);
+    endfunction
+
+    function bit chance(int pct);
+      return urand(0, 99) < pct;
+    endfunction
+
+    // OPERATION BUILDERS
+    function int elems(int eew);
+      return 1024 >> eew;
+    endfunction
+
+    function int row_elems(int eew);
+      return 64 >> eew;
+    endfunction
+
+    function int xfer_beats(vop op);
+      return (op.vl * op.nf * (1 << op.eew) + 31) / 32;
+    endfunction
+
+    function vop new_op(int opcode, int eew, int vd, int vs1, int vl);
+      vop op = new();
+      op.opcode = opcode;
+      op.eew    = eew;
+      op.vd     = vd;
+      op.vs1    = vs1;
+      op.vl     = vl;
+      return op;
+    endfunction
+
+    function vop op_load(int eew, int nf, int vd, int vt, int vl);
+      vop op = new_op(OP_LOAD, eew, vd, 0, vl);
+      op.nf = nf;
+      op.vt = vt;
+      return op;
+    endfunction
+
+    function vop op_store(int eew, int nf, int vs1, int vt, int vl);
+      vop op = new_op(OP_STORE, eew, 0, vs1, vl);
+      op.nf = nf;
+      op.vt = vt;
+      return op;
+    endfunction
+
+    function vop op_alu(int vx, int func, int eew, int vd, int vs1, int vs2, int vl);
+      vop op = new_op(vx ? OP_ALU_VX : OP_ALU_VV, eew, vd, vs1, vl);
+      op.func = func;
+      op.vs2  = vx ? 0 : vs2;
+      return op;
+    endfunction
+
+    function vop op_group(int opcode, int eew, int nf, int vd, int vs1, int vl);
+      vop op = new_op(opcode, eew, vd, vs1, vl);
+      op.nf = nf;
+      return op;
+    endfunction
+
+    function bit groups_clash(int a, int b, int nf);
+      return (a + nf > 32) || (b + nf > 32) || (a < b + nf && b < a + nf);
+    endfunction
+
+    function bit op_legal(vop op);
+      if (op.opcode > OP_MSET)
+        return 0;
+      case (op.opcode)
+        OP_ZIP, OP_UNZIP: begin
+          if (op.vstart != 0 || groups_clash(op.vs1, op.vd, op.nf))
+            return 0;
+          if (op.opcode == OP_ZIP && !op.vm)
+            return 0;
+        end
+        OP_LOAD:
+          if (op.vstart != 0 || groups_clash(op.vd, op.vt, op.nf))
+            return 0;
+        OP_STORE:
+          if (op.vstart != 0 || !op.vm || groups_clash(op.vs1, op.vt, op.nf))
+            return 0;
+        default: ;
+      endcase
+      return 1;
+    endfunction
+
+    // REFERENCE MODEL
+    function void model_unknown_all();
+      for (int v = 0; v < 32; v++)
+        for (int b = 0; b < 1024; b++) begin
+          munk[v][b] = 1'b1;
+          mamb[v][b] = 1'b0;
+        end
+      for (int i = 0; i < 1024; i++)
+        mbit_unk[i] = 1'b1;
+    endfunction
+
+    function void reg_unknown(int v);
+      for (int b = 0; b < 1024; b++) begin
+        munk[v][b] = 1'b1;
+        mamb[v][b] = 1'b0;
+      end
+    endfunction
+
+    function logic [63:0] el_val(int v, int i, int sb);
+      logic [63:0] x = '0;
+      for (int b = 0; b < sb; b++)
+        x[8*b +: 8] = mval[v][i*sb + b];
+      return x;
+    endfunction
+
+    function bit el_exact(int v, int i, int sb);
+      for (int b = 0; b < sb; b++)
+        if (munk[v][i*sb + b] || mamb[v][i*sb + b])
+          return 0;
+      return 1;
+    endfunction
+
+    function logic [63:0] width_mask(int sb);
+      return (sb == 8) ? 64'hFFFF_FFFF_FFFF_FFFF : ((64'd1 << (8 * sb)) - 1);
+    endfunction
+
+    function logic [63:0] sext(logic [63:0] x, int sb);
+      logic [63:0] m = width_mask(sb);
+      x &= m;
+      if (sb < 8 && x[8*sb - 1])
+        x |= ~m;
+      return x;
+    endfunction
+
+    function logic [63:0] alu(int func, int sb, logic [63:0] a, logic [63:0] b);
+      logic [63:0] m = width_mask(sb);
+      logic signed [63:0] sa, sbv;
+      logic [63:0] r;
+      int sh;
+      a &= m;
+      b &= m;
+      sa = sext(a, sb);
+      sbv = sext(b, sb);
+      sh = int'(b % (8 * sb));
+      case (func)
+        0:  r = a + b;
+        1:  r = a - b;
+        2:  r = a & b;
+        3:  r = a | b;
+        4:  r = a ^ b;
+        5:  r = (a < b) ? a : b;
+        6:  r = (sa < sbv) ? a : b;
+        7:  r = (a > b) ? a : b;
+        8:  r = (sa > sbv) ? a : b;
+        9:  r = (a == b) ? m : '0;
+        10: r = (a < b) ? m : '0;
+        11: r = (sa < sbv) ? m : '0;
+        12: r = a << sh;
+        13: r = a >> sh;
+        14: r = sa >>> sh;
+        default: r = b;
+      endcase
+      return r & m;
+    endfunction
+
+    function int el_state(int i, int eew, int vstart, int vl, int vm);
+      if (i < vstart)
+        return ST_PRE;
+      if (i >= vl)
+        return ST_TAIL;
+      if (vm)
+        return ST_BODY;
+      if (mask_eew != eew || mbit_unk[i])
+        return ST_MAYBE;
+      return mbit[i] ? ST_BODY : ST_INACTIVE;
+    endfunction
+
+    function void put_exact(int v, int i, int sb);
+      for (int b = 0; b < sb; b++) begin
+        mamb[v][i*sb + b] = 1'b0;
+        munk[v][i*sb + b] = !rok[i];
+        mval[v][i*sb + b] = rval[i][8*b +: 8];
+      end
+    endfunction
+
+    function void put_either(int v, int i, int sb);
+      for (int b = 0; b < sb; b++) begin
+        int idx = i*sb + b;
+        byte unsigned nb = rval[i][8*b +: 8];
+        if (!rok[i]) begin
+          munk[v][idx] = 1'b1;
+          mamb[v][idx] = 1'b0;
+        end else if (munk[v][idx]) begin
+        end else if (mamb[v][idx]) begin
+          if (nb != mval[v][idx] && nb != malt[v][idx]) begin
+            munk[v][idx] = 1'b1;
+            mamb[v][idx] = 1'b0;
+          end
+        end else if (nb != mval[v][idx]) begin
+          mamb[v][idx] = 1'b1;
+          malt[v][idx] = mval[v][idx];
+          mval[v][idx] = nb;
+        end
+      end
+    endfunction
+
+    // Write rval into register v under the body, tail, mask and prestart rules.
+    function void commit(int v, int eew, int vstart, int vl, int vm, int ta, int ma);
+      int sb = 1 << eew;
+      int rl = row_elems(eew);
+      writer[v] = acc[chk_idx];
+      for (int r = 0; r < 16; r++) begin
+        int st [64];
+        bit any_body = 1'b0;
+        bit any_maybe = 1'b0;
+        for (int q = 0; q < rl; q++) begin
+          st[q] = el_state(r*rl + q, eew, vstart, vl, vm);
+          if (st[q] == ST_BODY)
+            any_body = 1'b1;
+          if (st[q] == ST_MAYBE)
+            any_maybe = 1'b1;
+        end
+        if (!any_body && !any_maybe)
+          continue;
+        for (int q = 0; q < rl; q++) begin
+          int i = r*rl + q;
+          case (st[q])
+            ST_BODY:     put_exact(v, i, sb);
+            ST_TAIL:     if (ta) put_either(v, i, sb);
+            ST_INACTIVE: if (ma) put_either(v, i, sb);
+            ST_MAYBE:    put_either(v, i, sb);
+            default: ;
+          endcase
+        end
+      end
+    endfunction
+
+    // Compare one observed byte with the model and take it as the new state.
+    function bit observe(int v, int idx, byte unsigned got);
+      bit ok;
+      if (munk[v][idx])
+        ok = 1'b1;
+      else if (mamb[v][idx])
+        ok = (got == mval[v][idx]) || (got == malt[v][idx]);
+      else
+        ok = (got == mval[v][idx]);
+      if (!munk[v][idx])
+        bytes_checked++;
+      mval[v][idx] = got;
+      munk[v][idx] = 1'b0;
+      mamb[v][idx] = 1'b0;
+      return ok;
+    endfunction
+
+    function string byte_expect(int v, int idx);
+      if (munk[v][idx])
+        return "any";
+      if (mamb[v][idx])
+        return $sformatf("%02h or %02h", mval[v][idx], malt[v][idx]);
+      return $sformatf("%02h", mval[v][idx]);
+    endfunction
+
+    // Registers that an unfinished operation may have written.
+    function void forget_writes(vop op);
+      if (!op.legal)
+        return;
+      case (op.opcode)
+        OP_MOVE, OP_ALU_VV, OP_ALU_VX, OP_ROTATE, OP_SPLAT:
+          reg_unknown(op.vd);
+        OP_ZIP, OP_UNZIP:
+          for (int f = 0; f < op.nf; f++)
+            reg_unknown(op.vd + f);
+        OP_LOAD:
+          for (int f = 0; f < op.nf; f++) begin
+            reg_unknown(op.vd + f);
+            reg_unknown(op.vt + f);
+          end
+        OP_STORE:
+          for (int f = 0; f < op.nf; f++)
+            reg_unknown(op.vt + f);
+        OP_MSET:
+          for (int i = 0; i < 1024; i++)
+            mbit_unk[i] = 1'b1;
+        default: ;
+      endcase
+    endfunction
+
+    function void apply_lane_op(vop op);
+      int sb = 1 << op.eew;
+      int ne = elems(op.eew);
+      int rl = row_elems(op.eew);
+      logic [63:0] m = width_mask(sb);
+      for (int i = 0; i < ne; i++) begin
+        case (op.opcode)
+          OP_MOVE: begin
+            rval[i] = el_val(op.vs1, i, sb);
+            rok[i]  = el_exact(op.vs1, i, sb);
+          end
+          OP_SPLAT: begin
+            rval[i] = op.scalar & m;
+            rok[i]  = 1'b1;
+          end
+          OP_ROTATE: begin
+            int q = i % rl;
+            int p = (q - (op.amount % rl) + rl) % rl;
+            int src = i - q + p;
+            rval[i] = el_val(op.vs1, src, sb);
+            rok[i]  = el_exact(op.vs1, src, sb);
+          end
+          OP_ALU_VV: begin
+            rval[i] = alu(op.func, sb, el_val(op.vs1, i, sb), el_val(op.vs2, i, sb));
+            rok[i]  = el_exact(op.vs1, i, sb) && el_exact(op.vs2, i, sb);
+          end
+          default: begin
+            rval[i] = alu(op.func, sb, el_val(op.vs1, i, sb), op.scalar);
+            rok[i]  = el_exact(op.vs1, i, sb);
+          end
+        endcase
+      end
+      commit(op.vd, op.eew, op.vstart, op.vl, op.vm, op.ta, op.ma);
+    endfunction
+
+    function void apply_zip(vop op);
+      int sb = 1 << op.eew;
+      int ne = elems(op.eew);
+      for (int g = 0; g < op.nf; g++) begin
+        int body = op.vl * op.nf - g * ne;
+        for (int i = 0; i < ne; i++) begin
+          int n = g * ne + i;
+          rval[i] = el_val(op.vs1 + n % op.nf, n / op.nf, sb);
+          rok[i]  = el_exact(op.vs1 + n % op.nf, n / op.nf, sb);
+        end
+        commit(op.vd + g, op.eew, 0, body < 0 ? 0 : (body > ne ? ne : body), 1, op.ta, op.ma);
+      end
+    endfunction
+
+    function void apply_unzip(vop op);
+      int sb = 1 << op.eew;
+      int ne = elems(op.eew);
+      for (int f = 0; f < op.nf; f++) begin
+        for (int i = 0; i < ne; i++) begin
+          int n = i * op.nf + f;
+          rval[i] = el_val(op.vs1 + n / ne, n % ne, sb);
+          rok[i]  = el_exact(op.vs1 + n / ne, n % ne, sb);
+        end
+        commit(op.vd + f, op.eew, 0, op.vl, op.vm, op.ta, op.ma);
+      end
+    endfunction
+
+    // Load tails take whatever the scratch group held, so they are unknown.
+    function void apply_load(vop op);
+      int sb = 1 << op.eew;
+      int ne = elems(op.eew);
+      int received = op.send_beats * 32;
+      if (op.last_at != xfer_beats(op) - 1)
+        err_expected++;
+      for (int f = 0; f < op.nf; f++) begin
+        for (int i = 0; i < ne; i++) begin
+          int n = i * op.nf + f;
+          rval[i] = '0;
+          rok[i]  = (i < op.vl) && ((n + 1) * sb <= received);
+          if (rok[i])
+            for (int b = 0; b < sb; b++)
+              rval[i][8*b +: 8] = op.mem[n*sb + b];
+        end
+        commit(op.vd + f, op.eew, 0, op.vl, op.vm, op.ta, op.ma);
+      end
+      for (int f = 0; f < op.nf; f++)
+        reg_unknown(op.vt + f);
+    endfunction
+
+    function void apply_mset(vop op);
+      int sb = 1 << op.eew;
+      int ne = elems(op.eew);
+      mask_eew = op.eew;
+      for (int i = 0; i < 1024; i++) begin
+        if (i < ne && i >= op.vstart && i < op.vl && op.vm && el_exact(op.vs1, i, sb)) begin
+          mbit[i]     = (el_val(op.vs1, i, sb) != 0);
+          mbit_unk[i] = 1'b0;
+        end else
+          mbit_unk[i] = 1'b1;
+      end
+    endfunction
+
+    // CHECKER
+    function bit check_store(vop op);
+      int sb = 1 << op.eew;
+      int nbytes = op.vl * op.nf * sb;
+      int nb = xfer_beats(op);
+      int take = nb;
+      int bad = 0;
+      if (nb > 0) begin
+        int early = -1;
+        for (int k = 0; k < st_q.size() && k < nb; k++)
+          if (st_q[k].last && k < nb - 1) begin
+            early = k;
+            break;
+          end
+        if (early < 0 && st_q.size() < nb)
+          return 0;
+        if (early >= 0) begin
+          take = early + 1;
+          fail($sformatf("st_last on beat %0d of %0d: %s", early, nb, op.describe()));
+        end
+      end
+      for (int k = 0; k < take; k++) begin
+        beat_t bt = st_q.pop_front();
+        if (k == nb - 1 && !bt.last)
+          fail($sformatf("st_last missing on the last beat %0d: %s", k, op.describe()));
+        for (int j = 0; j < 32; j++) begin
+          int p = 32 * k + j;
+          byte unsigned got = bt.data[8*j +: 8];
+          if (p < nbytes) begin
+            int mi = p / sb;
+            int v = op.vs1 + mi % op.nf;
+            int idx = (mi / op.nf) * sb + p % sb;
+            string exp_s = byte_expect(v, idx);
+            if (!observe(v, idx, got)) begin
+              bad++;
+              if (bad <= 4)
+                fail($sformatf("store byte %0d (v%0d byte %0d) is %02h, expected %s: %s",
+                               p, v, idx, got, exp_s, op.describe()));
+              if (bad == 1 && writer[v] != null)
+                fail($sformatf("v%0d was last written by %s", v, writer[v].describe()));
+            end
+          end else if (got != 0) begin
+            bad++;
+            if (bad <= 4)
+              fail($sformatf("store padding byte %0d is %02h, expected 00: %s", p, got, op.describe()));
+          end
+        end
+      end
+      if (bad > 4)
+        fail($sformatf("%0d store bytes wrong in all: %s", bad, op.describe()));
+      for (int f = 0; f < op.nf; f++)
+        reg_unknown(op.vt + f);
+      return 1;
+    endfunction
+
+    function bit check_mvxs(vop op);
+      int sb = 1 << op.eew;
+      logic [63:0] got, exp_a, exp_b;
+      bit any_unk = 1'b0;
+      bit ok;
+      if (wb_q.size() == 0)
+        return 0;
+      got = wb_q.pop_front();
+      exp_a = '0;
+      exp_b = '0;
+      for (int b = 0; b < sb; b++) begin
+        exp_a[8*b +: 8] = mval[op.vs1][b];
+        exp_b[8*b +: 8] = mamb[op.vs1][b] ? malt[op.vs1][b] : mval[op.vs1][b];
+        if (munk[op.vs1][b])
+          any_unk = 1'b1;
+      end
+      if (any_unk)
+        ok = (got == sext(got, sb));
+      else
+        ok = (got == sext(exp_a, sb)) || (got == sext(exp_b, sb));
+      if (!ok)
+        fail($sformatf("scalar result %016h, expected %016h: %s", got, sext(exp_a, sb), op.describe()));
+      for (int b = 0; b < sb; b++)
+        void'(observe(op.vs1, b, got[8*b +: 8]));
+      return 1;
+    endfunction
+
+    // Apply accepted operations in issue order, waiting for the store beats or
+    // scalar result that each check needs.
+    function void checker_poll();
+      while (chk_idx < acc.size()) begin
+        vop op = acc[chk_idx];
+        if (!op.legal) begin
+          err_expected++;
+        end else begin
+          case (op.opcode)
+            OP_STORE:
+              if (!check_store(op))
+                return;
+            OP_MVXS:
+              if (!check_mvxs(op))
+                return;
+            OP_ZIP:   apply_zip(op);
+            OP_UNZIP: apply_unzip(op);
+            OP_LOAD:  apply_load(op);
+            OP_MSET:  apply_mset(op);
+            default:  apply_lane_op(op);
+          endcase
+        end
+        chk_idx++;
+      end
+    endfunction
+
+    // PORT MODELS
+    task engine_step();
+      bit reset_edge = (s_rst_n !== 1'b1);
+
+      // reset rules seen at the outputs
+      if (checks_on) begin
+        if ($isunknown({s_issue_ready, s_done_valid, s_wb_valid, s_ld_ready, s_st_valid}))
+          fail("unknown value on a core ready or valid output");
+        if (rst_hist[0] == 1'b0 &&
+            (s_issue_ready || s_done_valid || s_wb_valid || s_ld_ready || s_st_valid))
+          fail($sformatf("core outputs not low in the cycle after rst_n was sampled low (ready %b done %b wb %b ld_ready %b st_valid %b)",
+                         s_issue_ready, s_done_valid, s_wb_valid, s_ld_ready, s_st_valid));
+        if (rst_hist == 2'b01 && s_issue_ready !== 1'b1)
+          fail("issue_ready low in the first cycle after reset");
+      end
+
+      // completions count even at a reset edge: the writes have reached the banks
+      if (checks_on && s_done_valid === 1'b1) begin
+        assert (done_count < acc.size())
+          else fail($sformatf("issue_done with tag %0d but no operation outstanding", s_done_tag));
+        if (done_count < acc.size()) begin
+          assert (s_done_tag === acc[done_count].tag[4:0])
+            else fail($sformatf("issue_done tag %0d out of order, expected %0d for %s",
+                                s_done_tag, acc[done_count].tag, acc[done_count].describe()));
+          done_count++;
+        end
+      end
+
+      if (!reset_edge) begin
+        if (s_issue_valid && s_issue_ready === 1'b1) begin
+          vop op = cur_op;
+          cur_op = null;
+          idle_count = 0;
+          op.index = acc.size();
+          op.accept_edge = edge_n;
+          acc.push_back(op);
+          if (op.opcode == OP_LOAD && op.legal)
+            for (int k = 0; k < op.send_beats; k++) begin
+              beat_t bt;
+              for (int j = 0; j < 32; j++)
+                bt.data[8*j +: 8] = op.mem[32*k + j];
+              bt.last = (k == op.last_at);
+              ld_q.push_back(bt);
+            end
+        end
+        if (s_wb_valid === 1'b1 && s_wb_ready)
+          wb_q.push_back(s_wb_data);
+        if (s_ld_valid && s_ld_ready === 1'b1) begin
+          void'(ld_q.pop_front());
+          ld_on = 1'b0;
+          ld_beats_taken++;
+        end
+        if (s_st_valid === 1'b1 && s_st_ready) begin
+          beat_t bt;
+          bt.data = s_st_data;
+          bt.last = s_st_last;
+          st_q.push_back(bt);
+          st_beats_taken++;
+        end
+
+        // valid held, data stable
+        if (checks_on && rst_hist[0]) begin
+          if (p_st_valid && !p_st_ready) begin
+            assert (s_st_valid === 1'b1)
+              else fail("st_valid dropped before st_ready");
+            assert (s_st_valid !== 1'b1 || (s_st_data === p_st_data && s_st_last === p_st_last))
+              else fail("st_data or st_last changed while waiting for st_ready");
+          end
+          if (p_wb_valid && !p_wb_ready) begin
+            assert (s_wb_valid === 1'b1)
+              else fail("scalar_wb_valid dropped before scalar_wb_ready");
+            assert (s_wb_valid !== 1'b1 || s_wb_data === p_wb_data)
+              else fail("scalar_wb_data changed while waiting for scalar_wb_ready");
+          end
+        end
+      end else begin
+        if (cur_op != null && s_issue_valid && s_issue_ready === 1'b1)
+          void_issues++;
+        cur_op = null;
+        pend_q.delete();
+        ld_q.delete();
+        ld_on = 1'b0;
+        idle_count = 1000;
+      end
+
+      p_st_valid = s_st_valid;
+      p_st_ready = s_st_ready;
+      p_st_last  = s_st_last;
+      p_st_data  = s_st_data;
+      p_wb_valid = s_wb_valid;
+      p_wb_ready = s_wb_ready;
+      p_wb_data  = s_wb_data;
+      rst_hist = {rst_hist[0], s_rst_n === 1'b1};
+
+      // AXI reset rules, at fabric edges
+      if (edge_n % 2 == 0) begin
+        if (checks_on && axi_rst_prev &&
+            (s_awready || s_wready || s_bvalid || s_arready || s_rvalid))
+          fail("AXI outputs not low in the AXI cycle after axil_aresetn was sampled low");
+        if (checks_on && $isunknown({s_awready, s_wready, s_bvalid, s_arready, s_rvalid}))
+          fail("unknown value on an AXI ready or valid output");
+        axi_rst_prev = (s_aresetn !== 1'b1);
+      end
+
+      checker_poll();
+
+      // drive the next cycle
+      if (reset_edge) begin
+        issue_valid = 1'b0;
+        ld_valid = 1'b0;
+      end else begin
+        if (cur_op == null) begin
+          if (pend_q.size() > 0 && idle_count >= pend_q[0].delay) begin
+            cur_op = pend_q.pop_front();
+            issue_op = cur_op.word();
+            scalar_opnd = cur_op.scalar;
+            issue_valid = 1'b1;
+          end else begin
+            issue_valid = 1'b0;
+            issue_op = {rnd64(), rnd64()};
+            scalar_opnd = rnd64();
+            idle_count++;
+          end
+        end
+        if (!ld_on && ld_q.size() > 0 && !chance(ld_gap_pct)) begin
+          ld_data = ld_q[0].data;
+          ld_last = ld_q[0].last;
+          ld_valid = 1'b1;
+          ld_on = 1'b1;
+        end else if (!ld_on) begin
+          ld_valid = 1'b0;
+          ld_last = 1'b0;
+          ld_data = {4{rnd64()}};
+        end
+      end
+      st_ready = !chance(st_stall_pct);
+      scalar_wb_ready = !chance(wb_stall_pct);
+    endtask
+
+    // TEST THREAD TIMING
+    task step(int n = 1);
+      repeat (n) begin
+        @(posedge clk);
+        #(THREAD_SKEW);
+      end
+    endtask
+
+    task fabric_align();
+      if (edge_n % 2 != 0)
+        step();
+    endtask
+
+    task fabric_step(int n = 1);
+      repeat (n) begin
+        step();
+        if (edge_n % 2 != 0)
+          step();
+      end
+    endtask
+
+    // OFFERING OPERATIONS
+    task issue(vop op, int delay = 0);
+      while (pend_q.size() > 3)
+        step();
+      op.delay = delay;
+      op.tag = tag_seq % 32;
+      tag_seq++;
+      op.legal = op_legal(op);
+      if (op.opcode == OP_LOAD) begin
+        int nb = xfer_beats(op);
+        if (op.mem.size() < nb * 32) begin
+          int old = op.mem.size();
+          op.mem = new[nb * 32](op.mem);
+          for (int b = old; b < nb * 32; b++)
+            op.mem[b] = rnd64();
+        end
+        if (op.send_beats == 0 && op.last_at == 0) begin
+          op.send_beats = nb;
+          op.last_at = nb - 1;
+        end
+        if (!op.legal) begin
+          op.send_beats = 0;
+          op.last_at = -1;
+        end
+      end
+      pend_q.push_back(op);
+    endtask
+
+    task readback(int v, int scratch = -1, int vl_bytes = 1024);
+      int eew = urand(0, 3);
+      vop op;
+      if (scratch < 0)
+        scratch = (v == rb_scratch) ? (rb_scratch + 31) % 32 : rb_scratch;
+      op = op_store(eew, 1, v, scratch, (vl_bytes + (1 << eew) - 1) >> eew);
+      issue(op);
+    endtask
+
+    task readback_range(int lo, int hi, int scratch = -1);
+      for (int v = lo; v <= hi; v++)
+        readback(v, scratch);
+    endtask
+
+    task load_reg(int v, int scratch, int kind = 0);
+      vop op = op_load(urand(0, 3), 1, v, scratch, 0);
+      op.vl = elems(op.eew);
+      op.mem = new[1024];
+      for (int b = 0; b < 1024; b++)
+        op.mem[b] = data_byte(kind);
+      issue(op);
+    endtask
+
+    task load_regs(int lo, int hi, int scratch, int kind = 0);
+      for (int v = lo; v <= hi; v++)
+        load_reg(v, scratch, kind);
+    endtask
+
+    // Operand values that exercise carries, signs, compares and shifts.
+    function byte unsigned data_byte(int kind);
+      if (kind == 1)
+        case (urand(0, 9))
+          0: return 8'h00;
+          1: return 8'hFF;
+          2: return 8'h80;
+          3: return 8'h7F;
+          4: return 8'h01;
+          5: return 8'(urand(0, 70));
+          default: return rnd64();
+        endcase
+      return rnd64();
+    endfunction
+
+    function logic [63:0] special_scalar();
+      case (urand(0, 7))
+        0: return 64'h0;
+        1: return 64'hFFFF_FFFF_FFFF_FFFF;
+        2: return 64'h8000_0000_0000_0080;
+        3: return 64'h7FFF_FFFF_FFFF_FF7F;
+        4: return 64'(urand(0, 70));
+        default: return rnd64();
+      endcase
+    endfunction
+
+    // Register with elements zero or not, for MSET.
+    task load_mask_source(int v, int scratch, int eew, int density);
+      vop op = op_load(eew, 1, v, scratch, elems(eew));
+      int sb = 1 << eew;
+      op.mem = new[1024];
+      for (int i = 0; i < elems(eew); i++) begin
+        bit on = chance(density);
+        for (int b = 0; b < sb; b++)
+          op.mem[i*sb + b] = 8'h00;
+        if (on)
+          op.mem[i*sb + urand(0, sb - 1)] = 8'(urand(1, 255));
+      end
+      issue(op);
+    endtask
+
+    task mset(int eew, int vs1);
+      issue(new_op(OP_MSET, eew, 0, vs1, elems(eew)));
+    endtask
+
+    task drain(int limit = 60000);
+      longint start = edge_n;
+      while (pend_q.size() > 0 || cur_op != null || done_count < acc.size() ||
+             chk_idx < acc.size() || ld_q.size() > 0) begin
+        if (edge_n - start > limit) begin
+          if (done_count < acc.size())
+            fail($sformatf("drain timed out, %0d operations without done, oldest %s",
+                           acc.size() - done_count, acc[done_count].describe()));
+          else if (chk_idx < acc.size())
+            fail($sformatf("drain timed out waiting for the data of %s", acc[chk_idx].describe()));
+          else
+            fail($sformatf("drain timed out, %0d pending, %0d load beats untaken", pend_q.size(), ld_q.size()));
+          $display("BENCH FAIL");
+          $finish;
+        end
+        step();
+      end
+      step(4);
+      if (st_q.size() > 0)
+        fail($sformatf("%0d store beats left over with no store to take them", st_q.size()));
+      if (wb_q.size() > 0)
+        fail($sformatf("%0d scalar results left over", wb_q.size()));
+      st_q.delete();
+      wb_q.delete();
+    endtask
+
+    // AXI4-LITE MASTER
+    task axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                            output longint ar_edge, output bit aborted, input int rready_delay = -1);
+      int n = 0;
+      aborted = 1'b0;
+      data = '0;
+      resp = '0;
+      ar_edge = -1;
+      fabric_align();
+      axil_araddr = addr;
+      axil_arvalid = 1'b1;
+      forever begin
+        fabric_step();
+        if (s_aresetn !== 1'b1) begin
+          axil_arvalid = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (s_arvalid && s_arready === 1'b1)
+          break;
+        if (++n > 64) begin
+          fail($sformatf("AXI read of %03h: no arready", addr));
+          axil_arvalid = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+      end
+      ar_edge = edge_n;
+      axil_arvalid = 1'b0;
+      axil_araddr = 12'(rnd64());
+      if (rready_delay < 0)
+        rready_delay = urand(0, axi_ready_max);
+      n = 0;
+      forever begin
+        logic        held = s_rvalid === 1'b1 && !s_rready;
+        logic [33:0] held_val = {s_rresp, s_rdata};
+        axil_rready = (n >= rready_delay);
+        fabric_step();
+        if (s_aresetn !== 1'b1) begin
+          axil_rready = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (held && n > 0 && (s_rvalid !== 1'b1 || {s_rresp, s_rdata} !== held_val))
+          fail($sformatf("AXI read of %03h: rvalid dropped or rdata changed before rready", addr));
+        if (s_rvalid === 1'b1 && s_rready)
+          break;
+        if (++n > 64) begin
+          fail($sformatf("AXI read of %03h: no rvalid", addr));
+          axil_rready = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+      end
+      data = s_rdata;
+      resp = s_rresp;
+      axil_rready = 1'b0;
+    endtask
+
+    // order: 0 AW and W together, 1 AW first, 2 W first
+    task axi_write(input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+                             input int order, output logic [1:0] resp, output longint wr_edge,
+                             output bit aborted, input int lag = 2, input int bready_delay = -1);
+      longint aw_edge = -1, w_edge = -1;
+      int n = 0;
+      int wait_other = 0;
+      aborted = 1'b0;
+      resp = '0;
+      wr_edge = -1;
+      fabric_align();
+      axil_awaddr = addr;
+      axil_wdata = wdata;
+      axil_wstrb = strb;
+      axil_awvalid = (order != 2);
+      axil_wvalid = (order != 1);
+      forever begin
+        fabric_step();
+        if (s_aresetn !== 1'b1) begin
+          axil_awvalid = 1'b0;
+          axil_wvalid = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (s_bvalid === 1'b1)
+          fail($sformatf("AXI write of %03h: bvalid before both address and data were taken", addr));
+        if (s_awvalid && s_awready === 1'b1) begin
+          aw_edge = edge_n;
+          axil_awvalid = 1'b0;
+        end
+        if (s_wvalid && s_wready === 1'b1) begin
+          w_edge = edge_n;
+          axil_wvalid = 1'b0;
+        end
+        if (aw_edge >= 0 && w_edge >= 0)
+          break;
+        if (aw_edge >= 0 || w_edge >= 0)
+          wait_other++;
+        if (order == 1 && aw_edge >= 0 && wait_other >= lag)
+          axil_wvalid = (w_edge < 0);
+        if (order == 2 && w_edge >= 0 && wait_other >= lag)
+          axil_awvalid = (aw_edge < 0);
+        if (++n > 64) begin
+          fail($sformatf("AXI write of %03h: address or data not taken", addr));
+          axil_awvalid = 1'b0;
+          axil_wvalid = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+      end
+      wr_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+      axil_awaddr = 12'(rnd64());
+      axil_wdata = 32'(rnd64());
+      if (bready_delay < 0)
+        bready_delay = urand(0, axi_ready_max);
+      n = 0;
+      forever begin
+        logic       held = s_bvalid === 1'b1 && !s_bready;
+        logic [1:0] held_resp = s_bresp;
+        axil_bready = (n >= bready_delay);
+        fabric_step();
+        if (s_aresetn !== 1'b1) begin
+          axil_bready = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (held && n > 0 && (s_bvalid !== 1'b1 || s_bresp !== held_resp))
+          fail($sformatf("AXI write of %03h: bvalid dropped or bresp changed before bready", addr));
+        if (s_bvalid === 1'b1 && s_bready)
+          break;
+        if (++n > 64) begin
+          fail($sformatf("AXI write of %03h: no bvalid", addr));
+          axil_bready = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+      end
+      resp = s_bresp;
+      axil_bready = 1'b0;
+    endtask
+
+    task rd(input logic [11:0] addr, output logic [31:0] data);
+      logic [1:0] resp;
+      longint e;
+      bit ab;
+      axi_read(addr, data, resp, e, ab);
+      if (ab)
+        fail($sformatf("AXI read of %03h aborted", addr));
+      else if (resp !== OKAY)
+        fail($sformatf("AXI read of %03h returned response %b", addr, resp));
+    endtask
+
+    task wr(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+      logic [1:0] resp;
+      longint e;
+      bit ab;
+      axi_write(addr, data, strb, urand(0, 2), resp, e, ab);
+      if (ab)
+        fail($sformatf("AXI write of %03h aborted", addr));
+      else if (resp !== OKAY)
+        fail($sformatf("AXI write of %03h returned response %b", addr, resp));
+    endtask
+
+    task expect_reg(input logic [11:0] addr, input logic [31:0] value, input string what);
+      logic [31:0] d;
+      rd(addr, d);
+      if (d !== value)
+        fail($sformatf("%s: register %03h reads %h, expected %h", what, addr, d, value));
+    endtask
+
+    task clear_counters();
+      drain();
+      wr(A_CLEAR, 32'h1);
+      err_expected = 0;
+      ops_base = done_count;
+    endtask
+
+    // RESETS
+    task core_reset_fixup();
+      checker_poll();
+      if (chk_idx < done_count)
+        fail($sformatf("at reset %s had completed without its data", acc[chk_idx].describe()));
+      for (int k = done_count; k < acc.size(); k++)
+        forget_writes(acc[k]);
+      st_q.delete();
+      wb_q.delete();
+      ld_q.delete();
+      done_count = acc.size();
+      chk_idx = acc.size();
+      err_expected = 0;
+      ops_base = done_count;
+    endtask
+
+    // Returns just after the first edge with rst_n high again.
+    task core_reset(int cycles = 2);
+      rst_n = 1'b0;
+      step(2);
+      core_reset_fixup();
+      if (cycles > 2)
+        step(cycles - 2);
+      rst_n = 1'b1;
+      step();
+    endtask
+
+    // Returns just after the first fabric edge with axil_aresetn high again.
+    task axi_reset(int axi_cycles = 2);
+      fabric_align();
+      axil_aresetn = 1'b0;
+      fabric_step(axi_cycles);
+      axil_aresetn = 1'b1;
+      fabric_step();
+    endtask
+
+    task power_on();
+      model_unknown_all();
+      rst_n = 1'b0;
+      axil_aresetn = 1'b0;
+      step(8);
+      checks_on = 1'b1;
+      fabric_align();
+      rst_n = 1'b1;
+      axil_aresetn = 1'b1;
+      step(2);
+    endtask
+
+    // An operation offered in the first cycle after reset must be taken at the next edge.
+    task issue_first(vop op);
+      longint offered = edge_n;
+      issue(op);
+      step(2);
+      if (op.accept_edge != offered + 1)
+        fail($sformatf("operation offered in the first cycle after reset not taken at once: %s", op.describe()));
+    endtask
+
+    // COUNTER CHECKS
+    task final_checks();
+      logic [31:0] d;
+      drain();
+      rd(A_BANK_STALLS, d);
+      if (d != 0)
+        fail($sformatf("BANK_STALLS is %0d", d));
+      rd(A_ERRORS, d);
+      if (d != err_expected)
+        fail($sformatf("ERRORS is %0d, expected %0d", d, err_expected));
+      if (ops_track) begin
+        rd(A_OPS, d);
+        if (d != done_count - ops_base)
+          fail($sformatf("OPS is %0d, expected %0d", d, done_count - ops_base));
+      end
+    endtask
+
+    task latency_checks(output logic [31:0] rot, output logic [31:0] chain);
+      rd(A_ROT_LAT, rot);
+      rd(A_CHAIN_LAT, chain);
+      if (rot > 4)
+        fail($sformatf("ROT_LAT is %0d, over the bound of 4", rot));
+      if (rot == 0)
+        fail("ROT_LAT is 0 after shifter passes");
+      if (chain > 6)
+        fail($sformatf("CHAIN_LAT is %0d, over the bound of 6", chain));
+      if (chain == 0)
+        fail("CHAIN_LAT is 0 after chained operations");
+    endtask
+
+    // CHAINED PAIRS
+    task chain_store_pair(int eew, int src, int dst);
+      vop st = op_store(urand(0, 3), 1, dst, 31, 0);
+      st.vl = elems(st.eew);
+      issue(new_op(OP_MOVE, eew, dst, src, elems(eew)));
+      issue(st);
+    endtask
+
+    task chain_row_pair(int eew, int src, int mid, int dst);
+      issue(new_op(OP_MOVE, eew, mid, src, row_elems(eew)));
+      issue(new_op(OP_MOVE, eew, dst, mid, row_elems(eew)));
+    endtask
+
+    // TEST: SUSTAINED WORKLOAD
+    task test_workload();
+      int cfg_nf [10] = '{2, 3, 4, 5, 6, 7, 8, 8, 2, 4};
+      int cfg_eew[10] = '{0, 1, 2, 3, 0, 1, 2, 3, 3, 0};
+      logic [31:0] beats, busy, bytes, stalls, rot, chain;
+
+      ld_gap_pct = 5;
+      st_stall_pct = 5;
+      rb_scratch = 31;
+      clear_counters();
+
+      for (int c = 0; c < 10; c++) begin
+        int nf = cfg_nf[c];
+        int eew = cfg_eew[c];
+        int ne = elems(eew);
+        int strips = (nf <= 4) ? 3 : 2;
+        for (int s = 0; s < strips; s++) begin
+          int vl = (s < strips - 1) ? ne : urand(1, ne - 1);
+          issue(op_load(eew, nf, 0, 8, vl));
+          if (s < strips - 1) begin
+            issue(op_store(eew, nf, 0, 8, vl));
+            if (s == 0 && (c == 3 || c == 7)) begin
+              chain_store_pair(eew, 0, 16);
+              chain_row_pair(eew, 1, 17, 18);
+            end
+          end else begin
+            issue(op_group(OP_ZIP, eew, nf, 16, 0, vl));
+            issue(op_group(OP_UNZIP, eew, nf, 24, 16, vl));
+            issue(op_store(eew, nf, 24, 8, vl));
+          end
+        end
+      end
+      drain(120000);
+
+      rd(A_SHF_BEATS, beats);
+      rd(A_SHF_BUSY, busy);
+      rd(A_SHF_BYTES, bytes);
+      rd(A_BANK_STALLS, stalls);
+      latency_checks(rot, chain);
+      if (busy == 0) begin
+        fail("SHF_BUSY is 0 after the workload");
+        busy = 1;
+      end
+      $display("FIGURE shifter_bits_per_cycle %0d", 64'(512) * beats / busy);
+      $display("FIGURE bank_stalls %0d", stalls);
+      $display("FIGURE rotate_latency %0d", rot);
+      $display("FIGURE chain_latency %0d", chain);
+      $display("FIGURE shifter_useful_bits_per_cycle %0d", 64'(8) * bytes / busy);
+      if (64'(512) * beats / busy < 512)
+        fail($sformatf("shifter moved %0d bits per cycle, under 512", 64'(512) * beats / busy));
+      if (stalls != 0)
+        fail($sformatf("BANK_STALLS is %0d in the workload", stalls));
+      final_checks();
+    endtask
+
+    // TEST: ROWS
+    task rows_pattern(vop op, int v);
+      op.mem = new[1024];
+      for (int w = 0; w < 128; w++) begin
+        logic [63:0] x = {8'(v), 8'(w), 48'(rnd64())};
+        for (int b = 0; b < 8; b++)
+          op.mem[8*w + b] = x[8*b +: 8];
+      end
+    endtask
+
+    task test_rows();
+      vop op;
+
+      // every register but v0, with v0 as scratch
+      for (int v = 1; v < 32; v++) begin
+        op = op_load(urand(0, 3), 1, v, 0, 0);
+        op.vl = elems(op.eew);
+        rows_pattern(op, v);
+        issue(op);
+      end
+      readback_range(1, 31, 0);
+
+      // moves within and between rows
+      issue(new_op(OP_MOVE, 0, 3, 1, 1024));
+      readback(3, 0);
+      for (int eew = 0; eew < 4; eew++) begin
+        int rl = row_elems(eew);
+        op = new_op(OP_MOVE, eew, 3, 2, rl);
+        op.ta = 0;
+        issue(op);
+        readback(3, 0);
+        op = new_op(OP_MOVE, eew, 3, 4, 2 * rl);
+        op.vstart = rl;
+        op.ta = urand(0, 1);
+        issue(op);
+        readback(3, 0);
+      end
+      for (int r = 0; r < 16; r++) begin
+        op = new_op(OP_MOVE, r % 4, 5, 6 + r % 3, 0);
+        op.vstart = r * row_elems(op.eew);
+        op.vl = op.vstart + row_elems(op.eew);
+        op.ta = 0;
+        issue(op);
+        if (r % 4 == 3)
+          readback(5, 0);
+      end
+      readback(6, 0);
+
+      // v0 last, with v1 as scratch, then everything again
+      op = op_load(urand(0, 3), 1, 0, 1, 0);
+      op.vl = elems(op.eew);
+      rows_pattern(op, 0);
+      issue(op);
+      readback(0, 1);
+      readback_range(2, 31, 1);
+      final_checks();
+    endtask
+
+    // TEST: CHAINING
+    task test_chain();
+      logic [31:0] rot, chain;
+      vop op;
+      int producers [5] = '{OP_ROTATE, OP_ALU_VX, OP_ALU_VV, OP_SPLAT, OP_MOVE};
+
+      rb_scratch = 31;
+      load_regs(1, 4, 31);
+      load_regs(13, 24, 31);
+      clear_counters();
+
+      // store behind a move
+      chain_store_pair(0, 1, 5);
+      drain();
+      rd(A_CHAIN_LAT, chain);
+      note($sformatf("CHAIN_LAT after a store chained behind a move: %0d", chain));
+      if (chain == 0 || chain > 6)
+        fail($sformatf("CHAIN_LAT is %0d after a store chained behind a move", chain));
+
+      // scalar move behind a move
+      for (int eew = 0; eew < 4; eew++) begin
+        issue(new_op(OP_MOVE, eew, 6, 1 + eew, elems(eew)));
+        issue(new_op(OP_MVXS, eew, 0, 6, elems(eew)));
+      end
+
+      // one-row dependent lane operations
+      for (int eew = 0; eew < 4; eew++) begin
+        int rl = row_elems(eew);
+        chain_row_pair(eew, 2, 7, 8);
+        op = op_alu(1, 0, eew, 9, 8, 0, rl);
+        op.scalar = rnd64();
+        issue(op);
+        issue(op_alu(0, 4, eew, 10, 9, 8, rl));
+        readback_range(7, 10);
+      end
+      drain();
+      rd(A_CHAIN_LAT, chain);
+      note($sformatf("CHAIN_LAT after dependent one-row moves: %0d", chain));
+
+      // every chaining producer, and consumers that cover fewer rows
+      for (int p = 0; p < 5; p++) begin
+        int eew = urand(0, 3);
+        op = new_op(producers[p], eew, 11, 3, elems(eew));
+        op.vs2 = 4;
+        op.func = urand(0, 15);
+        op.amount = urand(0, 63);
+        op.scalar = rnd64();
+        issue(op);
+        op = op_store(eew, 1, 11, 31, urand(1, elems(eew)));
+        issue(op);
+        op = new_op(producers[p], eew, 12, 4, elems(eew));
+        op.vs2 = 1;
+        op.func = urand(0, 15);
+        op.amount = urand(0, 63);
+        op.scalar = rnd64();
+        issue(op);
+        issue(new_op(OP_MVXS, urand(0, 3), 0, 12, 1));
+      end
+
+      // dependents that must not chain: masked, late start, partial producer
+      load_mask_source(13, 31, 1, 50);
+      mset(1, 13);
+      op = new_op(OP_MOVE, 1, 14, 20, 512);
+      op.vm = 0;
+      op.ma = 0;
+      issue(op);
+      issue(op_store(1, 1, 14, 31, 512));
+      op = new_op(OP_MOVE, 2, 15, 21, 256);
+      op.vstart = 37;
+      op.ta = 0;
+      issue(op);
+      issue(op_store(2, 1, 15, 31, 256));
+      issue(new_op(OP_MOVE, 3, 16, 22, 40));
+      issue(op_store(3, 1, 16, 31, 128));
+      issue(new_op(OP_MOVE, 0, 17, 23, 700));
+      issue(new_op(OP_MVXS, 0, 0, 17, 1));
+
+      drain();
+      latency_checks(rot, chain);
+      note($sformatf("ROT_LAT %0d CHAIN_LAT %0d", rot, chain));
+      readback_range(1, 24);
+      final_checks();
+    endtask
+
+    // TEST: ELEMENT-WISE ALU
+    task test_alu();
+      vop op;
+
+      rb_scratch = 31;
+      load_regs(1, 4, 31, 1);
+      load_regs(10, 17, 31);
+      for (int eew = 0; eew < 4; eew++) begin
+        int ne = elems(eew);
+        int rl = row_elems(eew);
+        load_mask_source(5, 31, eew, 50);
+        mset(eew, 5);
+        for (int func = 0; func < 16; func++)
+          for (int vx = 0; vx < 2; vx++) begin
+            int vd = 10 + urand(0, 7);
+            op = op_alu(vx, func, eew, vd, urand(1, 4), urand(1, 4), 0);
+            if (chance(10))
+              op.vs1 = vd;
+            op.scalar = special_scalar();
+            op.vm = (func + vx + eew) % 2;
+            op.ta = urand(0, 1);
+            op.ma = urand(0, 1);
+            if (chance(12)) begin
+              op.vl = ne;
+            end else begin
+              op.vstart = chance(35) ? urand(1, 2 * rl) : 0;
+              op.vl = op.vstart + urand(1, 3 * rl);
+            end
+            issue(op, urand(0, 2));
+            readback(vd, 31, (op.vl >= ne - rl) ? 1024 : ((op.vl - 1) / rl + 2) * 64);
+          end
+      end
+      readback_range(1, 4);
+      readback_range(10, 17);
+      final_checks();
+    endtask
+
+    // TEST: MASKED AND UNDISTURBED
+    task test_masked();
+      int load_nf [3] = '{2, 3, 8};
+      vop op;
+
+      rb_scratch = 31;
+      load_regs(0, 30, 31);
+
+      // masked and undisturbed segmented loads
+      for (int k = 0; k < 6; k++) begin
+        int nf = load_nf[k % 3];
+        int eew = (k < 3) ? 2 : urand(0, 3);
+        int ne = elems(eew);
+        if (k == 0) begin
+          op = op_load(eew, 1, 29, 31, ne);
+          op.mem = new[1024];
+          for (int i = 0; i < ne; i++)
+            for (int b = 0; b < 4; b++)
+              op.mem[4*i + b] = (i % 2 == 0 && b == 0) ? 8'h01 : 8'h00;
+          issue(op);
+        end else
+          load_mask_source(29, 31, eew, 50);
+        mset(eew, 29);
+        op = op_load(eew, nf, 0, 16, urand(1, 2 * row_elems(eew)));
+        op.vm = 0;
+        op.ma = k % 2;
+        op.ta = 0;
+        issue(op);
+        readback_range(0, nf - 1);
+        load_regs(16, 16 + nf - 1, 31);
+        op = op_load(eew, nf, 8, 16, urand(1, 3 * row_elems(eew)));
+        op.ta = 0;
+        issue(op);
+        readback_range(8, 8 + nf - 1);
+        load_regs(16, 16 + nf - 1, 31);
+      end
+
+      // masked unzip with exactly one element off
+      for (int k = 0; k < 3; k++) begin
+        int nf = 2 + k;
+        int eew = urand(0, 3);
+        int ne = elems(eew);
+        int vl = urand(row_elems(eew), 2 * row_elems(eew));
+        int off = urand(0, vl - 1);
+        op = op_load(eew, 1, 29, 31, ne);
+        op.mem = new[1024];
+        for (int i = 0; i < ne; i++)
+          for (int b = 0; b < (1 << eew); b++)
+            op.mem[i * (1 << eew) + b] = (b == 0 && i != off) ? 8'h5A : 8'h00;
+        issue(op);
+        mset(eew, 29);
+        op = op_group(OP_UNZIP, eew, nf, 0, 10, vl);
+        op.vm = 0;
+        op.ma = 0;
+        op.ta = urand(0, 1);
+        issue(op);
+        readback_range(0, nf - 1);
+      end
+
+      // undisturbed tails on unzip and zip
+      for (int k = 0; k < 4; k++) begin
+        int nf = urand(2, 4);
+        int eew = urand(0, 3);
+        op = op_group(OP_UNZIP, eew, nf, 0, 10, urand(1, 2 * row_elems(eew)));
+        op.ta = 0;
+        issue(op);
+        readback_range(0, nf - 1);
+        op = op_group(OP_ZIP, eew, nf, 20, 10, urand(1, 2 * row_elems(eew)));
+        op.ta = 0;
+        issue(op);
+        readback_range(20, 20 + nf - 1);
+      end
+
+      // vl = 0 changes nothing
+      load_regs(0, 3, 31);
+      load_regs(20, 23, 31);
+      issue(new_op(OP_MOVE, 0, 0, 10, 0));
+      issue(op_alu(0, 0, 1, 1, 10, 11, 0));
+      issue(new_op(OP_SPLAT, 2, 2, 0, 0));
+      issue(op_group(OP_ZIP, 3, 2, 20, 12, 0));
+      issue(op_group(OP_UNZIP, 0, 2, 22, 12, 0));
+      issue(op_load(1, 2, 0, 24, 0));
+      issue(op_store(2, 3, 10, 24, 0));
+      readback_range(0, 3);
+      readback_range(20, 23);
+
+      // late starts on element-wise operations
+      load_mask_source(29, 31, 1, 60);
+      mset(1, 29);
+      for (int k = 0; k < 12; k++) begin
+        int opc = (k % 5 == 0) ? OP_MOVE : (k % 5 == 1) ? OP_ALU_VX : (k % 5 == 2) ? OP_ALU_VV :
+                  (k % 5 == 3) ? OP_ROTATE : OP_SPLAT;
+        int eew = (k < 6) ? 1 : urand(0, 3);
+        int rl = row_elems(eew);
+        op = new_op(opc, eew, urand(0, 3), 10 + k % 4, 0);
+        op.vs2 = 14;
+        op.func = urand(0, 15);
+        op.amount = urand(0, 63);
+        op.scalar = rnd64();
+        op.vstart = urand(1, 3 * rl);
+        op.vl = (k == 11) ? op.vstart : op.vstart + urand(1, 3 * rl);
+        op.vm = (k < 6) ? k % 2 : 1;
+        op.ta = urand(0, 1);
+        op.ma = urand(0, 1);
+        issue(op);
+        readback(op.vd);
+      end
+      final_checks();
+    endtask
+
+    // TEST: ISSUE GAPS
+    task test_gaps();
+      vop op;
+
+      rb_scratch = 31;
+      load_regs(1, 8, 31);
+      for (int gap = 0; gap < 10; gap++) begin
+        int eew = gap % 4;
+        int ne = elems(eew);
+
+        // a 13-row move behind another
+        op = new_op(OP_MOVE, 3, 10, 1, 100);
+        issue(op, gap);
+        issue(new_op(OP_MOVE, 3, 11, 2, 100), gap);
+
+        // strip-mined moves with a short last pass
+        issue(new_op(OP_MOVE, eew, 12, 3, ne), gap);
+        issue(new_op(OP_MOVE, eew, 13, 4, ne), gap);
+        issue(new_op(OP_MOVE, eew, 14, 5, urand(1, ne - 1)), gap);
+
+        // other one-read passes and gathers
+        op = new_op(OP_ROTATE, eew, 15, 6, urand(1, ne));
+        op.amount = urand(0, 63);
+        issue(op, gap);
+        op = new_op(OP_SPLAT, eew, 16, 0, urand(1, ne));
+        op.scalar = rnd64();
+        issue(op, gap);
+        op = op_alu(1, urand(0, 15), eew, 17, 7, 0, urand(1, ne));
+        op.scalar = rnd64();
+        issue(op, gap);
+        issue(op_group(OP_ZIP, eew, 2, 18, 1, urand(1, 2 * row_elems(eew))), gap);
+        issue(op_group(OP_UNZIP, eew, 3, 20, 3, urand(1, 2 * row_elems(eew))), gap);
+        issue(op_group(OP_UNZIP, eew, 4, 24, 4, urand(1, row_elems(eew))), gap);
+        issue(new_op(OP_MOVE, eew, 28, 8, urand(1, row_elems(eew))), gap);
+        issue(new_op(OP_MOVE, eew, 29, 7, urand(1, row_elems(eew))), gap);
+
+        readback_range(10, 29);
+      end
+      final_checks();
+    endtask
+
+    // TEST: SEGMENTED STORES
+    task test_store();
+      rb_scratch = 31;
+      st_stall_pct = 35;
+      load_regs(0, 7, 31);
+      for (int nf = 2; nf <= 8; nf++)
+        for (int eew = 0; eew < 4; eew++) begin
+          int s = urand(0, 8 - nf);
+          int t = urand(16, 32 - nf);
+          int vl = ((nf + eew) % 4 == 0) ? elems(eew) : urand(1, 3 * row_elems(eew));
+          issue(op_store(eew, nf, s, t, vl), urand(0, 3));
+        end
+      readback_range(0, 7);
+      final_checks();
+    endtask
+
+    // TEST: CORE RESET
+    task random_traffic(int n);
+      for (int k = 0; k < n; k++) begin
+        int eew = urand(0, 3);
+        vop op;
+        case (urand(0, 4))
+          0: op = new_op(OP_MOVE, eew, urand(10, 15), urand(1, 8), urand(1, elems(eew)));
+          1: begin
+            op = new_op(OP_SPLAT, eew, urand(10, 15), 0, urand(1, elems(eew)));
+            op.scalar = rnd64();
+          end
+          2: op = op_group(OP_UNZIP, eew, 2, urand(10, 14), urand(1, 7), urand(1, 2 * row_elems(eew)));
+          3: begin
+            op = op_alu(urand(0, 1), urand(0, 15), eew, urand(10, 15), urand(1, 8), urand(1, 8), urand(1, elems(eew)));
+            op.scalar = rnd64();
+          end
+          default: op = op_store(eew, 1, urand(1, 15), 31, urand(1, elems(eew)));
+        endcase
+        issue(op, urand(0, 3));
+      end
+    endtask
+
+    task check_after_core_reset(bit first = 1'b1);
+      vop op = new_op(OP_SPLAT, urand(0, 3), 9, 0, 0);
+      op.vl = elems(op.eew);
+      op.scalar = rnd64();
+      if (first)
+        issue_first(op);
+      else
+        issue(op);
+      readback(9);
+
+      // the mask buffers survive the reset
+      op = new_op(OP_MOVE, 2, 9, 2, 256);
+      op.vm = 0;
+      op.ma = 0;
+      issue(op);
+      readback(9);
+      readback_range(1, 8);
+      readback_range(16, 30);
+    endtask
+
+    task test_reset_core();
+      logic [31:0] d;
+      logic [1:0] resp;
+      longint e;
+      bit ab;
+      vop op;
+
+      rb_scratch = 31;
+      load_regs(1, 30, 31);
+      load_mask_source(0, 31, 2, 50);
+      mset(2, 0);
+      drain();
+
+      for (int round = 0; round < 3; round++) begin
+        // mid-issue
+        random_traffic(urand(2, 6));
+        for (int k = 0; k < 6; k++) begin
+          op = new_op(OP_SPLAT, urand(0, 3), 20 + k, 0, 0);
+          op.vl = elems(op.eew);
+          op.scalar = rnd64();
+          issue(op);
+        end
+        // the reset edge meets an offered operation while issue_ready is high
+        begin
+          int n = urand(0, 12);
+          while (n > -200 && (n > 0 || issue_ready !== 1'b1 || (cur_op == null && pend_q.size() == 0))) begin
+            step();
+            n--;
+          end
+        end
+        core_reset();
+        check_after_core_reset();
+        drain();
+
+        // mid-load
+        random_traffic(urand(1, 4));
+        ld_gap_pct = 40;
+        op = op_load(urand(0, 3), 4, 16, 24, 0);
+        op.vl = elems(op.eew);
+        issue(op);
+        begin
+          longint target = ld_beats_taken + urand(3, 60);
+          longint t0 = edge_n;
+          while (ld_beats_taken < target && edge_n - t0 < 4000)
+            step();
+        end
+        core_reset();
+        ld_gap_pct = 20;
+        op = op_load(urand(0, 3), 2, 16, 24, 0);
+        op.vl = elems(op.eew);
+        issue_first(op);
+        readback_range(16, 17);
+        check_after_core_reset(1'b0);
+        drain();
+
+        // mid-store
+        random_traffic(urand(1, 4));
+        st_stall_pct = 50;
+        op = op_store(urand(0, 3), 2, 1, 24, 0);
+        op.vl = elems(op.eew);
+        issue(op);
+        begin
+          longint target = st_beats_taken + urand(2, 50);
+          longint t0 = edge_n;
+          while (st_beats_taken < target && edge_n - t0 < 4000)
+            step();
+        end
+        core_reset();
+        st_stall_pct = 20;
+        op = op_store(urand(0, 3), 2, 3, 24, 0);
+        op.vl = elems(op.eew);
+        issue_first(op);
+        check_after_core_reset(1'b0);
+        drain();
+
+        // mid-AXI transfer
+        random_traffic(urand(1, 4));
+        fork
+          begin
+            axi_read(A_SCRATCH, d, resp, e, ab, 4);
+            if (ab || resp !== OKAY)
+              fail("AXI read across a core reset did not complete");
+          end
+          begin
+            logic [1:0] wresp;
+            axi_write(A_SCRATCH, 32'hC0DE_0000 + round, 4'hF, 1, wresp, e, ab, 3, 3);
+            if (ab || wresp !== OKAY)
+              fail("AXI write across a core reset did not complete");
+          end
+          begin
+            step(urand(1, 6));
+            core_reset();
+          end
+        join
+        expect_reg(A_SCRATCH, 32'hC0DE_0000 + round, "SCRATCH after a core reset");
+        check_after_core_reset();
+        drain();
+      end
+
+      // counters read 0 and STATUS shows the reset while it lasts
+      random_traffic(4);
+      drain();
+      fork
+        core_reset(60);
+        begin
+          step(4);
+          expect_reg(A_CYCLES, 32'h0, "CYCLES in core reset");
+          expect_reg(A_OPS, 32'h0, "OPS in core reset");
+          expect_reg(A_SHF_BEATS, 32'h0, "SHF_BEATS in core reset");
+          rd(A_STATUS, d);
+          if (d[1] !== 1'b1)
+            fail($sformatf("STATUS is %h during a core reset, bit 1 clear", d));
+        end
+      join
+      rd(A_STATUS, d);
+      if (d[1] !== 1'b0)
+        fail($sformatf("STATUS is %h after the core reset, bit 1 set", d));
+      check_after_core_reset();
+      drain();
+
+      // both domains together
+      random_traffic(4);
+      wr(A_SCRATCH, 32'h1234_5678);
+      wr(A_CTRL, 32'h0);
+      fabric_align();
+      axil_aresetn = 1'b0;
+      rst_n = 1'b0;
+      step(2);
+      core_reset_fixup();
+      step(2);
+      axil_aresetn = 1'b1;
+      rst_n = 1'b1;
+      step();
+      op = new_op(OP_MOVE, 0, 9, 1, 1024);
+      issue_first(op);
+      step();
+      expect_reg(A_SCRATCH, 32'h0, "SCRATCH after both resets");
+      rd(A_CTRL, d);
+      if (d[0] !== 1'b1)
+        fail($sformatf("CTRL is %h after both resets", d));
+      readback(9);
+      readback_range(1, 8);
+      note($sformatf("%0d operations were offered at a reset edge", void_issues));
+      final_checks();
+    endtask
+
+    // TEST: AXI RESET
+    task background_traffic();
+      while (!traffic_stop) begin
+        random_traffic(3);
+        readback(urand(10, 15));
+        step(urand(0, 20));
+      end
+    endtask
+
+    task test_reset_axi();
+      logic [31:0] d;
+      logic [1:0] resp;
+      longint e;
+      bit ab;
+
+      rb_scratch = 31;
+      load_regs(1, 15, 31);
+      drain();
+      traffic_stop = 1'b0;
+      fork
+        background_traffic();
+        begin
+          // a counter read cut in each of its AXI cycles
+          for (int p = 0; p < 6; p++) begin
+            wr(A_SCRATCH, 32'hA5A5_0000 + p);
+            wr(A_CTRL, 32'h0);
+            fork
+              begin
+                axi_read(A_CYCLES, d, resp, e, ab, 3);
+                if (!ab && p < 5)
+                  fail($sformatf("AXI read survived an AXI reset at its cycle %0d", p));
+              end
+              begin
+                fabric_align();
+                fabric_step(p);
+                axi_reset();
+              end
+            join
+            fabric_align();
+            axi_read(A_SCRATCH, d, resp, e, ab);
+            if (ab || resp !== OKAY || d !== 32'h0)
+              fail($sformatf("first read after an AXI reset at read cycle %0d: %h resp %b", p, d, resp));
+            expect_reg(A_CTRL, 32'h1, "CTRL after an AXI reset");
+          end
+
+          // a write cut in each of its AXI cycles
+          for (int p = 0; p < 8; p++) begin
+            wr(A_SCRATCH, 32'h5A5A_0000 + p);
+            wr(A_CTRL, 32'h0);
+            fork
+              begin
+                logic [1:0] wresp;
+                axi_write(A_SCRATCH, 32'h0BAD_0000 + p, 4'hF, 1, wresp, e, ab, 2, 3);
+                if (!ab && p < 6)
+                  fail($sformatf("AXI write survived an AXI reset at its cycle %0d", p));
+              end
+              begin
+                fabric_align();
+                fabric_step(p);
+                axi_reset();
+              end
+            join
+            fabric_align();
+            begin
+              logic [1:0] wresp;
+              axi_write(A_SCRATCH, 32'h600D_0000 + p, 4'hF, 0, wresp, e, ab);
+              if (ab || wresp !== OKAY)
+                fail($sformatf("first write after an AXI reset at write cycle %0d failed", p));
+            end
+            expect_reg(A_SCRATCH, 32'h600D_0000 + p, "SCRATCH written first after an AXI reset");
+            expect_reg(A_CTRL, 32'h1, "CTRL after an AXI reset");
+          end
+          traffic_stop = 1'b1;
+        end
+      join
+      readback_range(1, 15);
+      ops_track = 1'b0;
+      final_checks();
+    endtask
+
+    // TEST: AXI4-LITE SLAVE
+    task test_axi();
+      logic [31:0] d, d2, scratch;
+      logic [1:0] resp;
+      longint e, e2, we;
+      bit ab;
+      logic [11:0] ro [13] = '{A_ID, A_STATUS, A_CYCLES, A_OPS, A_SHF_BEATS, A_SHF_BUSY, A_SHF_BYTES,
+                               A_BANK_STALLS, A_ROT_LAT, A_CHAIN_LAT, A_ERRORS, A_ID, A_STATUS};
+      logic [11:0] unmapped [6] = '{12'h038, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+
+      phase_check = 1'b1;
+      rb_scratch = 31;
+
+      // reset values
+      expect_reg(A_ID, 32'h5650_5531, "ID");
+      rd(A_CTRL, d);
+      if (d[0] !== 1'b1)
+        fail($sformatf("CTRL resets to %h", d));
+      rd(A_STATUS, d);
+      if (d[1:0] !== 2'b00)
+        fail($sformatf("STATUS is %h when idle", d));
+      expect_reg(A_SCRATCH, 32'h0, "SCRATCH reset value");
+      expect_reg(A_BANK_STALLS, 32'h0, "BANK_STALLS after reset");
+      expect_reg(A_ERRORS, 32'h0, "ERRORS after reset");
+      expect_reg(A_OPS, 32'h0, "OPS after reset");
+      axi_read(A_CLEAR, d, resp, e, ab);
+      if (ab || resp !== OKAY)
+        fail($sformatf("read of CLEAR returned %b", resp));
+
+      // read-only and unmapped addresses
+      for (int k = 0; k < 11; k++) begin
+        axi_read(ro[k], d, resp, e, ab);
+        axi_write(ro[k], ~d, 4'hF, urand(0, 2), resp, we, ab);
+        if (ab || resp !== SLVERR)
+          fail($sformatf("write to read-only %03h returned %b", ro[k], resp));
+      end
+      expect_reg(A_ID, 32'h5650_5531, "ID after a write");
+      expect_reg(A_ERRORS, 32'h0, "ERRORS after a write");
+      expect_reg(A_BANK_STALLS, 32'h0, "BANK_STALLS after a write");
+      for (int k = 0; k < 6; k++) begin
+        axi_read(unmapped[k], d, resp, e, ab);
+        if (ab || resp !== SLVERR || d !== 32'h0)
+          fail($sformatf("read of unmapped %03h returned %h resp %b", unmapped[k], d, resp));
+        axi_write(unmapped[k], 32'hFFFF_FFFF, 4'hF, urand(0, 2), resp, we, ab);
+        if (ab || resp !== SLVERR)
+          fail($sformatf("write to unmapped %03h returned %b", unmapped[k], resp));
+      end
+      expect_reg(A_SCRATCH, 32'h0, "SCRATCH after unmapped writes");
+
+      // SCRATCH byte strobes, with every channel order
+      scratch = 32'h0;
+      for (int k = 0; k < 24; k++) begin
+        logic [31:0] v = 32'(rnd64());
+        logic [3:0] strb = 4'(urand(0, 15));
+        axi_write(A_SCRATCH, v, strb, k % 3, resp, we, ab, urand(0, 3));
+        if (ab || resp !== OKAY)
+          fail($sformatf("SCRATCH write order %0d returned %b", k % 3, resp));
+        for (int b = 0; b < 4; b++)
+          if (strb[b])
+            scratch[8*b +: 8] = v[8*b +: 8];
+        expect_reg(A_SCRATCH, scratch, $sformatf("SCRATCH after strobes %b", strb));
+      end
+      axi_write(A_CTRL, 32'h0, 4'h0, 0, resp, we, ab);
+      rd(A_CTRL, d);
+      if (d[0] !== 1'b1)
+        fail("CTRL bit 0 cleared by a write with no strobes");
+
+      // write and read of SCRATCH at one edge
+      for (int k = 0; k < 6; k++) begin
+        logic [31:0] v = 32'(rnd64());
+        logic [1:0] wresp;
+        bit wab;
+        fabric_align();
+        fork
+          axi_write(A_SCRATCH, v, 4'hF, 0, wresp, we, wab);
+          axi_read(A_SCRATCH, d, resp, e, ab);
+        join
+        if (e <= we && d !== scratch)
+          fail($sformatf("read accepted with a SCRATCH write returned %h, expected the old %h", d, scratch));
+        if (e > we && d !== v)
+          fail($sformatf("read after a SCRATCH write returned %h, expected %h", d, v));
+        if (e == we)
+          note("read and write of SCRATCH accepted at one edge");
+        scratch = v;
+      end
+
+      // CYCLES while counting
+      axi_read(A_CYCLES, d, resp, e, ab);
+      for (int k = 0; k < 6; k++) begin
+        step(urand(0, 30));
+        axi_read(A_CYCLES, d2, resp, e2, ab);
+        if (d2 - d != 32'(e2 - e))
+          fail($sformatf("CYCLES went from %0d to %0d over %0d clk edges", d, d2, e2 - e));
+        d = d2;
+        e = e2;
+      end
+
+      // CLEAR
+      load_regs(1, 4, 31);
+      issue(new_op(OP_MOVE, 0, 5, 1, 1024));
+      drain();
+      axi_write(A_CLEAR, 32'h1, 4'hF, 0, resp, we, ab);
+      err_expected = 0;
+      ops_base = done_count;
+      axi_read(A_CYCLES, d, resp, e, ab);
+      if (d > 32'(e - we) || d + 1 < 32'(e - we - 1))
+        fail($sformatf("CYCLES is %0d at %0d edges after CLEAR", d, e - we));
+      expect_reg(A_OPS, 32'h0, "OPS after CLEAR");
+      expect_reg(A_SHF_BEATS, 32'h0, "SHF_BEATS after CLEAR");
+      expect_reg(A_ROT_LAT, 32'h0, "ROT_LAT after CLEAR");
+      expect_reg(A_CHAIN_LAT, 32'h0, "CHAIN_LAT after CLEAR");
+
+      // STATUS while an operation runs
+      issue(op_group(OP_UNZIP, 0, 8, 16, 0, 1024));
+      step(30);
+      rd(A_STATUS, d);
+      if (d[0] !== 1'b1)
+        fail($sformatf("STATUS is %h while an unzip runs", d));
+      drain();
+      rd(A_STATUS, d);
+      if (d[0] !== 1'b0)
+        fail($sformatf("STATUS is %h when idle", d));
+
+      // counting off and on
+      wr(A_CTRL, 32'h0);
+      rd(A_OPS, d);
+      axi_read(A_CYCLES, d2, resp, e, ab);
+      issue(new_op(OP_MOVE, 1, 6, 2, 512));
+      issue(new_op(OP_MOVE, 2, 7, 3, 256));
+      drain();
+      expect_reg(A_OPS, d, "OPS with counting off");
+      expect_reg(A_CYCLES, d2, "CYCLES with counting off");
+      wr(A_CTRL, 32'h1);
+      issue(new_op(OP_MOVE, 3, 8, 4, 128));
+      drain();
+      expect_reg(A_OPS, d + 1, "OPS with counting on again");
+      axi_read(A_CYCLES, d, resp, e, ab);
+      if (d <= d2)
+        fail("CYCLES did not count after counting was enabled again");
+      ops_track = 1'b0;
+      readback_range(1, 8);
+      final_checks();
+    endtask
+
+    // TEST: REFUSED OPERATIONS
+    task test_errors();
+      vop op;
+
+      rb_scratch = 31;
+      load_regs(0, 30, 31);
+      load_mask_source(30, 31, 0, 50);
+      mset(0, 30);
+      clear_counters();
+
+      // illegal opcodes
+      for (int opc = 11; opc < 16; opc++) begin
+        op = new_op(opc, urand(0, 3), opc - 10, 20, 1024 >> urand(0, 3));
+        op.vs2 = 21;
+        op.nf = urand(1, 8);
+        issue(op);
+        issue(new_op(OP_SPLAT, 0, 25, 0, 64));
+      end
+
+      // overlapping groups
+      issue(op_group(OP_ZIP, 1, 4, 4, 6, 100));
+      issue(op_group(OP_UNZIP, 2, 3, 2, 3, 50));
+      issue(op_group(OP_UNZIP, 0, 2, 10, 10, 64));
+      issue(op_load(3, 2, 5, 6, 40));
+      issue(op_store(0, 2, 7, 8, 200));
+      issue(op_store(1, 8, 0, 4, 30));
+
+      // groups past v31
+      issue(op_group(OP_ZIP, 0, 4, 30, 1, 64));
+      issue(op_group(OP_UNZIP, 1, 4, 1, 29, 32));
+      issue(op_load(2, 4, 1, 30, 16));
+      issue(op_load(0, 2, 31, 0, 64));
+      issue(op_store(3, 4, 1, 29, 8));
+      issue(op_store(2, 3, 30, 0, 8));
+
+      // late starts and masks where they are refused
+      op = op_group(OP_ZIP, 0, 2, 10, 12, 64);
+      op.vstart = 1;
+      issue(op);
+      op = op_group(OP_UNZIP, 1, 2, 10, 12, 64);
+      op.vstart = 3;
+      issue(op);
+      op = op_load(2, 2, 10, 12, 64);
+      op.vstart = 5;
+      issue(op);
+      op = op_store(3, 2, 10, 12, 16);
+      op.vstart = 1;
+      issue(op);
+      op = op_group(OP_ZIP, 0, 2, 10, 12, 64);
+      op.vm = 0;
+      issue(op);
+      op = op_store(0, 2, 10, 12, 64);
+      op.vm = 0;
+      issue(op);
+      issue(new_op(OP_MOVE, 0, 26, 1, 1024));
+
+      // loads with a wrong ld_last
+      op = op_load(2, 2, 14, 16, 256);
+      op.mem = new[2048];
+      for (int b = 0; b < 2048; b++)
+        op.mem[b] = rnd64();
+      op.send_beats = 21;
+      op.last_at = 20;
+      issue(op);
+      op = op_load(1, 3, 18, 22, 200);
+      op.send_beats = 38;
+      op.last_at = -1;
+      issue(op);
+      issue(new_op(OP_MOVE, 1, 27, 2, 512));
+      op = op_load(0, 1, 28, 29, 1024);
+      issue(op);
+      ops_track = 1'b0;
+      readback_range(0, 30);
+      final_checks();
+    endtask
+
+    // TEST: RANDOM MIX
+    task resolve(int v);
+      if (v != rb_scratch && dirty[v]) begin
+        readback(v);
+        dirty[v] = 1'b0;
+      end
+    endtask
+
+    task random_op();
+      int eew = urand(0, 3);
+      int ne = elems(eew);
+      int rl = row_elems(eew);
+      int kind = urand(0, 19);
+      bit illegal = chance(4);
+      vop op;
+
+      case (kind)
+        0, 1:   op = new_op(OP_MOVE, eew, 0, 0, 0);
+        2, 3:   op = new_op(OP_ALU_VV, eew, 0, 0, 0);
+        4, 5:   op = new_op(OP_ALU_VX, eew, 0, 0, 0);
+        6:      op = new_op(OP_ROTATE, eew, 0, 0, 0);
+        7, 8:   op = new_op(OP_ZIP, eew, 0, 0, 0);
+        9, 10:  op = new_op(OP_UNZIP, eew, 0, 0, 0);
+        11, 12: op = new_op(OP_LOAD, eew, 0, 0, 0);
+        13, 14: op = new_op(OP_STORE, eew, 0, 0, 0);
+        15:     op = new_op(OP_MVXS, eew, 0, 0, 1);
+        16:     op = new_op(OP_SPLAT, eew, 0, 0, 0);
+        17:     op = new_op(OP_MSET, eew, 0, 0, ne);
+        default: op = new_op(OP_MOVE, eew, 0, 0, 0);
+      endcase
+      op.func = urand(0, 15);
+      op.amount = urand(0, 63);
+      op.scalar = special_scalar();
+      op.reserved = 27'(rnd64());
+      op.ta = urand(0, 1);
+      op.ma = urand(0, 1);
+      if (op.opcode inside {OP_ZIP, OP_UNZIP, OP_LOAD, OP_STORE}) begin
+        op.nf = chance(15) ? 1 : urand(2, 8);
+        op.vl = chance(10) ? ne : (chance(5) ? 0 : urand(1, 3 * rl));
+        // v31 stays free for readbacks
+        do begin
+          op.vd = urand(0, 31 - op.nf);
+          op.vs1 = urand(0, 31 - op.nf);
+          op.vt = urand(0, 31 - op.nf);
+        end while (groups_clash(op.opcode == OP_LOAD ? op.vd : op.vs1,
+                                op.opcode inside {OP_LOAD, OP_STORE} ? op.vt : op.vd, op.nf));
+        if (op.opcode == OP_UNZIP && rnd_mask_eew == eew && chance(30))
+          op.vm = 0;
+        if (op.opcode == OP_LOAD && rnd_mask_eew == eew && chance(30))
+          op.vm = 0;
+      end else if (op.opcode != OP_MVXS && op.opcode != OP_MSET) begin
+        op.vd = urand(0, 30);
+        op.vs1 = urand(0, 30);
+        op.vs2 = urand(0, 30);
+        op.vl = chance(25) ? ne : urand(0, ne);
+        op.vstart = chance(25) ? urand(0, op.vl) : 0;
+        if (op.vstart >= ne)
+          op.vstart = ne - 1;
+        if (rnd_mask_eew == eew && chance(30))
+          op.vm = 0;
+      end else begin
+        op.vs1 = urand(0, 30);
+      end
+
+      if (illegal)
+        case (urand(0, 3))
+          0: op.opcode = urand(11, 15);
+          1: if (op.opcode inside {OP_ZIP, OP_UNZIP, OP_LOAD, OP_STORE}) op.vstart = urand(1, 5);
+          2: if (op.opcode inside {OP_ZIP, OP_STORE}) op.vm = 0;
+          default:
+            if (op.opcode == OP_STORE && op.nf > 1)
+              op.vt = 33 - op.nf;
+            else if (op.opcode inside {OP_ZIP, OP_UNZIP, OP_LOAD} && op.nf > 1)
+              op.vd = 33 - op.nf;
+        endcase
+      if (op.opcode == OP_STORE && !illegal)
+        op.vm = 1;
+      if (op.opcode == OP_ZIP && !illegal)
+        op.vm = 1;
+
+      // sources and old destinations are made exact first
+      if (op_legal(op)) begin
+        case (op.opcode)
+          OP_ZIP, OP_UNZIP, OP_STORE:
+            for (int f = 0; f < op.nf; f++)
+              resolve(op.vs1 + f);
+          OP_LOAD: ;
+          default: begin
+            resolve(op.vs1);
+            if (op.opcode == OP_ALU_VV)
+              resolve(op.vs2);
+          end
+        endcase
+        if (op.opcode inside {OP_ZIP, OP_UNZIP, OP_LOAD})
+          for (int f = 0; f < op.nf; f++)
+            resolve(op.vd + f);
+        else if (!(op.opcode inside {OP_STORE, OP_MVXS, OP_MSET}))
+          resolve(op.vd);
+      end
+
+      issue(op, chance(60) ? 0 : urand(0, 6));
+
+      if (op_legal(op)) begin
+        case (op.opcode)
+          OP_ZIP, OP_UNZIP, OP_LOAD:
+            for (int f = 0; f < op.nf; f++)
+              dirty[op.vd + f] = 1'b1;
+          OP_STORE, OP_MVXS: ;
+          OP_MSET: rnd_mask_eew = eew;
+          default: dirty[op.vd] = 1'b1;
+        endcase
+        if (op.opcode inside {OP_LOAD, OP_STORE})
+          for (int f = 0; f < op.nf; f++)
+            dirty[op.vt + f] = 1'b1;
+      end
+    endtask
+
+    task test_random();
+      int n;
+      rb_scratch = 31;
+      ld_gap_pct = urand(0, 50);
+      st_stall_pct = urand(0, 50);
+      wb_stall_pct = urand(0, 60);
+      axi_ready_max = 3;
+      load_regs(0, 30, 31);
+      for (int v = 0; v < 32; v++)
+        dirty[v] = 1'b0;
+      if (!$value$plusargs("ops=%d", n))
+        n = 160;
+      for (int k = 0; k < n; k++) begin
+        random_op();
+        if (chance(8))
+          readback(urand(0, 30));
+        if (chance(3))
+          step(urand(0, 40));
+      end
+      readback_range(0, 30);
+      ops_track = 1'b0;
+      final_checks();
+      note($sformatf("%0d register bytes compared with the model", bytes_checked));
+    endtask
+
+  endclass
+
+  bench b = new();
+
+  // WATCHDOG
+  always begin
+    @(posedge clk);
+    if (edge_n > watchdog_edges) begin
+      $display("ERROR cycle %0d [%s] watchdog expired: %0d taken, %0d done, %0d checked, %0d waiting, %0d load beats, %0d store beats",
+               edge_n, test_name, acc.size(), done_count, chk_idx, pend_q.size(), ld_q.size(), st_q.size());
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // SAMPLING AT THE FALLING EDGE
+  always @(negedge clk) begin
+    s_rst_n       = pin_rst_n;
+    s_issue_valid = pin_issue_valid;
+    s_issue_ready = issue_ready;
+    s_done_valid  = issue_done_valid;
+    s_done_tag    = issue_done_tag;
+    s_wb_valid    = scalar_wb_valid;
+    s_wb_ready    = pin_scalar_wb_ready;
+    s_wb_data     = scalar_wb_data;
+    s_ld_valid    = pin_ld_valid;
+    s_ld_ready    = ld_ready;
+    s_st_valid    = st_valid;
+    s_st_ready    = pin_st_ready;
+    s_st_last     = st_last;
+    s_st_data     = st_data;
+    s_aresetn     = pin_axil_aresetn;
+    s_awvalid     = pin_axil_awvalid;
+    s_awready     = axil_awready;
+    s_wvalid      = pin_axil_wvalid;
+    s_wready      = axil_wready;
+    s_bvalid      = axil_bvalid;
+    s_bready      = pin_axil_bready;
+    s_bresp       = axil_bresp;
+    s_arvalid     = pin_axil_arvalid;
+    s_arready     = axil_arready;
+    s_rvalid      = axil_rvalid;
+    s_rready      = pin_axil_rready;
+    s_rdata       = axil_rdata;
+    s_rresp       = axil_rresp;
+    p_axi_out     = s_axi_out;
+    s_axi_out     = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid,
+                     axil_rresp, axil_rvalid ? axil_rdata : 32'h0};
+
+    // AXI outputs may only move at the fabric's edges
+    if (checks_on && phase_check && edge_n % 2 == 1 && s_axi_out !== p_axi_out)
+      b.fail($sformatf("AXI outputs changed at an odd clk edge (%h to %h)", p_axi_out, s_axi_out));
+  end
+
+  // PORT MODELS
+  always begin
+    @(posedge clk);
+    #(ENGINE_SKEW);
+    b.engine_step();
+  end
+
+  // MAIN
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    void'(b.rnd64());
+    case (test_name)
+      "workload": watchdog_edges = 200000;
+      "random":   watchdog_edges = 150000;
+      default:    watchdog_edges = 120000;
+    endcase
+
+    b.power_on();
+    case (test_name)
+      "workload":   b.test_workload();
+      "rows":       b.test_rows();
+      "chain":      b.test_chain();
+      "alu":        b.test_alu();
+      "masked":     b.test_masked();
+      "gaps":       b.test_gaps();
+      "store":      b.test_store();
+      "reset_core": b.test_reset_core();
+      "reset_axi":  b.test_reset_axi();
+      "axi":        b.test_axi();
+      "errors":     b.test_errors();
+      "random":     b.test_random();
+      default:      b.fail($sformatf("unknown test %s", test_name));
+    endcase
+    b.drain();
+    b.note($sformatf("%0d operations, %0d cycles", acc.size(), edge_n));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
