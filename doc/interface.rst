@@ -123,7 +123,7 @@ code     name        result
 7        ``STORE``   memory element i*nf + f = register (vs1 + f)[i], i < vl, through scratch group vt
 8        ``MVXS``    scalar_wb_data = sign-extended vs1[0]
 9        ``SPLAT``   vd[i] = scalar
-10       ``MSET``    mask buffers: element i is active when vs1[i] is not zero
+10       ``MSET``    mask bit of every element i = (vs1[i] is not zero)
 11-15    --          illegal
 =======  ==========  =============================================================================
 
@@ -141,8 +141,9 @@ likewise for inactive elements and ``ma``. A row of 512 bits that holds no
 body element is never written. ``vl`` = 0 writes nothing and completes.
 
 Mask bits are held in the lanes' mask buffers, one bit per element position of
-a register. ``MSET vs1`` sets the bit of element i at width eew when vs1[i] is
-not zero; compares therefore make masks directly. A masked operation uses the
+a register. ``MSET vs1`` sets the bit of every element i at width eew to
+whether vs1[i] is not zero; it ignores vl, vstart, vm, ta and ma. Compares
+therefore make masks directly. A masked operation uses the
 bit of its element i at its own eew, so ``MSET`` must be given the same eew.
 For ``UNZIP`` and ``LOAD`` the bit of segment i masks element i of every field.
 

@@ -109,7 +109,9 @@ cycle of parity ``r[0]``. A *fire* is the C3 step of the beat that carries a
 row's last read; it produces the row from the collectors.
 
 Class 1 (``MOVE``, ``ROTATE``, ``ALU_VX``, ``SPLAT``, ``MSET``, drains), one
-read a row: S(r) into port A at cycle c + (r - r0), with c of parity
+read a row. ``MSET`` runs over all 16 rows; its flags ride the old-destination
+pipe and are written into the mask buffer in C6, so that the merges of earlier
+beats still see the old mask. S(r) into port A at cycle c + (r - r0), with c of parity
 ``r0[0]``, fire in the same beat. ``SPLAT`` reads nothing unless it needs the
 old value, in which case its one read is O(r) into port C. One row a cycle.
 
@@ -125,7 +127,8 @@ c+2      B(r) into port B, fire row r         O(r) into port C, fire row r
 c+3      B(r+1) into port B, fire row r+1     O(r+1) into port C, fire row r+1
 =======  =====================  ============================
 
-One row every two cycles. A last single row takes cycles c and c+2, with c+1
+One row every two cycles. In the one-source case the fire of row r+1 takes its
+first operand from port B (``ctl_fire_b``). A last single row takes cycles c and c+2, with c+1
 and c+3 idle.
 
 Class 3 (``ALU_VV`` that needs the old value): A(r) at c into port A, B(r) at
@@ -281,6 +284,7 @@ port               width  stage   meaning
 ``ctl_fire``       1      C3      produce a slice from the collectors
 ``ctl_fire_mode``  3      C3      0 pass, 1 ALU, 2 unzip, 3 zip, 4 mask set
 ``ctl_fire_alt``   1      C3      first operand from port C instead of A
+``ctl_fire_b``     1      C3      first operand from port B instead of A
 ``ctl_fire_vx``    1      C3      second operand is the scalar instead of port B
 ``ctl_fire_row``   4      C3      row of the operands (entry select, mask buffer row)
 ``ctl_sh_field``   3      C3      descriptor field f

@@ -195,6 +195,7 @@ def simulate(passes, state=None, memory=b"", entries=1):
     while now <= last:
         items = sorted(events.pop(now, ()), key=lambda item: stage_order[item[0]])
         fired = {}
+        mask_writes = []
         for kind, first, second in items:
             if kind == "read":
                 index, offset = first, second
@@ -221,10 +222,7 @@ def simulate(passes, state=None, memory=b"", entries=1):
             elif kind == "fire":
                 index, offset = first, second
                 fired[(index, offset)] = fire_beat(passes[index], index, offset, now, collectors,
-                                                   entries, old_pipe, mask, data, result)
-                for lane, step in enumerate(passes[index].cycles[offset].lanes):
-                    if step.fire and step.fire.mode == "mset":
-                        mask_version[(lane, step.fire.row)] = (index, now - FIRE_DELAY)
+                                                   entries, old_pipe, data, result)
             elif kind == "load":
                 port, entry, value = second
                 collectors[(first, port, entry)] = value
@@ -246,15 +244,25 @@ def simulate(passes, state=None, memory=b"", entries=1):
                                     where(placed, now - MERGE_DELAY, lane), step.write.reg,
                                     step.write.row, now, step.write.row,
                                     "no MSET" if seen[0] is None else
-                                    "the %s beat at cycle %d (fire at %d)" % (
-                                        passes[seen[0]].label, seen[1], seen[1] + FIRE_DELAY),
+                                    "the %s beat at cycle %d (mask write at %d)" % (
+                                        passes[seen[0]].label, seen[1], seen[1] + MERGE_DELAY),
                                     "no MSET" if wanted is None else passes[wanted].label))
                 merge_beat(passes, index, offset, now, shifted.pop((index, offset), None),
                            old_pipe, accumulators, counts, pending, memory, mask, data, result)
+                mask_writes.append((index, offset))
             elif kind == "bank":
                 lane, key = first, second
                 register, row, version, content = pending[(key, lane)]
                 bank[(lane, register, row)] = (version, content)
+        # mask sets reach the mask buffer at the end of C6, after every merge of the cycle
+        for index, offset in mask_writes:
+            for lane, step in enumerate(passes[index].cycles[offset].lanes):
+                if step.fire and step.fire.mode == "mset":
+                    flags = old_pipe.pop((index, offset, lane), None)
+                    mask_version[(lane, step.fire.row)] = (index, now - MERGE_DELAY)
+                    if flags is not None:
+                        for position, bit in flags:
+                            mask[position] = bit
         for (index, offset), outputs in fired.items():
             placed = passes[index]
             cycle = placed.cycles[offset]
@@ -303,7 +311,7 @@ def describe_version(passes, version):
     return "the commit of %s at cycle %d" % (placed.label, placed.start + offset)
 
 
-def fire_beat(placed, index, offset, now, collectors, entries, old_pipe, mask, data, result):
+def fire_beat(placed, index, offset, now, collectors, entries, old_pipe, data, result):
     beat = now - FIRE_DELAY
     op = placed.op
     width = op.width
@@ -323,7 +331,7 @@ def fire_beat(placed, index, offset, now, collectors, entries, old_pipe, mask, d
         if fire is None:
             outputs.append((None, [False] * SLICE_BYTES))
             continue
-        if fire.first not in (None, "A", "C") or fire.second not in (None, "B", "scalar"):
+        if fire.first not in (None, "A", "B", "C") or fire.second not in (None, "B", "scalar"):
             result.collector.append("%s: %s fire needs first operand from %s and second from "
                                     "%s, which the fire controls cannot select"
                                     % (where(placed, beat, lane), fire.mode, fire.first,
@@ -345,16 +353,16 @@ def fire_beat(placed, index, offset, now, collectors, entries, old_pipe, mask, d
             else:
                 pairs = zip_map(width, op.nf, fire.field, fire.slice, lane)
         elif fire.mode == "mset":
+            # the flags ride the old-destination pipe to the merge stage
             pairs = ()
             source = operands.get(fire.first)
             if data and source is not None:
-                per_row = op.per_row
-                per_slice = op.per_slice
-                for p in range(per_slice):
-                    i = fire.row * per_row + lane * per_slice + p
-                    if fire.low <= i < fire.high:
-                        value = int.from_bytes(source[p * width:(p + 1) * width], "little")
-                        mask[mask_index(i, width)] = int(value != 0)
+                flags = []
+                for p in range(op.per_slice):
+                    i = fire.row * op.per_row + lane * op.per_slice + p
+                    value = int.from_bytes(source[p * width:(p + 1) * width], "little")
+                    flags.append((mask_index(i, width), int(value != 0)))
+                old_pipe[(index, offset, lane)] = flags
         else:
             pairs = ALL_BYTES
         enables = [False] * SLICE_BYTES

@@ -1,4 +1,4 @@
-from dataclasses import dataclass, field, asdict
+from dataclasses import dataclass, field, fields, asdict
 
 from vpu_model import (ALU_VV, ALU_VX, LANES, LOAD, MOVE, MSET, MVXS, ROTATE, ROW_BYTES,
                        ROWS, SLICE_BYTES, SPLAT, STORE, UNZIP, ZIP, Op, needs_old,
@@ -29,15 +29,13 @@ class Read:
 class Fire:
     mode: str                           # pass, alu, unzip, zip, mset
     row: int
-    first: str = None                   # A, C, or B where the schedule needs it
+    first: str = None                   # A, B or C
     second: str = None                  # B or scalar
     func: int = 0
     field: int = 0
     slice: int = 0
     lane: int = 0
     operands: tuple = ()                # (port, reg, row) the entries must hold
-    low: int = 0                        # mask set range
-    high: int = 0
 
 
 @dataclass(frozen=True, slots=True)
@@ -126,6 +124,8 @@ def plan(op, load_beats=None):
     """Passes of one operation in issue order, before placement."""
     if op.opcode == MVXS:
         return [PassSpec("mvxs", op, rows=(0,), source=op.vs1, label="MVXS")]
+    if op.opcode == MSET:
+        return [PassSpec("mset", op, tuple(range(ROWS)), op.vs1, 0, label=op.name)]
     rows = tuple(row_range(op))
     if not rows:
         return []
@@ -138,8 +138,6 @@ def plan(op, load_beats=None):
         return [PassSpec(kind, op, rows, op.vs1, op.vd, label=name)]
     if op.opcode == SPLAT:
         return [PassSpec("splat", op, rows, 0, op.vd, label=name)]
-    if op.opcode == MSET:
-        return [PassSpec("mset", op, rows, op.vs1, 0, label=name)]
     if op.opcode == ZIP:
         return [PassSpec("zip", op, source=op.vs1, destination=op.vd, label=name)]
     if op.opcode == UNZIP:
@@ -235,18 +233,14 @@ def build_straight(spec, start):
         if op.opcode == ALU_VX:
             return Fire("alu", row, first, "scalar", op.func,
                         operands=((first, spec.source, row),))
-        if first == "A":
-            return Fire("pass", row, "A", operands=(("A", spec.source, row),))
-        # move B carries the row when the source sits in port B
-        return Fire("alu", row, None, "B", 15, operands=(("B", spec.source, row),))
+        return Fire("pass", row, first, operands=((first, spec.source, row),))
 
     if spec.kind in ("class1", "drain", "mset", "mvxs"):
         for index, row in enumerate(rows):
             register, bank_row = group_row(spec.source, row)
             read = Read(register, bank_row, "A")
             if spec.kind == "mset":
-                fire = Fire("mset", bank_row, "A", operands=(("A", register, bank_row),),
-                            low=op.vstart, high=op.vl)
+                fire = Fire("mset", bank_row, "A", operands=(("A", register, bank_row),))
             elif op.opcode == ALU_VX:
                 fire = Fire("alu", bank_row, "A", "scalar", op.func,
                             operands=(("A", register, bank_row),))
@@ -579,6 +573,9 @@ def pass_to_json(placed):
     return data
 
 
+FIRE_FIELDS = {item.name for item in fields(Fire)}
+
+
 def pass_from_json(data):
     cycles = []
     for item in data["cycles"]:
@@ -588,7 +585,7 @@ def pass_from_json(data):
             if "read" in entry:
                 step.read = Read(*entry["read"])
             if "fire" in entry:
-                fire = dict(entry["fire"])
+                fire = {key: value for key, value in entry["fire"].items() if key in FIRE_FIELDS}
                 fire["operands"] = tuple(tuple(operand) for operand in fire.get("operands", ()))
                 step.fire = Fire(**fire)
             if "old_take" in entry:

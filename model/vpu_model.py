@@ -142,6 +142,8 @@ def operation_groups(op):
 def illegal_reason(op):
     if op.opcode > MSET:
         return "illegal opcode"
+    if op.opcode == MSET:
+        return None
     if op.vl > op.elements:
         return "vl above E"
     if op.vstart >= op.elements:
@@ -346,7 +348,7 @@ class Vpu:
         self._write_register(op, op.vd, lambda i: operand, result)
 
     def _op_mset(self, op, scalar, result, *unused):
-        for index in range(op.vstart, op.vl):
+        for index in range(op.elements):
             self.mask[mask_index(index, op.width)] = int(self.element(op.vs1, index, op.width) != 0)
 
     def _op_mvxs(self, op, scalar, result, *unused):

@@ -10,7 +10,7 @@ module lane_collector #(
     input  wire [127:0]                   capture_data,
 
     // C3 fire and old take
-    input  wire [2*COLLECTOR_ENTRIES-1:0] primary_select,   // one-hot: A entries, then C entries
+    input  wire [3*COLLECTOR_ENTRIES-1:0] primary_select,   // one-hot: A, B and C entries
     input  wire [COLLECTOR_ENTRIES:0]     second_select,    // one-hot: B entries, then the scalar
     input  wire [63:0]                    scalar,           // already replicated to the element width
     input  wire [COLLECTOR_ENTRIES-1:0]   old_select,
@@ -59,8 +59,9 @@ module lane_collector #(
         second = {128{second_select[COLLECTOR_ENTRIES]}} & {scalar, scalar};
         old = 128'd0;
         for (e = 0; e < COLLECTOR_ENTRIES; e = e + 1) begin
-            primary = primary | ({128{primary_select[e]}} & entry_data[128*(PORT_A*COLLECTOR_ENTRIES + e) +: 128]);
-            primary = primary | ({128{primary_select[COLLECTOR_ENTRIES + e]}} & entry_data[128*(PORT_C*COLLECTOR_ENTRIES + e) +: 128]);
+            primary = primary | ({128{primary_select[PORT_A*COLLECTOR_ENTRIES + e]}} & entry_data[128*(PORT_A*COLLECTOR_ENTRIES + e) +: 128]);
+            primary = primary | ({128{primary_select[PORT_B*COLLECTOR_ENTRIES + e]}} & entry_data[128*(PORT_B*COLLECTOR_ENTRIES + e) +: 128]);
+            primary = primary | ({128{primary_select[PORT_C*COLLECTOR_ENTRIES + e]}} & entry_data[128*(PORT_C*COLLECTOR_ENTRIES + e) +: 128]);
             second = second | ({128{second_select[e]}} & entry_data[128*(PORT_B*COLLECTOR_ENTRIES + e) +: 128]);
             old = old | ({128{old_select[e]}} & entry_data[128*(PORT_C*COLLECTOR_ENTRIES + e) +: 128]);
         end

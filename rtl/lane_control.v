@@ -19,6 +19,7 @@ module lane_control #(
     input  wire                           ctl_fire,
     input  wire [2:0]                     ctl_fire_mode,
     input  wire                           ctl_fire_alt,
+    input  wire                           ctl_fire_b,
     input  wire                           ctl_fire_vx,
     input  wire [3:0]                     ctl_fire_row,
     input  wire [2:0]                     ctl_sh_field,
@@ -61,14 +62,14 @@ module lane_control #(
 
     // C3 fire
     output reg  [2:0]                     c3_mode,
-    output reg  [2*COLLECTOR_ENTRIES-1:0] c3_primary_select,   // one-hot: A entries, then C entries
+    output reg  [3*COLLECTOR_ENTRIES-1:0] c3_primary_select,   // one-hot: A, B and C entries
     output reg  [COLLECTOR_ENTRIES:0]     c3_second_select,    // one-hot: B entries, then the scalar
     output reg                            c3_old_take,
     output reg  [COLLECTOR_ENTRIES-1:0]   c3_old_select,
     output reg  [3:0]                     c3_func,
     output reg  [1:0]                     c3_eew,
     output reg  [63:0]                    c3_scalar,
-    output reg  [15:0]                    c3_mask_write,
+    output reg                            c3_mask_set,
 
     // C5 active range
     output reg                            c5_wr_valid,
@@ -84,6 +85,7 @@ module lane_control #(
     output reg                            c6_wr_old,
     output reg                            c6_masked,
     output reg  [3:0]                     c6_wr_row,
+    output reg  [15:0]                    c6_mask_write,       // one-hot row
 
     // C7 bank write
     output reg                            c7_commit,
@@ -163,6 +165,7 @@ module lane_control #(
     reg [1:0]  c1_rd_port;
     reg [2:0]  c1_mode;
     reg        c1_alt;
+    reg        c1_b;
     reg        c1_vx;
     reg [3:0]  c1_fire_row;
     reg [3:0]  c1_old_row;
@@ -182,6 +185,7 @@ module lane_control #(
         c1_rd_port <= ctl_rd_port;
         c1_mode <= ctl_fire_mode;
         c1_alt <= ctl_fire_alt;
+        c1_b <= ctl_fire_b;
         c1_vx <= ctl_fire_vx;
         c1_fire_row <= ctl_fire_row;
         c1_field <= ctl_sh_field;
@@ -216,6 +220,7 @@ module lane_control #(
     reg        c2_probe;
     reg        c2_fire_any;
     reg        c2_alt;
+    reg        c2_b;
     reg        c2_vx;
     reg [3:0]  c2_fire_row;
     reg [3:0]  c2_old_row;
@@ -233,7 +238,7 @@ module lane_control #(
             c3_fire <= 1'b0;
             c3_old_take <= 1'b0;
             c3_probe <= 1'b0;
-            c3_mask_write <= 16'd0;
+            c3_mask_set <= 1'b0;
         end
         else begin
             c2_fire <= c1_fire;
@@ -243,20 +248,24 @@ module lane_control #(
             c3_fire <= c2_fire;
             c3_old_take <= c2_old_take;
             c3_probe <= c2_probe;
-            c3_mask_write <= {15'd0, c2_fire & (c2_mode == MODE_MASK_SET)} << c2_fire_row;
+            c3_mask_set <= c2_fire & (c2_mode == MODE_MASK_SET);
         end
     end
 
     // Operand selects are decoded a cycle early to keep the collector read to one level.
-    reg [2*COLLECTOR_ENTRIES-1:0] next_primary_select;
+    reg [3*COLLECTOR_ENTRIES-1:0] next_primary_select;
     reg [COLLECTOR_ENTRIES:0]     next_second_select;
     reg [COLLECTOR_ENTRIES-1:0]   next_old_select;
     integer sel;
 
+    wire first_from_a = ~c2_alt & ~c2_b;
+    wire first_from_b = ~c2_alt & c2_b;
+
     always @* begin
         for (sel = 0; sel < COLLECTOR_ENTRIES; sel = sel + 1) begin
-            next_primary_select[sel] = ~c2_alt & (({28'd0, c2_fire_row} % COLLECTOR_ENTRIES) == sel);
-            next_primary_select[COLLECTOR_ENTRIES + sel] = c2_alt & (({28'd0, c2_fire_row} % COLLECTOR_ENTRIES) == sel);
+            next_primary_select[sel] = first_from_a & (({28'd0, c2_fire_row} % COLLECTOR_ENTRIES) == sel);
+            next_primary_select[COLLECTOR_ENTRIES + sel] = first_from_b & (({28'd0, c2_fire_row} % COLLECTOR_ENTRIES) == sel);
+            next_primary_select[2*COLLECTOR_ENTRIES + sel] = c2_alt & (({28'd0, c2_fire_row} % COLLECTOR_ENTRIES) == sel);
             next_second_select[sel] = ~c2_vx & (({28'd0, c2_fire_row} % COLLECTOR_ENTRIES) == sel);
             next_old_select[sel] = ({28'd0, c2_old_row} % COLLECTOR_ENTRIES) == sel;
         end
@@ -276,6 +285,7 @@ module lane_control #(
     always @(posedge fire_c2_clk) begin
         c2_mode <= c1_mode;
         c2_alt <= c1_alt;
+        c2_b <= c1_b;
         c2_vx <= c1_vx;
         c2_fire_row <= c1_fire_row;
         c2_field <= c1_field;
@@ -479,6 +489,34 @@ module lane_control #(
         c5_eew = c5_wr_word[2:1];
         c6_wr_row = c6_wr_word[4:1];
         c6_masked = c6_wr_word[0];
+    end
+
+    // MASK SET (C3 TO C6)
+    // The flags follow the old-destination pipe and reach the mask buffer at the end of C6,
+    // so the merges of earlier beats still read the old mask.
+    reg [3:0] c3_mask_row;
+    reg       c4_mask_set;
+    reg [3:0] c4_mask_row;
+    reg       c5_mask_set;
+    reg [3:0] c5_mask_row;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            c4_mask_set <= 1'b0;
+            c5_mask_set <= 1'b0;
+            c6_mask_write <= 16'd0;
+        end
+        else begin
+            c4_mask_set <= c3_mask_set;
+            c5_mask_set <= c4_mask_set;
+            c6_mask_write <= c5_mask_set ? (16'd1 << c5_mask_row) : 16'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        c3_mask_row <= c2_fire_row;
+        c4_mask_row <= c3_mask_row;
+        c5_mask_row <= c4_mask_row;
     end
 
     // SHIFTER OUTPUT PORT REGISTER (C3 TO C4)

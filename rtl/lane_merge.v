@@ -6,7 +6,7 @@ module lane_merge (
     input  wire [1:0]   lane_id,
 
     // C3 mask set and old take
-    input  wire [15:0]  mask_write,     // one-hot row
+    input  wire         mask_set,
     input  wire [15:0]  mask_flags,
     input  wire         old_take,
     input  wire [127:0] old_in,
@@ -27,46 +27,27 @@ module lane_merge (
     input  wire [3:0]   wr_row,
     input  wire [127:0] shf_in,
     input  wire [15:0]  shf_in_be,
+    input  wire [15:0]  mask_write,     // one-hot row
 
     output reg  [127:0] write_data      // the write register, C7
 );
 
-    // MASK BUFFER
-    wire [255:0] mask_buffer;
-
-    genvar g;
-    generate
-        for (g = 0; g < 16; g = g + 1) begin : g_mask
-            wire       mask_clk;
-            reg [15:0] flags;
-
-            vpu_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (mask_write[g]),
-                .test_enable (scan_en),
-                .gated_clk   (mask_clk)
-            );
-
-            always @(posedge mask_clk) begin
-                flags <= mask_flags;
-            end
-
-            assign mask_buffer[16*g +: 16] = flags;
-        end
-    endgenerate
-
     // OLD-DESTINATION PIPE
     // The last stage holds its slice until the next take, because a gather step commits
-    // many beats after its old row was read.
-    reg [1:0]   old_valid;
+    // many beats after its old row was read. A mask set sends its flags down the low bits.
+    reg [1:0]    old_valid;
     wire [383:0] old_stage;
-    wire [2:0]  old_enable = {old_valid, old_take};
+    wire         old_load = old_take | mask_set;
+    wire [127:0] old_first = {old_in[127:16], mask_set ? mask_flags : old_in[15:0]};
+    wire [2:0]   old_enable = {old_valid, old_load};
+
+    genvar g;
 
     always @(posedge clk) begin
         if (!rst_n)
             old_valid <= 2'd0;
         else
-            old_valid <= {old_valid[0], old_take};
+            old_valid <= {old_valid[0], old_load};
     end
 
     generate
@@ -84,7 +65,7 @@ module lane_merge (
 
             if (g == 0) begin : g_first
                 always @(posedge old_clk) begin
-                    value <= old_in;
+                    value <= old_first;
                 end
             end
             else begin : g_next
@@ -94,6 +75,29 @@ module lane_merge (
             end
 
             assign old_stage[128*g +: 128] = value;
+        end
+    endgenerate
+
+    // MASK BUFFER (C6)
+    wire [255:0] mask_buffer;
+
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : g_mask
+            wire       mask_clk;
+            reg [15:0] flags;
+
+            vpu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (mask_write[g]),
+                .test_enable (scan_en),
+                .gated_clk   (mask_clk)
+            );
+
+            always @(posedge mask_clk) begin
+                flags <= old_stage[256 +: 16];
+            end
+
+            assign mask_buffer[16*g +: 16] = flags;
         end
     endgenerate
 

@@ -1,6 +1,6 @@
 // Lane partition: one 128-bit slice of every vector register and its datapath.
 module vpu_lane #(
-    parameter COLLECTOR_ENTRIES = 2     // entries a collector port, 1 to 4
+    parameter COLLECTOR_ENTRIES = 4     // entries a collector port, 1 to 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -23,6 +23,7 @@ module vpu_lane #(
     input  wire         ctl_fire,
     input  wire [2:0]   ctl_fire_mode,
     input  wire         ctl_fire_alt,
+    input  wire         ctl_fire_b,
     input  wire         ctl_fire_vx,
     input  wire [3:0]   ctl_fire_row,
     input  wire [2:0]   ctl_sh_field,
@@ -83,14 +84,14 @@ module vpu_lane #(
     wire [1:0]                     c2_eew;
     wire [2:0]                     c2_nf;
     wire [2:0]                     c3_mode;
-    wire [2*COLLECTOR_ENTRIES-1:0] c3_primary_select;
+    wire [3*COLLECTOR_ENTRIES-1:0] c3_primary_select;
     wire [COLLECTOR_ENTRIES:0]     c3_second_select;
     wire                           c3_old_take;
     wire [COLLECTOR_ENTRIES-1:0]   c3_old_select;
     wire [3:0]                     c3_func;
     wire [1:0]                     c3_eew;
     wire [63:0]                    c3_scalar;
-    wire [15:0]                    c3_mask_write;
+    wire                           c3_mask_set;
     wire                           c5_wr_valid;
     wire [3:0]                     c5_wr_row;
     wire [1:0]                     c5_eew;
@@ -102,6 +103,7 @@ module vpu_lane #(
     wire                           c6_wr_old;
     wire                           c6_masked;
     wire [3:0]                     c6_wr_row;
+    wire [15:0]                    c6_mask_write;
     wire [127:0]                   c6_shf_in;
     wire [15:0]                    c6_shf_in_be;
     wire                           c7_commit;
@@ -137,6 +139,7 @@ module vpu_lane #(
         .ctl_fire        (ctl_fire),
         .ctl_fire_mode   (ctl_fire_mode),
         .ctl_fire_alt    (ctl_fire_alt),
+        .ctl_fire_b      (ctl_fire_b),
         .ctl_fire_vx     (ctl_fire_vx),
         .ctl_fire_row    (ctl_fire_row),
         .ctl_sh_field    (ctl_sh_field),
@@ -178,7 +181,7 @@ module vpu_lane #(
         .c3_func         (c3_func),
         .c3_eew          (c3_eew),
         .c3_scalar       (c3_scalar),
-        .c3_mask_write   (c3_mask_write),
+        .c3_mask_set     (c3_mask_set),
         .c5_wr_valid     (c5_wr_valid),
         .c5_wr_row       (c5_wr_row),
         .c5_eew          (c5_eew),
@@ -190,6 +193,7 @@ module vpu_lane #(
         .c6_wr_old       (c6_wr_old),
         .c6_masked       (c6_masked),
         .c6_wr_row       (c6_wr_row),
+        .c6_mask_write   (c6_mask_write),
         .c7_commit       (c7_commit),
         .c7_wr_reg       (c7_wr_reg),
         .c7_wr_row       (c7_wr_row),
@@ -275,7 +279,7 @@ module vpu_lane #(
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .lane_id     (lane_id),
-        .mask_write  (c3_mask_write),
+        .mask_set    (c3_mask_set),
         .mask_flags  (alu_nonzero),
         .old_take    (c3_old_take),
         .old_in      (old_data),
@@ -292,6 +296,7 @@ module vpu_lane #(
         .wr_row      (c6_wr_row),
         .shf_in      (c6_shf_in),
         .shf_in_be   (c6_shf_in_be),
+        .mask_write  (c6_mask_write),
         .write_data  (c7_write_data)
     );
 

@@ -44,6 +44,7 @@ module vpu_sequencer (
     output reg  [3:0]    ctl_fire,
     output reg  [2:0]    ctl_fire_mode,     // the same for every lane
     output reg           ctl_fire_alt,      // the same for every lane
+    output reg           ctl_fire_b,
     output reg           ctl_fire_vx,       // the same for every lane
     output reg  [15:0]   ctl_fire_row,
     output reg  [2:0]    ctl_sh_field,      // the same for every lane
@@ -220,11 +221,11 @@ module vpu_sequencer (
     wire        needs_unmasked = (op_code == OP_ZIP) | (op_code == OP_STORE);
 
     wire        bad_code   = (op_code > OP_MSET);
-    wire        bad_range  = (op_code != OP_MVXS) & ((op_vl > elements) | (op_vstart >= elements));
+    wire        bad_range  = (op_code != OP_MVXS) & (op_code != OP_MSET) & ((op_vl > elements) | (op_vstart >= elements));
     wire        bad_group  = is_group & (~groups_inside | ~groups_apart | (op_vstart != 11'd0) | (needs_unmasked & ~op_vm));
     wire        illegal    = bad_code | bad_range | bad_group;
 
-    wire        nothing    = (op_code != OP_MVXS) & ((op_vl == 11'd0) | (op_vstart >= op_vl));
+    wire        nothing    = (op_code != OP_MVXS) & (op_code != OP_MSET) & ((op_vl == 11'd0) | (op_vstart >= op_vl));
 
     // Masked-off elements keep their old value under ma = 1 too. The lanes
     // would otherwise write results into a row whose elements are all masked
@@ -374,6 +375,7 @@ module vpu_sequencer (
     reg  [6:0] straight_rd_g;
     reg        straight_fire;
     reg        straight_alt;
+    reg        straight_b;
     reg        straight_old_take;
     reg  [6:0] straight_fire_g;
     reg        straight_last;
@@ -385,6 +387,7 @@ module vpu_sequencer (
         straight_rd_g = run_g;
         straight_fire = 1'b0;
         straight_alt = 1'b0;
+        straight_b = 1'b0;
         straight_old_take = 1'b0;
         straight_fire_g = run_g;
         straight_last = 1'b0;
@@ -402,14 +405,9 @@ module vpu_sequencer (
                     2'd0: begin
                         straight_rd = 1'b1;
                     end
-                    // A one-source pass with the old value sends the second
-                    // row's source to port A, entry (r+1) mod
-                    // COLLECTOR_ENTRIES, because the lane takes a first
-                    // operand only from port A or C. This needs at least two
-                    // entries a port.
                     2'd1: begin
                         straight_rd = two_rows;
-                        straight_port = (pass_class == CLASS_2_VV) ? PORT_C : PORT_A;
+                        straight_port = (pass_class == CLASS_2_VV) ? PORT_C : PORT_B;
                         straight_rd_g = row_next;
                     end
                     2'd2: begin
@@ -427,6 +425,7 @@ module vpu_sequencer (
                         straight_rd_g = row_next;
                         straight_fire = two_rows;
                         straight_alt = (pass_class == CLASS_2_VV);
+                        straight_b = (pass_class == CLASS_2_OLD);
                         straight_old_take = (pass_class == CLASS_2_OLD) & two_rows;
                         straight_fire_g = row_next;
                         straight_last = (row_next == pass_last);
@@ -546,6 +545,7 @@ module vpu_sequencer (
     reg  [3:0]  next_fire;
     reg  [2:0]  next_fire_mode;
     reg         next_fire_alt;
+    reg         next_fire_b;
     reg  [15:0] next_fire_row;
     reg  [19:0] next_sh_slice;
     reg  [7:0]  next_sh_lane;
@@ -584,6 +584,7 @@ module vpu_sequencer (
         next_fire = 4'd0;
         next_fire_mode = pass_mode;
         next_fire_alt = 1'b0;
+        next_fire_b = 1'b0;
         next_fire_row = 16'd0;
         next_sh_slice = 20'd0;
         next_sh_lane = 8'd0;
@@ -614,6 +615,7 @@ module vpu_sequencer (
             next_rd_port = straight_port;
             next_fire = straight_fire ? pass_lanes : 4'd0;
             next_fire_alt = straight_alt;
+            next_fire_b = straight_b;
             next_fire_row = {4{straight_fire_g[3:0]}};
             next_old_take = straight_old_take ? pass_lanes : 4'd0;
             next_old_row = {4{straight_fire_g[3:0]}};
@@ -746,6 +748,7 @@ module vpu_sequencer (
             ctl_rd_port <= next_rd_port;
             ctl_fire_mode <= next_fire_mode;
             ctl_fire_alt <= next_fire_alt;
+            ctl_fire_b <= next_fire_b;
             ctl_fire_vx <= pass_vx;
             ctl_fire_row <= next_fire_row;
             ctl_sh_field <= run_f;
@@ -1137,6 +1140,8 @@ module vpu_sequencer (
                     pass_producer <= op_vm & (op_vstart == 11'd0);
                 end
                 OP_MSET: begin
+                    pass_first <= 7'd0;
+                    pass_last <= 7'd15;
                     pass_mode <= MODE_MASK;
                     pass_wr <= 1'b0;
                     pass_shift <= 1'b0;
@@ -1207,7 +1212,7 @@ module vpu_sequencer (
         if (state == ST_PLAN) begin
             if (store_drain)
                 run_g <= drain_first;
-            else if (plan_unzip | plan_zip | (op_code == OP_MVXS))
+            else if (plan_unzip | plan_zip | (op_code == OP_MVXS) | (op_code == OP_MSET))
                 run_g <= 7'd0;
             else
                 run_g <= {3'd0, decoded_first_row};

@@ -118,6 +118,7 @@ module vpu_top (
     wire [3:0]   seq_fire;
     wire [2:0]   seq_fire_mode;
     wire         seq_fire_alt;
+    wire         seq_fire_b;
     wire         seq_fire_vx;
     wire [15:0]  seq_fire_row;
     wire [2:0]   seq_sh_field;
@@ -232,6 +233,7 @@ module vpu_top (
         .ctl_fire           (seq_fire),
         .ctl_fire_mode      (seq_fire_mode),
         .ctl_fire_alt       (seq_fire_alt),
+        .ctl_fire_b         (seq_fire_b),
         .ctl_fire_vx        (seq_fire_vx),
         .ctl_fire_row       (seq_fire_row),
         .ctl_sh_field       (seq_sh_field),
@@ -328,6 +330,7 @@ module vpu_top (
     reg [7:0]   strip_rd_port;
     reg [11:0]  strip_fire_mode;
     reg [3:0]   strip_fire_alt;
+    reg [3:0]   strip_fire_b;
     reg [3:0]   strip_fire_vx;
     reg [15:0]  strip_fire_row;
     reg [11:0]  strip_sh_field;
@@ -353,6 +356,7 @@ module vpu_top (
         strip_rd_port <= {4{seq_rd_port}};
         strip_fire_mode <= {4{seq_fire_mode}};
         strip_fire_alt <= {4{seq_fire_alt}};
+        strip_fire_b <= {4{seq_fire_b}};
         strip_fire_vx <= {4{seq_fire_vx}};
         strip_fire_row <= seq_fire_row;
         strip_sh_field <= {4{seq_sh_field}};
@@ -389,6 +393,7 @@ module vpu_top (
         .ctl_fire        (strip_fire[0]),
         .ctl_fire_mode   (strip_fire_mode[2:0]),
         .ctl_fire_alt    (strip_fire_alt[0]),
+        .ctl_fire_b      (strip_fire_b[0]),
         .ctl_fire_vx     (strip_fire_vx[0]),
         .ctl_fire_row    (strip_fire_row[3:0]),
         .ctl_sh_field    (strip_sh_field[2:0]),
@@ -434,6 +439,7 @@ module vpu_top (
         .ctl_fire        (strip_fire[1]),
         .ctl_fire_mode   (strip_fire_mode[5:3]),
         .ctl_fire_alt    (strip_fire_alt[1]),
+        .ctl_fire_b      (strip_fire_b[1]),
         .ctl_fire_vx     (strip_fire_vx[1]),
         .ctl_fire_row    (strip_fire_row[7:4]),
         .ctl_sh_field    (strip_sh_field[5:3]),
@@ -479,6 +485,7 @@ module vpu_top (
         .ctl_fire        (strip_fire[2]),
         .ctl_fire_mode   (strip_fire_mode[8:6]),
         .ctl_fire_alt    (strip_fire_alt[2]),
+        .ctl_fire_b      (strip_fire_b[2]),
         .ctl_fire_vx     (strip_fire_vx[2]),
         .ctl_fire_row    (strip_fire_row[11:8]),
         .ctl_sh_field    (strip_sh_field[8:6]),
@@ -524,6 +531,7 @@ module vpu_top (
         .ctl_fire        (strip_fire[3]),
         .ctl_fire_mode   (strip_fire_mode[11:9]),
         .ctl_fire_alt    (strip_fire_alt[3]),
+        .ctl_fire_b      (strip_fire_b[3]),
         .ctl_fire_vx     (strip_fire_vx[3]),
         .ctl_fire_row    (strip_fire_row[15:12]),
         .ctl_sh_field    (strip_sh_field[11:9]),

@@ -756,7 +756,7 @@ module vpu_tb;
       int ne = elems(op.eew);
       mask_eew = op.eew;
       for (int i = 0; i < 1024; i++) begin
-        if (i < ne && i >= op.vstart && i < op.vl && op.vm && el_exact(op.vs1, i, sb)) begin
+        if (i < ne && el_exact(op.vs1, i, sb)) begin
           mbit[i]     = (el_val(op.vs1, i, sb) != 0);
           mbit_unk[i] = 1'b0;
         end else
