@@ -1,0 +1,242 @@
+include tools/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+THREADS ?= 4
+BUILD   := build
+KIT_DIR := $(BUILD)/kit/asap7
+LIB_DIR := $(KIT_DIR)/lib/NLDM
+
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 4
+
+LANE := $(BUILD)/vpu_lane
+TOP  := $(BUILD)/vpu_top
+
+.PHONY: all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
+        floorplan-top place-top clock-top route-top \
+        lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
+        bench bench-lane bench-top early early-lane early-top early-placed lock design ci signoff clean FORCE
+
+all: lane top
+
+# SOURCES
+design_list = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d$(2)))' $(1))
+
+LANE_RTL := $(call design_list,designs/vpu_lane.json,["files"])
+TOP_RTL  := $(call design_list,designs/vpu_top.json,["files"])
+LANE_ONLY_RTL := $(filter rtl/vpu_lane.v rtl/lane_%,$(TOP_RTL))
+TOP_OWN_RTL   := $(filter-out $(LANE_ONLY_RTL),$(TOP_RTL))
+
+SHARED_FLOW = $(filter-out flow/vpu_lane/% flow/vpu_top/%,$(sort $(shell find flow -type f -name '*.tcl' 2>/dev/null)))
+
+# CONTENT STAMPS
+# A stamp holds the sum of its inputs' contents and is rewritten only when
+# that sum changes, so a stage reruns on new content and never on a new date.
+# $(call content_stamp,STAMP,FILES,WORDS)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@for file in $(2); do [ -e "$$file" ] || { echo "missing input: $$file" >&2; exit 1; }; done
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+# KIT
+$(BUILD)/kit/asap7.sum: FORCE
+	@mkdir -p $(@D)
+	@[ -d $(KIT_DIR) ] || rm -f $@
+	@{ sha256sum scripts/setup_kit.sh; \
+	   cd $(FLOW_HOME)/platforms/asap7 && find -L . -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(BUILD)/kit/asap7.done: $(BUILD)/kit/asap7.sum
+	scripts/setup_kit.sh $(KIT_DIR)
+	touch $@
+
+setup: $(BUILD)/kit/asap7.done
+
+KIT_SUM := $(BUILD)/kit/asap7.sum
+
+# SYNTHESIS OF THE LANE
+$(LANE)/synth.sum: FORCE $(KIT_SUM)
+	$(call content_stamp,$@,$(LANE_RTL) constraints/vpu_lane_func.sdc $(TOOL_FILES) $(KIT_SUM))
+
+$(LANE)/synth.v: $(LANE)/synth.sum $(BUILD)/kit/asap7.done
+	@mkdir -p $(@D)
+	printf '%s\n' $(LANE_RTL) > $(LANE)/synth_files.txt
+	$(call synthesize,vpu_lane,$(LANE)/synth_files.txt,constraints/vpu_lane_func.sdc,$(LANE),$(LIB_DIR)/fakeram_256x64.lib,,)
+	scripts/check_withdrawn.sh $@
+
+synth-lane: $(LANE)/synth.v
+
+# The default of COLLECTOR_ENTRIES stays in the RTL. These builds only size it.
+ENTRY_COUNTS := 1 2 3 4
+
+$(LANE)/sizing/entries_%/synth.sum: FORCE $(KIT_SUM)
+	$(call content_stamp,$@,$(LANE_RTL) constraints/vpu_lane_func.sdc $(TOOL_FILES) $(KIT_SUM),$*)
+
+$(LANE)/sizing/entries_%/synth.v: $(LANE)/sizing/entries_%/synth.sum $(BUILD)/kit/asap7.done
+	printf '%s\n' $(LANE_RTL) > $(@D)/synth_files.txt
+	$(call synthesize,vpu_lane,$(@D)/synth_files.txt,constraints/vpu_lane_func.sdc,$(@D),$(LIB_DIR)/fakeram_256x64.lib,,COLLECTOR_ENTRIES=$*)
+
+collector-sizes: $(foreach n,$(ENTRY_COUNTS),$(LANE)/sizing/entries_$(n)/synth.v)
+	@printf '%-18s %8s %10s %7s\n' COLLECTOR_ENTRIES cells area slvt_pct
+	@for n in $(ENTRY_COUNTS); do \
+	    folder=$(LANE)/sizing/entries_$$n; \
+	    cells=$$(awk '$$1 == "cells" {print $$2}' $$folder/synth_results.txt); \
+	    area=$$(awk '$$1 == "area" {print $$2}' $$folder/synth_results.txt); \
+	    slvt=$$(awk '$$1 == "slvt_pct" {print $$2}' $$folder/synth_vt.txt); \
+	    printf '%-18s %8s %10s %7s\n' $$n $$cells $$area $$slvt; \
+	done
+
+# SYNTHESIS OF THE TOP
+# The lane is a hardened block here. Its slow Liberty view is used once the
+# lane's layout has written it; before that a port-only module stands in.
+LANE_VIEWS   := $(LANE)/views
+LANE_LEF     := $(LANE_VIEWS)/vpu_lane.lef
+LANE_LIB_SS  := $(LANE_VIEWS)/vpu_lane_SS.lib
+LANE_VIEW_FILES = $(LANE_LEF) $(LANE_VIEWS)/vpu_lane_SS.lib $(LANE_VIEWS)/vpu_lane_TT.lib $(LANE_VIEWS)/vpu_lane_FF.lib
+
+$(TOP)/synth.sum: FORCE $(KIT_SUM)
+	@unlisted="$(filter-out $(TOP_RTL),$(wildcard rtl/*.v))"; \
+	    if [ -n "$$unlisted" ]; then echo "designs/vpu_top.json does not list $$unlisted" >&2; exit 1; fi
+	$(call content_stamp,$@,$(TOP_OWN_RTL) rtl/vpu_lane.v constraints/vpu_top_func.sdc $(TOOL_FILES) $(KIT_SUM) $(wildcard $(LANE_LIB_SS)))
+
+$(TOP)/synth.v: $(TOP)/synth.sum $(BUILD)/kit/asap7.done
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_OWN_RTL) > $(TOP)/synth_files.txt
+	$(if $(wildcard $(LANE_LIB_SS)),,$(call block_stub,vpu_lane,rtl/vpu_lane.v,$(TOP)/vpu_lane_stub.v))
+	$(if $(wildcard $(LANE_LIB_SS)),,echo $(TOP)/vpu_lane_stub.v >> $(TOP)/synth_files.txt)
+	$(call synthesize,vpu_top,$(TOP)/synth_files.txt,constraints/vpu_top_func.sdc,$(TOP),$(LIB_DIR)/fakeram7_64x256.lib $(wildcard $(LANE_LIB_SS)),$(if $(wildcard $(LANE_LIB_SS)),,vpu_lane),)
+	@lanes=$$(grep -cE '^\s*vpu_lane\s' $@); \
+	    if [ "$$lanes" -ne 4 ]; then echo "$@ holds $$lanes lanes, not 4" >&2; exit 1; fi
+	scripts/check_withdrawn.sh $@
+
+synth-top: $(TOP)/synth.v
+
+# LAYOUT
+# Each stage runs one of the layout scripts from the project's root.
+# $(call layout_stage,DESIGN,SCRIPT,OUTPUT,INPUT,EXTRA_INPUTS)
+define layout_stage
+$(BUILD)/$(1)/$(3).sum: FORCE $(KIT_SUM) $(BUILD)/$(1)/$(4)
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/$(4) flow/$(1)/$(2).tcl $$(SHARED_FLOW) constraints/$(1)_func.sdc $(KIT_SUM) $(5))
+
+$(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(3).sum $(BUILD)/kit/asap7.done
+	env DESIGN=$(1) KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+	    $$(PNR) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log
+	@[ -s $$@ ] || { echo "flow/$(1)/$(2).tcl did not write $$@" >&2; exit 1; }
+endef
+
+$(eval $(call layout_stage,vpu_lane,floorplan,2_floorplan.odb,synth.v,))
+$(eval $(call layout_stage,vpu_lane,place,3_place.odb,2_floorplan.odb,))
+$(eval $(call layout_stage,vpu_lane,clock,4_cts.odb,3_place.odb,))
+$(eval $(call layout_stage,vpu_lane,route,5_route.odb,4_cts.odb,))
+$(eval $(call layout_stage,vpu_lane,final,6_final.odb,5_route.odb,))
+$(eval $(call layout_stage,vpu_lane,views,views/vpu_lane.lef,6_final.odb,))
+
+$(eval $(call layout_stage,vpu_top,floorplan,2_floorplan.odb,synth.v,$(LANE_VIEW_FILES)))
+$(eval $(call layout_stage,vpu_top,place,3_place.odb,2_floorplan.odb,$(LANE_VIEW_FILES)))
+$(eval $(call layout_stage,vpu_top,clock,4_cts.odb,3_place.odb,$(LANE_VIEW_FILES)))
+$(eval $(call layout_stage,vpu_top,route,5_route.odb,4_cts.odb,$(LANE_VIEW_FILES)))
+$(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(LANE_VIEW_FILES) $(LANE)/6_final.gds))
+
+# The place stage also writes its DEF, and the final stage its DEF and GDS.
+$(LANE)/3_place.def $(TOP)/3_place.def: %/3_place.def: %/3_place.odb
+	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
+$(LANE)/6_final.def $(LANE)/6_final.gds: $(LANE)/6_final.odb
+	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
+$(TOP)/6_final.def $(TOP)/6_final.gds: $(TOP)/6_final.odb
+	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
+$(LANE_VIEWS)/vpu_lane_SS.lib $(LANE_VIEWS)/vpu_lane_TT.lib $(LANE_VIEWS)/vpu_lane_FF.lib: $(LANE_LEF)
+	@[ -s $@ ] || { echo "the lane's views were written without $@" >&2; exit 1; }
+
+floorplan-lane: $(LANE)/2_floorplan.odb
+place-lane: $(LANE)/3_place.odb $(LANE)/3_place.def
+clock-lane: $(LANE)/4_cts.odb
+route-lane: $(LANE)/5_route.odb
+lane-views: $(LANE_VIEW_FILES)
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb $(TOP)/3_place.def
+clock-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+
+lane: $(LANE)/6_final.def $(LANE)/6_final.gds lane-views check-withdrawn
+
+# The top's synthesis must see the lane's finished views, so it waits for them.
+top: lane
+	$(MAKE) --no-print-directory $(TOP)/6_final.def $(TOP)/6_final.gds
+	$(MAKE) --no-print-directory check-withdrawn
+
+# CHECKS
+NETLISTS = $(wildcard $(LANE)/synth.v $(TOP)/synth.v $(LANE)/*_final.v $(TOP)/*_final.v)
+
+check-withdrawn: check-withdrawn-case
+	@[ -n "$(NETLISTS)" ] || { echo "check-withdrawn: no netlist is built yet" >&2; exit 1; }
+	scripts/check_withdrawn.sh $(NETLISTS)
+
+# The known-bad netlist must be refused with status 1, not merely fail to run.
+check-withdrawn-case:
+	@scripts/check_withdrawn.sh tests/cases/withdrawn/bank_256x128.v; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "check-withdrawn-case: expected status 1, got $$status" >&2; exit 1; fi; \
+	    echo "check-withdrawn-case: the withdrawn shape was caught"
+
+check-model:
+	python3 model/check.py
+	python3 model/check.py --bad tests/cases/model
+
+# Equivalence of the placed lane, scan included, with its RTL.
+$(LANE)/equiv/3_place.v: $(LANE)/3_place.odb
+	@mkdir -p $(@D)
+	$(call export_netlist,$<,$@)
+
+equiv-lane: $(LANE)/equiv/3_place.v
+	$(call prove_equal,vpu_lane,$(LANE_RTL),$<,$(LANE)/equiv,$(LIB_DIR)/fakeram_256x64.lib,$(LANE)/synth_stages)
+
+# SIGN-OFF
+signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(1).toml
+
+lock:
+	$(SIGNOFF) lock
+
+design:
+	$(call signoff_run,vpu_top) --only lock,design --out $(BUILD)/signoff/vpu_top.design
+
+bench-lane:
+	$(call signoff_run,vpu_lane) --only lock,design,bench --out $(BUILD)/signoff/vpu_lane.bench
+
+bench-top:
+	$(call signoff_run,vpu_top) --only lock,design,bench --out $(BUILD)/signoff/vpu_top.bench
+
+bench: bench-lane bench-top
+
+early-lane: $(LANE)/synth.v
+	$(call signoff_run,vpu_lane) --early $< --out $(BUILD)/signoff/vpu_lane.early
+
+early-top: $(TOP)/synth.v
+	$(call signoff_run,vpu_top) --early $< --out $(BUILD)/signoff/vpu_top.early
+
+early: early-lane early-top
+
+# The lane through global placement, with taps judged.
+early-placed: $(LANE)/3_place.def
+	$(call signoff_run,vpu_lane) --early $< --out $(BUILD)/signoff/vpu_lane.early_placed
+
+check-floorplan: $(LANE)/3_place.odb
+	env DESIGN=vpu_lane KIT_DIR=$(KIT_DIR) BUILD_DIR=$(LANE) THREADS=$(THREADS) \
+	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LANE)/check_floorplan.log
+
+ci: setup bench place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn
+
+# The whole flow at both levels, then sign-off, the lane first.
+signoff: all
+	$(call signoff_run,vpu_lane)
+	$(call signoff_run,vpu_top)
+
+clean:
+	rm -rf $(LANE) $(TOP) $(BUILD)/kit $(BUILD)/signoff
+
+FORCE:

@@ -1,0 +1,32 @@
+source [file dirname [info script]]/setup.tcl
+
+open_stage $build_dir/3_place.odb $func_sdc $macro_libs
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# PORT BUDGETS AFTER THE TREE
+# The constraints count port delays from the mean arrival at the registers,
+# which they read only once the tree is built, so they are read again here.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies
+
+# SAVE
+report_stage_timing 4_cts
+tee -file $report_dir/4_cts_clock.rpt -quiet "report_clock_skew -digits 1"
+tee -file $report_dir/4_cts_clock.rpt -append -quiet "report_clock_latency -digits 1"
+save_stage 4_cts

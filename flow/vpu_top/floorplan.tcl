@@ -1,0 +1,218 @@
+source [file dirname [info script]]/setup.tcl
+
+# NETLIST
+read_physical_libraries $macro_lefs
+read_libraries $macro_libs
+read_verilog $build_dir/synth.v
+link_design $design
+check_withdrawn_masters
+read_constraints $func_sdc
+
+# OUTLINE
+# The lanes set the height with the strip under them, and 5:1 then sets the
+# width. Lanes and their pins must land on the M3 and M5 tracks and on the
+# site grid, so their x positions are multiples of 0.432 um.
+set lane_db [[ord::get_db] findMaster $lane_master]
+set lane_width [microns [$lane_db getWidth]]
+set lane_height [microns [$lane_db getHeight]]
+set buffer_db [[ord::get_db] findMaster $buffer_master]
+set buffer_width [microns [$buffer_db getWidth]]
+set buffer_height [microns [$buffer_db getHeight]]
+set lane_grid 0.432
+
+set strip_height [expr {$strip_rows * $row_height}]
+set core_x0 [snap_up $core_margin_x $lane_grid]
+set core_y0 $core_margin_y
+set core_height [snap_up [expr {$lane_height + $strip_height}] $row_height]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_height [expr {$core_y1 + $core_margin_y}]
+set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
+set core_x1 [expr {$die_width - $core_margin_x}]
+
+set lane_x {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend lane_x [snap_up [expr {$core_x0 + $lane * ($lane_width + $lane_channel)}] $lane_grid]
+}
+set lane_y [expr {$core_y1 - $lane_height}]
+set east_x0 [snap_up [expr {[lindex $lane_x 3] + $lane_width + $lane_channel}] $site_width]
+set east_width [expr {$core_x1 - $east_x0}]
+set center_channel [expr {$east_width - 2 * $buffer_width}]
+puts [format "floorplan: lane %.3f x %.3f um, strip %.2f um, core height %.3f um" $lane_width $lane_height $strip_height $core_height]
+puts [format "floorplan: die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: lanes end at %.3f um, east region %.3f um wide, buffer channel %.3f um" \
+  [expr {[lindex $lane_x 3] + $lane_width}] $east_width $center_channel]
+if {$center_channel < $lane_channel} {
+  fail "east region too narrow for two buffer columns"
+}
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+source $track_script
+
+# LANES
+set lanes {}
+foreach inst [find_macros $lane_master] {
+  if {![regexp {u_lane([0-3])$} [$inst getName] -> index]} {
+    fail "unexpected lane instance [$inst getName]"
+  }
+  dict set lanes $index $inst
+}
+if {[dict size $lanes] != 4} {
+  fail "expected u_lane0 to u_lane3, found [dict keys $lanes]"
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+  fix_macro [dict get $lanes $lane] [lindex $lane_x $lane] $lane_y R0
+}
+
+# STAGING BUFFERS
+# Load buffers stand in the west column mirrored, store buffers in the east
+# column, so that every pin faces the transpose datapath in the channel
+# between them. Buffer 0 (or low) of each pair is the lower one.
+set buffers {}
+foreach inst [find_macros $buffer_master] {
+  set name [$inst getName]
+  if {![regexp {(ld|load|st|store)_?([0-9]|low|high)} $name -> kind index]} {
+    fail "cannot tell the direction and index of staging buffer $name"
+  }
+  set kind [expr {$kind in {ld load} ? "load" : "store"}]
+  set index [string map {low 0 high 1} $index]
+  dict set buffers $kind$index $inst
+}
+foreach key {load0 load1 store0 store1} {
+  if {![dict exists $buffers $key]} {
+    fail "no staging buffer $key among [dict keys $buffers]"
+  }
+}
+set buffer_y [snap_down [expr {$core_y0 + ($core_height - 2 * $buffer_height) / 2}] $pin_grid]
+set store_x [expr {$core_x1 - $buffer_width}]
+fix_macro [dict get $buffers load0] $east_x0 $buffer_y MY
+fix_macro [dict get $buffers load1] $east_x0 [expr {$buffer_y + $buffer_height}] MY
+fix_macro [dict get $buffers store0] $store_x $buffer_y R0
+fix_macro [dict get $buffers store1] $store_x [expr {$buffer_y + $buffer_height}] R0
+puts [format "floorplan: buffers from y %.3f to %.3f um, %.2f um of logic below and %.2f um above" \
+  $buffer_y [expr {$buffer_y + 2 * $buffer_height}] [expr {$buffer_y - $core_y0}] [expr {$core_y1 - $buffer_y - 2 * $buffer_height}]]
+
+# ROWS AND TAPS
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# SCAN FLOPS
+scan_swap_flops scan_en
+connect_supplies
+puts [format "floorplan: rows %.1f um2, cell area %.1f um2, utilization %.2f%%" \
+  [row_area] [cell_area] [expr {100 * [cell_area] / [row_area]}]]
+
+# POWER GRID
+# Signals keep M6 and M7 over the lanes. The grid reaches the lanes' M5 straps
+# from M8 through stacked vias, and over the staging buffers, which draw most
+# of the current, it has straps on every layer from M5 to M9.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
+
+define_pdn_grid -name buffers -macro -cells $buffer_master -voltage_domains CORE \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid buffers -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid buffers -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0
+add_pdn_stripe -grid buffers -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid buffers -layers {M7 M8}
+pdngen
+check_supplies
+
+# FEED POINTS
+# Each rail's bumps stand on a 50 um pitch, VDD from (25, 25) and VSS from
+# (50, 25) um, which assumes a bump array aligned to this block. Every M9
+# strap of the rail under a 16 um pad gets a feed point every 4 um.
+set source_file [open $build_dir/power_sources.toml w]
+puts $source_file "\[power\]"
+foreach {net bump_x0} {VDD 25.0 VSS 50.0} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [list [microns [$wire xMin]] [microns [$wire yMin]] [microns [$wire xMax]] [microns [$wire yMax]]]
+      }
+    }
+  }
+  set points {}
+  for {set bump_x $bump_x0} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    for {set bump_y 25.0} {$bump_y < $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        if {abs($x - $bump_x) > $pad_size / 2} {
+          continue
+        }
+        for {set y [expr {max($y0, $bump_y - $pad_size / 2)}]} {$y <= min($y1, $bump_y + $pad_size / 2)} {set y [expr {$y + $source_step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        }
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    fail "no feed point for $net"
+  }
+  puts $source_file "sources.$net = \[[join $points {, }]\]"
+  puts "floorplan: [llength $points] feed points for $net"
+}
+close $source_file
+
+# CLOCK PIN
+# clk comes in on the north edge above a channel and drops to a spine in the
+# strip. The channel is the one that gives the shortest longer branch, west
+# to the clock pin of u_lane0 or east to the middle of the east region.
+set lane_clock_x [microns [[[$lane_db findMTerm clk] getBBox] xMin]]
+set west_end [expr {[lindex $lane_x 0] + $lane_clock_x}]
+set east_end [expr {$east_x0 + $east_width / 2}]
+set best_branch 1e9
+for {set channel 0} {$channel < 4} {incr channel} {
+  set drop [expr {[lindex $lane_x $channel] + $lane_width + $lane_channel / 2}]
+  set branch [expr {max($drop - $west_end, $east_end - $drop)}]
+  puts [format "floorplan: channel %d at %.1f um, branches %.1f west and %.1f east" $channel $drop [expr {$drop - $west_end}] [expr {$east_end - $drop}]]
+  if {$branch < $best_branch} {
+    set best_branch $branch
+    set clock_x $drop
+  }
+}
+puts [format "floorplan: clk at x %.1f um" $clock_x]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $die_height] -force_to_die_boundary
+
+# PINS
+# Issue, scalar and AXI4-Lite pins above the east region, load and store data
+# below it, and each lane's pair of scan chains under that lane.
+set north_pins [concat [ports_matching issue_*] [ports_matching scalar_*] [ports_matching axil_*] [ports_matching rst_n]]
+set south_pins [concat [ports_matching ld_*] [ports_matching st_*]]
+pin_region top $east_x0 $core_x1 $north_pins
+pin_region bottom $east_x0 $core_x1 $south_pins
+set scan_pins [ports_matching scan_en]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set lane [expr {$chain / 2}]
+  set x0 [expr {[lindex $lane_x $lane] + $lane_width / 3}]
+  pin_region bottom $x0 [expr {$x0 + $lane_width / 3}] [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+pin_region bottom [expr {[lindex $lane_x 0] + $lane_width / 3}] [expr {[lindex $lane_x 0] + 2 * $lane_width / 3}] [ports_matching scan_en]
+set placed_pins [concat clk $north_pins $south_pins $scan_pins]
+foreach name [ports_matching *] {
+  if {$name ni $placed_pins} {
+    fail "port $name has no place on the outline"
+  }
+}
+place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_spacing_tracks -min_distance_in_tracks
+
+# SAVE
+save_stage 2_floorplan
+write_verilog $build_dir/2_floorplan.v

@@ -1,0 +1,75 @@
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/lib/kit.tcl
+source $flow_dir/lib/stage.tcl
+source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/scan.tcl
+
+if {$design ne "vpu_top"} {
+  fail "flow/vpu_top run with DESIGN=$design"
+}
+
+# DESIGN
+set func_sdc constraints/vpu_top_func.sdc
+set lane_master vpu_lane
+set lane_dir [file dirname $build_dir]/vpu_lane
+set buffer_master fakeram7_64x256
+set macro_lefs [list $kit_dir/lef/$buffer_master.lef $lane_dir/views/$lane_master.lef]
+set macro_libs [dict create \
+  slow [list $lib_dir/$buffer_master.lib $lane_dir/views/${lane_master}_SS.lib] \
+  fast [list $lib_dir/$buffer_master.lib $lane_dir/views/${lane_master}_FF.lib]]
+set lane_chain_file $lane_dir/scan_chains.txt
+
+# FLOORPLAN
+set aspect 5.0
+set core_margin_x 0.216
+set core_margin_y 0.270
+set lane_channel 10.0                ;# between lanes and east of u_lane3
+set macro_halo_x 1.0
+set macro_halo_y 1.08
+set pin_grid 0.048                   ;# M4 track pitch, which the buffer pins sit on
+
+# The strip under the lanes carries the rotated row and its byte enables
+# (512 + 64 wires) across every vertical cut on M2 and M4, which give about
+# 26 and 21 tracks per um. 576 wires need 12.3 um, and rails and the fill
+# and drain columns bring the strip to 52 rows (14.04 um).
+set strip_rows 52
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch 5.4
+set m8_width 1.6
+set m8_spacing 1.0                  ;# the spacing that full-length M8 wires need
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_spacing 4.65                  ;# puts VSS halfway between VDD straps
+set m9_pitch 12.5                    ;# four straps of each net per bump pitch
+set bump_pitch 50.0
+set pad_size 16.0
+set source_step 4.0                  ;# feed points along a strap under a pad
+
+# PINS
+set pin_layers {M3 M5}
+set clock_pin_layer M5
+set pin_spacing_tracks 2
+
+# PLACEMENT
+set place_density 0.55
+set scan_chain_count 8
+
+# CLOCK TREE
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 10                   ;# ps, for the staging buffers' 50 ps hold
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,99 @@
+include = "signoff/vpu_lane.limits.toml"
+design = "designs/vpu_lane.json"
+
+[files]
+synth = "build/vpu_lane/synth.v"
+def = "build/vpu_lane/6_final.def"
+gds = "build/vpu_lane/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+# The staging buffers belong to the top, whose RTL the bench runs around the lane.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vpu_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpu_lane_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# PORT BUDGETS
+# Derived from the pass pipeline in the lane's functional SDC, against 943 ps.
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lane_id"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "shf_in*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "shf_out*"
+modes = ["func"]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
