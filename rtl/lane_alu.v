@@ -119,7 +119,7 @@ module lane_alu (
     // SHIFTER
     // One right shifter serves all three shifts. A left shift reverses the bits of every
     // element on the way in and on the way out.
-    function [127:0] reverse_elements;
+    function automatic [127:0] reverse_elements;
         input [127:0] value;
         input [1:0]   width_code;
         integer bit_index;

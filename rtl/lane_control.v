@@ -109,7 +109,7 @@ module lane_control #(
 
     localparam MODE_MASK_SET = 3'd4;
 
-    function [63:0] replicate;
+    function automatic [63:0] replicate;
         input [63:0] value;
         input [1:0]  eew;
         begin

@@ -32,7 +32,7 @@ module lane_shuffle (
     localparam MODE_ZIP   = 3'd3;
 
     // SMALL DIVIDES BY NF
-    function [8:0] div_nf;
+    function automatic [8:0] div_nf;
         input [8:0] value;
         input [2:0] nf_code;
         begin
@@ -49,7 +49,7 @@ module lane_shuffle (
         end
     endfunction
 
-    function [8:0] mod_nf;
+    function automatic [8:0] mod_nf;
         input [8:0] value;
         input [2:0] nf_code;
         begin

@@ -233,7 +233,7 @@ module vpu_sequencer (
     wire        masked_policy = ~op_vm;
     wire        needs_old  = (op_vstart != 11'd0) | masked_policy | (~op_ta & (op_vl != elements));
 
-    function [3:0] row_of;
+    function automatic [3:0] row_of;
         input [9:3] index;
         input [1:0] eew;
         begin
@@ -317,7 +317,7 @@ module vpu_sequencer (
     reg         pass_k_last;
     reg  [1:0]  pass_zip_eew;
 
-    function [31:0] group_mask;
+    function automatic [31:0] group_mask;
         input [4:0] base;
         input [2:0] fields_less;
         begin
@@ -483,7 +483,7 @@ module vpu_sequencer (
     wire [15:0] zip_wr_row;
     wire [43:0] zip_hi;
 
-    function [4:0] times_nf;
+    function automatic [4:0] times_nf;
         input [1:0] lane;
         input [4:0] count;
         begin
@@ -1390,7 +1390,7 @@ module vpu_sequencer (
     reg [4:0] lane_bytes [0:3];
     reg       bytes_valid;
 
-    function [4:0] count_ones;
+    function automatic [4:0] count_ones;
         input [15:0] bits;
         integer b;
         begin
@@ -1400,9 +1400,11 @@ module vpu_sequencer (
         end
     endfunction
 
+    integer count_lane;
+
     always @(posedge clk) begin
-        for (x = 0; x < 4; x = x + 1)
-            lane_bytes[x] <= count_ones(shf_out_be[16*x +: 16]);
+        for (count_lane = 0; count_lane < 4; count_lane = count_lane + 1)
+            lane_bytes[count_lane] <= count_ones(shf_out_be[16*count_lane +: 16]);
         ev_bytes <= bytes_valid ? ({2'd0, lane_bytes[0]} + {2'd0, lane_bytes[1]} + {2'd0, lane_bytes[2]} + {2'd0, lane_bytes[3]}) : 7'd0;
     end
 
