@@ -143,6 +143,8 @@ $(eval $(call layout_stage,vpu_top,place,3_place.odb,2_floorplan.odb,$(LANE_VIEW
 $(eval $(call layout_stage,vpu_top,clock,4_cts.odb,3_place.odb,$(LANE_VIEW_FILES)))
 $(eval $(call layout_stage,vpu_top,route,5_route.odb,4_cts.odb,$(LANE_VIEW_FILES)))
 $(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(LANE_VIEW_FILES) $(LANE)/6_final.gds))
+$(eval $(call layout_stage,vpu_lane,eco,7_eco.odb,6_final.odb,))
+$(eval $(call layout_stage,vpu_top,eco,7_eco.odb,6_final.odb,$(LANE_VIEW_FILES) $(LANE)/6_final.gds))
 
 # The place stage also writes its DEF, and the final stage its DEF and GDS.
 $(LANE)/3_place.def $(TOP)/3_place.def: %/3_place.def: %/3_place.odb

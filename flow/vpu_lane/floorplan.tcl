@@ -22,7 +22,10 @@ set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set strip_height [expr {$strip_rows * $row_height}]
 set bank_y [snap_up [expr {$core_y0 + $strip_height + $bank_halo_y}] $pin_grid]
-set core_height [snap_up [expr {$bank_y + 2 * $bank_height - $core_y0}] $row_height]
+# Two M4 tracks between stacked banks, since the lower bank's blockage counts
+# as wide metal and the upper bank's first pin sits 0.048 um above its edge.
+set bank_gap [expr {2 * $pin_grid}]
+set core_height [snap_up [expr {$bank_y + 2 * $bank_height + $bank_gap - $core_y0}] $row_height]
 set column_height [expr {$core_y0 + $core_height - $bank_y + $bank_halo_y}]
 set column_blocked [expr {($bank_width + $bank_halo_x) * $column_height}]
 set core_width [snap_up [expr {($cell_area / $utilization + 2 * $column_blocked) / $core_height}] $site_width]
@@ -43,9 +46,9 @@ source $track_script
 set banks [macros_by_index $bank_master 4]
 set east_x [expr {$core_x1 - $bank_width}]
 fix_macro [dict get $banks 0] $core_x0 $bank_y MY
-fix_macro [dict get $banks 1] $core_x0 [expr {$bank_y + $bank_height}] MY
+fix_macro [dict get $banks 1] $core_x0 [expr {$bank_y + $bank_height + $bank_gap}] MY
 fix_macro [dict get $banks 2] $east_x $bank_y R0
-fix_macro [dict get $banks 3] $east_x [expr {$bank_y + $bank_height}] R0
+fix_macro [dict get $banks 3] $east_x [expr {$bank_y + $bank_height + $bank_gap}] R0
 
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -1,0 +1,69 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/route.tcl
+
+# The port budgets count from the tree's mean arrival, so the constraints
+# are read once with the tree taken as built.
+set ::clock_tree_built 1
+open_stage $build_dir/4_cts.odb $func_sdc $macro_libs
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+check_supplies
+
+# GLOBAL ROUTE
+# The strip under the lanes carries the rotated row across on M2 and M4,
+# sized for nearly all of their tracks, so those two layers give up little.
+# M5 to M7 keep room for the straps and the long wires over the lanes.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5-M7 0.15
+set overflow [route_globally 5_route]
+estimate_parasitics -global_routing
+report_corner_timing 5_route_global
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_timing 5_route_repaired
+
+# ANTENNAS
+# The kit's LEF states no antenna rules, so the check is expected to find
+# nothing. Bridges alone are used if it does, since the kit has no diode.
+if {[check_antennas -report_file $report_dir/5_route_antennas.rpt] > 0} {
+  repair_antennas -jumper_only
+}
+
+# FILL
+filler_placement $fill_masters
+global_connect
+check_placement
+check_supplies
+
+# DETAILED ROUTE
+set violations [route_in_detail 5_route [layer_range $signal_layers]]
+global_connect
+check_supplies
+
+# SAVE
+save_stage 5_route
+
+# TIMING ON EXTRACTED WIRES
+# Extraction drops the router's patches from the database, so it follows the save.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set wire_length [routed_wire_length 5_route]
+set corners [report_corner_timing 5_route]
+report_stage_timing 5_route
+set summary [open $report_dir/5_route_summary.rpt w]
+puts $summary "overflow $overflow"
+puts $summary "router_violations $violations"
+puts $summary [format "wire_length_um %.0f" $wire_length]
+puts $summary [join $corners \n]
+close $summary
+puts [format "5_route: overflow %d, router violations %d, wire length %.0f um" $overflow $violations $wire_length]
