@@ -49,3 +49,7 @@ define prove_equal
 	    SYNTH_EXE='$(SYNTH_EXE)' EQUIV_EXE='$(EQUIV_EXE)' \
 	    tools/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)'
 endef
+
+# SIMULATION
+# Four-state run of a file list: $(call four_state,FILE_LIST,TOP,SEED)
+four_state = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
