@@ -17,7 +17,8 @@ SIGNOFF_CORES ?= 4
 LANE := $(BUILD)/vpu_lane
 TOP  := $(BUILD)/vpu_top
 
-.PHONY: all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
+.PHONY: own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing \
+        all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
         bench bench-lane bench-top early early-lane early-top early-placed lock design ci signoff clean FORCE
@@ -231,12 +232,74 @@ check-floorplan: $(LANE)/3_place.odb
 	env DESIGN=vpu_lane KIT_DIR=$(KIT_DIR) BUILD_DIR=$(LANE) THREADS=$(THREADS) \
 	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LANE)/check_floorplan.log
 
-ci: setup bench place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn
+ci: setup bench place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
 
 # The whole flow at both levels, then sign-off, the lane first.
+# OWN CHECKS
+CHECKS := $(BUILD)/checks
+MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x256.v
+SIGNOFF_OUT := $(BUILD)/signoff
+
+check-slvt:
+	scripts/check_slvt.py $(LANE)/synth.v $(TOP)/synth.v $(wildcard $(LANE)/6_final.def $(TOP)/6_final.def)
+
+check-slvt-case:
+	@scripts/check_slvt.py tests/cases/slvt/slvt_heavy.v; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "check-slvt-case: expected status 1, got $$status" >&2; exit 1; fi
+
+RESET_X_SOURCES ?= $(TOP_RTL) $(MACRO_MODELS) tb/macros/icg_cells.v
+check-reset-x:
+	scripts/check_reset_x.sh $(CHECKS)/reset_x '$(call four_state,$(CHECKS)/reset_x/files.f,reset_x_tb,1)' $(RESET_X_SOURCES)
+
+check-reset-x-netlist: check-scan
+	scripts/check_reset_x.sh $(CHECKS)/reset_x_netlist '$(call four_state,$(CHECKS)/reset_x_netlist/files.f,reset_x_tb,1)' \
+	    $(CHECKS)/vpu_top_final.v $(CHECKS)/vpu_lane_final.v $(CHECKS)/scan_top/cells.v $(MACRO_MODELS)
+
+check-reset-x-case:
+	@mkdir -p $(CHECKS)/reset_x_case
+	patch -s -o $(CHECKS)/reset_x_case/vpu_issue.v rtl/vpu_issue.v tests/cases/reset_x/issue_count_no_reset.patch
+	@scripts/check_reset_x.sh $(CHECKS)/reset_x_case '$(call four_state,$(CHECKS)/reset_x_case/files.f,reset_x_tb,1)' \
+	    $(patsubst rtl/vpu_issue.v,$(CHECKS)/reset_x_case/vpu_issue.v,$(TOP_RTL)) $(MACRO_MODELS) tb/macros/icg_cells.v; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "check-reset-x-case: expected status 1, got $$status" >&2; exit 1; fi
+
+$(CHECKS)/vpu_lane_final.v: $(LANE)/6_final.odb
+	@mkdir -p $(@D)
+	$(call export_netlist,$<,$@)
+$(CHECKS)/vpu_top_final.v: $(TOP)/6_final.odb
+	@mkdir -p $(@D)
+	$(call export_netlist,$<,$@)
+
+check-scan-lane: $(CHECKS)/vpu_lane_final.v
+	scripts/check_scan.py --top vpu_lane --chains $(LANE)/scan_chains.txt --work $(CHECKS)/scan_lane \
+	    --models tb/macros/fakeram_256x64.v --threads $(THREADS) $(CHECKS)/vpu_lane_final.v
+
+check-scan: check-scan-lane $(CHECKS)/vpu_top_final.v
+	scripts/check_scan.py --top vpu_top --chains $(TOP)/scan_chains.txt --work $(CHECKS)/scan_top \
+	    --models $(MACRO_MODELS) --threads $(THREADS) $(CHECKS)/vpu_top_final.v $(CHECKS)/vpu_lane_final.v
+
+check-scan-case:
+	@scripts/check_scan.py --top skipped_flop --chains tests/cases/scan/skipped_flop_chains.txt \
+	    --work $(CHECKS)/scan_case tests/cases/scan/skipped_flop.v; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "check-scan-case: expected status 1, got $$status" >&2; exit 1; fi
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	    env KIT_DIR=$(KIT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	        TOP_NETLIST=$(SIGNOFF_OUT)/vpu_top/layout/final.v LANE_NETLIST=$(SIGNOFF_OUT)/vpu_lane/layout/final.v \
+	        TOP_SPEF=$(SIGNOFF_OUT)/vpu_top/parasitics/$$corner.spef LANE_SPEF=$(SIGNOFF_OUT)/vpu_lane/parasitics/$$corner.spef \
+	        FLAT_REPORT=$(CHECKS)/flat_timing/$${mode}_$$corner.rpt \
+	        $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; done; done; exit $$status
+
+own-checks: check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing
+
+own-check-cases: check-slvt-case check-reset-x-case check-scan-case
+
 signoff: all
 	$(call signoff_run,vpu_lane)
 	$(call signoff_run,vpu_top)
+	$(MAKE) -k own-checks
 
 clean:
 	rm -rf $(LANE) $(TOP) $(BUILD)/kit $(BUILD)/signoff

@@ -271,10 +271,18 @@ module vpu_axil (
         end
     end
 
+    // The response is a control output, so it is reset with rvalid.
+    always @(posedge axi_clk) begin
+        if (!aresetn_q) begin
+            rresp_q <= OKAY;
+        end else if (ar_take) begin
+            rresp_q <= read_mapped ? OKAY : SLVERR;
+        end
+    end
+
     always @(posedge axi_clk) begin
         if (ar_take) begin
             rdata_q <= read_value;
-            rresp_q <= read_mapped ? OKAY : SLVERR;
         end
     end
 

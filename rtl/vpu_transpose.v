@@ -452,7 +452,7 @@ module vpu_transpose (
 
     assign st_valid   = st_valid_q & rst_n;
     assign st_data    = entry_data[head_q];
-    assign st_last    = entry_last[head_q];
+    assign st_last    = st_valid & entry_last[head_q];
     assign drain_done = drain_done_q;
 
     // ======================================================================

@@ -97,3 +97,8 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_old_row[2]", "ctl_old_row[3]"]
+reason = "With four collector entries a port's entry is the row modulo 4, so only bits 1:0 of the old-destination row select an entry. The port carries the whole row so that the lane serves every COLLECTOR_ENTRIES value from 1 to 4."
