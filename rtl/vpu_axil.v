@@ -208,8 +208,11 @@ module vpu_axil (
             end
             if (ev_beat) begin
                 shf_beats_q <= shf_beats_q + 32'd1;
-                shf_bytes_q <= shf_bytes_q + {25'd0, ev_bytes};
             end
+
+            // The byte count of a beat arrives two cycles after the beat
+            // itself and is zero in every other cycle, so it is added alone.
+            shf_bytes_q <= shf_bytes_q + {25'd0, ev_bytes};
             if (ev_busy) begin
                 shf_busy_q <= shf_busy_q + 32'd1;
             end

@@ -247,6 +247,7 @@ module vpu_tb;
     int          delay;
     bit          legal;
     longint      accept_edge = -1;
+    longint      done_edge = -1;
     byte unsigned mem[];   // load image, whole beats
     int          send_beats;
     int          last_at;
@@ -451,6 +452,8 @@ module vpu_tb;
 
     function bit op_legal(vop op);
       if (op.opcode > OP_MSET)
+        return 0;
+      if (!(op.opcode inside {OP_MVXS, OP_MSET}) && (op.vl > elems(op.eew) || op.vstart >= elems(op.eew)))
         return 0;
       case (op.opcode)
         OP_ZIP, OP_UNZIP: begin
@@ -896,6 +899,7 @@ module vpu_tb;
           assert (s_done_tag === acc[done_count].tag[4:0])
             else fail($sformatf("issue_done tag %0d out of order, expected %0d for %s",
                                 s_done_tag, acc[done_count].tag, acc[done_count].describe()));
+          acc[done_count].done_edge = edge_n;
           done_count++;
         end
       end
@@ -1628,8 +1632,102 @@ module vpu_tb;
       drain();
       latency_checks(rot, chain);
       note($sformatf("ROT_LAT %0d CHAIN_LAT %0d", rot, chain));
+
+      dependents_of_short_producers();
+      stores_past_the_producer();
       readback_range(1, 24);
       final_checks();
+    endtask
+
+    // No store chains between the clear and the read of CHAIN_LAT, so the value
+    // comes from the dependents alone and stays 0 if none was started by the
+    // 6-cycle rule. Each dependent is also timed against an independent
+    // operation behind the same kind of producer, which shows the issue
+    // overhead alone. Both pairs start from an idle unit, because completions
+    // still owed hold back the issue.
+    task dependents_of_short_producers();
+      logic [31:0] chain;
+      vop pair [7][4];
+      vop op;
+
+      clear_counters();
+      for (int rows = 1; rows <= 7; rows++) begin
+        int eew = urand(0, 3);
+        int vl = rows * row_elems(eew);
+        for (int k = 0; k < 4; k += 2) begin
+          drain();
+          pair[rows - 1][k] = new_op(OP_MOVE, eew, 7, 1 + (rows + k) % 4, vl);
+          if (rows % 2 == 1)
+            pair[rows - 1][k + 1] = new_op(OP_MOVE, eew, 8, (k == 0) ? 3 + rows % 2 : 7, vl);
+          else begin
+            pair[rows - 1][k + 1] = op_alu(1, urand(0, 15), eew, 8, (k == 0) ? 2 : 7, 0, vl);
+            pair[rows - 1][k + 1].scalar = special_scalar();
+          end
+          issue(pair[rows - 1][k]);
+          issue(pair[rows - 1][k + 1]);
+        end
+        readback_range(7, 8);
+      end
+      drain();
+      rd(A_CHAIN_LAT, chain);
+      note($sformatf("CHAIN_LAT after dependents of 1 to 7 rows: %0d", chain));
+      if (chain == 0 || chain > 6)
+        fail($sformatf("CHAIN_LAT is %0d after dependents of short producers alone", chain));
+
+      // the dependency costs no more than the 6-cycle rule
+      for (int r = 0; r < 7; r++) begin
+        longint alone = pair[r][1].done_edge - pair[r][0].done_edge;
+        longint lag = pair[r][3].done_edge - pair[r][2].done_edge;
+        if (lag > 6 && lag > alone)
+          fail($sformatf("%0d-row dependent completed %0d cycles after its producer, an independent operation %0d: %s",
+                         r + 1, lag, alone, pair[r][3].describe()));
+      end
+
+      // dependents that start in a later row than the producer
+      for (int k = 0; k < 4; k++) begin
+        int eew = urand(0, 3);
+        int rl = row_elems(eew);
+        issue(new_op(OP_MOVE, eew, 9, 3, 8 * rl));
+        op = new_op(OP_MOVE, eew, 10, 9, 8 * rl);
+        op.vstart = urand(1, 5) * rl + urand(0, rl - 1);
+        op.ta = urand(0, 1);
+        issue(op);
+        op = op_alu(1, 0, eew, 9, 9, 0, 6 * rl);
+        op.vstart = urand(2, 4) * rl;
+        op.scalar = rnd64();
+        issue(op);
+        readback_range(9, 10);
+      end
+    endtask
+
+    // A store longer than an undisturbed producer must read the old bytes past
+    // the producer's vl from the banks.
+    task stores_past_the_producer();
+      vop op;
+
+      st_stall_pct = 40;
+      for (int k = 0; k < 8; k++) begin
+        int eew = k % 4;
+        int st_eew = urand(0, 3);
+        int move_bytes, st_bytes;
+        op = new_op(OP_MOVE, eew, 16, 21 + k % 3, urand(1, (k < 4) ? row_elems(eew) - 1 : 3 * row_elems(eew)));
+        op.ta = 0;
+        issue(op);
+        move_bytes = op.vl << eew;
+        st_bytes = move_bytes + urand(1, 160);
+        if (st_bytes > 1024)
+          st_bytes = 1024;
+        issue(op_store(st_eew, 1, 16, 31, (st_bytes + (1 << st_eew) - 1) >> st_eew));
+
+        // back to back behind a full producer
+        op = new_op(OP_MOVE, eew, 17, 23 - k % 3, elems(eew));
+        issue(op);
+        issue(op_store(st_eew, 1, 17, 31, urand(1, elems(st_eew))));
+        issue(op_store(eew, 1, 17, 30, elems(eew)));
+        issue(new_op(OP_MVXS, urand(0, 3), 0, 17, 1));
+        readback(16);
+      end
+      st_stall_pct = 20;
     endtask
 
     // TEST: ELEMENT-WISE ALU
@@ -1742,6 +1840,33 @@ module vpu_tb;
         readback_range(20, 20 + nf - 1);
       end
 
+      // undisturbed gathers whose last row is partly tail
+      for (int k = 0; k < 3; k++) begin
+        int nf = load_nf[k];
+        int eew = urand(0, 3);
+        int rl = row_elems(eew);
+        int vl = urand(0, 2) * rl + urand(1, rl - 1);
+        load_regs(0, nf - 1, 31);
+        load_regs(20, 20 + nf - 1, 31);
+        op = op_group(OP_ZIP, eew, nf, 20, 10, vl);
+        op.ta = 0;
+        issue(op);
+        op = op_group(OP_UNZIP, eew, nf, 0, 10, urand(0, 2) * rl + urand(1, rl - 1));
+        op.ta = 0;
+        issue(op);
+        readback_range(0, nf - 1);
+        readback_range(20, 20 + nf - 1);
+
+        load_mask_source(29, 31, eew, 50);
+        mset(eew, 29);
+        op = op_group(OP_UNZIP, eew, nf, 0, 10, urand(0, 2) * rl + urand(1, rl - 1));
+        op.vm = 0;
+        op.ma = 0;
+        op.ta = k % 2;
+        issue(op);
+        readback_range(0, nf - 1);
+      end
+
       // vl = 0 changes nothing
       load_regs(0, 3, 31);
       load_regs(20, 23, 31);
@@ -1816,6 +1941,20 @@ module vpu_tb;
         issue(new_op(OP_MOVE, eew, 29, 7, urand(1, row_elems(eew))), gap);
 
         readback_range(10, 29);
+      end
+
+      // loads with long, short and no gaps between beats
+      for (int k = 0; k < 8; k++) begin
+        int gap_pct [4] = '{95, 0, 70, 90};
+        int nf = (k < 4) ? k % 2 + 1 : k - 1;
+        int eew = urand(0, 3);
+        int vl = (k % 3 == 2) ? urand(1, elems(eew) - 1) : elems(eew);
+        drain();
+        ld_gap_pct = gap_pct[k % 4];
+        issue(op_load(eew, nf, 10, 20, vl));
+        drain();
+        ld_gap_pct = 20;
+        readback_range(10, 10 + nf - 1);
       end
       final_checks();
     endtask
@@ -1977,6 +2116,24 @@ module vpu_tb;
         drain();
       end
 
+      // just after a store chained behind a move
+      for (int k = 0; k < 4; k++) begin
+        vop move = new_op(OP_MOVE, urand(0, 3), 12, 1 + k, 0);
+        vop st = op_store(urand(0, 3), 1, 12, 31, 0);
+        longint t0;
+        move.vl = elems(move.eew);
+        st.vl = elems(st.eew);
+        issue(move);
+        issue(st);
+        t0 = edge_n;
+        while (st.accept_edge < 0 && edge_n - t0 < 200)
+          step();
+        step(k * 5);
+        core_reset();
+        check_after_core_reset();
+        drain();
+      end
+
       // counters read 0 and STATUS shows the reset while it lasts
       random_traffic(4);
       drain();
@@ -2031,6 +2188,43 @@ module vpu_tb;
         readback(urand(10, 15));
         step(urand(0, 20));
       end
+    endtask
+
+    // The first channel is taken normally and the second one is offered so that
+    // its handshake falls on the edge A0 at which axil_aresetn is first low.
+    task write_at_axi_reset(logic [11:0] addr, logic [31:0] data, bit address_last);
+      int n = 0;
+
+      fabric_align();
+      axil_awaddr = addr;
+      axil_wdata = data;
+      axil_wstrb = 4'hF;
+      axil_wvalid = address_last;
+      axil_awvalid = !address_last;
+      forever begin
+        fabric_step();
+        if (address_last ? (s_wvalid && s_wready === 1'b1) : (s_awvalid && s_awready === 1'b1))
+          break;
+        if (++n > 64) begin
+          fail($sformatf("AXI write of %03h: first channel not taken", addr));
+          break;
+        end
+      end
+      axil_wvalid = 1'b0;
+      axil_awvalid = 1'b0;
+      fabric_step();
+
+      axil_awvalid = address_last;
+      axil_wvalid = !address_last;
+      axil_aresetn = 1'b0;
+      fabric_step();
+      if ((address_last ? s_awready : s_wready) !== 1'b1)
+        fail($sformatf("AXI write of %03h: %s not ready at the reset edge", addr, address_last ? "awready" : "wready"));
+      axil_awvalid = 1'b0;
+      axil_wvalid = 1'b0;
+      fabric_step();
+      axil_aresetn = 1'b1;
+      fabric_step();
     endtask
 
     task test_reset_axi();
@@ -2096,6 +2290,19 @@ module vpu_tb;
             expect_reg(A_SCRATCH, 32'h600D_0000 + p, "SCRATCH written first after an AXI reset");
             expect_reg(A_CTRL, 32'h1, "CTRL after an AXI reset");
           end
+
+          // CLEAR and counting off written at the reset edge are void
+          for (int k = 0; k < 4; k++) begin
+            logic [31:0] count0, count1;
+            longint e0, e1;
+            axi_read(A_CYCLES, count0, resp, e0, ab);
+            write_at_axi_reset((k < 2) ? A_CLEAR : A_CTRL, (k < 2) ? 32'h1 : 32'h0, k % 2 == 0);
+            axi_read(A_CYCLES, count1, resp, e1, ab);
+            if (count1 - count0 != 32'(e1 - e0))
+              fail($sformatf("CYCLES went from %0d to %0d over %0d clk edges across a %s write at the AXI reset edge",
+                             count0, count1, e1 - e0, (k < 2) ? "CLEAR" : "CTRL"));
+            expect_reg(A_CTRL, 32'h1, "CTRL after a write at the AXI reset edge");
+          end
           traffic_stop = 1'b1;
         end
       join
@@ -2113,6 +2320,7 @@ module vpu_tb;
       logic [11:0] ro [13] = '{A_ID, A_STATUS, A_CYCLES, A_OPS, A_SHF_BEATS, A_SHF_BUSY, A_SHF_BYTES,
                                A_BANK_STALLS, A_ROT_LAT, A_CHAIN_LAT, A_ERRORS, A_ID, A_STATUS};
       logic [11:0] unmapped [6] = '{12'h038, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+      vop op;
 
       phase_check = 1'b1;
       rb_scratch = 31;
@@ -2216,6 +2424,15 @@ module vpu_tb;
       expect_reg(A_ROT_LAT, 32'h0, "ROT_LAT after CLEAR");
       expect_reg(A_CHAIN_LAT, 32'h0, "CHAIN_LAT after CLEAR");
 
+      // shifter counters of one full move at 8 bits
+      op = new_op(OP_MOVE, 0, 5, 2, 1024);
+      issue(op);
+      drain();
+      expect_reg(A_SHF_BEATS, 32'd16, {"SHF_BEATS after ", op.describe()});
+      expect_reg(A_SHF_BUSY, 32'd16, {"SHF_BUSY after ", op.describe()});
+      expect_reg(A_SHF_BYTES, 32'd1024, {"SHF_BYTES after ", op.describe()});
+      expect_reg(A_OPS, 32'd1, "OPS after a full move");
+
       // STATUS while an operation runs
       issue(op_group(OP_UNZIP, 0, 8, 16, 0, 1024));
       step(30);
@@ -2255,7 +2472,9 @@ module vpu_tb;
       rb_scratch = 31;
       load_regs(0, 30, 31);
       load_mask_source(30, 31, 0, 50);
-      mset(0, 30);
+      op = new_op(OP_MSET, 0, 0, 30, 2047);
+      op.vstart = 2000;
+      issue(op);
       clear_counters();
 
       // illegal opcodes
@@ -2303,6 +2522,48 @@ module vpu_tb;
       op.vm = 0;
       issue(op);
       issue(new_op(OP_MOVE, 0, 26, 1, 1024));
+
+      // vl past E or vstart at E and beyond
+      for (int eew = 0; eew < 4; eew++) begin
+        int ne = elems(eew);
+        issue(new_op(OP_MOVE, eew, 1 + eew, 20, ne + 1 + urand(0, 2047 - ne - 1)));
+        op = new_op(OP_MOVE, eew, 5 + eew, 21, ne);
+        op.vstart = ne + urand(0, 2);
+        issue(op);
+        op = op_alu(1, 0, eew, 1 + eew, 22, 0, ne + 1);
+        op.scalar = rnd64();
+        issue(op);
+        op = op_alu(1, 4, eew, 5 + eew, 22, 0, ne);
+        op.vstart = ne;
+        op.scalar = rnd64();
+        issue(op);
+        op = op_alu(0, 1, eew, 9, 22, 23, ne + 8);
+        issue(op);
+        op = new_op(OP_ROTATE, eew, 10, 24, 2 * ne - 1);
+        op.amount = 3;
+        issue(op);
+        op = new_op(OP_SPLAT, eew, 11, 0, ne + 64);
+        op.scalar = rnd64();
+        issue(op);
+        op = new_op(OP_MOVE, eew, 12, 25, 8);
+        op.vstart = 2040;
+        op.ta = 0;
+        issue(op);
+        issue(op_group(OP_ZIP, eew, 2, 14, 16, ne + 1));
+        issue(op_group(OP_UNZIP, eew, 2, 14, 16, ne + 2));
+        issue(op_load(eew, 1, 13, 18, ne + 1));
+        issue(op_store(eew, 1, 13, 18, ne + 4));
+
+        // legal: MVXS and MSET take no range
+        issue(new_op(OP_MVXS, eew, 0, 19 - eew, ne + 1 + urand(0, 2047 - ne - 1)));
+      end
+      op = new_op(OP_MSET, 0, 0, 30, 1500);
+      op.vstart = 1100;
+      issue(op);
+      op = new_op(OP_MOVE, 0, 27, 3, 1024);
+      op.vm = 0;
+      op.ma = 0;
+      issue(op);
 
       // loads with a wrong ld_last
       op = op_load(2, 2, 14, 16, 256);
