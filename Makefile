@@ -17,7 +17,7 @@ SIGNOFF_CORES ?= 4
 LANE := $(BUILD)/vpu_lane
 TOP  := $(BUILD)/vpu_top
 
-.PHONY: own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing \
+.PHONY: mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing \
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
@@ -214,6 +214,10 @@ bench-lane:
 bench-top:
 	$(call signoff_run,vpu_top) --only lock,design,bench --out $(BUILD)/signoff/vpu_top.bench
 
+# The top's bench reaches every module, so the mutants are drawn there.
+mutants:
+	$(call signoff_run,vpu_top) --only mutants --out $(BUILD)/signoff/vpu_top.mutants
+
 bench: bench-lane bench-top
 
 early-lane: $(LANE)/synth.v
@@ -232,7 +236,7 @@ check-floorplan: $(LANE)/3_place.odb
 	env DESIGN=vpu_lane KIT_DIR=$(KIT_DIR) BUILD_DIR=$(LANE) THREADS=$(THREADS) \
 	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LANE)/check_floorplan.log
 
-ci: setup bench place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
+ci: setup bench mutants place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
 
 # The whole flow at both levels, then sign-off, the lane first.
 # OWN CHECKS

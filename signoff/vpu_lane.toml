@@ -1,4 +1,5 @@
 include = "signoff/vpu_lane.limits.toml"
+patience = 3
 design = "designs/vpu_lane.json"
 
 [files]

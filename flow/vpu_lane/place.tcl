@@ -21,6 +21,11 @@ close $chain_file
 check_constraints 3_place
 global_placement -incremental -timing_driven -density $place_density
 
+# PORT BUFFERS
+# A buffer on every port, so that no port meets logic directly and the
+# block's pins show one known load and drive.
+buffer_ports
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -82,14 +82,20 @@ foreach key {load0 load1 store0 store1} {
     fail "no staging buffer $key among [dict keys $buffers]"
   }
 }
-set buffer_y [snap_down [expr {$core_y0 + ($core_height - 2 * $buffer_height) / 2}] $pin_grid]
+# The lowest read data pin stands 0.048 um above a buffer's lower edge, and
+# the blockage of the buffer below counts as wide metal, so stacked buffers
+# keep two M4 tracks apart.
+set buffer_gap [expr {2 * $pin_grid}]
+set stack_height [expr {2 * $buffer_height + $buffer_gap}]
+set buffer_y [snap_down [expr {$core_y0 + ($core_height - $stack_height) / 2}] $pin_grid]
+set upper_y [expr {$buffer_y + $buffer_height + $buffer_gap}]
 set store_x [expr {$core_x1 - $buffer_width}]
 fix_macro [dict get $buffers load0] $east_x0 $buffer_y MY
-fix_macro [dict get $buffers load1] $east_x0 [expr {$buffer_y + $buffer_height}] MY
+fix_macro [dict get $buffers load1] $east_x0 $upper_y MY
 fix_macro [dict get $buffers store0] $store_x $buffer_y R0
-fix_macro [dict get $buffers store1] $store_x [expr {$buffer_y + $buffer_height}] R0
+fix_macro [dict get $buffers store1] $store_x $upper_y R0
 puts [format "floorplan: buffers from y %.3f to %.3f um, %.2f um of logic below and %.2f um above" \
-  $buffer_y [expr {$buffer_y + 2 * $buffer_height}] [expr {$buffer_y - $core_y0}] [expr {$core_y1 - $buffer_y - 2 * $buffer_height}]]
+  $buffer_y [expr {$buffer_y + $stack_height}] [expr {$buffer_y - $core_y0}] [expr {$core_y1 - $buffer_y - $stack_height}]]
 
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -101,10 +107,104 @@ connect_supplies
 puts [format "floorplan: rows %.1f um2, cell area %.1f um2, utilization %.2f%%" \
   [row_area] [cell_area] [expr {100 * [cell_area] / [row_area]}]]
 
+# STRIP COLUMNS
+# The strip control registers and the capture register are fixed in the
+# strip under their lane, each flop below the lane pin that it serves. Left
+# free, the placer drew them toward the east region, the fill and lane rotate
+# muxes followed, and the rows to the western lanes ran back 300 um. The
+# shifter register is left free: it gathers in the middle of the strip, where
+# neither rotate half reaches further than about half the outline.
+set block [ord::get_db_block]
+set lane_pins {}
+foreach mterm [$lane_db getMTerms] {
+  set box [$mterm getBBox]
+  dict set lane_pins [$mterm getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Flops sorted west to east are dealt out over the rows from top_row down,
+# each placed under its pin or just east of its row's last flop, clear of
+# the taps.
+proc place_band {flops top_row rows} {
+  global core_y0 row_height site_width taps
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set row_end {}
+  set index 0
+  foreach flop [lsort -real -index 0 $flops] {
+    lassign $flop target inst
+    set row [expr {$top_row - $index % $rows}]
+    incr index
+    set y [expr {round(($core_y0 + $row * $row_height) * $units)}]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {round([snap_down [expr {$target - [microns $width] / 2}] $site_width] * $units)}]
+    if {[dict exists $row_end $row]} {
+      set x [expr {max($x, [dict get $row_end $row])}]
+    }
+    if {[dict exists $taps $y]} {
+      foreach tap [lsort -integer -index 0 [dict get $taps $y]] {
+        lassign $tap tap_x0 tap_x1
+        if {$x < $tap_x1 && $x + $width > $tap_x0} {
+          set x $tap_x1
+        }
+      }
+    }
+    dict set row_end $row [expr {$x + $width}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set bands {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(strip_\w+|u_transpose\.capture_data_q)\\?\[(\d+)\\?\]} [$inst getName] -> base bit]} {
+    dict lappend bands $base [list $bit $inst]
+  }
+}
+
+set control_row [expr {$strip_rows - 1 - $pin_access_rows}]
+set capture_row [expr {$control_row - $control_rows - $mux_rows}]
+set fixed 0
+for {set lane 0} {$lane < 4} {incr lane} {
+  set origin [lindex $lane_x $lane]
+  set control {}
+  set captured {}
+  dict for {base members} $bands {
+    set share [expr {([tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]] + 1) / 4}]
+    foreach member $members {
+      lassign $member bit inst
+      if {$bit / $share != $lane} {
+        continue
+      }
+      set offset [expr {$bit % $share}]
+      if {$base eq "u_transpose.capture_data_q"} {
+        lappend captured [list [expr {$origin + [dict get $lane_pins "shf_in\[$offset\]"]}] $inst]
+      } else {
+        set pin [string map {strip_ ctl_} $base]
+        set pin [expr {$share > 1 ? "$pin\[$offset\]" : $pin}]
+        lappend control [list [expr {$origin + [dict get $lane_pins $pin]}] $inst]
+      }
+    }
+  }
+  place_band $control $control_row $control_rows
+  place_band $captured $capture_row $capture_rows
+  incr fixed [expr {[llength $control] + [llength $captured]}]
+}
+puts "floorplan: $fixed strip registers fixed under their lanes"
+
 # POWER GRID
 # Signals keep M6 and M7 over the lanes. The grid reaches the lanes' M5 straps
 # from M8 through stacked vias, and over the staging buffers, which draw most
-# of the current, it has straps on every layer from M5 to M9.
+# of the current, it has straps on every layer from M5 to M9. A stack under a
+# full-width M8 strap would take 1.6 um of M6 tracks at every lane strap, so
+# the stacks are cut to a few rows of cuts.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -114,11 +214,11 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 define_pdn_grid -name buffers -macro -cells $buffer_master -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]

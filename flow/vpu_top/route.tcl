@@ -10,13 +10,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 check_supplies
 
 # GLOBAL ROUTE
-# The strip under the lanes carries the rotated row across on M2 and M4,
-# sized for nearly all of their tracks, so those two layers give up little.
-# M5 to M7 keep room for the straps and the long wires over the lanes.
+# M6 and M7 over the lanes carry long straight runs with vias only at their
+# ends, so they give up only 5%. M2, M3 and M5 keep room for pin access in
+# the strip.
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.05
 set overflow [route_globally 5_route]
 estimate_parasitics -global_routing
 report_corner_timing 5_route_global

@@ -28,11 +28,20 @@ set macro_halo_x 1.0
 set macro_halo_y 1.08
 set pin_grid 0.048                   ;# M4 track pitch, which the buffer pins sit on
 
-# The strip under the lanes carries the rotated row and its byte enables
-# (512 + 64 wires) across every vertical cut on M2 and M4, which give about
-# 26 and 21 tracks per um. 576 wires need 12.3 um, and rails and the fill
-# and drain columns bring the strip to 52 rows (14.04 um).
-set strip_rows 52
+# The strip is sized for routing, not for its cells. Beside the rotated row
+# and its byte enables (576 wires), the capture and fill rows, the control
+# words and 4 x 453 lane pins must get through or climb to M6 at the lanes'
+# edge. At 52 rows (14 um) global routing overflowed by about 20,000 tracks
+# there. 80 rows (21.6 um) also widen the east region to 107 um.
+set strip_rows 80
+
+# Rows of the strip from the lanes' edge down: pin access, the control
+# registers, the rotate and fill muxes with the shifter register, then the
+# capture register.
+set pin_access_rows 6
+set control_rows 12
+set mux_rows 33
+set capture_rows 5
 
 # POWER GRID
 set rail_width 0.018
@@ -49,6 +58,7 @@ set m7_pitch 5.4
 set m8_width 1.6
 set m8_spacing 1.0                  ;# the spacing that full-length M8 wires need
 set m8_pitch 10.8
+set stack_rows 4                     ;# cut rows of a via stack from M5 to M8
 set m9_width 1.6
 set m9_spacing 4.65                  ;# puts VSS halfway between VDD straps
 set m9_pitch 12.5                    ;# four straps of each net per bump pitch
