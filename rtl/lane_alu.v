@@ -136,12 +136,12 @@ module lane_alu (
     reg [15:0]  shift_fill;
     reg [127:0] shift_stage [0:6];
     reg [3:0]   shift_base;
+    reg [6:0]   bit_mask;       // bit position inside an element
     integer s;
     integer b;
-    integer width;
 
     always @* begin
-        width = 8 << eew;
+        bit_mask = ~(7'h7f << (3 + eew));
         for (m = 0; m < 16; m = m + 1) begin
             shift_base = m[3:0] & ~(~(4'hf << eew));
             shift_amount[m] = operand_b[{shift_base, 3'd0} +: 6] & ~(6'b111000 << eew);
@@ -152,7 +152,7 @@ module lane_alu (
             for (b = 0; b < 128; b = b + 1) begin
                 shift_stage[s+1][b] = shift_stage[s][b];
                 if (shift_amount[b/8][s]) begin
-                    if ((b % width) + (1 << s) < width) begin
+                    if ({1'b0, b[6:0] & bit_mask} + (8'd1 << s) <= {1'b0, bit_mask}) begin
                         shift_stage[s+1][b] = shift_stage[s][(b + (1 << s)) % 128];
                     end
                     else begin

@@ -4,8 +4,8 @@ Collector entries and lane size
 The lane was synthesized alone with each accepted value of
 ``COLLECTOR_ENTRIES``, against its functional constraints at 943 ps, to find
 the value that lands nearest the planned 22,000 cells. The parameter was
-overridden only for these builds (``make collector-sizes``). The RTL keeps its
-default of 2.
+overridden only for these builds (``make collector-sizes``), at commit
+``4751391`` with the RTL default still at 2.
 
 Each entry adds three 128-bit registers (one for each read port) and widens
 the entry selects, so every step adds about 390 flops and 470 to 780 cells.
@@ -16,15 +16,15 @@ clock tree and repair.
 entries            cells   area (um2)      SLVT      from 22,000
 =================  ======  ==============  ========  ===============
 1                  18,542  5,052           17.0%     -3,458
-2 (RTL default)    19,008  5,201           16.1%     -2,992
+2 (planned)        19,008  5,201           16.1%     -2,992
 3                  19,763  5,366           16.4%     -2,237
 4                  20,540  5,534           18.0%     -1,460
 =================  ======  ==============  ========  ===============
 
-The value nearest 22,000 cells is 4, not the planned 2. The lane is smaller
-than the plan assumed at every value, so the default should move to 4 if the
-size is to follow the plan. Throughput does not depend on the value, since
-the schedules use one entry per port.
+The value nearest 22,000 cells is 4, not the planned 2, and the RTL default
+is now 4 (commit ``026217a``). Even so the lane stays about 1,460 cells under
+the estimate; no function was added to close the gap. Throughput does not
+depend on the value, since the schedules use one entry per port.
 
 Notes:
 

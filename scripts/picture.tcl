@@ -15,8 +15,9 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
+set supplies [expr {[info exists ::env(PICTURE_SUPPLIES)] ? $::env(PICTURE_SUPPLIES) : 1}]
+gui::set_display_controls "Nets/Power" visible $supplies
+gui::set_display_controls "Nets/Ground" visible $supplies
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Pin Markers" visible true
