@@ -17,7 +17,7 @@ SIGNOFF_CORES ?= 4
 LANE := $(BUILD)/vpu_lane
 TOP  := $(BUILD)/vpu_top
 
-.PHONY: mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing \
+.PHONY: pictures check-floorplan-top check-floorplan-case mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing \
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
@@ -214,9 +214,9 @@ bench-lane:
 bench-top:
 	$(call signoff_run,vpu_top) --only lock,design,bench --out $(BUILD)/signoff/vpu_top.bench
 
-# The top's bench reaches every module, so the mutants are drawn there.
+# The top's bench reaches every module, so coverage and mutants are judged there.
 mutants:
-	$(call signoff_run,vpu_top) --only mutants --out $(BUILD)/signoff/vpu_top.mutants
+	$(call signoff_run,vpu_top) --only coverage,mutants --out $(BUILD)/signoff/vpu_top.mutants
 
 bench: bench-lane bench-top
 
@@ -235,6 +235,18 @@ early-placed: $(LANE)/3_place.def
 check-floorplan: $(LANE)/3_place.odb
 	env DESIGN=vpu_lane KIT_DIR=$(KIT_DIR) BUILD_DIR=$(LANE) THREADS=$(THREADS) \
 	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LANE)/check_floorplan.log
+
+check-floorplan-top: $(TOP)/3_place.odb
+	env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(TOP) THREADS=$(THREADS) \
+	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
+
+# The bad lane must fail the check.
+check-floorplan-case: $(LANE)/3_place.odb
+	env DESIGN=vpu_lane KIT_DIR=$(KIT_DIR) BUILD_DIR=$(LANE) BAD_DIR=$(BUILD)/floorplan_bad THREADS=$(THREADS) \
+	    $(PNR) tests/cases/floorplan/bad_lane.tcl > $(BUILD)/floorplan_bad.log 2>&1
+	@env DESIGN=vpu_lane KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/floorplan_bad THREADS=$(THREADS) \
+	    $(PNR) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad/check_floorplan.log 2>&1; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "check-floorplan-case: expected status 1, got $$status" >&2; exit 1; fi
 
 ci: setup bench mutants place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
 
@@ -296,9 +308,14 @@ flat-timing:
 	        $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; done; done; exit $$status
 
-own-checks: check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing
+own-checks: check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing
 
-own-check-cases: check-slvt-case check-reset-x-case check-scan-case
+# The committed pictures are the final stages' own.
+pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	cp $(LANE)/pictures/6_final.png doc/pictures/vpu_lane.png
+	cp $(TOP)/pictures/6_final.png doc/pictures/vpu_top.png
+
+own-check-cases: check-slvt-case check-reset-x-case check-scan-case check-floorplan-case
 
 signoff: all
 	$(call signoff_run,vpu_lane)

@@ -218,6 +218,29 @@ The demand is therefore about 77% of the tracks before the power vias and
 the strip's own cell wiring take their share. The router's congestion report
 over the channels is the measured figure.
 
+As built
+--------
+
+The layout moved from the estimates above in three places, each for a reason
+found in a run (records in ``runs/``):
+
+* The lane is 101.74 x 88.83 um. Four collector entries, the value nearest
+  the planned cell count, give 2,642 um² of cells at 52.04%, and the two
+  stacked banks stand two M4 tracks apart, since the upper bank's first pin
+  otherwise sits within wide-metal spacing of the lower bank's blockage.
+* The south strip is 120 rows (32.4 um), not 14 um. The rotator, the strip
+  registers, the fill and capture paths and the access to 4 x 453 lane pins
+  overflowed global routing at 14, 19 and 21.6 um; at 32.4 um the top routes
+  with no violation. At 5:1 the outline then is 608.85 x 121.77 um.
+* The east region is 161.19 um wide. The store buffer column stands 40 um
+  east of the load column rather than at the east edge, so that the capture
+  register's paths to the store buffers stay short; pins still face the
+  channel between the columns, which holds the transpose datapath.
+
+The power feed points follow the outline as built. ``clk`` enters above the
+channel between ``u_lane1`` and ``u_lane2`` (x = 219.1 um), the channel nearest
+the middle of the lanes' clock pins.
+
 Clocks
 ------
 

@@ -129,7 +129,7 @@ if {$design eq "vpu_lane"} {
       verdict macro:[$inst getName] [placed_as $inst MY] "[$inst getOrient] at ($x0, $y0)"
       lappend load_x0 $x0
     } else {
-      verdict macro:[$inst getName] [expr {[placed_as $inst R0] && abs($x1 - $core_x1) < $eps}] "[$inst getOrient] at ($x0, $y0)"
+      verdict macro:[$inst getName] [placed_as $inst R0] "[$inst getOrient] at ($x0, $y0)"
       lappend store_x0 $x0
     }
     lappend keepouts [list $x0 $y0 $x1 $y1 $macro_halo_x $macro_halo_y [$inst getName]]

@@ -36,7 +36,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set lane_y [expr {$core_y1 - $lane_height}]
 set east_x0 [snap_up [expr {[lindex $lane_x 3] + $lane_width + $lane_channel}] $site_width]
 set east_width [expr {$core_x1 - $east_x0}]
-set center_channel [expr {$east_width - 2 * $buffer_width}]
+set center_channel [expr {min($east_width - 2 * $buffer_width, $buffer_channel)}]
 puts [format "floorplan: lane %.3f x %.3f um, strip %.2f um, core height %.3f um" $lane_width $lane_height $strip_height $core_height]
 puts [format "floorplan: die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "floorplan: lanes end at %.3f um, east region %.3f um wide, buffer channel %.3f um" \
@@ -67,6 +67,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Load buffers stand in the west column mirrored, store buffers in the east
 # column, so that every pin faces the transpose datapath in the channel
 # between them. Buffer 0 (or low) of each pair is the lower one.
+# The store column stands buffer_channel east of the load column, not at the
+# core's east edge. The tall strip makes the east region wider than the
+# columns need, and with the store buffers at its far edge the capture paths
+# from the strip missed setup by 115 ps after repair on global routes.
 set buffers {}
 foreach inst [find_macros $buffer_master] {
   set name [$inst getName]
@@ -89,7 +93,7 @@ set buffer_gap [expr {2 * $pin_grid}]
 set stack_height [expr {2 * $buffer_height + $buffer_gap}]
 set buffer_y [snap_down [expr {$core_y0 + ($core_height - $stack_height) / 2}] $pin_grid]
 set upper_y [expr {$buffer_y + $buffer_height + $buffer_gap}]
-set store_x [expr {$core_x1 - $buffer_width}]
+set store_x [snap_down [expr {$east_x0 + $buffer_width + $center_channel}] $site_width]
 fix_macro [dict get $buffers load0] $east_x0 $buffer_y MY
 fix_macro [dict get $buffers load1] $east_x0 $upper_y MY
 fix_macro [dict get $buffers store0] $store_x $buffer_y R0
@@ -271,19 +275,18 @@ foreach {net bump_x0} {VDD 25.0 VSS 50.0} {
 close $source_file
 
 # CLOCK PIN
-# clk comes in on the north edge above a channel and drops to a spine in the
-# strip. The channel is the one that gives the shortest longer branch, west
-# to the clock pin of u_lane0 or east to the middle of the east region.
+# clk comes in on the north edge above the channel nearest the middle of the
+# lanes' clock pins and drops to the strip. The lanes add 189 to 249 ps
+# behind their pins, so the tree has to reach them first, and the east
+# region, which adds nothing, takes the longer branch. Above the channel that
+# evened the branches to u_lane0 and the east region, the tree's estimate put
+# the top's registers about 20 ps later.
 set lane_clock_x [microns [[[$lane_db findMTerm clk] getBBox] xMin]]
-set west_end [expr {[lindex $lane_x 0] + $lane_clock_x}]
-set east_end [expr {$east_x0 + $east_width / 2}]
-set best_branch 1e9
-for {set channel 0} {$channel < 4} {incr channel} {
+set middle [expr {([lindex $lane_x 0] + [lindex $lane_x 3]) / 2 + $lane_clock_x}]
+set clock_x 0
+for {set channel 0} {$channel < 3} {incr channel} {
   set drop [expr {[lindex $lane_x $channel] + $lane_width + $lane_channel / 2}]
-  set branch [expr {max($drop - $west_end, $east_end - $drop)}]
-  puts [format "floorplan: channel %d at %.1f um, branches %.1f west and %.1f east" $channel $drop [expr {$drop - $west_end}] [expr {$east_end - $drop}]]
-  if {$branch < $best_branch} {
-    set best_branch $branch
+  if {abs($drop - $middle) < abs($clock_x - $middle)} {
     set clock_x $drop
   }
 }
