@@ -1,4 +1,4 @@
-include = "signoff/vpu_top.limits.toml"
+include = ["signoff/vpu_top.limits.toml", "signoff/vpu_top_power.toml"]
 design = "designs/vpu_top.json"
 patience = 2
 
@@ -21,6 +21,12 @@ lef = "build/vpu_lane/views/vpu_lane.lef"
 gds = "build/vpu_lane/6_final.gds"
 lib = { slow = "build/vpu_lane/views/vpu_lane_SS.lib", typical = "build/vpu_lane/views/vpu_lane_TT.lib", fast = "build/vpu_lane/views/vpu_lane_FF.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["issue_op[35]", "issue_op[69]", "issue_op[70]", "issue_op[71]", "issue_op[72]", "issue_op[73]", "issue_op[74]", "issue_op[75]", "issue_op[76]", "issue_op[77]", "issue_op[78]", "issue_op[79]", "issue_op[80]", "issue_op[81]", "issue_op[82]", "issue_op[83]", "issue_op[84]", "issue_op[85]", "issue_op[86]", "issue_op[87]", "issue_op[88]", "issue_op[89]", "issue_op[90]", "issue_op[91]", "issue_op[92]", "issue_op[93]", "issue_op[94]", "issue_op[95]"]
+reason = "Bits 95 to 69 of an operation are reserved and ignored by the interface. Bit 35 (ma) is read by nothing because the unit keeps masked-off elements under ma = 1 as well, which a mask-agnostic policy allows."
+
 # MODES
 [[mode]]
 name = "func"
@@ -32,58 +38,12 @@ sdc = ["constraints/vpu_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low and feeds the lanes' scan inputs from the top's ports, which the stitching rewires into the eight chains"
 
 # POWER
-# Bumps of each rail on a 50 um pitch, VDD and VSS 25 um apart along the
-# outline, with 16 um pads. The points are three along a vertical M9 strap
-# through each pad centre of the planned 510 x 102 um outline, and must be
-# moved onto the straps that cross each pad once the top grid is fixed.
+# The feed points come from the floorplan stage, which places them on the M9
+# straps under each bump pad of the outline as built.
 [power]
 mode = "func"
-sources.VDD = [
-  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
-  ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0],
-  ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
-  ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0],
-  ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0],
-  ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0],
-  ["M9", 325.0, 19.0], ["M9", 325.0, 25.0], ["M9", 325.0, 31.0],
-  ["M9", 375.0, 19.0], ["M9", 375.0, 25.0], ["M9", 375.0, 31.0],
-  ["M9", 425.0, 19.0], ["M9", 425.0, 25.0], ["M9", 425.0, 31.0],
-  ["M9", 475.0, 19.0], ["M9", 475.0, 25.0], ["M9", 475.0, 31.0],
-  ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
-  ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
-  ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
-  ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
-  ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0],
-  ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0],
-  ["M9", 325.0, 69.0], ["M9", 325.0, 75.0], ["M9", 325.0, 81.0],
-  ["M9", 375.0, 69.0], ["M9", 375.0, 75.0], ["M9", 375.0, 81.0],
-  ["M9", 425.0, 69.0], ["M9", 425.0, 75.0], ["M9", 425.0, 81.0],
-  ["M9", 475.0, 69.0], ["M9", 475.0, 75.0], ["M9", 475.0, 81.0],
-]
-sources.VSS = [
-  ["M9", 50.0, 19.0], ["M9", 50.0, 25.0], ["M9", 50.0, 31.0],
-  ["M9", 100.0, 19.0], ["M9", 100.0, 25.0], ["M9", 100.0, 31.0],
-  ["M9", 150.0, 19.0], ["M9", 150.0, 25.0], ["M9", 150.0, 31.0],
-  ["M9", 200.0, 19.0], ["M9", 200.0, 25.0], ["M9", 200.0, 31.0],
-  ["M9", 250.0, 19.0], ["M9", 250.0, 25.0], ["M9", 250.0, 31.0],
-  ["M9", 300.0, 19.0], ["M9", 300.0, 25.0], ["M9", 300.0, 31.0],
-  ["M9", 350.0, 19.0], ["M9", 350.0, 25.0], ["M9", 350.0, 31.0],
-  ["M9", 400.0, 19.0], ["M9", 400.0, 25.0], ["M9", 400.0, 31.0],
-  ["M9", 450.0, 19.0], ["M9", 450.0, 25.0], ["M9", 450.0, 31.0],
-  ["M9", 500.0, 19.0], ["M9", 500.0, 25.0], ["M9", 500.0, 31.0],
-  ["M9", 50.0, 69.0], ["M9", 50.0, 75.0], ["M9", 50.0, 81.0],
-  ["M9", 100.0, 69.0], ["M9", 100.0, 75.0], ["M9", 100.0, 81.0],
-  ["M9", 150.0, 69.0], ["M9", 150.0, 75.0], ["M9", 150.0, 81.0],
-  ["M9", 200.0, 69.0], ["M9", 200.0, 75.0], ["M9", 200.0, 81.0],
-  ["M9", 250.0, 69.0], ["M9", 250.0, 75.0], ["M9", 250.0, 81.0],
-  ["M9", 300.0, 69.0], ["M9", 300.0, 75.0], ["M9", 300.0, 81.0],
-  ["M9", 350.0, 69.0], ["M9", 350.0, 75.0], ["M9", 350.0, 81.0],
-  ["M9", 400.0, 69.0], ["M9", 400.0, 75.0], ["M9", 400.0, 81.0],
-  ["M9", 450.0, 69.0], ["M9", 450.0, 75.0], ["M9", 450.0, 81.0],
-  ["M9", 500.0, 69.0], ["M9", 500.0, 75.0], ["M9", 500.0, 81.0],
-]
