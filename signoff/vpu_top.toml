@@ -38,7 +38,7 @@ sdc = ["constraints/vpu_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low and feeds the lanes' scan inputs from the top's ports, which the stitching rewires into the eight chains"
 
