@@ -1,0 +1,31 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup figures
+at SS, hold at FF, in ps; overflow is global-route overflow in tracks; DRC is
+the router's or the deck's count; area is the die. "flow" figures come from
+the flow's own extraction, "sign-off" figures from the sign-off command.
+
+=====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
+run    commit    what                                   stage reached   WNS         TNS       hold    overflow  DRC  area (um2)   record
+=====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
+1      4751391   lane sizing, COLLECTOR_ENTRIES 1..4    synthesis       --          --        --      --        --   --           ``collector_entries.rst``
+2      e200b71   bench under Verilator (sign-off)       bench           --          --        --      --        --   --           ``bench_verilator_race.rst``
+3      026217a   first mutant run                       mutants         --          --        --      --        --   --           ``mutant_netlist.rst``
+4      4751391   lane placed (flow)                     placement       +41.2       0         -10.0   1         --   9,037        ``lane_route.rst``
+5      4751391   lane routed, banks touching (flow)     detailed route  --          --        --      0         2    9,037        ``lane_route.rst``
+6      8e55f18   lane routed, banks apart (flow)        final           +10.0       0         +5.8    0         0    9,037        ``lane_route.rst``
+7      8e55f18   lane whole sign-off, first             sign-off        +21.0       0         +5.2    0         0    9,037        ``signoff_vpu_lane.txt``
+8      485429a   lane whole sign-off, third             SIGNOFF PASS    +30.1       0         +6.3    0         0    9,037        ``signoff_vpu_lane.txt``
+9      scratch   top, first floorplan, 14 um strip      global route    -30.2       -51.2     --      20,859    --   --           ``top_floorplan.rst``
+10     scratch   top, 80-row strip, fixed registers     global route    +63.7       0         --      2,887     --   --           ``top_floorplan.rst``
+11     bd3ab5c   top placed and clock tree (flow)       clock tree      +8.1        0         +10.0   --        --   61,572       ``top_floorplan.rst``
+12     485429a   top, 120-row strip (flow)              final           +27.2       0         +1.3    22        0    74,140       ``top_floorplan.rst``
+13     485429a   top whole sign-off, first              sign-off        +53.0       0         +2.4    22        0    74,140       ``signoff_top_first.rst``
+14     c301d4a   top with every port buffered (flow)    final           -55.1       -6,068    -8.0    40        0    74,140       ``signoff_top_first.rst``
+15     c301d4a   top sign-off, second                   sign-off        +53.0       0         +2.4    22        0    74,140       ``signoff_top_second.rst``
+=====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
+
+Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
+that led to the committed top floorplan; the record gives all of them. The
+sign-off figures of the latest runs are in ``signoff.csv``.
