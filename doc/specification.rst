@@ -118,14 +118,14 @@ old value, in which case its one read is O(r) into port C. One row a cycle.
 Class 2, two reads a row (``ALU_VV`` without the old value, or a one-source
 operation that needs it), in pairs of rows r, r+1:
 
-=======  =====================  ============================
-cycle    ``ALU_VV``             one source with old value
-=======  =====================  ============================
-c        A(r) into port A       S(r) into port A
-c+1      A(r+1) into port C     S(r+1) into port B
+=======  ===================================  ==================================
+cycle    ``ALU_VV``                           one source with old value
+=======  ===================================  ==================================
+c        A(r) into port A                     S(r) into port A
+c+1      A(r+1) into port C                   S(r+1) into port B
 c+2      B(r) into port B, fire row r         O(r) into port C, fire row r
 c+3      B(r+1) into port B, fire row r+1     O(r+1) into port C, fire row r+1
-=======  =====================  ============================
+=======  ===================================  ==================================
 
 One row every two cycles. In the one-source case the fire of row r+1 takes its
 first operand from port B (``ctl_fire_b``). A last single row takes cycles c and c+2, with c+1

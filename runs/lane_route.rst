@@ -17,15 +17,15 @@ core keeps its 327 rows, since the gap fits the row rounding. The same gap
 was given to the top's stacked staging buffers, whose ``rd_out[0]`` sits at
 the same height.
 
-==========================  ===========  ===========
-figure (lane, SS / FF)      before       after
-==========================  ===========  ===========
-router violations           2            0
-global-route overflow       0            0
-setup WNS at SS (ps)        (not routed) +10.0
-hold WNS at FF (ps)         (not routed) +5.8
-wire length (um)            (not routed) 169,218
-==========================  ===========  ===========
+==========================  ============  ===========
+figure (lane, SS / FF)      before        after
+==========================  ============  ===========
+router violations           2             0
+global-route overflow       0             0
+setup WNS at SS (ps)        (not routed)  +10.0
+hold WNS at FF (ps)         (not routed)  +5.8
+wire length (um)            (not routed)  169,218
+==========================  ============  ===========
 
 Figures from ``build/vpu_lane/route.log`` of ``make lane`` at commit
 ``8e55f18``. The slack here uses the flow's own extraction; sign-off's own
