@@ -306,21 +306,21 @@ port               width  stage   meaning
 
 Data and status:
 
-=================  =====  ======  ===========================================================
-port               width  dir     meaning
-=================  =====  ======  ===========================================================
-``shf_out``        128    out     output port register (C3 to C4)
-``shf_out_be``     16     out     its byte enables
-``shf_in``         128    in      input port register (end of C5)
-``shf_in_be``      16     in      its byte enables
-``stat_fire_probe``  1    out     registered probe pulse, see above
-``stat_wr_probe``    1    out     registered probe pulse
-``stat_conflict``    1    out     registered bank conflict pulse
-``scan_en``        1      in      scan shift enable
-``scan_in``        4      in      scan chain inputs
-``scan_out``       4      out     scan chain outputs
-``clk``, ``rst_n``  1     in      clock and the top's registered core reset
-=================  =====  ======  ===========================================================
+======================  ======  ====  =============================================
+port                    width   dir   meaning
+======================  ======  ====  =============================================
+``shf_out``             128     out   output port register (C3 to C4)
+``shf_out_be``          16      out   its byte enables
+``shf_in``              128     in    input port register (end of C5)
+``shf_in_be``           16      in    its byte enables
+``stat_fire_probe``     1       out   registered probe pulse, see above
+``stat_wr_probe``       1       out   registered probe pulse
+``stat_conflict``       1       out   registered bank conflict pulse
+``scan_en``             1       in    scan shift enable
+``scan_in``             4       in    scan chain inputs
+``scan_out``            4       out   scan chain outputs
+``clk``, ``rst_n``      1       in    clock and the top's registered core reset
+======================  ======  ====  =============================================
 
 Shifter
 -------
