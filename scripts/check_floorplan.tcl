@@ -93,11 +93,15 @@ if {$design eq "vpu_lane"} {
       "[$inst getOrient] at ($x0, $y0), [$inst getPlacementStatus]"
     lappend keepouts [list $x0 $y0 $x1 $y1 $bank_halo_x $bank_halo_y [$inst getName]]
   }
+  # Stacked banks stand two M4 tracks apart, to keep the upper bank's first pin
+  # clear of the lower bank's blockage.
+  set stack_gap 0.096
   foreach {lower upper} {0 1 2 3} {
     set below [box_um [[dict get $banks $lower] getBBox]]
     set above [box_um [[dict get $banks $upper] getBBox]]
-    verdict macro:stack$lower$upper [expr {abs([lindex $above 1] - [lindex $below 3]) < $eps && [lindex $above 3] <= $core_y1 + $eps}] \
-      "bank $upper on bank $lower"
+    set gap [expr {[lindex $above 1] - [lindex $below 3]}]
+    verdict macro:stack$lower$upper [expr {abs($gap - $stack_gap) < $eps && [lindex $above 3] <= $core_y1 + $eps}] \
+      "bank $upper on bank $lower, $gap um apart"
   }
   set reserves 0
   foreach blockage [$block getBlockages] {
