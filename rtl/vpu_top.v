@@ -376,6 +376,28 @@ module vpu_top (
     wire [511:0] lane_out_data;
     wire [63:0]  lane_out_be;
     wire [15:0]  lane_scan_out;
+    wire [15:0]  lane_scan_in;
+
+    // Scan chain c enters lane c/2 at the lane's chain 2(c%2) from scan_in[c]
+    // and runs on through the lane's next chain; the layout then stitches the
+    // top's own flops behind it up to scan_out[c]. So the lanes' scan inputs
+    // are the same wires here as in the layout.
+    assign lane_scan_in[0] = scan_in[0];
+    assign lane_scan_in[1] = lane_scan_out[0];
+    assign lane_scan_in[2] = scan_in[1];
+    assign lane_scan_in[3] = lane_scan_out[2];
+    assign lane_scan_in[4] = scan_in[2];
+    assign lane_scan_in[5] = lane_scan_out[4];
+    assign lane_scan_in[6] = scan_in[3];
+    assign lane_scan_in[7] = lane_scan_out[6];
+    assign lane_scan_in[8] = scan_in[4];
+    assign lane_scan_in[9] = lane_scan_out[8];
+    assign lane_scan_in[10] = scan_in[5];
+    assign lane_scan_in[11] = lane_scan_out[10];
+    assign lane_scan_in[12] = scan_in[6];
+    assign lane_scan_in[13] = lane_scan_out[12];
+    assign lane_scan_in[14] = scan_in[7];
+    assign lane_scan_in[15] = lane_scan_out[14];
 
     vpu_lane u_lane0 (
         .clk             (clk),
@@ -419,7 +441,7 @@ module vpu_top (
         .stat_wr_probe   (stat_wr_probe[0]),
         .stat_conflict   (stat_conflict[0]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[3:0]),
+        .scan_in         (lane_scan_in[3:0]),
         .scan_out        (lane_scan_out[3:0])
     );
 
@@ -465,7 +487,7 @@ module vpu_top (
         .stat_wr_probe   (stat_wr_probe[1]),
         .stat_conflict   (stat_conflict[1]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[7:4]),
+        .scan_in         (lane_scan_in[7:4]),
         .scan_out        (lane_scan_out[7:4])
     );
 
@@ -511,7 +533,7 @@ module vpu_top (
         .stat_wr_probe   (stat_wr_probe[2]),
         .stat_conflict   (stat_conflict[2]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[3:0]),
+        .scan_in         (lane_scan_in[11:8]),
         .scan_out        (lane_scan_out[11:8])
     );
 
@@ -557,13 +579,14 @@ module vpu_top (
         .stat_wr_probe   (stat_wr_probe[3]),
         .stat_conflict   (stat_conflict[3]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[7:4]),
+        .scan_in         (lane_scan_in[15:12]),
         .scan_out        (lane_scan_out[15:12])
     );
 
-    // Chains are joined by location in the layout; RTL ties the outputs low.
+    // The top's flops are stitched behind each lane's second chain in the
+    // layout; RTL ties the outputs low.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0] unused_lane_scan = lane_scan_out;
+    wire [7:0] unused_lane_scan = {lane_scan_out[15], lane_scan_out[13], lane_scan_out[11], lane_scan_out[9], lane_scan_out[7], lane_scan_out[5], lane_scan_out[3], lane_scan_out[1]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign scan_out = 8'd0;

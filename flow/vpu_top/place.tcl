@@ -8,10 +8,10 @@ check_supplies
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-# Chain c runs from scan_in[c] through the first half of a band of the top's
-# own flops, two chains of lane c/2 and the second half of the band, so that
-# it starts and ends on a flop of the top. The bands, west to east, are sized
-# so that the eight chains come out within one flop of each other.
+# Chain c runs from scan_in[c] into two chains of lane c/2, 2(c%2) and the
+# next, as the RTL wires them, and then through a band of the top's own
+# flops to scan_out[c]. The bands, west to east, are sized so that the eight
+# chains come out within one flop of each other.
 set lane_lengths [read_chain_lengths $lane_chain_file]
 if {[dict size $lane_lengths] != 4} {
   fail "$lane_chain_file holds [dict size $lane_lengths] chains, not 4"
@@ -39,13 +39,11 @@ puts $chain_file "# chain INDEX IN OUT length FLOPS tail CELL, then one line an 
 puts $chain_file "# position name inverted length (inverted: the element holds the scan value inverted)"
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set lane [[ord::get_db_block] findInst u_lane[expr {$chain / 2}]]
-  set band [lindex $bands $chain]
-  set half [expr {[llength $band] / 2}]
-  set links [lmap inst [lrange $band 0 [expr {$half - 1}]] {flop_link $inst}]
+  set links {}
   foreach segment [lindex $segments $chain] {
     lappend links [segment_link $lane "scan_in\[$segment\]" "scan_out\[$segment\]" [dict get $lane_lengths $segment]]
   }
-  foreach inst [lrange $band $half end] {
+  foreach inst [lindex $bands $chain] {
     lappend links [flop_link $inst]
   }
   scan_connect_chain $chain "scan_in\[$chain\]" "scan_out\[$chain\]" $links $chain_file
