@@ -132,6 +132,10 @@ $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(3).sum $(BUILD)/kit/asap7.done
 	@[ -s $$@ ] || { echo "flow/$(1)/$(2).tcl did not write $$@" >&2; exit 1; }
 endef
 
+# Every top stage reads the top's settings. (The lane's stages leave out
+# flow/vpu_lane/setup.tcl; adding it now would rebuild the signed-off lane.)
+TOP_STAGE_FILES = $(LANE_VIEW_FILES) flow/vpu_top/setup.tcl
+
 $(eval $(call layout_stage,vpu_lane,floorplan,2_floorplan.odb,synth.v,))
 $(eval $(call layout_stage,vpu_lane,place,3_place.odb,2_floorplan.odb,))
 $(eval $(call layout_stage,vpu_lane,clock,4_cts.odb,3_place.odb,))
@@ -139,13 +143,13 @@ $(eval $(call layout_stage,vpu_lane,route,5_route.odb,4_cts.odb,))
 $(eval $(call layout_stage,vpu_lane,final,6_final.odb,5_route.odb,))
 $(eval $(call layout_stage,vpu_lane,views,views/vpu_lane.lef,6_final.odb,))
 
-$(eval $(call layout_stage,vpu_top,floorplan,2_floorplan.odb,synth.v,$(LANE_VIEW_FILES)))
-$(eval $(call layout_stage,vpu_top,place,3_place.odb,2_floorplan.odb,$(LANE_VIEW_FILES)))
-$(eval $(call layout_stage,vpu_top,clock,4_cts.odb,3_place.odb,$(LANE_VIEW_FILES)))
-$(eval $(call layout_stage,vpu_top,route,5_route.odb,4_cts.odb,$(LANE_VIEW_FILES)))
-$(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(LANE_VIEW_FILES) $(LANE)/6_final.gds))
+$(eval $(call layout_stage,vpu_top,floorplan,2_floorplan.odb,synth.v,$(TOP_STAGE_FILES) flow/vpu_top/grid.tcl))
+$(eval $(call layout_stage,vpu_top,place,3_place.odb,2_floorplan.odb,$(TOP_STAGE_FILES)))
+$(eval $(call layout_stage,vpu_top,clock,4_cts.odb,3_place.odb,$(TOP_STAGE_FILES)))
+$(eval $(call layout_stage,vpu_top,route,5_route.odb,4_cts.odb,$(TOP_STAGE_FILES)))
+$(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds))
 $(eval $(call layout_stage,vpu_lane,eco,7_eco.odb,6_final.odb,))
-$(eval $(call layout_stage,vpu_top,eco,7_eco.odb,6_final.odb,$(LANE_VIEW_FILES) $(LANE)/6_final.gds))
+$(eval $(call layout_stage,vpu_top,eco,7_eco.odb,6_final.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds))
 
 # The place stage also writes its DEF, and the final stage its DEF and GDS.
 $(LANE)/3_place.def $(TOP)/3_place.def: %/3_place.def: %/3_place.odb

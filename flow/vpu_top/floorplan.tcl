@@ -203,76 +203,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 puts "floorplan: $fixed strip registers fixed under their lanes"
 
-# POWER GRID
-# Signals keep M6 and M7 over the lanes. The grid reaches the lanes' M5 straps
-# from M8 through stacked vias, and over the staging buffers, which draw most
-# of the current, it has straps on every layer from M5 to M9. A stack under a
-# full-width M8 strap would take 1.6 um of M6 tracks at every lane strap, so
-# the stacks are cut to a few rows of cuts.
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name top -voltage_domains CORE -pins M9
-add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 2.0
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-
-define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
-
-define_pdn_grid -name buffers -macro -cells $buffer_master -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid buffers -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
-add_pdn_stripe -grid buffers -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0
-add_pdn_stripe -grid buffers -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
-add_pdn_connect -grid buffers -layers {M4 M5}
-add_pdn_connect -grid buffers -layers {M5 M6}
-add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid buffers -layers {M7 M8}
-pdngen
-check_supplies
-
-# FEED POINTS
-# Each rail's bumps stand on a 50 um pitch, VDD from (25, 25) and VSS from
-# (50, 25) um, which assumes a bump array aligned to this block. Every M9
-# strap of the rail under a 16 um pad gets a feed point every 4 um.
-set source_file [open $build_dir/power_sources.toml w]
-puts $source_file "\[power\]"
-foreach {net bump_x0} {VDD 25.0 VSS 50.0} {
-  set straps {}
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend straps [list [microns [$wire xMin]] [microns [$wire yMin]] [microns [$wire xMax]] [microns [$wire yMax]]]
-      }
-    }
-  }
-  set points {}
-  for {set bump_x $bump_x0} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
-    for {set bump_y 25.0} {$bump_y < $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
-      foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2}]
-        if {abs($x - $bump_x) > $pad_size / 2} {
-          continue
-        }
-        for {set y [expr {max($y0, $bump_y - $pad_size / 2)}]} {$y <= min($y1, $bump_y + $pad_size / 2)} {set y [expr {$y + $source_step}]} {
-          lappend points [format {["M9", %.3f, %.3f]} $x $y]
-        }
-      }
-    }
-  }
-  if {[llength $points] == 0} {
-    fail "no feed point for $net"
-  }
-  puts $source_file "sources.$net = \[[join $points {, }]\]"
-  puts "floorplan: [llength $points] feed points for $net"
-}
-close $source_file
+# POWER GRID AND FEED POINTS
+source [file dirname [info script]]/grid.tcl
 
 # CLOCK PIN
 # clk comes in on the north edge above the channel nearest the middle of the

@@ -1,0 +1,128 @@
+# POWER GRID AND FEED POINTS OF THE TOP
+# Sourced by the floorplan stage once the lanes and staging buffers are fixed.
+# Uses: lane_master, buffer_master, lane_y, lane_height, core_y0, die_width,
+# die_height, build_dir and the grid settings of setup.tcl.
+#
+# Power comes down from dense M8 and M9 straps through stacked vias to the
+# lanes' M5 straps. The static drop analysis draws a hardened block's current
+# from the middle of each of its supply straps, so one pair of M8 straps
+# straddles the lanes' middle line, and over
+# the lanes every stack is as wide as its M8 strap. In the strip and the east
+# region the stacks keep to a few cut rows, which leaves M6 tracks to the
+# rotator. Over the staging buffers, which draw most of the top's own
+# current, the grid has straps on every layer from M5 to M9.
+
+# M8 OFFSET
+# The offset places the centre of the lowest strap above the core's lower
+# edge, and the other net follows one width and one spacing higher. pdngen
+# starts the pair with VSS here, so the pair straddles the middle line, VSS
+# below and VDD above, when the lowest strap's centre is half a step below
+# the line, counted in whole pitches.
+set lane_middle [expr {$lane_y + $lane_height / 2}]
+set pair_step [expr {$m8_width + $m8_spacing}]
+set m8_offset [expr {fmod($lane_middle - $pair_step / 2 - $core_y0, $m8_pitch)}]
+if {$m8_offset < $m8_width} {
+  set m8_offset [expr {$m8_offset + $m8_pitch}]
+}
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -grid_over_boundary
+if {$lane_stack_rows > 0} {
+  add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows $lane_stack_rows
+} else {
+  add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
+}
+
+define_pdn_grid -name buffers -macro -cells $buffer_master -voltage_domains CORE \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid buffers -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid buffers -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0
+add_pdn_stripe -grid buffers -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid buffers -layers {M7 M8}
+pdngen
+check_supplies
+
+# M8 straps of a net, as a list of {y_min y_max} in um.
+proc m8_straps {net} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8"} {
+        lappend straps [list [microns [$wire yMin]] [microns [$wire yMax]]]
+      }
+    }
+  }
+  return [lsort -unique $straps]
+}
+
+# The middle pair must be there: one net's strap ending below the middle
+# line and the other's starting above it, each within one spacing of it.
+proc straddles {below above line spacing} {
+  return [expr {[lindex $below 1] <= $line && [lindex $above 0] >= $line
+    && $line - [lindex $below 1] <= $spacing && [lindex $above 0] - $line <= $spacing}]
+}
+set middle_pair 0
+foreach vdd [m8_straps VDD] {
+  foreach vss [m8_straps VSS] {
+    if {[straddles $vdd $vss $lane_middle $m8_spacing] || [straddles $vss $vdd $lane_middle $m8_spacing]} {
+      set middle_pair 1
+    }
+  }
+}
+if {!$middle_pair} {
+  fail [format "no M8 pair straddles the lanes' middle line at %.3f um (VDD %s, VSS %s)" \
+    $lane_middle [m8_straps VDD] [m8_straps VSS]]
+}
+puts [format "grid: M8 offset %.3f um, pair around the lanes' middle line at %.3f um" $m8_offset $lane_middle]
+
+# FEED POINTS
+# Each rail's bumps stand on a 50 um pitch, VDD from (25, 25) and VSS from
+# (50, 25) um, which assumes a bump array aligned to this block. Every M9
+# strap of the rail under a 16 um pad gets a feed point every 4 um.
+set source_file [open $build_dir/power_sources.toml w]
+puts $source_file "\[power\]"
+foreach {net bump_x0} {VDD 25.0 VSS 50.0} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [list [microns [$wire xMin]] [microns [$wire yMin]] [microns [$wire xMax]] [microns [$wire yMax]]]
+      }
+    }
+  }
+  set points {}
+  for {set bump_x $bump_x0} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    for {set bump_y 25.0} {$bump_y < $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        if {abs($x - $bump_x) > $pad_size / 2} {
+          continue
+        }
+        for {set y [expr {max($y0, $bump_y - $pad_size / 2)}]} {$y <= min($y1, $bump_y + $pad_size / 2)} {set y [expr {$y + $source_step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        }
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    fail "no feed point for $net"
+  }
+  puts $source_file "sources.$net = \[[join $points {, }]\]"
+  puts "grid: [llength $points] feed points for $net"
+}
+close $source_file
