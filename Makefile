@@ -144,7 +144,7 @@ $(eval $(call layout_stage,vpu_lane,final,6_final.odb,5_route.odb,))
 $(eval $(call layout_stage,vpu_lane,views,views/vpu_lane.lef,6_final.odb,))
 
 $(eval $(call layout_stage,vpu_top,floorplan,2_floorplan.odb,synth.v,$(TOP_STAGE_FILES) flow/vpu_top/grid.tcl))
-$(eval $(call layout_stage,vpu_top,place,3_place.odb,2_floorplan.odb,$(TOP_STAGE_FILES)))
+$(eval $(call layout_stage,vpu_top,place,3_place.odb,2_floorplan.odb,$(TOP_STAGE_FILES) flow/vpu_top/ports.tcl))
 $(eval $(call layout_stage,vpu_top,clock,4_cts.odb,3_place.odb,$(TOP_STAGE_FILES)))
 $(eval $(call layout_stage,vpu_top,route,5_route.odb,4_cts.odb,$(TOP_STAGE_FILES)))
 $(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds))

@@ -56,6 +56,17 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# PORT BUFFERS
+# Buffered after the first repair, which has buffered most port nets
+# already: a buffer on every port before repair cost 82 ps of setup after
+# routing. Then a second repair for the paths through the new buffers.
+source [file dirname [info script]]/ports.tcl
+buffer_bare_ports $port_buffer {clk}
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 global_connect

@@ -89,6 +89,7 @@ set pin_spacing_tracks 2
 # PLACEMENT
 set place_density 0.55
 set scan_chain_count 8
+set port_buffer BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
 set clock_cluster_size 20
