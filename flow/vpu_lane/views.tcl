@@ -54,7 +54,15 @@ read_constraints $view_sdc
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# A routed block is timed on its extracted wires. Against extraction,
+# placement estimates on the routed lane shifted the views' hold constraints
+# at its inputs by -18 to +36 ps (SS) and -11 to +21 ps (FF), and setup
+# constraints by up to 48 ps, which can hide hold misses at the top.
+if {$stage in {6_final 5_route}} {
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 set suffix [dict get $view_corners $corner]
