@@ -6,10 +6,10 @@
 # Power comes down from dense M8 and M9 straps through stacked vias to the
 # lanes' M5 straps. The static drop analysis draws a hardened block's current
 # from the middle of each of its supply straps, so one pair of M8 straps
-# straddles the lanes' middle line, and over
-# the lanes every stack is as wide as its M8 strap. In the strip and the east
-# region the stacks keep to a few cut rows, which leaves M6 tracks to the
-# rotator. Over the staging buffers, which draw most of the top's own
+# straddles the lanes' middle line and reaches the lanes through stacks as
+# wide as the strap. Elsewhere, over the lanes, in the strip and in the east
+# region, the stacks keep to a few cut rows, which leaves M6 tracks to
+# signals. Over the staging buffers, which draw most of the top's own
 # current, the grid has straps on every layer from M5 to M9.
 
 # M8 OFFSET
@@ -31,7 +31,7 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
@@ -88,6 +88,71 @@ if {!$middle_pair} {
     $lane_middle [m8_straps VDD] [m8_straps VSS]]
 }
 puts [format "grid: M8 offset %.3f um, pair around the lanes' middle line at %.3f um" $m8_offset $lane_middle]
+
+# THIN STACKS AWAY FROM THE MIDDLE PAIR
+# pdngen gives every crossing over the lanes the same stack, as wide as the
+# M8 strap. Only the middle pair needs that: away from it a wide stack
+# carries little current and blocks M6 tracks over the whole strap width, so
+# those stacks are swapped for the grid's own stacks of stack_rows cut rows,
+# which the strip's crossings of the same M5 and M8 widths use.
+proc swap_lane_stacks {keep_y0 keep_y1 rows} {
+  set block [ord::get_db_block]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::lane_master} {
+      set box [$inst getBBox]
+      lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set swapped 0
+  set kept 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![regexp {^(\S+?)_(\d+)_1_(78_78)$} [$via getName] -> stem count pitch] || $count <= $rows} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+        set over_lane 0
+        foreach lane $lanes {
+          lassign $lane x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set over_lane 1
+          }
+        }
+        if {!$over_lane} {
+          continue
+        }
+        set micron_y [microns $y]
+        if {$micron_y >= $keep_y0 && $micron_y <= $keep_y1} {
+          incr kept
+          continue
+        }
+        set thin [$block findVia ${stem}_${rows}_1_$pitch]
+        if {$thin eq "NULL"} {
+          continue
+        }
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $thin $x $y $shape
+        incr swapped
+      }
+    }
+  }
+  puts "grid: $swapped stack vias over the lanes thinned to $rows cut rows, $kept kept whole at the middle pair"
+  return $swapped
+}
+if {$lane_thin_rows > 0} {
+  set keep_y0 [expr {$lane_middle - $pair_step / 2 - $m8_width / 2}]
+  set keep_y1 [expr {$lane_middle + $pair_step / 2 + $m8_width / 2}]
+  if {[swap_lane_stacks $keep_y0 $keep_y1 $lane_thin_rows] == 0} {
+    fail "no stack over the lanes was thinned"
+  }
+}
 
 # FEED POINTS
 # Each rail's bumps stand on a 50 um pitch, VDD from (25, 25) and VSS from

@@ -61,22 +61,30 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_spacing 0.128
 set m7_pitch 5.4
-# M8 and M9 carry power alone, so they are dense. Scratch runs of the grid on
-# the routed top of 485429a, solved with the sign-off run's instance power,
-# read the static drop (VDD / VSS) as: M8 1.6 um at 10.8 um, M9 at 12.5 um
-# and stacks of four cut rows 4.63 / 3.88% (the sign-off run's figures);
-# with a pair straddling the lanes' middle line 3.57 / 4.43%; with stacks as
-# wide as the strap over the lanes 2.13 / 3.10%; with M8 1.8 um at 5.6 um and
-# M9 at 6.25 um 1.29 / 1.73%, against 2.00 / 2.46% with eight cut rows over
-# the lanes and 2.46 / 2.80% with four.
+# M8 and M9 carry power alone. Scratch runs of the grid on the routed top of
+# 485429a, solved with the sign-off run's instance power, read the static
+# drop (VDD / VSS) as: M8 1.6 um at 10.8 um, M9 at 12.5 um and stacks of four
+# cut rows 4.63 / 3.88% (the sign-off run's figures); with a pair straddling
+# the lanes' middle line 3.57 / 4.43%; with stacks as wide as the strap over
+# the lanes 2.13 / 3.10%; with M8 1.8 um at 5.6 um and M9 at 6.25 um
+# 1.29 / 1.73%, against 2.00 / 2.46% with eight cut rows over the lanes and
+# 2.46 / 2.80% with four. Global routing of that grid overflowed on M6 by
+# 196 to 231 tracks at the strip's upper edge, whether the stacks away from
+# the middle pair were wide or four rows, against 22 tracks with M8 at 10.8
+# um: twice the M8 straps give twice the stacks that cut M6 tracks. So M8
+# stays at 10.8 um, 1.8 um wide, with wide stacks only at the middle pair and
+# M9 at 6.25 um placed to put three straps of each net under every pad:
+# 1.54 / 2.11%.
 set m8_width 1.8                     ;# under 1.805 um, where M8 asks for two cuts a via
 set m8_spacing 1.0                   ;# the spacing that full-length M8 wires need
-set m8_pitch 5.6
+set m8_pitch 10.8
 set stack_rows 4                     ;# cut rows of a stack from M5 to M8 outside the lanes
 set lane_stack_rows 0                ;# over the lanes: 0, as many as the strap takes
+set lane_thin_rows 4                 ;# over the lanes away from the middle pair
 set m9_width 1.6
 set m9_spacing 1.525                 ;# puts VSS halfway between VDD straps
 set m9_pitch 6.25                    ;# eight straps of each net per bump pitch
+set m9_offset 1.143                  ;# three straps of each net under every pad
 set bump_pitch 50.0
 set pad_size 16.0
 set source_step 4.0                  ;# feed points along a strap under a pad
