@@ -217,6 +217,10 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
 straps, and it uses M8 and M9 for its own grid, so the chip routes no signal
 over it. The chip's bumps for each rail are on a 50 um pitch with 16 um pads
 over the block, and each pad must land on the block's M9 straps under it.
+The block's drop figures take VDD pads centred at x = 25 + 50k um and VSS
+pads at x = 50 + 50k um, in rows at y = 25 and 75 um of its outline; each
+pad then covers three M9 straps of its net. Another bump array needs its
+own feed points in the block's sign-off configuration.
 
 The static drop inside the block is at most 3% of the supply per rail from
 the bumps to any cell, 2.5% in the top grid and 0.5% inside each lane. The

@@ -307,11 +307,17 @@ The supply nets are ``VDD`` and ``VSS``.
 
 * Lane: M1 and M2 rails along the rows, and M5 straps across the rows and
   the macros' M4 supply stripes. The M5 straps are the lane's supply pins.
-* Top: M1 and M2 rails and M5 straps in the strip, the channels and the east region,
-  and M8 and M9 straps over the whole outline, with stacked vias from M8 down
-  to the lanes' M5 straps. Over the lanes M6 and M7 are kept for the shifter,
-  so the via stacks there are placed at the pitch of the lanes' straps and no
-  closer. Over the east region every layer from M5 to M9 is strapped.
+* Top: M1 and M2 rails and M5 straps in the strip, the channels and the east
+  region, and M8 and M9 straps over the whole outline, with stacked vias from
+  M8 down to the lanes' M5 straps. M8 straps are 1.8 um wide on a 10.8 um
+  pitch, and one VSS-VDD pair of them straddles the lanes' middle line; M9
+  straps are 1.6 um wide with one of each net every 6.25 um. The stacks under
+  the middle pair are as wide as the strap, since the sign-off's drop
+  analysis draws a hardened block's current from the middle of each of its
+  supply straps. Every other stack keeps to four cut rows, so that M6 keeps
+  its tracks over the lanes and in the strip: with M8 at half that pitch
+  global routing overflowed on M6 at the strip's upper edge. Over the east
+  region every layer from M5 to M9 is strapped.
 
 The static drop is at most 3% of the supply per rail in total. The drops of
 the two levels add along the path from a bump to a cell in a lane, so we
@@ -338,10 +344,12 @@ share the limit out:
      - 2.2 W/mm² over 90 x 102 um
 
 Each rail's bumps are on a 50 um pitch with 16 um pads, which over the
-510 x 102 um outline is about ten columns in two rows for each rail. A pad
-feeds every M9 strap that it covers, so the sign-off is given feed points
-along the M9 straps under each pad and not one point per bump. The lanes
-have no feed points of their own and are fed over their M5 pins.
+608.85 x 121.77 um outline as built is twelve columns in two rows for each
+rail: VDD pads centred at x = 25 + 50k um, VSS pads at x = 50 + 50k um, both
+in rows at y = 25 and 75 um. A pad feeds every M9 strap that it covers
+(three of its net), so the sign-off is given feed points every 4 um along the
+M9 straps under each pad and not one point per bump. The lanes have no feed
+points of their own and are fed over their M5 pins.
 
 Timing budgets
 --------------
