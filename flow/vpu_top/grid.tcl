@@ -87,6 +87,22 @@ if {!$middle_pair} {
   fail [format "no M8 pair straddles the lanes' middle line at %.3f um (VDD %s, VSS %s)" \
     $lane_middle [m8_straps VDD] [m8_straps VSS]]
 }
+# No M8 strap may lie near the lanes' lower edge: there pdngen stretches the
+# strip's M5 straps up to a stack under it, right below the lanes' densest
+# pins, whose wires then have to leave them on M6. With a strap across that
+# edge the router left 29 violations between such wires that it could not
+# mend.
+set lane_edge $lane_y
+foreach net {VDD VSS} {
+  foreach strap [m8_straps $net] {
+    lassign $strap y0 y1
+    set distance [expr {$lane_edge < $y0 ? $y0 - $lane_edge : ($lane_edge > $y1 ? $lane_edge - $y1 : 0.0)}]
+    if {$distance < $m8_edge_clearance} {
+      fail [format "the %s M8 strap at %.3f to %.3f um lies %.3f um from the lanes' lower edge at %.3f um (at least %.1f)" \
+        $net $y0 $y1 $distance $lane_edge $m8_edge_clearance]
+    }
+  }
+}
 puts [format "grid: M8 offset %.3f um, pair around the lanes' middle line at %.3f um" $m8_offset $lane_middle]
 
 # THIN STACKS AWAY FROM THE MIDDLE PAIR

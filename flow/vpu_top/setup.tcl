@@ -72,12 +72,15 @@ set m7_pitch 5.4
 # 196 to 231 tracks at the strip's upper edge, whether the stacks away from
 # the middle pair were wide or four rows, against 22 tracks with M8 at 10.8
 # um: twice the M8 straps give twice the stacks that cut M6 tracks. So M8
-# stays at 10.8 um, 1.8 um wide, with wide stacks only at the middle pair and
-# M9 at 6.25 um placed to put three straps of each net under every pad:
-# 1.54 / 2.11%.
+# goes back to about 10 um, 1.8 um wide, with wide stacks only at the middle
+# pair and M9 at 6.25 um placed to put three straps of each net under every
+# pad: 1.54 / 2.11% at 10.8 um. At 10.8 um a strap lay across the lanes'
+# lower edge, and detailed routing left 29 violations at the lanes' pins
+# (see grid.tcl); 10.0 um clears that edge by 2.1 um: 1.52 / 2.04%.
 set m8_width 1.8                     ;# under 1.805 um, where M8 asks for two cuts a via
 set m8_spacing 1.0                   ;# the spacing that full-length M8 wires need
-set m8_pitch 10.8
+set m8_pitch 10.0                     ;# clears the lanes' lower edge by 2.1 um
+set m8_edge_clearance 1.5            ;# um between an M8 strap and the lanes' lower edge
 set stack_rows 4                     ;# cut rows of a stack from M5 to M8 outside the lanes
 set lane_stack_rows 0                ;# over the lanes: 0, as many as the strap takes
 set lane_thin_rows 4                 ;# over the lanes away from the middle pair
