@@ -1,6 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/route.tcl
 
+# The top's global routing leaves a few dozen tracks of overflow along the
+# strip's lower edge, under the buffers of the south pins, which the
+# detailed router clears: 22 tracks at 485429a routed with no violation.
+set max_overflow 100
+
 # The port budgets count from the tree's mean arrival, so the constraints
 # are read once with the tree taken as built.
 set ::clock_tree_built 1
@@ -47,7 +52,52 @@ check_placement
 check_supplies
 
 # DETAILED ROUTE
-set violations [route_in_detail 5_route [layer_range $signal_layers]]
+# The router's own rounds leave a few violations between dense lane pins at
+# the strip's upper edge. The nets that its report names then lose their
+# wires and are routed again on their global routes, up to reroute_rounds
+# times, before the stage gives up.
+proc route_pass {report layers} {
+  lassign $layers bottom top
+  file delete $report
+  detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  return [router_violations $report]
+}
+
+proc reported_nets {report} {
+  set names {}
+  set channel [open $report]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    dict set names $name 1
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+set reroute_rounds 3
+set_thread_count $route_threads
+set drc_report $report_dir/5_route_drc.rpt
+set violations [route_pass $drc_report [layer_range $signal_layers]]
+for {set round 1} {$violations > 0 && $round <= $reroute_rounds} {incr round} {
+  file copy -force $drc_report $report_dir/5_route_drc_round$round.rpt
+  set names [reported_nets $drc_report]
+  set cleared 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {$cleared == 0} {
+    break
+  }
+  puts "5_route: round $round, $violations violation(s), wires of $cleared net(s) removed and routed again"
+  set violations [route_pass $drc_report [layer_range $signal_layers]]
+}
+if {$violations > 0} {
+  write_db $build_dir/5_route_violations.odb
+  fail "the router left $violations violation(s), see $drc_report"
+}
 global_connect
 check_supplies
 
