@@ -1,9 +1,9 @@
 Edenton-VPU design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and
-reported only faults they could show. The first review gave R1 to R10. A
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Each review worked concrete cases through it and reported only
+faults that it could show. The first review gave R1 to R10. A
 second review of the plan gave S1 to S5. Each row below has the failing case,
 its severity, the fix as it now stands in the specification or the plan, and
 the test or run that covers it. No requirement was eased.

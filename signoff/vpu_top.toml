@@ -40,7 +40,7 @@ sdc = ["constraints/vpu_top_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low and feeds the lanes' scan inputs from the top's ports, which the stitching rewires into the eight chains"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement behind the lanes' chains, which the RTL already joins to the scan ports; the RTL ties scan_out low"
 
 # POWER
 # The feed points come from the floorplan stage, which places them on the M9
