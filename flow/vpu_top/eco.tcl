@@ -10,14 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "eco: from $start"
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-set signoff_dir [file dirname $build_dir]/signoff/$design
-if {[read_signoff_parasitics $signoff_dir]} {
-  puts "eco: parasitics from $signoff_dir/parasitics"
-} else {
-  extract_parasitics -ext_model_file $rcx_rules -for_timing
-  puts "eco: no sign-off parasitics, extracted afresh"
-}
+# The stage extracts its own wires rather than reading a sign-off run's, so
+# that a clean build repeats it exactly.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 
 # ENDPOINTS TO REPAIR
 set before [report_corner_timing 7_eco_before]
@@ -31,6 +26,28 @@ foreach corner {slow fast} {
     }
   }
 }
+
+# SLEW MISSES
+# Hold repair after the route stage's slew repair can leave a weak delay
+# buffer driving several loads, as on a branch of scan_en. Both modes hold
+# scan_en constant, so the timer gives its tree no transitions at all, while
+# sign-off judged one branch at 341 ps against 320 ps. scan_en is set free
+# while slews are counted and repaired, and held again for timing repair.
+# Liberty's transition limits are counted at every corner from the timer's
+# report.
+set held_ports [get_ports scan_en]
+proc slew_violations {report} {
+  unset_case_analysis $::held_ports
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set channel [open $report w]
+  puts $channel $text
+  close $channel
+  set_case_analysis 0 $::held_ports
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+set slew_misses [slew_violations $report_dir/7_eco_slew_before.rpt]
+puts "eco: $slew_misses pin(s) over their transition limit"
+incr misses $slew_misses
 
 set lefs [concat $tech_lef $cell_lefs $macro_lefs]
 if {$misses == 0} {
@@ -47,6 +64,9 @@ if {$misses == 0} {
 remove_fillers
 set marks [net_marks]
 global_route -start_incremental
+unset_case_analysis $held_ports
+repair_design
+set_case_analysis 0 $held_ports
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 place_changed_cells $marks
@@ -77,8 +97,12 @@ write_db $build_dir/7_eco.odb
 # TIMING AFTER THE ECO
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 set after [report_corner_timing 7_eco]
+set slew_after [slew_violations $report_dir/7_eco_slew_after.rpt]
+puts "eco: $slew_after pin(s) over their transition limit after the ECO"
 set summary [open $report_dir/7_eco_summary.rpt w]
 puts $summary "changed_nets [llength $changed]"
+puts $summary "slew_violations_before $slew_misses"
+puts $summary "slew_violations_after $slew_after"
 puts $summary [join $before \n]
 puts $summary [join $after \n]
 close $summary
