@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/vpu_top/synth.v"
-def = "build/vpu_top/6_final.def"
-gds = "build/vpu_top/6_final.gds"
+def = "build/vpu_top/7_eco.def"
+gds = "build/vpu_top/7_eco.gds"
 
 # MACROS
 [[macro]]
