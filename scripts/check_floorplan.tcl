@@ -349,7 +349,17 @@ for {set chain 0} {$chain < $chain_count($design)} {incr chain} {
     }
     set result "stops after [lindex $key 0]"
   }
-  if {[string match "*scan_out*" [lindex $first 1]] || [string match "*scan_out*" [lindex $key 1]]} {
+  # At the top, chain c enters lane c/2 at the lane's chain 2(c%2), as the
+  # RTL wires it; every chain ends on a scan flop.
+  if {$design eq "vpu_top"} {
+    set entry "u_lane[expr {$chain / 2}] scan_out\[[expr {2 * ($chain % 2)}]\]"
+    if {$first ne $entry} {
+      set ends_ok 0
+    }
+  } elseif {[string match "*scan_out*" [lindex $first 1]]} {
+    set ends_ok 0
+  }
+  if {[string match "*scan_out*" [lindex $key 1]]} {
     set ends_ok 0
   }
   verdict chain:$chain [expr {$result eq "ok" && $inversions % 2 == 0}] \
@@ -357,7 +367,7 @@ for {set chain 0} {$chain < $chain_count($design)} {incr chain} {
   lappend lengths $length
   incr chained $count
 }
-verdict chain:ends $ends_ok "every chain starts and ends on a scan flop"
+verdict chain:ends $ends_ok [expr {$design eq "vpu_top" ? "every chain enters its lane as the RTL wires it and ends on a scan flop" : "every chain starts and ends on a scan flop"}]
 set flops [llength [scan_flops]]
 set plain 0
 foreach inst [$block getInsts] {
