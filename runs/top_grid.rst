@@ -45,8 +45,10 @@ M8 1.8 um at 5.6 um, M9 at 6.25 um, wide stacks over the lanes          1.29%   
  and stacks of two cut rows away from the middle pair                   1.39%     1.80%
 the same (four rows) with M8 at 8.4 um                                  1.48%     1.96%
 the same with M8 at 10.8 um                                             1.54%     2.11%
-the same with M8 at 10.0 um (committed)                                 1.52%     2.04%
+the same with M8 at 10.0 um                                             1.52%     2.04%
 the same with M8 at 12.3 um                                             1.57%     2.18%
+M8 at 10.0 um, four-row stacks, three of them at each lane strap under  1.88%     2.21%
+the middle pair (committed)
 ======================================================================  ========  ========
 
 Runs of the flow
@@ -71,5 +73,19 @@ buffer on every bare top port (799 to 815 of them at the place stage):
   wires had to leave on M6. Rerouting the 20 named nets on the saved
   database left 13. Stopped.
 * M8 at 10.0 um, which clears the lanes' lower edge by 2.1 um; grid.tcl
-  now fails on any M8 strap within 1.5 um of that edge. Result: see the run
+  now fails on any M8 strap within 1.5 um of that edge. Routed with no
+  violation (61 tracks of overflow); the ECO stage then mended 21 slew
+  misses on a scan_en branch. A whole sign-off run on that layout (before
+  the ECO) passed the drop (1.52% and 2.04%) but failed DRC: 88 markers of
+  M6.W.2 (M6 no taller than 640 nm across its direction) in 159 of 793
+  windows. pdngen's wide stacks, and the fill it puts beside them, are
+  1.8 um tall on M6, and thinning a stack after pdngen left that fill
+  behind.
+* Committed: pdngen makes only four-row stacks, and under the middle pair
+  each crossing of a lane strap becomes three four-row stacks 0.6 um apart,
+  stepped from the strap edge nearest the middle line, with pdngen's fill
+  moved along and an M7-M8 via whose M8 enclosure stays inside the strap.
+  A first try also moved the M8-M9 vias of those straps, which stacked
+  their cuts three times over (78,261 router violations, V8 cut short and
+  spacing); only the stacks from M5 to M8 move now. Result: see the run
   table.

@@ -3,14 +3,14 @@
 # Uses: lane_master, buffer_master, lane_y, lane_height, core_y0, die_width,
 # die_height, build_dir and the grid settings of setup.tcl.
 #
-# Power comes down from dense M8 and M9 straps through stacked vias to the
-# lanes' M5 straps. The static drop analysis draws a hardened block's current
-# from the middle of each of its supply straps, so one pair of M8 straps
-# straddles the lanes' middle line and reaches the lanes through stacks as
-# wide as the strap. Elsewhere, over the lanes, in the strip and in the east
-# region, the stacks keep to a few cut rows, which leaves M6 tracks to
-# signals. Over the staging buffers, which draw most of the top's own
-# current, the grid has straps on every layer from M5 to M9.
+# Power comes down from M8 and M9 straps through stacked vias to the lanes'
+# M5 straps. The static drop analysis draws a hardened block's current from
+# the middle of each of its supply straps, so one pair of M8 straps straddles
+# the lanes' middle line, and under it each lane strap gets three stacks
+# instead of one. Every stack keeps to four cut rows, which leaves M6 tracks
+# to signals and keeps M6 within the deck's widest shape. Over the staging
+# buffers, which draw most of the top's own current, the grid has straps on
+# every layer from M5 to M9.
 
 # M8 OFFSET
 # The offset places the centre of the lowest strap above the core's lower
@@ -38,11 +38,7 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -grid_over_boundary
-if {$lane_stack_rows > 0} {
-  add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows $lane_stack_rows
-} else {
-  add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
-}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 define_pdn_grid -name buffers -macro -cells $buffer_master -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
@@ -105,13 +101,31 @@ foreach net {VDD VSS} {
 }
 puts [format "grid: M8 offset %.3f um, pair around the lanes' middle line at %.3f um" $m8_offset $lane_middle]
 
-# THIN STACKS AWAY FROM THE MIDDLE PAIR
-# pdngen gives every crossing over the lanes the same stack, as wide as the
-# M8 strap. Only the middle pair needs that: away from it a wide stack
-# carries little current and blocks M6 tracks over the whole strap width, so
-# those stacks are swapped for the grid's own stacks of stack_rows cut rows,
-# which the strip's crossings of the same M5 and M8 widths use.
-proc swap_lane_stacks {keep_y0 keep_y1 rows} {
+# STACKS UNDER THE MIDDLE PAIR
+# A single stack under a strap may be no taller than 0.64 um, the deck's
+# widest M6 across its direction (M6.W.2), which pdngen's stacks as wide as
+# the strap broke, and so did the fill that it adds beside them. Under the
+# middle pair each crossing of a lane strap therefore gets stacks_per_crossing
+# stacks of four cut rows instead of one, stepped by stack_step from the
+# strap's edge nearest the middle line, where the lane's current comes in.
+# Their M7 to M8 via is a copy of pdngen's with the M8 enclosure of an
+# ordinary cut, so that it stays inside the strap wherever it stands.
+proc middle_via78 {template} {
+  set block [ord::get_db_block]
+  set name [string map {_1800_ _288_} [$template getName]]
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set params [$template getViaParams]
+  $params setYTopEnclosure [$params getXTopEnclosure]
+  set via [odb::dbVia_create $block $name]
+  $via setViaGenerateRule [$template getViaGenerateRule]
+  $via setViaParams $params
+  return $via
+}
+
+proc spread_middle_stacks {straps line count step} {
   set block [ord::get_db_block]
   set lanes {}
   foreach inst [$block getInsts] {
@@ -120,55 +134,105 @@ proc swap_lane_stacks {keep_y0 keep_y1 rows} {
       lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set swapped 0
-  set kept 0
-  foreach net {VDD VSS} {
+  # The vias of one stack share a place: gather them by net, x and y.
+  set stacks [dict create]
+  foreach {net strap} $straps {
+    lassign $strap y0 y1
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia]} {
-          continue
-        }
-        set via [$box getBlockVia]
-        if {$via eq "NULL" || ![regexp {^(\S+?)_(\d+)_1_(78_78)$} [$via getName] -> stem count pitch] || $count <= $rows} {
-          continue
-        }
-        lassign [$box getViaXY] x y
-        set over_lane 0
-        foreach lane $lanes {
-          lassign $lane x0 y0 x1 y1
-          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            set over_lane 1
+        if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+          # Only the stack from M5 to M8 moves, not the vias up to M9.
+          if {[[[$box getBlockVia] getBottomLayer] getName] ni {M5 M6 M7}} {
+            continue
           }
-        }
-        if {!$over_lane} {
+          lassign [$box getViaXY] x y
+        } elseif {![$box isVia] && [$box getWireShapeType] eq "DRCFILL" && [[$box getTechLayer] getName] in {M6 M7}} {
+          # pdngen's fill beside a stack moves with it.
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
           continue
         }
         set micron_y [microns $y]
-        if {$micron_y >= $keep_y0 && $micron_y <= $keep_y1} {
-          incr kept
+        if {$micron_y < $y0 || $micron_y > $y1} {
           continue
         }
-        set thin [$block findVia ${stem}_${rows}_1_$pitch]
-        if {$thin eq "NULL"} {
-          continue
+        foreach lane $lanes {
+          lassign $lane lx0 ly0 lx1 ly1
+          if {$x >= $lx0 && $x <= $lx1 && $y >= $ly0 && $y <= $ly1} {
+            dict lappend stacks [list $net $x $y $y0 $y1] [list $swire $box]
+            break
+          }
         }
-        set shape [$box getWireShapeType]
-        odb::dbSBox_destroy $box
-        odb::dbSBox_create $swire $thin $x $y $shape
-        incr swapped
       }
     }
   }
-  puts "grid: $swapped stack vias over the lanes thinned to $rows cut rows, $kept kept whole at the middle pair"
-  return $swapped
+  dict for {place members} $stacks {
+    lassign $place net x y y0 y1
+    set below [expr {$y1 <= $line}]
+    set half 0.0
+    set vias {}
+    set fills {}
+    foreach member $members {
+      lassign $member swire box
+      if {![$box isVia]} {
+        lappend fills [list $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] - $y}] [$box xMax] [expr {[$box yMax] - $y}]]
+        odb::dbSBox_destroy $box
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[string match via7_8_* [$via getName]]} {
+        set via [middle_via78 $via]
+      }
+      lassign [via_height $via] low high
+      set half [expr {max($half, -$low, $high)}]
+      lappend vias [list $swire $via [$box getWireShapeType]]
+      odb::dbSBox_destroy $box
+    }
+    if {[llength $vias] == 0} {
+      continue
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set offset [expr {$half + 0.03 + $k * $step}]
+      set stack_y [expr {round((($below ? $y1 - $offset : $y0 + $offset)) * 1000)}]
+      foreach entry $vias {
+        lassign $entry swire via shape
+        odb::dbSBox_create $swire $via $x $stack_y $shape
+      }
+      foreach fill $fills {
+        lassign $fill swire layer fx0 fy0 fx1 fy1
+        odb::dbSBox_create $swire $layer $fx0 [expr {$stack_y + $fy0}] $fx1 [expr {$stack_y + $fy1}] DRCFILL
+      }
+    }
+  }
+  return [dict size $stacks]
 }
-if {$lane_thin_rows > 0} {
-  set keep_y0 [expr {$lane_middle - $pair_step / 2 - $m8_width / 2}]
-  set keep_y1 [expr {$lane_middle + $pair_step / 2 + $m8_width / 2}]
-  if {[swap_lane_stacks $keep_y0 $keep_y1 $lane_thin_rows] == 0} {
-    fail "no stack over the lanes was thinned"
+
+# Lowest and highest y of a via's shapes, in um.
+proc via_height {via} {
+  set y0 1e9
+  set y1 -1e9
+  foreach box [$via getBoxes] {
+    set y0 [expr {min($y0, [microns [$box yMin]])}]
+    set y1 [expr {max($y1, [microns [$box yMax]])}]
+  }
+  return [list $y0 $y1]
+}
+
+set middle_straps {}
+foreach net {VDD VSS} {
+  foreach strap [m8_straps $net] {
+    lassign $strap y0 y1
+    if {($y1 <= $lane_middle && $lane_middle - $y1 <= $m8_spacing) || ($y0 >= $lane_middle && $y0 - $lane_middle <= $m8_spacing)} {
+      lappend middle_straps $net $strap
+    }
   }
 }
+set spread [spread_middle_stacks $middle_straps $lane_middle $stacks_per_crossing $stack_step]
+if {$spread == 0} {
+  fail "no stack under the middle pair was found"
+}
+puts "grid: $spread stacks under the middle pair each made $stacks_per_crossing"
 
 # FEED POINTS
 # Each rail's bumps stand on a 50 um pitch, VDD from (25, 25) and VSS from

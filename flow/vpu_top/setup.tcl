@@ -64,26 +64,19 @@ set m7_pitch 5.4
 # M8 and M9 carry power alone. Scratch runs of the grid on the routed top of
 # 485429a, solved with the sign-off run's instance power, read the static
 # drop (VDD / VSS) as: M8 1.6 um at 10.8 um, M9 at 12.5 um and stacks of four
-# cut rows 4.63 / 3.88% (the sign-off run's figures); with a pair straddling
-# the lanes' middle line 3.57 / 4.43%; with stacks as wide as the strap over
-# the lanes 2.13 / 3.10%; with M8 1.8 um at 5.6 um and M9 at 6.25 um
-# 1.29 / 1.73%, against 2.00 / 2.46% with eight cut rows over the lanes and
-# 2.46 / 2.80% with four. Global routing of that grid overflowed on M6 by
-# 196 to 231 tracks at the strip's upper edge, whether the stacks away from
-# the middle pair were wide or four rows, against 22 tracks with M8 at 10.8
-# um: twice the M8 straps give twice the stacks that cut M6 tracks. So M8
-# goes back to about 10 um, 1.8 um wide, with wide stacks only at the middle
-# pair and M9 at 6.25 um placed to put three straps of each net under every
-# pad: 1.54 / 2.11% at 10.8 um. At 10.8 um a strap lay across the lanes'
-# lower edge, and detailed routing left 29 violations at the lanes' pins
-# (see grid.tcl); 10.0 um clears that edge by 2.1 um: 1.52 / 2.04%.
+# cut rows 4.63 / 3.88% (the sign-off run's figures); with M8 1.8 um at 5.6
+# um, M9 at 6.25 um and stacks as wide as the strap over the lanes 1.29 /
+# 1.73%. Those broke M6 routing and the deck's widest M6 (runs/top_grid.rst).
+# With M8 at 10.0 um, clear of the lanes' lower edge, four-row stacks, three
+# of them at each lane strap under the middle pair, and M9 at 6.25 um placed
+# to put three straps of each net under every pad: 1.88 / 2.21%.
 set m8_width 1.8                     ;# under 1.805 um, where M8 asks for two cuts a via
 set m8_spacing 1.0                   ;# the spacing that full-length M8 wires need
 set m8_pitch 10.0                     ;# clears the lanes' lower edge by 2.1 um
 set m8_edge_clearance 1.5            ;# um between an M8 strap and the lanes' lower edge
-set stack_rows 4                     ;# cut rows of a stack from M5 to M8 outside the lanes
-set lane_stack_rows 0                ;# over the lanes: 0, as many as the strap takes
-set lane_thin_rows 4                 ;# over the lanes away from the middle pair
+set stack_rows 4                     ;# cut rows of a stack from M5 to M8
+set stacks_per_crossing 3            ;# stacks at a lane strap under the middle pair
+set stack_step 0.6                   ;# um between those stacks
 set m9_width 1.6
 set m9_spacing 1.525                 ;# puts VSS halfway between VDD straps
 set m9_pitch 6.25                    ;# eight straps of each net per bump pitch
