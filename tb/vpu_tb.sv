@@ -1635,6 +1635,7 @@ module vpu_tb;
 
       dependents_of_short_producers();
       stores_past_the_producer();
+      stores_behind_a_gather();
       readback_range(1, 24);
       final_checks();
     endtask
@@ -1728,6 +1729,20 @@ module vpu_tb;
         readback(16);
       end
       st_stall_pct = 20;
+    endtask
+
+    // With nf = 3 and the last body element in group row 16 (v1 row 0), the
+    // last step of the ZIP (block 5, rho 3) commits in lane 0 alone, since
+    // lane 2 would write v1 row 1, which holds no body element. The store
+    // offered behind it reads that row first and must still see the write.
+    task stores_behind_a_gather();
+      for (int k = 0; k < 8; k++) begin
+        int eew = k % 4;
+        int rl = row_elems(eew);
+        int st_eew = urand(0, 3);
+        issue(op_group(OP_ZIP, eew, 3, 0, 13, urand(16 * rl / 3 + 1, 17 * rl / 3)));
+        issue(op_store(st_eew, 1, 1, 31, elems(st_eew)));
+      end
     endtask
 
     // TEST: ELEMENT-WISE ALU
@@ -2552,6 +2567,9 @@ module vpu_tb;
         issue(op_group(OP_ZIP, eew, 2, 14, 16, ne + 1));
         issue(op_group(OP_UNZIP, eew, 2, 14, 16, ne + 2));
         issue(op_load(eew, 1, 13, 18, ne + 1));
+
+        // refused even right behind a move that would chain it
+        issue(new_op(OP_MOVE, eew, 13, 20, ne));
         issue(op_store(eew, 1, 13, 18, ne + 4));
 
         // legal: MVXS and MSET take no range
