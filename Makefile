@@ -17,7 +17,7 @@ SIGNOFF_CORES ?= 4
 LANE := $(BUILD)/vpu_lane
 TOP  := $(BUILD)/vpu_top
 
-.PHONY: pictures check-floorplan-top check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing \
+.PHONY: handoff pictures check-floorplan-top check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing \
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
@@ -149,6 +149,8 @@ $(eval $(call layout_stage,vpu_top,clock,4_cts.odb,3_place.odb,$(TOP_STAGE_FILES
 $(eval $(call layout_stage,vpu_top,route,5_route.odb,4_cts.odb,$(TOP_STAGE_FILES)))
 $(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds))
 $(eval $(call layout_stage,vpu_lane,eco,7_eco.odb,6_final.odb,))
+$(eval $(call layout_stage,vpu_top,views,views/vpu_top.lef,7_eco.odb,$(TOP_STAGE_FILES)))
+$(eval $(call layout_stage,vpu_lane,spef,views/vpu_lane.spef,6_final.odb,))
 $(eval $(call layout_stage,vpu_top,eco,7_eco.odb,6_final.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds))
 
 # The place stage also writes its DEF, and the final stage its DEF and GDS.
@@ -265,6 +267,25 @@ check-power-sources: $(TOP)/2_floorplan.odb
 	@tail -n +2 signoff/vpu_top_power.toml | cmp -s - $(TOP)/power_sources.toml \
 	    || { echo "signoff/vpu_top_power.toml differs from $(TOP)/power_sources.toml: run make power-sources" >&2; exit 1; }
 	@echo "PASS check-power-sources"
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty by corner, netlists, parasitics and constraints of both
+# levels, collected from the build.
+HANDOFF := $(BUILD)/handoff
+handoff: top $(TOP)/views/vpu_top.lef $(LANE)/views/vpu_lane.spef
+	@mkdir -p $(HANDOFF)/vpu_top $(HANDOFF)/vpu_lane
+	cp $(TOP)/7_eco.gds $(HANDOFF)/vpu_top/vpu_top.gds
+	cp $(TOP)/views/vpu_top.lef $(TOP)/views/vpu_top.spef $(HANDOFF)/vpu_top/
+	for corner in SS TT FF; do cp $(TOP)/views/vpu_top_$$corner.lib $(HANDOFF)/vpu_top/; done
+	cp $(TOP)/7_eco.v $(HANDOFF)/vpu_top/vpu_top.v
+	cp constraints/vpu_top_func.sdc constraints/vpu_top_shift.sdc $(HANDOFF)/vpu_top/
+	cp $(LANE)/6_final.gds $(HANDOFF)/vpu_lane/vpu_lane.gds
+	cp $(LANE)/views/vpu_lane.lef $(LANE)/views/vpu_lane.spef $(HANDOFF)/vpu_lane/
+	for corner in SS TT FF; do cp $(LANE)/views/vpu_lane_$$corner.lib $(HANDOFF)/vpu_lane/; done
+	cp $(LANE)/6_final.v $(HANDOFF)/vpu_lane/vpu_lane.v
+	cp constraints/vpu_lane_func.sdc constraints/vpu_lane_shift.sdc $(HANDOFF)/vpu_lane/
+	@for file in $(HANDOFF)/*/*; do [ -s "$$file" ] || { echo "empty hand-off view $$file" >&2; exit 1; }; done
+	@ls $(HANDOFF)/vpu_top $(HANDOFF)/vpu_lane
 
 # The top's chain order, broken on the placed top (not in CI, which does not
 # place the top).

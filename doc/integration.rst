@@ -177,9 +177,10 @@ Hand-off views
 --------------
 
 ``make signoff`` builds both levels to GDS from a clean checkout, and
-``make handoff`` then collects the views of each level under
-``build/handoff/vpu_top/`` and ``build/handoff/vpu_lane/``. None of them is
-committed.
+``make handoff`` then writes the top's own views from its final database and
+collects the views of each level under ``build/handoff/vpu_top/`` and
+``build/handoff/vpu_lane/``. None of them is committed. The lane's files
+have the same names with ``vpu_lane``.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +196,14 @@ committed.
      - ``vpu_top.lef``
      - abstract with the pins on their edges, routing obstructions on M1 to M7 and the supply pins on M9
    * - Liberty
-     - ``vpu_top_ss.lib``, ``vpu_top_ff.lib``, ``vpu_top_tt.lib``
+     - ``vpu_top_SS.lib``, ``vpu_top_FF.lib``, ``vpu_top_TT.lib``
      - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C), each written in a session of its own
    * - netlist
      - ``vpu_top.v``, ``vpu_lane.v``
      - final netlists, the top instantiating ``vpu_lane`` four times
    * - SPEF
-     - ``vpu_top_max.spef``, ``vpu_top_min.spef``
-     - parasitics extracted at maximum and minimum RC, with the lanes' own under ``build/handoff/vpu_lane/``
+     - ``vpu_top.spef``
+     - parasitics extracted with the kit's RC rules, one set for both corners, with the lanes' own under ``build/handoff/vpu_lane/``
    * - SDC
      - ``vpu_top_func.sdc``, ``vpu_top_shift.sdc``
      - the block's constraints by mode, with the port budgets above
