@@ -237,6 +237,16 @@ found in a run (records in ``runs/``):
   register's paths to the store buffers stay short; pins still face the
   channel between the columns, which holds the transpose datapath.
 
+* Every top port has a buffer of its own at its pin, added after the place
+  stage's first repair (buffering every port before repair cost 82 ps of
+  setup after routing).
+* The top's scan chains enter their lane first, as the RTL wires them, and
+  end on the top's own flops.
+* The routed top passes through an ECO stage. Both modes hold ``scan_en``
+  constant, so the flow's timer sees no transitions on its tree, and hold
+  repair had left weak delay buffers on it; the ECO stage counts and mends
+  slew with ``scan_en`` free.
+
 The power feed points follow the outline as built. ``clk`` enters above the
 channel between ``u_lane1`` and ``u_lane2`` (x = 219.1 um), the channel nearest
 the middle of the lanes' clock pins.
