@@ -1416,10 +1416,8 @@ module vpu_tb;
     task latency_checks(output logic [31:0] rot, output logic [31:0] chain);
       rd(A_ROT_LAT, rot);
       rd(A_CHAIN_LAT, chain);
-      if (rot > 4)
-        fail($sformatf("ROT_LAT is %0d, over the bound of 4", rot));
-      if (rot == 0)
-        fail("ROT_LAT is 0 after shifter passes");
+      if (rot != 4)
+        fail($sformatf("ROT_LAT is %0d after shifter passes, expected the rotate latency of 4", rot));
       if (chain > 6)
         fail($sformatf("CHAIN_LAT is %0d, over the bound of 6", chain));
       if (chain == 0)
@@ -2446,6 +2444,7 @@ module vpu_tb;
       expect_reg(A_SHF_BEATS, 32'd16, {"SHF_BEATS after ", op.describe()});
       expect_reg(A_SHF_BUSY, 32'd16, {"SHF_BUSY after ", op.describe()});
       expect_reg(A_SHF_BYTES, 32'd1024, {"SHF_BYTES after ", op.describe()});
+      expect_reg(A_ROT_LAT, 32'd4, {"ROT_LAT after ", op.describe()});
       expect_reg(A_OPS, 32'd1, "OPS after a full move");
 
       // STATUS while an operation runs
