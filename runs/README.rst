@@ -24,6 +24,12 @@ run    commit    what                                   stage reached   WNS     
 13     485429a   top whole sign-off, first              sign-off        +53.0       0         +2.4    22        0    74,140       ``signoff_top_first.rst``
 14     c301d4a   top with every port buffered (flow)    final           -55.1       -6,068    -8.0    40        0    74,140       ``signoff_top_first.rst``
 15     c301d4a   top sign-off, second                   sign-off        +53.0       0         +2.4    22        0    74,140       ``signoff_top_second.rst``
+16     scratch   top grid trials on the routed top      grid solve      --          --        --      --        --   74,140       ``top_grid.rst``
+17     0334947   top, M8 5.6 um, wide stacks (flow)     global route    +90.8 pl.   0         --      201       --   74,140       ``top_grid.rst``
+18     c938cb8   top, M8 10.8 um (flow)                 detail route    +57.3 cts   0         --      12        29   74,140       ``top_grid.rst``
+19     02ff1b2   top, M8 10.0 um (flow)                 final           +28.8       0         +1.6    61        0    74,140       ``top_grid.rst``
+20     6a79a5f   top sign-off on run 19, before ECO     sign-off        +53.0       0         +4.4    61        88   74,140       ``signoff_top_third.rst``
+21     e583d5f   top, three stacks under mid pair       ECO             +41.3       0         +9.7    13        0    74,140       ``top_grid.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
