@@ -30,8 +30,13 @@ run    commit    what                                   stage reached   WNS     
 19     02ff1b2   top, M8 10.0 um (flow)                 final           +28.8       0         +1.6    61        0    74,140       ``top_grid.rst``
 20     6a79a5f   top sign-off on run 19, before ECO     sign-off        +53.0       0         +4.4    61        88   74,140       ``signoff_top_third.rst``
 21     e583d5f   top, three stacks under mid pair       ECO             +41.3       0         +9.7    13        0    74,140       ``top_grid.rst``
+22     0446854   lane whole sign-off, final             SIGNOFF PASS    +28.5       0         +8.3    0         0    9,037        ``signoff_vpu_lane.txt``
+23     0446854   top whole sign-off, final              SIGNOFF PASS    +53.5       0         +8.4    13        0    74,140       ``signoff_vpu_top_final.txt``
+24     0446854   flat timing across both levels         own check       +25.3       0         +8.3    --        --   74,140       ``flat_timing.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
-that led to the committed top floorplan; the record gives all of them. The
-sign-off figures of the latest runs are in ``signoff.csv``.
+that led to the committed top floorplan; the record gives all of them. Run
+24 passes setup, hold, skew and port spread at SS and FF in both modes, and
+misses the insertion target (351.2 ps against 350 ps at SS). The sign-off
+figures of the latest runs are in ``signoff.csv``.
