@@ -242,6 +242,11 @@ found in a run (records in ``runs/``):
   setup after routing).
 * The top's scan chains enter their lane first, as the RTL wires them, and
   end on the top's own flops.
+* As built, flat timing at SS reads the latest register clock 351.2 ps
+  after ``clk`` (late, with the 5% derate), 1.2 ps over the bound above,
+  both at the top's registers and inside the lanes: the lanes' clock pins
+  see 152 ps and the lanes add about 200 ps behind them, and the top's
+  registers are balanced to that. The strip-to-lane skew is 29.0 ps.
 * The routed top passes through an ECO stage. Both modes hold ``scan_en``
   constant, so the flow's timer sees no transitions on its tree, and hold
   repair had left weak delay buffers on it; the ECO stage counts and mends
