@@ -242,15 +242,17 @@ found in a run (records in ``runs/``):
   setup after routing).
 * The top's scan chains enter their lane first, as the RTL wires them, and
   end on the top's own flops.
-* As built, flat timing at SS reads the latest register clock 351.2 ps
+* As built, flat timing at SS read the latest register clock 351.2 ps
   after ``clk`` (late, with the 5% derate), 1.2 ps over the bound above,
   both at the top's registers and inside the lanes: the lanes' clock pins
-  see 152 ps and the lanes add about 200 ps behind them, and the top's
-  registers are balanced to that. The strip-to-lane skew is 29.0 ps.
+  saw 152 ps and the lanes add about 200 ps behind them, and the top's
+  registers are balanced to that. The ECO stage resizes the lanes' clock
+  leaf buffers and the latest of the top's leaves, which gives 349.8 ps and
+  27.0 ps of strip-to-lane skew.
 * The routed top passes through an ECO stage. Both modes hold ``scan_en``
   constant, so the flow's timer sees no transitions on its tree, and hold
   repair had left weak delay buffers on it; the ECO stage counts and mends
-  slew with ``scan_en`` free.
+  slew with ``scan_en`` free, and resizes the clock leaves above.
 
 The power feed points follow the outline as built. ``clk`` enters above the
 channel between ``u_lane1`` and ``u_lane2`` (x = 219.1 um), the channel nearest
