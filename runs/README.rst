@@ -31,8 +31,8 @@ run    commit    what                                   stage reached   WNS     
 20     6a79a5f   top sign-off on run 19, before ECO     sign-off        +53.0       0         +4.4    61        88   74,140       ``signoff_top_third.rst``
 21     e583d5f   top, three stacks under mid pair       ECO             +41.3       0         +9.7    13        0    74,140       ``top_grid.rst``
 22     0446854   lane whole sign-off, final             SIGNOFF PASS    +28.5       0         +8.3    0         0    9,037        ``signoff_vpu_lane.txt``
-23     0446854   top whole sign-off, final              SIGNOFF PASS    +53.5       0         +8.4    13        0    74,140       ``signoff_top_third.rst``
-24     0446854   flat timing across both levels         own check       +25.3       0         +8.3    --        --   74,140       ``flat_timing.txt``
+23     0446854   top whole sign-off, final              SIGNOFF PASS    +53.5       0         +8.4    13        0    74,140       superseded by run 26
+24     0446854   flat timing across both levels         own check       +25.3       0         +8.3    --        --   74,140       superseded by run 27
 25     829a8a2   top ECO: clock leaves resized (flow)   ECO             +41.0       0         +9.7    13        0    74,140       ``flat_timing.txt``
 26     829a8a2   top whole sign-off, final              SIGNOFF PASS    +53.7       0         +8.6    13        0    74,140       ``signoff_vpu_top_final.txt``
 27     829a8a2   flat timing across both levels         own check       +25.3       0         +8.3    --        --   74,140       ``flat_timing.txt``
