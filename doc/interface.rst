@@ -145,12 +145,17 @@ a register. ``MSET vs1`` sets the bit of every element i at width eew to
 whether vs1[i] is not zero; it ignores vl, vstart, vm, ta and ma. Compares
 therefore make masks directly. A masked operation uses the
 bit of its element i at its own eew, so ``MSET`` must be given the same eew.
-For ``UNZIP`` and ``LOAD`` the bit of segment i masks element i of every field.
+For ``ZIP``, ``UNZIP`` and ``LOAD`` the bit of segment i masks the whole
+segment. In ``UNZIP`` and ``LOAD`` it masks element i of every field, and in
+``ZIP`` it masks elements i*nf + f of the destination group for every field f.
+The body of a ``ZIP`` is therefore the elements i*nf + f with i < vl whose
+segment bit is set, and its tail is the destination group's elements from
+vl*nf up.
 
 ``ZIP``, ``UNZIP``, ``LOAD`` and ``STORE`` take register groups of ``nf``
 registers. The source, destination and scratch groups of one operation must
 not overlap and must lie within v0 to v31. ``ZIP``, ``UNZIP``, ``LOAD`` and
-``STORE`` need ``vstart`` = 0, and ``ZIP`` and ``STORE`` must be unmasked. The
+``STORE`` need ``vstart`` = 0, and ``STORE`` must be unmasked. The
 scratch group vt of ``LOAD`` and ``STORE`` holds no defined value afterwards.
 An operation that breaks one of these rules, or has an illegal opcode, is
 counted in ``ERRORS``, changes no register and completes with its tag.

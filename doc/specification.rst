@@ -175,7 +175,24 @@ body element.
   lane reads its own destination slice into port C.
 * Then for f = 0 to nf-1, two cycles. In the cycle of parity ``r[0]``, source
   lane ``(y - rho) mod 4`` reads (S + f, r) and fires with the descriptor (zip,
-  f, t) for each working lane y; the other cycle is idle.
+  f, t) for each working lane y; the other cycle is idle. A masked ``ZIP``
+  uses the descriptor (masked zip, f, t) instead.
+
+In a masked ``ZIP`` the bit of segment i governs destination elements
+``i*nf`` to ``i*nf + nf - 1``, which lie in other rows and lanes than the bit,
+while the merge reads the mask buffer at the written element's position. The
+source element (S + f)[i], however, sits in row r of its lane at the position
+of that bit. The source lane therefore applies the mask. Its shuffle clears the
+byte enables of masked-off segments, and the destination merge keeps the old
+value of every byte that no beat of the step enabled. The top drives
+``ctl_masked`` low for a masked ``ZIP``, so that no merge applies its own mask
+bits. A masked operation always needs the old value, so every working lane has
+read its destination slice into port C before the step's first fire.
+
+The source lane reads its mask buffer at the fire row in C2. An ``MSET``
+writes its last flags at the end of C6 of its last beat. A following masked
+``ZIP`` has its first fire at least 6 cycles after that beat (decode, plan and
+the two cycles of old reads), so its C2 lies after the write.
 
 A gather pass ends with one idle cycle before the next operation, so that a
 delayed bank write never meets the next operation's first write.
@@ -189,13 +206,25 @@ the slice, the source byte and a byte enable. With ``e = d / sb`` and
 * zip (f, t), in source lane x: the destination element ``n = t*L + e`` is
   enabled when ``n mod nf = f`` and ``i = n / nf`` lies in ``x*L`` to
   ``x*L + L - 1``; source byte ``(i - x*L)*sb + b``.
+* masked zip (f, t): as zip, and the byte is enabled only when the mask buffer
+  bit of its source byte in the fire row is set. Source element i lies at
+  position ``i - x*L`` of the row, where the mask bit of segment i is held. The
+  mask row is read in C2 and applied to the enables in C3, behind the same
+  crossbar select as the data.
 
 Merge. In C6 the destination lane forms ``acc = be ? shf_in : (first ? 0 :
-acc)`` byte by byte. On a commit, element i of the slice, at position p of
-row r in lane j, so ``i = r*R + j*L + p``, keeps its old value when the beat
-says so and the element is not active. It is active when ``lo <= i < hi`` and,
-for a masked beat, its mask bit is set. The top sets lo and hi from vstart, vl
-and ``ta``, and the masked flag from ``vm`` and ``ma``.
+acc)`` byte by byte and records the bytes that the step has enabled so far,
+``seen = be | (first ? 0 : seen)``. On a commit, element i of the slice, at
+position p of row r in lane j, so ``i = r*R + j*L + p``, keeps its old value
+when the beat says so and the element is not active. It is active when
+``lo <= i < hi``, its bytes are in ``seen`` and, for a masked beat, its mask
+bit is set. The top sets lo and hi from vstart, vl and ``ta``, and the masked
+flag from ``vm`` and ``ma``. For a ``ZIP`` the range is by the destination
+index, so hi is vl*nf less the first element of the destination register,
+at most E.
+
+Every step of the other operations enables every byte of its slice, so the
+``seen`` record acts only in a masked ``ZIP``.
 
 Transfers
 ---------
@@ -259,7 +288,8 @@ shifter). ``SHF_BUSY`` counts the cycles from the first to the last beat of
 each pass, both included. Their ratio is 1 for every one-read pass, which is
 the 512 bits per cycle of the sustained workload. ``SHF_BYTES`` counts the
 enabled bytes and shows how much of each beat carries data; a gather pass
-carries nf/8 or less of its beats' bytes.
+carries nf/8 or less of its beats' bytes. The bytes of masked-off segments of
+a masked ``ZIP`` are not enabled and are not counted.
 
 Lane control interface
 ----------------------
@@ -275,14 +305,14 @@ port               width  stage   meaning
 ``ctl_eew``        2      op      element width code
 ``ctl_nf``         3      op      nf - 1
 ``ctl_func``       4      op      ALU function
-``ctl_masked``     1      op      inactive masked-off elements keep their old value
+``ctl_masked``     1      op      inactive masked-off elements keep their old value (low for ``ZIP``)
 ``ctl_scalar``     64     op      scalar operand
 ``ctl_rd_valid``   1      C1      read a slice
 ``ctl_rd_reg``     5      C1      register
 ``ctl_rd_row``     4      C1      row
 ``ctl_rd_port``    2      C1      0 = A, 1 = B, 2 = C
 ``ctl_fire``       1      C3      produce a slice from the collectors
-``ctl_fire_mode``  3      C3      0 pass, 1 ALU, 2 unzip, 3 zip, 4 mask set
+``ctl_fire_mode``  3      C3      0 pass, 1 ALU, 2 unzip, 3 zip, 4 mask set, 5 masked zip
 ``ctl_fire_alt``   1      C3      first operand from port C instead of A
 ``ctl_fire_b``     1      C3      first operand from port B instead of A
 ``ctl_fire_vx``    1      C3      second operand is the scalar instead of port B
