@@ -186,8 +186,10 @@ of that bit. The source lane therefore applies the mask. Its shuffle clears the
 byte enables of masked-off segments, and the destination merge keeps the old
 value of every byte that no beat of the step enabled. The top drives
 ``ctl_masked`` low for a masked ``ZIP``, so that no merge applies its own mask
-bits. A masked operation always needs the old value, so every working lane has
-read its destination slice into port C before the step's first fire.
+bits. The old value is read for every masked ``ZIP``, under ``ma`` = 1 too,
+because a byte that no beat enabled would otherwise be written as zero, which
+is not the operation's result. Every working lane therefore reads its
+destination slice into port C before the step's first fire.
 
 The source lane reads its mask buffer at the fire row in C2. An ``MSET``
 writes its last flags at the end of C6 of its last beat. A following masked
