@@ -29,6 +29,7 @@ module vpu_tb;
   localparam logic [11:0] A_CHAIN_LAT   = 12'h02C;
   localparam logic [11:0] A_ERRORS      = 12'h030;
   localparam logic [11:0] A_SCRATCH     = 12'h034;
+  localparam logic [11:0] A_SHF_COMMITS = 12'h038;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -459,8 +460,6 @@ module vpu_tb;
         OP_ZIP, OP_UNZIP: begin
           if (op.vstart != 0 || groups_clash(op.vs1, op.vd, op.nf))
             return 0;
-          if (op.opcode == OP_ZIP && !op.vm)
-            return 0;
         end
         OP_LOAD:
           if (op.vstart != 0 || groups_clash(op.vd, op.vt, op.nf))
@@ -548,16 +547,17 @@ module vpu_tb;
       return r & m;
     endfunction
 
-    function int el_state(int i, int eew, int vstart, int vl, int vm);
+    // mi is the element's mask bit, its segment in a ZIP
+    function int el_state(int i, int mi, int eew, int vstart, int vl, int vm);
       if (i < vstart)
         return ST_PRE;
       if (i >= vl)
         return ST_TAIL;
       if (vm)
         return ST_BODY;
-      if (mask_eew != eew || mbit_unk[i])
+      if (mask_eew != eew || mbit_unk[mi])
         return ST_MAYBE;
-      return mbit[i] ? ST_BODY : ST_INACTIVE;
+      return mbit[mi] ? ST_BODY : ST_INACTIVE;
     endfunction
 
     function void put_exact(int v, int i, int sb);
@@ -590,7 +590,10 @@ module vpu_tb;
     endfunction
 
     // Write rval into register v under the body, tail, mask and prestart rules.
-    function void commit(int v, int eew, int vstart, int vl, int vm, int ta, int ma);
+    // A ZIP passes its nf and the group index of the register's element 0, so
+    // that element i takes the mask bit of its segment.
+    function void commit(int v, int eew, int vstart, int vl, int vm, int ta, int ma,
+                         int zip_nf = 0, int zip_base = 0);
       int sb = 1 << eew;
       int rl = row_elems(eew);
       writer[v] = acc[chk_idx];
@@ -599,7 +602,8 @@ module vpu_tb;
         bit any_body = 1'b0;
         bit any_maybe = 1'b0;
         for (int q = 0; q < rl; q++) begin
-          st[q] = el_state(r*rl + q, eew, vstart, vl, vm);
+          int i = r*rl + q;
+          st[q] = el_state(i, (zip_nf > 0) ? (zip_base + i) / zip_nf : i, eew, vstart, vl, vm);
           if (st[q] == ST_BODY)
             any_body = 1'b1;
           if (st[q] == ST_MAYBE)
@@ -715,7 +719,8 @@ module vpu_tb;
           rval[i] = el_val(op.vs1 + n % op.nf, n / op.nf, sb);
           rok[i]  = el_exact(op.vs1 + n % op.nf, n / op.nf, sb);
         end
-        commit(op.vd + g, op.eew, 0, body < 0 ? 0 : (body > ne ? ne : body), 1, op.ta, op.ma);
+        commit(op.vd + g, op.eew, 0, body < 0 ? 0 : (body > ne ? ne : body), op.vm, op.ta, op.ma,
+               op.nf, g * ne);
       end
     endfunction
 
@@ -1634,6 +1639,7 @@ module vpu_tb;
       dependents_of_short_producers();
       stores_past_the_producer();
       stores_behind_a_gather();
+      stores_of_changing_length();
       readback_range(1, 24);
       final_checks();
     endtask
@@ -1741,6 +1747,42 @@ module vpu_tb;
         issue(op_group(OP_ZIP, eew, 3, 0, 13, urand(16 * rl / 3 + 1, 17 * rl / 3)));
         issue(op_store(st_eew, 1, 1, 31, elems(st_eew)));
       end
+    endtask
+
+    // Each store differs in length from the one before it, so a beat count
+    // kept from the earlier store shows as missing or extra beats.
+    task stores_of_changing_length();
+      vop op;
+
+      for (int k = 0; k < 8; k++) begin
+        int eew = urand(0, 3);
+        int ne = elems(eew);
+        st_stall_pct = (k % 2) ? 60 : 0;
+
+        // chained stores of no element and of one, then unchained ones
+        issue(new_op(OP_MOVE, eew, 16, 1 + k % 4, ne));
+        issue(op_store(eew, 1, 16, 31, 0));
+        issue(op_store(urand(0, 3), 1, 2, 31, urand(1, 40)));
+        issue(new_op(OP_MOVE, eew, 17, 2 + k % 3, (k < 4) ? 0 : ne));
+        issue(op_store(eew, 1, 17, 30, (k < 4) ? 0 : 1));
+        issue(op_store(eew, 1, 3, 30, ne));
+
+        // a store of two drain passes, then a short chained one and a long one
+        issue(op_store(0, 8, 1 + k % 2, 20 + k % 2, 1024));
+        op = new_op(OP_MOVE, eew, 18, 13 + k % 4, ne);
+        issue(op);
+        issue(op_store(eew, 1, 18, 31, urand(1, row_elems(eew))));
+        issue(op_store(eew, 1, 18, 30, ne));
+
+        // a chained MVXS between two chained stores of other lengths
+        issue(new_op(OP_MOVE, eew, 19, 4, ne));
+        issue(op_store(eew, 1, 19, 31, urand(1, ne)));
+        issue(new_op(OP_MOVE, eew, 19, 3, ne));
+        issue(new_op(OP_MVXS, eew, 0, 19, 1));
+        issue(new_op(OP_MOVE, eew, 19, 2, ne));
+        issue(op_store(eew, 1, 19, 31, urand(1, ne)));
+      end
+      st_stall_pct = 20;
     endtask
 
     // TEST: ELEMENT-WISE ALU
@@ -1878,6 +1920,24 @@ module vpu_tb;
         op.ta = k % 2;
         issue(op);
         readback_range(0, nf - 1);
+      end
+
+      // masked zip, the segment bit over all nf elements of the segment
+      for (int k = 0; k < 6; k++) begin
+        int nf = load_nf[k % 3];
+        int eew = urand(0, 3);
+        int ne = elems(eew);
+        int rl = row_elems(eew);
+        int vl = (k < 3) ? urand(1, 3 * rl) : urand(ne / 2, ne - 1);
+        load_regs(20, 20 + nf - 1, 31);
+        load_mask_source(29, 31, eew, (k == 4) ? 90 : 50);
+        mset(eew, 29);
+        op = op_group(OP_ZIP, eew, nf, 20, 10 + k % 2, vl);
+        op.vm = 0;
+        op.ma = k % 2;
+        op.ta = (k / 2) % 2;
+        issue(op);
+        readback_range(20, 20 + nf - 1);
       end
 
       // vl = 0 changes nothing
@@ -2144,6 +2204,50 @@ module vpu_tb;
         step(k * 5);
         core_reset();
         check_after_core_reset();
+        drain();
+      end
+
+      // at every other cycle of a chained store, then stores of other lengths
+      for (int k = 0; k < 20; k++) begin
+        vop move = new_op(OP_MOVE, urand(0, 3), 12, 1 + k % 4, 0);
+        vop st = op_store(urand(0, 3), 1, 12, 31, 0);
+        longint t0;
+        move.vl = elems(move.eew);
+        st.vl = urand(1, elems(st.eew));
+        issue(move);
+        issue(st);
+        t0 = edge_n;
+        while (st.accept_edge < 0 && edge_n - t0 < 200)
+          step();
+        step(2 * k);
+        core_reset();
+        st = op_store(urand(0, 3), 1, 5 + k % 3, 31, 0);
+        st.vl = urand(1, elems(st.eew));
+        issue_first(st);
+        move = new_op(OP_MOVE, urand(0, 3), 13, 2 + k % 3, 0);
+        move.vl = elems(move.eew);
+        issue(move);
+        issue(op_store(move.eew, 1, 13, 30, urand(1, 64)));
+        drain();
+      end
+
+      // in each cycle of a gather step, with a gather offered in the first cycle after it
+      for (int k = 0; k < 16; k++) begin
+        int eew = urand(0, 3);
+        int rl = row_elems(eew);
+        longint t0;
+        op = op_group((k % 2) ? OP_UNZIP : OP_ZIP, eew, 3, 16, 1 + k % 4, urand(rl, 3 * rl));
+        issue(op);
+        t0 = edge_n;
+        while (op.accept_edge < 0 && edge_n - t0 < 200)
+          step();
+        step(3 + k);
+        core_reset();
+        op = op_group(OP_ZIP, eew, 3, 20, 5 + k % 2, urand(1, 2 * rl));
+        op.ta = 0;
+        issue_first(op);
+        readback_range(20, 22);
+        readback_range(16, 18);
         drain();
       end
 
@@ -2516,7 +2620,7 @@ module vpu_tb;
       issue(op_store(3, 4, 1, 29, 8));
       issue(op_store(2, 3, 30, 0, 8));
 
-      // late starts and masks where they are refused
+      // late starts and masks where they are refused, and a masked ZIP, which is legal
       op = op_group(OP_ZIP, 0, 2, 10, 12, 64);
       op.vstart = 1;
       issue(op);
@@ -2570,6 +2674,15 @@ module vpu_tb;
         // refused even right behind a move that would chain it
         issue(new_op(OP_MOVE, eew, 13, 20, ne));
         issue(op_store(eew, 1, 13, 18, ne + 4));
+
+        // byte, row and beat counts of these lengths wrap to a few in narrow counters
+        for (int k = 0; k < 4; k++) begin
+          int wrap_vl [4] = '{ne + 1, 1024, 1025, 2047};
+          if (wrap_vl[k] > ne && (k == 0 || wrap_vl[k] != ne + 1)) begin
+            issue(new_op(OP_MOVE, eew, 13, 20 + k % 2, ne));
+            issue(op_store(eew, 1, 13, 18, wrap_vl[k]));
+          end
+        end
 
         // legal: MVXS and MSET take no range
         issue(new_op(OP_MVXS, eew, 0, 19 - eew, ne + 1 + urand(0, 2047 - ne - 1)));
@@ -2648,7 +2761,7 @@ module vpu_tb;
           op.vt = urand(0, 31 - op.nf);
         end while (groups_clash(op.opcode == OP_LOAD ? op.vd : op.vs1,
                                 op.opcode inside {OP_LOAD, OP_STORE} ? op.vt : op.vd, op.nf));
-        if (op.opcode == OP_UNZIP && rnd_mask_eew == eew && chance(30))
+        if (op.opcode inside {OP_ZIP, OP_UNZIP} && rnd_mask_eew == eew && chance(30))
           op.vm = 0;
         if (op.opcode == OP_LOAD && rnd_mask_eew == eew && chance(30))
           op.vm = 0;
@@ -2670,7 +2783,7 @@ module vpu_tb;
         case (urand(0, 3))
           0: op.opcode = urand(11, 15);
           1: if (op.opcode inside {OP_ZIP, OP_UNZIP, OP_LOAD, OP_STORE}) op.vstart = urand(1, 5);
-          2: if (op.opcode inside {OP_ZIP, OP_STORE}) op.vm = 0;
+          2: if (op.opcode == OP_STORE) op.vm = 0;
           default:
             if (op.opcode == OP_STORE && op.nf > 1)
               op.vt = 33 - op.nf;
@@ -2678,8 +2791,6 @@ module vpu_tb;
               op.vd = 33 - op.nf;
         endcase
       if (op.opcode == OP_STORE && !illegal)
-        op.vm = 1;
-      if (op.opcode == OP_ZIP && !illegal)
         op.vm = 1;
 
       // sources and old destinations are made exact first
