@@ -139,6 +139,11 @@ def gather_specs():
             op = Op(UNZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=5, vm=0, ma=0)
             specs.append(PassSpec("unzip", op, source=op.vs1, destination=op.vd,
                                   label="UNZIP masked"))
+            per_row = ROW_BYTES >> eew
+            for vl in (5, 2 * per_row + 3):
+                op = Op(ZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl, vm=0)
+                specs.append(PassSpec("zip", op, source=op.vs1, destination=op.vd,
+                                      label="ZIP masked"))
     return specs
 
 
@@ -346,7 +351,7 @@ def random_op(generator, opcodes=None):
     vl = generator.choice((generator.randrange(1, elements + 1), elements, 1))
     group_op = opcode in (ZIP, UNZIP, LOAD, STORE)
     vstart = 0 if group_op or generator.random() < 0.5 else generator.randrange(vl)
-    vm = 1 if opcode in (ZIP, STORE) or generator.random() < 0.5 else 0
+    vm = 1 if opcode == STORE or generator.random() < 0.5 else 0
     return Op(opcode, func=generator.randrange(16), eew=eew, vd=generator.randrange(32),
               vs1=generator.randrange(32), vs2=generator.randrange(32),
               vt=generator.randrange(32), nf=nf, vm=vm, ta=generator.randrange(2),
@@ -425,7 +430,11 @@ def check_gather():
                             Op(UNZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl, vm=0, ma=0),
                             Op(UNZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl, ta=0),
                             Op(ZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl),
-                            Op(ZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl, ta=0)]
+                            Op(ZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl, ta=0),
+                            Op(ZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl, vm=0, ma=0)]
+                if nf in (2, 3, 8):
+                    variants += [Op(ZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl, vm=0),
+                                 Op(ZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl, vm=0, ta=0)]
                 if vl in (1, 2 * (ROW_BYTES >> eew) + 3):
                     variants += [Op(LOAD, eew=eew, vd=16, vt=0, nf=nf, vl=vl, vm=0, ma=0),
                                  Op(STORE, eew=eew, vs1=16, vt=0, nf=nf, vl=vl)]
@@ -556,15 +565,31 @@ def check_order():
         if rows <= 6:
             report.count("dependents at the 6-cycle bound")
 
+    # masked ZIP right behind the MSET that makes its mask
+    for nf in (2, 3, 8):
+        for eew, vl in ((0, 1), (1, 70), (3, 128)):
+            mset = Op(MSET, eew=eew, vs1=30, vl=vl)
+            zip_op = Op(ZIP, eew=eew, vd=16, vs1=0, nf=nf, vl=vl, vm=0, ma=nf % 2)
+            timeline = Timeline()
+            timeline.place_op(mset)
+            timeline.place_op(zip_op)
+            report.count("masked ZIP after MSET")
+            generator = random.Random(nf * 8 + eew)
+            failures, findings = compare_with_model(timeline.passes, [mset, zip_op],
+                                                    random_state(generator))
+            for text in (findings.order + failures + findings.delivery)[:3]:
+                report.fail("%s: %s" % (describe_passes(timeline.passes), text))
+
     # masked gathers keep their old elements
     for nf in range(2, 9):
         for op in (Op(UNZIP, eew=1, vd=16, vs1=0, nf=nf, vl=70, vm=0, ma=0),
-                   Op(LOAD, eew=1, vd=16, vt=0, nf=nf, vl=70, vm=0, ma=0)):
+                   Op(LOAD, eew=1, vd=16, vt=0, nf=nf, vl=70, vm=0, ma=0),
+                   Op(ZIP, eew=1, vd=16, vs1=0, nf=nf, vl=70, vm=0)):
             passes = place_alone(op)
             report.count("masked gathers")
             for placed in passes:
                 sources = {read.reg for _, _, read in placed.reads() if read.port == "A"}
-                if placed.kind == "unzip" and sources & placed.registers_written():
+                if placed.kind in ("unzip", "zip") and sources & placed.registers_written():
                     report.fail("%s reads the group that it writes" % describe_passes([placed]))
             memory, beats = load_data(op, nf)
             failures, findings = compare_with_model(passes, [op], random_state(random.Random(nf)),
@@ -628,7 +653,7 @@ def enabled_bytes(placed):
                 continue
             if fire.mode == "unzip":
                 total += len(unzip_map(op.width, op.nf, fire.field, fire.slice, fire.lane))
-            elif fire.mode == "zip":
+            elif fire.mode in ("zip", "masked_zip"):
                 total += len(zip_map(op.width, op.nf, fire.field, fire.slice, lane))
             elif fire.mode != "mset":
                 total += SLICE_BYTES

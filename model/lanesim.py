@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 from functools import lru_cache
 
 from tables import BANK_WRITE_DELAY, FIRE_DELAY, MERGE_DELAY
-from vpu_model import LANES, ROW_BYTES, SLICE_BYTES, alu, mask_index, to_signed
+from vpu_model import LANES, ROW_BYTES, SLICE_BYTES, ZIP, alu, mask_index, to_signed
 
 
 # BANK RULE
@@ -221,15 +221,21 @@ def simulate(passes, state=None, memory=b"", entries=1):
                                                            (read.reg, read.row, value[1]))))
             elif kind == "fire":
                 index, offset = first, second
-                fired[(index, offset)] = fire_beat(passes[index], index, offset, now, collectors,
-                                                   entries, old_pipe, data, result)
+                placed = passes[index]
+                for lane, step in enumerate(placed.cycles[offset].lanes):
+                    if step.fire and step.fire.mode == "masked_zip":
+                        check_mask_read(passes, index, lane, step.fire.row, now - 1,
+                                        mask_writers, mask_version, result)
+                fired[(index, offset)] = fire_beat(placed, index, offset, now, collectors,
+                                                   entries, old_pipe, data, result, mask)
             elif kind == "load":
                 port, entry, value = second
                 collectors[(first, port, entry)] = value
             elif kind == "merge":
                 index, offset = first, second
                 placed = passes[index]
-                if placed.op.vm == 0:
+                # a masked ZIP merge does not read the mask buffer
+                if placed.op.vm == 0 and placed.op.opcode != ZIP:
                     for lane, step in enumerate(placed.cycles[offset].lanes):
                         if not (step.write and step.write.commit):
                             continue
@@ -303,6 +309,26 @@ def simulate(passes, state=None, memory=b"", entries=1):
     return result
 
 
+def check_mask_read(passes, index, lane, row, now, mask_writers, mask_version, result):
+    """The source lane of a masked ZIP reads its mask row in C2, at cycle now."""
+    placed = passes[index]
+    key = (lane, row)
+    wanted = max((writer for writer, rows in mask_writers if writer < index and key in rows),
+                 default=None)
+    seen = mask_version.get(key, (None, None))
+    beat = now - FIRE_DELAY + 1
+    if seen[0] is not None and seen[1] + MERGE_DELAY >= now:
+        result.order.append("%s: masked zip fire reads mask row %d in C2 at cycle %d, before "
+                            "the %s write at the end of cycle %d"
+                            % (where(placed, beat, lane), row, now, passes[seen[0]].label,
+                               seen[1] + MERGE_DELAY))
+    elif seen[0] != wanted:
+        result.order.append("%s: masked zip fire reads mask row %d as set by %s, issue order "
+                            "needs %s" % (where(placed, beat, lane), row,
+                                          "no MSET" if seen[0] is None else passes[seen[0]].label,
+                                          "no MSET" if wanted is None else passes[wanted].label))
+
+
 def describe_version(passes, version):
     if version is None:
         return "the value before these passes"
@@ -311,7 +337,8 @@ def describe_version(passes, version):
     return "the commit of %s at cycle %d" % (placed.label, placed.start + offset)
 
 
-def fire_beat(placed, index, offset, now, collectors, entries, old_pipe, data, result):
+def fire_beat(placed, index, offset, now, collectors, entries, old_pipe, data, result,
+              mask=None):
     beat = now - FIRE_DELAY
     op = placed.op
     width = op.width
@@ -347,11 +374,16 @@ def fire_beat(placed, index, offset, now, collectors, entries, old_pipe, data, r
                 operands[port] = None
             else:
                 operands[port] = held[2]
-        if fire.mode in ("unzip", "zip"):
+        if fire.mode in ("unzip", "zip", "masked_zip"):
             if fire.mode == "unzip":
                 pairs = unzip_map(width, op.nf, fire.field, fire.slice, fire.lane)
             else:
                 pairs = zip_map(width, op.nf, fire.field, fire.slice, lane)
+            if fire.mode == "masked_zip" and data:
+                # source element i sits at the position of the mask bit of segment i
+                base = fire.row * op.per_row + lane * op.per_slice
+                pairs = tuple((d, s) for d, s in pairs
+                              if mask[mask_index(base + s // width, width)])
         elif fire.mode == "mset":
             # the flags ride the old-destination pipe to the merge stage
             pairs = ()
@@ -371,7 +403,7 @@ def fire_beat(placed, index, offset, now, collectors, entries, old_pipe, data, r
         content = None
         if data:
             content = bytearray(SLICE_BYTES)
-            if fire.mode in ("unzip", "zip", "pass"):
+            if fire.mode in ("unzip", "zip", "masked_zip", "pass"):
                 source = operands.get(fire.first)
                 if source is not None:
                     for d, s in pairs:
@@ -433,11 +465,16 @@ def merge_beat(passes, index, offset, now, shifted, old_pipe, accumulators, coun
                               % (where(placed, now - MERGE_DELAY, lane), write.reg, write.row,
                                  "no old row" if old is None else "v%d row %d" % old[:2]))
         final = bytearray(accumulator)
+        masked_zip = op.opcode == ZIP and op.vm == 0
         for p in range(per_slice):
             i = write.row * per_row + lane * per_slice + p
             in_range = write.low <= i < write.high
             mask_set = True
-            if write.masked or op.vm == 0:
+            if masked_zip:
+                # the body follows the bit of segment n / nf, with n the group element
+                n = (write.reg - op.vd) * op.elements + i
+                mask_set = mask[mask_index(n // op.nf, width)] if data else True
+            elif write.masked or op.vm == 0:
                 mask_set = mask[mask_index(i, width)] if data else True
             active = in_range and (mask_set or not write.masked)
             body = in_range and mask_set
@@ -447,8 +484,11 @@ def merge_beat(passes, index, offset, now, shifted, old_pipe, accumulators, coun
                     result.delivery.append("%s: v%d row %d byte %d delivered %d times"
                                            % (where(placed, now - MERGE_DELAY, lane), write.reg,
                                               write.row, d, counts[lane][d]))
-            if write.old and not active and old is not None and old[2] is not None:
-                final[p * width:(p + 1) * width] = old[2][p * width:(p + 1) * width]
+            if not write.old or old is None or old[2] is None:
+                continue
+            for d in span:
+                if not active or counts[lane][d] == 0:
+                    final[d] = old[2][d]
         pending[((index, offset), lane)] = (write.reg, write.row, (index, offset),
                                             bytes(final) if data else None)
         accumulators[lane] = None

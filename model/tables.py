@@ -1,8 +1,8 @@
 from dataclasses import dataclass, field, fields, asdict
 
 from vpu_model import (ALU_VV, ALU_VX, LANES, LOAD, MOVE, MSET, MVXS, ROTATE, ROW_BYTES,
-                       ROWS, SLICE_BYTES, SPLAT, STORE, UNZIP, ZIP, Op, needs_old,
-                       row_range)
+                       ROWS, SLICE_BYTES, SPLAT, STORE, UNZIP, ZIP, Op, keeps_old,
+                       needs_old, row_range)
 
 # Offsets from a beat's C1 (its table cycle) to the later stages.
 FIRE_DELAY = 2
@@ -27,7 +27,7 @@ class Read:
 
 @dataclass(frozen=True, slots=True)
 class Fire:
-    mode: str                           # pass, alu, unzip, zip, mset
+    mode: str                           # pass, alu, unzip, zip, masked_zip, mset
     row: int
     first: str = None                   # A, B or C
     second: str = None                  # B or scalar
@@ -369,7 +369,8 @@ def build_zip(spec, start):
     op = spec.op
     nf = op.nf
     steps_per_rho = -(-nf // 4)
-    old = gather_old(op)
+    old = keeps_old(op)
+    mode = "masked_zip" if op.vm == 0 else "zip"
     elements = op.elements
     last_row = (op.vl * nf - 1) // op.per_row
     cycles = []
@@ -411,7 +412,7 @@ def build_zip(spec, start):
                             for y, t in working.items():
                                 step = cycle.lanes[(y - rho) % 4]
                                 step.read = read
-                                step.fire = Fire("zip", block, "A", field=f, slice=t,
+                                step.fire = Fire(mode, block, "A", field=f, slice=t,
                                                  operands=operands)
                         first = f == 0 and half == 0
                         commit = f == nf - 1 and half == 1
@@ -498,6 +499,8 @@ class Timeline:
     def ready(self, candidate):
         if not self.passes:
             return True
+        if not self.mask_ready(candidate):
+            return False
         by_row = same_order_dependent(self.passes[-1], candidate)
         latest = {}
         for earlier in self.passes:
@@ -508,6 +511,21 @@ class Timeline:
             key = (read.reg, read.row) if by_row else read.reg
             if cycle < latest.get(key, -1):
                 return False
+        return True
+
+
+    def mask_ready(self, candidate):
+        """A masked ZIP reads the source lane's mask row in C2 of each fire,
+        which must follow the end of C6 of the last MSET beat."""
+        if candidate.kind != "zip" or candidate.op.vm:
+            return True
+        written = max((placed.end - 1 + MERGE_DELAY for placed in self.passes
+                       if placed.kind == "mset"), default=None)
+        if written is None:
+            return True
+        for offset, cycle in enumerate(candidate.cycles):
+            if any(step.fire for step in cycle.lanes):
+                return candidate.start + offset + FIRE_DELAY - 1 > written
         return True
 
 
@@ -526,8 +544,8 @@ def format_pass(placed):
                 fire = step.fire
                 if fire.mode == "unzip":
                     text.append("F(unzip f%d s%d j%d)" % (fire.field, fire.slice, fire.lane))
-                elif fire.mode == "zip":
-                    text.append("F(zip f%d t%d)" % (fire.field, fire.slice))
+                elif fire.mode in ("zip", "masked_zip"):
+                    text.append("F(%s f%d t%d)" % (fire.mode, fire.field, fire.slice))
                 else:
                     text.append("F(%s r%d)" % (fire.mode, fire.row))
             if step.old_take:

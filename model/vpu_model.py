@@ -159,13 +159,19 @@ def illegal_reason(op):
                     return "groups overlap"
         if op.vstart != 0:
             return "vstart must be 0"
-        if op.opcode in (ZIP, STORE) and op.vm == 0:
+        if op.opcode == STORE and op.vm == 0:
             return "must be unmasked"
     return None
 
 
 def needs_old(op):
     return op.vstart > 0 or (op.vm == 0 and op.ma == 0) or (op.ta == 0 and op.vl < op.elements)
+
+
+def keeps_old(op):
+    """A masked ZIP reads the old value under ma = 1 too, since a byte that
+    no beat enabled would otherwise be written as zero."""
+    return needs_old(op) or (op.opcode == ZIP and op.vm == 0)
 
 
 def row_range(op):
@@ -266,15 +272,17 @@ class Vpu:
     # write-back policy
 
     def _write_register(self, op, register, values, result, low=None, high=None,
-                        masked=None):
+                        masked=None, mask_bit=None):
         """Write values[i] for body elements of one register.
 
-        Rows that hold no element of [low, high) are skipped whole.
+        Rows that hold no element of [low, high) are skipped whole. mask_bit
+        gives the bit of element i when it is not the bit at i itself.
         """
         width = op.width
         low = op.vstart if low is None else low
         high = op.vl if high is None else high
         masked = op.vm == 0 if masked is None else masked
+        mask_bit = mask_bit or (lambda index: self.mask_bit(index, width))
         if high <= low:
             return
         per_row = op.per_row
@@ -282,7 +290,9 @@ class Vpu:
         result.written.setdefault(register, set()).update(rows)
         agnostic = result.agnostic.setdefault(register, set())
         as_tables = self.agnostic_mode == "result"
-        keeps_old = needs_old(op)
+        old_read = keeps_old(op)
+        # the source lanes mask a ZIP, and its merge keeps every byte that no beat enabled
+        inactive_result = op.opcode != ZIP
         for row in rows:
             for index in range(row * per_row, (row + 1) * per_row):
                 if index < low:
@@ -290,13 +300,13 @@ class Vpu:
                 if index >= high:
                     if op.ta:
                         agnostic.update(range(index * width, (index + 1) * width))
-                        if as_tables and not keeps_old:
+                        if as_tables and not old_read:
                             self.set_element(register, index, width, values(index))
                     continue
-                if masked and not self.mask_bit(index, width):
+                if masked and not mask_bit(index):
                     if op.ma:
                         agnostic.update(range(index * width, (index + 1) * width))
-                        if as_tables:
+                        if as_tables and inactive_result:
                             self.set_element(register, index, width, values(index))
                     continue
                 self.set_element(register, index, width, values(index))
@@ -361,13 +371,15 @@ class Vpu:
     def _zip(self, op, source, destination, ta, result):
         width, elements, nf = op.width, op.elements, op.nf
         values = [self.element(source + f, i, width) for i in range(elements) for f in range(nf)]
-        policy = Op(opcode=ZIP, eew=op.eew, ta=ta, vl=op.vl)
+        policy = Op(opcode=ZIP, eew=op.eew, ta=ta, vl=op.vl, vm=op.vm, ma=op.ma)
         for offset in range(nf):
             low = offset * elements
             high = min(op.vl * nf - low, elements)
+            # the bit of segment i masks elements i*nf to i*nf + nf - 1 of the group
             self._write_register(policy, destination + offset,
                                  lambda i, low=low: values[low + i], result,
-                                 low=0, high=high, masked=False)
+                                 low=0, high=high, masked=op.vm == 0,
+                                 mask_bit=lambda i, low=low: self.mask_bit((low + i) // nf, width))
 
     def _op_unzip(self, op, scalar, result, *unused):
         self._unzip(op, op.vs1, result)
