@@ -161,13 +161,32 @@ An operation that breaks one of these rules, or has an illegal opcode, is
 counted in ``ERRORS``, changes no register and completes with its tag.
 
 ``LOAD`` takes ceil(vl * nf * eew / 256) beats from the load port, in memory
-order, and ``ld_last`` must mark the last of them. A beat with ``ld_last``
+order, and ``ld_last`` must mark the last of them. The unit stages the beats
+in two buffers of 64 beats. Beats 0 to 127 can be taken one a cycle. A beat
+of a later block of 64 (beats ``64*n`` to ``64*n + 63``, n >= 2) is taken only
+once the unit has moved the whole of block n - 2 into its registers, which
+it does at one beat every two cycles, so ``ld_ready`` may go low between
+blocks. A beat with ``ld_last``
 that comes early ends the load, and the bytes not received are taken as the
 scratch group held them. If the last expected beat lacks ``ld_last``, the load
 ends there all the same. Both cases are counted in ``ERRORS``.
 
-``STORE`` sends ceil(vl * nf * eew / 256) beats. Bytes of the last beat past
-the end of the data are zero, and ``st_last`` is high on the last beat.
+``STORE`` sends ceil(vl * nf * eew / 256) beats in memory order: beat k holds
+bytes ``32*k`` to ``32*k + 31`` of the data (element i*nf + f of width eew at
+byte ``(i*nf + f) * eew / 8``). Bytes of the last beat past the end of the data
+are zero, and ``st_last`` is high on the last beat. A beat, once offered,
+stays on the port unchanged until it is taken. While ``st_ready`` is high in
+every cycle, ``st_valid`` is high in every cycle from the first beat to the
+last. When the port holds beats back, the unit waits as well, and a store
+may then pause between beats after ``st_ready`` returns.
+
+With the unit idle and ``st_ready`` always high, a ``STORE`` with nf = 8 and
+vl = E offers beat k in cycle 2131 + k after the cycle in which it is taken,
+so ``st_last`` in cycle 2386, and its done pulse comes in cycle 2389. A
+``LOAD`` with nf = 8 and vl = E, with each beat offered as soon as
+``ld_ready`` allows, takes beats 0 to 127 in cycles 6 to 133, beats 128 to
+191 in cycles 199 to 262 and beats 192 to 255 in cycles 327 to 390, and its
+done pulse comes in cycle 2645. Both hold at every eew.
 
 Operations complete in issue order. ``issue_done_valid`` pulses for one cycle
 with the tag once every register write of the operation has reached the
@@ -215,9 +234,15 @@ address  name             access  meaning
 0x02C    ``CHAIN_LAT``    RO      largest chain latency measured, in cycles
 0x030    ``ERRORS``       RO      operations refused and loads with a wrong ``ld_last``
 0x034    ``SCRATCH``      RW      plain read-write register (reset 0)
+0x038    ``SHF_COMMITS``  RO      destination slices committed by shifter passes
 =======  ===============  ======  ==================================================================
 
 Counters are 32 bits and wrap. They count while ``CTRL`` bit 0 is 1.
+``SHF_COMMITS`` counts one for each lane that commits a slice of a shifter
+pass (four for a row of a straight pass). Loads, stores and ``MVXS`` commit
+nothing through the shifter, except the ``MOVE``, ``UNZIP`` and ``ZIP``
+passes inside ``LOAD`` and ``STORE``. The throughput figure of the shifter is
+128 x ``SHF_COMMITS`` / ``SHF_BUSY`` bits per cycle.
 
 * A read of an unmapped address returns 0 with ``SLVERR`` (2'b10); a write to
   an unmapped or read-only address changes nothing and returns ``SLVERR``. Other

@@ -113,7 +113,9 @@ read a row. ``MSET`` runs over all 16 rows; its flags ride the old-destination
 pipe and are written into the mask buffer in C6, so that the merges of earlier
 beats still see the old mask. S(r) into port A at cycle c + (r - r0), with c of parity
 ``r0[0]``, fire in the same beat. ``SPLAT`` reads nothing unless it needs the
-old value, in which case its one read is O(r) into port C. One row a cycle.
+old value, in which case its one read is O(r) into port C. One row a cycle,
+except the drain of a ``STORE`` with nf > 1, which reads pairs of rows at one
+row every two cycles (section Transfers).
 
 Class 2, two reads a row (``ALU_VV`` without the old value, or a one-source
 operation that needs it), in pairs of rows r, r+1:
@@ -231,22 +233,110 @@ Every step of the other operations enables every byte of its slice, so the
 Transfers
 ---------
 
-Loads. The load-store unit writes 256-bit beats into one of the two load
-staging buffers (64 entries each) while the other fills the lanes. Load beat k
-goes to scratch group row ``k / 2``: its bytes 0 to 15 to lane ``2*(k mod 2)``
-and bytes 16 to 31 to lane ``2*(k mod 2) + 1``. The fill enters the lanes at
-``shf_in`` through a mux under each lane, one slice per lane every other
-cycle, and uses only the write slots. When the whole load is in the scratch
-group, a ``MOVE`` (nf = 1) or an ``UNZIP`` (nf > 1) takes it to the
-destination, with the operation's mask and policies.
+Loads. The load-store unit writes 256-bit beats into the two load staging
+buffers (64 entries each), which are ping-ponged. Beat k of a load goes to
+buffer ``(k / 64) mod 2``, entry ``k mod 64``. The fill reads the beats back in
+the same order and sends beat k to scratch group row ``k / 2``: its bytes 0 to
+15 to lane ``2*(k mod 2)`` and bytes 16 to 31 to lane ``2*(k mod 2) + 1``. The
+fill enters the lanes at ``shf_in`` through a mux under each lane, one slice
+per lane every other cycle, and uses only the write slots, so it moves one
+beat every two cycles. Both buffers are single-port macros, so the writer
+and the fill never use one buffer at the same time:
+
+* the port writes into a buffer only once the fill has left it, so a beat
+  of block n >= 2 (beats ``64*n`` to ``64*n + 63``) is taken only after the
+  fill has read the whole of block n - 2, and ``ld_ready`` is low while the
+  next beat's buffer still holds unread beats;
+* the fill reads a buffer only once the port has left it, or after the last
+  beat of the load.
+
+``ld_ready`` is a register, so it falls one cycle after the beat that fills
+the second buffer and after the last beat of the load. When the whole load is in
+the scratch group, a ``MOVE`` (nf = 1) or an ``UNZIP`` (nf > 1) takes it to
+the destination, with the operation's mask and policies.
 
 Stores. For nf > 1 a ``ZIP`` first writes the source fields into the scratch
-group in memory order. A drain pass then reads the rows (class 1) and the strip
-captures each rotated row at the end of C5 into both store staging buffers at
-once: bytes 0 to 31 of the row into the low buffer, 32 to 63 into the high
-buffer, at the row's entry. The buffers then send the beats low, high, low,
-high, one each cycle that ``st_ready`` allows. A store of more than 64 rows
-runs as drain passes of 64 rows.
+group in memory order, and a drain pass then reads the scratch rows in
+order. Store beat k holds bytes ``32*k`` to ``32*k + 31`` of the data, that
+is half ``k mod 2`` of row ``k / 2``. The strip captures each rotated row at
+the end of C5, and the two store staging buffers (single-port, 64 entries
+of 256 bits) take the beats in one of two ways.
+
+* Split capture, for every ``STORE`` with nf = 1 (chained or drained, at most
+  16 rows). The rows come at one a cycle and each row is written into both
+  buffers in the cycle after its capture: bytes 0 to 31 into the low buffer
+  and 32 to 63 into the high buffer, at entry r. A producer pass runs at one
+  row a cycle, and 16 rows fit, so this keeps the chain latency of 3. The
+  beats are read low, high, low, high once every row is in.
+* Ping-pong, for every ``STORE`` with nf > 1 (up to 128 rows). Block n of 32
+  rows (64 beats) goes into buffer ``n mod 2``, beat k at entry ``k mod 64``.
+  The drain fills one buffer while the other sends its beats on ``st_*``,
+  then the two swap.
+
+A buffer takes one 256-bit write a cycle, so a ping-pong drain must deliver
+one row every two cycles, while the bank rule lets row r be read only in a
+cycle of parity ``r[0]``. The drain therefore reads the rows in pairs:
+rows 2m and 2m+1 in two successive cycles, starting in a cycle of parity 0,
+and the next pair four cycles after the first (gaps of 1 and 3 cycles). A
+last single row takes a pair's slot alone. Two 512-bit capture registers, one
+for the even and one for the odd row of a pair, hold the rows while their
+four beats are written: the even row's halves in the first and second cycle
+after its capture, the odd row's in the third and fourth. Beat k is thus
+written in cycle ``C5(0) + 1 + k``, where C5(0) is the capture cycle of row 0,
+and the buffer being filled is written in every cycle of its block. We chose
+the second capture register over reading all even rows of a block before
+the odd ones. That order needs a gap of 3 between the two halves of the
+block, so two write cycles of every block are lost and the port falls
+behind, and it no longer reads the rows in the order that the scoreboard's
+same-order rule assumes.
+
+Beats leave the buffers through a queue of 10 entries of 256 bits in front
+of the port. A beat is read from its buffer once it has been written and the
+buffer is not written in the next cycle, and it is offered on ``st_*`` three
+cycles after the read. With one read and one write a cycle, both macros are
+busy in every cycle of a long store, so the last read of a buffer's old
+block and the first write of its new block fall in successive cycles. The
+drain decides a pair 8 cycles before its first write, so it may start block
+n >= 2 in buffer ``n mod 2`` only when at most 7 beats of block n - 2 are
+still to be read and at most 10 beats of blocks 0 to n - 2 are still to be
+taken. The queue then holds every beat that must be read before the first
+write, whatever ``st_ready`` does. Otherwise the drain waits at the block's
+first pair, and it is the only place where it waits. ``st_ready`` only
+advances the queue and the counts; the drain sees a registered room flag.
+
+With ``st_ready`` high in every cycle, the first beat is offered in cycle
+``C5(0) + 2*min(rows, 32) + 3`` and every later beat one cycle after the one
+before, so ``st_valid`` stays high from the first beat to the last. Once
+offered, a beat stays on the port until it is taken. ``st_last`` marks the
+last beat and the bytes past the end of the data are zero. The ``STORE``
+completes three cycles after its last beat is taken.
+
+The timing below is for the unit idle before the operation, with every load
+beat offered as soon as ``ld_ready`` allows and ``st_ready`` high in every
+cycle. Cycle 0 is the cycle in which the operation is taken (``issue_valid``
+and ``issue_ready`` high), and a beat is taken in the cycle in which its
+valid and ready are both high.
+
+===========================================  ========================================
+event                                        cycle
+===========================================  ========================================
+``LOAD`` nf = 8, vl = E: beats 0 to 127      6 to 133, one a cycle
+``LOAD`` nf = 8, vl = E: beats 128 to 191    199 to 262
+``LOAD`` nf = 8, vl = E: beats 192 to 255    327 to 390
+``LOAD`` nf = 8, vl = E: done pulse          2645
+``STORE`` nf = 8, vl = E: beat k offered     2131 + k, k = 0 to 255
+``STORE`` nf = 8, vl = E: ``st_last``        2386
+``STORE`` nf = 8, vl = E: done pulse         2389
+===========================================  ========================================
+
+Both take the same cycles at every eew. The store's first 2057 cycles are the
+``ZIP`` of the eight fields (16 blocks of 128 cycles) and the drain's start,
+and the first 74 cycles of the drain fill buffer 0. A store of more than 64
+rows no longer stops the port between blocks: the 8-register store sends its
+256 beats in 256 cycles, where the drain in blocks of 64 rows took 334.
+A ping-pong store of at most 32 rows is slower than a split capture would be,
+since its rows come at one every two cycles and its beats can only leave
+once the buffer is full.
 
 Chaining
 --------
@@ -257,7 +347,8 @@ operation just before it, where that operation is an unmasked ``MOVE``,
 consumer's, is *chained*, since every element that the consumer reads is then
 a body element of the producer and the rotated row at C5 already holds its
 final value. The producer's pass then also captures its
-rotated rows at the end of C5 into the store staging buffers or, for ``MVXS``,
+rotated rows at the end of C5 into both store staging buffers (the split
+capture of section Transfers) or, for ``MVXS``,
 element 0 from the strip column under lane 0. The consumer reads no bank. Its
 chain latency is 3 cycles.
 
@@ -287,11 +378,29 @@ The largest is kept in ``CHAIN_LAT``.
 Counters. ``SHF_BEATS`` counts the beats of shifter passes (every cycle of a
 gather pass and every fire of a straight pass that moves a row through the
 shifter). ``SHF_BUSY`` counts the cycles from the first to the last beat of
-each pass, both included. Their ratio is 1 for every one-read pass, which is
-the 512 bits per cycle of the sustained workload. ``SHF_BYTES`` counts the
-enabled bytes and shows how much of each beat carries data; a gather pass
-carries nf/8 or less of its beats' bytes. The bytes of masked-off segments of
-a masked ``ZIP`` are not enabled and are not counted.
+each pass, both included, with the idle cycles inside a pass (the gaps of a
+paced drain, the old-value reads of a gather step). ``SHF_COMMITS`` counts
+the destination slices that shifter passes commit to the bank write path:
+one for each lane that commits a slice at the last beat of a step, so four
+for a row of a straight pass. Fills of the load path, drains and the
+capture of chained rows are not shifter passes that write, and commit
+nothing, and so does ``MVXS``. The throughput figure of the shifter is
+
+``shifter_bits_per_cycle = 128 x SHF_COMMITS / SHF_BUSY``
+
+It is 512 for every one-read straight pass (class 1), 256 for class 2 and
+about 102 for class 3. With the gather passes as built it is well below 512
+for the transposes: a step of an ``UNZIP`` commits four slices in ``8*K``
+cycles, so it gives 64 for nf = 2 to 4 and 32 above, and a ``ZIP`` gives 64
+or less, lower again when the old value is read. ``SHF_BUSY`` is the right
+denominator for the figure, since it is the time in which a pass holds the
+shifter, whether a beat moves data or not. Drains and ``MVXS`` count in it
+and add no commits, and a ping-pong drain takes two cycles a row. The ratio
+of ``SHF_BEATS`` to ``SHF_BUSY`` is therefore 1 for one-read passes other
+than the ping-pong drain and about one half for that drain. ``SHF_BYTES``
+counts the enabled bytes and shows how much of each beat carries data; it is
+kept as information, and a gather pass carries nf/8 or less of its beats'
+bytes.
 
 Lane control interface
 ----------------------
