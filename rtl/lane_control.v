@@ -59,6 +59,7 @@ module lane_control #(
     output reg  [4:0]                     c2_slice,
     output reg  [1:0]                     c2_eew,
     output reg  [2:0]                     c2_nf,
+    output reg  [3:0]                     c2_fire_row,
 
     // C3 fire
     output reg  [2:0]                     c3_mode,
@@ -222,7 +223,6 @@ module lane_control #(
     reg        c2_alt;
     reg        c2_b;
     reg        c2_vx;
-    reg [3:0]  c2_fire_row;
     reg [3:0]  c2_old_row;
     reg [3:0]  c2_func;
     reg [63:0] c2_scalar;

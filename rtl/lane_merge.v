@@ -11,6 +11,10 @@ module lane_merge (
     input  wire         old_take,
     input  wire [127:0] old_in,
 
+    // C2 mask read of a masked zip source
+    input  wire [3:0]   source_row,
+    output wire [15:0]  source_mask,
+
     // C5 active range
     input  wire         range_valid,
     input  wire [3:0]   range_row,
@@ -101,6 +105,8 @@ module lane_merge (
         end
     endgenerate
 
+    assign source_mask = mask_buffer[16*source_row +: 16];
+
     // ACTIVE RANGE (C5)
     reg [15:0] next_in_range;
     reg [9:0]  element_index;
@@ -128,8 +134,12 @@ module lane_merge (
     end
 
     // MERGE (C6)
+    // A byte that no beat of the step enabled keeps its old value. Only a masked zip
+    // leaves such bytes, because its source lanes clear the enables of masked-off segments.
+    reg  [15:0] seen;
+    wire [15:0] next_seen = shf_in_be | (seen & {16{~wr_first}});
     wire [15:0] mask_bits = mask_buffer[16*wr_row +: 16];
-    wire [15:0] active = in_range & (mask_bits | {16{~wr_masked}});
+    wire [15:0] active = in_range & next_seen & (mask_bits | {16{~wr_masked}});
     wire [15:0] keep_old = {16{wr_commit & wr_old}} & ~active;
 
     reg [127:0] next_write;
@@ -159,6 +169,7 @@ module lane_merge (
 
     always @(posedge write_clk) begin
         write_data <= next_write;
+        seen <= next_seen;
     end
 
 endmodule

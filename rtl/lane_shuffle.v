@@ -19,6 +19,7 @@ module lane_shuffle (
     input  wire [4:0]   slice,
     input  wire [1:0]   eew,
     input  wire [2:0]   nf,         // fields minus one
+    input  wire [15:0]  source_mask,    // mask buffer row of the fire
 
     // C3 data
     input  wire [127:0] operand,
@@ -30,6 +31,7 @@ module lane_shuffle (
     localparam MODE_ALU   = 3'd1;
     localparam MODE_UNZIP = 3'd2;
     localparam MODE_ZIP   = 3'd3;
+    localparam MODE_ZIP_MASKED = 3'd5;
 
     // SMALL DIVIDES BY NF
     function automatic [8:0] div_nf;
@@ -124,7 +126,7 @@ module lane_shuffle (
                     next_source[d] = (unzip_pos[3:0] << eew) | byte_in_element;
                     next_enable[d] = (unzip_pos >> elem_shift) == {4'd0, slice};
                 end
-                MODE_ZIP: begin
+                MODE_ZIP, MODE_ZIP_MASKED: begin
                     next_source[d] = (zip_index[3:0] << eew) | byte_in_element;
                     next_enable[d] = (zip_rem == {6'd0, field}) & ((zip_index >> elem_shift) == {7'd0, lane_id});
                 end
@@ -147,6 +149,7 @@ module lane_shuffle (
 
     reg [3:0]  source [0:15];
     reg [15:0] enable;
+    reg [15:0] source_keep;         // mask bits by source byte, all ones unless masked zip
 
     integer r;
 
@@ -155,17 +158,22 @@ module lane_shuffle (
             source[r] <= next_source[r];
         end
         enable <= next_enable;
+        source_keep <= source_mask | {16{mode != MODE_ZIP_MASKED}};
     end
 
     // BYTE CROSSBAR (C3)
+    // A masked zip takes each byte's mask bit through the same select as its data, since
+    // source element i sits at the position of the mask bit of segment i.
     integer c;
+    reg [15:0] kept;
 
     always @* begin
         for (c = 0; c < 16; c = c + 1) begin
             data[8*c +: 8] = operand[8*source[c] +: 8];
+            kept[c] = source_keep[source[c]];
         end
     end
 
-    assign byte_enable = enable;
+    assign byte_enable = enable & kept;
 
 endmodule

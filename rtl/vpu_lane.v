@@ -83,6 +83,8 @@ module vpu_lane #(
     wire [2:0]                     c1_nf;
     wire [1:0]                     c2_eew;
     wire [2:0]                     c2_nf;
+    wire [3:0]                     c2_fire_row;
+    wire [15:0]                    c2_source_mask;
     wire [2:0]                     c3_mode;
     wire [3*COLLECTOR_ENTRIES-1:0] c3_primary_select;
     wire [COLLECTOR_ENTRIES:0]     c3_second_select;
@@ -173,6 +175,7 @@ module vpu_lane #(
         .c1_nf           (c1_nf),
         .c2_eew          (c2_eew),
         .c2_nf           (c2_nf),
+        .c2_fire_row     (c2_fire_row),
         .c3_mode         (c3_mode),
         .c3_primary_select (c3_primary_select),
         .c3_second_select  (c3_second_select),
@@ -259,6 +262,7 @@ module vpu_lane #(
         .slice          (c2_slice),
         .eew            (c2_eew),
         .nf             (c2_nf),
+        .source_mask    (c2_source_mask),
         .operand        (operand_a),
         .data           (shuffle_data),
         .byte_enable    (shuffle_be)
@@ -283,6 +287,8 @@ module vpu_lane #(
         .mask_flags  (alu_nonzero),
         .old_take    (c3_old_take),
         .old_in      (old_data),
+        .source_row  (c2_fire_row),
+        .source_mask (c2_source_mask),
         .range_valid (c5_wr_valid),
         .range_row   (c5_wr_row),
         .range_eew   (c5_eew),
