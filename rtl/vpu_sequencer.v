@@ -125,6 +125,7 @@ module vpu_sequencer (
     localparam [2:0] MODE_UNZIP = 3'd2;
     localparam [2:0] MODE_ZIP   = 3'd3;
     localparam [2:0] MODE_MASK  = 3'd4;
+    localparam [2:0] MODE_ZIP_MASKED = 3'd5;
 
     localparam [1:0] PORT_A = 2'd0;
     localparam [1:0] PORT_B = 2'd1;
@@ -218,7 +219,7 @@ module vpu_sequencer (
     wire [5:0]  group_b_end = {1'b0, group_b} + {3'd0, op_nf};
     wire        groups_apart = (group_a_end < {1'b0, group_b}) | (group_b_end < {1'b0, group_a});
     wire        groups_inside = ~group_a_end[5] & ~group_b_end[5];
-    wire        needs_unmasked = (op_code == OP_ZIP) | (op_code == OP_STORE);
+    wire        needs_unmasked = (op_code == OP_STORE);
 
     wire        bad_code   = (op_code > OP_MSET);
     wire        bad_range  = (op_code != OP_MVXS) & (op_code != OP_MSET) & ((op_vl > elements) | (op_vstart >= elements));
@@ -1179,9 +1180,10 @@ module vpu_sequencer (
                 pass_read_mask <= group_mask(load_second ? op_vt : op_vs1, op_nf) | (decoded_needs_old ? group_mask(op_vd, op_nf) : 32'd0);
             end
 
+            // A masked ZIP is masked by its source lanes, so the merges get no masked flag.
             if (plan_zip) begin
                 pass_kind <= KIND_ZIP;
-                pass_mode <= MODE_ZIP;
+                pass_mode <= op_vm ? MODE_ZIP : MODE_ZIP_MASKED;
                 pass_dst <= store_zip ? op_vt : op_vd;
                 pass_old <= store_zip ? op_vt : op_vd;
                 pass_lo <= 11'd0;
