@@ -25,6 +25,7 @@ module vpu_axil (
     input  wire        ev_op_done,
     input  wire        ev_beat,
     input  wire        ev_busy,
+    input  wire [2:0]  ev_commits,
     input  wire [6:0]  ev_bytes,
     input  wire        ev_conflict,
     input  wire        ev_error,
@@ -49,6 +50,7 @@ module vpu_axil (
     localparam [11:0] ADDR_CHAIN_LAT   = 12'h02C;
     localparam [11:0] ADDR_ERRORS      = 12'h030;
     localparam [11:0] ADDR_SCRATCH     = 12'h034;
+    localparam [11:0] ADDR_SHF_COMMITS = 12'h038;
 
     localparam [31:0] ID_VALUE = 32'h5650_5531;
     localparam [1:0]  OKAY     = 2'b00;
@@ -185,6 +187,7 @@ module vpu_axil (
     reg [31:0] shf_beats_q;
     reg [31:0] shf_busy_q;
     reg [31:0] shf_bytes_q;
+    reg [31:0] shf_commits_q;
     reg [31:0] bank_stalls_q;
     reg [31:0] errors_q;
     reg [7:0]  rot_lat_q;
@@ -197,6 +200,7 @@ module vpu_axil (
             shf_beats_q   <= 32'd0;
             shf_busy_q    <= 32'd0;
             shf_bytes_q   <= 32'd0;
+            shf_commits_q <= 32'd0;
             bank_stalls_q <= 32'd0;
             errors_q      <= 32'd0;
             rot_lat_q     <= 8'd0;
@@ -213,6 +217,7 @@ module vpu_axil (
             // The byte count of a beat arrives two cycles after the beat
             // itself and is zero in every other cycle, so it is added alone.
             shf_bytes_q <= shf_bytes_q + {25'd0, ev_bytes};
+            shf_commits_q <= shf_commits_q + {29'd0, ev_commits};
             if (ev_busy) begin
                 shf_busy_q <= shf_busy_q + 32'd1;
             end
@@ -257,6 +262,7 @@ module vpu_axil (
             ADDR_CHAIN_LAT:   read_value = {24'd0, chain_lat_q} & core_mask;
             ADDR_ERRORS:      read_value = errors_q & core_mask;
             ADDR_SCRATCH:     read_value = scratch_q;
+            ADDR_SHF_COMMITS: read_value = shf_commits_q & core_mask;
             default: begin
                 read_value  = 32'd0;
                 read_mapped = 1'b0;

@@ -82,12 +82,14 @@ module vpu_sequencer (
     input  wire          load_received_all,
     input  wire [8:0]    load_received,
     input  wire          load_error,
-    output wire          capture_valid,     // C5
+    output wire [1:0]    capture_valid,     // C5: first register, odd row of a pair
     output wire [5:0]    capture_entry,
+    output wire          capture_paced,
     output reg           drain_start,
-    output reg  [7:0]    drain_beats,
+    output reg  [8:0]    drain_beats,
     output reg  [5:0]    drain_last_bytes,
-    output reg           drain_final,
+    output reg           drain_paced,
+    input  wire [3:0]    drain_room,        // by block
     input  wire          drain_done,
     output wire          mvxs_capture,      // C5
     output reg  [1:0]    mvxs_eew,
@@ -97,6 +99,7 @@ module vpu_sequencer (
     output reg           ev_op_done,
     output reg           ev_beat,
     output reg           ev_busy,
+    output reg  [2:0]    ev_commits,
     output reg  [6:0]    ev_bytes,
     output reg           ev_conflict,
     output reg           ev_error,
@@ -277,8 +280,6 @@ module vpu_sequencer (
             default: group_rows_less = elements_less[9:3];
         endcase
     end
-    wire [12:0] bytes_second = decoded_bytes[12:0] - 13'd4096;
-    wire        two_blocks = (decoded_bytes > 14'd4096);
 
     // PASS CONFIGURATION
     reg  [1:0]  pass_kind;
@@ -299,6 +300,7 @@ module vpu_sequencer (
     reg  [3:0]  pass_lanes;
     reg         pass_cap;
     reg  [5:0]  pass_cap_base;
+    reg         pass_paced;
     reg         pass_mvxs;
     reg         pass_need_old;
     reg  [10:0] pass_lo;
@@ -348,7 +350,6 @@ module vpu_sequencer (
     reg  [1:0]  since_masked;
     reg  [2:0]  capture_hold;
     reg  [8:0]  fill_count;
-    reg         store_block;
     reg         drain_seen;
     reg         mvxs_seen;
 
@@ -369,6 +370,10 @@ module vpu_sequencer (
     // STRAIGHT PASS ROWS
     wire [6:0] row_next = run_g + 7'd1;
     wire       two_rows = (run_g != pass_last);
+
+    // A paced drain starts each pair of rows in a cycle of parity 0, and the
+    // first pair of a block also waits for room in the block's buffer.
+    wire       drain_go = (parity == 1'b0) & ((run_g[4:0] != 5'd0) | drain_room[run_g[6:5]]);
 
     reg        straight_rd;
     reg  [1:0] straight_port;
@@ -400,6 +405,25 @@ module vpu_sequencer (
                 straight_fire = 1'b1;
                 straight_old_take = pass_read_old;
                 straight_last = ~two_rows;
+                if (pass_paced) begin
+                    case (run_sub[1:0])
+                        2'd0: begin
+                            straight_rd = drain_go;
+                            straight_fire = drain_go;
+                            straight_last = drain_go & ~two_rows;
+                        end
+                        2'd1: begin
+                            straight_rd_g = row_next;
+                            straight_fire_g = row_next;
+                            straight_last = (row_next == pass_last);
+                        end
+                        default: begin
+                            straight_rd = 1'b0;
+                            straight_fire = 1'b0;
+                            straight_last = 1'b0;
+                        end
+                    endcase
+                end
             end
             CLASS_2_VV, CLASS_2_OLD: begin
                 case (run_sub[1:0])
@@ -562,6 +586,7 @@ module vpu_sequencer (
     reg         next_shift;
     reg  [5:0]  next_amount;
     reg         next_capture;
+    reg         next_capture_odd;
     reg  [5:0]  next_capture_entry;
     reg         next_mvxs;
     reg         next_fill;
@@ -601,6 +626,7 @@ module vpu_sequencer (
         next_shift = 1'b0;
         next_amount = 6'd0;
         next_capture = 1'b0;
+        next_capture_odd = 1'b0;
         next_capture_entry = 6'd0;
         next_mvxs = 1'b0;
         next_fill = 1'b0;
@@ -625,7 +651,8 @@ module vpu_sequencer (
             next_wr_row = {4{straight_fire_g[3:0]}};
             next_shift = straight_fire & pass_shift;
             next_amount = pass_amount;
-            next_capture = straight_fire & (pass_cap | chain_store_now);
+            next_capture = straight_fire & (pass_cap | chain_store_now) & ~(pass_paced & straight_fire_g[0]);
+            next_capture_odd = straight_fire & pass_paced & straight_fire_g[0];
             next_capture_entry = straight_cap_entry;
             next_mvxs = straight_fire & (pass_mvxs | chain_mvxs_now) & (straight_fire_g == 7'd0);
             next_last = straight_last;
@@ -784,6 +811,8 @@ module vpu_sequencer (
     reg  [6:1] line_shift;
     reg  [6:1] line_busy;
     reg  [7:1] line_capture;
+    reg  [7:1] line_capture_odd;
+    reg  [7:1] line_paced;
     reg  [7:1] line_mvxs;
     reg  [7:1] line_capture_mark;
     reg  [5:0] line_amount [1:6];
@@ -798,6 +827,7 @@ module vpu_sequencer (
             line_shift <= 6'd0;
             line_busy <= 6'd0;
             line_capture <= 7'd0;
+            line_capture_odd <= 7'd0;
             line_mvxs <= 7'd0;
             line_capture_mark <= 7'd0;
         end
@@ -806,6 +836,7 @@ module vpu_sequencer (
             line_shift <= {line_shift[5:1], next_shift};
             line_busy <= {line_busy[5:1], next_busy};
             line_capture <= {line_capture[6:1], next_capture};
+            line_capture_odd <= {line_capture_odd[6:1], next_capture_odd};
             line_mvxs <= {line_mvxs[6:1], next_mvxs};
             line_capture_mark <= {line_capture_mark[6:1], next_capture_mark};
         end
@@ -816,6 +847,7 @@ module vpu_sequencer (
     always @(posedge clk) begin
         line_amount[1] <= next_amount;
         line_entry[1] <= next_capture_entry;
+        line_paced <= {line_paced[6:1], pass_paced};
         for (stage = 2; stage <= 6; stage = stage + 1)
             line_amount[stage] <= line_amount[stage-1];
         for (stage = 2; stage <= 7; stage = stage + 1)
@@ -825,8 +857,9 @@ module vpu_sequencer (
     assign fill_read = line_fill[2];
     assign beat_valid = line_shift[6];
     assign amount = line_amount[6];
-    assign capture_valid = line_capture[7];
+    assign capture_valid = {line_capture_odd[7], line_capture[7]};
     assign capture_entry = line_entry[7];
+    assign capture_paced = line_paced[7];
     assign mvxs_capture = line_mvxs[7];
 
     // COMPLETION QUEUE
@@ -879,9 +912,6 @@ module vpu_sequencer (
 
     assign head_take = take;
 
-    wire [12:0] block_bytes = store_block ? bytes_second : (two_blocks ? 13'd4096 : decoded_bytes[12:0]);
-    wire [12:0] block_bytes_less = block_bytes - 13'd1;
-
     reg illegal_pulse;
 
     always @* begin
@@ -894,7 +924,7 @@ module vpu_sequencer (
             push_done = 1'b1;
             push_wait = DONE_AFTER_WRITE;
         end
-        if ((state == ST_DRAIN) & (drain_seen | drain_done) & (drain_final)) begin
+        if ((state == ST_DRAIN) & (drain_seen | drain_done)) begin
             push_done = 1'b1;
         end
         if ((state == ST_MVXS_WAIT) & (mvxs_seen | mvxs_done)) begin
@@ -911,7 +941,6 @@ module vpu_sequencer (
             illegal_pulse <= 1'b0;
             load_start <= 1'b0;
             drain_start <= 1'b0;
-            store_block <= 1'b0;
             fill_count <= 9'd0;
         end
         else begin
@@ -928,7 +957,6 @@ module vpu_sequencer (
                         op_chained <= chain_pending;
                         chain_pending <= 1'b0;
                         op_phase <= 2'd0;
-                        store_block <= 1'b0;
                         state <= ST_DECODE;
                     end
                 end
@@ -947,6 +975,8 @@ module vpu_sequencer (
                 end
 
                 ST_PLAN: begin
+                    if (store_paced)
+                        drain_start <= 1'b1;
                     if ((op_code == OP_LOAD) & (op_phase == 2'd0))
                         state <= ST_LOAD_START;
                     else if ((op_code == OP_STORE) & op_chained)
@@ -997,22 +1027,14 @@ module vpu_sequencer (
 
                 ST_CAPTURE_WAIT: begin
                     if (capture_hold == 3'd0) begin
-                        drain_start <= 1'b1;
+                        drain_start <= ~drain_paced;
                         state <= ST_DRAIN;
                     end
                 end
 
                 ST_DRAIN: begin
-                    if (drain_seen | drain_done) begin
-                        if (drain_final) begin
-                            state <= ST_IDLE;
-                        end
-                        else begin
-                            store_block <= 1'b1;
-                            op_phase <= op_phase + 2'd1;
-                            state <= ST_PLAN;
-                        end
-                    end
+                    if (drain_seen | drain_done)
+                        state <= ST_IDLE;
                 end
 
                 ST_MVXS_WAIT: begin
@@ -1062,18 +1084,17 @@ module vpu_sequencer (
     // PASS PLAN
     // A LOAD moves its scratch group with a MOVE or an UNZIP of its own
     // fields, and a STORE with nf > 1 zips into its scratch group before
-    // draining it. Drain blocks hold at most 64 rows, one staging entry each.
+    // draining it. That drain is paced to fill one store buffer at a time.
     wire load_second = (op_code == OP_LOAD);
     wire store_zip = (op_code == OP_STORE) & (op_phase == 2'd0) & (op_nf != 3'd0);
     wire store_drain = (op_code == OP_STORE) & ~store_zip;
+    wire store_paced = store_drain & (op_nf != 3'd0);
     wire plan_unzip = (op_code == OP_UNZIP) | (load_second & (op_nf != 3'd0));
     wire plan_zip = (op_code == OP_ZIP) | store_zip;
-    wire [6:0] drain_first = store_block ? 7'd64 : 7'd0;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [13:0] bytes_less = decoded_bytes - 14'd1;     // whole beats and rows only
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [6:0] drain_rows_last = bytes_less[12:6];
-    wire [6:0] drain_last = (~store_block & two_blocks) ? 7'd63 : drain_rows_last;
+    wire [6:0] drain_last = bytes_less[12:6];
     wire [4:0] drain_base = (op_nf != 3'd0) ? op_vt : op_vs1;
     wire plan_old = decoded_needs_old & ~store_zip;
 
@@ -1097,6 +1118,7 @@ module vpu_sequencer (
             pass_lanes <= 4'hf;
             pass_cap <= 1'b0;
             pass_cap_base <= 6'd0;
+            pass_paced <= 1'b0;
             pass_mvxs <= 1'b0;
             pass_need_old <= plan_old;
             pass_lo <= op_vstart;
@@ -1196,11 +1218,12 @@ module vpu_sequencer (
 
             if (store_drain) begin
                 pass_src <= drain_base;
-                pass_first <= drain_first;
+                pass_first <= 7'd0;
                 pass_last <= drain_last;
                 pass_wr <= 1'b0;
                 pass_cap <= 1'b1;
-                pass_cap_base <= drain_first[5:0];
+                pass_cap_base <= 6'd0;
+                pass_paced <= (op_nf != 3'd0);
                 pass_need_old <= 1'b0;
                 pass_masked <= 1'b0;
                 pass_read_mask <= group_mask(drain_base, op_nf);
@@ -1213,7 +1236,7 @@ module vpu_sequencer (
     always @(posedge clk) begin
         if (state == ST_PLAN) begin
             if (store_drain)
-                run_g <= drain_first;
+                run_g <= 7'd0;
             else if (plan_unzip | plan_zip | (op_code == OP_MVXS) | (op_code == OP_MSET))
                 run_g <= 7'd0;
             else
@@ -1245,7 +1268,14 @@ module vpu_sequencer (
                 KIND_STRAIGHT: begin
                     case (pass_class)
                         CLASS_1: begin
-                            run_g <= row_next;
+                            if (~pass_paced) begin
+                                run_g <= row_next;
+                            end
+                            else if ((run_sub[1:0] != 2'd0) | drain_go) begin
+                                run_sub <= {1'b0, run_sub[1:0] + 2'd1};
+                                if (run_sub[1:0] == 2'd3)
+                                    run_g <= run_g + 7'd2;
+                            end
                         end
                         CLASS_2_VV, CLASS_2_OLD: begin
                             run_sub <= {1'b0, run_sub[1:0] + 2'd1};
@@ -1360,12 +1390,12 @@ module vpu_sequencer (
             else if (since_masked != 2'd3)
                 since_masked <= since_masked + 2'd1;
 
-            if (next_capture)
+            if (next_capture | next_capture_odd)
                 capture_hold <= CAPTURE_HOLD;
             else if (capture_hold != 3'd0)
                 capture_hold <= capture_hold - 3'd1;
 
-            if ((state == ST_CAPTURE_WAIT) & (capture_hold == 3'd0))
+            if (((state == ST_CAPTURE_WAIT) & (capture_hold == 3'd0) & ~drain_paced) | ((state == ST_PLAN) & store_paced))
                 drain_seen <= 1'b0;
             else if (drain_done)
                 drain_seen <= 1'b1;
@@ -1381,14 +1411,18 @@ module vpu_sequencer (
     always @(posedge clk) begin
         if (state == ST_LOAD_START)
             load_beats <= bytes_less[13:5] + 9'd1;
-        if (state == ST_CAPTURE_WAIT) begin
-            drain_beats <= block_bytes_less[12:5] + 8'd1;
-            drain_last_bytes <= {1'b0, block_bytes_less[4:0]} + 6'd1;
-            drain_final <= store_block | ~two_blocks;
+        if ((state == ST_PLAN) & (op_code == OP_STORE)) begin
+            drain_beats <= bytes_less[13:5] + 9'd1;
+            drain_last_bytes <= {1'b0, bytes_less[4:0]} + 6'd1;
+            drain_paced <= store_paced;
         end
     end
 
     // COUNTER EVENTS
+    // Commits are taken from the control word register; fills commit there too
+    // and are left out.
+    wire [2:0] commit_count = {2'd0, ctl_wr_valid[0]} + {2'd0, ctl_wr_valid[1]} + {2'd0, ctl_wr_valid[2]} + {2'd0, ctl_wr_valid[3]};
+
     reg [4:0] lane_bytes [0:3];
     reg       bytes_valid;
 
@@ -1416,6 +1450,7 @@ module vpu_sequencer (
             ev_op_done <= 1'b0;
             ev_beat <= 1'b0;
             ev_busy <= 1'b0;
+            ev_commits <= 3'd0;
             ev_conflict <= 1'b0;
             ev_error <= 1'b0;
         end
@@ -1424,6 +1459,7 @@ module vpu_sequencer (
             ev_op_done <= done_pop;
             ev_beat <= line_shift[6];
             ev_busy <= line_busy[6];
+            ev_commits <= (ctl_wr_commit & ~line_fill[1]) ? commit_count : 3'd0;
             ev_conflict <= |stat_conflict;
             ev_error <= illegal_pulse | load_error;
         end

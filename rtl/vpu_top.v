@@ -156,12 +156,14 @@ module vpu_top (
     wire         load_received_all;
     wire [8:0]   load_received;
     wire         load_error;
-    wire         capture_valid;
+    wire [1:0]   capture_valid;
     wire [5:0]   capture_entry;
+    wire         capture_paced;
     wire         drain_start;
-    wire [7:0]   drain_beats;
+    wire [8:0]   drain_beats;
     wire [5:0]   drain_last_bytes;
-    wire         drain_final;
+    wire         drain_paced;
+    wire [3:0]   drain_room;
     wire         drain_done;
     wire         mvxs_capture;
     wire [1:0]   mvxs_eew;
@@ -171,6 +173,7 @@ module vpu_top (
     wire         ev_op_done;
     wire         ev_beat;
     wire         ev_busy;
+    wire [2:0]   ev_commits;
     wire [6:0]   ev_bytes;
     wire         ev_conflict;
     wire         ev_error;
@@ -267,10 +270,12 @@ module vpu_top (
         .load_error         (load_error),
         .capture_valid      (capture_valid),
         .capture_entry      (capture_entry),
+        .capture_paced      (capture_paced),
         .drain_start        (drain_start),
         .drain_beats        (drain_beats),
         .drain_last_bytes   (drain_last_bytes),
-        .drain_final        (drain_final),
+        .drain_paced        (drain_paced),
+        .drain_room         (drain_room),
         .drain_done         (drain_done),
         .mvxs_capture       (mvxs_capture),
         .mvxs_eew           (mvxs_eew),
@@ -278,6 +283,7 @@ module vpu_top (
         .ev_op_done         (ev_op_done),
         .ev_beat            (ev_beat),
         .ev_busy            (ev_busy),
+        .ev_commits         (ev_commits),
         .ev_bytes           (ev_bytes),
         .ev_conflict        (ev_conflict),
         .ev_error           (ev_error),
@@ -634,10 +640,12 @@ module vpu_top (
         .load_error        (load_error),
         .capture_valid     (capture_valid),
         .capture_entry     (capture_entry),
+        .capture_paced     (capture_paced),
         .drain_start       (drain_start),
         .drain_beats       (drain_beats),
         .drain_last_bytes  (drain_last_bytes),
-        .drain_final       (drain_final),
+        .drain_paced       (drain_paced),
+        .drain_room        (drain_room),
         .drain_done        (drain_done),
         .mvxs_capture      (mvxs_capture),
         .mvxs_eew          (mvxs_eew),
@@ -688,6 +696,7 @@ module vpu_top (
         .ev_op_done         (ev_op_done),
         .ev_beat            (ev_beat),
         .ev_busy            (ev_busy),
+        .ev_commits         (ev_commits),
         .ev_bytes           (ev_bytes),
         .ev_conflict        (ev_conflict),
         .ev_error           (ev_error),

@@ -21,12 +21,14 @@ module vpu_transpose (
     output wire         load_received_all,
     output wire [8:0]   load_received,
     output wire         load_error,
-    input  wire         capture_valid,
+    input  wire [1:0]   capture_valid,
     input  wire [5:0]   capture_entry,
+    input  wire         capture_paced,
     input  wire         drain_start,
-    input  wire [7:0]   drain_beats,
+    input  wire [8:0]   drain_beats,
     input  wire [5:0]   drain_last_bytes,
-    input  wire         drain_final,
+    input  wire         drain_paced,
+    output wire [3:0]   drain_room,
     output wire         drain_done,
     input  wire         mvxs_capture,
     input  wire [1:0]   mvxs_eew,
@@ -244,64 +246,170 @@ module vpu_transpose (
     // STORE
     // ======================================================================
 
-    // Strip capture register
-    // capture_valid and mvxs_capture enable clock gates as they arrive, so
-    // the sequencer must drive both straight from registers.
+    // Capture registers
+    // The first register takes a split capture or the even row of a paced
+    // pair, the second the odd row. capture_valid enables the clock gates as
+    // it arrives, so the sequencer drives it straight from registers, and
+    // likewise mvxs_capture below.
     wire        capture_clk;
+    wire        capture_odd_clk;
     reg [511:0] capture_data_q;
+    reg [511:0] capture_odd_q;
 
     vpu_clock_gate u_gate_capture (
         .clk         (clk),
-        .enable      (capture_valid),
+        .enable      (capture_valid[0]),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)
+    );
+
+    vpu_clock_gate u_gate_capture_odd (
+        .clk         (clk),
+        .enable      (capture_valid[1]),
+        .test_enable (scan_en),
+        .gated_clk   (capture_odd_clk)
     );
 
     always @(posedge capture_clk) begin
         capture_data_q <= rot_data;
     end
 
+    always @(posedge capture_odd_clk) begin
+        capture_odd_q <= rot_data;
+    end
+
+    // Buffer writes
+    // A split capture writes both buffers in the cycle after it. A paced pair
+    // writes one buffer in four successive cycles: the even row's halves, then
+    // the odd row's, so beats are written in memory order, one a cycle.
+    localparam [1:0] EVEN_LOW  = 2'd0;
+    localparam [1:0] EVEN_HIGH = 2'd1;
+    localparam [1:0] ODD_LOW   = 2'd2;
+    localparam [1:0] ODD_HIGH  = 2'd3;
+
+    wire split_write = capture_valid[0] & ~capture_paced;
+    wire even_write  = capture_valid[0] & capture_paced;
+
+    reg       even_high_q;
+    reg       odd_low_q;
+    reg       odd_high_q;
+    reg [5:0] even_row_q;         // buffer and row within the block
+    reg [5:0] odd_row_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            even_high_q <= 1'b0;
+            odd_low_q   <= 1'b0;
+            odd_high_q  <= 1'b0;
+        end else begin
+            even_high_q <= even_write;
+            odd_low_q   <= capture_valid[1];
+            odd_high_q  <= odd_low_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (even_write) begin
+            even_row_q <= capture_entry;
+        end
+        if (capture_valid[1]) begin
+            odd_row_q <= capture_entry;
+        end
+    end
+
+    wire paced_write = even_write | even_high_q | odd_low_q | odd_high_q;
+
+    reg [5:0] paced_row;
+    reg       paced_half;
+    reg [1:0] paced_select;
+
+    always @(*) begin
+        if (even_write) begin
+            paced_row    = capture_entry;
+            paced_half   = 1'b0;
+            paced_select = EVEN_LOW;
+        end else if (even_high_q) begin
+            paced_row    = even_row_q;
+            paced_half   = 1'b1;
+            paced_select = EVEN_HIGH;
+        end else if (odd_low_q) begin
+            paced_row    = odd_row_q;
+            paced_half   = 1'b0;
+            paced_select = ODD_LOW;
+        end else begin
+            paced_row    = odd_row_q;
+            paced_half   = 1'b1;
+            paced_select = ODD_HIGH;
+        end
+    end
+
+    wire [1:0] store_write = split_write ? 2'b11 : {paced_write & paced_row[5], paced_write & ~paced_row[5]};
+    wire [5:0] write_entry = split_write ? capture_entry : {paced_row[4:0], paced_half};
+
     // Drain control
+    // The queue holds the beats read and not yet taken. Four entries cover
+    // the three cycles from a read to the first chance of taking its beat.
+    // The other six hold the beats that must leave a buffer before the drain
+    // writes its next block there, whatever st_ready does in between.
+    localparam integer QUEUE_DEPTH = 10;
+    localparam [3:0]   QUEUE_LAST  = QUEUE_DEPTH[3:0] - 4'd1;
+
     reg       drain_active_q;
-    reg [7:0] issue_index_q;
-    reg [7:0] drain_total_q;
-    reg [7:0] drain_last_q;       // drain_beats - 1
+    reg       paced_q;
+    reg [8:0] read_index_q;       // beats read
+    reg [8:0] taken_q;            // beats taken
+    reg [8:0] written_q;          // beats written by a paced drain
+    reg [8:0] drain_total_q;
+    reg [8:0] drain_last_q;       // drain_beats - 1
     reg [5:0] last_bytes_q;
-    reg       final_q;
-    reg [2:0] used_q;             // beats issued and not yet taken
-    reg [1:0] issue_slot_q;
+    reg [3:0] used_q;             // beats read and not yet taken
+    reg [3:0] issue_slot_q;
 
     // Output queue state
-    wire [255:0] entry_data [0:3];
-    wire [3:0]   entry_last;
-    wire [3:0]   entry_end;
-    reg  [1:0]   head_q;
+    wire [255:0]           entry_data [0:QUEUE_DEPTH-1];
+    wire [QUEUE_DEPTH-1:0] entry_end;
+    reg  [3:0]             head_q;
 
-    // A capture owns both macros in its cycle, so reads wait for it.
-    wire issue = drain_active_q & (issue_index_q != drain_total_q) & (used_q != 3'd4) & ~capture_valid;
+    wire       read_buffer = paced_q ? read_index_q[6] : read_index_q[0];
+    wire [5:0] read_entry  = paced_q ? read_index_q[5:0] : read_index_q[6:1];
+    wire       read_ready  = ~paced_q | (read_index_q < written_q);
+
+    // A write owns its buffer in its cycle, so a read of that buffer waits.
+    wire issue = drain_active_q & (read_index_q != drain_total_q) & (used_q != QUEUE_DEPTH[3:0])
+               & read_ready & ~store_write[read_buffer];
     wire pop   = st_valid & st_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             drain_active_q <= 1'b0;
-            issue_index_q  <= 8'd0;
-            used_q         <= 3'd0;
-            issue_slot_q   <= 2'd0;
+            read_index_q   <= 9'd0;
+            taken_q        <= 9'd0;
+            written_q      <= 9'd0;
+            used_q         <= 4'd0;
+            issue_slot_q   <= 4'd0;
         end else begin
             if (drain_start) begin
                 drain_active_q <= 1'b1;
-                issue_index_q  <= 8'd0;
+                read_index_q   <= 9'd0;
+                taken_q        <= 9'd0;
+                written_q      <= 9'd0;
             end else begin
                 if (issue) begin
-                    issue_index_q <= issue_index_q + 8'd1;
+                    read_index_q <= read_index_q + 9'd1;
+                end
+                if (pop) begin
+                    taken_q <= taken_q + 9'd1;
+                end
+                if (paced_write) begin
+                    written_q <= written_q + 9'd1;
                 end
                 if (pop && entry_end[head_q]) begin
                     drain_active_q <= 1'b0;
                 end
             end
-            used_q <= used_q + {2'd0, issue} - {2'd0, pop};
+            used_q <= used_q + {3'd0, issue} - {3'd0, pop};
             if (issue) begin
-                issue_slot_q <= issue_slot_q + 2'd1;
+                issue_slot_q <= (issue_slot_q == QUEUE_LAST) ? 4'd0 : issue_slot_q + 4'd1;
             end
         end
     end
@@ -309,45 +417,79 @@ module vpu_transpose (
     always @(posedge clk) begin
         if (drain_start) begin
             drain_total_q <= drain_beats;
-            drain_last_q  <= drain_beats - 8'd1;
+            drain_last_q  <= drain_beats - 9'd1;
             last_bytes_q  <= drain_last_bytes;
-            final_q       <= drain_final;
+            paced_q       <= drain_paced;
         end
     end
+
+    // Room for blocks 2 and 3
+    // The drain decides a pair 8 cycles before its first write. Block n may
+    // start in its buffer when at most 7 beats of block n - 2 are left to
+    // read, so they are read before that write, and when the queue can take
+    // them without st_ready.
+    wire [8:0] read_next  = read_index_q + {8'd0, issue};
+    wire [8:0] taken_next = taken_q + {8'd0, pop};
+
+    reg [3:2] room_q;
+
+    always @(posedge clk) begin
+        if (!rst_n || drain_start) begin
+            room_q <= 2'b00;
+        end else begin
+            room_q[2] <= (read_next + 9'd7 >= 9'd64) & (taken_next + QUEUE_DEPTH[8:0] >= 9'd64);
+            room_q[3] <= (read_next + 9'd7 >= 9'd128) & (taken_next + QUEUE_DEPTH[8:0] >= 9'd128);
+        end
+    end
+
+    assign drain_room = {room_q, 2'b11};
 
     // Store buffer pins
     reg [1:0] store_ce_q;
     reg [1:0] store_we_q;
     reg [5:0] store_addr_q [0:1];
+    reg [1:0] store_select_q [0:1];
 
     wire [1:0] store_read;
 
-    assign store_read[0] = issue & ~issue_index_q[0];
-    assign store_read[1] = issue & issue_index_q[0];
+    assign store_read[0] = issue & ~read_buffer;
+    assign store_read[1] = issue & read_buffer;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             store_ce_q <= 2'b00;
             store_we_q <= 2'b00;
         end else begin
-            store_ce_q <= {2{capture_valid}} | store_read;
-            store_we_q <= {2{capture_valid}};
+            store_ce_q <= store_write | store_read;
+            store_we_q <= store_write;
         end
     end
 
     always @(posedge clk) begin
-        store_addr_q[0] <= capture_valid ? capture_entry : issue_index_q[6:1];
-        store_addr_q[1] <= capture_valid ? capture_entry : issue_index_q[6:1];
+        store_addr_q[0]   <= store_write[0] ? write_entry : read_entry;
+        store_addr_q[1]   <= store_write[1] ? write_entry : read_entry;
+        store_select_q[0] <= split_write ? EVEN_LOW : paced_select;
+        store_select_q[1] <= split_write ? EVEN_HIGH : paced_select;
     end
 
+    wire [255:0] store_wdata [0:1];
     wire [255:0] store_rdata [0:1];
+
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : g_store_wdata
+            assign store_wdata[slot] = (store_select_q[slot] == EVEN_LOW)  ? capture_data_q[255:0]
+                                     : (store_select_q[slot] == EVEN_HIGH) ? capture_data_q[511:256]
+                                     : (store_select_q[slot] == ODD_LOW)   ? capture_odd_q[255:0]
+                                     :                                       capture_odd_q[511:256];
+        end
+    endgenerate
 
     vpu_sram_64x256 u_store_low (
         .clk   (clk),
         .ce    (store_ce_q[0]),
         .we    (store_we_q[0]),
         .addr  (store_addr_q[0]),
-        .wdata (capture_data_q[255:0]),
+        .wdata (store_wdata[0]),
         .rdata (store_rdata[0])
     );
 
@@ -356,35 +498,35 @@ module vpu_transpose (
         .ce    (store_ce_q[1]),
         .we    (store_we_q[1]),
         .addr  (store_addr_q[1]),
-        .wdata (capture_data_q[511:256]),
+        .wdata (store_wdata[1]),
         .rdata (store_rdata[1])
     );
 
     // Read tags
-    reg       read1_valid_q;
-    reg       read1_high_q;
-    reg       read1_end_q;
-    reg [1:0] read1_slot_q;
-    reg       read2_valid_q;
-    reg       read2_high_q;
-    reg       read2_end_q;
-    reg [3:0] entry_write_q;
+    reg                   read1_valid_q;
+    reg                   read1_high_q;
+    reg                   read1_end_q;
+    reg [3:0]             read1_slot_q;
+    reg                   read2_valid_q;
+    reg                   read2_high_q;
+    reg                   read2_end_q;
+    reg [QUEUE_DEPTH-1:0] entry_write_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             read1_valid_q <= 1'b0;
             read2_valid_q <= 1'b0;
-            entry_write_q <= 4'd0;
+            entry_write_q <= {QUEUE_DEPTH{1'b0}};
         end else begin
             read1_valid_q <= issue;
             read2_valid_q <= read1_valid_q;
-            entry_write_q <= {4{read1_valid_q}} & (4'd1 << read1_slot_q);
+            entry_write_q <= {QUEUE_DEPTH{read1_valid_q}} & ({{(QUEUE_DEPTH-1){1'b0}}, 1'b1} << read1_slot_q);
         end
     end
 
     always @(posedge clk) begin
-        read1_high_q <= issue_index_q[0];
-        read1_end_q  <= issue_index_q == drain_last_q;
+        read1_high_q <= read_buffer;
+        read1_end_q  <= read_index_q == drain_last_q;
         read1_slot_q <= issue_slot_q;
         read2_high_q <= read1_high_q;
         read2_end_q  <= read1_end_q;
@@ -402,17 +544,14 @@ module vpu_transpose (
     wire [255:0] beat_data = (read2_high_q ? store_rdata[1] : store_rdata[0]) & beat_mask;
 
     // Output queue
-    // Four entries cover the three cycles from a read issue to the first
-    // chance of taking its beat, so beats leave every cycle.
-    reg [2:0] filled_q;
+    reg [3:0] filled_q;
     reg       st_valid_q;
     reg       drain_done_q;
 
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : g_entry
             wire        entry_clk;
             reg [255:0] data_q;
-            reg         last_q;
             reg         end_q;
 
             vpu_clock_gate u_gate_entry (
@@ -424,35 +563,35 @@ module vpu_transpose (
 
             always @(posedge entry_clk) begin
                 data_q <= beat_data;
-                last_q <= read2_end_q & final_q;
                 end_q  <= read2_end_q;
             end
 
             assign entry_data[slot] = data_q;
-            assign entry_last[slot] = last_q;
             assign entry_end[slot]  = end_q;
         end
     endgenerate
 
-    wire [2:0] filled_next = filled_q + {2'd0, read2_valid_q} - {2'd0, pop};
+    wire [3:0] filled_next = filled_q + {3'd0, read2_valid_q} - {3'd0, pop};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            filled_q     <= 3'd0;
-            head_q       <= 2'd0;
+            filled_q     <= 4'd0;
+            head_q       <= 4'd0;
             st_valid_q   <= 1'b0;
             drain_done_q <= 1'b0;
         end else begin
             filled_q     <= filled_next;
-            head_q       <= head_q + {1'b0, pop};
-            st_valid_q   <= filled_next != 3'd0;
+            if (pop) begin
+                head_q <= (head_q == QUEUE_LAST) ? 4'd0 : head_q + 4'd1;
+            end
+            st_valid_q   <= filled_next != 4'd0;
             drain_done_q <= pop & entry_end[head_q];
         end
     end
 
     assign st_valid   = st_valid_q & rst_n;
     assign st_data    = entry_data[head_q];
-    assign st_last    = st_valid & entry_last[head_q];
+    assign st_last    = st_valid & entry_end[head_q];
     assign drain_done = drain_done_q;
 
     // ======================================================================
