@@ -103,3 +103,14 @@ load_ff = 4.0
 what = "unread_input"
 names = ["ctl_old_row[2]", "ctl_old_row[3]"]
 reason = "With four collector entries a port's entry is the row modulo 4, so only bits 1:0 of the old-destination row select an entry. The port carries the whole row so that the lane serves every COLLECTOR_ENTRIES value from 1 to 4."
+
+# FAULTS
+# The synthesis rule deletes a netlist that names the withdrawn shape, so the
+# fault is put into the final netlist that the check reads.
+[[fault]]
+name = "withdrawn_bank"
+patch = "tests/faults/withdrawn_bank.patch"
+build = "test ! -L build && sed -i 's/^ fakeram_256x64 / fakeram_256x128 /' build/vpu_lane/6_final.v"
+command = "make check-withdrawn"
+says = "build/vpu_lane/6_final.v instantiates fakeram_256x128"
+needs = ["build/vpu_lane/synth.v", "build/vpu_lane/6_final.v", "build/vpu_top/synth.v", "build/vpu_top/6_final.v", "build/vpu_top/7_eco.v"]

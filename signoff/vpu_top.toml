@@ -47,3 +47,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # straps under each bump pad of the outline as built.
 [power]
 mode = "func"
+
+# FAULTS
+# BANK_STALLS stays 0 under the parity fault, so the bench catches it by the
+# register contents that the gaps run reads back.
+[[fault]]
+name = "sequencer_parity"
+patch = "tests/faults/sequencer_parity.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+name = "late_axil_clk_en"
+patch = "tests/faults/late_axil_clk_en.patch"
+fails = "bench:run/test=axi"
