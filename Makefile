@@ -17,7 +17,7 @@ SIGNOFF_CORES ?= 4
 LANE := $(BUILD)/vpu_lane
 TOP  := $(BUILD)/vpu_top
 
-.PHONY: handoff pictures check-floorplan-top check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing \
+.PHONY: handoff pictures check-floorplan-top check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing paths \
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
@@ -357,6 +357,13 @@ flat-timing:
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; done; done; exit $$status
 
 own-checks: check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing
+
+# Worst setup and hold paths of both levels' last sign-off runs. The truncated
+# report must be refused first.
+paths:
+	@python3 scripts/path_excerpts.py tests/cases/paths/truncated 2>/dev/null; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "paths: the truncated report gave status $$status, not 1" >&2; exit 1; fi
+	python3 scripts/path_excerpts.py $(SIGNOFF_OUT)/vpu_lane $(SIGNOFF_OUT)/vpu_top
 
 # The committed pictures are the final stages' own.
 pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
