@@ -104,9 +104,12 @@ def straight_specs():
                                                   vstart=vstart), rows, 1, 9, label="MOVE old"))
             specs.append(PassSpec("class3", Op(ALU_VV, eew=eew, vd=9, vs1=1, vs2=2, vl=vl,
                                                vstart=vstart), rows, 1, 9, label="ALU_VV old"))
-    for count in range(1, 65):
+    for count in range(1, 129):
         op = Op(STORE, eew=0, vs1=0, vt=16, nf=8, vl=count * 8)
-        specs.append(PassSpec("drain", op, tuple(range(count)), 16, label="STORE drain"))
+        specs.append(PassSpec("drain", op, tuple(range(count)), 16, label="STORE drain paced"))
+    for count in range(1, 17):
+        op = Op(STORE, eew=0, vs1=0, vt=16, nf=1, vl=count * 64)
+        specs.append(PassSpec("drain", op, tuple(range(count)), 0, label="STORE drain"))
     specs.append(PassSpec("mvxs", Op(MVXS, eew=3, vs1=1), (0,), 1, label="MVXS"))
     return specs
 
@@ -663,7 +666,13 @@ def enabled_bytes(placed):
 def rate_failures(placed):
     failures = []
     rate, beats = pass_rate(placed)
-    if placed.kind in ("class1", "drain", "splat", "unzip", "zip") and rate is not None and rate != 1:
+    paced = placed.kind == "drain" and placed.op.nf > 1
+    if paced:
+        offsets = [offset for offset, cycle in enumerate(placed.cycles) if cycle.beat]
+        if offsets != [4 * (index // 2) + index % 2 for index in range(len(offsets))]:
+            failures.append("%s: paced drain beats at offsets %s, not two rows every four cycles"
+                            % (describe_passes([placed]), offsets[:8]))
+    elif placed.kind in ("class1", "drain", "splat", "unzip", "zip") and rate is not None and rate != 1:
         failures.append("%s: %d beats over %d busy cycles, %.0f bits a cycle"
                         % (describe_passes([placed]), beats, round(beats / rate),
                            512 * rate))

@@ -10,7 +10,6 @@ MERGE_DELAY = 5
 WRITE_REGISTER_DELAY = 6
 BANK_WRITE_DELAY = 7
 
-STAGING_ROWS = 64
 STAGING_BEATS = 64
 
 STRAIGHT_KINDS = ("class1", "splat", "mset", "mvxs", "drain", "class2", "class2old", "class3")
@@ -172,9 +171,8 @@ def plan(op, load_beats=None):
                                   label="STORE zip"))
             source = op.vt
         drain_rows = -(-total // ROW_BYTES)
-        for first in range(0, drain_rows, STAGING_ROWS):
-            rows = tuple(range(first, min(first + STAGING_ROWS, drain_rows)))
-            specs.append(PassSpec("drain", op, rows, source, label="STORE drain"))
+        specs.append(PassSpec("drain", op, tuple(range(drain_rows)), source,
+                              label="STORE drain"))
         return specs
     return []
 
@@ -190,8 +188,22 @@ def write_role(op, register, row, old):
                  op.vm == 0 and op.ma == 0)
 
 
+def paced_drain(spec):
+    return spec.kind == "drain" and spec.op.nf > 1
+
+
+def drain_offset(spec, index):
+    """A paced drain reads rows 2m and 2m+1 at offsets 4m and 4m+1, so that
+    each store buffer takes one beat a cycle."""
+    if paced_drain(spec):
+        return 4 * (index // 2) + index % 2
+    return index
+
+
 def straight_length(spec):
     count = len(spec.rows)
+    if spec.kind == "drain":
+        return drain_offset(spec, count - 1) + 1
     if spec.kind in ("class2", "class2old"):
         return 4 * ((count + 1) // 2)
     if spec.kind == "class3":
@@ -246,8 +258,10 @@ def build_straight(spec, start):
                             operands=(("A", register, bank_row),))
             else:
                 fire = Fire("pass", bank_row, "A", operands=(("A", register, bank_row),))
-            fire_beat(index, bank_row, read, fire,
-                      capture=index if spec.kind == "drain" else None)
+            if spec.kind == "drain":
+                fire_beat(drain_offset(spec, index), bank_row, read, fire, capture=index)
+            else:
+                fire_beat(index, bank_row, read, fire)
     elif spec.kind == "splat":
         for index, row in enumerate(rows):
             fire = Fire("alu", row, None, "scalar", 15)
