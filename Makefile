@@ -38,21 +38,23 @@ SHARED_FLOW = $(filter-out flow/vpu_lane/% flow/vpu_top/%,$(sort $(shell find fl
 # CONTENT STAMPS
 # A stamp holds the sum of its inputs' contents and is rewritten only when
 # that sum changes, so a stage reruns on new content and never on a new date.
+# Stamps are refreshed in a dry run too (the + lines), so that make -n lists
+# only the stages whose inputs really changed.
 # $(call content_stamp,STAMP,FILES,WORDS)
 define content_stamp
-	@mkdir -p $(dir $(1))
-	@for file in $(2); do [ -e "$$file" ] || { echo "missing input: $$file" >&2; exit 1; }; done
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+	+@mkdir -p $(dir $(1))
+	+@for file in $(2); do [ -e "$$file" ] || { echo "missing input: $$file" >&2; exit 1; }; done
+	+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
 # KIT
 $(BUILD)/kit/asap7.sum: FORCE
-	@mkdir -p $(@D)
-	@[ -d $(KIT_DIR) ] || rm -f $@
-	@{ sha256sum scripts/setup_kit.sh; \
+	+@mkdir -p $(@D)
+	+@[ -d $(KIT_DIR) ] || rm -f $@
+	+@{ sha256sum scripts/setup_kit.sh; \
 	   cd $(FLOW_HOME)/platforms/asap7 && find -L . -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(BUILD)/kit/asap7.done: $(BUILD)/kit/asap7.sum
 	scripts/setup_kit.sh $(KIT_DIR)
@@ -103,7 +105,7 @@ LANE_LIB_SS  := $(LANE_VIEWS)/vpu_lane_SS.lib
 LANE_VIEW_FILES = $(LANE_LEF) $(LANE_VIEWS)/vpu_lane_SS.lib $(LANE_VIEWS)/vpu_lane_TT.lib $(LANE_VIEWS)/vpu_lane_FF.lib
 
 $(TOP)/synth.sum: FORCE $(KIT_SUM)
-	@unlisted="$(filter-out $(TOP_RTL),$(wildcard rtl/*.v))"; \
+	+@unlisted="$(filter-out $(TOP_RTL),$(wildcard rtl/*.v))"; \
 	    if [ -n "$$unlisted" ]; then echo "designs/vpu_top.json does not list $$unlisted" >&2; exit 1; fi
 	$(call content_stamp,$@,$(TOP_OWN_RTL) rtl/vpu_lane.v constraints/vpu_top_func.sdc $(TOOL_FILES) $(KIT_SUM) $(wildcard $(LANE_LIB_SS)))
 
@@ -120,11 +122,18 @@ $(TOP)/synth.v: $(TOP)/synth.sum $(BUILD)/kit/asap7.done
 synth-top: $(TOP)/synth.v
 
 # LAYOUT
-# Each stage runs one of the layout scripts from the project's root.
+# Each stage runs one of the layout scripts from the project's root. Its
+# stamp covers the script, the level's settings, the shared flow files, the
+# constraints, the kit and the tool make include; EXTRA_INPUTS names what else
+# the script reads or runs.
 # $(call layout_stage,DESIGN,SCRIPT,OUTPUT,INPUT,EXTRA_INPUTS)
+STAGE_FILES = $(SHARED_FLOW) tools/flow.mk $(KIT_SUM)
+PICTURE_FILES := scripts/picture.tcl
+GDS_FILES := scripts/merge_gds.py
+
 define layout_stage
 $(BUILD)/$(1)/$(3).sum: FORCE $(KIT_SUM) $(BUILD)/$(1)/$(4)
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/$(4) flow/$(1)/$(2).tcl $$(SHARED_FLOW) constraints/$(1)_func.sdc $(KIT_SUM) $(5))
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/$(4) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $$(STAGE_FILES) constraints/$(1)_func.sdc $(5))
 
 $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(3).sum $(BUILD)/kit/asap7.done
 	env DESIGN=$(1) KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
@@ -132,26 +141,25 @@ $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(3).sum $(BUILD)/kit/asap7.done
 	@[ -s $$@ ] || { echo "flow/$(1)/$(2).tcl did not write $$@" >&2; exit 1; }
 endef
 
-# Every top stage reads the top's settings. (The lane's stages leave out
-# flow/vpu_lane/setup.tcl; adding it now would rebuild the signed-off lane.)
-TOP_STAGE_FILES = $(LANE_VIEW_FILES) flow/vpu_top/setup.tcl
+# Every top stage reads the lane's views through the top's settings.
+TOP_STAGE_FILES = $(LANE_VIEW_FILES)
 
 $(eval $(call layout_stage,vpu_lane,floorplan,2_floorplan.odb,synth.v,))
-$(eval $(call layout_stage,vpu_lane,place,3_place.odb,2_floorplan.odb,))
+$(eval $(call layout_stage,vpu_lane,place,3_place.odb,2_floorplan.odb,$(PICTURE_FILES)))
 $(eval $(call layout_stage,vpu_lane,clock,4_cts.odb,3_place.odb,))
 $(eval $(call layout_stage,vpu_lane,route,5_route.odb,4_cts.odb,))
-$(eval $(call layout_stage,vpu_lane,final,6_final.odb,5_route.odb,))
+$(eval $(call layout_stage,vpu_lane,final,6_final.odb,5_route.odb,$(PICTURE_FILES) $(GDS_FILES)))
 $(eval $(call layout_stage,vpu_lane,views,views/vpu_lane.lef,6_final.odb,))
 
 $(eval $(call layout_stage,vpu_top,floorplan,2_floorplan.odb,synth.v,$(TOP_STAGE_FILES) flow/vpu_top/grid.tcl))
-$(eval $(call layout_stage,vpu_top,place,3_place.odb,2_floorplan.odb,$(TOP_STAGE_FILES) flow/vpu_top/ports.tcl))
+$(eval $(call layout_stage,vpu_top,place,3_place.odb,2_floorplan.odb,$(TOP_STAGE_FILES) flow/vpu_top/ports.tcl $(LANE)/scan_chains.txt $(PICTURE_FILES)))
 $(eval $(call layout_stage,vpu_top,clock,4_cts.odb,3_place.odb,$(TOP_STAGE_FILES)))
 $(eval $(call layout_stage,vpu_top,route,5_route.odb,4_cts.odb,$(TOP_STAGE_FILES)))
-$(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds))
-$(eval $(call layout_stage,vpu_lane,eco,7_eco.odb,6_final.odb,))
+$(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds $(PICTURE_FILES) $(GDS_FILES)))
+$(eval $(call layout_stage,vpu_lane,eco,7_eco.odb,6_final.odb,$(GDS_FILES)))
 $(eval $(call layout_stage,vpu_top,views,views/vpu_top.lef,7_eco.odb,$(TOP_STAGE_FILES)))
 $(eval $(call layout_stage,vpu_lane,spef,views/vpu_lane.spef,6_final.odb,))
-$(eval $(call layout_stage,vpu_top,eco,7_eco.odb,6_final.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds))
+$(eval $(call layout_stage,vpu_top,eco,7_eco.odb,6_final.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds $(GDS_FILES)))
 
 # The place stage also writes its DEF, and the final stage its DEF and GDS.
 $(LANE)/3_place.def $(TOP)/3_place.def: %/3_place.def: %/3_place.odb
