@@ -56,7 +56,9 @@ name = "sequencer_parity"
 patch = "tests/faults/sequencer_parity.patch"
 fails = "bench:run/test=gaps"
 
+# A late enable breaks the AXI reset rule in every run, and reset_axi is the
+# run that holds that rule.
 [[fault]]
 name = "late_axil_clk_en"
 patch = "tests/faults/late_axil_clk_en.patch"
-fails = "bench:run/test=axi"
+fails = "bench:run/test=reset_axi"
