@@ -26,23 +26,40 @@ module vpu_shifter (
     wire [63:0]   byte_be    = be_twice[127 - {3'd0, byte_step} -: 64];
 
     // SHIFTER REGISTER
-    wire gated_clk;
+    // One clock gate for each lane column, so that each gate sits with its
+    // 144 registers under one lane instead of driving a tree along the whole
+    // strip, which set the latest clock arrival of the top.
+    wire [511:0] mid_data_q;
+    wire [63:0]  mid_be_q;
+    wire [3:0]   column_clk;
+    reg  [1:0]   lane_step_q;
+    reg          valid_q;
 
-    vpu_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (beat_valid),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-    );
+    genvar column;
 
-    reg [511:0] mid_data_q;
-    reg [63:0]  mid_be_q;
-    reg [1:0]   lane_step_q;
-    reg         valid_q;
+    generate
+        for (column = 0; column < 4; column = column + 1) begin : g_column
+            reg [127:0] data_q;
+            reg [15:0]  be_q;
 
-    always @(posedge gated_clk) begin
-        mid_data_q  <= byte_data;
-        mid_be_q    <= byte_be;
+            vpu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (beat_valid),
+                .test_enable (scan_en),
+                .gated_clk   (column_clk[column])
+            );
+
+            always @(posedge column_clk[column]) begin
+                data_q <= byte_data[128*column +: 128];
+                be_q   <= byte_be[16*column +: 16];
+            end
+
+            assign mid_data_q[128*column +: 128] = data_q;
+            assign mid_be_q[16*column +: 16]     = be_q;
+        end
+    endgenerate
+
+    always @(posedge column_clk[0]) begin
         lane_step_q <= amount[5:4];
     end
 
