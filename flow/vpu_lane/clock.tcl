@@ -5,8 +5,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # TREE
+# The collector entries and the merge and write gates each clock over a
+# hundred registers spread across the whole lane, and a single gate needs two
+# buffer levels behind it that the ungated registers are then balanced to.
+# Copies of each gate at its register clusters take those levels out. Every
+# copy shares its original's enable and test enable nets.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -clone_clock_gates
 
 # PORT BUDGETS AFTER THE TREE
 # The constraints count port delays from the mean arrival at the registers,
