@@ -290,19 +290,22 @@ block, so two write cycles of every block are lost and the port falls
 behind, and it no longer reads the rows in the order that the scoreboard's
 same-order rule assumes.
 
-Beats leave the buffers through a queue of 10 entries of 256 bits in front
-of the port. A beat is read from its buffer once it has been written and the
-buffer is not written in the next cycle, and it is offered on ``st_*`` three
-cycles after the read. With one read and one write a cycle, both macros are
-busy in every cycle of a long store, so the last read of a buffer's old
-block and the first write of its new block fall in successive cycles. The
-drain decides a pair 8 cycles before its first write, so it may start block
-n >= 2 in buffer ``n mod 2`` only when at most 7 beats of block n - 2 are
-still to be read and at most 10 beats of blocks 0 to n - 2 are still to be
-taken. The queue then holds every beat that must be read before the first
-write, whatever ``st_ready`` does. Otherwise the drain waits at the block's
-first pair, and it is the only place where it waits. ``st_ready`` only
-advances the queue and the counts; the drain sees a registered room flag.
+Beats leave the buffers through a queue of 9 entries of 256 bits and the
+port register, which drives ``st_data`` straight from flip-flops to keep the
+port's output budget. A beat is read from its buffer once it has been
+written and the buffer is not written in the next cycle. It enters the port
+register at once when no older beat waits in the queue, so it is offered on
+``st_*`` three cycles after the read. With one read and one write a cycle,
+both macros are busy in every cycle of a long store, so the last read of a
+buffer's old block and the first write of its new block fall in successive
+cycles. The drain decides a pair 8 cycles before its first write, so it may
+start block n >= 2 in buffer ``n mod 2`` only when at most 7 beats of block
+n - 2 are still to be read and at most 10 beats of blocks 0 to n - 2 are
+still to be taken. The queue and the port register then hold every beat that
+must be read before the first write, whatever ``st_ready`` does. Otherwise
+the drain waits at the block's first pair, and it is the only place where it
+waits. ``st_ready`` only moves the port register, the queue and the counts,
+and the drain sees a registered room flag.
 
 With ``st_ready`` high in every cycle, the first beat is offered in cycle
 ``C5(0) + 2*min(rows, 32) + 3`` and every later beat one cycle after the one
