@@ -835,10 +835,8 @@ def run_table(arguments):
                     continue
                 outcome = check_plan(plan)
                 status = "" if not outcome.failures else "  FAILS CHECK"
-                scratch = nf if name in ("ZIP", "UNZIP") else 0
-                print("%-6s %2d %5d %6d %8s %7d  %s%s"
-                      % (name, nf, 8 << eew, len(plan.passes),
-                         "%d + vt" % scratch if scratch else "vt", outcome.cycles,
+                print("%-6s %2d %5d %6d %8d %7d  %s%s"
+                      % (name, nf, 8 << eew, len(plan.passes), len(plan.scratch), outcome.cycles,
                          " ".join("%d" % rate for rate in outcome.rates), status))
     return 0
 
