@@ -614,6 +614,7 @@ def two_field_templates():
 
 
 CONSTRUCTIONS = {2: ("two-field exchange", two_field_templates)}
+STAGES = 3                              # passes of one two-field exchange
 
 
 # PLANS FOR EACH OPERATION
@@ -645,67 +646,124 @@ def symbolic_contents(templates, width, nf):
     return read_labels
 
 
-def resolve(op, name):
-    """Register and row of a symbolic slice."""
-    if op.opcode in (UNZIP, LOAD):
-        group = op.vs1 if op.opcode == UNZIP else op.vt
-        fields = op.vd
-    else:
-        group = op.vd if op.opcode == ZIP else op.vt
-        fields = op.vs1
-    if name[0] == "src":
-        return group_row(group, name[1])
-    if name[0] == "tmp":
-        return group_row(op.vt, name[1])
-    return fields + name[1], name[2]
+def layers(nf):
+    """Two-field exchanges that make an nf-field UNZIP, nf a power of two.
+    Layer l pairs slots s and s + 2**l; the even fields of a pair stay in
+    its first slot, so after the last layer slot f holds field f."""
+    if nf < 2 or nf & (nf - 1):
+        raise NotPlanned("nf = %d is not a power of two, and only two-field exchanges "
+                         "are constructed" % nf)
+    result = []
+    span = 1
+    while span < nf:
+        result.append([(slot, slot + span) for slot in range(nf) if slot % (2 * span) < span])
+        span *= 2
+    return result
+
+
+def op_groups(op):
+    """Group, fields, intermediate and scratch registers of the UNZIP that
+    the plan runs forwards (UNZIP, LOAD) or backwards (ZIP, STORE)."""
+    def group(first):
+        return list(range(first, first + op.nf))
+    if op.opcode == UNZIP:
+        return group(op.vs1), group(op.vd), group(op.vd), group(op.vt)
+    if op.opcode == LOAD:
+        return group(op.vt), group(op.vd), group(op.vd), group(op.vt)
+    if op.opcode == ZIP:
+        return group(op.vd), group(op.vs1), group(op.vd), group(op.vt)
+    return group(op.vt), group(op.vs1), group(op.vt), group(op.vt)
+
+
+def unit_resolver(pair, source, target, scratch):
+    """Register and row of a symbolic slice of one two-field exchange."""
+    def resolve(name):
+        if name[0] == "src":
+            return source[pair[name[1] // ROWS]], name[1] % ROWS
+        if name[0] == "tmp":
+            return scratch[pair[name[1] // ROWS]], name[1] % ROWS
+        return target[pair[name[1]]], name[2]
+    return resolve
+
+
+def unit_labels(op, registers, forward):
+    """Labels of a two-field exchange's input in its own numbering: a group
+    of two registers going forwards, two fields going backwards."""
+    contents = Contents()
+    for index, register in enumerate(registers):
+        for row in range(ROWS):
+            for lane in range(LANES):
+                start = row * ROW_BYTES + lane * SLICE_BYTES
+                labels = []
+                for byte in range(start, start + SLICE_BYTES):
+                    if forward:
+                        n, part = divmod(index * REGISTER_BYTES + byte, op.width)
+                        labels.append((n // 2, n % 2, part))
+                    else:
+                        labels.append((byte // op.width, index, byte % op.width))
+                contents.set(lane, register, row, labels)
+    return contents
 
 
 def build_plan(op):
-    if op.nf not in CONSTRUCTIONS:
-        raise NotPlanned("nf = %d has no construction yet" % op.nf)
     if needs_old(op) or (op.opcode == ZIP and op.vm == 0):
         raise NotPlanned("the old-value merge on the final pass is not planned")
-    name, maker = CONSTRUCTIONS[op.nf]
+    group, fields, middle, scratch = op_groups(op)
+    plan_layers = layers(op.nf)
+    name, maker = CONSTRUCTIONS[2]
     templates = maker()
-    read_labels = symbolic_contents(templates, op.width, op.nf)
-    stages = max(item[0] for item in templates) + 1
+    read_labels = symbolic_contents(templates, op.width, 2)
+    forward = op.opcode in (UNZIP, LOAD)
+
+    # forward steps: (stage, unit, reads, writes, rotate, outputs, read labels)
     steps = []
-    if op.opcode in (UNZIP, LOAD):
-        for stage, reads, writes, rotate, outputs in templates:
-            steps.append((stage, [resolve(op, item) for item in reads],
-                          [resolve(op, item) for item in writes], rotate, outputs))
-    else:
+    for depth, units in enumerate(plan_layers):
+        source = group if depth == 0 else middle
+        target = fields if depth == len(plan_layers) - 1 else middle
+        for unit, pair in enumerate(units):
+            resolve = unit_resolver(pair, source, target, scratch)
+            for index, (stage, reads, writes, rotate, outputs) in enumerate(templates):
+                steps.append((STAGES * depth + stage, (depth, unit), [resolve(x) for x in reads],
+                              [resolve(x) for x in writes], rotate, outputs, read_labels[index]))
+    stages = STAGES * len(plan_layers)
+    if not forward:
         # the inverse: every beat run backwards, the last pass first
-        for index in reversed(range(len(templates))):
-            stage, reads, writes, rotate, outputs = templates[index]
-            steps.append((stages - 1 - stage, [resolve(op, item) for item in writes],
-                          [resolve(op, item) for item in reads],
-                          (ROW_BYTES - rotate) % ROW_BYTES, read_labels[index]))
-    steps = prune(op, steps, stages)
-    if op.opcode in (UNZIP, LOAD):
-        contents = group_labels(op, op.vs1 if op.opcode == UNZIP else op.vt, op.nf)
-    else:
-        contents = field_labels(op, op.vs1, op.nf)
+        steps = [(stages - 1 - stage, unit, writes, reads, (ROW_BYTES - rotate) % ROW_BYTES,
+                  labels, outputs)
+                 for stage, unit, reads, writes, rotate, outputs, labels in reversed(steps)]
+        steps.sort(key=lambda step: step[0])
+    steps = prune(op, [step[:6] for step in steps], stages)
+
+    # beats, each exchange with its own labels
+    contents = {}
     passes = []
-    updates = []
     for stage in range(stages):
         beats = []
-        for step_stage, reads, writes, rotate, outputs in steps:
+        updates = defaultdict(list)
+        for step_stage, unit, reads, writes, rotate, outputs in steps:
             if step_stage != stage:
                 continue
+            if unit not in contents:
+                depth, number = unit
+                pair = plan_layers[depth][number]
+                if forward:
+                    inputs = group if depth == 0 else middle
+                else:
+                    inputs = fields if depth == len(plan_layers) - 1 else middle
+                contents[unit] = unit_labels(op, [inputs[slot] for slot in pair], forward)
             parity = next(write[1] % 2 for write in writes if write)
             early = tuple(read[1] % 2 != parity for read in reads)
-            # the inverse's halves arrive in another order, which only the last pass fixes
-            beats.append(make_beat(contents, rotate, reads, writes, outputs, early,
-                                   exact=stage == stages - 1 or op.opcode in (UNZIP, LOAD),
-                                   updates=updates))
+            # the inverse's halves arrive in another order, which only an exchange's last pass fixes
+            beats.append(make_beat(contents[unit], rotate, reads, writes, outputs, early,
+                                   exact=forward or stage % STAGES == STAGES - 1,
+                                   updates=updates[unit]))
         # a pass reads every slice before its own writes land
-        for lane, write, labels in updates:
-            contents.set(lane, *write, labels)
-        updates.clear()
+        for unit, items in updates.items():
+            for lane, write, labels in items:
+                contents[unit].set(lane, *write, labels)
         passes.append(PlanPass("%s pass %d" % (op.name, stage), sequence(beats),
                                final=stage == stages - 1))
-    return Plan(op, passes, tuple(range(op.vt, op.vt + op.nf)), name)
+    return Plan(op, passes, tuple(scratch), "%s, %d layers" % (name, len(plan_layers)))
 
 
 def prune(op, steps, stages):
@@ -715,7 +773,7 @@ def prune(op, steps, stages):
     kept = []
     needed = set()
     for stage in reversed(range(stages)):
-        for stage_of, reads, writes, rotate, outputs in reversed(steps):
+        for stage_of, unit, reads, writes, rotate, outputs in reversed(steps):
             if stage_of != stage:
                 continue
             if stage == stages - 1:
@@ -725,7 +783,7 @@ def prune(op, steps, stages):
             else:
                 keep = any((lane,) + write in needed for lane, write in enumerate(writes))
             if keep:
-                kept.append((stage, reads, writes, rotate, outputs))
+                kept.append((stage, unit, reads, writes, rotate, outputs))
                 needed.update((lane,) + read for lane, read in enumerate(reads))
     kept.reverse()
     return kept
@@ -812,9 +870,11 @@ def run_check(arguments):
     for op, reason in unplanned:
         reasons[reason] += 1
     for reason, count in sorted(reasons.items()):
-        print("not planned: %d cases, %s" % (count, reason))
-    print("%d cases pass, %d fail, %d not planned (%.1f s)"
-          % (len(passed), len(failed), len(unplanned), time.time() - began))
+        print("NOT PLANNED: %d cases, %s" % (count, reason))
+    verdict = "PASS" if not failed and not unplanned else "FAIL"
+    print("%s: %d cases pass, %d fail, %d not planned (coverage misses) of %d (%.1f s)"
+          % (verdict, len(passed), len(failed), len(unplanned),
+             len(passed) + len(failed) + len(unplanned), time.time() - began))
     # a case that is not planned is a miss, not a pass
     return 1 if failed or unplanned else 0
 
