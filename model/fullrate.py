@@ -234,6 +234,12 @@ def op_registers(op):
     return set(range(op.vs1, op.vs1 + op.nf)), set(range(op.vt, op.vt + op.nf))
 
 
+def scratch_registers(op):
+    """The scratch group, and for nf > 2 a second group after it."""
+    count = op.nf if op.nf <= 2 else 2 * op.nf
+    return set(range(op.vt, op.vt + count))
+
+
 def body_rows(op):
     """Destination rows that hold a body element, by register."""
     per_row = op.per_row
@@ -256,7 +262,11 @@ def full_vl(op):
 def check_shape(plan, placed, outcome):
     op = plan.op
     _, destination = op_registers(op)
-    allowed = destination | set(plan.scratch)
+    allowed = destination | scratch_registers(op)
+    if not set(plan.scratch) <= scratch_registers(op):
+        outcome.fail("registers", "the plan names scratch registers %s beyond v%d to v%d"
+                     % (sorted(set(plan.scratch) - scratch_registers(op)), op.vt,
+                        max(scratch_registers(op))))
     body = body_rows(op)
     for item in placed:
         reads = set()
@@ -437,10 +447,10 @@ def reference(op, state):
         raise PlanError("illegal operation: " + result.illegal)
     registers = vpu.registers
     agnostic = {register: set(items) for register, items in result.agnostic.items()}
-    if op.opcode in (ZIP, UNZIP):
-        # the full-rate plans need a scratch group, which ends undefined
-        for offset in range(op.nf):
-            agnostic[op.vt + offset] = set(range(REGISTER_BYTES))
+    # the full-rate plans need scratch groups, which end undefined
+    for register in scratch_registers(op):
+        if op.opcode != STORE or register >= op.vt + op.nf:
+            agnostic[register] = set(range(REGISTER_BYTES))
     if op.opcode == STORE:
         # the plan ends with the scratch group in memory order, which the drain sends
         total = op.vl * op.nf * op.width
@@ -663,16 +673,21 @@ def layers(nf):
 
 def op_groups(op):
     """Group, fields, intermediate and scratch registers of the UNZIP that
-    the plan runs forwards (UNZIP, LOAD) or backwards (ZIP, STORE)."""
+    the plan runs forwards (UNZIP, LOAD) or backwards (ZIP, STORE). With
+    more than one layer the intermediate fields take a second scratch group
+    after the first, because a pass that writes its output over the slices
+    it reads breaks issue order."""
     def group(first):
         return list(range(first, first + op.nf))
+    scratch = group(op.vt)
+    middle = group(op.vt + op.nf) if op.nf > 2 else []
     if op.opcode == UNZIP:
-        return group(op.vs1), group(op.vd), group(op.vd), group(op.vt)
+        return group(op.vs1), group(op.vd), middle, scratch
     if op.opcode == LOAD:
-        return group(op.vt), group(op.vd), group(op.vd), group(op.vt)
+        return scratch, group(op.vd), middle, scratch
     if op.opcode == ZIP:
-        return group(op.vd), group(op.vs1), group(op.vd), group(op.vt)
-    return group(op.vt), group(op.vs1), group(op.vt), group(op.vt)
+        return group(op.vd), group(op.vs1), middle, scratch
+    return scratch, group(op.vs1), middle, scratch
 
 
 def unit_resolver(pair, source, target, scratch):
@@ -710,6 +725,10 @@ def build_plan(op):
         raise NotPlanned("the old-value merge on the final pass is not planned")
     group, fields, middle, scratch = op_groups(op)
     plan_layers = layers(op.nf)
+    sources, destination = op_registers(op)
+    if middle and (middle[-1] > 31 or set(middle) & (sources | destination)):
+        raise NotPlanned("the second scratch group v%d to v%d is not free"
+                         % (middle[0], middle[-1]))
     name, maker = CONSTRUCTIONS[2]
     templates = maker()
     read_labels = symbolic_contents(templates, op.width, 2)
@@ -763,7 +782,7 @@ def build_plan(op):
                 contents[unit].set(lane, *write, labels)
         passes.append(PlanPass("%s pass %d" % (op.name, stage), sequence(beats),
                                final=stage == stages - 1))
-    return Plan(op, passes, tuple(scratch), "%s, %d layers" % (name, len(plan_layers)))
+    return Plan(op, passes, tuple(scratch + middle), "%s, %d layers" % (name, len(plan_layers)))
 
 
 def prune(op, steps, stages):
