@@ -948,6 +948,52 @@ def run_bad(directory):
     return 1 if missed else 0
 
 
+def first_beat(plan, index):
+    return next(beat for beat in plan.passes[index].beats if beat is not None)
+
+
+def bad_plans():
+    """Plans with one fault each, and the check that must catch it."""
+    op = Op(opcode=UNZIP, eew=2, nf=2, vl=256, vs1=0, vd=8, vt=16)
+    cases = {}
+
+    plan = build_plan(op)
+    beat = first_beat(plan, 1)
+    beat.rotate = (beat.rotate + 8) % ROW_BYTES
+    cases["exchange_rotate_off_by_half_slice"] = ("data", plan)
+
+    plan = build_plan(op)
+    step = first_beat(plan, 2).lanes[0]
+    step.early = not step.early
+    cases["final_pass_read_on_wrong_parity"] = ("bank", plan)
+
+    plan = build_plan(op)
+    first_beat(plan, 1).lanes[2].write = None
+    cases["exchange_beat_commits_three_slices"] = ("rate", plan)
+
+    plan = build_plan(op)
+    step = first_beat(plan, 0).lanes[0]
+    step.write = (24, step.write[1])
+    cases["first_pass_writes_outside_scratch"] = ("registers", plan)
+
+    plan = build_plan(Op(opcode=UNZIP, eew=0, nf=4, vl=1024, vs1=0, vd=8, vt=16))
+    beat = first_beat(plan, 4)
+    beat.lanes[1].shuffle = (0,) + beat.lanes[1].shuffle[:-1]
+    cases["four_field_shuffle_repeats_a_byte"] = ("rate", plan)
+    return cases
+
+
+def write_bad(directory):
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    for name, (check, plan) in bad_plans().items():
+        data = {"generator": "model/fullrate.py --write-bad", "check": check}
+        data.update(plan_to_json(plan))
+        (directory / (name + ".json")).write_text(json.dumps(data) + "\n")
+        print("wrote %s" % (directory / (name + ".json")))
+    return 0
+
+
 def plan_to_json(plan):
     passes = []
     for plan_pass in plan.passes:
@@ -985,7 +1031,10 @@ def main():
     parser.add_argument("--check", action="store_true", help="check every case")
     parser.add_argument("--table", action="store_true", help="passes and cycles at full vl")
     parser.add_argument("--bad", metavar="DIRECTORY", help="expect every plan in it to be rejected")
+    parser.add_argument("--write-bad", metavar="DIRECTORY", help="write the bad plans into it")
     arguments = parser.parse_args()
+    if arguments.write_bad:
+        return write_bad(arguments.write_bad)
     if arguments.bad:
         return run_bad(arguments.bad)
     if arguments.table:
