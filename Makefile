@@ -158,7 +158,6 @@ $(eval $(call layout_stage,vpu_top,route,5_route.odb,4_cts.odb,$(TOP_STAGE_FILES
 $(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds $(PICTURE_FILES) $(GDS_FILES)))
 $(eval $(call layout_stage,vpu_lane,eco,7_eco.odb,6_final.odb,$(GDS_FILES)))
 $(eval $(call layout_stage,vpu_top,views,views/vpu_top.lef,7_eco.odb,$(TOP_STAGE_FILES)))
-$(eval $(call layout_stage,vpu_lane,spef,views/vpu_lane.spef,6_final.odb,))
 $(eval $(call layout_stage,vpu_top,eco,7_eco.odb,6_final.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds $(GDS_FILES)))
 
 # The place stage also writes its DEF, and the final stage its DEF and GDS.
@@ -277,23 +276,9 @@ check-power-sources: $(TOP)/2_floorplan.odb
 	@echo "PASS check-power-sources"
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty by corner, netlists, parasitics and constraints of both
-# levels, collected from the build.
-HANDOFF := $(BUILD)/handoff
-handoff: top $(TOP)/views/vpu_top.lef $(LANE)/views/vpu_lane.spef
-	@mkdir -p $(HANDOFF)/vpu_top $(HANDOFF)/vpu_lane
-	cp $(TOP)/7_eco.gds $(HANDOFF)/vpu_top/vpu_top.gds
-	cp $(TOP)/views/vpu_top.lef $(TOP)/views/vpu_top.spef $(HANDOFF)/vpu_top/
-	for corner in SS TT FF; do cp $(TOP)/views/vpu_top_$$corner.lib $(HANDOFF)/vpu_top/; done
-	cp $(TOP)/7_eco.v $(HANDOFF)/vpu_top/vpu_top.v
-	cp constraints/vpu_top_func.sdc constraints/vpu_top_shift.sdc $(HANDOFF)/vpu_top/
-	cp $(LANE)/6_final.gds $(HANDOFF)/vpu_lane/vpu_lane.gds
-	cp $(LANE)/views/vpu_lane.lef $(LANE)/views/vpu_lane.spef $(HANDOFF)/vpu_lane/
-	for corner in SS TT FF; do cp $(LANE)/views/vpu_lane_$$corner.lib $(HANDOFF)/vpu_lane/; done
-	cp $(LANE)/6_final.v $(HANDOFF)/vpu_lane/vpu_lane.v
-	cp constraints/vpu_lane_func.sdc constraints/vpu_lane_shift.sdc $(HANDOFF)/vpu_lane/
-	@for file in $(HANDOFF)/*/*; do [ -s "$$file" ] || { echo "empty hand-off view $$file" >&2; exit 1; }; done
-	@ls $(HANDOFF)/vpu_top $(HANDOFF)/vpu_lane
+include scripts/handoff.mk
+
+handoff: top handoff-views
 
 # The top's chain order, broken on the placed top (not in CI, which does not
 # place the top).
