@@ -49,44 +49,6 @@ set slew_misses [slew_violations $report_dir/7_eco_slew_before.rpt]
 puts "eco: $slew_misses pin(s) over their transition limit"
 incr misses $slew_misses
 
-# CLOCK LEAVES
-# Flat timing across both levels read the latest register clock 351.2 ps
-# after clk at SS against 350 ps, at the top's registers and inside the lanes
-# alike, since the tree is balanced to the lanes' own 200 ps. Each lane's
-# clock pin hangs on a buffer of its own (BUFx8), and the latest of the top's
-# registers on BUFx4 leaves. In scratch ECOs a BUFx6f before each lane and a
-# BUFx8 for every leaf with a sink later than late_leaf_ps took the latest
-# top register from 350.3 to 347.8 ps and the latest lane pin from 151.6 to
-# 149.0 ps by the flow's extraction; larger trunk, root or lane buffers were
-# slower, and other mixes gained less.
-set lane_leaf_buffer BUFx6f_ASAP7_75t_L
-set late_leaf_buffer BUFx8_ASAP7_75t_L
-set late_leaf_ps 345.0
-set leaf_swaps {}
-foreach lane [get_cells -filter "ref_name == $lane_master" *] {
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $lane]/clk]] -filter "direction == output"]]
-  if {[get_property $driver ref_name] ne $lane_leaf_buffer} {
-    lappend leaf_swaps [list [get_full_name $driver] $lane_leaf_buffer]
-  }
-}
-set late_leaves {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival <= $late_leaf_ps} {
-    continue
-  }
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  set cell [get_property $driver ref_name]
-  if {[string match BUF* $cell] && $cell ne $late_leaf_buffer} {
-    dict set late_leaves [get_full_name $driver] 1
-  }
-}
-foreach name [dict keys $late_leaves] {
-  lappend leaf_swaps [list $name $late_leaf_buffer]
-}
-puts "eco: [llength $leaf_swaps] clock leaf buffer(s) to resize"
-incr misses [llength $leaf_swaps]
-
 set lefs [concat $tech_lef $cell_lefs $macro_lefs]
 if {$misses == 0} {
   # NOTHING TO REPAIR
@@ -102,9 +64,6 @@ if {$misses == 0} {
 remove_fillers
 set marks [net_marks]
 global_route -start_incremental
-foreach swap $leaf_swaps {
-  replace_cell [get_cells [lindex $swap 0]] [lindex $swap 1]
-}
 unset_case_analysis $held_ports
 repair_design
 set_case_analysis 0 $held_ports
