@@ -327,9 +327,9 @@ event                                        cycle
 ``LOAD`` nf = 8, vl = E: beats 128 to 191    199 to 262
 ``LOAD`` nf = 8, vl = E: beats 192 to 255    327 to 390
 ``LOAD`` nf = 8, vl = E: done pulse          2645
-``STORE`` nf = 8, vl = E: beat k offered     2132 + k, k = 0 to 255
-``STORE`` nf = 8, vl = E: ``st_last``        2387
-``STORE`` nf = 8, vl = E: done pulse         2390
+``STORE`` nf = 8, vl = E: beat k offered     2131 + k or 2132 + k, k = 0 to 255
+``STORE`` nf = 8, vl = E: ``st_last``        2386 or 2387
+``STORE`` nf = 8, vl = E: done pulse         3 cycles after ``st_last``
 ===========================================  ========================================
 
 Both take the same cycles at every eew. The store's first 2057 cycles are the
