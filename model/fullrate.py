@@ -235,9 +235,7 @@ def op_registers(op):
 
 
 def scratch_registers(op):
-    """The scratch group, and for nf > 2 a second group after it."""
-    count = op.nf if op.nf <= 2 else 2 * op.nf
-    return set(range(op.vt, op.vt + count))
+    return set(range(op.vt, op.vt + op.nf))
 
 
 def body_rows(op):
@@ -448,8 +446,8 @@ def reference(op, state):
     registers = vpu.registers
     agnostic = {register: set(items) for register, items in result.agnostic.items()}
     # the full-rate plans need scratch groups, which end undefined
-    for register in scratch_registers(op):
-        if op.opcode != STORE or register >= op.vt + op.nf:
+    if op.opcode != STORE:
+        for register in scratch_registers(op):
             agnostic[register] = set(range(REGISTER_BYTES))
     if op.opcode == STORE:
         # the plan ends with the scratch group in memory order, which the drain sends
@@ -671,23 +669,30 @@ def layers(nf):
     return result
 
 
+VIRTUAL_MIDDLE = 100                    # register numbers of slices placed later
+VIRTUAL_SCRATCH = 200
+
+
 def op_groups(op):
     """Group, fields, intermediate and scratch registers of the UNZIP that
     the plan runs forwards (UNZIP, LOAD) or backwards (ZIP, STORE). With
-    more than one layer the intermediate fields take a second scratch group
-    after the first, because a pass that writes its output over the slices
-    it reads breaks issue order."""
+    more than one layer the intermediate and scratch slices are virtual,
+    and allocate() places them in the scratch group afterwards."""
     def group(first):
         return list(range(first, first + op.nf))
-    scratch = group(op.vt)
-    middle = group(op.vt + op.nf) if op.nf > 2 else []
+    if op.nf > 2:
+        scratch = group(VIRTUAL_SCRATCH)
+        middle = group(VIRTUAL_MIDDLE)
+    else:
+        scratch = group(op.vt)
+        middle = []
     if op.opcode == UNZIP:
         return group(op.vs1), group(op.vd), middle, scratch
     if op.opcode == LOAD:
-        return scratch, group(op.vd), middle, scratch
+        return group(op.vt), group(op.vd), middle, scratch
     if op.opcode == ZIP:
         return group(op.vd), group(op.vs1), middle, scratch
-    return scratch, group(op.vs1), middle, scratch
+    return group(op.vt), group(op.vs1), middle, scratch
 
 
 def unit_resolver(pair, source, target, scratch):
@@ -725,10 +730,6 @@ def build_plan(op):
         raise NotPlanned("the old-value merge on the final pass is not planned")
     group, fields, middle, scratch = op_groups(op)
     plan_layers = layers(op.nf)
-    sources, destination = op_registers(op)
-    if middle and (middle[-1] > 31 or set(middle) & (sources | destination)):
-        raise NotPlanned("the second scratch group v%d to v%d is not free"
-                         % (middle[0], middle[-1]))
     name, maker = CONSTRUCTIONS[2]
     templates = maker()
     read_labels = symbolic_contents(templates, op.width, 2)
@@ -782,7 +783,92 @@ def build_plan(op):
                 contents[unit].set(lane, *write, labels)
         passes.append(PlanPass("%s pass %d" % (op.name, stage), sequence(beats),
                                final=stage == stages - 1))
-    return Plan(op, passes, tuple(scratch + middle), "%s, %d layers" % (name, len(plan_layers)))
+    plan = Plan(op, passes, tuple(range(op.vt, op.vt + op.nf)),
+                "%s, %d layers" % (name, len(plan_layers)))
+    if middle:
+        allocate(plan)
+    return plan
+
+
+def allocate(plan):
+    """Place the virtual slices in the scratch group, in their own lane and
+    on their row parity. A slice read in cycle r may be overwritten by a beat
+    issued from r - 5 on, because that write is bypassed only from 6 cycles
+    after the beat. Slots are handed out in issue order, except for a STORE,
+    whose final pass writes the scratch group as its result; there the slots
+    are handed out backwards from those writes."""
+    op = plan.op
+    placed = place(plan)
+    scratch = range(op.vt, op.vt + op.nf)
+
+    def virtual(register):
+        return register >= VIRTUAL_MIDDLE
+
+    # every access in issue order
+    events = []                         # (cycle, order, kind, lane, key, item, step)
+    for item in placed:
+        for cycle, beat in item.beats:
+            for lane, step in enumerate(beat.lanes):
+                if step.read:
+                    events.append((cycle - step.early, 0, "read", lane, step.read, item.index, step))
+                if step.write:
+                    events.append((cycle + BYPASS_DELAY - 1, 1, "write", lane, step.write,
+                                   item.index, step))
+    events.sort(key=lambda event: (event[0], event[1]))
+
+    real_writes = defaultdict(list)
+    for cycle, order, kind, lane, key, index, step in events:
+        if kind == "write" and key[0] in scratch:
+            real_writes[(lane,) + key].append(cycle)
+
+    # versions of virtual slices: write step, read step, cycles and pass
+    versions = []
+    open_versions = {}
+    for cycle, order, kind, lane, key, index, step in events:
+        slot = (lane,) + key
+        if not virtual(key[0]):
+            continue
+        if kind == "write":
+            open_versions[slot] = [lane, key[1] % 2, step, cycle, index, None, 10 ** 9]
+            versions.append(open_versions[slot])
+        else:
+            version = open_versions.pop(slot)
+            version[5], version[6] = step, cycle
+
+    # real accesses of the scratch group fix when a slot is taken
+    loaded = {(lane,) + key: cycle for cycle, _, kind, lane, key, _, _ in events
+              if kind == "read" and key[0] in scratch}
+    slots = [(lane, register, row) for lane in range(LANES) for register in scratch
+             for row in range(ROWS)]
+    if op.opcode == STORE:
+        # backwards from the real writes, which a slice must be read before
+        release = {slot: min(real_writes.get(slot, [10 ** 9])) for slot in slots}
+        taken_in = {slot: None for slot in slots}
+        for lane, parity, write, written, index, read, needed in sorted(
+                versions, key=lambda version: -version[6]):
+            fits = [slot for slot in slots if slot[0] == lane and slot[2] % 2 == parity
+                    and needed <= release[slot] and taken_in[slot] != index]
+            if not fits:
+                raise PlanError("no free scratch slot in lane %d at cycle %d" % (lane, written))
+            slot = min(fits, key=lambda slot: release[slot])
+            release[slot], taken_in[slot] = written, index
+            write.write = slot[1:]
+            if read is not None:
+                read.read = slot[1:]
+        return
+    since = {slot: loaded.get(slot, -1) for slot in slots}
+    taken_in = {slot: None for slot in slots}
+    for lane, parity, write, written, index, read, needed in versions:
+        fits = [slot for slot in slots if slot[0] == lane and slot[2] % 2 == parity
+                and since[slot] is not None and since[slot] <= written
+                and taken_in[slot] != index]
+        if not fits:
+            raise PlanError("no free scratch slot in lane %d at cycle %d" % (lane, written))
+        slot = min(fits, key=lambda slot: since[slot])
+        since[slot], taken_in[slot] = (needed if read is not None else None), index
+        write.write = slot[1:]
+        if read is not None:
+            read.read = slot[1:]
 
 
 def prune(op, steps, stages):
@@ -980,6 +1066,11 @@ def bad_plans():
     beat = first_beat(plan, 4)
     beat.lanes[1].shuffle = (0,) + beat.lanes[1].shuffle[:-1]
     cases["four_field_shuffle_repeats_a_byte"] = ("rate", plan)
+
+    plan = build_plan(Op(opcode=UNZIP, eew=1, nf=4, vl=512, vs1=0, vd=8, vt=16))
+    beats = [beat for beat in plan.passes[1].beats if beat is not None]
+    beats[0].lanes[0].write = beats[-1].lanes[0].read
+    cases["scratch_slot_overwritten_before_read"] = ("order", plan)
     return cases
 
 
