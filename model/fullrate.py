@@ -501,34 +501,6 @@ def check_plan(plan, seed=1):
 
 # LABELS OF ELEMENTS
 
-def group_labels(op, first, nf):
-    """Labels (i, f, byte) of a register group in memory order, element n = i*nf + f."""
-    contents = Contents()
-    for offset in range(nf):
-        for row in range(ROWS):
-            for lane in range(LANES):
-                start = offset * REGISTER_BYTES + row * ROW_BYTES + lane * SLICE_BYTES
-                labels = []
-                for byte in range(start, start + SLICE_BYTES):
-                    n, part = divmod(byte, op.width)
-                    labels.append((n // nf, n % nf, part))
-                contents.set(lane, first + offset, row, labels)
-    return contents
-
-
-def field_labels(op, first, nf):
-    """Labels of nf field registers, register first + f holding field f."""
-    contents = Contents()
-    for f in range(nf):
-        for row in range(ROWS):
-            for lane in range(LANES):
-                start = row * ROW_BYTES + lane * SLICE_BYTES
-                contents.set(lane, first + f, row,
-                             [(byte // op.width, f, byte % op.width)
-                              for byte in range(start, start + SLICE_BYTES)])
-    return contents
-
-
 def half_labels(width, f, u, upper):
     """Elements of destination slice u of field f, lower or upper 8 bytes."""
     per_slice = SLICE_BYTES // width
@@ -537,10 +509,6 @@ def half_labels(width, f, u, upper):
 
 
 # TWO-FIELD CONSTRUCTION
-
-def group_row(first, row):
-    return first + row // ROWS, row % ROWS
-
 
 def shuffle_rows(row):
     """Scratch row of source group row rho after the first pass: rows 1 and 2
