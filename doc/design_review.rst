@@ -108,8 +108,8 @@ Second review
    * - S3
      - Masked ZIP and UNZIP overwrite the old destination before the merge needs it. A masked ``UNZIP`` of a two-field group into ``v8`` and ``v9`` at e32 with mask 0x5555, done as in-place passes through the destination, writes intermediate rows into row 0 of ``v8`` before the final merge reads the old v8[1], which is masked off.
      - medium
-     - The gather is out of place (source and destination groups must not overlap), and at the start of each step the destination lane reads its own old row into port C, so the merge keeps masked-off elements (the specification, section Operation classes and schedules). A masked ``ZIP`` is not allowed and is counted in ``ERRORS``. A masked ``UNZIP`` keeps its masked-off elements.
-     - bench run masked, bench run errors for the masked ``ZIP``
+     - The gather is out of place (source and destination groups must not overlap), and at the start of each step the destination lane reads its own old row into port C, so the merge keeps masked-off elements (the specification, section Operation classes and schedules). A masked ``UNZIP`` keeps its masked-off elements. A masked ``ZIP`` was refused at first and is allowed since V3 below.
+     - bench run masked (``UNZIP`` and, since V3, ``ZIP``)
    * - S4
      - With the ACLKEN convention that the plan cites, ``axil_clk_en`` is high in the ``clk`` cycle before the fabric's AXI edge E(2k) and is sampled there. The enable register then holds 1 from E(2k) to E(2k+1), the gate passes the pulse at E(2k+1), and ``axi_clk`` runs 943 ps behind the fabric's clock. An input that the fabric launches at E(2k) is captured at E(2k+1), which leaves 65 ps after the 850 ps budget and the uncertainty, while the constraints time it as 1,886 ps.
      - high
@@ -120,3 +120,68 @@ Second review
      - high
      - In C2 a read of the row held in the bank write register takes that register's data (the bank-write bypass), and the scoreboard starts a dependent one-read pass 6 cycles after its producer. The dependent read is issued in cycle 7, the producer's C7, and its read register holds the row in cycle 9, 6 cycles after the producer's (the specification, sections Pipeline and Chaining).
      - bench run chain (``CHAIN_LAT`` at most 6), model check order with the bypass rule
+
+Review of the built design
+--------------------------
+
+The built design at ``bb24e78`` was read against the requirements (the
+specification, the testbench, the sign-off records, the run table and the
+layout pictures; no flow was run) after both levels had passed sign-off.
+It gave V1 to V9. Rows V1 to V5 are findings on the design, V6 to V9 on its
+verification and records. Each row gives the state at the commit that the
+README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - ``ZIP``, ``UNZIP`` and the segment transposes are gather passes: a destination slice collects its bytes over several beats and is committed once, so the sustained workload carries about 54 useful bits a cycle, and an ``UNZIP`` of two fields takes about 128 cycles a register against 16. ``shifter_bits_per_cycle`` counted beats, so it read 512 whatever the passes carried.
+     - high
+     - The figure now counts committed slices: ``SHF_COMMITS`` (0x038) and 128 x ``SHF_COMMITS`` / ``SHF_BUSY`` (the interface note, section Configuration and counters; the specification, section Latency probes). It reads 38 on the workload, so the goal of 512 is listed in ``signoff/pending``. Full-rate passes are planned in the model for nf = 2, 4 and 8 at every width (``model/fullrate.py``, record ``runs/fullrate_plans.rst``); nf = 3, 5, 6 and 7 and the old-value merge of the final pass have no construction, and no RTL implements the plans. **Open.**
+     - goal ``bench_shifter_bits_per_cycle``; ``python3 model/fullrate.py --check``; bench run ``fullrate`` (fails, listed in ``tb/README.rst``)
+   * - V2
+     - The store staging pair was written as the two halves of each row, so a store of more than 64 rows drained in blocks while the lanes waited.
+     - high
+     - The two store buffers alternate for every ``STORE`` with nf > 1: the drain reads row pairs (gaps of 1 and 3 cycles) into two capture registers and fills one buffer a beat a cycle while the other sends, with a registered room flag for back-pressure (the specification, section Transfers). Stores with nf = 1 keep the split capture, so the chain latency stays 3. **Fixed.**
+     - bench run store (data under random ``st_ready``, beats back to back with ``st_ready`` high, the 8-register timing, ``ld_ready`` rules under ``ld_valid`` gaps); model drain check
+   * - V3
+     - A masked ``ZIP`` was refused, a function cut to avoid case S3.
+     - medium
+     - The bit of segment i governs element i*nf + f of the destination group. The source lane clears the byte enables of masked-off segments from a second read of its mask buffer in C2, and the merge keeps every byte that no beat of the step enabled, from the old destination read into port C (the specification, sections Operation classes and schedules and Merge; the interface note, section Operations). **Fixed.**
+     - bench run masked (nf 2, 3, 8, ``ma`` and ``ta`` both ways), bench runs errors and random, model gather check
+   * - V4
+     - Flat clock insertion was 349.8 ps of 350, reached only by resizing clock leaves in the ECO stage.
+     - medium
+     - See ``runs/clock_margin.rst`` and ``runs/lane_clock.rst``. Copies of the lane's clock gates at their register clusters cut the lane's own insertion from 203.4 to 167.6 ps. The top's tree did not follow: thirteen clock-stage trials, one clock gate per lane column on the shifter register and gate copies at the top gave no margin, and the ECO stage no longer resizes leaves. **Open**; the figures of the final build are in the README.
+     - own check ``make flat-timing``
+   * - V5
+     - The move to gather passes, the global parity rule and the scratch group went into the specification without the review that architecture changes need.
+     - medium
+     - The review asked for under V1 is to cover the full-rate passes once they are in the specification. Nothing has been reviewed yet, since the passes exist only in the model. **Open.**
+     - this table
+   * - V6
+     - Mutant survivors 92, 102 and 103 of the top's whole run had no better test, and their equivalence attempt was stopped for memory.
+     - low
+     - New tests in runs chain, errors and reset_core (stores of changing length behind a chaining move, refused stores whose counts wrap, resets in gather steps and chained stores). The verdicts are those of the top's last whole run (``tb/README.rst``, section Mutants left alive).
+     - sign-off ``mutants``
+   * - V7
+     - The sign-off's ``rtl`` check rests 4 compare points (``u_sequencer.lane_bytes``) on random cycles, which the README did not say.
+     - low
+     - The README and the top's run record say so, with the count of the final run.
+     - sign-off ``rtl`` note
+   * - V8
+     - The lane's layout stages did not restart when ``flow/vpu_lane/setup.tcl`` changed.
+     - low
+     - Every layout stage of both levels stamps its level's settings, the tool make include and the scripts it runs (``d4d7509``). **Fixed.**
+     - ``make -n`` after a change to the settings (shown when the stamps changed)
+   * - V9
+     - The run records gave no worst-path excerpts.
+     - low
+     - ``make paths`` prints the three worst setup paths (SS, func) and hold paths (FF) of each level from a sign-off run, and the final records carry them. **Fixed.**
+     - run records
