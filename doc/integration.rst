@@ -78,8 +78,13 @@ each input and 4 fF on each output.
 Clocks
 ------
 
-``clk`` is the only clock input. Inside the block its insertion delay is at
-most 350 ps at SS, and the block's Liberty view carries it.
+``clk`` is the only clock input. The plan allows an insertion delay of at
+most 350 ps at SS inside the block, with the registers of the strip and the
+lanes' port registers within 30 ps of each other. The build of ``418de79``
+misses both at SS: flat timing reads 366.3 ps to the latest register and
+39.9 ps of skew (``runs/flat_timing.txt``), and the block is not signed off
+on them. The block's Liberty view carries the insertion as built, so the
+parent balances against that figure.
 
 ``axi_clk`` is ``clk`` gated by a clock gate whose enable register samples
 ``axil_clk_en``. The chip's clock controller drives ``axil_clk_en`` high in
@@ -182,31 +187,45 @@ collects the views of each level under ``build/handoff/vpu_top/`` and
 ``build/handoff/vpu_lane/``. None of them is committed. The lane's files
 have the same names with ``vpu_lane``.
 
+Each file is made by ``make handoff`` from the lane's final stage or the
+top's ECO stage, and the target fails when one is missing or empty.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 50
+   :widths: 12 34 18 36
 
    * - view
      - file
-     - content
+     - corner or mode
+     - made by, and how integration reads it
    * - GDS
-     - ``vpu_top.gds``
-     - final layout with the lanes and the macros merged in
+     - ``vpu_top.gds``, ``vpu_lane.gds``
+     - --
+     - top's ECO stage with the lanes' GDS merged in (checked to hold the lane's shapes four times); lane's final stage. Streamed in as the block's layout
    * - LEF
-     - ``vpu_top.lef``
-     - abstract with the pins on their edges, routing obstructions on M1 to M7 and the supply pins on M9
+     - ``vpu_top.lef``, ``vpu_lane.lef``
+     - --
+     - views stage of each level: pins, obstructions and supply pins. Read for placement and routing of the parent
    * - Liberty
-     - ``vpu_top_SS.lib``, ``vpu_top_FF.lib``, ``vpu_top_TT.lib``
-     - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C), each written in a session of its own
+     - ``vpu_top_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the lane's
+     - SS, TT, FF
+     - views stage, one session a corner, from extracted wires. Read by the parent's timing as a black box
    * - netlist
      - ``vpu_top.v``, ``vpu_lane.v``
-     - final netlists, the top instantiating ``vpu_lane`` four times
+     - --
+     - ECO stage (top) and final stage (lane), without supply pins and without fill, tap and decap cells. Read by the chip's simulation and timing
+   * - netlist with supplies
+     - ``vpu_top_pwr.v``, ``vpu_lane_pwr.v``
+     - --
+     - the same with ``VDD`` and ``VSS`` on every cell, taps and decaps kept, fill left out. Read by the chip's LVS and power checks
    * - SPEF
-     - ``vpu_top.spef``
-     - parasitics extracted with the kit's RC rules, one set for both corners, with the lanes' own under ``build/handoff/vpu_lane/``
+     - ``vpu_top_SS.spef``, ``_TT.spef``, ``_FF.spef`` and the lane's
+     - SS, TT, FF
+     - the flow's extraction with the kit's one set of rules, so the three are equal. Read with ``read_spef`` for each instance in flat timing
    * - SDC
-     - ``vpu_top_func.sdc``, ``vpu_top_shift.sdc``
-     - the block's constraints by mode, with the port budgets above
+     - ``vpu_top_func.sdc``, ``vpu_top_shift.sdc`` and the lane's
+     - func, shift
+     - the block's constraints by mode, with the port budgets above; they source the sign-off's SDC helpers, which the parent must have
 
 The Liberty views are written from constraints without a driving cell on the
 clock port, so that the chip's clock tree is not counted twice.

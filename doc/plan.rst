@@ -242,17 +242,19 @@ found in a run (records in ``runs/``):
   setup after routing).
 * The top's scan chains enter their lane first, as the RTL wires them, and
   end on the top's own flops.
-* As built, flat timing at SS read the latest register clock 351.2 ps
-  after ``clk`` (late, with the 5% derate), 1.2 ps over the bound above,
-  both at the top's registers and inside the lanes: the lanes' clock pins
-  saw 152 ps and the lanes add about 200 ps behind them, and the top's
-  registers are balanced to that. The ECO stage resizes the lanes' clock
-  leaf buffers and the latest of the top's leaves, which gives 349.8 ps and
-  27.0 ps of strip-to-lane skew.
+* At ``829a8a2`` flat timing at SS read the latest register clock 351.2 ps
+  after ``clk`` (late, with the 5% derate), and the ECO stage's resizing of
+  clock leaves brought it to 349.8 ps. Since then the lane's tree copies its
+  clock gates to their register clusters, which cut the lane's own insertion
+  from 203.4 to 167.6 ps, and the ECO stage no longer resizes leaves, since
+  on the new netlist that left a hold miss. The top's gated register groups
+  now set the latest arrival: at ``418de79`` flat timing reads 366.3 ps and
+  39.9 ps of strip-to-lane skew at SS, over both bounds (listed in the
+  sign-off's pending items, record ``runs/signoff_closure.rst``).
 * The routed top passes through an ECO stage. Both modes hold ``scan_en``
   constant, so the flow's timer sees no transitions on its tree, and hold
   repair had left weak delay buffers on it; the ECO stage counts and mends
-  slew with ``scan_en`` free, and resizes the clock leaves above.
+  slew with ``scan_en`` free.
 
 The power feed points follow the outline as built. ``clk`` enters above the
 channel between ``u_lane1`` and ``u_lane2`` (x = 219.1 um), the channel nearest

@@ -102,8 +102,11 @@ Timing budgets).
 The pipeline is the same as with the single macro, because a pair is read and
 written in the same cycles as one bank. No latency changes.
 
-Measured latencies
-------------------
+Measured figures
+----------------
+
+Figures from the top's whole sign-off run at ``418de79`` (bench runs on the
+RTL and the lane's sign-off timing, ``runs/signoff_closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -114,13 +117,16 @@ Measured latencies
      - measured
    * - rotate latency (``ROT_LAT``)
      - 4 cycles
-     - to be measured by run workload
-   * - chain latency, ``STORE`` behind ``MOVE`` (``CHAIN_LAT``)
+     - 4, run workload
+   * - chain latency (``CHAIN_LAT``), worst case
      - 6 cycles
-     - to be measured by run chain
-   * - chain latency, dependent lane operation (``CHAIN_LAT``)
-     - 6 cycles
-     - to be measured by run chain
+     - 6, run workload (a chained store alone gives 3, run chain)
    * - bank stalls in the sustained workload (``BANK_STALLS``)
      - 0
-     - to be measured by run workload
+     - 0, run workload
+   * - throughput, 128 x ``SHF_COMMITS`` / ``SHF_BUSY``
+     - 512 bits a cycle
+     - 38, run workload (useful bytes give 53): the transposes are still gather passes, listed in ``signoff/pending``
+   * - setup slack of the lane, worst path (not a bank read)
+     - met at 943 ps
+     - +44.2 ps at SS, the lane's second whole run; the worst paths run from the element-width register to the shuffle enables, and no bank read path is among the five worst reported
