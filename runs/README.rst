@@ -33,9 +33,18 @@ run    commit    what                                   stage reached   WNS     
 22     0446854   lane whole sign-off, final             SIGNOFF PASS    +28.5       0         +8.3    0         0    9,037        ``signoff_vpu_lane.txt``
 23     0446854   top whole sign-off, final              SIGNOFF PASS    +53.5       0         +8.4    13        0    74,140       superseded by run 26
 24     0446854   flat timing across both levels         own check       +25.3       0         +8.3    --        --   74,140       superseded by run 27
-25     829a8a2   top ECO: clock leaves resized (flow)   ECO             +41.0       0         +9.7    13        0    74,140       ``flat_timing.txt``
+25     829a8a2   top ECO: clock leaves resized (flow)   ECO             +41.0       0         +9.7    13        0    74,140       ``flat_timing_829a8a2.txt``
 26     829a8a2   top whole sign-off, final              SIGNOFF PASS    +53.7       0         +8.6    13        0    74,140       ``signoff_vpu_top_final.txt``
-27     829a8a2   flat timing across both levels         own check       +25.3       0         +8.3    --        --   74,140       ``flat_timing.txt``
+27     829a8a2   flat timing across both levels         own check       +25.3       0         +8.3    --        --   74,140       ``flat_timing_829a8a2.txt``
+28     82ce055   lane clock trials and routed lane      final           +36.1       0         +8.5    0         0    9,162        ``lane_clock.rst``
+29     scratch   top clock-stage trials (13)            clock tree      --          --        --      --        --   74,140       ``clock_margin.rst``
+30     4e1400e   top, ECO with leaf resizing (flow)     ECO             +3.6        0         -9.0    --        0    74,140       ``signoff_closure.rst``
+31     scratch   top with clock-gate copies (flow)      global route    --          --        --      104       --   74,140       ``signoff_closure.rst``
+32     418de79   top, ECO without leaf resizing (flow)  ECO             +22.9       0         +12.6   --        0    74,140       ``signoff_closure.rst``
+33     418de79   lane whole sign-off                    SIGNOFF OPEN    +44.2       0         +8.5    0         0    9,162        ``signoff_closure.rst``
+34     418de79   top whole sign-off, first              SIGNOFF FAIL    +36.8       0         +5.7    --        0    74,140       ``signoff_closure.rst``
+35     418de79   top whole sign-off, second             SIGNOFF OPEN    +36.8       0         +5.7    --        0    74,140       ``signoff_closure.rst``
+36     418de79   flat timing across both levels         own check       +5.6        0         +6.1    --        --   74,140       ``flat_timing.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -43,5 +52,8 @@ that led to the committed top floorplan; the record gives all of them. Run
 24 passed setup, hold, skew and port spread and missed the insertion target
 (351.2 ps against 350 ps at SS); after the ECO of run 25, run 27 passes every
 check (349.8 ps). Runs 23 and 24 are superseded by 26 and 27, whose records
-replaced theirs. The sign-off
-figures of the latest runs are in ``signoff.csv``.
+replaced theirs. Runs 33 to 36
+are the rebuild after the review of the built design; run 33 is the lane's
+second whole run at that commit (its first ended FAIL on the die-area goal,
+before the goal was listed). The sign-off figures of the latest runs are in
+``signoff.csv``.
