@@ -4,7 +4,8 @@
     "rtl/vpu_top.v",
     "rtl/vpu_issue.v",
     "rtl/vpu_sequencer.v",
-      "rtl/vpu_sequencer_probe.v",
+    "rtl/vpu_sequencer_probe.v",
+    "rtl/vpu_block_table.v",
     "rtl/vpu_scoreboard.v",
     "rtl/vpu_shifter.v",
     "rtl/vpu_transpose.v",
@@ -19,6 +20,7 @@
     "rtl/lane_shuffle.v",
     "rtl/lane_alu.v",
     "rtl/lane_merge.v",
+    "rtl/lane_transpose_buffer.v",
     "rtl/lane_control.v"
   ],
   "inc": [],

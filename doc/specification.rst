@@ -43,8 +43,9 @@ ordering each pass:
 * Writes are self-timed in the lane. The bank write register writes in the
   first cycle in which its pair is not being read. A row written by a
   one-row-per-cycle pass arrives at the bank write register 7 cycles after its
-  read, in a cycle of the other parity, so it is written at once. A row
-  committed by a gather pass may wait one cycle.
+  read, in a cycle of the other parity, so it is written at once, and so is
+  every commit and every beat of a block pass (section Operation classes and
+  schedules).
 * A write that is still held when the next one arrives is a bank conflict. The
   lane reports it on ``stat_conflict`` and the top counts it in
   ``BANK_STALLS``. By the rule above this never happens; a nonzero count is a
@@ -139,96 +140,163 @@ first read at c+5. One row every five cycles. With one entry a port, a row
 must leave the collectors before the next row's operands arrive, so rows can't
 overlap. No operation of the sustained workload is in this class.
 
-Gather passes (``UNZIP``, ``ZIP`` and the transposes of ``LOAD`` and
-``STORE``). Each beat rotates by whole lanes, ``rho`` in 0 to 3, so that
-destination lane j takes the slice shuffled in source lane (j - rho) mod 4. The
-destination lane's write register accumulates the bytes that arrive with
-their byte enables over the beats of a *step*, starting from zero at the first
-beat, and commits the slice at the last beat. Each source lane reads at most
-one slice a beat, of the beat's parity, and is idle otherwise. Let
-``K = ceil(nf / 4)``.
+Block passes (``UNZIP``, ``ZIP`` and the transposes of ``LOAD`` and
+``STORE``). Each lane has a transpose buffer, and every transpose is one pass
+in which each beat moves four slices through the shifter, each committed
+exactly once. ``LOAD`` runs its transpose as an ``UNZIP`` of the filled
+scratch group and ``STORE`` as a ``ZIP`` into the scratch group (section
+Transfers). vstart is 0 for all four (interface note, section Operations).
 
-``UNZIP`` of source group S into destination group D, block by block: block r
-(0 to the row holding segment vl - 1) takes source group rows ``r*nf`` to
-``r*nf + nf - 1`` and produces row r of every destination register. One step
-for each field f and block r produces destination row (D + f, r) in all four
-lanes:
+Blocks. Let B be the number of rows that hold a body element of the
+operation, ``B = (vl - 1) / R + 1`` (vl > 0). Block r (0 to B-1) is
 
-* If the operation needs the old value, two cycles first, in which each lane
-  reads O = (D + f, r) into port C (in the cycle of its parity).
-* Then for k = 0 to K-1, for rho = 0 to 3, two cycles. In each cycle, source
-  lane x serves destination lane ``j = (x + rho) mod 4`` with
-  ``q = ((x - j*nf) mod 4) + 4k``. If q < nf, the source slice is
-  ``s = j*nf + q`` of the block, in source group row ``g = r*nf + s/4``; the
-  lane reads it if its pair matches the cycle's parity, and fires with the
-  descriptor (unzip, f, s, j).
+* for ``UNZIP``: the 4*nf source slices of group rows ``r*nf`` to
+  ``r*nf + nf - 1``, numbered ``s = 0 .. 4*nf - 1``. Slice s lies in group
+  row ``r*nf + s/4``, lane ``s mod 4``. The nf destination slices
+  (D + f, r, j), one per field f, draw only on block slices ``j*nf`` to
+  ``j*nf + nf - 1``, which are *entries* ``q = s - j*nf`` of lane j;
+* for ``ZIP``: row r of the nf source registers. Number the 4*nf destination
+  slices that it makes ``t = 0 .. 4*nf - 1``: slice t lies in destination
+  group row ``r*nf + t/4``, lane ``t mod 4``, and draws only on the nf field
+  slices (S + f, r) of source lane ``x = t / nf``, as its *block slice*
+  ``u = t mod nf``.
 
-``ZIP`` of source fields S + f into destination group D: block r takes row r of
-every source register and produces destination group rows ``r*nf`` to
-``r*nf + nf - 1``. Number the 4*nf destination slices of the block
-``t = 0 .. 4*nf - 1``: slice t lies in destination group row ``r*nf + t/4``,
-lane ``t mod 4``, and draws only on source lane ``t / nf``. One step for each
-block r, each rho and each c = 0 to K-1: destination lane y works on the c-th
-slice t (in increasing order) with ``t mod 4 = y`` and
-``t / nf = (y - rho) mod 4``, or idles if there is none or if its row holds no
-body element.
+Windows. Blocks are taken two at a time: window w (0 to W-1, ``W = ceil(B /
+2)``) holds blocks ``2w`` (b = 0) and ``2w + 1`` (b = 1). A window always runs
+whole; in the last window of an odd B, block 2w+1 moves but commits nothing.
+Window w uses buffer slots ``2*(w mod 2) + b``.
 
-* If the operation needs the old value, two cycles first, in which each working
-  lane reads its own destination slice into port C.
-* Then for f = 0 to nf-1, two cycles. In the cycle of parity ``r[0]``, source
-  lane ``(y - rho) mod 4`` reads (S + f, r) and fires with the descriptor (zip,
-  f, t) for each working lane y; the other cycle is idle. A masked ``ZIP``
-  uses the descriptor (masked zip, f, t) instead.
+Buffer. Each lane's transpose buffer holds four slots of eight sub-entries of
+128 bits. A write takes a 128-bit slice, rotates it by a separate byte amount
+for each sub-entry, and writes the enabled bytes of each sub-entry of one
+slot; the amounts and enables follow from the direction, eew, nf and the
+slice's index (below). A read takes one sub-entry of one slot. There is one
+write and one read a cycle. Bytes written by one window are read only by that
+window, and every byte that a read uses was written by the same window, so
+the buffer needs no valid flags and no reset.
 
-In a masked ``ZIP`` the bit of segment i governs destination elements
-``i*nf`` to ``i*nf + nf - 1``, which lie in other rows and lanes than the bit,
-while the merge reads the mask buffer at the written element's position. The
-source element (S + f)[i], however, sits in row r of its lane at the position
-of that bit. The source lane therefore applies the mask. Its shuffle clears the
-byte enables of masked-off segments, and the destination merge keeps the old
-value of every byte that no beat of the step enabled. The top drives
-``ctl_masked`` low for a masked ``ZIP``, so that no merge applies its own mask
-bits. The old value is read for every masked ``ZIP``, under ``ma`` = 1 too,
-because a byte that no beat enabled would otherwise be written as zero, which
-is not the operation's result. Every working lane therefore reads its
-destination slice into port C before the step's first fire.
+``UNZIP`` moves. Source lane x packs entry q before it sends it, and
+destination lane j writes it into sub-entries f of its slot. Within the nf
+entries of lane j, take element p of entry q as position ``P = q*L + p`` of
+the lane's block; it belongs to field ``f = P mod nf`` at position
+``e = P / nf`` of that field's destination slice.
 
-The source lane reads its mask buffer at the fire row in C2. An ``MSET``
-writes its last flags at the end of C6 of its last beat. A following masked
-``ZIP`` has its first fire at least 6 cycles after that beat (decode, plan and
-the two cycles of old reads), so its C2 lies after the write.
+* Pack (source lane, shuffle mode ``block pack``, descriptor q): the L
+  elements of the entry are sorted by field, f = 0 first, and by P within a
+  field. Let ``n(q, f)`` be the entry's elements of field f, ``o(q, f)`` the
+  sum of ``n(q, f')`` over f' < f (the offset of field f's run), and
+  ``e0(q, f)`` the position e of the run's first element.
+* Write (destination lane): sub-entry f takes the packed slice rotated up by
+  ``(e0(q, f) - o(q, f)) mod L`` elements, bytes enabled at positions
+  ``e0(q, f)`` to ``e0(q, f) + n(q, f) - 1``.
 
-A gather pass ends with one idle cycle before the next operation, so that a
-delayed bank write never meets the next operation's first write.
+After the nf entries of a block, sub-entry f holds the destination slice of
+field f in element order.
 
-Shuffle descriptors. The source lane computes, for each destination byte d of
-the slice, the source byte and a byte enable. With ``e = d / sb`` and
-``b = d mod sb``:
+``ZIP`` fields. Source lane x reads its field slices (S + f, r) and writes
+each into the sub-entries u of the slot of its block. Field f's element i
+goes to position ``n = i*nf + f`` of the lane's block, that is block slice
+``u = n / L`` at position ``e = n mod L``.
 
-* unzip (f, s, j): ``m = (j*L + e)*nf + f``; enabled when ``m / L = s``; source
-  byte ``(m mod L)*sb + b``.
-* zip (f, t), in source lane x: the destination element ``n = t*L + e`` is
-  enabled when ``n mod nf = f`` and ``i = n / nf`` lies in ``x*L`` to
-  ``x*L + L - 1``; source byte ``(i - x*L)*sb + b``.
-* masked zip (f, t): as zip, and the byte is enabled only when the mask buffer
-  bit of its source byte in the fire row is set. Source element i lies at
-  position ``i - x*L`` of the row, where the mask bit of segment i is held. The
-  mask row is read in C2 and applied to the enables in C3, behind the same
-  crossbar select as the data.
+* Write (source lane, from the field read's port A entry in C3): sub-entry u
+  takes field f's slice rotated by ``(o(u, f) - i0(u, f)) mod L`` elements,
+  bytes enabled at positions ``o(u, f)`` to ``o(u, f) + n(u, f) - 1``. Here
+  ``n(u, f)`` is the number of field f's elements that fall in block slice u,
+  ``i0(u, f)`` the first of them, and ``o(u, f)`` the sum of ``n(u, f')``
+  over f' < f. Sub-entry u thus holds the runs of the fields, f = 0 first.
+* Unpack (source lane, shuffle mode ``block unpack``, descriptor u): output
+  element e, with ``n = u*L + e``, ``f = n mod nf`` and ``i = n / nf``, takes
+  the sub-entry's element at ``o(u, f) + i - i0(u, f)``. For a masked
+  ``ZIP`` with ``ma`` = 0 its bytes are enabled only when the mask buffer bit
+  of the lane's position i in row r is set; otherwise every byte is enabled.
 
-Merge. In C6 the destination lane forms ``acc = be ? shf_in : (first ? 0 :
-acc)`` byte by byte and records the bytes that the step has enabled so far,
-``seen = be | (first ? 0 : seen)``. On a commit, element i of the slice, at
-position p of row r in lane j, so ``i = r*R + j*L + p``, keeps its old value
-when the beat says so and the element is not active. It is active when
-``lo <= i < hi``, its bytes are in ``seen`` and, for a masked beat, its mask
-bit is set. The top sets lo and hi from vstart, vl and ``ta``, and the masked
-flag from ``vm`` and ``ma``. For a ``ZIP`` the range is by the destination
-index, so hi is vl*nf less the first element of the destination register,
-at most E.
+Pack and unpack are descriptor modes of the lane's existing shuffle, so the
+fine byte order costs no new select; the buffer adds only the per-sub-entry
+byte rotators and the slot and sub-entry read select.
 
-Every step of the other operations enables every byte of its slice, so the
-``seen`` record acts only in a masked ``ZIP``.
+Beat tables. The moves of a window are 2*nf beats ``k = 0 .. 2*nf - 1`` in
+successive cycles, and in each beat each of the four lanes sends one slice
+and each receives one. A table for each nf and direction, generated with the
+model (section Model), gives for beat k and each source lane x the block b
+and the slice: s (``UNZIP``, ``s mod 4 = x``) or t (``ZIP``, ``t / nf =
+x``). The destination lane is ``s / nf`` or ``t mod 4``. For nf = 4, 5 and 8
+every beat of the table moves all four lanes by one amount, and the rotator
+carries it (amount ``16 * ((y - x) mod 4)`` bytes). For nf = 2, 3, 6 and 7
+no table can do that, so the slice select in each destination lane's strip
+column takes the slice of the named source lane instead of the rotator's
+output. For nf = 2, 4 and 6 the slices of one parity do not reach every
+destination lane evenly, so lanes 1 and 3 read one cycle ahead of the beat
+in an ``UNZIP`` (*lead*) and write one cycle behind it in a ``ZIP`` (*lag*).
+
+Cycles, with T(w) the cycle (C1) of beat 0 of window w, always even:
+
+* ``UNZIP`` move beat k at ``T(w) + k``. Source lane x reads group row
+  ``(2w + b)*nf + s/4`` in cycle ``T(w) + k - lead(x)`` into port A for even
+  k and port B for odd k, and fires it in C3 of the beat in mode block pack
+  with q = s mod nf. Destination lane j writes it into slot
+  ``2*(w mod 2) + b``, as entry q, at the end of C6.
+* ``UNZIP`` commits: ``i = 0 .. 2*nf - 1`` at ``T(w) + 2*nf + 1 + i``, block
+  ``b = (i + 1) mod 2`` and field ``f = i / 2``. The commit is a beat without
+  a move: in each lane j whose slice (D + f, 2w + b, j) holds a body element,
+  the buffer read of sub-entry f of the block's slot in C5 is merged in C6
+  into the write register in place of ``shf_in``. A commit writes row
+  ``2w + b`` in a cycle of that row's parity, so its write is never held.
+* ``ZIP`` field reads: ``i = 0 .. 2*nf - 1`` at ``T(w) - 2*nf - 1 + i``, in
+  every lane, of field ``f = i / 2`` of row ``2w + b``, ``b = (i + 1) mod
+  2``, into port A, written into the block's slot in C3.
+* ``ZIP`` beat k at ``T(w) + k``: source lane x reads sub-entry u of its
+  block's slot in C2 and unpacks it in C3 into ``shf_out``. Destination lane
+  y merges it in C6 into the write register as destination group row
+  ``(2w + b)*nf + t/4`` (a lane with lag one cycle later, from a register
+  that holds ``shf_in`` one cycle more), unless the slice holds no body
+  element.
+* Next window: ``T(w + 1) = T(w) + 2*nf`` (the windows overlap: an
+  ``UNZIP``'s commits of window w run beside the moves of window w + 1, a
+  ``ZIP``'s field reads of window w + 1 beside the beats of window w). A
+  window in which some commit needs the old value (below) is not overlapped:
+  ``T(w + 1) = T(w) + 4*nf + 2``.
+
+Old values. A committed slice needs the old value when it holds a tail
+element with ``ta`` = 0, and every committed slice of a masked pass with
+``ma`` = 0 does. The destination lane reads the old slice into port C in the
+cycle of the commit (``UNZIP``) or of the beat plus the lane's lag (``ZIP``),
+which has the row's parity, and takes it into the old-destination pipe in C3
+of the same beat. Those reads use the read slots that the next window's moves
+or field reads would use, so such a window is not overlapped. A tail lies in
+the last window only, so an unmasked pass with ``ta`` = 0 keeps its rate up
+to the last window. A masked pass with ``ma`` = 0 runs every window alone, at
+``8*nf`` slices in ``4*nf + 2`` cycles, about one commit every two cycles.
+
+Masks. A masked ``UNZIP`` (and a masked ``LOAD``) applies the mask in the
+commit's merge: the bit of element i of row r sits in the destination lane at
+the element's own position (``ctl_masked`` high). A masked ``ZIP`` with ``ma``
+= 0 clears the enables of masked-off segments in the unpack, where the
+segment's bit sits in the source lane, and the destination merge keeps the
+old value of every byte not enabled (``ctl_masked`` low). A masked ``ZIP``
+with ``ma`` = 1 enables every byte: the inactive elements then take the
+source value, which the interface note allows for agnostic elements.
+
+End of a block pass and the next operation. An ``UNZIP``'s last action is its
+last commit, ``T(W-1) + 4*nf``; a ``ZIP``'s is its last beat plus one cycle
+(the lag lanes' write and old read). The next operation's first read comes at
+least two cycles after it, so its writes land after the block pass's last
+commit and every buffer slot is free for its first window. The cycles of
+every pair of neighbours are in the table of section Block pass timing. A
+destination row of a block pass is written in its commit's C7, 6 cycles
+after the commit, and a dependent read of it is issued no earlier (the
+scoreboard counts the block pass's commits as writes in flight).
+
+Merge. In C6 the destination lane takes the slice and its byte enables from
+``shf_in``, from the register that holds ``shf_in`` one cycle more (a lane
+with lag), or from the buffer read register (an ``UNZIP`` commit). On a
+commit, element i of the slice, at position p of row r in lane j, so
+``i = r*R + j*L + p``, keeps its old value when the beat says so and the
+element is not active. It is active when ``lo <= i < hi``, its bytes are
+enabled and, for a masked beat, its mask bit is set. The top sets lo and hi
+from vstart, vl and ``ta``, and the masked flag from ``vm`` and ``ma``. For a
+``ZIP`` the range is by the destination index, so hi is vl*nf less the first
+element of the destination register, at most E. Every beat of the other
+operations enables every byte of its slice.
 
 Transfers
 ---------
@@ -378,32 +446,31 @@ row, or, for a dependent pass released by the scoreboard, the difference
 between the producer's and the dependent's fire probes for the awaited row.
 The largest is kept in ``CHAIN_LAT``.
 
-Counters. ``SHF_BEATS`` counts the beats of shifter passes (every cycle of a
-gather pass and every fire of a straight pass that moves a row through the
-shifter). ``SHF_BUSY`` counts the cycles from the first to the last beat of
-each pass, both included, with the idle cycles inside a pass (the gaps of a
-paced drain, the old-value reads of a gather step). ``SHF_COMMITS`` counts
-the destination slices that shifter passes commit to the bank write path:
-one for each lane that commits a slice at the last beat of a step, so four
-for a row of a straight pass. Fills of the load path, drains and the
-capture of chained rows are not shifter passes that write, and commit
-nothing, and so does ``MVXS``. The throughput figure of the shifter is
+Counters. ``SHF_BEATS`` counts the beats of shifter passes (every move
+beat of a block pass and every fire of a straight pass that moves a row
+through the shifter). ``SHF_BUSY`` counts every cycle from the first to the
+last beat of each pass, both included, with the idle cycles inside a pass
+(the gaps of a paced drain, the cycles between the windows of a block pass
+that reads old values). The field reads before a ``ZIP``'s first beat and the
+commits after an ``UNZIP``'s last beat lie outside it, as do fills of the
+load path. ``SHF_COMMITS`` counts the destination slices that shifter passes
+commit to the bank write path from moved data, each moved slice once: four
+for a row of a straight pass, one for each lane's commit of a block pass.
+Fills, drains and the capture of chained rows commit nothing, and so does
+``MVXS``. The throughput figure of the shifter is
 
 ``shifter_bits_per_cycle = 128 x SHF_COMMITS / SHF_BUSY``
 
-It is 512 for every one-read straight pass (class 1), 256 for class 2 and
-about 102 for class 3. With the gather passes as built it is well below 512
-for the transposes: a step of an ``UNZIP`` commits four slices in ``8*K``
-cycles, so it gives 64 for nf = 2 to 4 and 32 above, and a ``ZIP`` gives 64
-or less, lower again when the old value is read. ``SHF_BUSY`` is the right
+It is 512 for every one-read straight pass (class 1) and every unmasked
+block pass whose vl fills its last window, 256 for class 2 and about 102 for
+class 3. A block pass whose windows run alone (a masked pass with ``ma`` = 0)
+gives ``512 * 2*nf / (4*nf + 2)``, and in a pass whose last window holds one
+block the moves of the other block commit nothing. ``SHF_BUSY`` is the right
 denominator for the figure, since it is the time in which a pass holds the
 shifter, whether a beat moves data or not. Drains and ``MVXS`` count in it
-and add no commits, and a ping-pong drain takes two cycles a row. The ratio
-of ``SHF_BEATS`` to ``SHF_BUSY`` is therefore 1 for one-read passes other
-than the ping-pong drain and about one half for that drain. ``SHF_BYTES``
-counts the enabled bytes and shows how much of each beat carries data; it is
-kept as information, and a gather pass carries nf/8 or less of its beats'
-bytes.
+and add no commits, and a ping-pong drain takes two cycles a row.
+``SHF_BYTES`` counts the enabled bytes of the beats and is kept as
+information.
 
 Lane control interface
 ----------------------
@@ -412,41 +479,48 @@ The lane registers every ``ctl_*`` input at the end of C0 and delays each group
 to its stage. The top holds the per-operation fields constant while an
 operation runs.
 
-=================  =====  ======  ===========================================================
-port               width  stage   meaning
-=================  =====  ======  ===========================================================
-``lane_id``        2      static  lane number j, tied at the top
-``ctl_eew``        2      op      element width code
-``ctl_nf``         3      op      nf - 1
-``ctl_func``       4      op      ALU function
-``ctl_masked``     1      op      inactive masked-off elements keep their old value (low for ``ZIP``)
-``ctl_scalar``     64     op      scalar operand
-``ctl_rd_valid``   1      C1      read a slice
-``ctl_rd_reg``     5      C1      register
-``ctl_rd_row``     4      C1      row
-``ctl_rd_port``    2      C1      0 = A, 1 = B, 2 = C
-``ctl_fire``       1      C3      produce a slice from the collectors
-``ctl_fire_mode``  3      C3      0 pass, 1 ALU, 2 unzip, 3 zip, 4 mask set, 5 masked zip
-``ctl_fire_alt``   1      C3      first operand from port C instead of A
-``ctl_fire_b``     1      C3      first operand from port B instead of A
-``ctl_fire_vx``    1      C3      second operand is the scalar instead of port B
-``ctl_fire_row``   4      C3      row of the operands (entry select, mask buffer row)
-``ctl_sh_field``   3      C3      descriptor field f
-``ctl_sh_slice``   5      C3      descriptor slice s (unzip) or t (zip)
-``ctl_sh_lane``    2      C3      descriptor destination lane j (unzip)
-``ctl_old_take``   1      C3      move port C's entry into the old-destination pipe
-``ctl_old_row``    4      C3      row of that entry
-``ctl_probe``      1      C3      the beat is marked for the latency probe
-``ctl_wr_valid``   1      C6      the destination role is active in this beat
-``ctl_wr_first``   1      C6      first beat of a step: accumulate from zero
-``ctl_wr_commit``  1      C6      last beat of a step: write the slice
-``ctl_wr_old``     1      C6      inactive elements keep their old value
-``ctl_wr_reg``     5      C6      destination register
-``ctl_wr_row``     4      C6      destination row
-``ctl_wr_lo``      11     C6      first active element index
-``ctl_wr_hi``      11     C6      active elements end before this index
-``ctl_wr_probe``   1      C6      the beat is marked for the latency probe
-=================  =====  ======  ===========================================================
+==================  =====  ======  ===========================================================
+port                width  stage   meaning
+==================  =====  ======  ===========================================================
+``lane_id``         2      static  lane number j, tied at the top
+``ctl_eew``         2      op      element width code
+``ctl_nf``          3      op      nf - 1
+``ctl_func``        4      op      ALU function
+``ctl_masked``      1      op      inactive masked-off elements keep their old value (low for ``ZIP``)
+``ctl_scalar``      64     op      scalar operand
+``ctl_bk_zip``      1      op      block pass is a ``ZIP`` (buffer written in C3, read in C2), else an ``UNZIP`` (written in C6, read in C5)
+``ctl_bk_mask``     1      op      block unpack clears the enables of masked-off segments
+``ctl_bk_wr``       1      C3/C6   write the transpose buffer: port A's entry (``ZIP``) or ``shf_in`` (``UNZIP``)
+``ctl_bk_wr_slot``  2      C3/C6   slot
+``ctl_bk_wr_idx``   3      C3/C6   field f (``ZIP``) or entry q (``UNZIP``)
+``ctl_bk_rd``       1      C2/C5   read the transpose buffer into the buffer read register
+``ctl_bk_rd_slot``  2      C2/C5   slot
+``ctl_bk_rd_idx``   3      C2/C5   sub-entry: block slice u (``ZIP``) or field f (``UNZIP``)
+``ctl_rd_valid``    1      C1      read a slice
+``ctl_rd_reg``      5      C1      register
+``ctl_rd_row``      4      C1      row
+``ctl_rd_port``     2      C1      0 = A, 1 = B, 2 = C
+``ctl_fire``        1      C3      produce a slice from the collectors
+``ctl_fire_mode``   3      C3      0 pass, 1 ALU, 4 mask set, 6 block pack, 7 block unpack
+``ctl_fire_alt``    1      C3      first operand from port C instead of A
+``ctl_fire_b``      1      C3      first operand from port B instead of A
+``ctl_fire_vx``     1      C3      second operand is the scalar instead of port B
+``ctl_fire_row``    4      C3      row of the operands (entry select, mask buffer row)
+``ctl_sh_field``    3      C3      descriptor: entry q (block pack) or block slice u (block unpack)
+``ctl_old_take``    1      C3      move port C's entry into the old-destination pipe
+``ctl_old_row``     4      C3      row of that entry
+``ctl_probe``       1      C3      the beat is marked for the latency probe
+``ctl_wr_valid``    1      C6      the destination role is active in this beat
+``ctl_wr_commit``   1      C6      write the slice
+``ctl_wr_old``      1      C6      inactive elements keep their old value
+``ctl_wr_bk``       1      C6      merge the buffer read register instead of ``shf_in``
+``ctl_wr_lag``      1      C6      merge ``shf_in`` held one cycle more
+``ctl_wr_reg``      5      C6      destination register
+``ctl_wr_row``      4      C6      destination row
+``ctl_wr_lo``       11     C6      first active element index
+``ctl_wr_hi``       11     C6      active elements end before this index
+``ctl_wr_probe``    1      C6      the beat is marked for the latency probe
+==================  =====  ======  ===========================================================
 
 Data and status:
 
@@ -470,11 +544,14 @@ Shifter
 -------
 
 The rotator moves the 512-bit row and its 64 byte enables: output byte
-``(b + amount) mod 64`` takes input byte b. The amount is ``16*rho`` for gather
-beats, ``amount * sb`` bytes (mod 64) for ``ROTATE`` and 0 otherwise. The first
-half of the rotator lies before the shifter register (C4) and the second half
-after it (C5). Under each lane a mux selects the rotator output or the fill
-data for that lane's ``shf_in``.
+``(b + amount) mod 64`` takes input byte b. The amount is ``16 * ((y - x) mod 4)``
+for a rotated block beat, ``amount * sb`` bytes (mod 64) for ``ROTATE`` and 0
+otherwise. The first half of the rotator lies before the shifter register
+(C4) and the second half after it (C5). Beside the second half, each lane's
+strip column has a slice select that takes any one of the four source
+slices held in the shifter register (a block beat of nf = 2, 3, 6 or 7).
+Under each lane a mux selects the rotator output, the slice select or the
+fill data for that lane's ``shf_in``.
 
 Clocks and resets
 -----------------
@@ -511,13 +588,16 @@ Units
 
 Lane (``vpu_lane``): ``lane_banks`` (four ``lane_sram_256x64`` wrappers, skew
 muxes, bypass, bank write register), ``lane_collector``, ``lane_shuffle``,
-``lane_alu``, ``lane_merge`` (with the 256-bit mask buffer) and
+``lane_alu``, ``lane_merge`` (with the 256-bit mask buffer),
+``lane_transpose_buffer`` (four slots of eight sub-entries, the sub-entry
+rotators and the read select) and
 ``lane_control`` (control port registers and their delay to each stage, port
 registers for the shifter, probes).
 
 Top (``vpu_top``): ``vpu_issue`` (handshake, 96-bit operation and 64-bit
 scalar capture, two-entry skid buffer), ``vpu_sequencer`` (passes, transfers,
-per-lane control words, rotate amounts, the slot parity), ``vpu_scoreboard``
+per-lane control words, rotate amounts, the slot parity, with the beat
+tables in ``vpu_block_table``, generated by the model), ``vpu_scoreboard``
 (writes in flight, chain start), ``vpu_shifter``, ``vpu_transpose`` (load and
 store staging buffers behind ``vpu_sram_64x256``, fill and drain paths, strip
 capture, scalar result), ``vpu_axil`` (slave, registers, counters, probes),
