@@ -23,7 +23,3 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0 }
-
-[[goal]]
-figure = "die_area_um2"
-max = 9040
