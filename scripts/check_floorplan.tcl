@@ -69,6 +69,18 @@ set measured [expr {100 * $netlist_area / [row_area]}]
 if {$design eq "vpu_lane"} {
   verdict utilization [expr {abs($measured - $target_utilization) <= $utilization_tolerance}] \
     [format "%.2f%% (%.1f um2 over %.1f um2 of rows)" $measured $netlist_area [row_area]]
+
+  # OUTLINE
+  # The outline that the shared plan gives for this netlist, which the top
+  # then closes at 5:1 with its fixed east region.
+  set banks [macros_by_index $bank_master 4]
+  set bank_db [[dict get $banks 0] getMaster]
+  set buffer_width [lindex [lef_macro_size $kit_dir/lef/$buffer_master.lef $buffer_master] 0]
+  set plan [plan_lane_outline $netlist_area [microns [$bank_db getWidth]] [microns [$bank_db getHeight]] $buffer_width]
+  set width [expr {$die_x1 - $die_x0}]
+  set height [expr {$die_y1 - $die_y0}]
+  verdict outline [expr {abs($width - [dict get $plan die_width]) <= $site_width + $eps && abs($height - [dict get $plan die_height]) < $eps}] \
+    [format "%.3f x %.3f um, planned %.3f x %.3f um for the netlist" $width $height [dict get $plan die_width] [dict get $plan die_height]]
 } else {
   puts [format "INFO utilization %.2f%% of the top's rows" $measured]
   set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
@@ -100,8 +112,9 @@ if {$design eq "vpu_lane"} {
     set below [box_um [[dict get $banks $lower] getBBox]]
     set above [box_um [[dict get $banks $upper] getBBox]]
     set gap [expr {[lindex $above 1] - [lindex $below 3]}]
-    verdict macro:stack$lower$upper [expr {abs($gap - $stack_gap) < $eps && [lindex $above 3] <= $core_y1 + $eps}] \
-      "bank $upper on bank $lower, $gap um apart"
+    set north_gap [expr {$core_y1 - [lindex $above 3]}]
+    verdict macro:stack$lower$upper [expr {abs($gap - $stack_gap) < $eps && $north_gap > -$eps && $north_gap < $pin_grid}] \
+      [format "bank %d on bank %d, %.3f um apart, %.3f um under the north edge" $upper $lower $gap $north_gap]
   }
   set reserves 0
   foreach blockage [$block getBlockages] {
@@ -141,6 +154,9 @@ if {$design eq "vpu_lane"} {
   verdict macro:columns [expr {[llength $load_x0] == 2 && [llength $store_x0] == 2 && [lindex $load_x0 0] == [lindex $load_x0 1] \
     && [lindex $store_x0 0] == [lindex $store_x0 1] && [lindex $load_x0 0] < [lindex $store_x0 0]}] "load column west of store column"
   set east_x0 [lindex [lsort -real $load_x0] 0]
+  set east_fixed [east_fixed_width [microns [[[lindex [find_macros $buffer_master] 0] getMaster] getWidth]]]
+  verdict east_region [expr {$core_x1 - $east_x0 >= $east_fixed - $eps}] \
+    [format "%.3f um from the load column to the core's east edge, fixed part %.3f um" [expr {$core_x1 - $east_x0}] $east_fixed]
   set edges [concat [lmap box $lane_boxes {list [lindex $box 0] [lindex $box 2]}] [list [list $east_x0 $east_x0]]]
   for {set index 0} {$index < 4} {incr index} {
     set gap [expr {[lindex $edges [expr {$index + 1}] 0] - [lindex $edges $index 1]}]

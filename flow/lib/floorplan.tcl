@@ -10,6 +10,19 @@ proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Width and height of a macro as its LEF file gives them, for a macro that
+# the level itself does not instantiate.
+proc lef_macro_size {lef name} {
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  if {![regexp -indices "MACRO\\s+$name\\s" $text found]
+      || ![regexp -start [lindex $found 1] {SIZE\s+(\S+)\s+BY\s+(\S+)} $text -> width height]} {
+    fail "no size of $name in $lef"
+  }
+  return [list $width $height]
+}
+
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }

@@ -9,46 +9,60 @@ check_withdrawn_masters
 read_constraints $func_sdc
 
 # SIZE FROM THE SCAN NETLIST
+# PLAN_CELL_AREA stands in for the netlist's scan cell area in a dry
+# floorplan of an outline that the netlist does not have yet. The floorplan
+# check measures the netlist itself, so such a floorplan never passes it.
 set cell_area [scan_cell_area]
+if {[info exists ::env(PLAN_CELL_AREA)] && $::env(PLAN_CELL_AREA) ne ""} {
+  puts [format "floorplan: dry floorplan, planning cell area %.1f um2 in place of the netlist's %.1f um2" $::env(PLAN_CELL_AREA) $cell_area]
+  set cell_area $::env(PLAN_CELL_AREA)
+}
 set bank_master_db [[ord::get_db] findMaster $bank_master]
 set bank_width [microns [$bank_master_db getWidth]]
 set bank_height [microns [$bank_master_db getHeight]]
+set buffer_width [lindex [lef_macro_size $kit_dir/lef/$buffer_master.lef $buffer_master] 0]
 
-# Banks stand two high against the north edge of the core. Their lower edge
-# sits on the M4 track grid so that the bank pins line up with the tracks.
-# The die is one row and four sites larger than the core on each side, which
-# keeps the outer rails inside it.
+# The lane's height is the top's core height less the strip, so the outline
+# comes from the shared plan, which solves both levels together.
+set plan [plan_lane_outline $cell_area $bank_width $bank_height $buffer_width]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
-set strip_height [expr {$strip_rows * $row_height}]
-set bank_y [snap_up [expr {$core_y0 + $strip_height + $bank_halo_y}] $pin_grid]
-# Two M4 tracks between stacked banks, since the lower bank's blockage counts
-# as wide metal and the upper bank's first pin sits 0.048 um above its edge.
-set bank_gap [expr {2 * $pin_grid}]
-set core_height [snap_up [expr {$bank_y + 2 * $bank_height + $bank_gap - $core_y0}] $row_height]
-set column_height [expr {$core_y0 + $core_height - $bank_y + $bank_halo_y}]
-set column_blocked [expr {($bank_width + $bank_halo_x) * $column_height}]
-set core_width [snap_up [expr {($cell_area / $utilization + 2 * $column_blocked) / $core_height}] $site_width]
+set core_width [dict get $plan core_width]
+set core_height [dict get $plan core_height]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_x1 + $core_margin_x}]
-set die_height [expr {$core_y1 + $core_margin_y}]
-puts [format "floorplan: scan cell area %.1f um2 at %.0f%% needs %.1f um2 of rows" $cell_area [expr {100 * $utilization}] [expr {$cell_area / $utilization}]]
-puts [format "floorplan: bank column %.2f x %.2f um with halo, %.1f um2 each" [expr {$bank_width + $bank_halo_x}] $column_height $column_blocked]
-puts [format "floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um" $core_width $core_height [expr {round($core_height / $row_height)}] $die_width $die_height]
+set die_width [dict get $plan die_width]
+set die_height [dict get $plan die_height]
+set bank_y [dict get $plan bank_y]
+set column_height [dict get $plan column_height]
+set top_plan [dict get $plan top]
+puts [format "floorplan: scan cell area %.1f um2 at %.0f%% needs %.1f um2 of rows" $cell_area [expr {100 * $utilization}] [dict get $plan row_area]]
+puts [format "floorplan: bank column %.2f x %.2f um with halo, %.1f um2 each" [expr {$bank_width + $bank_halo_x}] $column_height [dict get $plan column_blocked]]
+puts [format "floorplan: height solved at %.3f um, at least %.3f um for the bank stack" [dict get $plan solved_height] [dict get $plan least_height]]
+puts [format "floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um (%.1f um2)" $core_width $core_height \
+  [expr {round($core_height / $row_height)}] $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "floorplan: top planned at %.3f x %.3f um, east region %.3f um (fixed part %.3f um)" \
+  [dict get $top_plan die_width] [dict get $top_plan die_height] [dict get $top_plan east_width] [dict get $plan east_fixed]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
 source $track_script
 
 # BANKS
-# Banks 0 and 1 on the west edge mirrored so that their pins face east,
-# banks 2 and 3 on the east edge with pins facing west, lower index below.
+# Banks 0 and 1 stand stacked on the west edge, mirrored so that their pins
+# face east, and banks 2 and 3 on the east edge with pins facing west, lower
+# index below. Both stacks stand against the north edge, so the rows under
+# them run the full width for the port registers and the transpose buffer.
+# The lower banks' edge sits on the M4 track grid, so that their pins line
+# up with the tracks, and the two M4 tracks between stacked banks keep the
+# upper bank's first pin, 0.048 um above its edge, clear of the lower bank's
+# blockage, which counts as wide metal.
 set banks [macros_by_index $bank_master 4]
 set east_x [expr {$core_x1 - $bank_width}]
+set upper_y [expr {$bank_y + $bank_height + $bank_gap}]
 fix_macro [dict get $banks 0] $core_x0 $bank_y MY
-fix_macro [dict get $banks 1] $core_x0 [expr {$bank_y + $bank_height + $bank_gap}] MY
+fix_macro [dict get $banks 1] $core_x0 $upper_y MY
 fix_macro [dict get $banks 2] $east_x $bank_y R0
-fix_macro [dict get $banks 3] $east_x [expr {$bank_y + $bank_height + $bank_gap}] R0
+fix_macro [dict get $banks 3] $east_x $upper_y R0
 
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -2,6 +2,7 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/outline.tcl
 source $flow_dir/lib/scan.tcl
 
 if {$design ne "vpu_lane"} {
@@ -11,19 +12,14 @@ if {$design ne "vpu_lane"} {
 # DESIGN
 set func_sdc constraints/vpu_lane_func.sdc
 set bank_master fakeram_256x64
+set buffer_master fakeram7_64x256   ;# the top's staging buffer, for the east region's width
 set macro_lefs [list $kit_dir/lef/$bank_master.lef]
 set macro_libs [dict create slow [list $lib_dir/$bank_master.lib] fast [list $lib_dir/$bank_master.lib]]
 set view_dir $build_dir/views
 set view_corners {slow SS typical TT fast FF}
 
 # FLOORPLAN
-set utilization 0.52
-set core_margin_x 0.216
-set core_margin_y 0.270
-set bank_halo_x 1.5                  ;# row cut on the pin side of each bank column
-set bank_halo_y 1.08                 ;# four rows under the lower banks
-set strip_rows 11                    ;# rows under the banks for the port registers
-set pin_grid 0.048                   ;# M4 track pitch, which the bank pins sit on
+# The outline rules are shared with the top (flow/lib/outline.tcl).
 set hold_buffers_per_input 5
 set hold_buffer BUFx2_ASAP7_75t_L
 set reserve_density 40               ;# percent allowed in the hold buffer reserve

@@ -10,39 +10,30 @@ read_constraints $func_sdc
 
 # OUTLINE
 # The lanes set the height with the strip under them, and 5:1 then sets the
-# width. Lanes and their pins must land on the M3 and M5 tracks and on the
-# site grid, so their x positions are multiples of 0.432 um.
+# width. The lane's own floorplan solved its outline with the same rules, so
+# the east region comes out at its fixed part, or wider where the lane's
+# height is set by its bank stack.
 set lane_db [[ord::get_db] findMaster $lane_master]
 set lane_width [microns [$lane_db getWidth]]
 set lane_height [microns [$lane_db getHeight]]
 set buffer_db [[ord::get_db] findMaster $buffer_master]
 set buffer_width [microns [$buffer_db getWidth]]
 set buffer_height [microns [$buffer_db getHeight]]
-set lane_grid 0.432
 
-set strip_height [expr {$strip_rows * $row_height}]
-set core_x0 [snap_up $core_margin_x $lane_grid]
-set core_y0 $core_margin_y
-set core_height [snap_up [expr {$lane_height + $strip_height}] $row_height]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_height [expr {$core_y1 + $core_margin_y}]
-set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
-set core_x1 [expr {$die_width - $core_margin_x}]
-
-set lane_x {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  lappend lane_x [snap_up [expr {$core_x0 + $lane * ($lane_width + $lane_channel)}] $lane_grid]
+set plan [plan_top_outline $lane_width $lane_height]
+foreach key {die_width die_height core_x0 core_y0 core_x1 core_y1 lane_x lane_y east_x0 east_width} {
+  set $key [dict get $plan $key]
 }
-set lane_y [expr {$core_y1 - $lane_height}]
-set east_x0 [snap_up [expr {[lindex $lane_x 3] + $lane_width + $lane_channel}] $site_width]
-set east_width [expr {$core_x1 - $east_x0}]
+set strip_height [expr {$strip_rows * $row_height}]
+set core_height [expr {$core_y1 - $core_y0}]
+set east_fixed [east_fixed_width $buffer_width]
 set center_channel [expr {min($east_width - 2 * $buffer_width, $buffer_channel)}]
 puts [format "floorplan: lane %.3f x %.3f um, strip %.2f um, core height %.3f um" $lane_width $lane_height $strip_height $core_height]
 puts [format "floorplan: die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
-puts [format "floorplan: lanes end at %.3f um, east region %.3f um wide, buffer channel %.3f um" \
-  [expr {[lindex $lane_x 3] + $lane_width}] $east_width $center_channel]
-if {$center_channel < $lane_channel} {
-  fail "east region too narrow for two buffer columns"
+puts [format "floorplan: lanes end at %.3f um, east region %.3f um wide (fixed part %.3f um), buffer channel %.3f um" \
+  [expr {[lindex $lane_x 3] + $lane_width}] $east_width $east_fixed $center_channel]
+if {$east_width < $east_fixed - 0.001} {
+  fail [format "the lanes leave the east region %.3f um, under its fixed %.3f um: the lane's outline does not follow the plan" $east_width $east_fixed]
 }
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
@@ -173,9 +164,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A strip register is found by its name: strip_NAME serves the lane pin
+# ctl_NAME, and one with no such pin is left to the placer.
 set control_row [expr {$strip_rows - 1 - $pin_access_rows}]
 set capture_row [expr {$control_row - $control_rows - $mux_rows}]
 set fixed 0
+set unmatched {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set origin [lindex $lane_x $lane]
   set control {}
@@ -193,6 +187,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
       } else {
         set pin [string map {strip_ ctl_} $base]
         set pin [expr {$share > 1 ? "$pin\[$offset\]" : $pin}]
+        if {![dict exists $lane_pins $pin]} {
+          dict set unmatched $base 1
+          continue
+        }
         lappend control [list [expr {$origin + [dict get $lane_pins $pin]}] $inst]
       }
     }
@@ -202,14 +200,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
   incr fixed [expr {[llength $control] + [llength $captured]}]
 }
 puts "floorplan: $fixed strip registers fixed under their lanes"
+if {[dict size $unmatched] > 0} {
+  puts "floorplan: strip registers with no lane pin, left to the placer: [dict keys $unmatched]"
+}
 
 # POWER GRID AND FEED POINTS
 source [file dirname [info script]]/grid.tcl
 
 # CLOCK PIN
 # clk comes in on the north edge above the channel nearest the middle of the
-# lanes' clock pins and drops to the strip. The lanes add 189 to 249 ps
-# behind their pins, so the tree has to reach them first, and the east
+# lanes' clock pins and drops to the strip. The lanes add about 180 to 200
+# ps behind their pins, so the tree has to reach them first, and the east
 # region, which adds nothing, takes the longer branch. Above the channel that
 # evened the branches to u_lane0 and the east region, the tree's estimate put
 # the top's registers about 20 ps later.
@@ -230,8 +231,12 @@ place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $die_he
 # below it, and each lane's pair of scan chains under that lane.
 set north_pins [concat [ports_matching issue_*] [ports_matching scalar_*] [ports_matching axil_*] [ports_matching rst_n]]
 set south_pins [concat [ports_matching ld_*] [ports_matching st_*]]
-pin_region top $east_x0 $core_x1 $north_pins
-pin_region bottom $east_x0 $core_x1 $south_pins
+# The regions keep a track inside the east region's edges, since a pin
+# placed on a region's end reaches half its width past it.
+set east_pins_x0 [expr {$east_x0 + $pin_grid}]
+set east_pins_x1 [expr {$core_x1 - $pin_grid}]
+pin_region top $east_pins_x0 $east_pins_x1 $north_pins
+pin_region bottom $east_pins_x0 $east_pins_x1 $south_pins
 set scan_pins [ports_matching scan_en]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set lane [expr {$chain / 2}]

@@ -2,6 +2,7 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/outline.tcl
 source $flow_dir/lib/scan.tcl
 
 if {$design ne "vpu_top"} {
@@ -20,26 +21,9 @@ set macro_libs [dict create \
 set lane_chain_file $lane_dir/scan_chains.txt
 
 # FLOORPLAN
-set aspect 5.0
-set core_margin_x 0.216
-set core_margin_y 0.270
-set lane_channel 10.0                ;# between lanes and east of u_lane3
+# The outline rules are shared with the lane (flow/lib/outline.tcl).
 set macro_halo_x 1.0
 set macro_halo_y 1.08
-set buffer_channel 40.0              ;# transpose channel between the buffer columns
-set pin_grid 0.048                   ;# M4 track pitch, which the buffer pins sit on
-
-# The strip is sized for routing, not for its cells. Beside the rotated row
-# and its byte enables (576 wires), the capture and fill rows, the control
-# words and 4 x 453 lane pins must get through or climb to M6 at the lanes'
-# edge. With the route stage's layer adjustments, global routing overflowed
-# by about 20,000 tracks at 52 rows (14 um) and by about 4,300 at 80 rows,
-# mostly on M2 and M4 in the strip. At 104 rows it passed with 38 tracks but
-# left 41 violations in the strip after detailed routing. At 128 rows the
-# router left about 30 shorts and spacing faults at lane M5 pins beside the
-# lanes' VSS straps. 120 rows (32.4 um) routed clean. Each row widens the
-# outline by 1.35 um.
-set strip_rows 120
 
 # Rows of the strip from the lanes' edge down: pin access, the control
 # registers, the rotate and fill muxes with the shifter register, then the
