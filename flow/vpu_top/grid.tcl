@@ -12,6 +12,14 @@
 # buffers, which draw most of the top's own current, the grid has straps on
 # every layer from M5 to M9.
 
+# M8 PITCH
+# Pairs repeat every pitch from the one that straddles the middle line, so
+# the gaps between pairs lie at odd multiples of half a pitch from it. A
+# pitch of the lane height over an odd number puts the lanes' lower edge
+# in the middle of a gap.
+set pitch_count [expr {2 * round(($lane_height / $m8_nominal_pitch - 1) / 2) + 1}]
+set m8_pitch [snap_down [expr {$lane_height / $pitch_count}] 0.002]
+
 # M8 OFFSET
 # The offset places the centre of the lowest strap above the core's lower
 # edge, and the other net follows one width and one spacing higher. pdngen
@@ -99,7 +107,7 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts [format "grid: M8 offset %.3f um, pair around the lanes' middle line at %.3f um" $m8_offset $lane_middle]
+puts [format "grid: M8 pitch %.3f um, offset %.3f um, pair around the lanes' middle line at %.3f um" $m8_pitch $m8_offset $lane_middle]
 
 # STACKS UNDER THE MIDDLE PAIR
 # A single stack under a strap may be no taller than 0.64 um, the deck's

@@ -53,10 +53,12 @@ set m7_pitch 5.4
 # 1.73%. Those broke M6 routing and the deck's widest M6 (runs/top_grid.rst).
 # With M8 at 10.0 um, clear of the lanes' lower edge, four-row stacks, three
 # of them at each lane strap under the middle pair, and M9 at 6.25 um placed
-# to put three straps of each net under every pad: 1.88 / 2.21%.
+# to put three straps of each net under every pad: 1.88 / 2.21%. The grid
+# script moves the pitch off 10.0 um just enough to put the lanes' lower
+# edge halfway between two pairs at any lane height.
 set m8_width 1.8                     ;# under 1.805 um, where M8 asks for two cuts a via
 set m8_spacing 1.0                   ;# the spacing that full-length M8 wires need
-set m8_pitch 10.0                     ;# clears the lanes' lower edge by 2.1 um
+set m8_nominal_pitch 10.0
 set m8_edge_clearance 1.5            ;# um between an M8 strap and the lanes' lower edge
 set stack_rows 4                     ;# cut rows of a stack from M5 to M8
 set stacks_per_crossing 3            ;# stacks at a lane strap under the middle pair
