@@ -1,13 +1,7 @@
 source flow/lib/kit.tcl
+source flow/lib/clock_budget.tcl
 
-# LIMITS
-set max_insertion 350.0              ;# ps at SS, clk to any register
-set max_group_skew 30.0              ;# ps, top strip registers and lane port registers
-set port_share 0.05                  ;# of the period, lane port registers from their mean
 set lane_count 4
-set strip_patterns {u_shifter.* strip_* u_transpose.capture_* u_transpose.fill_*}
-set lane_input_ports {ctl_* shf_in*}
-set lane_output_ports {shf_out* stat_*}
 
 set misses 0
 proc verdict {name ok detail} {
@@ -102,30 +96,6 @@ tee -file $report -quiet "report_checks -path_delay max -group_count 10 -format 
 tee -file $report -append -quiet "report_checks -path_delay min -group_count 10 -format full_clock_expanded -digits 1"
 
 # CLOCK ARRIVALS
-# The rising clock edge at each register clock pin, as early and late
-# arrival in ps, read from the timer's own arrival report.
-proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
-  set arrivals {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*\((\S+) \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $line -> clock early late]} {
-      lappend arrivals [list $clock $early $late]
-    }
-  }
-  return $arrivals
-}
-
-proc register_arrivals {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    set found [clock_arrival $pin]
-    if {[llength $found]} {
-      dict set arrivals [get_full_name $pin] [lindex $found 0]
-    }
-  }
-  return $arrivals
-}
-
 set clock_pins [all_registers -edge_triggered -clock_pins]
 set arrivals [register_arrivals $clock_pins]
 if {[dict size $arrivals] == 0} {
@@ -134,47 +104,35 @@ if {[dict size $arrivals] == 0} {
 puts "clock pins: [llength $clock_pins], with an arrival: [dict size $arrivals]"
 
 # INSERTION DELAY
+# The limit, and the figures that each level's share covers: the top's
+# tree up to the lanes' clk pins, and each lane's tree behind its pin.
 if {$corner eq "SS"} {
-  set worst_pin ""
-  set worst -1.0
-  dict for {pin arrival} $arrivals {
-    set late [lindex $arrival 2]
-    if {$late > $worst} {
-      set worst $late
-      set worst_pin $pin
+  lassign [latest_arrival $arrivals] worst worst_pin
+  verdict insertion/$mode/$corner [expr {$worst <= $insertion_limit}] \
+    [format "%.1f ps at %s (limit %.0f ps)" $worst $worst_pin $insertion_limit]
+  set pin_latest 0.0
+  set inside_latest 0.0
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set pin_arrival [lindex [clock_arrival [get_pins u_lane$lane/clk]] 2]
+    set pin_latest [expr {max($pin_latest, $pin_arrival)}]
+    dict for {pin arrival} $arrivals {
+      if {[string match u_lane$lane/* $pin]} {
+        set inside_latest [expr {max($inside_latest, [lindex $arrival 2] - $pin_arrival)}]
+      }
     }
   }
-  verdict insertion/$mode/$corner [expr {$worst <= $max_insertion}] \
-    [format "%.1f ps at %s (limit %.0f ps)" $worst $worst_pin $max_insertion]
+  puts [format "INFO shares/$mode/$corner: lane clk pins up to %.1f ps (top share %.0f ps), lanes' own trees up to %.1f ps (lane share %.0f ps)" \
+    $pin_latest $top_insertion_share $inside_latest $lane_insertion_share]
 }
 
 # PORT REGISTER SKEW
 # The shifter and strip registers of the top and the port registers of the
-# four lanes must be clocked together, since the rotate latency allows no
-# slack for skew between them.
-proc cells_of {pins} {
-  set cells {}
-  foreach pin $pins {
-    dict set cells [get_full_name [$pin instance]] 1
-  }
-  return [dict keys $cells]
-}
-
-proc mid_arrival {arrivals cell} {
-  foreach pin [get_pins -quiet $cell/CLK] {
-    set name [get_full_name $pin]
-    if {[dict exists $arrivals $name]} {
-      lassign [dict get $arrivals $name] clock early late
-      return [expr {($early + $late) / 2.0}]
-    }
-  }
-  return ""
-}
-
+# four lanes are clocked within a window, since the rotate latency leaves no
+# cycle for skew between them: a lane clocked early costs C5 its setup, one
+# clocked late costs C4.
 if {$mode eq "func"} {
-  set registers [cells_of [all_registers -edge_triggered -clock_pins]]
   set register_set [dict create]
-  foreach cell $registers {
+  foreach cell [cells_of [all_registers -edge_triggered -clock_pins]] {
     dict set register_set $cell 1
   }
 
@@ -195,47 +153,51 @@ if {$mode eq "func"} {
 
   set lane_ports {}
   for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set found 0
     set inputs [get_pins -quiet [lmap port $lane_input_ports {string cat u_lane$lane/ $port}]]
     set outputs [get_pins -quiet [lmap port $lane_output_ports {string cat u_lane$lane/ $port}]]
     if {[llength $inputs] == 0 || [llength $outputs] == 0} {
       stop "the port pins of u_lane$lane are not found"
     }
-    foreach cell [concat [cells_of [get_fanout -from $inputs -endpoints_only -flat]] \
-                         [cells_of [get_fanin -to $outputs -startpoints_only -flat]]] {
-      if {[dict exists $register_set $cell] && [string match u_lane$lane/* $cell]} {
-        lappend lane_ports $cell
-        incr found
-      }
-    }
-    if {$found == 0} {
+    set found [lsearch -all -inline -glob [port_registers $inputs $outputs $register_set] u_lane$lane/*]
+    if {[llength $found] == 0} {
       stop "no port register found in u_lane$lane"
     }
+    lappend lane_ports {*}$found
   }
-  set lane_ports [lsort -unique $lane_ports]
   puts "strip registers: [llength $strip], lane port registers: [llength $lane_ports]"
 
-  set group {}
-  foreach cell [concat $strip $lane_ports] {
-    set time [mid_arrival $arrivals $cell]
-    if {$time eq ""} {
-      stop "$cell has no clock arrival"
+  proc timed {arrivals cells} {
+    set timed {}
+    foreach cell $cells {
+      set time [mid_arrival $arrivals $cell]
+      if {$time eq ""} {
+        stop "$cell has no clock arrival"
+      }
+      lappend timed [list $time $cell]
     }
-    lappend group [list $time $cell]
+    return [lsort -real -index 0 $timed]
   }
-  set group [lsort -real -index 0 $group]
-  lassign [lindex $group 0] earliest earliest_cell
-  lassign [lindex $group end] latest latest_cell
-  verdict skew/$corner [expr {$latest - $earliest <= $max_group_skew}] \
-    [format "%.1f ps between %s (%.1f) and %s (%.1f), %d registers (limit %.0f ps)" \
-       [expr {$latest - $earliest}] $earliest_cell $earliest $latest_cell $latest [llength $group] $max_group_skew]
+  set strip_timed [timed $arrivals $strip]
+  set lane_timed [timed $arrivals $lane_ports]
+  lassign [lindex $strip_timed 0] strip_first strip_first_cell
+  lassign [lindex $strip_timed end] strip_last strip_last_cell
+  lassign [lindex $lane_timed 0] lane_first lane_first_cell
+  lassign [lindex $lane_timed end] lane_last lane_last_cell
+  set ahead [expr {$strip_last - $lane_first}]
+  set behind [expr {$lane_last - $strip_first}]
+  verdict skew/$corner [expr {$ahead <= $lane_ahead_limit && $behind <= $lane_behind_limit}] \
+    [format "lane port registers up to %.1f ps before the strip registers (%s at %.1f, %s at %.1f; limit %.0f ps) and up to %.1f ps after them (%s at %.1f, %s at %.1f; limit %.0f ps), %d registers" \
+       $ahead $lane_first_cell $lane_first $strip_last_cell $strip_last $lane_ahead_limit \
+       $behind $lane_last_cell $lane_last $strip_first_cell $strip_first $lane_behind_limit \
+       [expr {[llength $strip] + [llength $lane_ports]}]]
 
-  set times [lmap cell $lane_ports {mid_arrival $arrivals $cell}]
+  set times [lmap entry $lane_timed {lindex $entry 0}]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set allowed [expr {$port_share * $period}]
   set worst 0.0
   set worst_cell ""
-  foreach cell $lane_ports time $times {
+  foreach entry $lane_timed {
+    lassign $entry time cell
     if {abs($time - $mean) > $worst} {
       set worst [expr {abs($time - $mean)}]
       set worst_cell $cell
@@ -243,6 +205,41 @@ if {$mode eq "func"} {
   }
   verdict ports/$corner [expr {$worst <= $allowed}] \
     [format "%.1f ps from the mean of %.1f ps at %s (limit %.1f ps)" $worst $mean $worst_cell $allowed]
+
+  # PORT REGISTER PATHS
+  # The worst paths between the shifter or fill registers and the lanes'
+  # port registers, with the lane register's mid arrival less the top
+  # register's, which the window is derived from.
+  set shifter_out {}
+  set shifter_in {}
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    lappend shifter_out u_lane$lane/shf_out*
+    lappend shifter_in u_lane$lane/shf_in*
+  }
+  set shifter_out [get_pins $shifter_out]
+  set shifter_in [get_pins $shifter_in]
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    foreach {name ends} [list \
+        C4 [find_timing_paths -path_delay $side -through $shifter_out -to [get_cells u_shifter.*] -group_path_count 1] \
+        C5 [find_timing_paths -path_delay $side -from [get_cells u_shifter.*] -through $shifter_in -group_path_count 1] \
+        fill [find_timing_paths -path_delay $side -from [get_cells u_transpose.fill_*] -through $shifter_in -group_path_count 1]] {
+      if {[llength $ends] == 0} {
+        stop "no $name path found"
+      }
+      set path_end [lindex $ends 0]
+      set start [get_full_name [[get_property $path_end startpoint] instance]]
+      set end [get_full_name [[get_property $path_end endpoint] instance]]
+      if {$name eq "C4"} {
+        lassign [list $start $end] lane_cell top_cell
+      } else {
+        lassign [list $end $start] lane_cell top_cell
+      }
+      puts [format "INFO paths/%s/%s/%s: slack %.1f ps from %s to %s, lane register %.1f ps after the top's" \
+        $name $check $corner [get_property $path_end slack] $start $end \
+        [expr {[mid_arrival $arrivals $lane_cell] - [mid_arrival $arrivals $top_cell]}]]
+    }
+  }
 }
 
 # VERDICT

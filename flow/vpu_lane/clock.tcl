@@ -31,6 +31,26 @@ check_placement
 global_connect
 check_supplies
 
+# CLOCK BUDGET
+# The latest register against the lane's share of the insertion, and the
+# port registers, whose mean the top's strip registers are balanced to.
+set register_pins [all_registers -edge_triggered -clock_pins]
+set arrivals [register_arrivals $register_pins slow]
+lassign [latest_arrival $arrivals] latest latest_pin
+set register_set {}
+foreach cell [cells_of $register_pins] {
+  dict set register_set $cell 1
+}
+set port_cells [port_registers [get_ports $lane_input_ports] [get_ports $lane_output_ports] $register_set]
+set times [lsort -real [lmap cell $port_cells {mid_arrival $arrivals $cell}]]
+if {[llength $times] == 0} {
+  fail "no port register has a clock arrival"
+}
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+report_clock_budget $report_dir/4_cts_budget.rpt [list \
+  [format "latest register %.1f ps at %s, lane share %.0f ps: %s" $latest $latest_pin $lane_insertion_share [budget_word $latest $lane_insertion_share]] \
+  [format "%d port registers from %.1f to %.1f ps, mean %.1f ps (mid arrivals)" [llength $times] [lindex $times 0] [lindex $times end] $mean]]
+
 # SAVE
 report_stage_timing 4_cts
 tee -file $report_dir/4_cts_clock.rpt -quiet "report_clock_skew -digits 1"

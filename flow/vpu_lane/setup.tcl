@@ -4,6 +4,7 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/outline.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/clock_budget.tcl
 
 if {$design ne "vpu_lane"} {
   fail "flow/vpu_lane run with DESIGN=$design"
