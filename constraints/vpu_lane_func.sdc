@@ -25,28 +25,29 @@ set_load 4 [all_outputs]
 # PORT BUDGETS
 # The lane's ports are budgeted from the pass pipeline, counted from the
 # mean clock arrival at the port registers (cycle 943 ps, 28 ps setup
-# uncertainty, 30 ps allowed between top and lane port registers):
+# uncertainty, lane port registers up to 60 ps before and 20 ps after the
+# top's strip registers):
 #
 #   ctl_*, lane_id   C0. A top register in the strip column under the lane
 #                    drives the pin over 30 um or less: 55 ps clock to
-#                    output, 40 ps of repeated wire and 30 ps of skew, which
-#                    is 125 ps, doubled for the sequencer's fanout. 300 ps
-#                    leaves the lane 615 ps for its input buffer and the
-#                    control port register.
+#                    output, 40 ps of repeated wire and 60 ps of skew, which
+#                    is 155 ps, and about as much again for the sequencer's
+#                    fanout. 300 ps leaves the lane 615 ps for its input
+#                    buffer and the control port register.
 #   shf_in*          C5. The shifter register (55 ps), the second rotator
 #                    half (three mux levels, 105 ps), the fill mux (35 ps),
-#                    up to 300 um of repeated M6 (200 ps) and 30 ps of skew
-#                    is 425 ps. 650 ps leaves the lane 265 ps from the pin
+#                    up to 300 um of repeated M6 (200 ps) and 60 ps of skew
+#                    is 455 ps. 650 ps leaves the lane 265 ps from the pin
 #                    to the input port register on the south edge.
 #   shf_out*         C4. The first rotator half, the same 300 um of wire,
-#                    setup at the shifter register and skew take about
-#                    390 ps. 650 ps leaves the lane 265 ps for clock to
-#                    output and the output buffer of its port register.
+#                    setup at the shifter register and 20 ps of skew take
+#                    about 380 ps. 650 ps leaves the lane 265 ps for clock
+#                    to output and the output buffer of its port register.
 #   stat_*           Registered pulses to the counters in the east region,
-#                    up to 450 um away (300 ps of wire and the counter's
+#                    up to 620 um away (370 ps of wire and the counter's
 #                    input logic). 600 ps leaves the lane 315 ps.
-#   rst_n            The top's registered lane reset copy, up to 450 um of
-#                    wire (300 ps) and 30 ps of skew. 450 ps leaves the lane
+#   rst_n            The top's registered lane reset copy, up to 620 um of
+#                    wire (370 ps) and 60 ps of skew. 450 ps leaves the lane
 #                    465 ps for its reset tree and the reset gates.
 #   scan_*           As the top's other ports, 350 ps.
 #
