@@ -63,125 +63,190 @@ Lane floorplan
 --------------
 
 Banks 0 and 1 stand stacked on the west edge in MY and banks 2 and 3 on the
-east edge in R0. The macros have their pins on the west side of their
-outline on M4, so MY turns the west column's pins east and both columns face
-the lane's centre. Pair 0 is therefore the west column and
-pair 1 the east column. The collectors, shuffle, ALU and merge lie between
-the columns, and the port registers along the south edge. Every one of the
-lane's 452 pins is on the south edge: the 288 ``shf_out`` and ``shf_in`` bits
-with their byte enables are spread under the datapath byte by byte, and the
-148 ``ctl_*`` bits, ``lane_id``, the three ``stat_*`` pins, scan, ``clk`` and
-``rst_n`` sit near the middle. The lane routes on M1 to M5.
+east edge in R0, both stacks against the north edge. The macros have their
+pins on the west side of their outline on M4, so MY turns the west column's
+pins east and both columns face the lane's centre. Pair 0 is therefore the
+west column and pair 1 the east column. The collectors, shuffle, ALU and
+merge lie between the columns. The rows under the stacks run the full width
+of the lane and hold the port registers along the south edge and the
+transpose buffer with its write rotators, which take ``shf_in`` from the
+south pins and feed the write register. The lane routes on M1 to M5.
 
-The height comes from the two stacked banks: 2 x 42.0 um of macro, a 2 um gap
-between them and 1 um to the north and south core edges give 88 um.
+Every pin is on the south edge. The 288 ``shf_out`` and ``shf_in`` bits with
+their byte enables are spread under the datapath byte by byte, byte 0
+westmost, and every other port (the ``ctl_*`` fields, ``lane_id``, the three
+``stat_*`` pins, scan, ``clk`` and ``rst_n``) sits in a group in the middle.
+The floorplan script finds both groups by port name, so the control fields
+of release 1.1 (``ctl_bk_*``, ``ctl_wr_bk``, ``ctl_wr_lag``) take their
+place in the middle group and the dropped ``ctl_sh_slice``, ``ctl_sh_lane``
+and ``ctl_wr_first`` leave it without a list to edit.
 
-The width comes from 52% utilization, which is the standard-cell area of the
-scan-swapped netlist over the core area less the banks and their halos. Each
-bank column with its 2 um halo toward the centre blocks 18.72 x 88 um. The
-cell area is estimated from about 2,400 flops (768 in the collectors at two
-entries, 384 in the old-destination pipe, 288 in the port registers, about
-300 in the write and bank write registers, 256 in the mask buffer and about
-400 in the control stages).
+With the taller lane the banks stay two to a side, stacked against the
+north edge, for three reasons:
+
+* Each macro has all its pins on one side. Two facing columns keep every pin
+  toward the datapath, where four banks in one row would each need a pin
+  channel of their own.
+* The lane is now as tall as the top's 5:1 allows, not as tall as the bank
+  stack. The stack with its halo needs 85.2 um of the 105.8 um core of a
+  14,000 um² lane, and standing it against the north edge leaves the rest as
+  one band of full-width rows next to the south pins. The transpose buffer
+  (4,096 flops) is written from ``shf_in`` and read into the write register,
+  so that band is where it belongs. Stacks in the middle of the height
+  would split the band in two.
+* Both pairs stay equally far from the collectors, as the bank read (C2)
+  needs.
+
+The outline comes from the scan-swapped netlist at 52% starting
+utilization, which is the standard-cell area A of that netlist over the
+core area less the banks and their halos. Each bank column with its 1.5 um
+halo toward the centre and 1.08 um below blocks 18.22 x 85.2 um (1,552 um²).
+The lane's core height H is the top's core height less the strip, and the
+top is five times as wide as it is tall, so H and the lane's core width W
+are solved together with the top (section Top floorplan):
+
+* W x H = A / 0.52 + 2 x 1,552 um²
+* 5 (H + 33.48 um) = 4 (W + 0.432 um) + 4 x 10 um + 126.5 um + 0.648 um
+
+Here 33.48 um is the strip with the die margins of both levels, 10 um each
+channel, 126.5 um the east region and the rest the die margins. Eliminating
+W gives 5H² - 1.48 H - 4 (A / 0.52 + 3,104) = 0. H is rounded up to whole
+rows and W to whole sites, and H grows by a row while the east region comes
+out under its 126.5 um after the snapping of the lanes' origins. H never
+falls below the bank stack (84.1 um), its halo and eleven rows for the port
+registers, 88.29 um in all. Below about 3,440 um² of scan cells the lane
+keeps that height and the east region takes the rest of the width, as with
+the release 1.0 netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 44 28 28
 
    * - step
-     - figure
-   * - 2,400 scan flops at 0.36 um² (``SDFHx1``)
-     - 875 um²
-   * - 19,600 other cells at about 0.09 um²
-     - 1,765 um²
-   * - standard-cell area A
-     - 2,640 um² (est.)
-   * - free area at 52% (A / 0.52)
-     - 5,080 um²
-   * - two bank columns with halos (2 x 18.72 x 88 um)
-     - 3,295 um²
-   * - core area
-     - 8,375 um²
-   * - width at 88 um height
-     - 95 um
+     - release 1.0 netlist
+     - release 1.1 lane (est.)
+   * - scan cell area A
+     - 2,983.5 um²
+     - 5,608 um²
+   * - rows at 52% (A / 0.52)
+     - 5,737.4 um²
+     - 10,784.6 um²
+   * - two bank columns with halos
+     - 3,103.8 um²
+     - 3,105.0 um²
+   * - core height
+     - 88.290 um (327 rows, bank stack)
+     - 105.840 um (392 rows, solved at 105.555)
+   * - core width
+     - 100.170 um
+     - 131.274 um
+   * - die
+     - 100.602 x 88.830 um (8,936.5 um²)
+     - 131.706 x 106.380 um (14,010.9 um²)
+
+The 5,608 um² is the scan cell area of a lane of 14,000 um², the size that
+release 1.1 plans with the transpose buffer (about 1,590 um² of scan flops
+and clock gates) and its write rotators. The first column is the floorplan
+of the 1.0 netlist, 0.054 um narrower than as built because the stacks now
+touch the north edge. The second is a dry floorplan of the same netlist with
+``PLAN_CELL_AREA=5608`` on the command line of make, which stands in for the
+netlist's area in the lane's floorplan and nowhere else. A dry floorplan
+never passes the floorplan check, which measures the netlist itself. Each 100 um² of scan cells adds about 0.9 um of
+lane width, 0.7 um of lane height and 3.6 um of top width.
 
 The project's floorplan check measures the utilization on the scan-swapped
-netlist and holds it to 52%. Each collector entry per port adds 384
-flops with their muxes, about 180 um² of cells or 3.9 um of lane width.
+netlist and holds it to 52%, and holds the outline to the one that the
+netlist's area gives. The hold buffers of the bank inputs keep a reserve of
+rows at 40% density in front of each column's pins.
 
 Top floorplan
 -------------
 
-The outline is 5:1. The lanes touch the north edge and the south strip,
-14 um tall, runs under them, so the height is 88 + 14 = 102 um and the width
-5 x 102 = 510 um. The four lanes stand in a row from the west edge, all in
-R0, with ``u_lane0`` westmost and 10 um channels (the limit is 12 um). The
-east region takes the rest of the width.
+The outline is 5:1. The lanes touch the north edge and the south strip of
+120 rows (32.4 um) runs under them, so the lanes' height is the top's core
+height less the strip. The four lanes stand in a row from the west edge,
+all in R0, with ``u_lane0`` westmost and 10 um channels (the limit is
+12 um). The fourth channel lies between ``u_lane3`` and the east region.
+
+The east region has a fixed width of 126.5 um, from west to east:
+
+* the load buffer column (33.25 um) in MY,
+* the transpose channel (40 um), which holds the transpose datapath and the
+  hold buffers of the 1,056 macro inputs, and which every buffer's pins face,
+* the store buffer column (33.25 um) in R0,
+* a control column of 20 um for the sequencer, scoreboard, issue and
+  AXI4-Lite logic, which also take the rows above and below the buffers.
+
+The placed top of the release build (``39eedb4``) held 135 um² of cells in
+the 59 um east of its store column, 989 um² above and below the buffers and
+1,433 um² in the transpose channel, so the control column is ample. At the
+new height the rows above and below the buffer stack grow from 13.8 to
+22.5 um each.
+
+The lane's floorplan solves its outline together with the top's (section
+Lane floorplan), and both read the same outline rules, so the lanes close
+5:1 with the east region at its fixed part. The top takes the lane's size
+from the lane's abstract and stops if the east region comes out narrower
+than its fixed part. The floorplan check holds the top to 5:1, to channels
+of at most 12 um and to the east region's fixed part.
+
+For a lane of 14,000 um² (the dry floorplan of section Lane floorplan) the
+die is 696.600 x 139.320 um:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 20 35
+   :widths: 22 22 20 36
 
    * - region
      - x (um)
      - y (um)
      - contents
    * - ``u_lane0``
-     - 0 to 95
-     - 14 to 102
+     - 0.43 to 132.14
+     - 32.67 to 139.05
      -
    * - ``u_lane1``
-     - 105 to 200
-     - 14 to 102
+     - 142.56 to 274.27
+     - 32.67 to 139.05
      -
    * - ``u_lane2``
-     - 210 to 305
-     - 14 to 102
+     - 284.26 to 415.96
+     - 32.67 to 139.05
      -
    * - ``u_lane3``
-     - 315 to 410
-     - 14 to 102
+     - 425.95 to 557.66
+     - 32.67 to 139.05
      -
    * - south strip
-     - 0 to 420
-     - 0 to 14
+     - 0.43 to 567.70
+     - 0.27 to 32.67
      - shifter, fill and drain columns (one under each lane), clock spine
    * - east region
-     - 420 to 510
-     - 0 to 102
-     - staging buffers, transpose, sequencer, scoreboard, issue, AXI4-Lite
+     - 567.70 to 696.38
+     - 0.27 to 139.05
+     - staging buffers (y = 22.80 to 116.50), transpose, sequencer, scoreboard, issue, AXI4-Lite
 
-The 10 um between ``u_lane3`` and the east region is the fourth channel, so
-the east region is 510 - (4 x 95 + 4 x 10) = 90 um wide. It holds the four
-staging buffers in two columns of two, the west column in MY and the east in
-R0, so that every buffer has its pins on a central channel that holds the
-transpose datapath and the hold buffers of the 1,056 macro inputs. Two
-columns of 33.25 um and a 2 um halo on each outer side leave a central
-channel of 19.5 um. Two buffers stacked take 93.6 um of the 102 um, which
-leaves 4.2 um (15 rows) north and south of them for the sequencer,
-scoreboard, issue and AXI4-Lite logic, about 750 um² together. These two
-strips of logic and the central channel are the densest parts of the top.
-
-The outline closes at 5:1 as long as the east region keeps about 82 um. That
-is the macros, the halos and a central channel of at least 12 um, which we
-take as the least that the transpose datapath and its hold buffers need
-(est.). At 88 um height that allows
-lanes of up to 96.9 um, or a lane cell area of up to 2,720 um², 3% over the
-estimate. If the scan-swapped netlist comes out larger, we make the lane
-taller rather than wider, because each um of lane height adds 5 um to the
-outline width, which goes to the east region. A lane of 3,000 um² of cells,
-for example, closes at 91.1 um height.
+Each lane's origin lies on the 0.432 um grid of the M3 and M5 tracks and
+the sites, so the channels come out at 9.99 to 10.42 um and the east region
+at 128.68 um. The release 1.0 lane keeps its 608.85 x 121.77 um outline,
+since its height is set by its bank stack, with the east region at 165.3 um.
 
 Pins:
 
 * ``issue_*``, ``scalar_*``, ``rst_n`` and every ``axil_*`` port on the north
   edge above the east region (343 pins).
 * ``clk`` on the north edge above the channel between ``u_lane1`` and
-  ``u_lane2`` (x = 205 um), see Clocks below.
-* ``ld_*`` and ``st_*`` on the south edge below the transpose datapath. The
-  518 pins take about 75 um at a pitch of three M5 tracks (0.144 um).
-* ``scan_en``, ``scan_in`` and ``scan_out`` on the south edge west of the
-  load and store pins.
+  ``u_lane2`` (x = 279.3 um for the lane of 14,000 um²), see Clocks below.
+* ``ld_*`` and ``st_*`` on the south edge below the east region. The 518
+  pins take about 75 um at a pitch of three M5 tracks (0.144 um).
+* ``scan_en``, ``scan_in`` and ``scan_out`` on the south edge, each lane's
+  pair of chains under that lane.
+
+The strip's control and capture registers are fixed in the strip column
+under their lane, each below the lane pin that it serves. The floorplan
+script pairs them by name, ``strip_NAME`` with the lane pin ``ctl_NAME``, so
+the new control fields need no list. A strip register with no such pin is
+left to the placer and named in the log.
 
 The top routes signals on M1 to M7. The shifter's horizontal wires run on M6
 over the lanes and on M2 and M4 in the strip, and M7 drops from M6 onto the
@@ -201,22 +266,24 @@ between ``u_lane1`` and ``u_lane2``. We estimate it from the data flow:
      - 576
    * - first rotator half, up to 15 bytes with enables to the next lane, and the wrap from ``u_lane3`` to ``u_lane0``
      - 270
+   * - slice select of block beats, the source slices held in the shifter register to the strip columns of the other half
+     - 512
    * - fill data, one 256-bit beat bus from the east region
      - 256
    * - drain capture of bytes 0 to 31 of the row to the low store buffer
      - 256
-   * - control words of ``u_lane0`` and ``u_lane1`` (74 bits each) and the shared operation fields (74 bits)
-     - 222
+   * - control words of ``u_lane0`` and ``u_lane1`` (81 bits each) and the shared operation fields (76 bits)
+     - 238
    * - scalar result from the strip under ``u_lane0``, probes and conflict pulses
      - 70
    * - total
-     - 1,650
+     - 2,178
 
-The horizontal tracks across that line are about 1,590 on M6 over the full
-height (64 nm pitch) and about 550 on M2 and M4 in the strip, 2,140 in all.
-The demand is therefore about 77% of the tracks before the power vias and
-the strip's own cell wiring take their share. The router's congestion report
-over the channels is the measured figure.
+At 139.3 um the horizontal tracks across that line are about 2,170 on M6
+over the full height (64 nm pitch) and about 1,270 on M2 and M4 in the strip,
+3,440 in all. The demand is therefore about 63% of the tracks before the
+power vias and the strip's own cell wiring take their share. The router's
+congestion report over the channels is the measured figure.
 
 As built
 --------
@@ -270,38 +337,50 @@ Clocks
 ------
 
 ``clk`` (943 ps) is the only clock input. Its pin drops through the channel
-at x = 205 um to a spine in the south strip, which feeds the lanes' ``clk``
-pins at the middle of their south edges, the strip columns and the east
-region. We compared the two channels nearest the middle of the outline by the
-spine's branch lengths:
+between ``u_lane1`` and ``u_lane2`` to a spine in the south strip, which
+feeds the lanes' ``clk`` pins in the middle of their south edges, the strip
+columns and the east region. The floorplan script takes the channel nearest
+the middle of the four lane clock pins. For the lane of 14,000 um² we
+compared the two channels nearest the middle of the outline by the spine's
+branch lengths:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 14 14 14 14 24
 
    * - pin above
      - ``u_lane0``
      - ``u_lane1``
-     - ``u_lane2``, ``u_lane3``
+     - ``u_lane2``
+     - ``u_lane3``
      - east region
-   * - x = 205 um
-     - 157.5 um
-     - 52.5 um
-     - 52.5 um, 157.5 um
-     - 215 to 305 um
-   * - x = 310 um
-     - 262.5 um
-     - 157.5 um
-     - 52.5 um, 52.5 um
-     - 110 to 200 um
+   * - x = 279.3 um
+     - 207.8 um
+     - 65.7 um
+     - 76.0 um
+     - 217.7 um
+     - 288.4 to 417.1 um
+   * - x = 421.0 um
+     - 349.5 um
+     - 207.4 um
+     - 65.7 um
+     - 76.0 um
+     - 146.7 to 275.4 um
 
-The longest branch is about 310 um in both cases, but at x = 205 um the four
-lanes and their strip columns lie symmetric about the pin. That is where the
-30 ps skew rule applies, so we take it. The east region is balanced by delay.
+The lanes add about 200 ps behind their pins and the east region adds only
+its gates, so the lane branches set the depth of the tree. At x = 279.3 um
+the farthest lane pin is 218 um away along the spine, against 350 um at the
+other channel, and the four lanes lie nearly symmetric about the pin, which
+is where the skew window applies. The east region is balanced by delay.
+With the 1.0 outline, the pin over the other channel made the tree a level
+deeper (trial t20 of Clock insertion margin at the top, section Trials at
+418de79).
 
-* Insertion delay is at most 350 ps at SS from ``clk`` to any register.
-* The top's shifter and chain registers and the lanes' port registers lie
-  within 30 ps of each other. The sign-off clock check separately holds every
+* Insertion delay is at most 445 ps at SS from ``clk`` to any register,
+  late arrivals with the 5% derate.
+* The lanes' port registers are clocked at most 60 ps before and at most
+  20 ps after the top's shifter, strip, capture and fill registers (mid
+  arrivals, at SS and FF). The sign-off clock check separately holds every
   level's port registers within 5% of the period (47 ps) of their mean
   arrival.
 * The top's spine is balanced to the lanes' insertion delay, which the
@@ -325,6 +404,163 @@ both domains shifts at 100 MHz. Each lane has four chains, and the top joins
 its own flops and the sixteen lane chains into eight chains of about equal
 length.
 
+Clock budgets
+~~~~~~~~~~~~~
+
+The earlier bounds (350 ps of insertion, 30 ps between the strip and the
+lanes' port registers) were set for an outline of about 510 um and were
+missed at 609 um after 21 clock-stage trials. We derive both again for the
+release 1.1 outline of 696.6 x 139.3 um, from what the top's tree must reach
+and from what the shifter's port-register paths can give up. Every figure
+of the 1.0 build below is from flat timing at ``39eedb4`` (``make
+flat-timing`` on the sign-off netlists and parasitics of runs 41 and 42,
+whose logs print the shares and the worst port-register paths) unless a
+clock stage is named.
+
+Insertion. The latest register sits behind two trees in series: the top's
+tree up to a lane's ``clk`` pin and the lane's own tree behind it. We split
+the budget between the two levels as the static drop is split, a share for
+each, and keep the 15 ps margin outside both shares, so that each clock
+stage aims at its share and leaves the margin unspent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 40
+
+   * - part
+     - 1.0 outline (609 um)
+     - 697 um
+     - derivation
+   * - top's tree to the lanes' ``clk`` pins
+     - 152.1 to 170.3 ps (the top's clock stage, run 40: 172.1 ps before derate)
+     - 210 ps
+     - the farthest branch grows from 264 to 324 um (the drop down the channel from 89 to 107 um, the run along the spine from 174 to 218 um), taken in proportion
+   * - lane's tree, ``clk`` pin to latest register
+     - 177.8 to 197.7 ps (the lane's clock stage, run 40: 177.6 to 190.1 ps before derate)
+     - 220 ps
+     - 2.2 times the registers and 25% longer sides add fanout and wire to the upper levels, less than one more level of 25 to 40 ps
+   * - margin
+     -
+     - 15 ps
+     -
+   * - insertion limit
+     - 374.1 ps measured
+     - 445 ps
+     -
+
+The chip's clock tree must balance the block against 445 ps at SS, not
+350 ps. A larger insertion also widens the derate between the top's and the
+lanes' registers, which the window below allows for.
+
+Skew window. A lane port register clocked after the top's register costs
+C4 (lane to shifter register) its setup and C5 (shifter register to lane)
+its hold. One clocked before it costs C5 its setup and C4 its hold. For the
+worst path of each we correct the slack by the measured difference of mid
+arrivals to get the slack at equal clocks, take from the setup slack what
+the new outline adds, and bound the lanes' clock by what is left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 12 10 10 12
+
+   * - worst path at ``39eedb4``
+     - check
+     - slack
+     - lane register after the top's
+     - at equal clocks
+     - 697 um (est.)
+     - bound on the lane
+   * - C4, ``u_lane3`` ``shf_out[64]`` to ``u_shifter.g_column[0].data_q[0]``
+     - setup, SS
+     - +49.1
+     - +2.9
+     - 52.0
+     - 20.0
+     - 20 ps after
+   * - C5, ``u_shifter.lane_step_q[1]`` to ``u_lane0`` ``c6_shf_in[71]``
+     - setup, SS
+     - +69.1
+     - -24.4
+     - 93.5
+     - 61.5
+     - 61 ps before
+   * - C4, ``u_lane1`` ``shf_out_be[15]`` to ``u_shifter.g_column[2].be_q[0]``
+     - hold, FF
+     - +72.9
+     - -18.6
+     - 91.5
+     - 91.5
+     - 91 ps before
+   * - C5, ``u_shifter.g_column[2].data_q[123]`` to ``u_lane2`` ``c6_shf_in[123]``
+     - hold, FF
+     - +99.2
+     - -0.9
+     - 98.3
+     - 98.3
+     - 98 ps after
+
+The new outline costs the setup paths 32 ps. The shifter register stays
+near the middle of the strip, and the farthest lane port lies about 1.5 lane
+pitches from it, so its wire grows by 47 um as the pitch grows from 110.7 to
+141.7 um. At 60 ps per 105 um of repeated M6 that is 27 ps, and the later
+clocks add about 5 ps of derate on the paths' own branches of the tree. A
+longer wire only adds to the hold slack, so the hold figures stay. Setup
+binds on both sides, so lane port registers may be clocked at most
+60 ps before and at most 20 ps after the strip registers. The window is
+wider than the old 30 ps on the early side and narrower on the late side.
+The 1.0 build reads 40.3 ps early and 15.4 ps late at SS (36.1 and 18.6 ps
+at FF), inside it.
+
+The window rests on two conditions:
+
+* The C4 estimate is for a rotator wire repeated at the plan's rate. The
+  1.0 path spends 440 ps in slew repeaters over about 200 um, since repair
+  had no setup miss to mend there, so the routed figure must be read
+  before the window is taken as met.
+* The fill register feeds two lanes two pitches apart. At ``39eedb4`` the
+  placer put the worst one at x = 431 um, 400 um from ``u_lane0``
+  (``fill_c_q[42]``, +67.2 ps at SS with the lane 15.9 ps early). Left
+  there, the new outline adds about 125 um of wire (71 ps) to that path,
+  which would bound the early side at about 7 ps. The window assumes that
+  the fill registers stand over the strip between their two lanes.
+
+The control words (C0) have 522 ps of setup at SS and 45.2 ps of hold at FF
+and do not bind.
+
+Each level's clock stage must meet its figure on its own estimate (SS,
+late arrivals with the derate), and flat timing on the routed levels holds
+the limit and the window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - where
+     - figure
+     - budget
+   * - lane clock stage
+     - latest register behind the lane's ``clk`` pin
+     - 220 ps
+   * - top clock stage
+     - latest ``clk`` pin of a lane
+     - 210 ps
+   * - top clock stage
+     - latest register of the top's own
+     - 430 ps
+   * - flat timing
+     - any register
+     - 445 ps
+   * - flat timing
+     - lanes' port registers against the strip registers
+     - 60 ps before, 20 ps after
+
+The numbers stand once in the flow's settings, which both clock stages and
+flat timing read. The clock stages report their figures and go on, and
+flat timing fails on a miss. On the 1.0 netlists the top's clock stage read
+the lanes' pins 20 to 30 ps later than flat timing and its latest register
+about 10 ps later, while the lane's clock stage read within 2 ps of flat
+timing, so a top stage that meets its shares leaves more than the margin.
+
 Power
 -----
 
@@ -334,15 +570,17 @@ The supply nets are ``VDD`` and ``VSS``.
   the macros' M4 supply stripes. The M5 straps are the lane's supply pins.
 * Top: M1 and M2 rails and M5 straps in the strip, the channels and the east
   region, and M8 and M9 straps over the whole outline, with stacked vias from
-  M8 down to the lanes' M5 straps. M8 straps are 1.8 um wide on a 10.8 um
-  pitch, and one VSS-VDD pair of them straddles the lanes' middle line; M9
-  straps are 1.6 um wide with one of each net every 6.25 um. The stacks under
-  the middle pair are as wide as the strap, since the sign-off's drop
-  analysis draws a hardened block's current from the middle of each of its
-  supply straps. Every other stack keeps to four cut rows, so that M6 keeps
-  its tracks over the lanes and in the strip: with M8 at half that pitch
-  global routing overflowed on M6 at the strip's upper edge. Over the east
-  region every layer from M5 to M9 is strapped.
+  M8 down to the lanes' M5 straps. M8 straps are 1.8 um wide, and one
+  VSS-VDD pair of them straddles the lanes' middle line. Their pitch is the
+  lane height over an odd number, the one nearest 10 um, so that the lanes'
+  lower edge falls halfway between two pairs (9.67 um for the lane of
+  14,000 um², 9.87 um for the 1.0 lane). M9 straps are 1.6 um wide with one
+  of each net every 6.25 um. Every stack keeps to four cut rows, so that M6
+  keeps its tracks over the lanes and in the strip, and under the middle
+  pair each crossing of a lane strap gets three of them, since the sign-off's
+  drop analysis draws a hardened block's current from the middle of each of
+  its supply straps. Over the east region every layer from M5 to M9 is
+  strapped.
 
 The static drop is at most 3% of the supply per rail in total. The drops of
 the two levels add along the path from a bump to a cell in a lane, so we
@@ -361,17 +599,19 @@ share the limit out:
      - 0.5%
      - 3.5 mV
      - 4 x 3 mW = 12 mW per lane
-     - 1.4 W/mm² over 95 x 88 um
+     - 0.86 W/mm² over 131.7 x 106.4 um
    * - top
      - 2.5%
      - 17.5 mV
      - 4 x 5 mW = 20 mW in the east region
-     - 2.2 W/mm² over 90 x 102 um
+     - 1.1 W/mm² over 128.7 x 139.3 um
 
-Each rail's bumps are on a 50 um pitch with 16 um pads, which over the
-608.85 x 121.77 um outline as built is twelve columns in two rows for each
-rail: VDD pads centred at x = 25 + 50k um, VSS pads at x = 50 + 50k um, both
-in rows at y = 25 and 75 um. A pad feeds every M9 strap that it covers
+Each rail's bumps are on a 50 um pitch with 16 um pads: VDD pads centred at
+x = 25 + 50k um and VSS pads at x = 50 + 50k um, in rows every 50 um from
+y = 25 um. Over the 696.6 x 139.3 um outline that is fourteen VDD and
+thirteen VSS columns in three rows (y = 25, 75 and 125 um), where the
+608.85 x 121.77 um outline of release 1.0 had twelve of each in two rows.
+The grid script finds the pads that fit the outline. A pad feeds every M9 strap that it covers
 (three of its net), so the sign-off is given feed points every 4 um along the
 M9 straps under each pad and not one point per bump. The lanes have no feed
 points of their own and are fed over their M5 pins.
@@ -414,10 +654,12 @@ share of each crossing and the top the rest. The lane's own port budgets are
 set in its sign-off configuration from the top's placed timing.
 
 The long paths inside are the bank read into the collectors (C2) and the
-two rotator halves (C4 and C5) of the specification, section Pipeline. Each
-rotator half may cross up to three lane pitches (315 um) of repeated M6 wire,
-for example a byte of ``u_lane3`` that wraps to ``u_lane0``. One lane pitch
-of wire with a ``BUFx4`` driving it costs about 60 ps at SS.
+two rotator halves (C4 and C5) of the specification, section Pipeline. The
+shifter register stands near the middle of the strip, so each rotator half
+runs between it and a lane port, at most about 260 um of repeated M6 wire
+at the release 1.1 outline (the far bytes of ``u_lane0`` and ``u_lane3``).
+One lane pitch of the 1.0 outline (110.7 um) with a ``BUFx4`` driving it
+costs about 60 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -430,18 +672,24 @@ of wire with a ``BUFx4`` driving it costs about 60 ps at SS.
      - macro clock-to-output 218 ps, 240 ps with the 10% typical-view derate, pair and bypass muxes and the fanout to the collector entries 90 ps, 20 ps of wire from the bank pins, 25 ps setup
      - 375 ps
    * - C4, ``shf_out`` to the shifter register
-     - 70 ps clock-to-output, 120 ps for the byte rotation (four mux levels), 190 ps for 315 um of wire, 25 ps setup
-     - 405 ps
+     - 70 ps clock-to-output, 120 ps for the byte rotation (four mux levels), 150 ps for 260 um of wire, 25 ps setup
+     - 365 ps
    * - C5, shifter register to ``shf_in``
-     - 70 ps clock-to-output, 60 ps for the lane select and fill mux, 190 ps for 315 um of wire, 25 ps setup
-     - 345 ps
+     - 70 ps clock-to-output, 60 ps for the lane select and fill mux, 150 ps for 260 um of wire, 25 ps setup
+     - 305 ps
 
 The period less the setup uncertainty leaves 915 ps, and the 5% derate costs
-about 20 ps on each of these paths. The margin of about 500 ps is what the
-router's detours around the congested channels may use up. The control words,
-the fills and the drains cross up to 420 um from the east region, but no
-latency bound applies to them, so they are registered in the strip column
-under each lane and C0 starts from that register.
+about 20 ps on each of these paths. The margin is what the router's detours
+around the congested channels and the repair's repeaters may use up. On the
+1.0 build they used most of it: the worst C4 path took 796 ps from the lane
+register's clock pin to the shifter register's input, 440 ps of it in a
+chain of slew repeaters over about 200 um, and met setup by 49.1 ps at SS
+(section Clocks, Clock budgets). The control words, the fills and the drains
+cross up to about 570 um from the east region, but no latency bound applies
+to them. The control words and the drain capture are registered in the strip
+column under each lane, and C0 starts from that register. The fill register
+holds a 256-bit beat for two lanes two pitches apart and must stand over the
+strip between them.
 
 * Placed timing at SS, with scan flops, clock gates, 5% OCV and the 28 ps
   setup uncertainty, must come within 5% of 943 ps (WNS of -47 ps or better)
