@@ -27,11 +27,10 @@ foreach key {die_width die_height core_x0 core_y0 core_x1 core_y1 lane_x lane_y 
 set strip_height [expr {$strip_rows * $row_height}]
 set core_height [expr {$core_y1 - $core_y0}]
 set east_fixed [east_fixed_width $buffer_width]
-set center_channel [expr {min($east_width - 2 * $buffer_width, $buffer_channel)}]
 puts [format "floorplan: lane %.3f x %.3f um, strip %.2f um, core height %.3f um" $lane_width $lane_height $strip_height $core_height]
 puts [format "floorplan: die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "floorplan: lanes end at %.3f um, east region %.3f um wide (fixed part %.3f um), buffer channel %.3f um" \
-  [expr {[lindex $lane_x 3] + $lane_width}] $east_width $east_fixed $center_channel]
+  [expr {[lindex $lane_x 3] + $lane_width}] $east_width $east_fixed $buffer_channel]
 if {$east_width < $east_fixed - 0.001} {
   fail [format "the lanes leave the east region %.3f um, under its fixed %.3f um: the lane's outline does not follow the plan" $east_width $east_fixed]
 }
@@ -58,10 +57,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Load buffers stand in the west column mirrored, store buffers in the east
 # column, so that every pin faces the transpose datapath in the channel
 # between them. Buffer 0 (or low) of each pair is the lower one.
-# The store column stands buffer_channel east of the load column, not at the
-# core's east edge. The tall strip makes the east region wider than the
-# columns need, and with the store buffers at its far edge the capture paths
-# from the strip missed setup by 115 ps after repair on global routes.
+# The store column stands buffer_channel east of the load column, with the
+# control column east of it. Store buffers at the far edge of an east region
+# wider than its fixed part left the capture paths from the strip 115 ps
+# short after repair on global routes.
 set buffers {}
 foreach inst [find_macros $buffer_master] {
   set name [$inst getName]
@@ -84,7 +83,7 @@ set buffer_gap [expr {2 * $pin_grid}]
 set stack_height [expr {2 * $buffer_height + $buffer_gap}]
 set buffer_y [snap_down [expr {$core_y0 + ($core_height - $stack_height) / 2}] $pin_grid]
 set upper_y [expr {$buffer_y + $buffer_height + $buffer_gap}]
-set store_x [snap_down [expr {$east_x0 + $buffer_width + $center_channel}] $site_width]
+set store_x [snap_down [expr {$east_x0 + $buffer_width + $buffer_channel}] $site_width]
 fix_macro [dict get $buffers load0] $east_x0 $buffer_y MY
 fix_macro [dict get $buffers load1] $east_x0 $upper_y MY
 fix_macro [dict get $buffers store0] $store_x $buffer_y R0
