@@ -119,20 +119,24 @@ check_supplies
 # byte 0 westmost, and the control, status, scan and clock pins sit in the
 # middle. M3 is open to pins as well as M5 because the M5 straps take a slot
 # out of every other byte's share.
+# A data bit goes to byte bit/8 and a byte enable to its own index, so the
+# groups follow the ports by name.
 set middle_pins {}
 set byte_pins {}
-for {set byte 0} {$byte < 16} {incr byte} {
-  set pins {}
-  for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
-    lappend pins "shf_out\[$bit\]" "shf_in\[$bit\]"
-  }
-  lappend pins "shf_out_be\[$byte\]" "shf_in_be\[$byte\]"
-  lappend byte_pins $pins
-}
 foreach name [ports_matching *] {
   if {![string match shf_* $name]} {
     lappend middle_pins $name
+  } elseif {[regexp {^shf_\w+_be\[(\d+)\]$} $name -> byte]} {
+    dict lappend byte_pins $byte $name
+  } elseif {[regexp {^shf_\w+\[(\d+)\]$} $name -> bit]} {
+    dict lappend byte_pins [expr {$bit / 8}] $name
+  } else {
+    fail "shifter port $name has no byte"
   }
+}
+set byte_count [dict size $byte_pins]
+if {$byte_count != 16} {
+  fail "the shifter ports make $byte_count bytes, not 16"
 }
 set pin_pitch [expr {$pin_spacing_tracks * $pin_grid}]
 set datapath_x0 [expr {$west_edge + $reserve_depth}]
@@ -140,14 +144,14 @@ set datapath_x1 [expr {$east_edge - $reserve_depth}]
 # The middle group gets a quarter more room than its pins need, for the M5
 # straps that cross it.
 set middle_width [expr {1.25 * [llength $middle_pins] * $pin_pitch}]
-set byte_width [expr {($datapath_x1 - $datapath_x0 - $middle_width) / 16}]
-set middle_x0 [expr {$datapath_x0 + 8 * $byte_width}]
+set byte_width [expr {($datapath_x1 - $datapath_x0 - $middle_width) / $byte_count}]
+set middle_x0 [expr {$datapath_x0 + $byte_count / 2 * $byte_width}]
 set middle_x1 [expr {$middle_x0 + $middle_width}]
-puts [format "floorplan: %d middle pins over %.1f um, 16 bytes of %d pins over %.2f um each" \
-  [llength $middle_pins] $middle_width [llength [lindex $byte_pins 0]] $byte_width]
-for {set byte 0} {$byte < 16} {incr byte} {
-  set x0 [expr {$datapath_x0 + $byte * $byte_width + ($byte >= 8 ? $middle_width : 0)}]
-  pin_region bottom $x0 [expr {$x0 + $byte_width}] [lindex $byte_pins $byte]
+puts [format "floorplan: %d middle pins over %.1f um, %d bytes of %d pins over %.2f um each" \
+  [llength $middle_pins] $middle_width $byte_count [llength [dict get $byte_pins 0]] $byte_width]
+for {set byte 0} {$byte < $byte_count} {incr byte} {
+  set x0 [expr {$datapath_x0 + $byte * $byte_width + ($byte >= $byte_count / 2 ? $middle_width : 0)}]
+  pin_region bottom $x0 [expr {$x0 + $byte_width}] [dict get $byte_pins $byte]
 }
 pin_region bottom $middle_x0 $middle_x1 $middle_pins
 place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_spacing_tracks -min_distance_in_tracks
