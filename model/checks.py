@@ -4,6 +4,7 @@ import random
 from collections import defaultdict
 from pathlib import Path
 
+import blockplan
 from lanesim import bank_events, bank_lane, simulate, unzip_map, zip_map
 from tables import (BANK_WRITE_DELAY, STAGING_BEATS, PassSpec, Timeline, build,
                     pass_from_json)
@@ -711,6 +712,26 @@ def check_rates():
     return report
 
 
+def check_block():
+    report = Report("block")
+    counts = {}
+    for text in blockplan.check_all(log=report.notes.append, counts=counts):
+        report.fail(text)
+    for name, value in counts.items():
+        report.count(name, value)
+    bad = Path(__file__).resolve().parent.parent / "tests" / "cases" / "blockplan"
+    paths = sorted(bad.glob("*.json"))
+    if not paths:
+        report.fail("no bad plans in %s" % bad)
+    for path in paths:
+        case = json.loads(path.read_text())
+        run = blockplan.check_passes(case["passes"], seeds=(1,))
+        if not any(text.startswith(case["check"] + ":") for text in run.failures):
+            report.fail("bad plan %s is not rejected by %s" % (path.name, case["check"]))
+    report.count("bad plans rejected", len(paths))
+    return report
+
+
 CHECKS = {
     "map": check_map,
     "bank": check_bank_rule,
@@ -718,6 +739,7 @@ CHECKS = {
     "order": check_order,
     "collectors": check_collectors,
     "rates": check_rates,
+    "block": check_block,
 }
 
 
