@@ -15,9 +15,15 @@ module lane_collector #(
     input  wire [63:0]                    scalar,           // already replicated to the element width
     input  wire [COLLECTOR_ENTRIES-1:0]   old_select,
 
+    // C3 transpose buffer write of a ZIP field read
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [COLLECTOR_ENTRIES-1:0]   block_select,     // one-hot: A entries, entry 0 by default
+    /* verilator lint_on UNUSEDSIGNAL */
+
     output wire [127:0]                   operand_a,
     output wire [127:0]                   operand_b,
-    output wire [127:0]                   old_data
+    output wire [127:0]                   old_data,
+    output wire [127:0]                   block_data
 );
 
     localparam PORT_A = 0;
@@ -70,5 +76,21 @@ module lane_collector #(
     assign operand_a = primary;
     assign operand_b = second;
     assign old_data = old;
+
+    // FIELD READ FOR THE TRANSPOSE BUFFER
+    // Written as a plain mux, not as an AND-OR of the one-hot select: synthesis then
+    // keeps it in front of the buffer's eight rotators instead of copying it into them.
+    reg [127:0] block;
+    integer     entry;
+
+    always @* begin
+        block = entry_data[128*PORT_A*COLLECTOR_ENTRIES +: 128];
+        for (entry = 1; entry < COLLECTOR_ENTRIES; entry = entry + 1) begin
+            if (block_select[entry])
+                block = entry_data[128*(PORT_A*COLLECTOR_ENTRIES + entry) +: 128];
+        end
+    end
+
+    assign block_data = block;
 
 endmodule

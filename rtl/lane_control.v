@@ -12,6 +12,14 @@ module lane_control #(
     input  wire [3:0]                     ctl_func,
     input  wire                           ctl_masked,
     input  wire [63:0]                    ctl_scalar,
+    input  wire                           ctl_bk_zip,
+    input  wire                           ctl_bk_mask,
+    input  wire                           ctl_bk_wr,
+    input  wire [1:0]                     ctl_bk_wr_slot,
+    input  wire [2:0]                     ctl_bk_wr_idx,
+    input  wire                           ctl_bk_rd,
+    input  wire [1:0]                     ctl_bk_rd_slot,
+    input  wire [2:0]                     ctl_bk_rd_idx,
     input  wire                           ctl_rd_valid,
     input  wire [4:0]                     ctl_rd_reg,
     input  wire [3:0]                     ctl_rd_row,
@@ -23,8 +31,6 @@ module lane_control #(
     input  wire                           ctl_fire_vx,
     input  wire [3:0]                     ctl_fire_row,
     input  wire [2:0]                     ctl_sh_field,
-    input  wire [4:0]                     ctl_sh_slice,
-    input  wire [1:0]                     ctl_sh_lane,
     input  wire                           ctl_old_take,
     input  wire [3:0]                     ctl_old_row,
     input  wire                           ctl_probe,
@@ -43,11 +49,10 @@ module lane_control #(
     output reg  [4:0]                     c1_rd_reg,
     output reg  [3:0]                     c1_rd_row,
 
-    // C1 descriptor
+    // C1 descriptor, for the shuffle's source table
     output reg                            c1_fire,
+    output reg  [2:0]                     c1_mode,
     output reg  [2:0]                     c1_field,
-    output reg  [4:0]                     c1_slice,
-    output reg  [1:0]                     c1_dest_lane,
     output reg  [1:0]                     c1_eew,
     output reg  [2:0]                     c1_nf,
 
@@ -55,10 +60,7 @@ module lane_control #(
     output reg  [3*COLLECTOR_ENTRIES-1:0] c2_capture,
     output reg                            c2_fire,
     output reg  [2:0]                     c2_mode,
-    output reg  [2:0]                     c2_field,
-    output reg  [4:0]                     c2_slice,
-    output reg  [1:0]                     c2_eew,
-    output reg  [2:0]                     c2_nf,
+    output reg                            c2_bk_mask,
     output reg  [3:0]                     c2_fire_row,
 
     // C3 fire
@@ -71,6 +73,20 @@ module lane_control #(
     output reg  [1:0]                     c3_eew,
     output reg  [63:0]                    c3_scalar,
     output reg                            c3_mask_set,
+    output reg  [COLLECTOR_ENTRIES-1:0]   c3_bk_entry,         // one-hot: port A entry of a ZIP field read
+
+    // TRANSPOSE BUFFER WRITE PLAN (C1 for a ZIP, C4 for an UNZIP)
+    output wire                           bk_plan_valid,
+    output wire                           bk_plan_zip,
+    output wire [1:0]                     bk_plan_eew,
+    output wire [2:0]                     bk_plan_nf,
+    output wire [2:0]                     bk_plan_index,
+    output wire [1:0]                     bk_plan_slot,
+
+    // TRANSPOSE BUFFER READ SELECT (C1 for a ZIP, C4 for an UNZIP)
+    output wire                           bk_select_valid,
+    output wire [1:0]                     bk_select_slot,
+    output wire [2:0]                     bk_select_index,
 
     // C5 active range
     output reg                            c5_wr_valid,
@@ -132,6 +148,8 @@ module lane_control #(
     reg        c1_wr_commit;
     reg        c1_wr_old;
     reg        c1_wr_probe;
+    reg        c1_bk_wr;
+    reg        c1_bk_rd;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -145,6 +163,8 @@ module lane_control #(
             c1_wr_commit <= 1'b0;
             c1_wr_old <= 1'b0;
             c1_wr_probe <= 1'b0;
+            c1_bk_wr <= 1'b0;
+            c1_bk_rd <= 1'b0;
         end
         else begin
             c1_rd_valid <= ctl_rd_valid;
@@ -157,14 +177,21 @@ module lane_control #(
             c1_wr_commit <= ctl_wr_valid & ctl_wr_commit;
             c1_wr_old <= ctl_wr_valid & ctl_wr_old;
             c1_wr_probe <= ctl_wr_valid & ctl_wr_probe;
+            c1_bk_wr <= ctl_bk_wr;
+            c1_bk_rd <= ctl_bk_rd;
         end
     end
 
     reg [3:0]  c1_func;
     reg        c1_masked;
+    reg        c1_bk_zip;
+    reg        c1_bk_mask;
+    reg [1:0]  c1_bk_wr_slot;
+    reg [2:0]  c1_bk_wr_idx;
+    reg [1:0]  c1_bk_rd_slot;
+    reg [2:0]  c1_bk_rd_idx;
     reg [63:0] c1_scalar;
     reg [1:0]  c1_rd_port;
-    reg [2:0]  c1_mode;
     reg        c1_alt;
     reg        c1_b;
     reg        c1_vx;
@@ -181,6 +208,12 @@ module lane_control #(
         c1_func <= ctl_func;
         c1_masked <= ctl_masked;
         c1_scalar <= ctl_scalar;
+        c1_bk_zip <= ctl_bk_zip;
+        c1_bk_mask <= ctl_bk_mask;
+        c1_bk_wr_slot <= ctl_bk_wr_slot;
+        c1_bk_wr_idx <= ctl_bk_wr_idx;
+        c1_bk_rd_slot <= ctl_bk_rd_slot;
+        c1_bk_rd_idx <= ctl_bk_rd_idx;
         c1_rd_reg <= ctl_rd_reg;
         c1_rd_row <= ctl_rd_row;
         c1_rd_port <= ctl_rd_port;
@@ -190,8 +223,6 @@ module lane_control #(
         c1_vx <= ctl_fire_vx;
         c1_fire_row <= ctl_fire_row;
         c1_field <= ctl_sh_field;
-        c1_slice <= ctl_sh_slice;
-        c1_dest_lane <= ctl_sh_lane;
         c1_old_row <= ctl_old_row;
         c1_wr_reg <= ctl_wr_reg;
         c1_wr_row <= ctl_wr_row;
@@ -224,6 +255,7 @@ module lane_control #(
     reg        c2_b;
     reg        c2_vx;
     reg [3:0]  c2_old_row;
+    reg [1:0]  c2_eew;
     reg [3:0]  c2_func;
     reg [63:0] c2_scalar;
     reg        c3_fire;
@@ -288,11 +320,9 @@ module lane_control #(
         c2_b <= c1_b;
         c2_vx <= c1_vx;
         c2_fire_row <= c1_fire_row;
-        c2_field <= c1_field;
-        c2_slice <= c1_slice;
         c2_old_row <= c1_old_row;
         c2_eew <= c1_eew;
-        c2_nf <= c1_nf;
+        c2_bk_mask <= c1_bk_mask;
         c2_func <= c1_func;
         c2_scalar <= c1_scalar;
     end
@@ -491,6 +521,147 @@ module lane_control #(
         c6_masked = c6_wr_word[0];
     end
 
+    // TRANSPOSE BUFFER WRITE (C2 TO C5)
+    // Each request keeps the direction of its own control word, so an UNZIP write still
+    // in flight is not taken for a ZIP write when the next operation starts.
+    localparam BK_WR_BITS = 2 + 3 + 2 + 3;
+
+    wire [BK_WR_BITS-1:0] c1_bk_wr_word = {c1_bk_wr_slot, c1_bk_wr_idx, c1_eew, c1_nf};
+    reg  [BK_WR_BITS-1:0] c2_bk_wr_word;
+    reg  [BK_WR_BITS-1:0] c3_bk_wr_word;
+    reg  [BK_WR_BITS-1:0] c4_bk_wr_word;
+    reg                   c2_bk_wr_unzip;
+    reg                   c3_bk_wr_unzip;
+    reg                   c4_bk_wr_unzip;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            c2_bk_wr_unzip <= 1'b0;
+            c3_bk_wr_unzip <= 1'b0;
+            c4_bk_wr_unzip <= 1'b0;
+        end
+        else begin
+            c2_bk_wr_unzip <= c1_bk_wr & ~c1_bk_zip;
+            c3_bk_wr_unzip <= c2_bk_wr_unzip;
+            c4_bk_wr_unzip <= c3_bk_wr_unzip;
+        end
+    end
+
+    wire bk_wr_c2_clk;
+    wire bk_wr_c3_clk;
+    wire bk_wr_c4_clk;
+
+    vpu_clock_gate u_gate_bk_wr_c2 (
+        .clk         (clk),
+        .enable      (c1_bk_wr),
+        .test_enable (scan_en),
+        .gated_clk   (bk_wr_c2_clk)
+    );
+
+    vpu_clock_gate u_gate_bk_wr_c3 (
+        .clk         (clk),
+        .enable      (c2_bk_wr_unzip),
+        .test_enable (scan_en),
+        .gated_clk   (bk_wr_c3_clk)
+    );
+
+    vpu_clock_gate u_gate_bk_wr_c4 (
+        .clk         (clk),
+        .enable      (c3_bk_wr_unzip),
+        .test_enable (scan_en),
+        .gated_clk   (bk_wr_c4_clk)
+    );
+
+    always @(posedge bk_wr_c2_clk) begin
+        c2_bk_wr_word <= c1_bk_wr_word;
+    end
+
+    always @(posedge bk_wr_c3_clk) begin
+        c3_bk_wr_word <= c2_bk_wr_word;
+    end
+
+    always @(posedge bk_wr_c4_clk) begin
+        c4_bk_wr_word <= c3_bk_wr_word;
+    end
+
+    // WRITE PLAN (C1 FOR A ZIP, C4 FOR AN UNZIP)
+    // The buffer registers the plan and decodes it in the next cycle, the one before its
+    // write. The two directions never meet, and the UNZIP takes priority.
+    assign bk_plan_valid = c4_bk_wr_unzip | (c1_bk_wr & c1_bk_zip);
+    assign bk_plan_zip = ~c4_bk_wr_unzip;
+    assign {bk_plan_slot, bk_plan_index, bk_plan_eew, bk_plan_nf} = c4_bk_wr_unzip ? c4_bk_wr_word : c1_bk_wr_word;
+
+    // A ZIP field write takes the port A entry that its own read filled in C2.
+    always @(posedge clk) begin
+        c3_bk_entry <= c2_capture[COLLECTOR_ENTRIES-1:0];
+    end
+
+    // TRANSPOSE BUFFER READ (C2 TO C4)
+    reg [4:0] c2_bk_rd_word;
+    reg [4:0] c3_bk_rd_word;
+    reg [4:0] c4_bk_rd_word;
+    reg       c2_bk_rd_unzip;
+    reg       c3_bk_rd_unzip;
+    reg       c4_bk_rd_unzip;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            c2_bk_rd_unzip <= 1'b0;
+            c3_bk_rd_unzip <= 1'b0;
+            c4_bk_rd_unzip <= 1'b0;
+        end
+        else begin
+            c2_bk_rd_unzip <= c1_bk_rd & ~c1_bk_zip;
+            c3_bk_rd_unzip <= c2_bk_rd_unzip;
+            c4_bk_rd_unzip <= c3_bk_rd_unzip;
+        end
+    end
+
+    wire bk_rd_c2_clk;
+    wire bk_rd_c3_clk;
+    wire bk_rd_c4_clk;
+
+    vpu_clock_gate u_gate_bk_rd_c2 (
+        .clk         (clk),
+        .enable      (c1_bk_rd),
+        .test_enable (scan_en),
+        .gated_clk   (bk_rd_c2_clk)
+    );
+
+    vpu_clock_gate u_gate_bk_rd_c3 (
+        .clk         (clk),
+        .enable      (c2_bk_rd_unzip),
+        .test_enable (scan_en),
+        .gated_clk   (bk_rd_c3_clk)
+    );
+
+    vpu_clock_gate u_gate_bk_rd_c4 (
+        .clk         (clk),
+        .enable      (c3_bk_rd_unzip),
+        .test_enable (scan_en),
+        .gated_clk   (bk_rd_c4_clk)
+    );
+
+    always @(posedge bk_rd_c2_clk) begin
+        c2_bk_rd_word <= {c1_bk_rd_slot, c1_bk_rd_idx};
+    end
+
+    always @(posedge bk_rd_c3_clk) begin
+        c3_bk_rd_word <= c2_bk_rd_word;
+    end
+
+    always @(posedge bk_rd_c4_clk) begin
+        c4_bk_rd_word <= c3_bk_rd_word;
+    end
+
+    // The select is decoded in the cycle before the read: C1 for a ZIP read in C2,
+    // C4 for an UNZIP read in C5.
+    wire [4:0] bk_select_word = c4_bk_rd_unzip ? c4_bk_rd_word : {c1_bk_rd_slot, c1_bk_rd_idx};
+
+    assign bk_select_valid = c4_bk_rd_unzip | (c1_bk_rd & c1_bk_zip);
+    assign bk_select_slot = bk_select_word[4:3];
+    assign bk_select_index = bk_select_word[2:0];
+
     // MASK SET (C3 TO C6)
     // The flags follow the old-destination pipe and reach the mask buffer at the end of C6,
     // so the merges of earlier beats still read the old mask.
@@ -547,11 +718,21 @@ module lane_control #(
     end
 
     // SHIFTER INPUT PORT REGISTER (END OF C5)
+    // It also loads for an UNZIP buffer write.
+    reg c5_in_load;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            c5_in_load <= 1'b0;
+        else
+            c5_in_load <= c4_wr_valid | c4_bk_wr_unzip;
+    end
+
     wire in_clk;
 
     vpu_clock_gate u_gate_in (
         .clk         (clk),
-        .enable      (c5_wr_valid),
+        .enable      (c5_in_load),
         .test_enable (scan_en),
         .gated_clk   (in_clk)
     );

@@ -1,138 +1,169 @@
-// Byte shuffle of one slice by pass, unzip and zip descriptors.
+// Byte shuffle of one slice by pass, block pack and block unpack descriptors.
 module lane_shuffle (
     input  wire         clk,
     input  wire         scan_en,
-    input  wire [1:0]   lane_id,
 
-    // C1 descriptor, for the bases of the beat
+    // C1 descriptor, for the source table
     input  wire         base_fire,
-    input  wire [2:0]   base_field,
-    input  wire [4:0]   base_slice,
-    input  wire [1:0]   base_dest_lane,
+    input  wire [2:0]   base_mode,
+    input  wire [2:0]   base_field,     // entry q (block pack) or block slice u (block unpack)
     input  wire [1:0]   base_eew,
-    input  wire [2:0]   base_nf,
+    input  wire [2:0]   base_nf,        // fields minus one
 
     // C2 descriptor
     input  wire         fire,
     input  wire [2:0]   mode,
-    input  wire [2:0]   field,
-    input  wire [4:0]   slice,
-    input  wire [1:0]   eew,
-    input  wire [2:0]   nf,         // fields minus one
+    input  wire         block_mask,     // block unpack clears the enables of masked-off segments
     input  wire [15:0]  source_mask,    // mask buffer row of the fire
 
     // C3 data
     input  wire [127:0] operand,
+    input  wire [127:0] block_data,     // buffer read register
     output reg  [127:0] data,
     output wire [15:0]  byte_enable
 );
 
-    localparam MODE_PASS  = 3'd0;
-    localparam MODE_ALU   = 3'd1;
-    localparam MODE_UNZIP = 3'd2;
-    localparam MODE_ZIP   = 3'd3;
-    localparam MODE_ZIP_MASKED = 3'd5;
+    localparam MODE_PASS   = 3'd0;
+    localparam MODE_ALU    = 3'd1;
+    localparam MODE_PACK   = 3'd6;
+    localparam MODE_UNPACK = 3'd7;
+    localparam CODES = 512;             // {unpack, eew, nf - 1, descriptor}
 
-    // SMALL DIVIDES BY NF
-    function automatic [8:0] div_nf;
-        input [8:0] value;
-        input [2:0] nf_code;
+    // BYTE SOURCES OF ONE CODE
+    // {mask byte, data byte} for each output byte. Pack sorts entry q's elements, block
+    // positions P = q*L + p, by field P mod nf, f = 0 first, and by P within a field.
+    // Unpack gives element e of block slice u, with n = u*L + e, f = n mod nf and
+    // i = n / nf, the sub-entry's element o(u, f) + i - i0(u, f) and the mask bit of
+    // position i. n(u, f) counts field f's elements in slice u, i0(u, f) is the first and
+    // o(u, f) sums n over the fields below f.
+    function automatic [127:0] byte_sources;
+        input integer code;
+        integer unpack;
+        integer width;
+        integer count;
+        integer nf_count;
+        integer index;
+        integer f;
+        integer p;
+        integer i;
+        integer n;
+        integer d;
+        integer rank;
+        integer element;
+        /* verilator lint_off UNUSEDSIGNAL */
+        integer source;
+        integer mask;
+        /* verilator lint_on UNUSEDSIGNAL */
+        integer order [0:15];           // entry element of each packed element
+        integer runs [0:7];             // n(u, f)
+        integer first [0:7];            // i0(u, f)
+        integer offset [0:7];           // o(u, f)
         begin
-            case (nf_code)
-                3'd0: div_nf = value;
-                3'd1: div_nf = value >> 1;
-                3'd2: div_nf = value / 9'd3;
-                3'd3: div_nf = value >> 2;
-                3'd4: div_nf = value / 9'd5;
-                3'd5: div_nf = value / 9'd6;
-                3'd6: div_nf = value / 9'd7;
-                default: div_nf = value >> 3;
-            endcase
+            unpack = (code >> 8) & 1;
+            width = 1 << ((code >> 6) & 3);
+            count = 16 / width;
+            nf_count = ((code >> 3) & 7) + 1;
+            index = code & 7;
+            for (f = 0; f < 8; f = f + 1) begin
+                runs[f] = 0;
+                first[f] = 0;
+                offset[f] = 0;
+            end
+            for (p = 0; p < 16; p = p + 1)
+                order[p] = 0;
+
+            // RUNS
+            if (index < nf_count) begin
+                rank = 0;
+                for (f = 0; f < nf_count; f = f + 1)
+                    for (p = 0; p < count; p = p + 1) begin
+                        if (unpack == 0 && (index*count + p) % nf_count == f) begin
+                            order[rank] = p;
+                            rank = rank + 1;
+                        end
+                        if (unpack != 0 && (p*nf_count + f) / count == index) begin
+                            if (runs[f] == 0)
+                                first[f] = p;
+                            runs[f] = runs[f] + 1;
+                        end
+                    end
+                for (f = 1; f < nf_count; f = f + 1)
+                    offset[f] = offset[f-1] + runs[f-1];
+            end
+
+            // SOURCES
+            for (d = 0; d < 16; d = d + 1) begin
+                element = d / width;
+                source = element;
+                mask = element;
+                if (index < nf_count) begin
+                    if (unpack != 0) begin
+                        n = index*count + element;
+                        f = n % nf_count;
+                        i = n / nf_count;
+                        source = offset[f] + i - first[f];
+                        mask = i;
+                    end
+                    else
+                        source = order[element];
+                end
+                byte_sources[8*d +: 8] = {mask[3:0] * width[3:0] + d[3:0] % width[3:0],
+                                          source[3:0] * width[3:0] + d[3:0] % width[3:0]};
+            end
         end
     endfunction
 
-    function automatic [8:0] mod_nf;
-        input [8:0] value;
-        input [2:0] nf_code;
+    // SOURCE TABLE
+    function automatic [128*CODES-1:0] source_table;
+        input integer codes;
+        integer code;
         begin
-            case (nf_code)
-                3'd0: mod_nf = 9'd0;
-                3'd1: mod_nf = value & 9'd1;
-                3'd2: mod_nf = value % 9'd3;
-                3'd3: mod_nf = value & 9'd3;
-                3'd4: mod_nf = value % 9'd5;
-                3'd5: mod_nf = value % 9'd6;
-                3'd6: mod_nf = value % 9'd7;
-                default: mod_nf = value & 9'd7;
-            endcase
+            source_table = 0;
+            for (code = 0; code < codes; code = code + 1)
+                source_table[128*code +: 128] = byte_sources(code);
         end
     endfunction
 
-    // BEAT BASES (C1)
-    // Unzip source position m = (j*L + e)*nf + f is built from j*L*nf + f and e*nf.
-    // Zip destination element n = t*L + e is split once a beat and stepped per element.
-    wire [3:0] base_nf_count = {1'b0, base_nf} + 4'd1;
-    wire [2:0] base_shift = 3'd4 - {1'b0, base_eew};
-    wire [8:0] base_zip = {4'd0, base_slice} << base_shift;
+    localparam [128*CODES-1:0] SOURCE_TABLE = source_table(CODES);
 
-    wire base_clk;
-    reg [8:0] unzip_base;
-    reg [8:0] zip_base_quot;
-    reg [8:0] zip_base_rem;
+    // TABLE CODE (C2)
+    // Each bit of the code feeds most of the table, so the code is held twice, once for
+    // the data bytes and once for the mask bytes, to halve that fan-out.
+    wire       base_unpack = base_mode == MODE_UNPACK;
+    wire       code_clk;
+    reg  [8:0] data_code;
+    reg  [8:0] mask_code;
+    reg        block;
 
-    vpu_clock_gate u_gate_base (
+    vpu_clock_gate u_gate_code (
         .clk         (clk),
         .enable      (base_fire),
         .test_enable (scan_en),
-        .gated_clk   (base_clk)
+        .gated_clk   (code_clk)
     );
 
-    always @(posedge base_clk) begin
-        unzip_base <= (({7'd0, base_dest_lane} << base_shift) * base_nf_count) + {6'd0, base_field};
-        zip_base_quot <= div_nf(base_zip, base_nf);
-        zip_base_rem <= mod_nf(base_zip, base_nf);
+    always @(posedge code_clk) begin
+        data_code <= {base_unpack, base_eew, base_nf, base_field};
+        mask_code <= {base_unpack, base_eew, base_nf, base_field};
+        block <= base_unpack | (base_mode == MODE_PACK);
     end
 
-    // DESCRIPTOR DECODE (C2)
-    wire [3:0] nf_count = {1'b0, nf} + 4'd1;
-    wire [2:0] elem_shift = 3'd4 - {1'b0, eew};     // log2 of the elements in a slice
+    wire [127:0] data_source = SOURCE_TABLE[128*data_code +: 128];
+    wire [127:0] mask_source = SOURCE_TABLE[128*mask_code +: 128];
 
+    // DESCRIPTOR DECODE (C2)
     reg [3:0]  next_source [0:15];
     reg [15:0] next_enable;
 
     integer d;
-    reg [3:0] element;
-    reg [3:0] byte_in_element;
-    reg [8:0] unzip_pos;
-    reg [8:0] zip_step;
-    reg [8:0] zip_index;
-    reg [8:0] zip_rem;
 
     always @* begin
         for (d = 0; d < 16; d = d + 1) begin
-            element = d[3:0] >> eew;
-            byte_in_element = d[3:0] & ~(4'hf << eew);
-            unzip_pos = unzip_base + element * nf_count;
-            zip_step = {5'd0, element} + zip_base_rem;
-            zip_index = zip_base_quot + div_nf(zip_step, nf);
-            zip_rem = mod_nf(zip_step, nf);
-            next_source[d] = d[3:0];
-            next_enable[d] = 1'b0;
+            next_source[d] = block ? data_source[8*d +: 4] : d[3:0];
             case (mode)
-                MODE_PASS, MODE_ALU: begin
-                    next_enable[d] = 1'b1;
-                end
-                MODE_UNZIP: begin
-                    next_source[d] = (unzip_pos[3:0] << eew) | byte_in_element;
-                    next_enable[d] = (unzip_pos >> elem_shift) == {4'd0, slice};
-                end
-                MODE_ZIP, MODE_ZIP_MASKED: begin
-                    next_source[d] = (zip_index[3:0] << eew) | byte_in_element;
-                    next_enable[d] = (zip_rem == {6'd0, field}) & ((zip_index >> elem_shift) == {7'd0, lane_id});
-                end
-                default: begin
-                    next_enable[d] = 1'b0;
-                end
+                MODE_PASS, MODE_ALU, MODE_PACK: next_enable[d] = 1'b1;
+                MODE_UNPACK: next_enable[d] = ~block_mask | source_mask[mask_source[8*d + 4 +: 4]];
+                default: next_enable[d] = 1'b0;
             endcase
         end
     end
@@ -149,7 +180,7 @@ module lane_shuffle (
 
     reg [3:0]  source [0:15];
     reg [15:0] enable;
-    reg [15:0] source_keep;         // mask bits by source byte, all ones unless masked zip
+    reg        from_block;
 
     integer r;
 
@@ -158,22 +189,20 @@ module lane_shuffle (
             source[r] <= next_source[r];
         end
         enable <= next_enable;
-        source_keep <= source_mask | {16{mode != MODE_ZIP_MASKED}};
+        from_block <= mode == MODE_UNPACK;
     end
 
     // BYTE CROSSBAR (C3)
-    // A masked zip takes each byte's mask bit through the same select as its data, since
-    // source element i sits at the position of the mask bit of segment i.
+    wire [127:0] slice = from_block ? block_data : operand;
+
     integer c;
-    reg [15:0] kept;
 
     always @* begin
         for (c = 0; c < 16; c = c + 1) begin
-            data[8*c +: 8] = operand[8*source[c] +: 8];
-            kept[c] = source_keep[source[c]];
+            data[8*c +: 8] = slice[8*source[c] +: 8];
         end
     end
 
-    assign byte_enable = enable & kept;
+    assign byte_enable = enable;
 
 endmodule

@@ -12,6 +12,16 @@ module vpu_lane #(
     input  wire [3:0]   ctl_func,
     input  wire         ctl_masked,
     input  wire [63:0]  ctl_scalar,
+    input  wire         ctl_bk_zip,
+    input  wire         ctl_bk_mask,
+
+    // TRANSPOSE BUFFER (C3 OR C6 WRITE, C2 OR C5 READ)
+    input  wire         ctl_bk_wr,
+    input  wire [1:0]   ctl_bk_wr_slot,
+    input  wire [2:0]   ctl_bk_wr_idx,
+    input  wire         ctl_bk_rd,
+    input  wire [1:0]   ctl_bk_rd_slot,
+    input  wire [2:0]   ctl_bk_rd_idx,
 
     // READ (C1)
     input  wire         ctl_rd_valid,
@@ -27,8 +37,6 @@ module vpu_lane #(
     input  wire         ctl_fire_vx,
     input  wire [3:0]   ctl_fire_row,
     input  wire [2:0]   ctl_sh_field,
-    input  wire [4:0]   ctl_sh_slice,
-    input  wire [1:0]   ctl_sh_lane,
     input  wire         ctl_old_take,
     input  wire [3:0]   ctl_old_row,
     input  wire         ctl_probe,
@@ -71,18 +79,14 @@ module vpu_lane #(
     wire [4:0]                     c1_rd_reg;
     wire [3:0]                     c1_rd_row;
     wire [3*COLLECTOR_ENTRIES-1:0] c2_capture;
-    wire                           c2_fire;
-    wire [2:0]                     c2_mode;
-    wire [2:0]                     c2_field;
-    wire [4:0]                     c2_slice;
     wire                           c1_fire;
+    wire [2:0]                     c1_mode;
     wire [2:0]                     c1_field;
-    wire [4:0]                     c1_slice;
-    wire [1:0]                     c1_dest_lane;
     wire [1:0]                     c1_eew;
     wire [2:0]                     c1_nf;
-    wire [1:0]                     c2_eew;
-    wire [2:0]                     c2_nf;
+    wire                           c2_fire;
+    wire [2:0]                     c2_mode;
+    wire                           c2_bk_mask;
     wire [3:0]                     c2_fire_row;
     wire [15:0]                    c2_source_mask;
     wire [2:0]                     c3_mode;
@@ -94,6 +98,16 @@ module vpu_lane #(
     wire [1:0]                     c3_eew;
     wire [63:0]                    c3_scalar;
     wire                           c3_mask_set;
+    wire [COLLECTOR_ENTRIES-1:0]   c3_bk_entry;
+    wire                           bk_plan_valid;
+    wire                           bk_plan_zip;
+    wire [1:0]                     bk_plan_eew;
+    wire [2:0]                     bk_plan_nf;
+    wire [2:0]                     bk_plan_index;
+    wire [1:0]                     bk_plan_slot;
+    wire                           bk_select_valid;
+    wire [1:0]                     bk_select_slot;
+    wire [2:0]                     bk_select_index;
     wire                           c5_wr_valid;
     wire [3:0]                     c5_wr_row;
     wire [1:0]                     c5_eew;
@@ -117,6 +131,8 @@ module vpu_lane #(
     wire [127:0] operand_a;
     wire [127:0] operand_b;
     wire [127:0] old_data;
+    wire [127:0] field_data;
+    wire [127:0] block_data;
     wire [127:0] shuffle_data;
     wire [15:0]  shuffle_be;
     wire [127:0] alu_result;
@@ -134,6 +150,14 @@ module vpu_lane #(
         .ctl_func        (ctl_func),
         .ctl_masked      (ctl_masked),
         .ctl_scalar      (ctl_scalar),
+        .ctl_bk_zip      (ctl_bk_zip),
+        .ctl_bk_mask     (ctl_bk_mask),
+        .ctl_bk_wr       (ctl_bk_wr),
+        .ctl_bk_wr_slot  (ctl_bk_wr_slot),
+        .ctl_bk_wr_idx   (ctl_bk_wr_idx),
+        .ctl_bk_rd       (ctl_bk_rd),
+        .ctl_bk_rd_slot  (ctl_bk_rd_slot),
+        .ctl_bk_rd_idx   (ctl_bk_rd_idx),
         .ctl_rd_valid    (ctl_rd_valid),
         .ctl_rd_reg      (ctl_rd_reg),
         .ctl_rd_row      (ctl_rd_row),
@@ -145,8 +169,6 @@ module vpu_lane #(
         .ctl_fire_vx     (ctl_fire_vx),
         .ctl_fire_row    (ctl_fire_row),
         .ctl_sh_field    (ctl_sh_field),
-        .ctl_sh_slice    (ctl_sh_slice),
-        .ctl_sh_lane     (ctl_sh_lane),
         .ctl_old_take    (ctl_old_take),
         .ctl_old_row     (ctl_old_row),
         .ctl_probe       (ctl_probe),
@@ -164,17 +186,13 @@ module vpu_lane #(
         .c1_rd_row       (c1_rd_row),
         .c2_capture      (c2_capture),
         .c2_fire         (c2_fire),
-        .c2_mode         (c2_mode),
-        .c2_field        (c2_field),
-        .c2_slice        (c2_slice),
         .c1_fire         (c1_fire),
+        .c1_mode         (c1_mode),
         .c1_field        (c1_field),
-        .c1_slice        (c1_slice),
-        .c1_dest_lane    (c1_dest_lane),
         .c1_eew          (c1_eew),
         .c1_nf           (c1_nf),
-        .c2_eew          (c2_eew),
-        .c2_nf           (c2_nf),
+        .c2_mode         (c2_mode),
+        .c2_bk_mask      (c2_bk_mask),
         .c2_fire_row     (c2_fire_row),
         .c3_mode         (c3_mode),
         .c3_primary_select (c3_primary_select),
@@ -185,6 +203,16 @@ module vpu_lane #(
         .c3_eew          (c3_eew),
         .c3_scalar       (c3_scalar),
         .c3_mask_set     (c3_mask_set),
+        .c3_bk_entry     (c3_bk_entry),
+        .bk_plan_valid   (bk_plan_valid),
+        .bk_plan_zip     (bk_plan_zip),
+        .bk_plan_eew     (bk_plan_eew),
+        .bk_plan_nf      (bk_plan_nf),
+        .bk_plan_index   (bk_plan_index),
+        .bk_plan_slot    (bk_plan_slot),
+        .bk_select_valid (bk_select_valid),
+        .bk_select_slot  (bk_select_slot),
+        .bk_select_index (bk_select_index),
         .c5_wr_valid     (c5_wr_valid),
         .c5_wr_row       (c5_wr_row),
         .c5_eew          (c5_eew),
@@ -240,32 +268,48 @@ module vpu_lane #(
         .second_select  (c3_second_select),
         .scalar       (c3_scalar),
         .old_select   (c3_old_select),
+        .block_select (c3_bk_entry),
         .operand_a    (operand_a),
         .operand_b    (operand_b),
-        .old_data     (old_data)
+        .old_data     (old_data),
+        .block_data   (field_data)
+    );
+
+    // TRANSPOSE BUFFER
+    lane_transpose_buffer u_transpose (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .plan_valid   (bk_plan_valid),
+        .plan_zip     (bk_plan_zip),
+        .plan_eew     (bk_plan_eew),
+        .plan_nf      (bk_plan_nf),
+        .plan_index   (bk_plan_index),
+        .plan_slot    (bk_plan_slot),
+        .zip_data     (field_data),
+        .unzip_data   (c6_shf_in),
+        .select_valid (bk_select_valid),
+        .select_slot  (bk_select_slot),
+        .select_index (bk_select_index),
+        .read_data    (block_data)
     );
 
     // SHUFFLE AND ALU
     lane_shuffle u_shuffle (
-        .clk            (clk),
-        .scan_en        (scan_en),
-        .lane_id        (lane_id),
-        .base_fire      (c1_fire),
-        .base_field     (c1_field),
-        .base_slice     (c1_slice),
-        .base_dest_lane (c1_dest_lane),
-        .base_eew       (c1_eew),
-        .base_nf        (c1_nf),
-        .fire           (c2_fire),
-        .mode           (c2_mode),
-        .field          (c2_field),
-        .slice          (c2_slice),
-        .eew            (c2_eew),
-        .nf             (c2_nf),
-        .source_mask    (c2_source_mask),
-        .operand        (operand_a),
-        .data           (shuffle_data),
-        .byte_enable    (shuffle_be)
+        .clk         (clk),
+        .scan_en     (scan_en),
+        .base_fire   (c1_fire),
+        .base_mode   (c1_mode),
+        .base_field  (c1_field),
+        .base_eew    (c1_eew),
+        .base_nf     (c1_nf),
+        .fire        (c2_fire),
+        .mode        (c2_mode),
+        .block_mask  (c2_bk_mask),
+        .source_mask (c2_source_mask),
+        .operand     (operand_a),
+        .block_data  (block_data),
+        .data        (shuffle_data),
+        .byte_enable (shuffle_be)
     );
 
     lane_alu u_alu (
