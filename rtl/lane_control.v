@@ -35,9 +35,10 @@ module lane_control #(
     input  wire [3:0]                     ctl_old_row,
     input  wire                           ctl_probe,
     input  wire                           ctl_wr_valid,
-    input  wire                           ctl_wr_first,
     input  wire                           ctl_wr_commit,
     input  wire                           ctl_wr_old,
+    input  wire                           ctl_wr_bk,
+    input  wire                           ctl_wr_lag,
     input  wire [4:0]                     ctl_wr_reg,
     input  wire [3:0]                     ctl_wr_row,
     input  wire [10:0]                    ctl_wr_lo,
@@ -88,8 +89,9 @@ module lane_control #(
     output wire [1:0]                     bk_select_slot,
     output wire [2:0]                     bk_select_index,
 
-    // C5 active range
+    // C5 active range and lag register load
     output reg                            c5_wr_valid,
+    output reg                            c5_wr_lag,
     output reg  [3:0]                     c5_wr_row,
     output reg  [1:0]                     c5_eew,
     output reg  [10:0]                    c5_wr_lo,
@@ -97,9 +99,10 @@ module lane_control #(
 
     // C6 merge
     output reg                            c6_wr_valid,
-    output reg                            c6_wr_first,
     output reg                            c6_wr_commit,
     output reg                            c6_wr_old,
+    output reg                            c6_wr_bk,
+    output reg                            c6_wr_lag,
     output reg                            c6_masked,
     output reg  [3:0]                     c6_wr_row,
     output reg  [15:0]                    c6_mask_write,       // one-hot row
@@ -144,13 +147,14 @@ module lane_control #(
     reg        c1_probe;
     reg        c1_fire_any;         // fire or old take, gates the next stage
     reg        c1_wr_valid;
-    reg        c1_wr_first;
     reg        c1_wr_commit;
     reg        c1_wr_old;
+    reg        c1_wr_lag;
     reg        c1_wr_probe;
     reg        c1_bk_wr;
     reg        c1_bk_rd;
 
+    // The probe also marks an UNZIP buffer write, which need not be a destination write.
     always @(posedge clk) begin
         if (!rst_n) begin
             c1_rd_valid <= 1'b0;
@@ -159,9 +163,9 @@ module lane_control #(
             c1_probe <= 1'b0;
             c1_fire_any <= 1'b0;
             c1_wr_valid <= 1'b0;
-            c1_wr_first <= 1'b0;
             c1_wr_commit <= 1'b0;
             c1_wr_old <= 1'b0;
+            c1_wr_lag <= 1'b0;
             c1_wr_probe <= 1'b0;
             c1_bk_wr <= 1'b0;
             c1_bk_rd <= 1'b0;
@@ -173,10 +177,10 @@ module lane_control #(
             c1_probe <= ctl_probe;
             c1_fire_any <= ctl_fire | ctl_old_take;
             c1_wr_valid <= ctl_wr_valid;
-            c1_wr_first <= ctl_wr_valid & ctl_wr_first;
             c1_wr_commit <= ctl_wr_valid & ctl_wr_commit;
             c1_wr_old <= ctl_wr_valid & ctl_wr_old;
-            c1_wr_probe <= ctl_wr_valid & ctl_wr_probe;
+            c1_wr_lag <= ctl_wr_valid & ctl_wr_lag;
+            c1_wr_probe <= (ctl_wr_valid | ctl_bk_wr) & ctl_wr_probe;
             c1_bk_wr <= ctl_bk_wr;
             c1_bk_rd <= ctl_bk_rd;
         end
@@ -197,6 +201,7 @@ module lane_control #(
     reg        c1_vx;
     reg [3:0]  c1_fire_row;
     reg [3:0]  c1_old_row;
+    reg        c1_wr_bk;
     reg [4:0]  c1_wr_reg;
     reg [3:0]  c1_wr_row;
     reg [10:0] c1_wr_lo;
@@ -224,6 +229,7 @@ module lane_control #(
         c1_fire_row <= ctl_fire_row;
         c1_field <= ctl_sh_field;
         c1_old_row <= ctl_old_row;
+        c1_wr_bk <= ctl_wr_bk;
         c1_wr_reg <= ctl_wr_reg;
         c1_wr_row <= ctl_wr_row;
         c1_wr_lo <= ctl_wr_lo;
@@ -346,21 +352,20 @@ module lane_control #(
 
     // WRITE GROUP (C2 TO C7)
     reg        c2_wr_valid;
-    reg        c2_wr_first;
     reg        c2_wr_commit;
     reg        c2_wr_old;
+    reg        c2_wr_lag;
     reg        c2_wr_probe;
     reg        c3_wr_valid;
-    reg        c3_wr_first;
     reg        c3_wr_commit;
     reg        c3_wr_old;
+    reg        c3_wr_lag;
     reg        c3_wr_probe;
     reg        c4_wr_valid;
-    reg        c4_wr_first;
     reg        c4_wr_commit;
     reg        c4_wr_old;
+    reg        c4_wr_lag;
     reg        c4_wr_probe;
-    reg        c5_wr_first;
     reg        c5_wr_commit;
     reg        c5_wr_old;
     reg        c5_wr_probe;
@@ -370,73 +375,74 @@ module lane_control #(
     always @(posedge clk) begin
         if (!rst_n) begin
             c2_wr_valid <= 1'b0;
-            c2_wr_first <= 1'b0;
             c2_wr_commit <= 1'b0;
             c2_wr_old <= 1'b0;
+            c2_wr_lag <= 1'b0;
             c2_wr_probe <= 1'b0;
             c3_wr_valid <= 1'b0;
-            c3_wr_first <= 1'b0;
             c3_wr_commit <= 1'b0;
             c3_wr_old <= 1'b0;
+            c3_wr_lag <= 1'b0;
             c3_wr_probe <= 1'b0;
             c4_wr_valid <= 1'b0;
-            c4_wr_first <= 1'b0;
             c4_wr_commit <= 1'b0;
             c4_wr_old <= 1'b0;
+            c4_wr_lag <= 1'b0;
             c4_wr_probe <= 1'b0;
             c5_wr_valid <= 1'b0;
-            c5_wr_first <= 1'b0;
             c5_wr_commit <= 1'b0;
             c5_wr_old <= 1'b0;
+            c5_wr_lag <= 1'b0;
             c5_wr_probe <= 1'b0;
             c6_wr_valid <= 1'b0;
-            c6_wr_first <= 1'b0;
             c6_wr_commit <= 1'b0;
             c6_wr_old <= 1'b0;
+            c6_wr_lag <= 1'b0;
             c6_wr_probe <= 1'b0;
             c7_commit <= 1'b0;
             c7_wr_probe <= 1'b0;
         end
         else begin
             c2_wr_valid <= c1_wr_valid;
-            c2_wr_first <= c1_wr_first;
             c2_wr_commit <= c1_wr_commit;
             c2_wr_old <= c1_wr_old;
+            c2_wr_lag <= c1_wr_lag;
             c2_wr_probe <= c1_wr_probe;
             c3_wr_valid <= c2_wr_valid;
-            c3_wr_first <= c2_wr_first;
             c3_wr_commit <= c2_wr_commit;
             c3_wr_old <= c2_wr_old;
+            c3_wr_lag <= c2_wr_lag;
             c3_wr_probe <= c2_wr_probe;
             c4_wr_valid <= c3_wr_valid;
-            c4_wr_first <= c3_wr_first;
             c4_wr_commit <= c3_wr_commit;
             c4_wr_old <= c3_wr_old;
+            c4_wr_lag <= c3_wr_lag;
             c4_wr_probe <= c3_wr_probe;
             c5_wr_valid <= c4_wr_valid;
-            c5_wr_first <= c4_wr_first;
             c5_wr_commit <= c4_wr_commit;
             c5_wr_old <= c4_wr_old;
+            c5_wr_lag <= c4_wr_lag;
             c5_wr_probe <= c4_wr_probe;
             c6_wr_valid <= c5_wr_valid;
-            c6_wr_first <= c5_wr_first;
             c6_wr_commit <= c5_wr_commit;
             c6_wr_old <= c5_wr_old;
+            c6_wr_lag <= c5_wr_lag;
             c6_wr_probe <= c5_wr_probe;
             c7_commit <= c6_wr_commit;
             c7_wr_probe <= c6_wr_probe;
         end
     end
 
-    // Reg, row, range, width and mask policy travel together, one gated register a stage.
-    localparam WR_BITS = 5 + 4 + 11 + 11 + 2 + 1;
+    // Reg, row, range, width, mask policy and buffer source travel together, one gated
+    // register a stage.
+    localparam WR_BITS = 5 + 4 + 11 + 11 + 2 + 1 + 1;
 
-    wire [WR_BITS-1:0] c1_wr_word = {c1_wr_reg, c1_wr_row, c1_wr_lo, c1_wr_hi, c1_eew, c1_masked};
+    wire [WR_BITS-1:0] c1_wr_word = {c1_wr_reg, c1_wr_row, c1_wr_lo, c1_wr_hi, c1_eew, c1_masked, c1_wr_bk};
     reg  [WR_BITS-1:0] c2_wr_word;
     reg  [WR_BITS-1:0] c3_wr_word;
     reg  [WR_BITS-1:0] c4_wr_word;
     reg  [WR_BITS-1:0] c5_wr_word;
-    reg  [9:0]         c6_wr_word;
+    reg  [10:0]        c6_wr_word;
 
     wire wr_c2_clk;
     wire wr_c3_clk;
@@ -504,21 +510,22 @@ module lane_control #(
     end
 
     always @(posedge wr_c6_clk) begin
-        c6_wr_word <= {c5_wr_word[WR_BITS-1 -: 9], c5_wr_word[0]};
+        c6_wr_word <= {c5_wr_word[WR_BITS-1 -: 9], c5_wr_word[1:0]};
     end
 
     always @(posedge wr_c7_clk) begin
-        c7_wr_reg <= c6_wr_word[9:5];
-        c7_wr_row <= c6_wr_word[4:1];
+        c7_wr_reg <= c6_wr_word[10:6];
+        c7_wr_row <= c6_wr_word[5:2];
     end
 
     always @* begin
         c5_wr_row = c5_wr_word[WR_BITS-6 -: 4];
         c5_wr_lo = c5_wr_word[WR_BITS-10 -: 11];
         c5_wr_hi = c5_wr_word[WR_BITS-21 -: 11];
-        c5_eew = c5_wr_word[2:1];
-        c6_wr_row = c6_wr_word[4:1];
-        c6_masked = c6_wr_word[0];
+        c5_eew = c5_wr_word[3:2];
+        c6_wr_row = c6_wr_word[5:2];
+        c6_masked = c6_wr_word[1];
+        c6_wr_bk = c6_wr_word[0];
     end
 
     // TRANSPOSE BUFFER WRITE (C2 TO C5)
@@ -718,14 +725,15 @@ module lane_control #(
     end
 
     // SHIFTER INPUT PORT REGISTER (END OF C5)
-    // It also loads for an UNZIP buffer write.
+    // It also loads for an UNZIP buffer write, and a cycle early, in C4, for a beat with
+    // lag, whose slice arrives with those of the other lanes.
     reg c5_in_load;
 
     always @(posedge clk) begin
         if (!rst_n)
             c5_in_load <= 1'b0;
         else
-            c5_in_load <= c4_wr_valid | c4_bk_wr_unzip;
+            c5_in_load <= c4_wr_valid | c4_bk_wr_unzip | c3_wr_lag;
     end
 
     wire in_clk;

@@ -22,23 +22,27 @@ module lane_merge (
     input  wire [10:0]  range_lo,
     input  wire [10:0]  range_hi,
 
+    // C5 lag register load
+    input  wire         lag_load,
+
     // C6 merge
     input  wire         wr_valid,
-    input  wire         wr_first,
     input  wire         wr_commit,
     input  wire         wr_old,
     input  wire         wr_masked,
+    input  wire         wr_bk,          // the buffer read register instead of shf_in
+    input  wire         wr_lag,         // shf_in held one cycle more
     input  wire [3:0]   wr_row,
     input  wire [127:0] shf_in,
     input  wire [15:0]  shf_in_be,
+    input  wire [127:0] block_data,
     input  wire [15:0]  mask_write,     // one-hot row
 
     output reg  [127:0] write_data      // the write register, C7
 );
 
     // OLD-DESTINATION PIPE
-    // The last stage holds its slice until the next take, because a gather step commits
-    // many beats after its old row was read. A mask set sends its flags down the low bits.
+    // A mask set sends its flags down the low bits.
     reg [1:0]    old_valid;
     wire [383:0] old_stage;
     wire         old_load = old_take | mask_set;
@@ -133,28 +137,40 @@ module lane_merge (
         in_range <= next_in_range;
     end
 
+    // LAG REGISTER
+    // A lane with lag loads its input port register a cycle early, in C4 of its own
+    // beat, and this register keeps that slice for its C6.
+    wire        lag_clk;
+    reg [127:0] lag_data;
+    reg [15:0]  lag_be;
+
+    vpu_clock_gate u_gate_lag (
+        .clk         (clk),
+        .enable      (lag_load),
+        .test_enable (scan_en),
+        .gated_clk   (lag_clk)
+    );
+
+    always @(posedge lag_clk) begin
+        lag_data <= shf_in;
+        lag_be <= shf_in_be;
+    end
+
     // MERGE (C6)
-    // A byte that no beat of the step enabled keeps its old value. Only a masked zip
-    // leaves such bytes, because its source lanes clear the enables of masked-off segments.
-    reg  [15:0] seen;
-    wire [15:0] next_seen = shf_in_be | (seen & {16{~wr_first}});
-    wire [15:0] mask_bits = mask_buffer[16*wr_row +: 16];
-    wire [15:0] active = in_range & next_seen & (mask_bits | {16{~wr_masked}});
-    wire [15:0] keep_old = {16{wr_commit & wr_old}} & ~active;
+    // A commit from the buffer enables every byte. Only a masked zip leaves bytes
+    // disabled, since its source lanes clear the enables of masked-off segments.
+    wire [127:0] slice = wr_bk ? block_data : (wr_lag ? lag_data : shf_in);
+    wire [15:0]  slice_be = wr_bk ? 16'hffff : (wr_lag ? lag_be : shf_in_be);
+    wire [15:0]  mask_bits = mask_buffer[16*wr_row +: 16];
+    wire [15:0]  active = in_range & slice_be & (mask_bits | {16{~wr_masked}});
+    wire [15:0]  keep_old = {16{wr_commit & wr_old}} & ~active;
 
     reg [127:0] next_write;
     integer k;
 
     always @* begin
         for (k = 0; k < 16; k = k + 1) begin
-            if (keep_old[k])
-                next_write[8*k +: 8] = old_stage[256 + 8*k +: 8];
-            else if (shf_in_be[k])
-                next_write[8*k +: 8] = shf_in[8*k +: 8];
-            else if (wr_first)
-                next_write[8*k +: 8] = 8'd0;
-            else
-                next_write[8*k +: 8] = write_data[8*k +: 8];
+            next_write[8*k +: 8] = keep_old[k] ? old_stage[256 + 8*k +: 8] : slice[8*k +: 8];
         end
     end
 
@@ -169,7 +185,6 @@ module lane_merge (
 
     always @(posedge write_clk) begin
         write_data <= next_write;
-        seen <= next_seen;
     end
 
 endmodule

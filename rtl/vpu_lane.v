@@ -43,9 +43,10 @@ module vpu_lane #(
 
     // WRITE (C6)
     input  wire         ctl_wr_valid,
-    input  wire         ctl_wr_first,
     input  wire         ctl_wr_commit,
     input  wire         ctl_wr_old,
+    input  wire         ctl_wr_bk,
+    input  wire         ctl_wr_lag,
     input  wire [4:0]   ctl_wr_reg,
     input  wire [3:0]   ctl_wr_row,
     input  wire [10:0]  ctl_wr_lo,
@@ -109,14 +110,16 @@ module vpu_lane #(
     wire [1:0]                     bk_select_slot;
     wire [2:0]                     bk_select_index;
     wire                           c5_wr_valid;
+    wire                           c5_wr_lag;
     wire [3:0]                     c5_wr_row;
     wire [1:0]                     c5_eew;
     wire [10:0]                    c5_wr_lo;
     wire [10:0]                    c5_wr_hi;
     wire                           c6_wr_valid;
-    wire                           c6_wr_first;
     wire                           c6_wr_commit;
     wire                           c6_wr_old;
+    wire                           c6_wr_bk;
+    wire                           c6_wr_lag;
     wire                           c6_masked;
     wire [3:0]                     c6_wr_row;
     wire [15:0]                    c6_mask_write;
@@ -173,9 +176,10 @@ module vpu_lane #(
         .ctl_old_row     (ctl_old_row),
         .ctl_probe       (ctl_probe),
         .ctl_wr_valid    (ctl_wr_valid),
-        .ctl_wr_first    (ctl_wr_first),
         .ctl_wr_commit   (ctl_wr_commit),
         .ctl_wr_old      (ctl_wr_old),
+        .ctl_wr_bk       (ctl_wr_bk),
+        .ctl_wr_lag      (ctl_wr_lag),
         .ctl_wr_reg      (ctl_wr_reg),
         .ctl_wr_row      (ctl_wr_row),
         .ctl_wr_lo       (ctl_wr_lo),
@@ -214,14 +218,16 @@ module vpu_lane #(
         .bk_select_slot  (bk_select_slot),
         .bk_select_index (bk_select_index),
         .c5_wr_valid     (c5_wr_valid),
+        .c5_wr_lag       (c5_wr_lag),
         .c5_wr_row       (c5_wr_row),
         .c5_eew          (c5_eew),
         .c5_wr_lo        (c5_wr_lo),
         .c5_wr_hi        (c5_wr_hi),
         .c6_wr_valid     (c6_wr_valid),
-        .c6_wr_first     (c6_wr_first),
         .c6_wr_commit    (c6_wr_commit),
         .c6_wr_old       (c6_wr_old),
+        .c6_wr_bk        (c6_wr_bk),
+        .c6_wr_lag       (c6_wr_lag),
         .c6_masked       (c6_masked),
         .c6_wr_row       (c6_wr_row),
         .c6_mask_write   (c6_mask_write),
@@ -338,14 +344,17 @@ module vpu_lane #(
         .range_eew   (c5_eew),
         .range_lo    (c5_wr_lo),
         .range_hi    (c5_wr_hi),
+        .lag_load    (c5_wr_lag),
         .wr_valid    (c6_wr_valid),
-        .wr_first    (c6_wr_first),
         .wr_commit   (c6_wr_commit),
         .wr_old      (c6_wr_old),
         .wr_masked   (c6_masked),
+        .wr_bk       (c6_wr_bk),
+        .wr_lag      (c6_wr_lag),
         .wr_row      (c6_wr_row),
         .shf_in      (c6_shf_in),
         .shf_in_be   (c6_shf_in_be),
+        .block_data  (block_data),
         .mask_write  (c6_mask_write),
         .write_data  (c7_write_data)
     );
