@@ -1129,18 +1129,33 @@ def rst_table(header, rows):
 
 
 def timing_rows():
+    """Cycles from first read to last commit at vl = 1, E/3 + 1 and E (a
+    range where eew or ta changes them), at full vl with every window alone,
+    and the rate and shifter figures."""
     rows = []
     for name, opcode in (("UNZIP", UNZIP), ("ZIP", ZIP)):
         for nf in NF_RANGE:
-            figures = []
-            for fields in (dict(vl=1), dict(vl=86), dict(vl=256), dict(vl=256, vm=0, ma=0)):
-                op = Op(opcode=opcode, eew=2, nf=nf, **dict(group_fields(opcode), **fields))
-                figures.append(pass_figures(plan_op(op)))
+            columns = []
+            for part, fields in ((0, dict(vm=1)), (3, dict(vm=1)), (1, dict(vm=1)),
+                                 (1, dict(vm=0, ma=0))):
+                found = set()
+                for eew in range(4):
+                    elements = REGISTER_BYTES >> eew
+                    vl = 1 if part == 0 else elements // part + (part > 1)
+                    for ta in (0, 1):
+                        op = Op(opcode=opcode, eew=eew, nf=nf, vl=vl, ta=ta,
+                                **dict(group_fields(opcode), **fields))
+                        found.add(pass_figures(plan_op(op))["cycles"])
+                columns.append("%d" % min(found) if len(found) == 1
+                               else "%d to %d" % (min(found), max(found)))
+            full = pass_figures(plan_op(Op(opcode=opcode, eew=2, nf=nf, vl=256,
+                                           **group_fields(opcode))))
+            alone = pass_figures(plan_op(Op(opcode=opcode, eew=2, nf=nf, vl=256, vm=0, ma=0,
+                                            **group_fields(opcode))))
             entry = table(op_direction(op), nf)
-            lanes = ",".join(str(x) for x in range(LANES) if entry["shift"][x]) or "--"
-            rows.append([name, nf, lanes] + [item["cycles"] for item in figures]
-                        + [figures[2]["length"], "%.0f" % figures[2]["rate"],
-                           "%.0f" % figures[3]["figure"]])
+            lanes = ", ".join(str(x) for x in range(LANES) if entry["shift"][x]) or "--"
+            rows.append([name, nf, lanes] + columns
+                        + ["%.0f" % full["rate"], "%.0f" % alone["figure"]])
     return rows
 
 
@@ -1174,7 +1189,7 @@ def grouped(keys, vector):
 
 
 def run_timing(processes):
-    print(rst_table(["op", "nf", "shifted", "B = 1", "B = 6", "B = 16", "alone", "end", "rate",
+    print(rst_table(["op", "nf", "shifted", "vl = 1", "vl = E/3 + 1", "vl = E", "alone", "rate",
                      "figure"], timing_rows()))
     print()
     waits = wait_matrix(processes)
