@@ -217,7 +217,7 @@ byte rotators and the slot and sub-entry read select.
 Beat tables. The moves of a window are 2*nf beats ``k = 0 .. 2*nf - 1`` in
 successive cycles, and in each beat each of the four lanes sends one slice
 and each receives one. A table for each nf and direction, generated with the
-model (section Model), gives for beat k and each source lane x the block b
+model (section Block pass timing), gives for beat k and each source lane x the block b
 and the slice: s (``UNZIP``, ``s mod 4 = x``) or t (``ZIP``, ``t / nf =
 x``). The destination lane is ``s / nf`` or ``t mod 4``. For nf = 4, 5 and 8
 every beat of the table moves all four lanes by one amount, and the rotator
@@ -297,6 +297,232 @@ from vstart, vl and ``ta``, and the masked flag from ``vm`` and ``ma``. For a
 ``ZIP`` the range is by the destination index, so hi is vl*nf less the first
 element of the destination register, at most E. Every beat of the other
 operations enables every byte of its slice.
+
+Block pass timing
+~~~~~~~~~~~~~~~~~
+
+A block pass of B blocks runs ``W = ceil(B / 2)`` windows and ``2*nf*W``
+move beats. With every window overlapped, an ``UNZIP`` takes
+``2*nf*(W + 1) + 1 + s`` cycles from its first read to its last commit, where
+s is 1 for nf = 2, 4 and 6 (the lead) and 0 otherwise. A ``ZIP`` takes the
+same when its last beat carries a body slice and fewer when it does not,
+which happens at small vl. Each window that runs alone adds ``2*nf + 2``
+cycles, except the last one, so an unmasked pass with ``ta`` = 0 takes the
+cycles of ``ta`` = 1.
+
+The table gives the cycles from the first read to the last commit over every
+eew (a range where the eew changes them). The column alone is vl = E with
+every window alone (masked, ``ma`` = 0). Rate is 128 times the commits over
+the cycles of the vl = E column, and figure is the shifter figure of the
+alone column (section Counters). Every pass at vl = E without old values has
+a shifter figure of 512. The shifted lanes lead in an ``UNZIP`` and lag in a
+``ZIP``.
+
+=====  ==  =======  ========  ============  ======  =====  ====  ======
+op     nf  shifted  vl = 1    vl = E/3 + 1  vl = E  alone  rate  figure
+=====  ==  =======  ========  ============  ======  =====  ====  ======
+UNZIP  2   1, 3     10        18            38      80     431   221
+UNZIP  3   --       13        25            55      111    447   236
+UNZIP  4   1, 3     18        34            74      144    443   245
+UNZIP  5   --       21        41            91      175    450   250
+UNZIP  6   1, 3     26        50            110     208    447   253
+UNZIP  7   --       29        57            127     239    452   256
+UNZIP  8   --       33        65            145     271    452   258
+ZIP    2   1, 3     6         18            38      80     431   221
+ZIP    3   --       8 to 12   25            55      111    447   236
+ZIP    4   1, 3     10 to 12  34            74      144    443   245
+ZIP    5   --       12 to 18  41            91      175    450   250
+ZIP    6   1, 3     18 to 20  50            110     208    447   253
+ZIP    7   --       16 to 26  57            127     239    452   256
+ZIP    8   --       18 to 30  65            145     271    452   258
+=====  ==  =======  ========  ============  ======  =====  ====  ======
+
+The next pass. The table gives the cycles from the end of a pass to the first
+read of the pass after it, when that pass starts as early as the rules
+allow: after a class 1 pass in any cycle after its last read, after a block
+pass no earlier than two cycles after its last action. A block pass's last
+action always lies in an even cycle. A class 1 pass from row 0 starts in an
+even cycle, an ``UNZIP`` with lead reads first in the odd cycle ``T(0) - 1``,
+a ``ZIP`` in ``T(0) - 2*nf - 1``, and any other ``UNZIP`` in ``T(0)``.
+
+=====================================  =======  =====================  ==============================
+end of the first pass                  class 1  ``UNZIP`` nf 3, 5, 7,  ``UNZIP`` nf 2, 4, 6 and every
+                                                8                      ``ZIP``
+=====================================  =======  =====================  ==============================
+class 1, last read in an odd cycle     --       1                      2
+class 1, last read in an even cycle    --       2                      1
+block pass, last action                2        2                      3
+=====================================  =======  =====================  ==============================
+
+The model checks these joins, and every gap of up to 11 cycles beyond them,
+for class 1 passes of 16 rows and of 1 row and for every block pass at vl =
+E, at vl = 1 and masked with ``ma`` = 0. A class 1 pass that reads a
+destination register of a block pass reads row r no earlier than the C7 of
+the row's commit. At vl = E this never delays it past the wait above. Behind
+an ``UNZIP`` of one window, row 0 of the last field is committed last, so a
+pass that reads that field from row 0 starts 6 cycles after the last action
+(4 for the field before it). Behind a masked ``ZIP`` with ``ma`` = 0 it may
+wait 4 cycles.
+
+Beat tables. The tables below are generated by the model
+(``python3 model/blockplan.py --timing``) and hold the contents of
+``vpu_block_table`` (``--verilog``). An entry b.s or b.t is the block and
+slice that source lane x, the column, sends in beat k: s for an ``UNZIP``
+and t for a ``ZIP``.
+
+``UNZIP``:
+
+==  ==  ======  ======  ======  ======
+nf  k   lane 0  lane 1  lane 2  lane 3
+==  ==  ======  ======  ======  ======
+2   0   0.0     0.5     0.2     0.7
+    1   0.4     0.1     0.6     0.3
+    2   1.0     1.5     1.2     1.7
+    3   1.4     1.1     1.6     1.3
+3   0   0.0     1.5     1.6     0.11
+    1   1.0     0.5     0.6     1.11
+    2   0.8     0.9     0.2     0.3
+    3   1.8     1.9     1.2     1.3
+    4   1.4     0.1     0.10    1.7
+    5   0.4     1.1     1.10    0.7
+4   0   0.0     0.5     0.10    0.15
+    1   0.4     0.9     0.14    0.3
+    2   1.0     1.5     1.10    1.15
+    3   1.4     1.9     1.14    1.3
+    4   0.8     0.13    0.2     0.7
+    5   0.12    0.1     0.6     0.11
+    6   1.8     1.13    1.2     1.7
+    7   1.12    1.1     1.6     1.11
+5   0   0.0     0.9     0.10    0.19
+    1   0.4     0.5     0.14    0.15
+    2   1.4     1.5     1.14    1.15
+    3   1.0     1.9     1.10    1.19
+    4   0.8     1.13    0.18    0.3
+    5   1.8     0.13    1.18    1.3
+    6   1.12    0.17    0.2     1.7
+    7   0.12    1.17    1.2     0.7
+    8   0.16    0.1     1.6     0.11
+    9   1.16    1.1     0.6     1.11
+6   0   0.16    0.21    0.2     0.7
+    1   0.4     0.9     0.14    0.19
+    2   1.16    1.21    1.2     1.7
+    3   1.4     1.9     1.14    1.19
+    4   0.0     0.13    0.10    0.23
+    5   0.12    0.1     0.22    0.11
+    6   1.0     1.13    1.10    1.23
+    7   1.12    1.1     1.22    1.11
+    8   0.8     0.5     0.18    0.15
+    9   0.20    0.17    0.6     0.3
+    10  1.8     1.5     1.18    1.15
+    11  1.20    1.17    1.6     1.3
+7   0   0.0     0.9     0.18    0.27
+    1   0.4     0.13    0.14    0.23
+    2   1.4     1.13    1.14    1.23
+    3   1.0     1.9     1.18    1.27
+    4   0.8     0.17    0.26    0.3
+    5   0.12    1.17    0.22    1.3
+    6   0.16    0.25    0.2     0.11
+    7   0.20    0.21    0.6     0.7
+    8   1.20    1.21    1.6     1.7
+    9   1.16    1.25    1.2     1.11
+    10  0.24    0.1     0.10    0.19
+    11  1.24    0.5     1.10    0.15
+    12  1.12    1.5     1.22    1.15
+    13  1.8     1.1     1.26    1.19
+8   0   0.0     0.9     0.18    0.27
+    1   0.4     0.13    0.22    0.31
+    2   1.0     1.9     1.18    1.27
+    3   1.4     1.13    1.22    1.31
+    4   0.8     0.17    0.26    0.3
+    5   0.12    0.21    0.30    0.7
+    6   1.8     1.17    1.26    1.3
+    7   1.12    1.21    1.30    1.7
+    8   0.16    0.25    0.2     0.11
+    9   0.20    0.29    0.6     0.15
+    10  1.16    1.25    1.2     1.11
+    11  1.20    1.29    1.6     1.15
+    12  0.24    0.1     0.10    0.19
+    13  0.28    0.5     0.14    0.23
+    14  1.24    1.1     1.10    1.19
+    15  1.28    1.5     1.14    1.23
+==  ==  ======  ======  ======  ======
+
+``ZIP``:
+
+==  ==  ======  ======  ======  ======
+nf  k   lane 0  lane 1  lane 2  lane 3
+==  ==  ======  ======  ======  ======
+2   0   0.0     0.2     0.5     0.7
+    1   0.1     0.3     0.4     0.6
+    2   1.0     1.2     1.5     1.7
+    3   1.1     1.3     1.4     1.6
+3   0   0.0     1.5     1.6     0.11
+    1   1.0     0.5     0.6     1.11
+    2   0.2     0.3     0.8     0.9
+    3   1.2     1.3     1.8     1.9
+    4   0.1     1.4     1.7     0.10
+    5   1.1     0.4     0.7     1.10
+4   0   0.0     0.5     0.10    0.15
+    1   0.1     0.6     0.11    0.12
+    2   1.0     1.5     1.10    1.15
+    3   1.1     1.6     1.11    1.12
+    4   0.2     0.7     0.8     0.13
+    5   0.3     0.4     0.9     0.14
+    6   1.2     1.7     1.8     1.13
+    7   1.3     1.4     1.9     1.14
+5   0   0.0     0.9     0.10    0.19
+    1   0.4     0.5     0.14    0.15
+    2   1.4     1.5     1.14    1.15
+    3   1.0     1.9     1.10    1.19
+    4   0.1     1.6     0.11    0.16
+    5   1.1     0.6     1.11    1.16
+    6   0.2     1.7     1.12    0.17
+    7   1.2     0.7     0.12    1.17
+    8   0.3     0.8     1.13    0.18
+    9   1.3     1.8     0.13    1.18
+6   0   0.2     0.7     0.16    0.21
+    1   0.4     0.9     0.14    0.19
+    2   1.2     1.7     1.16    1.21
+    3   1.4     1.9     1.14    1.19
+    4   0.0     0.10    0.13    0.23
+    5   0.1     0.11    0.12    0.22
+    6   1.0     1.10    1.13    1.23
+    7   1.1     1.11    1.12    1.22
+    8   0.5     0.8     0.15    0.18
+    9   0.3     0.6     0.17    0.20
+    10  1.5     1.8     1.15    1.18
+    11  1.3     1.6     1.17    1.20
+7   0   0.0     0.9     0.18    0.27
+    1   0.4     0.13    0.14    0.23
+    2   1.4     1.13    1.14    1.23
+    3   1.0     1.9     1.18    1.27
+    4   0.1     0.10    0.19    0.24
+    5   0.5     1.10    0.15    1.24
+    6   0.2     0.11    0.16    0.25
+    7   0.6     0.7     0.20    0.21
+    8   1.6     1.7     1.20    1.21
+    9   1.2     1.11    1.16    1.25
+    10  0.3     0.8     0.17    0.26
+    11  1.3     0.12    1.17    0.22
+    12  1.5     1.12    1.15    1.22
+    13  1.1     1.8     1.19    1.26
+8   0   0.0     0.9     0.18    0.27
+    1   0.4     0.13    0.22    0.31
+    2   1.0     1.9     1.18    1.27
+    3   1.4     1.13    1.22    1.31
+    4   0.1     0.10    0.19    0.24
+    5   0.5     0.14    0.23    0.28
+    6   1.1     1.10    1.19    1.24
+    7   1.5     1.14    1.23    1.28
+    8   0.2     0.11    0.16    0.25
+    9   0.6     0.15    0.20    0.29
+    10  1.2     1.11    1.16    1.25
+    11  1.6     1.15    1.20    1.29
+    12  0.3     0.8     0.17    0.26
+    13  0.7     0.12    0.21    0.30
+    14  1.3     1.8     1.17    1.26
+    15  1.7     1.12    1.21    1.30
+==  ==  ======  ======  ======  ======
 
 Transfers
 ---------
@@ -464,8 +690,10 @@ Fills, drains and the capture of chained rows commit nothing, and so does
 It is 512 for every one-read straight pass (class 1) and every unmasked
 block pass whose vl fills its last window, 256 for class 2 and about 102 for
 class 3. A block pass whose windows run alone (a masked pass with ``ma`` = 0)
-gives ``512 * 2*nf / (4*nf + 2)``, and in a pass whose last window holds one
-block the moves of the other block commit nothing. ``SHF_BUSY`` is the right
+tends to ``512 * 2*nf / (4*nf + 2)`` over many windows (205 to 241). At full
+vl it reads 221 to 258, because the cycles after the last beat lie outside
+``SHF_BUSY`` (section Block pass timing). In a pass whose last window holds
+one block the moves of the other block commit nothing. ``SHF_BUSY`` is the right
 denominator for the figure, since it is the time in which a pass holds the
 shifter, whether a beat moves data or not. Drains and ``MVXS`` count in it
 and add no commits, and a ping-pong drain takes two cycles a row.
