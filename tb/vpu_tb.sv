@@ -31,6 +31,15 @@ module vpu_tb;
   localparam logic [11:0] A_SCRATCH     = 12'h034;
   localparam logic [11:0] A_SHF_COMMITS = 12'h038;
 
+  // IDLE 8-REGISTER TRANSFERS
+  // Cycles after the take of a STORE or LOAD with nf = 8 and vl = E on an
+  // idle unit, from the interface note, section Operations.
+  localparam int STORE_BEAT0 = 2131;   // or one more, by the parity of the issue cycle
+  localparam int LOAD_BEAT0  = 6;      // beats 0 to 127 one a cycle
+  localparam int LOAD_BEAT128 = 199;   // beats 128 to 191 one a cycle
+  localparam int LOAD_BEAT192 = 327;   // beats 192 to 255 one a cycle
+  localparam int LOAD_DONE   = 2645;
+
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -206,6 +215,78 @@ module vpu_tb;
     .scan_out         (scan_out)
   );
 
+  // LANE CONTROL TAPS
+  // The only references into the unit. The sign-off bench must not reach
+  // inside the design, so they are compiled only with +define+VPU_TB_LANE_TAPS
+  // for the fullrate run and the workload's rates per operation.
+`ifdef VPU_TB_LANE_TAPS
+  localparam bit LANE_TAPS = 1'b1;
+
+  `define VPU_TB_TAP(name) {dut.u_lane3.name, dut.u_lane2.name, dut.u_lane1.name, dut.u_lane0.name}
+  wire [3:0]  tap_rd_valid  = `VPU_TB_TAP(ctl_rd_valid);
+  wire [3:0]  tap_fire      = `VPU_TB_TAP(ctl_fire);
+  wire [11:0] tap_fire_mode = `VPU_TB_TAP(ctl_fire_mode);
+  wire [3:0]  tap_wr_valid  = `VPU_TB_TAP(ctl_wr_valid);
+  wire [3:0]  tap_wr_commit = `VPU_TB_TAP(ctl_wr_commit);
+  wire [3:0]  tap_wr_bk     = `VPU_TB_TAP(ctl_wr_bk);
+  wire [3:0]  tap_bk_wr     = `VPU_TB_TAP(ctl_bk_wr);
+  wire [3:0]  tap_bk_rd     = `VPU_TB_TAP(ctl_bk_rd);
+  wire [2:0]  tap_nf        = dut.u_lane0.ctl_nf;
+  wire        tap_bk_zip    = dut.u_lane0.ctl_bk_zip;
+  `undef VPU_TB_TAP
+`else
+  localparam bit LANE_TAPS = 1'b0;
+
+  wire [3:0]  tap_rd_valid  = '0;
+  wire [3:0]  tap_fire      = '0;
+  wire [11:0] tap_fire_mode = '0;
+  wire [3:0]  tap_wr_valid  = '0;
+  wire [3:0]  tap_wr_commit = '0;
+  wire [3:0]  tap_wr_bk     = '0;
+  wire [3:0]  tap_bk_wr     = '0;
+  wire [3:0]  tap_bk_rd     = '0;
+  wire [2:0]  tap_nf        = '0;
+  wire        tap_bk_zip    = 1'b0;
+`endif
+
+  // One word of the four lanes' control ports, as sampled in its cycle C0.
+  // Each field acts in the stage of the lane control table: reads in C1,
+  // fires in C3, buffer reads in C2 or C5 and writes in C6.
+  typedef struct packed {
+    logic [3:0] rd;        // ctl_rd_valid
+    logic [3:0] move;      // fire in block pack or block unpack
+    logic [3:0] fire;      // any other fire
+    logic [3:0] commit;    // ctl_wr_valid and ctl_wr_commit, merging shf_in
+    logic [3:0] commit_bk; // ctl_wr_valid and ctl_wr_commit, merging the buffer read
+    logic [3:0] bk;        // ctl_bk_wr or ctl_bk_rd
+    logic [2:0] nf;
+    logic       zip;
+  } tap_t;
+
+  tap_t   tap_q[$];
+  bit     tap_on = 1'b0;
+
+  function automatic logic [3:0] block_moves(logic [3:0] fire, logic [11:0] mode);
+    logic [3:0] m;
+    for (int j = 0; j < 4; j++)
+      m[j] = fire[j] && mode[3*j +: 3] inside {3'd6, 3'd7};
+    return m;
+  endfunction
+
+  always @(negedge clk)
+    if (tap_on) begin
+      tap_t t;
+      t.rd        = tap_rd_valid;
+      t.move      = block_moves(tap_fire, tap_fire_mode);
+      t.fire      = tap_fire & ~t.move;
+      t.commit    = tap_wr_valid & tap_wr_commit & ~tap_wr_bk;
+      t.commit_bk = tap_wr_valid & tap_wr_commit & tap_wr_bk;
+      t.bk        = tap_bk_wr | tap_bk_rd;
+      t.nf        = tap_nf;
+      t.zip       = tap_bk_zip;
+      tap_q.push_back(t);
+    end
+
   // FABRIC CLOCK ENABLE
   // The fabric's AXI clock rises at even edges, so the enable is launched
   // at every even edge and dropped at every odd one.
@@ -333,7 +414,7 @@ module vpu_tb;
   longint store_lead;          // idle 8-register stores: cycles from the offer to the issue
   longint store_first_accept;
   longint store_beat_parity;   // parity of the first store's beat 0
-  bit [1:0] store_offsets;     // offsets 2131 and 2132 seen
+  bit [1:0] store_offsets;     // both store offsets seen
   longint st_beats_taken = 0;
   longint ld_edges[$];         // edge of every load beat taken
   int     ld_owed[$];          // beats still owed to each accepted load
@@ -1429,6 +1510,19 @@ module vpu_tb;
       step();
     endtask
 
+    // Both domains for 2 AXI cycles, from a fabric edge.
+    task both_resets();
+      fabric_align();
+      axil_aresetn = 1'b0;
+      rst_n = 1'b0;
+      step(2);
+      core_reset_fixup();
+      step(2);
+      axil_aresetn = 1'b1;
+      rst_n = 1'b1;
+      step();
+    endtask
+
     // Returns just after the first fabric edge with axil_aresetn high again.
     task axi_reset(int axi_cycles = 2);
       fabric_align();
@@ -1501,45 +1595,72 @@ module vpu_tb;
     endtask
 
     // TEST: SUSTAINED WORKLOAD
+    // Between the clear and the counter reads every pass is a block pass whose
+    // vl fills its last window or a one-read pass, so the shifter figure must
+    // reach 512. Stores and drains would add busy cycles without commits, so
+    // the data is read back only after the counters.
     task test_workload();
-      int cfg_nf [10] = '{2, 3, 4, 5, 6, 7, 8, 8, 2, 4};
-      int cfg_eew[10] = '{0, 1, 2, 3, 0, 1, 2, 3, 3, 0};
+      int order [4][7] = '{'{2, 5, 3, 8, 4, 7, 6}, '{7, 3, 6, 2, 8, 4, 5},
+                           '{4, 8, 5, 2, 7, 3, 6}, '{3, 6, 2, 8, 5, 7, 4}};
+      int kinds [4] = '{OP_LOAD, OP_ZIP, OP_UNZIP, OP_ZIP};
+      int groups [3] = '{0, 8, 16};
       logic [31:0] beats, commits, busy, bytes, stalls, rot, chain;
+      longint first_take, last_done;
+      vop passes[$];
+      vop op;
 
       ld_gap_pct = 5;
       st_stall_pct = 5;
       rb_scratch = 31;
+      load_regs(0, 23, 24);
       clear_counters();
 
-      for (int c = 0; c < 10; c++) begin
-        int nf = cfg_nf[c];
-        int eew = cfg_eew[c];
-        int ne = elems(eew);
-        int strips = (nf <= 4) ? 3 : 2;
-        for (int s = 0; s < strips; s++) begin
-          int vl = (s < strips - 1) ? ne : urand(1, ne - 1);
-          issue(op_load(eew, nf, 0, 8, vl));
-          if (s < strips - 1) begin
-            issue(op_store(eew, nf, 0, 8, vl));
-            if (s == 0 && (c == 3 || c == 7)) begin
-              chain_store_pair(eew, 0, 16);
-              chain_row_pair(eew, 1, 17, 18);
-            end
-          end else begin
-            issue(op_group(OP_ZIP, eew, nf, 16, 0, vl));
-            issue(op_group(OP_UNZIP, eew, nf, 24, 16, vl));
-            issue(op_store(eew, nf, 24, 8, vl));
-          end
-        end
+      // block passes back to back: the direction alternates and nf changes
+      // at every operation, each group read by the operation after next
+      tap_q.delete();
+      tap_on = LANE_TAPS;
+      for (int p = 0; p < 28; p++) begin
+        int nf = order[p / 7][p % 7];
+        int eew = (p + p / 4) % 4;
+        int rl = row_elems(eew);
+        int vl = (p % 3 == 2) ? 2 * rl * urand(1, 7) : elems(eew);
+        if (kinds[p % 4] == OP_LOAD)
+          op = op_load(eew, nf, groups[p % 3], 24, vl);
+        else
+          op = op_group(kinds[p % 4], eew, nf, groups[p % 3], groups[(p + 1) % 3], vl);
+        op.ta = urand(0, 1);
+        issue(op);
+        passes.push_back(op);
       end
       drain(120000);
+      tap_on = 1'b0;
+
+      // the transposes alone are measured by the rotate probe
+      rd(A_ROT_LAT, rot);
+      note($sformatf("ROT_LAT after the block passes alone: %0d", rot));
+      if (rot == 0 || rot > 4)
+        fail($sformatf("ROT_LAT is %0d after the block passes alone, expected 1 to 4", rot));
+
+      // a store chained behind a move and a one-row dependent move pair
+      for (int k = 0; k < 2; k++) begin
+        chain_store_pair(2 * k + 1, 1 + k, 17);
+        chain_row_pair(2 * k, 3 + k, 18, 19);
+      end
+      drain();
+      first_take = passes[0].accept_edge;
+      last_done = acc[acc.size() - 1].done_edge;
 
       rd(A_SHF_BEATS, beats);
       rd(A_SHF_COMMITS, commits);
       rd(A_SHF_BUSY, busy);
       rd(A_SHF_BYTES, bytes);
       rd(A_BANK_STALLS, stalls);
-      latency_checks(rot, chain);
+      rd(A_ROT_LAT, rot);
+      rd(A_CHAIN_LAT, chain);
+      if (rot == 0 || rot > 4)
+        fail($sformatf("ROT_LAT is %0d after the workload, expected 1 to 4", rot));
+      if (chain == 0 || chain > 6)
+        fail($sformatf("CHAIN_LAT is %0d after the workload, expected 1 to 6", chain));
       if (busy == 0) begin
         fail("SHF_BUSY is 0 after the workload");
         busy = 1;
@@ -1554,74 +1675,230 @@ module vpu_tb;
       $display("FIGURE rotate_latency %0d", rot);
       $display("FIGURE chain_latency %0d", chain);
       $display("FIGURE shifter_useful_bits_per_cycle %0d", 64'(8) * bytes / busy);
-      note($sformatf("SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d SHF_BYTES %0d", beats, commits, busy, bytes));
+      $display("FIGURE workload_bits_per_cycle %0d", 64'(128) * commits / (last_done - first_take + 1));
+      note($sformatf("SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d SHF_BYTES %0d over %0d cycles from the first take to the last done",
+                     beats, commits, busy, bytes, last_done - first_take + 1));
       if (64'(128) * commits / busy < 512)
         note($sformatf("shifter committed %0d bits per cycle, under the goal of 512", 64'(128) * commits / busy));
       if (stalls != 0)
         fail($sformatf("BANK_STALLS is %0d in the workload", stalls));
+      if (LANE_TAPS)
+        workload_rates(passes);
+      else
+        note("rates of single operations need the lane taps (+define+VPU_TB_LANE_TAPS) and are left out");
+
+      readback_range(0, 23);
       final_checks();
     endtask
 
+    // Each block pass shows at the lane ports as a run of words that move,
+    // commit from the buffer or use the buffer, with the operation's own nf
+    // and direction. Its first read may come a few words before that run (a
+    // lane that reads ahead), and a ZIP's writes end one word after its last
+    // move. The rate is taken from the first read (C1) to the last commit (C6).
+    function void workload_rates(vop passes[$]);
+      int first [$];
+      int last [$];
+      int key = -1;
+
+      for (int w = 0; w < tap_q.size(); w++) begin
+        tap_t t = tap_q[w];
+        if (t.move != 0 || t.commit_bk != 0 || t.bk != 0) begin
+          if ({t.zip, t.nf} != key) begin
+            first.push_back(w);
+            last.push_back(w);
+            key = {t.zip, t.nf};
+          end else
+            last[last.size() - 1] = w;
+        end
+      end
+      if (first.size() != passes.size()) begin
+        note($sformatf("the lane ports show %0d block passes for %0d operations, so no rates per operation",
+                       first.size(), passes.size()));
+        return;
+      end
+
+      for (int s = 0; s < passes.size(); s++) begin
+        bit zip_dir = tap_q[first[s]].zip;
+        int lo = (s == 0) ? 0 : last[s - 1] + 1;
+        int read_at = first[s];
+        int commit_at = -1;
+        int m1 = -1;
+        int commits = 0;
+        for (int w = lo; w <= first[s]; w++)
+          if (tap_q[w].rd != 0) begin
+            read_at = w;
+            break;
+          end
+        for (int w = first[s]; w <= last[s]; w++)
+          if (tap_q[w].move != 0)
+            m1 = w;
+        for (int w = first[s]; w <= (zip_dir ? m1 + 1 : last[s]); w++) begin
+          int n = ones(zip_dir ? tap_q[w].commit : tap_q[w].commit_bk);
+          commits += n;
+          if (n > 0)
+            commit_at = w;
+        end
+        if (commit_at < 0)
+          note($sformatf("rate: no commits seen for %s", passes[s].describe()));
+        else
+          note($sformatf("rate: %0d slices from the first read to the last commit in %0d cycles, %0d bits per cycle: %s",
+                         commits, commit_at + 6 - read_at, 64'(128) * commits / (commit_at + 6 - read_at),
+                         passes[s].describe()));
+      end
+    endfunction
+
     // TEST: TRANSPOSES AT FULL RATE
-    // Each transpose runs alone over whole registers, so that every row holds
-    // body elements and the counters see that operation's passes only.
+    // Each transpose runs alone over whole registers, with its lane control
+    // words recorded from the clear to its completion.
+    function int ones(logic [3:0] x);
+      return $countones(x);
+    endfunction
+
+    // Judges one block pass from the taps and returns the number of faults.
+    // A word moves slices in its C3 and commits in its C6. In a ZIP of nf 2,
+    // 4 or 6 lanes 1 and 3 write one cycle behind the beat, so the first and
+    // last commit cycles hold two lanes each.
+    function int judge_block_pass(vop op, string name, logic [31:0] beats_ctr,
+                                  logic [31:0] commits_ctr, logic [31:0] busy_ctr, bit miscount);
+      bit zip_dir = op.opcode inside {OP_ZIP, OP_STORE};
+      bit lag = zip_dir && op.nf inside {2, 4, 6};
+      int rows = (op.vl - 1) / row_elems(op.eew) + 1;
+      int want_beats = 2 * op.nf * ((rows + 1) / 2);
+      string what = $sformatf("%s nf %0d e%0d", name, op.nf, 8 << op.eew);
+      int m0 = -1, m1 = -1, c0 = -1, c1 = -1, o0 = -1, o1 = -1;
+      int beats = 0, slices = 0, commits = 0, other_beats = 0;
+      int short_moves = 0, short_commits = 0, faults = 0;
+      int span, other_span;
+      tap_t t;
+
+      for (int w = 0; w < tap_q.size(); w++) begin
+        t = tap_q[w];
+        if (t.move != 0) begin
+          if (m0 < 0)
+            m0 = w;
+          m1 = w;
+        end
+        if ((zip_dir ? t.commit : t.commit_bk) != 0) begin
+          if (c0 < 0)
+            c0 = w;
+          c1 = w;
+        end
+        if (t.fire != 0) begin
+          if (o0 < 0)
+            o0 = w;
+          o1 = w;
+          other_beats++;
+        end
+      end
+      if (m0 < 0 || c0 < 0) begin
+        fail($sformatf("%s: no block moves or commits seen at the lane ports: %s", what, op.describe()));
+        return 1;
+      end
+
+      // a beat that moved three slices, planted in the middle of the pass
+      if (miscount)
+        tap_q[(m0 + m1) / 2].move[0] = 1'b0;
+
+      // moves: four slices in every cycle of the pass
+      for (int w = m0; w <= m1; w++) begin
+        t = tap_q[w];
+        slices += ones(t.move);
+        if (t.move != 0)
+          beats++;
+        if (ones(t.move) != 4) begin
+          short_moves++;
+          if (short_moves <= 3)
+            fail($sformatf("%s: cycle %0d of the pass moves %0d slices (lanes %b), expected 4: %s",
+                           what, w - m0, ones(t.move), t.move, op.describe()));
+        end
+      end
+
+      // commits: four in every cycle of the steady state
+      for (int w = c0; w <= c1; w++) begin
+        int n = ones(zip_dir ? tap_q[w].commit : tap_q[w].commit_bk);
+        commits += n;
+        if (n != 4 && !(lag && (w == c0 || w == c1))) begin
+          short_commits++;
+          if (short_commits <= 3)
+            fail($sformatf("%s: commit cycle %0d commits %0d slices, expected 4: %s",
+                           what, w - c0, n, op.describe()));
+        end
+      end
+      faults += short_moves + short_commits;
+
+      span = m1 - m0 + 1;
+      other_span = (o0 < 0) ? 0 : o1 - o0 + 1;
+      note($sformatf("%s: %0d beats over %0d cycles moved %0d slices, %0d committed in cycles %0d to %0d after the first move; %0d other fires over %0d cycles; SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d; %0d bits per cycle",
+                     what, beats, span, slices, commits, c0 + 3 - m0, c1 + 3 - m0, other_beats, other_span,
+                     beats_ctr, commits_ctr, busy_ctr, 64'(128) * commits / span));
+
+      if (beats != want_beats || commits != 4 * want_beats) begin
+        fail($sformatf("%s: %0d beats and %0d commits, expected %0d and %0d for %0d rows: %s",
+                       what, beats, commits, want_beats, 4 * want_beats, rows, op.describe()));
+        faults++;
+      end
+      if (other_beats != 0 && op.opcode != OP_STORE) begin
+        fail($sformatf("%s: %0d fires outside the block modes: %s", what, other_beats, op.describe()));
+        faults++;
+      end
+
+      // the counters against the ports: the block pass, plus the drain of a store
+      if (beats_ctr != beats + other_beats || busy_ctr != span + other_span || commits_ctr != commits) begin
+        fail($sformatf("%s: counters SHF_BEATS %0d SHF_BUSY %0d SHF_COMMITS %0d, the lane ports show %0d, %0d and %0d: %s",
+                       what, beats_ctr, busy_ctr, commits_ctr, beats + other_beats, span + other_span,
+                       commits, op.describe()));
+        faults++;
+      end
+      return faults;
+    endfunction
+
     task test_fullrate();
       string names [4] = '{"ZIP", "UNZIP", "LOAD", "STORE"};
       int kinds [4] = '{OP_ZIP, OP_UNZIP, OP_LOAD, OP_STORE};
-      int cfg_nf [3] = '{2, 4, 8};
+      bit miscount = $test$plusargs("fullrate_miscount");
       logic [31:0] beats, commits, busy;
       int misses = 0;
+      int passes = 0;
       vop op;
 
+      if (!LANE_TAPS) begin
+        fail("the fullrate run reads the lane control ports and needs the bench built with +define+VPU_TB_LANE_TAPS");
+        return;
+      end
+      if (miscount)
+        note("+fullrate_miscount: one slice is taken away from the middle beat of every pass, so every pass must fail");
       rb_scratch = 31;
       ld_gap_pct = 0;
       st_stall_pct = 0;
       load_regs(0, 7, 31);
       for (int kind = 0; kind < 4; kind++)
-        for (int c = 0; c < 3; c++) begin
-          int nf = cfg_nf[c];
-          int eew = (kind + c) % 4;
-          int ne = elems(eew);
-          case (kinds[kind])
-            OP_ZIP, OP_UNZIP: op = op_group(kinds[kind], eew, nf, 16, 0, ne);
-            OP_LOAD:          op = op_load(eew, nf, 16, 8, ne);
-            default:          op = op_store(eew, nf, 0, 16, ne);
-          endcase
-          clear_counters();
-          issue(op);
-          drain();
-          rd(A_SHF_BEATS, beats);
-          rd(A_SHF_COMMITS, commits);
-          rd(A_SHF_BUSY, busy);
-          note($sformatf("%s nf %0d e%0d: SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d, %0d bits per cycle",
-                         names[kind], nf, 8 << eew, beats, commits, busy,
-                         (busy == 0) ? 0 : 64'(128) * commits / busy));
-
-          // The drain of a store commits nothing. It fires once a row and reads
-          // rows in pairs four cycles apart, so its own span is 2 * rows - 2
-          // cycles (2 * rows - 1 for an odd count) when it never waits, as with
-          // st_ready high. Both are taken out to leave the ZIP.
-          if (kinds[kind] == OP_STORE) begin
-            int rows = (xfer_beats(op) + 1) / 2;
-            int span = 2 * rows - 2 + rows % 2;
-            if (beats >= rows && busy > span) begin
-              beats -= rows;
-              busy -= span;
-            end
+        for (int nf = 2; nf <= 8; nf++)
+          for (int eew = 0; eew < 4; eew++) begin
+            int ne = elems(eew);
+            int faults;
+            case (kinds[kind])
+              OP_ZIP, OP_UNZIP: op = op_group(kinds[kind], eew, nf, 16, 0, ne);
+              OP_LOAD:          op = op_load(eew, nf, 16, 8, ne);
+              default:          op = op_store(eew, nf, 0, 16, ne);
+            endcase
+            clear_counters();
+            tap_q.delete();
+            tap_on = 1'b1;
+            issue(op);
+            drain();
+            tap_on = 1'b0;
+            rd(A_SHF_BEATS, beats);
+            rd(A_SHF_COMMITS, commits);
+            rd(A_SHF_BUSY, busy);
+            faults = judge_block_pass(op, names[kind], beats, commits, busy, miscount);
+            passes++;
+            if (faults > 0)
+              misses++;
+            if (kinds[kind] != OP_STORE)
+              readback_range(16, 16 + nf - 1);
           end
-          if (beats == 0 || busy == 0) begin
-            fail($sformatf("%s nf %0d: no shifter beats counted", names[kind], nf));
-            misses++;
-          end else if (commits < 4 * beats || 64'(128) * commits / busy < 512) begin
-            fail($sformatf("%s nf %0d e%0d is not at full rate: %0d slices committed in %0d beats (%0d needed) and %0d busy cycles, %0d bits per cycle (512 needed)",
-                           names[kind], nf, 8 << eew, commits, beats, 4 * beats, busy,
-                           64'(128) * commits / busy));
-            misses++;
-          end
-          if (kinds[kind] != OP_STORE)
-            readback_range(16, 16 + nf - 1);
-        end
-      note($sformatf("%0d of 12 transposes short of full rate", misses));
+      note($sformatf("%0d of %0d transposes short of full rate or off the counters", misses, passes));
       final_checks();
     endtask
 
@@ -2102,7 +2379,93 @@ module vpu_tb;
         issue(op);
         readback(op.vd);
       end
+      masked_block_passes();
+      masked_rates();
       final_checks();
+    endtask
+
+    // Masked block passes at nf 2, 3 and 8 under every policy. The lengths
+    // take turns: vl = 1, then partial lengths of an odd and an even block
+    // count, each with a partial last row.
+    task masked_block_passes();
+      int pass_nf [3] = '{2, 3, 8};
+      int kinds [3] = '{OP_LOAD, OP_UNZIP, OP_ZIP};
+      int turn = 0;
+      vop op;
+
+      load_regs(0, 27, 31);
+      for (int c = 0; c < 3; c++)
+        for (int kind = 0; kind < 3; kind++) begin
+          int nf = pass_nf[c];
+          int eew = urand(0, 3);
+          int rl = row_elems(eew);
+          int dst = (kinds[kind] == OP_ZIP) ? 20 : 0;
+          load_mask_source(29, 31, eew, 50);
+          mset(eew, 29);
+          for (int policy = 0; policy < 4; policy++) begin
+            int len = turn++ % 3;
+            int blocks = (len == 0) ? 1 : 2 * urand(1, 7) + (len == 1);
+            int vl = (len == 0) ? 1 : (blocks - 1) * rl + urand(1, rl - 1);
+            if (kinds[kind] == OP_LOAD)
+              op = op_load(eew, nf, 0, 20, vl);
+            else
+              op = op_group(kinds[kind], eew, nf, dst, 10, vl);
+            op.vm = 0;
+            op.ma = policy % 2;
+            op.ta = policy / 2;
+            issue(op);
+            readback_range(dst, dst + nf - 1);
+            if (kinds[kind] == OP_LOAD)
+              load_regs(20, 20 + nf - 1, 31);
+          end
+        end
+    endtask
+
+    // With ma = 0 every commit reads the old value, so each window of a block
+    // pass runs alone and the pass gives 512 x 2nf / (4nf + 2) bits a cycle.
+    // Every mask bit is set, so every slice of a full vl commits.
+    task masked_rates();
+      int pass_nf [3] = '{2, 3, 8};
+      int kinds [3] = '{OP_UNZIP, OP_ZIP, OP_LOAD};
+      logic [31:0] beats, commits, busy;
+      vop op;
+
+      for (int c = 0; c < 3; c++)
+        for (int kind = 0; kind < 3; kind++) begin
+          int nf = pass_nf[c];
+          int eew = urand(0, 3);
+          int stated = 512 * 2 * nf / (4 * nf + 2);
+          int alone = 7 * (4 * nf + 2) + 2 * nf;
+          int dst = (kinds[kind] == OP_ZIP) ? 20 : 0;
+          int got;
+          load_mask_source(29, 31, eew, 100);
+          mset(eew, 29);
+          if (kinds[kind] == OP_LOAD)
+            op = op_load(eew, nf, 0, 20, elems(eew));
+          else
+            op = op_group(kinds[kind], eew, nf, dst, 10, elems(eew));
+          op.vm = 0;
+          op.ma = 0;
+          op.ta = urand(0, 1);
+          clear_counters();
+          issue(op);
+          drain();
+          rd(A_SHF_BEATS, beats);
+          rd(A_SHF_COMMITS, commits);
+          rd(A_SHF_BUSY, busy);
+          got = (busy == 0) ? 0 : int'(64'(128) * commits / busy);
+          note($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d (%0d with windows alone), %0d bits per cycle, stated %0d: %s",
+                         nf, beats, commits, busy, alone, got, stated, op.describe()));
+          if (beats != 16 * nf || commits != 64 * nf)
+            fail($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d and SHF_COMMITS %0d, expected %0d and %0d: %s",
+                           nf, beats, commits, 16 * nf, 64 * nf, op.describe()));
+          if (got < stated)
+            fail($sformatf("masked ma = 0 nf %0d gives %0d bits per cycle, under the stated %0d: %s",
+                           nf, got, stated, op.describe()));
+          readback_range(dst, dst + nf - 1);
+          if (kinds[kind] == OP_LOAD)
+            load_regs(20, 20 + nf - 1, 31);
+        end
     endtask
 
     // TEST: ISSUE GAPS
@@ -2206,6 +2569,7 @@ module vpu_tb;
         drain();
       end
       ld_gap_pct = 0;
+      transfers_of_every_nf();
 
       // an idle unit's 8-register store and load, at every eew
       // The stores are taken in cycles of alternating parity. The drain starts
@@ -2238,24 +2602,27 @@ module vpu_tb;
         if ((op.accept_edge - store_first_accept) % 2 != eew % 2)
           fail($sformatf("8-register store taken in cycle %0d, not on the parity planned for it: %s",
                          op.accept_edge, op.describe()));
-        if (!(offset inside {2131, 2132}) ||
+        note($sformatf("idle STORE nf 8 e%0d taken on parity %0d: beat 0 in cycle %0d, st_last in %0d, done in %0d",
+                       8 << eew, op.accept_edge % 2, offset, op.last_beat - op.accept_edge,
+                       op.done_edge - op.accept_edge));
+        if (!(offset inside {STORE_BEAT0, STORE_BEAT0 + 1}) ||
             op.last_beat - op.first_beat != 255 || op.done_edge - op.last_beat != 3)
-          fail($sformatf("store beats in cycles %0d to %0d and done in %0d, expected 2131 + k or 2132 + k and done 3 cycles after the last: %s",
-                         offset, op.last_beat - op.accept_edge,
-                         op.done_edge - op.accept_edge, op.describe()));
+          fail($sformatf("store beats in cycles %0d to %0d and done in %0d, expected %0d + k or %0d + k and done 3 cycles after the last: %s",
+                         offset, op.last_beat - op.accept_edge, op.done_edge - op.accept_edge,
+                         STORE_BEAT0, STORE_BEAT0 + 1, op.describe()));
         else if ((op.accept_edge + offset) % 2 != store_beat_parity)
           fail($sformatf("store beat 0 in cycle %0d after an issue cycle of parity %0d, expected %0d, since beat 0 of the first idle store fell on parity %0d: %s",
-                         offset, op.accept_edge % 2, offset + 1 - 2 * (offset - 2131),
+                         offset, op.accept_edge % 2, offset + 1 - 2 * (offset - STORE_BEAT0),
                          store_beat_parity, op.describe()));
         else
-          store_offsets[offset - 2131] = 1'b1;
+          store_offsets[offset - STORE_BEAT0] = 1'b1;
 
         op = op_load(eew, 8, 8, 16, ne);
         base = ld_edges.size();
         issue(op);
         drain();
         for (int k = 0; k < 256 && base + k < ld_edges.size(); k++) begin
-          longint want = (k < 128) ? 6 + k : (k < 192) ? 199 + k - 128 : 327 + k - 192;
+          longint want = (k < 128) ? LOAD_BEAT0 + k : (k < 192) ? LOAD_BEAT128 + k - 128 : LOAD_BEAT192 + k - 192;
           if (ld_edges[base + k] - op.accept_edge != want) begin
             late++;
             if (late == 1)
@@ -2265,13 +2632,43 @@ module vpu_tb;
         end
         if (late > 1)
           fail($sformatf("%0d load beats off the given cycles: %s", late, op.describe()));
-        if (op.done_edge - op.accept_edge != 2645)
-          fail($sformatf("load done in cycle %0d, expected 2645: %s", op.done_edge - op.accept_edge, op.describe()));
+        if (base + 255 < ld_edges.size())
+          note($sformatf("idle LOAD nf 8 e%0d: beats 0 to 127 in cycles %0d to %0d, 128 to 191 in %0d to %0d, 192 to 255 in %0d to %0d, done in %0d",
+                         8 << eew, ld_edges[base] - op.accept_edge, ld_edges[base + 127] - op.accept_edge,
+                         ld_edges[base + 128] - op.accept_edge, ld_edges[base + 191] - op.accept_edge,
+                         ld_edges[base + 192] - op.accept_edge, ld_edges[base + 255] - op.accept_edge,
+                         op.done_edge - op.accept_edge));
+        if (op.done_edge - op.accept_edge != LOAD_DONE)
+          fail($sformatf("load done in cycle %0d, expected %0d: %s", op.done_edge - op.accept_edge, LOAD_DONE, op.describe()));
         readback_range(8, 15);
       end
       if (store_offsets != 2'b11)
-        fail($sformatf("the idle 8-register stores did not show both offsets, 2131 and 2132 (seen %b)", store_offsets));
+        fail($sformatf("the idle 8-register stores did not show both offsets, %0d and %0d (seen %b)",
+                       STORE_BEAT0, STORE_BEAT0 + 1, store_offsets));
       final_checks();
+    endtask
+
+    // Transposing loads of every nf under ld_valid gaps, each followed at
+    // once by a store of the loaded group and one of another group under a
+    // random st_ready, so that the load port and the store port overlap.
+    task transfers_of_every_nf();
+      int gap_pct [7] = '{10, 60, 0, 90, 30, 75, 45};
+      for (int nf = 2; nf <= 8; nf++) begin
+        int eew = urand(0, 3);
+        int ne = elems(eew);
+        int vl = (nf % 2 == 0) ? ne : urand(1, ne - 1);
+        drain();
+        ld_gap_pct = gap_pct[nf - 2];
+        st_stall_pct = urand(20, 70);
+        issue(op_load(eew, nf, 8, 20, vl));
+        issue(op_store(eew, nf, 8, 16, vl));
+        issue(op_store(urand(0, 3), 10 - nf, 0, 24, urand(1, ne)));
+        issue(op_load(urand(0, 3), 10 - nf, 8, 20, urand(1, ne)));
+        readback_range(8, 15);
+      end
+      drain();
+      ld_gap_pct = 0;
+      st_stall_pct = 0;
     endtask
 
     // TEST: CORE RESET
@@ -2457,7 +2854,7 @@ module vpu_tb;
         drain();
       end
 
-      // in each cycle of a gather step, with a gather offered in the first cycle after it
+      // early in an nf = 3 block pass, with a ZIP offered in the first cycle after it
       for (int k = 0; k < 16; k++) begin
         int eew = urand(0, 3);
         int rl = row_elems(eew);
@@ -2476,6 +2873,9 @@ module vpu_tb;
         readback_range(16, 18);
         drain();
       end
+
+      resets_in_block_passes(0);
+      resets_in_block_passes(1);
 
       // counters read 0 and STATUS shows the reset while it lasts
       random_traffic(4);
@@ -2502,15 +2902,7 @@ module vpu_tb;
       random_traffic(4);
       wr(A_SCRATCH, 32'h1234_5678);
       wr(A_CTRL, 32'h0);
-      fabric_align();
-      axil_aresetn = 1'b0;
-      rst_n = 1'b0;
-      step(2);
-      core_reset_fixup();
-      step(2);
-      axil_aresetn = 1'b1;
-      rst_n = 1'b1;
-      step();
+      both_resets();
       op = new_op(OP_MOVE, 0, 9, 1, 1024);
       issue_first(op);
       step();
@@ -2522,6 +2914,64 @@ module vpu_tb;
       readback_range(1, 8);
       note($sformatf("%0d operations were offered at a reset edge", void_issues));
       final_checks();
+    endtask
+
+    // A reset inside a ZIP or UNZIP with nf = 8 at full vl, at several cycles
+    // of its pass, where the windows keep all four buffer slots in use, then
+    // block passes of both directions and other nf from the first cycle on.
+    // kind: 0 rst_n alone, 1 both resets, 2 axil_aresetn alone, which leaves
+    // the pass to finish, so its result is read back exact.
+    task resets_in_block_passes(int kind);
+      int offsets [6] = '{12, 35, 60, 85, 110, 135};
+      int rounds = (kind == 0) ? 6 : 3;
+      logic [31:0] d;
+      vop op;
+
+      for (int k = 0; k < rounds; k++) begin
+        bit zip = (k % 2 == 0);
+        int eew = urand(0, 3);
+        int ne = elems(eew);
+        int nf;
+        longint t0;
+        op = op_group(zip ? OP_ZIP : OP_UNZIP, eew, 8, 16, 1, ne);
+        issue(op);
+        t0 = edge_n;
+        while (op.accept_edge < 0 && edge_n - t0 < 200)
+          step();
+        step(offsets[(kind == 0) ? k : 2 * k + kind - 1]);
+        case (kind)
+          0: core_reset();
+          1: both_resets();
+          default: begin
+            axi_reset();
+            expect_reg(A_SCRATCH, 32'h0, "SCRATCH after an AXI reset inside a block pass");
+            rd(A_CTRL, d);
+            if (d[0] !== 1'b1)
+              fail($sformatf("CTRL is %h after an AXI reset inside a block pass", d));
+          end
+        endcase
+
+        eew = urand(0, 3);
+        ne = elems(eew);
+        op = op_group(zip ? OP_UNZIP : OP_ZIP, eew, 8, 16, 1, ne);
+        if (kind == 2)
+          issue(op);
+        else
+          issue_first(op);
+        readback_range(16, 23);
+        nf = urand(2, 7);
+        op = op_group(zip ? OP_ZIP : OP_UNZIP, eew, nf, 24, 16, urand(1, ne));
+        op.ta = 0;
+        issue(op);
+        readback_range(24, 24 + nf - 1);
+        nf = urand(2, 8);
+        eew = urand(0, 3);
+        issue(op_load(eew, nf, 16, 24, urand(1, 4 * row_elems(eew))));
+        readback_range(16, 16 + nf - 1);
+        eew = urand(0, 3);
+        issue(op_store(eew, urand(2, 8), 1, 24, urand(1, 4 * row_elems(eew))));
+        drain();
+      end
     endtask
 
     // TEST: AXI RESET
@@ -2650,6 +3100,7 @@ module vpu_tb;
         end
       join
       readback_range(1, 15);
+      resets_in_block_passes(2);
       ops_track = 1'b0;
       final_checks();
     endtask
@@ -3156,6 +3607,9 @@ module vpu_tb;
     case (test_name)
       "workload": watchdog_edges = 200000;
       "random":   watchdog_edges = 150000;
+      "masked":   watchdog_edges = 400000;
+      "reset_core": watchdog_edges = 300000;
+      "fullrate": watchdog_edges = 800000;
       default:    watchdog_edges = 120000;
     endcase
 
