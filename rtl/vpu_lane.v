@@ -1,6 +1,6 @@
 // Lane partition: one 128-bit slice of every vector register and its datapath.
 module vpu_lane #(
-    parameter COLLECTOR_ENTRIES = 4     // entries a collector port, 1 to 4
+    parameter COLLECTOR_ENTRIES = 1     // entries a collector port, 1 to 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
