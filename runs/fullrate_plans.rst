@@ -458,3 +458,70 @@ What is not done
   ports A and B for its early reads and port C for the old slices.
 * The check runs one random register state per case, and so does the check
   of attempt 8.
+
+Release 1.1: block passes as built
+----------------------------------
+
+Attempt 8 planned each case greedily and checked what the planner chose. For
+release 1.1 the specification fixes the structure instead (section Operation
+classes and schedules, from Block passes to Block pass timing), and
+``model/blockplan.py`` now derives every plan from it: the beat tables of
+``vpu_block_table``, the pack, rotation and unpack select, and the cycles of
+windows, commits, field reads and old reads. Nothing is searched per case.
+The plan is the lane control words and shifter sends, and a byte-level lane
+model runs them. The masked cases with ``ma`` = 0, left unplanned by attempt
+8, run with every window alone and pass.
+
+The beat tables come from an exact search over the shape of each beat. No
+table exists without a shifted pair of lanes for nf = 2, 4 and 6, and lanes 1
+and 3 serve. For nf = 4, 5 and 8 every beat is one rotation (nf = 4 with the
+lead and lag of lanes 1 and 3), and for nf = 2, 3, 6 and 7 no set of shifted
+lanes gives a rotation in every beat. The spec's cycles fit every nf.
+
+At commit ``5970f1a``::
+
+    $ python3 model/check.py
+    block      PASS  0 failures  (14 tables, 56 selects, 2352 cases, 15792 joins, 210 dependents, 11 bad plans rejected)  68.7 s
+               cases      PASS  0 of 2352 cases fail, 3 seeds each (13 s)
+               neighbours PASS  0 of 15792 joins fail (1316 pairs, gaps 0 to 11) (68 s)
+               dependents PASS  0 of 210 class 1 passes behind a block pass fail (69 s)
+    0 of 7 checks failed
+    real 2m9.394s
+
+    $ python3 model/blockplan.py --bad tests/cases/blockplan
+    select_with_a_wrong_rotation.json        rejected: select: UNZIP e16 nf 3: sub-entry 2 byte 4 holds (1, 10), the reference (1, 0)
+    zip_write_on_the_wrong_parity.json       rejected: bank: lane 1 cycle 13: the write of v8 row 1 is held, its pair is read
+    11 of 11 bad plans rejected
+
+The generated ``rtl/vpu_block_table.v`` is identical to a fresh
+``--verilog`` run. In a scratch testbench the simulator drove all 256 input
+combinations and matched the model's tables (the table outputs, zeros outside
+the beats of an nf and for ``nf_code`` 0). A copy with one ``rotated`` bit
+flipped failed 16 vectors.
+
+==========================  ==========================  ==========================
+figure                      attempt 8 (greedy)          release 1.1 as built
+==========================  ==========================  ==========================
+cases planned               924 of 1176                 2352 of 2352
+``UNZIP`` nf = 2 / 8, E     38 / 145 cycles             38 / 145 cycles
+``ZIP`` nf = 2 / 8, E       35 / 142 cycles             38 / 145 cycles
+shifter figure at E         512                         512
+masked, ``ma`` = 0, E       not planned                 221 (nf = 2) to 258 (nf = 8)
+neighbours checked          class 1 only, bank only     every pair, bytes
+==========================  ==========================  ==========================
+
+A ``ZIP`` at vl = E now takes three cycles more than in attempt 8. Its
+field reads begin ``2*nf + 1`` cycles before its first beat, and its last
+commit is the last beat plus the lag.
+
+Unchecked or open:
+
+* The lane model uses one collector entry a port. The ``ZIP`` buffer write
+  in C3 is taken from port A's entry of the row read by the same word. The
+  lane control interface names no entry for it, which matters only with
+  more than one entry.
+* With the next pass's first read one cycle after a block pass's last
+  action, instead of two, the whole check also passes (scratch run, not
+  committed).
+* Joins and dependents run at eew 32 and one random state.
+* The gather checks of ``model/check.py`` still run the release 1.0 passes.
