@@ -198,7 +198,8 @@ each into the sub-entries u of the slot of its block. Field f's element i
 goes to position ``n = i*nf + f`` of the lane's block, that is block slice
 ``u = n / L`` at position ``e = n mod L``.
 
-* Write (source lane, from the field read's port A entry in C3): sub-entry u
+* Write (source lane, in C3, from the port A entry that the same control
+  word's read filled): sub-entry u
   takes field f's slice rotated by ``(o(u, f) - i0(u, f)) mod L`` elements,
   bytes enabled at positions ``o(u, f)`` to ``o(u, f) + n(u, f) - 1``. Here
   ``n(u, f)`` is the number of field f's elements that fall in block slice u,
@@ -293,7 +294,8 @@ commit, element i of the slice, at position p of row r in lane j, so
 ``i = r*R + j*L + p``, keeps its old value when the beat says so and the
 element is not active. It is active when ``lo <= i < hi``, its bytes are
 enabled and, for a masked beat, its mask bit is set. The top sets lo and hi
-from vstart, vl and ``ta``, and the masked flag from ``vm`` and ``ma``. For a
+from vstart and vl, the old-value flag from ``ta``, and the masked flag from
+``vm`` and ``ma``. For a
 ``ZIP`` the range is by the destination index, so hi is vl*nf less the first
 element of the destination register, at most E. Every beat of the other
 operations enables every byte of its slice.
@@ -718,7 +720,7 @@ port                width  stage   meaning
 ``ctl_scalar``      64     op      scalar operand
 ``ctl_bk_zip``      1      op      block pass is a ``ZIP`` (buffer written in C3, read in C2), else an ``UNZIP`` (written in C6, read in C5)
 ``ctl_bk_mask``     1      op      block unpack clears the enables of masked-off segments
-``ctl_bk_wr``       1      C3/C6   write the transpose buffer: port A's entry (``ZIP``) or ``shf_in`` (``UNZIP``)
+``ctl_bk_wr``       1      C3/C6   write the transpose buffer: the port A entry read by the same word (``ZIP``) or ``shf_in`` (``UNZIP``)
 ``ctl_bk_wr_slot``  2      C3/C6   slot
 ``ctl_bk_wr_idx``   3      C3/C6   field f (``ZIP``) or entry q (``UNZIP``)
 ``ctl_bk_rd``       1      C2/C5   read the transpose buffer into the buffer read register
