@@ -1695,7 +1695,8 @@ module vpu_tb;
     // commit from the buffer or use the buffer, with the operation's own nf
     // and direction. Its first read may come a few words before that run (a
     // lane that reads ahead), and a ZIP's writes end one word after its last
-    // move. The rate is taken from the first read (C1) to the last commit (C6).
+    // move. The rate is taken over the words from the first read to the last
+    // commit, as the specification's table of block pass cycles counts them.
     function void workload_rates(vop passes[$]);
       int first [$];
       int last [$];
@@ -1743,7 +1744,7 @@ module vpu_tb;
           note($sformatf("rate: no commits seen for %s", passes[s].describe()));
         else
           note($sformatf("rate: %0d slices from the first read to the last commit in %0d cycles, %0d bits per cycle: %s",
-                         commits, commit_at + 6 - read_at, 64'(128) * commits / (commit_at + 6 - read_at),
+                         commits, commit_at - read_at + 1, 64'(128) * commits / (commit_at - read_at + 1),
                          passes[s].describe()));
       end
     endfunction
@@ -1758,15 +1759,18 @@ module vpu_tb;
     // Judges one block pass from the taps and returns the number of faults.
     // A word moves slices in its C3 and commits in its C6. In a ZIP of nf 2,
     // 4 or 6 lanes 1 and 3 write one cycle behind the beat, so the first and
-    // last commit cycles hold two lanes each.
+    // last commit cycles hold two lanes each. The length of the pass is
+    // counted in words, from the first read to the last commit, as the
+    // specification's table of block pass cycles counts it.
     function int judge_block_pass(vop op, string name, logic [31:0] beats_ctr,
                                   logic [31:0] commits_ctr, logic [31:0] busy_ctr, bit miscount);
       bit zip_dir = op.opcode inside {OP_ZIP, OP_STORE};
       bit lag = zip_dir && op.nf inside {2, 4, 6};
       int rows = (op.vl - 1) / row_elems(op.eew) + 1;
       int want_beats = 2 * op.nf * ((rows + 1) / 2);
+      int want_length = want_beats + 2 * op.nf + 1 + (op.nf inside {2, 4, 6});
       string what = $sformatf("%s nf %0d e%0d", name, op.nf, 8 << op.eew);
-      int m0 = -1, m1 = -1, c0 = -1, c1 = -1, o0 = -1, o1 = -1;
+      int r0 = -1, m0 = -1, m1 = -1, c0 = -1, c1 = -1, o0 = -1, o1 = -1;
       int beats = 0, slices = 0, commits = 0, other_beats = 0;
       int short_moves = 0, short_commits = 0, faults = 0;
       int span, other_span;
@@ -1774,6 +1778,8 @@ module vpu_tb;
 
       for (int w = 0; w < tap_q.size(); w++) begin
         t = tap_q[w];
+        if (t.rd != 0 && r0 < 0)
+          r0 = w;
         if (t.move != 0) begin
           if (m0 < 0)
             m0 = w;
@@ -1829,9 +1835,14 @@ module vpu_tb;
 
       span = m1 - m0 + 1;
       other_span = (o0 < 0) ? 0 : o1 - o0 + 1;
-      note($sformatf("%s: %0d beats over %0d cycles moved %0d slices, %0d committed in cycles %0d to %0d after the first move; %0d other fires over %0d cycles; SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d; %0d bits per cycle",
-                     what, beats, span, slices, commits, c0 + 3 - m0, c1 + 3 - m0, other_beats, other_span,
-                     beats_ctr, commits_ctr, busy_ctr, 64'(128) * commits / span));
+      note($sformatf("%s: %0d beats over %0d cycles moved %0d slices, %0d committed in cycles %0d to %0d after the first move, %0d cycles from the first read to the last commit; %0d other fires over %0d cycles; SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d; %0d bits per cycle",
+                     what, beats, span, slices, commits, c0 + 3 - m0, c1 + 3 - m0, c1 - r0 + 1,
+                     other_beats, other_span, beats_ctr, commits_ctr, busy_ctr, 64'(128) * commits / span));
+      if (c1 - r0 + 1 != want_length) begin
+        fail($sformatf("%s: %0d cycles from the first read to the last commit, expected %0d: %s",
+                       what, c1 - r0 + 1, want_length, op.describe()));
+        faults++;
+      end
 
       if (beats != want_beats || commits != 4 * want_beats) begin
         fail($sformatf("%s: %0d beats and %0d commits, expected %0d and %0d for %0d rows: %s",
@@ -2421,9 +2432,10 @@ module vpu_tb;
         end
     endtask
 
-    // With ma = 0 every commit reads the old value, so each window of a block
-    // pass runs alone and the pass gives 512 x 2nf / (4nf + 2) bits a cycle.
-    // Every mask bit is set, so every slice of a full vl commits.
+    // With ma = 0 every commit reads the old value, so each of the 8 windows
+    // of a full vl runs alone, 4nf + 2 cycles after the one before, and the
+    // last one's cycles after its last beat lie outside SHF_BUSY. Every mask
+    // bit is set, so every slice commits.
     task masked_rates();
       int pass_nf [3] = '{2, 3, 8};
       int kinds [3] = '{OP_UNZIP, OP_ZIP, OP_LOAD};
@@ -2434,8 +2446,8 @@ module vpu_tb;
         for (int kind = 0; kind < 3; kind++) begin
           int nf = pass_nf[c];
           int eew = urand(0, 3);
-          int stated = 512 * 2 * nf / (4 * nf + 2);
           int alone = 7 * (4 * nf + 2) + 2 * nf;
+          int stated = 128 * 64 * nf / alone;
           int dst = (kinds[kind] == OP_ZIP) ? 20 : 0;
           int got;
           load_mask_source(29, 31, eew, 100);
@@ -2454,14 +2466,11 @@ module vpu_tb;
           rd(A_SHF_COMMITS, commits);
           rd(A_SHF_BUSY, busy);
           got = (busy == 0) ? 0 : int'(64'(128) * commits / busy);
-          note($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d (%0d with windows alone), %0d bits per cycle, stated %0d: %s",
-                         nf, beats, commits, busy, alone, got, stated, op.describe()));
-          if (beats != 16 * nf || commits != 64 * nf)
-            fail($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d and SHF_COMMITS %0d, expected %0d and %0d: %s",
-                           nf, beats, commits, 16 * nf, 64 * nf, op.describe()));
-          if (got < stated)
-            fail($sformatf("masked ma = 0 nf %0d gives %0d bits per cycle, under the stated %0d: %s",
-                           nf, got, stated, op.describe()));
+          note($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d, %0d bits per cycle: %s",
+                         nf, beats, commits, busy, got, op.describe()));
+          if (beats != 16 * nf || commits != 64 * nf || busy != alone)
+            fail($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d (%0d bits per cycle), expected %0d, %0d and %0d (%0d): %s",
+                           nf, beats, commits, busy, got, 16 * nf, 64 * nf, alone, stated, op.describe()));
           readback_range(dst, dst + nf - 1);
           if (kinds[kind] == OP_LOAD)
             load_regs(20, 20 + nf - 1, 31);
