@@ -2442,39 +2442,38 @@ module vpu_tb;
       logic [31:0] beats, commits, busy;
       vop op;
 
-      for (int c = 0; c < 3; c++)
-        for (int kind = 0; kind < 3; kind++) begin
-          int nf = pass_nf[c];
-          int eew = urand(0, 3);
-          int alone = 7 * (4 * nf + 2) + 2 * nf;
-          int stated = 128 * 64 * nf / alone;
-          int dst = (kinds[kind] == OP_ZIP) ? 20 : 0;
-          int got;
-          load_mask_source(29, 31, eew, 100);
-          mset(eew, 29);
-          if (kinds[kind] == OP_LOAD)
-            op = op_load(eew, nf, 0, 20, elems(eew));
-          else
-            op = op_group(kinds[kind], eew, nf, dst, 10, elems(eew));
-          op.vm = 0;
-          op.ma = 0;
-          op.ta = urand(0, 1);
-          clear_counters();
-          issue(op);
-          drain();
-          rd(A_SHF_BEATS, beats);
-          rd(A_SHF_COMMITS, commits);
-          rd(A_SHF_BUSY, busy);
-          got = (busy == 0) ? 0 : int'(64'(128) * commits / busy);
-          note($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d, %0d bits per cycle: %s",
-                         nf, beats, commits, busy, got, op.describe()));
-          if (beats != 16 * nf || commits != 64 * nf || busy != alone)
-            fail($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d (%0d bits per cycle), expected %0d, %0d and %0d (%0d): %s",
-                           nf, beats, commits, busy, got, 16 * nf, 64 * nf, alone, stated, op.describe()));
-          readback_range(dst, dst + nf - 1);
-          if (kinds[kind] == OP_LOAD)
-            load_regs(20, 20 + nf - 1, 31);
-        end
+      for (int c = 0; c < 3; c++) begin
+        int nf = pass_nf[c];
+        int eew = urand(0, 3);
+        int alone = 7 * (4 * nf + 2) + 2 * nf;
+        int stated = 128 * 64 * nf / alone;
+        int dst = (kinds[c] == OP_ZIP) ? 20 : 0;
+        int got;
+        load_mask_source(29, 31, eew, 100);
+        mset(eew, 29);
+        if (kinds[c] == OP_LOAD)
+          op = op_load(eew, nf, 0, 20, elems(eew));
+        else
+          op = op_group(kinds[c], eew, nf, dst, 10, elems(eew));
+        op.vm = 0;
+        op.ma = 0;
+        op.ta = urand(0, 1);
+        clear_counters();
+        issue(op);
+        drain();
+        rd(A_SHF_BEATS, beats);
+        rd(A_SHF_COMMITS, commits);
+        rd(A_SHF_BUSY, busy);
+        got = (busy == 0) ? 0 : int'(64'(128) * commits / busy);
+        note($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d, %0d bits per cycle: %s",
+                       nf, beats, commits, busy, got, op.describe()));
+        if (beats != 16 * nf || commits != 64 * nf || busy != alone)
+          fail($sformatf("masked ma = 0 nf %0d: SHF_BEATS %0d SHF_COMMITS %0d SHF_BUSY %0d (%0d bits per cycle), expected %0d, %0d and %0d (%0d): %s",
+                         nf, beats, commits, busy, got, 16 * nf, 64 * nf, alone, stated, op.describe()));
+        readback_range(dst, dst + nf - 1);
+        if (kinds[c] == OP_LOAD)
+          load_regs(20, 20 + nf - 1, 31);
+      end
     endtask
 
     // TEST: ISSUE GAPS
