@@ -37,26 +37,33 @@ module vpu_sequencer (
     output reg  [3:0]    ctl_func,
     output reg           ctl_masked,
     output reg  [63:0]   ctl_scalar,
+    output reg           ctl_bk_zip,
+    output reg           ctl_bk_mask,
+    output reg  [3:0]    ctl_bk_wr,
+    output reg  [7:0]    ctl_bk_wr_slot,
+    output reg  [11:0]   ctl_bk_wr_idx,
+    output reg  [3:0]    ctl_bk_rd,
+    output reg  [7:0]    ctl_bk_rd_slot,
+    output reg  [11:0]   ctl_bk_rd_idx,
     output reg  [3:0]    ctl_rd_valid,
     output reg  [19:0]   ctl_rd_reg,
     output reg  [15:0]   ctl_rd_row,
-    output reg  [1:0]    ctl_rd_port,       // the same for every lane
+    output reg  [7:0]    ctl_rd_port,
     output reg  [3:0]    ctl_fire,
     output reg  [2:0]    ctl_fire_mode,     // the same for every lane
     output reg           ctl_fire_alt,      // the same for every lane
-    output reg           ctl_fire_b,
+    output reg           ctl_fire_b,        // the same for every lane
     output reg           ctl_fire_vx,       // the same for every lane
     output reg  [15:0]   ctl_fire_row,
-    output reg  [2:0]    ctl_sh_field,      // the same for every lane
-    output reg  [19:0]   ctl_sh_slice,
-    output reg  [7:0]    ctl_sh_lane,
+    output reg  [11:0]   ctl_sh_field,
     output reg  [3:0]    ctl_old_take,
     output reg  [15:0]   ctl_old_row,
     output reg  [3:0]    ctl_probe,
     output reg  [3:0]    ctl_wr_valid,
-    output reg           ctl_wr_first,      // the same for every lane
     output reg           ctl_wr_commit,     // the same for every lane
-    output reg           ctl_wr_old,        // the same for every lane
+    output reg  [3:0]    ctl_wr_old,
+    output reg           ctl_wr_bk,         // the same for every lane
+    output reg  [3:0]    ctl_wr_lag,
     output reg  [19:0]   ctl_wr_reg,
     output reg  [15:0]   ctl_wr_row,
     output reg  [10:0]   ctl_wr_lo,         // the same for every lane
@@ -70,7 +77,8 @@ module vpu_sequencer (
 
     // SHIFTER
     output wire          beat_valid,        // C4
-    output wire [5:0]    amount,            // C4
+    output wire [3:0]    byte_step,         // C4
+    output wire [7:0]    lane_select,       // C4, source lane of each destination column
     input  wire [63:0]   shf_out_be,
     input  wire          shf_out_valid,
 
@@ -123,12 +131,11 @@ module vpu_sequencer (
     localparam [3:0] OP_SPLAT  = 4'd9;
     localparam [3:0] OP_MSET   = 4'd10;
 
-    localparam [2:0] MODE_PASS  = 3'd0;
-    localparam [2:0] MODE_ALU   = 3'd1;
-    localparam [2:0] MODE_UNZIP = 3'd2;
-    localparam [2:0] MODE_ZIP   = 3'd3;
-    localparam [2:0] MODE_MASK  = 3'd4;
-    localparam [2:0] MODE_ZIP_MASKED = 3'd5;
+    localparam [2:0] MODE_PASS   = 3'd0;
+    localparam [2:0] MODE_ALU    = 3'd1;
+    localparam [2:0] MODE_MASK   = 3'd4;
+    localparam [2:0] MODE_PACK   = 3'd6;
+    localparam [2:0] MODE_UNPACK = 3'd7;
 
     localparam [1:0] PORT_A = 2'd0;
     localparam [1:0] PORT_B = 2'd1;
@@ -136,9 +143,8 @@ module vpu_sequencer (
 
     localparam [3:0] FUNC_MOVE_B = 4'd15;
 
-    localparam [1:0] KIND_STRAIGHT = 2'd0;
-    localparam [1:0] KIND_UNZIP    = 2'd1;
-    localparam [1:0] KIND_ZIP      = 2'd2;
+    localparam KIND_STRAIGHT = 1'b0;
+    localparam KIND_BLOCK    = 1'b1;
 
     localparam [1:0] CLASS_1     = 2'd0;
     localparam [1:0] CLASS_2_VV  = 2'd1;
@@ -162,17 +168,15 @@ module vpu_sequencer (
     localparam [3:0] ST_DRAIN        = 4'd9;
     localparam [3:0] ST_MVXS_WAIT    = 4'd10;
 
-    // A pass's last write reaches the banks at C8 of its last beat, or one
-    // cycle later for a held gather commit. The done entry is pushed in the
-    // decision cycle, two cycles ahead of C0, and pulses 2 cycles after its
-    // count runs out, so 10 puts the pulse at C0 + 10.
-    localparam [3:0] DONE_AFTER_WRITE = 4'd10;
+    // A pass's last write reaches the banks at C8 of its last beat. The done
+    // entry is pushed a cycle after the decision, one cycle ahead of C0, and
+    // pulses 2 cycles after its count runs out, so 9 puts the pulse at
+    // C0 + 10.
+    localparam [3:0] DONE_AFTER_WRITE = 4'd9;
 
     // Captures happen at C5, seven cycles after the decision. drain_start
     // waits until the last one is in the staging buffer.
     localparam [2:0] CAPTURE_HOLD = 3'd7;
-
-    integer x;
 
     reg [3:0] state;
 
@@ -233,7 +237,9 @@ module vpu_sequencer (
 
     // Masked-off elements keep their old value under ma = 1 too. The lanes
     // would otherwise write results into a row whose elements are all masked
-    // off, and such a row holds no body element and must stay unwritten.
+    // off, and such a row holds no body element and must stay unwritten. This
+    // holds for block passes as well, so every masked block pass reads old
+    // values and runs its windows alone.
     wire        masked_policy = ~op_vm;
     wire        needs_old  = (op_vstart != 11'd0) | masked_policy | (~op_ta & (op_vl != elements));
 
@@ -266,23 +272,45 @@ module vpu_sequencer (
     reg  [3:0]  decoded_last_row;
     reg         decoded_needs_old;
     reg  [13:0] decoded_new_bytes;  // bytes a chained consumer may take from the passes' output
+    reg  [5:0]  decoded_field_last; // last slice of one field with a body element
+    reg         decoded_field_part; // a slice of one field holds body and tail
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [13:0] elements_less = decoded_elements - 14'd1;   // whole rows only
+    wire [13:0] field_bytes_less = ({3'd0, op_vl} << op_eew) - 14'd1;    // vl > 0
+    wire [13:0] elements_less = decoded_elements - 14'd1;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [6:0]  group_rows_less;
 
-    always @* begin
-        case (op_eew)
-            2'd0: group_rows_less = elements_less[12:6];
-            2'd1: group_rows_less = elements_less[11:5];
-            2'd2: group_rows_less = elements_less[10:4];
-            default: group_rows_less = elements_less[9:3];
-        endcase
-    end
+    // PLAN TERMS
+    // A LOAD moves its scratch group with a MOVE or an UNZIP of its own
+    // fields, and a STORE with nf > 1 zips into its scratch group before
+    // draining it. That drain is paced to fill one store buffer at a time.
+    // A ZIP or UNZIP of one field is a MOVE.
+    wire load_second = (op_code == OP_LOAD);
+    wire store_zip = (op_code == OP_STORE) & (op_phase == 2'd0) & (op_nf != 3'd0);
+    wire store_drain = (op_code == OP_STORE) & ~store_zip;
+    wire store_paced = store_drain & (op_nf != 3'd0);
+    wire plan_unzip = ((op_code == OP_UNZIP) | load_second) & (op_nf != 3'd0);
+    wire plan_zip = ((op_code == OP_ZIP) & (op_nf != 3'd0)) | store_zip;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [13:0] bytes_less = decoded_bytes - 14'd1;     // whole beats and rows only
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [6:0] drain_last = bytes_less[12:6];
+    wire [4:0] drain_base = (op_nf != 3'd0) ? op_vt : op_vs1;
+    wire plan_old = decoded_needs_old & ~store_zip;
+
+    // A block pass reads old values where a committed slice has a tail with
+    // ta = 0 (the last window) or is masked (every window). The scratch group
+    // of a STORE is left undefined, so its ZIP reads none.
+    wire block_mask_old = masked_policy;
+    wire block_tail_old = ~op_ta & (plan_zip ? (decoded_bytes[3:0] != 4'd0) : decoded_field_part) & ~store_zip;
+    wire [2:0] zip_last_reg = (op_eew == 2'd0) ? elements_less[12:10] : (op_eew == 2'd1) ? elements_less[11:9]
+                            : (op_eew == 2'd2) ? elements_less[10:8] : elements_less[9:7];
+    wire [10:0] zip_last_hi = (elements_less[10:0] & (elements - 11'd1)) + 11'd1;
+    wire [4:0] block_src = plan_zip ? op_vs1 : load_second ? op_vt : op_vs1;
+    wire [4:0] block_dst = store_zip ? op_vt : op_vd;
 
     // PASS CONFIGURATION
-    reg  [1:0]  pass_kind;
+    reg         pass_kind;
     reg  [1:0]  pass_class;
     reg  [4:0]  pass_src;
     reg  [4:0]  pass_src2;
@@ -315,10 +343,20 @@ module vpu_sequencer (
     reg         pass_mset;
     reg         pass_producer;
     reg  [13:0] pass_new_bytes;
-    reg  [13:0] pass_total;
-    reg  [6:0]  pass_group_last;
-    reg         pass_k_last;
-    reg  [1:0]  pass_zip_eew;
+
+    // block passes
+    reg         pass_zip;
+    reg         pass_bk_mask;
+    reg         pass_old_all;       // every window reads old values and runs alone
+    reg         pass_old_last;      // the last window reads old values
+    reg  [2:0]  pass_window_last;   // windows - 1
+    reg  [3:0]  pass_beats_last;    // 2*nf - 1
+    reg  [5:0]  pass_period_last;   // cycles from one window to the next, less one
+    reg  [10:0] pass_slices_last;   // last destination slice with a body element, of the field (UNZIP) or from v0 (ZIP)
+    reg  [3:0]  pass_nf_count;      // nf
+    reg  [4:0]  pass_nf_thrice;     // 3 * nf
+    reg  [4:0]  pass_last_reg;      // ZIP: destination register that holds element vl*nf - 1
+    reg  [10:0] pass_last_hi;       // ZIP: its active elements end before this index
 
     function automatic [31:0] group_mask;
         input [4:0] base;
@@ -329,14 +367,8 @@ module vpu_sequencer (
     endfunction
 
     // RUN STATE
-    reg  [6:0]  run_g;          // row of a straight pass, block base r*nf of a gather pass
+    reg  [6:0]  run_g;          // row of a straight pass
     reg  [2:0]  run_sub;
-    reg  [3:0]  run_r;
-    reg  [2:0]  run_f;
-    reg         run_k;
-    reg  [1:0]  run_rho;
-    reg         run_half;
-    reg         run_in_old;
     reg         run_chain_store;
     reg         run_chain_mvxs;
     reg         run_follow;
@@ -354,9 +386,12 @@ module vpu_sequencer (
     reg         mvxs_seen;
 
     // START OF A PASS
+    // A block pass starts one cycle before an even cycle, since its windows
+    // begin on even cycles (T(w)) and its first reads come one cycle (UNZIP)
+    // or 2*nf + 1 cycles (ZIP) before them.
     wire gap_ok = (since_beat >= (last_gap2 ? 2'd2 : 2'd1));
     wire reads_ok = sb_reads_clear | sb_follow_clear;
-    wire parity_ok = (pass_kind != KIND_STRAIGHT) | (parity == pass_first[0]);
+    wire parity_ok = (pass_kind == KIND_BLOCK) ? parity : (parity == pass_first[0]);
     wire mset_ok = ~pass_mset | (since_masked == 2'd3);
     wire start = (state == ST_WAIT) & gap_ok & reads_ok & parity_ok & mset_ok;
     wire running = start | (state == ST_RUN);
@@ -487,112 +522,378 @@ module vpu_sequencer (
     wire [4:0] straight_wr_reg = pass_dst + {2'd0, straight_fire_g[6:4]};
     wire [5:0] straight_cap_entry = straight_fire_g[5:0] - pass_cap_base;
 
-    // GATHER LANE ROLES
-    wire [4:0] nf_wide = {2'd0, pass_nf} + 5'd1;
-    wire       unzip_gather = ~run_in_old;
-    wire       unzip_step_first = ~run_k & (run_rho == 2'd0) & ~run_half;
-    wire       gather_step_last = (run_k == pass_k_last) & (run_rho == 2'd3) & run_half;
-    wire       zip_f_first = (run_f == 3'd0) & ~run_half;
-    wire       zip_f_last = (run_f == pass_nf) & run_half;
-    wire       zip_active = ~run_in_old & (parity == run_r[0]);
 
-    wire [3:0]  unzip_fire;
-    wire [19:0] unzip_reg;
-    wire [15:0] unzip_row;
-    wire [19:0] unzip_slice;
-    wire [7:0]  unzip_lane;
+    // BLOCK PASSES
+    // Every window is 2*nf actions of a leader and 2*nf of a follower, each
+    // counted by its own position within the window period. The leader does
+    // the first reads of a window: the lead lanes' move reads of an UNZIP, the
+    // field reads of a ZIP. The follower does the last actions: the commits of
+    // an UNZIP, 2*nf + 2 cycles behind, or the beats of a ZIP, 2*nf + 1 behind.
+    // The side that moves slices (the leader of an UNZIP, the follower of a
+    // ZIP) is the table side. The held copy of its beat serves the lanes that
+    // act one cycle later (the other UNZIP sources, the ZIP lag lanes).
+    reg        lead_run;
+    reg  [5:0] lead_pos;
+    reg  [5:0] lead_next;       // the position after lead_pos
+    reg  [2:0] lead_window;
+    reg        follow_run;
+    reg  [5:0] follow_pos;
+    reg  [5:0] follow_next;
+    reg  [2:0] follow_window;
+    reg  [4:0] follow_wait;
+    reg  [5:0] table_next;      // table side's position one cycle on (UNZIP) or two (ZIP)
+    reg  [3:0] table_next_high; // copy for the upper half of the table
+    reg  [8:0] table_base;      // 16 * group register + group row 2*w*nf of the table side's window
+    reg  [8:0] table_base_odd;  // the same for the window's odd block, 2*w*nf + nf
 
-    wire [3:0]  zip_working;
-    wire [19:0] zip_slice;          // by destination lane
-    wire [19:0] zip_wr_reg;
-    wire [15:0] zip_wr_row;
-    wire [43:0] zip_hi;
+    // The word is built from the _on terms, which leave out the start of the
+    // pass, and only its valid bits wait for running.
+    wire block_kind = (pass_kind == KIND_BLOCK);
+    wire block = running & block_kind;
+    wire lead_on = block_kind & lead_run & (lead_pos <= {2'd0, pass_beats_last});
+    wire lead_active = running & lead_on;
+    wire lead_end = lead_active & (lead_pos[3:0] == pass_beats_last) & (lead_window == pass_window_last);
+    wire follow_on = block_kind & follow_run & (follow_pos <= {2'd0, pass_beats_last});
+    wire follow_active = running & follow_on;
+    wire follow_last = follow_on & (follow_pos[3:0] == pass_beats_last) & (follow_window == pass_window_last);
+    wire follow_end = running & follow_last;
+    wire follow_old = pass_old_all | (pass_old_last & (follow_window == pass_window_last));
+    wire lead_wrap = lead_run & (lead_pos == pass_period_last);
+    wire follow_wrap = follow_run & (follow_pos == pass_period_last);
 
-    function automatic [4:0] times_nf;
-        input [1:0] lane;
-        input [4:0] count;
+    // BEAT TABLE
+    // The table is read ahead and its entry held in a register. For an UNZIP
+    // the register holds the leader's current beat: while the pass waits it
+    // holds beat 0 and the table reads beat 1, which the register takes in
+    // the cycle of the start, so the late start decision only selects between
+    // two entries. For a ZIP it holds the follower's next beat, and the ZIP
+    // registers below turn it into the current beat's source and destination
+    // roles a cycle later.
+    // Each half of the table has its own copies of its inputs, which reach
+    // most of its product terms.
+    reg         table_zip;
+    reg  [2:0]  table_nf;
+    reg         table_zip_high;
+    reg  [2:0]  table_nf_high;
+
+    always @(posedge clk) begin
+        if (state == ST_PLAN) begin
+            table_zip <= plan_zip;
+            table_nf <= op_nf;
+            table_zip_high <= plan_zip;
+            table_nf_high <= op_nf;
+        end
+    end
+
+    wire        table_odd = pass_zip ? follow_pos[0] : lead_pos[0];
+    wire        table_window_odd = pass_zip ? follow_window[0] : lead_window[0];
+    wire        table_on = pass_zip ? follow_on : lead_on;
+    wire        table_active = running & table_on;
+
+    wire [3:0]  ahead_block;
+    wire [3:0]  first_block;
+    wire [19:0] first_slice;
+    wire [3:0]  table_shifted;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]  ahead_block_high;
+    wire [19:0] ahead_slice_low;
+    wire [19:0] ahead_slice_high;
+    wire [3:0]  ahead_shifted;
+    wire [3:0]  ahead_shifted_high;
+    wire        ahead_rotated;      // the column selects carry rotated beats as well
+    wire        ahead_rotated_high;
+    wire        first_rotated;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    vpu_block_table u_block_table (
+        .zip     (table_zip),
+        .nf_code (table_nf),
+        .beat    (table_next[3:0]),
+        .block   (ahead_block),
+        .slice   (ahead_slice_low),
+        .shifted (ahead_shifted),
+        .rotated (ahead_rotated)
+    );
+
+    vpu_block_table u_block_table_high (
+        .zip     (table_zip_high),
+        .nf_code (table_nf_high),
+        .beat    (table_next_high),
+        .block   (ahead_block_high),
+        .slice   (ahead_slice_high),
+        .shifted (ahead_shifted_high),
+        .rotated (ahead_rotated_high)
+    );
+
+    vpu_block_table u_block_first (
+        .zip     (plan_zip),
+        .nf_code (op_nf),
+        .beat    (4'd0),
+        .block   (first_block),
+        .slice   (first_slice),
+        .shifted (table_shifted),
+        .rotated (first_rotated)
+    );
+
+    reg  [3:0]  table_block;
+    reg  [19:0] table_slice;
+
+    always @(posedge clk) begin
+        if ((state != ST_PLAN) & (table_zip | running)) begin
+            table_block <= ahead_block;
+            table_slice <= {ahead_slice_high[19:10], ahead_slice_low[9:0]};
+        end
+        else begin
+            table_block <= first_block;
+            table_slice <= first_slice;
+        end
+    end
+
+    // ZIP BEAT
+    // Source lane x sends block slice u = t - x*nf of block b; destination
+    // lane y takes the slice whose t mod 4 is y. Its row is taken from the
+    // window that the follower is in by the next cycle.
+    reg  [3:0]  zip_src_block;
+    reg         zip_first;          // lane 0 sends block slice 0 of block 0 to itself
+
+    always @(posedge clk) begin
+        zip_src_block <= table_block;
+        zip_first <= ~table_block[0] & (table_slice[4:0] == 5'd0);
+    end
+
+    function automatic [1:0] encode;
+        /* verilator lint_off UNUSEDSIGNAL */
+        input [3:0] one_hot;        // lane 0 encodes as 0
+        /* verilator lint_on UNUSEDSIGNAL */
         begin
-            case (lane)
-                2'd0: times_nf = 5'd0;
-                2'd1: times_nf = count;
-                2'd2: times_nf = {count[3:0], 1'b0};
-                default: times_nf = count + {count[3:0], 1'b0};
-            endcase
+            encode = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
         end
     endfunction
 
-    genvar j;
+    wire [4:0]  nf_once = {1'b0, pass_nf_count};
+    wire [4:0]  nf_twice = {pass_nf_count, 1'b0};
+    wire [11:0] lane_offset = {pass_nf_thrice[2:0], nf_twice[2:0], nf_once[2:0], 3'd0};   // x*nf, low bits
+    wire [19:0] zip_offset = {pass_nf_thrice, nf_twice, nf_once, 5'd0};                  // by {window ends, block}
+
+    // HELD BEAT
+    reg        held_active;
+    reg        held_end;
+    reg        held_busy;
+    reg        held_odd;
+    reg        held_window_odd;
+    reg        held_old;
+    reg  [3:0] held_block;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            held_active <= 1'b0;
+            held_end <= 1'b0;
+            held_busy <= 1'b0;
+        end
+        else begin
+            held_active <= table_active;
+            held_end <= pass_zip & follow_end;
+            held_busy <= block & ~pass_zip & lead_run;
+        end
+    end
+
+    always @(posedge clk) begin
+        held_odd <= table_odd;
+        held_window_odd <= table_window_odd;
+        held_old <= follow_old;
+        held_block <= table_block;
+    end
+
+    // COMMITS AND FIELD READS
+    wire [2:0] commit_field = follow_pos[3:1];
+    wire       commit_block = ~follow_pos[0];
+    wire [3:0] commit_row = {follow_window, commit_block};
+    wire [2:0] field_field = lead_pos[3:1];
+    wire       field_block = ~lead_pos[0];
+    wire [3:0] field_row = {lead_window, field_block};
+
+    // LANE ROLES
+    wire [3:0]  block_rd_valid;
+    wire [19:0] block_rd_reg;
+    wire [15:0] block_rd_row;
+    wire [7:0]  block_rd_port;
+    wire [3:0]  block_fire;
+    wire [11:0] block_sh_field;
+    wire [15:0] block_fire_row;
+    wire [3:0]  block_old_take;
+    wire [3:0]  block_bk_wr;
+    wire [7:0]  block_bk_wr_slot;
+    wire [11:0] block_bk_wr_idx;
+    wire [7:0]  block_bk_rd_slot;
+    wire [11:0] block_bk_rd_idx;
+    wire [3:0]  block_wr_valid;
+    wire [19:0] block_wr_reg;
+    wire [15:0] block_wr_row;
+    wire [43:0] block_wr_hi;
+    wire [3:0]  block_wr_old;
+    wire [7:0]  block_select;
+    wire [7:0]  held_dest_all;
+    wire [11:0] held_entry_all;
+
+    genvar l;
     generate
-        for (j = 0; j < 4; j = j + 1) begin : g_lane
-            // UNZIP: source lane j serves destination lane (j + rho) mod 4
-            wire [1:0] unzip_dest = j[1:0] + run_rho;
-            wire [4:0] unzip_base = times_nf(unzip_dest, nf_wide);
-            wire [1:0] unzip_low = j[1:0] - unzip_base[1:0];
-            wire [2:0] unzip_m = {run_k, unzip_low};
-            wire [4:0] unzip_s = unzip_base + {2'd0, unzip_m};
-            wire [6:0] unzip_g = run_g + {4'd0, unzip_s[4:2]};
+        for (l = 0; l < 4; l = l + 1) begin : g_lane
+            localparam [1:0] LANE = l;
 
-            assign unzip_fire[j] = unzip_gather & (unzip_m <= pass_nf) & (unzip_g[0] == parity);
-            assign unzip_reg[5*j +: 5] = pass_src + {2'd0, unzip_g[6:4]};
-            assign unzip_row[4*j +: 4] = unzip_g[3:0];
-            assign unzip_slice[5*j +: 5] = unzip_s;
-            assign unzip_lane[2*j +: 2] = unzip_dest;
+            // Each lane has its own copy of the direction, which every select
+            // below waits for.
+            reg lane_zip;
 
-            // ZIP: destination lane j takes slices of source lane (j - rho) mod 4
-            wire [1:0] zip_source = j[1:0] - run_rho;
-            wire [4:0] zip_base = times_nf(zip_source, nf_wide);
-            wire [1:0] zip_low = j[1:0] - zip_base[1:0];
-            wire [2:0] zip_m = {run_k, zip_low};
-            wire [4:0] zip_t = zip_base + {2'd0, zip_m};
-            wire [6:0] zip_g = run_g + {4'd0, zip_t[4:2]};
+            always @(posedge clk) begin
+                if (state == ST_PLAN)
+                    lane_zip <= plan_zip;
+            end
 
-            wire [13:0] zip_skip = {1'b0, zip_g[6:4], 10'd0} >> pass_zip_eew;
-            wire [13:0] zip_left = pass_total - zip_skip;
+            // ZIP destination l and source l, for the next cycle
+            wire [3:0] zip_from = {table_slice[16:15] == LANE, table_slice[11:10] == LANE,
+                                   table_slice[6:5] == LANE, table_slice[1:0] == LANE};
+            wire [2:0] zip_group = ({3{zip_from[0]}} & table_slice[4:2]) | ({3{zip_from[1]}} & table_slice[9:7])
+                                 | ({3{zip_from[2]}} & table_slice[14:12]) | ({3{zip_from[3]}} & table_slice[19:17]);
+            wire       zip_block = |(zip_from & table_block);
+            wire [4:0] zip_step = zip_offset[5*{follow_wrap, zip_block} +: 5];
 
-            assign zip_working[j] = (zip_m <= pass_nf) & (zip_g <= pass_group_last);
-            assign zip_slice[5*j +: 5] = zip_t;
-            assign zip_wr_reg[5*j +: 5] = pass_dst + {2'd0, zip_g[6:4]};
-            assign zip_wr_row[4*j +: 4] = zip_g[3:0];
-            assign zip_hi[11*j +: 11] = (zip_left > {3'd0, pass_hi}) ? pass_hi : zip_left[10:0];
+            reg [8:0] zip_dst_row;
+            reg [1:0] zip_dst_from;
+            reg [2:0] zip_src_entry;
+
+            always @(posedge clk) begin
+                zip_dst_row <= table_base + {4'd0, zip_step} + {6'd0, zip_group};
+                zip_dst_from <= encode(zip_from);
+                zip_src_entry <= table_slice[5*l +: 3] - lane_offset[3*l +: 3];
+            end
+
+            // UNZIP source l: destination lane s / nf and entry s mod nf
+            wire [4:0] slice = table_slice[5*l +: 5];
+            wire [1:0] unzip_dest = (slice >= pass_nf_thrice) ? 2'd3 : (slice >= nf_twice) ? 2'd2 : (slice >= nf_once) ? 2'd1 : 2'd0;
+            wire [2:0] unzip_entry = slice[2:0] - lane_offset[3*unzip_dest +: 3];
+
+            // Group row of the slice: the source row of an UNZIP move, the
+            // destination row of a ZIP beat.
+            wire [8:0] unzip_row = (table_block[l] ? table_base_odd : table_base) + {6'd0, slice[4:2]};
+            wire [8:0] move_row = lane_zip ? zip_dst_row : unzip_row;
+
+            reg [8:0] held_row;
+            reg [2:0] held_entry;
+            reg [1:0] held_dest;
+
+            always @(posedge clk) begin
+                held_row <= move_row;
+                held_entry <= unzip_entry;
+                held_dest <= unzip_dest;
+            end
+
+            assign held_dest_all[2*l +: 2] = held_dest;
+            assign held_entry_all[3*l +: 3] = held_entry;
+
+            // UNZIP destination l: the held source that sends to it
+            wire [3:0] held_from = {held_dest_all[7:6] == LANE, held_dest_all[5:4] == LANE,
+                                    held_dest_all[3:2] == LANE, held_dest_all[1:0] == LANE};
+            wire [2:0] held_from_entry = ({3{held_from[0]}} & held_entry_all[2:0]) | ({3{held_from[1]}} & held_entry_all[5:3])
+                                       | ({3{held_from[2]}} & held_entry_all[8:6]) | ({3{held_from[3]}} & held_entry_all[11:9]);
+
+            // Lead lanes read one cycle before the beat and lag lanes write one
+            // cycle after it, so the others take the held copy.
+            wire       use_held = lane_zip ? table_shifted[l] : ~table_shifted[l];
+            wire [8:0] row = use_held ? held_row : move_row;
+            wire       row_active = use_held ? held_active : table_on;
+            wire       row_odd = use_held ? held_odd : table_odd;
+            wire       row_old = use_held ? held_old : follow_old;
+
+            wire [10:0] zip_hi = (row[8:4] == pass_last_reg) ? pass_last_hi : pass_hi;
+
+            wire zip_body = ({row, LANE} <= pass_slices_last);
+            wire commit_body = ({commit_row, LANE} <= pass_slices_last[5:0]);
+            wire zip_write = lane_zip & row_active & zip_body;
+            wire commit_write = ~lane_zip & follow_on & commit_body;
+            wire old_read = (zip_write & row_old) | (commit_write & follow_old);
+
+            // A lane's reads in one word are either the pass's own (field reads,
+            // moves) or old values, so the selects need no body test.
+            wire       own_read = lane_zip ? lead_on : row_active;
+            wire [4:0] wr_reg = lane_zip ? row[8:4] : pass_dst + {2'd0, commit_field};
+            wire [3:0] wr_row = lane_zip ? row[3:0] : commit_row;
+
+            assign block_rd_valid[l] = own_read | old_read;
+            assign block_rd_reg[5*l +: 5] = ~own_read ? wr_reg : lane_zip ? pass_src + {2'd0, field_field} : row[8:4];
+            assign block_rd_row[4*l +: 4] = ~own_read ? wr_row : lane_zip ? field_row : row[3:0];
+            assign block_rd_port[2*l +: 2] = ~own_read ? PORT_C : (~lane_zip & row_odd) ? PORT_B : PORT_A;
+
+            assign block_fire[l] = lane_zip ? follow_on : held_active;
+            assign block_sh_field[3*l +: 3] = lane_zip ? zip_src_entry : held_entry;
+            assign block_fire_row[4*l +: 4] = ~lane_zip ? held_row[3:0] : follow_on ? {follow_window, zip_src_block[l]} : field_row;
+            assign block_old_take[l] = old_read;
+
+            assign block_bk_wr[l] = lane_zip ? lead_on : held_active;
+            assign block_bk_wr_slot[2*l +: 2] = lane_zip ? {lead_window[0], field_block} : {held_window_odd, |(held_from & held_block)};
+            assign block_bk_wr_idx[3*l +: 3] = lane_zip ? field_field : held_from_entry;
+            assign block_bk_rd_slot[2*l +: 2] = {follow_window[0], lane_zip ? zip_src_block[l] : commit_block};
+            assign block_bk_rd_idx[3*l +: 3] = lane_zip ? zip_src_entry : commit_field;
+
+            assign block_wr_valid[l] = zip_write | commit_write;
+            assign block_wr_reg[5*l +: 5] = wr_reg;
+            assign block_wr_row[4*l +: 4] = wr_row;
+            assign block_wr_hi[11*l +: 11] = lane_zip ? zip_hi : pass_hi;
+            assign block_wr_old[l] = lane_zip ? row_old : follow_old;
+
+            assign block_select[2*l +: 2] = lane_zip ? zip_dst_from : encode(held_from);
         end
     endgenerate
 
-    wire zip_step_first = pass_need_old ? (run_in_old & ~run_half) : zip_f_first;
-    wire zip_skip_step = zip_step_first & (zip_working == 4'd0);
-    wire zip_step_end = zip_skip_step | (~run_in_old & zip_f_last);
-    wire gather_last_step = (run_r == pass_last[3:0]) & (run_k == pass_k_last) & (run_rho == 2'd3);
+    wire block_shift = pass_zip ? follow_on : held_active;
+    wire block_busy = pass_zip ? follow_run : held_busy;
+    wire block_last = pass_zip ? held_end : follow_last;
+    wire [3:0] block_wr_lag = pass_zip ? table_shifted : 4'd0;
+
+    // The probe marks an UNZIP's first beat, whose buffer writes take the
+    // write side, and the beat of a ZIP in which lane 0 sends block slice 0
+    // of block 0 to itself: lane 0 never lags and that slice always holds
+    // element 0.
+    wire block_mark = pass_zip ? (follow_on & zip_first) : held_active;
+    wire [3:0] block_probe_wr = pass_zip ? 4'b0001 : 4'b1111;
 
     // BEAT
     reg  [3:0]  next_rd_valid;
     reg  [19:0] next_rd_reg;
     reg  [15:0] next_rd_row;
-    reg  [1:0]  next_rd_port;
+    reg  [7:0]  next_rd_port;
     reg  [3:0]  next_fire;
     reg  [2:0]  next_fire_mode;
     reg         next_fire_alt;
     reg         next_fire_b;
     reg  [15:0] next_fire_row;
-    reg  [19:0] next_sh_slice;
-    reg  [7:0]  next_sh_lane;
+    reg  [11:0] next_sh_field;
     reg  [3:0]  next_old_take;
     reg  [15:0] next_old_row;
+    reg  [3:0]  next_bk_wr;
+    reg  [7:0]  next_bk_wr_slot;
+    reg  [11:0] next_bk_wr_idx;
+    reg  [3:0]  next_bk_rd;
+    reg  [7:0]  next_bk_rd_slot;
+    reg  [11:0] next_bk_rd_idx;
     reg  [3:0]  next_wr_valid;
-    reg         next_wr_first;
-    reg         next_wr_commit;
-    reg         next_wr_old;
+    reg  [3:0]  next_wr_old;
+    reg         next_wr_bk;
+    reg  [3:0]  next_wr_lag;
     reg  [19:0] next_wr_reg;
     reg  [15:0] next_wr_row;
     reg  [43:0] next_wr_hi;
+    reg  [3:0]  next_probe_wr;     // lanes whose write side of the beat marks the probe
     reg         next_shift;
-    reg  [5:0]  next_amount;
+    reg  [3:0]  next_step;
+    reg  [7:0]  next_select;
+    reg         next_busy;
     reg         next_capture;
     reg         next_capture_odd;
     reg  [5:0]  next_capture_entry;
     reg         next_mvxs;
     reg         next_fill;
     reg         next_last;
-    reg         next_beat;         // the lanes take a control word in this cycle
-    reg  [1:0]  zip_dest;
+    reg         next_beat;         // the control word's data fields load in this cycle
 
     // The transpose sees fill_read two cycles after the decision, so its
     // load_beat_ready can still count beats that are already taken. The fill
@@ -602,29 +903,40 @@ module vpu_sequencer (
     wire fill_room = (fill_count < load_received) & ((fill_count[8:6] < load_received[8:6]) | load_received_all);
     wire fill_go = (state == ST_FILL) & gap_ok & load_beat_ready & fill_room;
 
+    wire [1:0] lane_step = pass_amount[5:4];
+    wire [7:0] rotate_select = {2'd3 - lane_step, 2'd2 - lane_step, 2'd1 - lane_step, 2'd0 - lane_step};
+
     always @* begin
         next_rd_valid = 4'd0;
         next_rd_reg = 20'd0;
         next_rd_row = 16'd0;
-        next_rd_port = PORT_A;
+        next_rd_port = {4{PORT_A}};
         next_fire = 4'd0;
         next_fire_mode = pass_mode;
         next_fire_alt = 1'b0;
         next_fire_b = 1'b0;
         next_fire_row = 16'd0;
-        next_sh_slice = 20'd0;
-        next_sh_lane = 8'd0;
+        next_sh_field = 12'd0;
         next_old_take = 4'd0;
         next_old_row = 16'd0;
+        next_bk_wr = 4'd0;
+        next_bk_wr_slot = 8'd0;
+        next_bk_wr_idx = 12'd0;
+        next_bk_rd = 4'd0;
+        next_bk_rd_slot = 8'd0;
+        next_bk_rd_idx = 12'd0;
         next_wr_valid = 4'd0;
-        next_wr_first = 1'b1;
-        next_wr_commit = 1'b1;
-        next_wr_old = pass_need_old;
+        next_wr_old = {4{pass_need_old}};
+        next_wr_bk = 1'b0;
+        next_wr_lag = 4'd0;
         next_wr_reg = 20'd0;
         next_wr_row = 16'd0;
         next_wr_hi = {4{pass_hi}};
+        next_probe_wr = 4'd0;
         next_shift = 1'b0;
-        next_amount = 6'd0;
+        next_step = 4'd0;
+        next_select = 8'd0;
+        next_busy = 1'b0;
         next_capture = 1'b0;
         next_capture_odd = 1'b0;
         next_capture_entry = 6'd0;
@@ -632,110 +944,83 @@ module vpu_sequencer (
         next_fill = 1'b0;
         next_last = 1'b0;
         next_beat = 1'b0;
-        zip_dest = 2'd0;
 
-        if (running & (pass_kind == KIND_STRAIGHT)) begin
+        // Data fields are built whenever a pass waits or runs, so that they
+        // do not wait for the start decision; valid bits are gated by running.
+        if (state == ST_FILL) begin
             next_beat = 1'b1;
-            next_rd_valid = straight_rd ? pass_lanes : 4'd0;
-            next_rd_reg = {4{straight_rd_reg}};
-            next_rd_row = {4{straight_rd_g[3:0]}};
-            next_rd_port = straight_port;
-            next_fire = straight_fire ? pass_lanes : 4'd0;
-            next_fire_alt = straight_alt;
-            next_fire_b = straight_b;
-            next_fire_row = {4{straight_fire_g[3:0]}};
-            next_old_take = straight_old_take ? pass_lanes : 4'd0;
-            next_old_row = {4{straight_fire_g[3:0]}};
-            next_wr_valid = (straight_fire & pass_wr) ? pass_lanes : 4'd0;
-            next_wr_reg = {4{straight_wr_reg}};
-            next_wr_row = {4{straight_fire_g[3:0]}};
-            next_shift = straight_fire & pass_shift;
-            next_amount = pass_amount;
-            next_capture = straight_fire & (pass_cap | chain_store_now) & ~(pass_paced & straight_fire_g[0]);
-            next_capture_odd = straight_fire & pass_paced & straight_fire_g[0];
-            next_capture_entry = straight_cap_entry;
-            next_mvxs = straight_fire & (pass_mvxs | chain_mvxs_now) & (straight_fire_g == 7'd0);
-            next_last = straight_last;
-        end
-        else if (running & (pass_kind == KIND_UNZIP)) begin
-            next_beat = 1'b1;
-            next_shift = 1'b1;
-            next_amount = {run_rho, 4'd0};
-            next_last = gather_last_step & run_half & (run_f == pass_nf) & ~run_in_old;
-            if (run_in_old) begin
-                next_rd_valid = (parity == run_r[0]) ? 4'hf : 4'd0;
-                next_rd_reg = {4{pass_dst + {2'd0, run_f}}};
-                next_rd_row = {4{run_r}};
-                next_rd_port = PORT_C;
-                next_old_take = next_rd_valid;
-                next_old_row = {4{run_r}};
-            end
-            else begin
-                next_rd_valid = unzip_fire;
-                next_rd_reg = unzip_reg;
-                next_rd_row = unzip_row;
-                next_fire = unzip_fire;
-                next_fire_row = unzip_row;
-                next_sh_slice = unzip_slice;
-                next_sh_lane = unzip_lane;
-                next_wr_valid = 4'hf;
-                next_wr_first = unzip_step_first;
-                next_wr_commit = gather_step_last;
-                next_wr_reg = {4{pass_dst + {2'd0, run_f}}};
-                next_wr_row = {4{run_r}};
-            end
-        end
-        else if (running & (pass_kind == KIND_ZIP)) begin
-            next_beat = 1'b1;
-            next_shift = 1'b1;
-            next_amount = {run_rho, 4'd0};
-            next_last = gather_last_step & zip_step_end;
-            if (zip_skip_step) begin
-                next_rd_valid = 4'd0;
-            end
-            else if (run_in_old) begin
-                for (x = 0; x < 4; x = x + 1) begin
-                    next_rd_valid[x] = zip_working[x] & (zip_wr_row[4*x] == parity);
-                end
-                next_rd_reg = zip_wr_reg;
-                next_rd_row = zip_wr_row;
-                next_rd_port = PORT_C;
-                next_old_take = next_rd_valid;
-                next_old_row = zip_wr_row;
-            end
-            else begin
-                for (x = 0; x < 4; x = x + 1) begin
-                    zip_dest = x[1:0] + run_rho;
-                    next_fire[x] = zip_active & zip_working[zip_dest];
-                    next_sh_slice[5*x +: 5] = zip_slice[5*zip_dest +: 5];
-                end
-                next_rd_valid = next_fire;
-                next_rd_reg = {4{pass_src + {2'd0, run_f}}};
-                next_rd_row = {4{run_r}};
-                next_fire_row = {4{run_r}};
-                next_wr_valid = zip_working;
-                next_wr_first = zip_f_first;
-                next_wr_commit = zip_f_last;
-                next_wr_reg = zip_wr_reg;
-                next_wr_row = zip_wr_row;
-                next_wr_hi = zip_hi;
-            end
-        end
-        else if (fill_go) begin
-            next_beat = 1'b1;
-            next_fill = 1'b1;
-            next_wr_valid = fill_count[0] ? 4'b1100 : 4'b0011;
-            next_wr_old = 1'b0;
+            next_fill = fill_go;
+            next_wr_valid = ~fill_go ? 4'd0 : fill_count[0] ? 4'b1100 : 4'b0011;
+            next_wr_old = 4'd0;
             next_wr_reg = {4{op_vt + {1'b0, fill_count[8:5]}}};
             next_wr_row = {4{fill_count[4:1]}};
         end
+        else if (pass_kind == KIND_STRAIGHT) begin
+            next_beat = (state == ST_WAIT) | (state == ST_RUN);
+            next_rd_valid = (running & straight_rd) ? pass_lanes : 4'd0;
+            next_rd_reg = {4{straight_rd_reg}};
+            next_rd_row = {4{straight_rd_g[3:0]}};
+            next_rd_port = {4{straight_port}};
+            next_fire = (running & straight_fire) ? pass_lanes : 4'd0;
+            next_fire_alt = straight_alt;
+            next_fire_b = straight_b;
+            next_fire_row = {4{straight_fire_g[3:0]}};
+            next_old_take = (running & straight_old_take) ? pass_lanes : 4'd0;
+            next_old_row = {4{straight_fire_g[3:0]}};
+            next_wr_valid = (running & straight_fire & pass_wr) ? pass_lanes : 4'd0;
+            next_wr_reg = {4{straight_wr_reg}};
+            next_wr_row = {4{straight_fire_g[3:0]}};
+            next_probe_wr = (straight_fire & pass_wr) ? pass_lanes : 4'd0;
+            next_shift = running & straight_fire & pass_shift;
+            next_step = pass_amount[3:0];
+            next_select = rotate_select;
+            next_busy = running & ((straight_fire & pass_shift) | run_busy_on);
+            next_capture = running & straight_fire & (pass_cap | chain_store_now) & ~(pass_paced & straight_fire_g[0]);
+            next_capture_odd = running & straight_fire & pass_paced & straight_fire_g[0];
+            next_capture_entry = straight_cap_entry;
+            next_mvxs = running & straight_fire & (pass_mvxs | chain_mvxs_now) & (straight_fire_g == 7'd0);
+            next_last = running & straight_last;
+        end
+        else begin
+            next_beat = (state == ST_WAIT) | (state == ST_RUN);
+            next_rd_valid = running ? block_rd_valid : 4'd0;
+            next_rd_reg = block_rd_reg;
+            next_rd_row = block_rd_row;
+            next_rd_port = block_rd_port;
+            next_fire = running ? block_fire : 4'd0;
+            next_fire_b = ~pass_zip & held_odd;
+            next_fire_row = block_fire_row;
+            next_sh_field = block_sh_field;
+            next_old_take = running ? block_old_take : 4'd0;
+            next_old_row = block_wr_row;
+            next_bk_wr = running ? block_bk_wr : 4'd0;
+            next_bk_wr_slot = block_bk_wr_slot;
+            next_bk_wr_idx = block_bk_wr_idx;
+            next_bk_rd = {4{follow_active}};
+            next_bk_rd_slot = block_bk_rd_slot;
+            next_bk_rd_idx = block_bk_rd_idx;
+            next_wr_valid = running ? block_wr_valid : 4'd0;
+            next_wr_old = block_wr_old;
+            next_wr_bk = ~pass_zip;
+            next_wr_lag = block_wr_lag;
+            next_wr_reg = block_wr_reg;
+            next_wr_row = block_wr_row;
+            next_wr_hi = block_wr_hi;
+            next_probe_wr = block_probe_wr;
+            next_shift = running & block_shift;
+            next_select = block_select;
+            next_busy = running & block_busy;
+            next_last = running & block_last;
+        end
     end
 
-    // Probes mark the first beat of a pass in which a lane fires.
-    wire mark = running & run_probe_pending & (next_fire != 4'd0) & pass_shift;
+    // Probes mark the first beat of a pass in which a lane fires and, for a
+    // pass that writes, a destination takes the beat: its write register in
+    // a straight pass or a ZIP, its transpose buffer in an UNZIP.
+    wire mark = (next_fire != 4'd0) & run_probe_pending & pass_shift & (block_kind ? block_mark : 1'b1);
 
     // The scoreboard takes commits from the control word register, a cycle
-    // after the decision, to keep the gather arithmetic off its path. A pass
+    // after the decision, to keep the beat arithmetic off its path. A pass
     // starts at least two cycles after the last beat, since every pass is
     // planned in ST_PLAN first, so it always sees those commits.
     assign sb_commit_valid = ctl_wr_commit ? ctl_wr_valid : 4'd0;
@@ -756,6 +1041,8 @@ module vpu_sequencer (
             ctl_fire <= 4'd0;
             ctl_old_take <= 4'd0;
             ctl_probe <= 4'd0;
+            ctl_bk_wr <= 4'd0;
+            ctl_bk_rd <= 4'd0;
             ctl_wr_valid <= 4'd0;
             ctl_wr_probe <= 4'd0;
         end
@@ -764,8 +1051,10 @@ module vpu_sequencer (
             ctl_fire <= next_fire;
             ctl_old_take <= next_old_take;
             ctl_probe <= mark ? next_fire : 4'd0;
+            ctl_bk_wr <= next_bk_wr;
+            ctl_bk_rd <= next_bk_rd;
             ctl_wr_valid <= next_wr_valid;
-            ctl_wr_probe <= mark ? next_wr_valid : 4'd0;
+            ctl_wr_probe <= mark ? next_probe_wr : 4'd0;
         end
     end
 
@@ -779,13 +1068,16 @@ module vpu_sequencer (
             ctl_fire_b <= next_fire_b;
             ctl_fire_vx <= pass_vx;
             ctl_fire_row <= next_fire_row;
-            ctl_sh_field <= run_f;
-            ctl_sh_slice <= next_sh_slice;
-            ctl_sh_lane <= next_sh_lane;
+            ctl_sh_field <= next_sh_field;
             ctl_old_row <= next_old_row;
-            ctl_wr_first <= next_wr_first;
-            ctl_wr_commit <= next_wr_commit;
+            ctl_bk_wr_slot <= next_bk_wr_slot;
+            ctl_bk_wr_idx <= next_bk_wr_idx;
+            ctl_bk_rd_slot <= next_bk_rd_slot;
+            ctl_bk_rd_idx <= next_bk_rd_idx;
+            ctl_wr_commit <= 1'b1;
             ctl_wr_old <= next_wr_old;
+            ctl_wr_bk <= next_wr_bk;
+            ctl_wr_lag <= next_wr_lag;
             ctl_wr_reg <= next_wr_reg;
             ctl_wr_row <= next_wr_row;
             ctl_wr_lo <= pass_lo;
@@ -801,6 +1093,8 @@ module vpu_sequencer (
             ctl_func <= pass_func;
             ctl_masked <= pass_masked;
             ctl_scalar <= op_scalar;
+            ctl_bk_zip <= pass_zip;
+            ctl_bk_mask <= pass_bk_mask;
         end
     end
 
@@ -815,10 +1109,10 @@ module vpu_sequencer (
     reg  [7:1] line_paced;
     reg  [7:1] line_mvxs;
     reg  [7:1] line_capture_mark;
-    reg  [5:0] line_amount [1:6];
+    reg  [3:0] line_step [1:6];
+    reg  [7:0] line_select [1:6];
     reg  [5:0] line_entry [1:7];
 
-    wire next_busy = running & (next_shift | run_busy_on);
     wire next_capture_mark = mark & (chain_store_now | chain_mvxs_now);
 
     always @(posedge clk) begin
@@ -845,18 +1139,22 @@ module vpu_sequencer (
     integer stage;
 
     always @(posedge clk) begin
-        line_amount[1] <= next_amount;
+        line_step[1] <= next_step;
+        line_select[1] <= next_select;
         line_entry[1] <= next_capture_entry;
         line_paced <= {line_paced[6:1], pass_paced};
-        for (stage = 2; stage <= 6; stage = stage + 1)
-            line_amount[stage] <= line_amount[stage-1];
+        for (stage = 2; stage <= 6; stage = stage + 1) begin
+            line_step[stage] <= line_step[stage-1];
+            line_select[stage] <= line_select[stage-1];
+        end
         for (stage = 2; stage <= 7; stage = stage + 1)
             line_entry[stage] <= line_entry[stage-1];
     end
 
     assign fill_read = line_fill[2];
     assign beat_valid = line_shift[6];
-    assign amount = line_amount[6];
+    assign byte_step = line_step[6];
+    assign lane_select = line_select[6];
     assign capture_valid = {line_capture_odd[7], line_capture[7]};
     assign capture_entry = line_entry[7];
     assign capture_paced = line_paced[7];
@@ -871,6 +1169,7 @@ module vpu_sequencer (
 
     reg        push_done;
     reg  [3:0] push_wait;
+    reg        pass_done;          // last beat of a pass decided in the last cycle
 
     wire done_pop = (done_count != 3'd0) & (done_wait[done_head] == 4'd0);
 
@@ -897,6 +1196,13 @@ module vpu_sequencer (
     end
 
     always @(posedge clk) begin
+        if (!rst_n)
+            pass_done <= 1'b0;
+        else
+            pass_done <= next_last & (pass_after == AFTER_DONE);
+    end
+
+    always @(posedge clk) begin
         for (entry = 0; entry < 4; entry = entry + 1) begin
             if (push_done & (done_tail == entry[1:0]))
                 done_wait[entry] <= push_wait;
@@ -908,7 +1214,7 @@ module vpu_sequencer (
     end
 
     // OPERATION STATE MACHINE
-    wire take = (state == ST_IDLE) & head_valid & (done_count < 3'd3);
+    wire take = (state == ST_IDLE) & head_valid & ((done_count + {2'd0, pass_done}) < 3'd3);
 
     assign head_take = take;
 
@@ -920,7 +1226,7 @@ module vpu_sequencer (
         if ((state == ST_DECODE) & (illegal | nothing)) begin
             push_done = 1'b1;
         end
-        if (running & next_last & (pass_after == AFTER_DONE)) begin
+        if (pass_done) begin
             push_done = 1'b1;
             push_wait = DONE_AFTER_WRITE;
         end
@@ -1078,26 +1384,12 @@ module vpu_sequencer (
             decoded_last_row <= last_row;
             decoded_needs_old <= needs_old;
             decoded_new_bytes <= op_ta ? ({4'd0, last_row, 6'd0} + 14'd64) : ({3'd0, op_vl} << op_eew);
+            decoded_field_last <= field_bytes_less[9:4];
+            decoded_field_part <= (field_bytes_less[3:0] != 4'hf);
         end
     end
 
     // PASS PLAN
-    // A LOAD moves its scratch group with a MOVE or an UNZIP of its own
-    // fields, and a STORE with nf > 1 zips into its scratch group before
-    // draining it. That drain is paced to fill one store buffer at a time.
-    wire load_second = (op_code == OP_LOAD);
-    wire store_zip = (op_code == OP_STORE) & (op_phase == 2'd0) & (op_nf != 3'd0);
-    wire store_drain = (op_code == OP_STORE) & ~store_zip;
-    wire store_paced = store_drain & (op_nf != 3'd0);
-    wire plan_unzip = (op_code == OP_UNZIP) | (load_second & (op_nf != 3'd0));
-    wire plan_zip = (op_code == OP_ZIP) | store_zip;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [13:0] bytes_less = decoded_bytes - 14'd1;     // whole beats and rows only
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [6:0] drain_last = bytes_less[12:6];
-    wire [4:0] drain_base = (op_nf != 3'd0) ? op_vt : op_vs1;
-    wire plan_old = decoded_needs_old & ~store_zip;
-
     always @(posedge clk) begin
         if (state == ST_PLAN) begin
             pass_kind <= KIND_STRAIGHT;
@@ -1133,10 +1425,18 @@ module vpu_sequencer (
             pass_mset <= 1'b0;
             pass_producer <= 1'b0;
             pass_new_bytes <= decoded_new_bytes;
-            pass_total <= decoded_elements;
-            pass_group_last <= group_rows_less;
-            pass_k_last <= (op_nf > 3'd3);
-            pass_zip_eew <= op_eew;
+            pass_zip <= 1'b0;
+            pass_bk_mask <= 1'b0;
+            pass_old_all <= 1'b0;
+            pass_old_last <= 1'b0;
+            pass_window_last <= decoded_last_row[3:1];
+            pass_beats_last <= {op_nf, 1'b1};
+            pass_period_last <= {2'd0, op_nf, 1'b1};
+            pass_slices_last <= plan_zip ? ({block_dst, 6'd0} + {2'd0, bytes_less[12:4]}) : {5'd0, decoded_field_last};
+            pass_nf_count <= nf_count;
+            pass_nf_thrice <= {1'b0, nf_count} + {nf_count, 1'b0};
+            pass_last_reg <= block_dst + {2'd0, zip_last_reg};
+            pass_last_hi <= zip_last_hi;
 
             case (op_code)
                 OP_MOVE, OP_ROTATE, OP_ALU_VX: begin
@@ -1146,6 +1446,10 @@ module vpu_sequencer (
                     pass_amount <= (op_code == OP_ROTATE) ? ({op_amount} << op_eew) : 6'd0;
                     pass_read_mask <= (32'd1 << op_vs1) | (decoded_needs_old ? (32'd1 << op_vd) : 32'd0);
                     pass_producer <= op_vm & (op_vstart == 11'd0);
+                end
+                OP_ZIP, OP_UNZIP: begin
+                    pass_class <= decoded_needs_old ? CLASS_2_OLD : CLASS_1;
+                    pass_read_mask <= (32'd1 << op_vs1) | (decoded_needs_old ? (32'd1 << op_vd) : 32'd0);
                 end
                 OP_ALU_VV: begin
                     pass_class <= decoded_needs_old ? CLASS_3 : CLASS_2_VV;
@@ -1193,26 +1497,25 @@ module vpu_sequencer (
                 pass_read_mask <= group_mask(op_vt, op_nf) | (decoded_needs_old ? (32'd1 << op_vd) : 32'd0);
             end
 
-            if (plan_unzip) begin
-                pass_kind <= KIND_UNZIP;
-                pass_mode <= MODE_UNZIP;
-                pass_src <= load_second ? op_vt : op_vs1;
+            // An UNZIP applies the mask in its commits' merges. A ZIP applies
+            // it in the source lanes' unpack, so its merges get no masked flag.
+            if (plan_unzip | plan_zip) begin
+                pass_kind <= KIND_BLOCK;
+                pass_zip <= plan_zip;
+                pass_mode <= plan_zip ? MODE_UNPACK : MODE_PACK;
+                pass_src <= block_src;
+                pass_dst <= block_dst;
+                pass_old <= block_dst;
                 pass_lo <= 11'd0;
+                pass_hi <= plan_zip ? elements : op_vl;
+                pass_masked <= ~plan_zip & masked_policy;
+                pass_bk_mask <= plan_zip & block_mask_old;
+                pass_need_old <= 1'b0;
+                pass_old_all <= block_mask_old;
+                pass_old_last <= block_tail_old;
+                pass_period_last <= block_mask_old ? ({1'b0, op_nf, 2'd0} + 6'd5) : {2'd0, op_nf, 1'b1};
                 pass_gap2 <= 1'b1;
-                pass_read_mask <= group_mask(load_second ? op_vt : op_vs1, op_nf) | (decoded_needs_old ? group_mask(op_vd, op_nf) : 32'd0);
-            end
-
-            // A masked ZIP is masked by its source lanes, so the merges get no masked flag.
-            if (plan_zip) begin
-                pass_kind <= KIND_ZIP;
-                pass_mode <= op_vm ? MODE_ZIP : MODE_ZIP_MASKED;
-                pass_dst <= store_zip ? op_vt : op_vd;
-                pass_old <= store_zip ? op_vt : op_vd;
-                pass_lo <= 11'd0;
-                pass_hi <= elements;
-                pass_masked <= 1'b0;
-                pass_gap2 <= 1'b1;
-                pass_read_mask <= group_mask(op_vs1, op_nf) | (plan_old ? group_mask(op_vd, op_nf) : 32'd0);
+                pass_read_mask <= group_mask(block_src, op_nf) | ((block_mask_old | block_tail_old) ? group_mask(block_dst, op_nf) : 32'd0);
                 pass_after <= store_zip ? AFTER_PLAN : AFTER_DONE;
             end
 
@@ -1237,17 +1540,11 @@ module vpu_sequencer (
         if (state == ST_PLAN) begin
             if (store_drain)
                 run_g <= 7'd0;
-            else if (plan_unzip | plan_zip | (op_code == OP_MVXS) | (op_code == OP_MSET))
+            else if ((op_code == OP_MVXS) | (op_code == OP_MSET))
                 run_g <= 7'd0;
             else
                 run_g <= {3'd0, decoded_first_row};
             run_sub <= 3'd0;
-            run_r <= 4'd0;
-            run_f <= 3'd0;
-            run_k <= 1'b0;
-            run_rho <= 2'd0;
-            run_half <= 1'b0;
-            run_in_old <= plan_old;
             run_probe_pending <= 1'b1;
             run_busy_on <= 1'b0;
         end
@@ -1264,87 +1561,118 @@ module vpu_sequencer (
             if (next_last)
                 run_busy_on <= 1'b0;
 
-            case (pass_kind)
-                KIND_STRAIGHT: begin
-                    case (pass_class)
-                        CLASS_1: begin
-                            if (~pass_paced) begin
-                                run_g <= row_next;
-                            end
-                            else if ((run_sub[1:0] != 2'd0) | drain_go) begin
-                                run_sub <= {1'b0, run_sub[1:0] + 2'd1};
-                                if (run_sub[1:0] == 2'd3)
-                                    run_g <= run_g + 7'd2;
-                            end
-                        end
-                        CLASS_2_VV, CLASS_2_OLD: begin
-                            run_sub <= {1'b0, run_sub[1:0] + 2'd1};
-                            if (run_sub[1:0] == 2'd3)
-                                run_g <= run_g + 7'd2;
-                        end
-                        default: begin
-                            if (run_sub == 3'd4) begin
-                                run_sub <= 3'd0;
-                                run_g <= row_next;
-                            end
-                            else begin
-                                run_sub <= run_sub + 3'd1;
-                            end
-                        end
-                    endcase
-                end
-
-                KIND_UNZIP: begin
-                    run_half <= ~run_half;
-                    if (run_in_old) begin
-                        if (run_half)
-                            run_in_old <= 1'b0;
+            case (pass_class)
+                CLASS_1: begin
+                    if (~pass_paced) begin
+                        run_g <= row_next;
                     end
-                    else if (run_half) begin
-                        run_rho <= run_rho + 2'd1;
-                        if (run_rho == 2'd3) begin
-                            run_k <= (run_k == pass_k_last) ? 1'b0 : 1'b1;
-                            if (run_k == pass_k_last) begin
-                                run_in_old <= pass_need_old;
-                                if (run_f == pass_nf) begin
-                                    run_f <= 3'd0;
-                                    run_r <= run_r + 4'd1;
-                                    run_g <= run_g + {2'd0, nf_wide};
-                                end
-                                else begin
-                                    run_f <= run_f + 3'd1;
-                                end
-                            end
-                        end
+                    else if ((run_sub[1:0] != 2'd0) | drain_go) begin
+                        run_sub <= {1'b0, run_sub[1:0] + 2'd1};
+                        if (run_sub[1:0] == 2'd3)
+                            run_g <= run_g + 7'd2;
                     end
                 end
-
+                CLASS_2_VV, CLASS_2_OLD: begin
+                    run_sub <= {1'b0, run_sub[1:0] + 2'd1};
+                    if (run_sub[1:0] == 2'd3)
+                        run_g <= run_g + 7'd2;
+                end
                 default: begin
-                    if (zip_step_end) begin
-                        run_half <= 1'b0;
-                        run_f <= 3'd0;
-                        run_in_old <= pass_need_old;
-                        run_k <= (run_k == pass_k_last) ? 1'b0 : 1'b1;
-                        if (run_k == pass_k_last) begin
-                            run_rho <= run_rho + 2'd1;
-                            if (run_rho == 2'd3) begin
-                                run_r <= run_r + 4'd1;
-                                run_g <= run_g + {2'd0, nf_wide};
-                            end
-                        end
-                    end
-                    else if (run_in_old) begin
-                        run_half <= ~run_half;
-                        if (run_half)
-                            run_in_old <= 1'b0;
+                    if (run_sub == 3'd4) begin
+                        run_sub <= 3'd0;
+                        run_g <= row_next;
                     end
                     else begin
-                        run_half <= ~run_half;
-                        if (run_half)
-                            run_f <= run_f + 3'd1;
+                        run_sub <= run_sub + 3'd1;
                     end
                 end
             endcase
+        end
+    end
+
+    // WINDOW COUNTERS
+    // Positions move from the start on. No window ends in the cycle of the
+    // start, so window counts and bases change only in ST_RUN, away from the
+    // start decision.
+    wire [5:0] lead_after = (lead_next == pass_period_last) ? 6'd0 : lead_next + 6'd1;
+    wire [5:0] follow_after = (follow_next == pass_period_last) ? 6'd0 : follow_next + 6'd1;
+    wire [5:0] table_after = (table_next == pass_period_last) ? 6'd0 : table_next + 6'd1;
+
+    always @(posedge clk) begin
+        if (state == ST_PLAN) begin
+            lead_run <= 1'b1;
+            lead_pos <= 6'd0;
+            lead_next <= 6'd1;
+            follow_run <= 1'b0;
+            follow_pos <= 6'd0;
+            follow_next <= 6'd0;
+            follow_wait <= {1'b0, op_nf, 1'b0} + (plan_zip ? 5'd3 : 5'd4);
+            table_next <= plan_zip ? 6'd0 : 6'd1;
+            table_next_high <= plan_zip ? 4'd0 : 4'd1;
+        end
+        else if (block) begin
+            if (lead_run) begin
+                if (lead_end) begin
+                    lead_run <= 1'b0;
+                end
+                else begin
+                    lead_pos <= lead_next;
+                    lead_next <= lead_after;
+                end
+            end
+
+            if (follow_wait != 5'd0) begin
+                follow_wait <= follow_wait - 5'd1;
+                if (follow_wait == 5'd1) begin
+                    follow_run <= 1'b1;
+                    follow_next <= 6'd1;
+                end
+            end
+
+            if (follow_run) begin
+                if (follow_end) begin
+                    follow_run <= 1'b0;
+                end
+                else begin
+                    follow_pos <= follow_next;
+                    follow_next <= follow_after;
+                end
+            end
+
+            // A ZIP's table position runs two cycles ahead of its follower.
+            if (~table_zip) begin
+                if (lead_run) begin
+                    table_next <= lead_after;
+                    table_next_high <= lead_after[3:0];
+                end
+            end
+            else if (follow_wait == 5'd2) begin
+                table_next <= 6'd1;
+                table_next_high <= 4'd1;
+            end
+            else if ((follow_wait == 5'd1) | follow_run) begin
+                table_next <= table_after;
+                table_next_high <= table_after[3:0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == ST_PLAN) begin
+            lead_window <= 3'd0;
+            follow_window <= 3'd0;
+            table_base <= {plan_zip ? block_dst : block_src, 4'd0};
+            table_base_odd <= {plan_zip ? block_dst : block_src, 4'd0} + {5'd0, nf_count};
+        end
+        else if (state == ST_RUN) begin
+            if (lead_wrap)
+                lead_window <= lead_window + 3'd1;
+            if (follow_wrap)
+                follow_window <= follow_window + 3'd1;
+            if (table_zip ? follow_wrap : lead_wrap) begin
+                table_base <= table_base + {4'd0, pass_nf_count, 1'b0};
+                table_base_odd <= table_base_odd + {4'd0, pass_nf_count, 1'b0};
+            end
         end
     end
 
@@ -1377,15 +1705,15 @@ module vpu_sequencer (
             mvxs_seen <= 1'b0;
         end
         else begin
-            if (next_beat) begin
+            if (running | fill_go) begin
                 since_beat <= 2'd1;
-                last_gap2 <= next_fill | (running & pass_gap2);
+                last_gap2 <= fill_go | (running & pass_gap2);
             end
             else if (since_beat != 2'd3) begin
                 since_beat <= since_beat + 2'd1;
             end
 
-            if (next_beat & (next_wr_valid != 4'd0) & ~next_fill & pass_masked)
+            if (running & (pass_masked | pass_bk_mask))
                 since_masked <= 2'd0;
             else if (since_masked != 2'd3)
                 since_masked <= since_masked + 2'd1;

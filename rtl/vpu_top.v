@@ -111,26 +111,33 @@ module vpu_top (
     wire [3:0]   seq_func;
     wire         seq_masked;
     wire [63:0]  seq_scalar;
+    wire         seq_bk_zip;
+    wire         seq_bk_mask;
+    wire [3:0]   seq_bk_wr;
+    wire [7:0]   seq_bk_wr_slot;
+    wire [11:0]  seq_bk_wr_idx;
+    wire [3:0]   seq_bk_rd;
+    wire [7:0]   seq_bk_rd_slot;
+    wire [11:0]  seq_bk_rd_idx;
     wire [3:0]   seq_rd_valid;
     wire [19:0]  seq_rd_reg;
     wire [15:0]  seq_rd_row;
-    wire [1:0]   seq_rd_port;
+    wire [7:0]   seq_rd_port;
     wire [3:0]   seq_fire;
     wire [2:0]   seq_fire_mode;
     wire         seq_fire_alt;
     wire         seq_fire_b;
     wire         seq_fire_vx;
     wire [15:0]  seq_fire_row;
-    wire [2:0]   seq_sh_field;
-    wire [19:0]  seq_sh_slice;
-    wire [7:0]   seq_sh_lane;
+    wire [11:0]  seq_sh_field;
     wire [3:0]   seq_old_take;
     wire [15:0]  seq_old_row;
     wire [3:0]   seq_probe;
     wire [3:0]   seq_wr_valid;
-    wire         seq_wr_first;
     wire         seq_wr_commit;
-    wire         seq_wr_old;
+    wire [3:0]   seq_wr_old;
+    wire         seq_wr_bk;
+    wire [3:0]   seq_wr_lag;
     wire [19:0]  seq_wr_reg;
     wire [15:0]  seq_wr_row;
     wire [10:0]  seq_wr_lo;
@@ -142,7 +149,8 @@ module vpu_top (
     wire [3:0]   stat_conflict;
 
     wire         beat_valid;
-    wire [5:0]   shift_amount;
+    wire [3:0]   shift_step;
+    wire [7:0]   shift_select;
     wire [511:0] rot_data;
     wire [63:0]  rot_be;
     wire         rot_valid;
@@ -229,6 +237,14 @@ module vpu_top (
         .ctl_func           (seq_func),
         .ctl_masked         (seq_masked),
         .ctl_scalar         (seq_scalar),
+        .ctl_bk_zip         (seq_bk_zip),
+        .ctl_bk_mask        (seq_bk_mask),
+        .ctl_bk_wr          (seq_bk_wr),
+        .ctl_bk_wr_slot     (seq_bk_wr_slot),
+        .ctl_bk_wr_idx      (seq_bk_wr_idx),
+        .ctl_bk_rd          (seq_bk_rd),
+        .ctl_bk_rd_slot     (seq_bk_rd_slot),
+        .ctl_bk_rd_idx      (seq_bk_rd_idx),
         .ctl_rd_valid       (seq_rd_valid),
         .ctl_rd_reg         (seq_rd_reg),
         .ctl_rd_row         (seq_rd_row),
@@ -240,15 +256,14 @@ module vpu_top (
         .ctl_fire_vx        (seq_fire_vx),
         .ctl_fire_row       (seq_fire_row),
         .ctl_sh_field       (seq_sh_field),
-        .ctl_sh_slice       (seq_sh_slice),
-        .ctl_sh_lane        (seq_sh_lane),
         .ctl_old_take       (seq_old_take),
         .ctl_old_row        (seq_old_row),
         .ctl_probe          (seq_probe),
         .ctl_wr_valid       (seq_wr_valid),
-        .ctl_wr_first       (seq_wr_first),
         .ctl_wr_commit      (seq_wr_commit),
         .ctl_wr_old         (seq_wr_old),
+        .ctl_wr_bk          (seq_wr_bk),
+        .ctl_wr_lag         (seq_wr_lag),
         .ctl_wr_reg         (seq_wr_reg),
         .ctl_wr_row         (seq_wr_row),
         .ctl_wr_lo          (seq_wr_lo),
@@ -258,7 +273,8 @@ module vpu_top (
         .stat_wr_probe      (stat_wr_probe),
         .stat_conflict      (stat_conflict),
         .beat_valid         (beat_valid),
-        .amount             (shift_amount),
+        .byte_step          (shift_step),
+        .lane_select        (shift_select),
         .shf_out_be         (rot_be),
         .shf_out_valid      (rot_valid),
         .load_start         (load_start),
@@ -300,6 +316,8 @@ module vpu_top (
     // One register stage under each lane takes the control word off the long
     // run from the east region, so the lane's own port register sees a short
     // wire. The sequencer decides every beat one cycle earlier to match.
+    reg [3:0]   strip_bk_wr;
+    reg [3:0]   strip_bk_rd;
     reg [3:0]   strip_rd_valid;
     reg [3:0]   strip_fire;
     reg [3:0]   strip_old_take;
@@ -309,6 +327,8 @@ module vpu_top (
 
     always @(posedge clk) begin
         if (!rst_q) begin
+            strip_bk_wr <= 4'd0;
+            strip_bk_rd <= 4'd0;
             strip_rd_valid <= 4'd0;
             strip_fire <= 4'd0;
             strip_old_take <= 4'd0;
@@ -317,6 +337,8 @@ module vpu_top (
             strip_wr_probe <= 4'd0;
         end
         else begin
+            strip_bk_wr <= seq_bk_wr;
+            strip_bk_rd <= seq_bk_rd;
             strip_rd_valid <= seq_rd_valid;
             strip_fire <= seq_fire;
             strip_old_take <= seq_old_take;
@@ -331,6 +353,12 @@ module vpu_top (
     reg [15:0]  strip_func;
     reg [3:0]   strip_masked;
     reg [255:0] strip_scalar;
+    reg [3:0]   strip_bk_zip;
+    reg [3:0]   strip_bk_mask;
+    reg [7:0]   strip_bk_wr_slot;
+    reg [11:0]  strip_bk_wr_idx;
+    reg [7:0]   strip_bk_rd_slot;
+    reg [11:0]  strip_bk_rd_idx;
     reg [19:0]  strip_rd_reg;
     reg [15:0]  strip_rd_row;
     reg [7:0]   strip_rd_port;
@@ -340,12 +368,11 @@ module vpu_top (
     reg [3:0]   strip_fire_vx;
     reg [15:0]  strip_fire_row;
     reg [11:0]  strip_sh_field;
-    reg [19:0]  strip_sh_slice;
-    reg [7:0]   strip_sh_lane;
     reg [15:0]  strip_old_row;
-    reg [3:0]   strip_wr_first;
     reg [3:0]   strip_wr_commit;
     reg [3:0]   strip_wr_old;
+    reg [3:0]   strip_wr_bk;
+    reg [3:0]   strip_wr_lag;
     reg [19:0]  strip_wr_reg;
     reg [15:0]  strip_wr_row;
     reg [43:0]  strip_wr_lo;
@@ -357,21 +384,26 @@ module vpu_top (
         strip_func <= {4{seq_func}};
         strip_masked <= {4{seq_masked}};
         strip_scalar <= {4{seq_scalar}};
+        strip_bk_zip <= {4{seq_bk_zip}};
+        strip_bk_mask <= {4{seq_bk_mask}};
+        strip_bk_wr_slot <= seq_bk_wr_slot;
+        strip_bk_wr_idx <= seq_bk_wr_idx;
+        strip_bk_rd_slot <= seq_bk_rd_slot;
+        strip_bk_rd_idx <= seq_bk_rd_idx;
         strip_rd_reg <= seq_rd_reg;
         strip_rd_row <= seq_rd_row;
-        strip_rd_port <= {4{seq_rd_port}};
+        strip_rd_port <= seq_rd_port;
         strip_fire_mode <= {4{seq_fire_mode}};
         strip_fire_alt <= {4{seq_fire_alt}};
         strip_fire_b <= {4{seq_fire_b}};
         strip_fire_vx <= {4{seq_fire_vx}};
         strip_fire_row <= seq_fire_row;
-        strip_sh_field <= {4{seq_sh_field}};
-        strip_sh_slice <= seq_sh_slice;
-        strip_sh_lane <= seq_sh_lane;
+        strip_sh_field <= seq_sh_field;
         strip_old_row <= seq_old_row;
-        strip_wr_first <= {4{seq_wr_first}};
         strip_wr_commit <= {4{seq_wr_commit}};
-        strip_wr_old <= {4{seq_wr_old}};
+        strip_wr_old <= seq_wr_old;
+        strip_wr_bk <= {4{seq_wr_bk}};
+        strip_wr_lag <= seq_wr_lag;
         strip_wr_reg <= seq_wr_reg;
         strip_wr_row <= seq_wr_row;
         strip_wr_lo <= {4{seq_wr_lo}};
@@ -414,6 +446,14 @@ module vpu_top (
         .ctl_func        (strip_func[3:0]),
         .ctl_masked      (strip_masked[0]),
         .ctl_scalar      (strip_scalar[63:0]),
+        .ctl_bk_zip      (strip_bk_zip[0]),
+        .ctl_bk_mask     (strip_bk_mask[0]),
+        .ctl_bk_wr       (strip_bk_wr[0]),
+        .ctl_bk_wr_slot  (strip_bk_wr_slot[1:0]),
+        .ctl_bk_wr_idx   (strip_bk_wr_idx[2:0]),
+        .ctl_bk_rd       (strip_bk_rd[0]),
+        .ctl_bk_rd_slot  (strip_bk_rd_slot[1:0]),
+        .ctl_bk_rd_idx   (strip_bk_rd_idx[2:0]),
         .ctl_rd_valid    (strip_rd_valid[0]),
         .ctl_rd_reg      (strip_rd_reg[4:0]),
         .ctl_rd_row      (strip_rd_row[3:0]),
@@ -425,15 +465,14 @@ module vpu_top (
         .ctl_fire_vx     (strip_fire_vx[0]),
         .ctl_fire_row    (strip_fire_row[3:0]),
         .ctl_sh_field    (strip_sh_field[2:0]),
-        .ctl_sh_slice    (strip_sh_slice[4:0]),
-        .ctl_sh_lane     (strip_sh_lane[1:0]),
         .ctl_old_take    (strip_old_take[0]),
         .ctl_old_row     (strip_old_row[3:0]),
         .ctl_probe       (strip_probe[0]),
         .ctl_wr_valid    (strip_wr_valid[0]),
-        .ctl_wr_first    (strip_wr_first[0]),
         .ctl_wr_commit   (strip_wr_commit[0]),
         .ctl_wr_old      (strip_wr_old[0]),
+        .ctl_wr_bk       (strip_wr_bk[0]),
+        .ctl_wr_lag      (strip_wr_lag[0]),
         .ctl_wr_reg      (strip_wr_reg[4:0]),
         .ctl_wr_row      (strip_wr_row[3:0]),
         .ctl_wr_lo       (strip_wr_lo[10:0]),
@@ -460,6 +499,14 @@ module vpu_top (
         .ctl_func        (strip_func[7:4]),
         .ctl_masked      (strip_masked[1]),
         .ctl_scalar      (strip_scalar[127:64]),
+        .ctl_bk_zip      (strip_bk_zip[1]),
+        .ctl_bk_mask     (strip_bk_mask[1]),
+        .ctl_bk_wr       (strip_bk_wr[1]),
+        .ctl_bk_wr_slot  (strip_bk_wr_slot[3:2]),
+        .ctl_bk_wr_idx   (strip_bk_wr_idx[5:3]),
+        .ctl_bk_rd       (strip_bk_rd[1]),
+        .ctl_bk_rd_slot  (strip_bk_rd_slot[3:2]),
+        .ctl_bk_rd_idx   (strip_bk_rd_idx[5:3]),
         .ctl_rd_valid    (strip_rd_valid[1]),
         .ctl_rd_reg      (strip_rd_reg[9:5]),
         .ctl_rd_row      (strip_rd_row[7:4]),
@@ -471,15 +518,14 @@ module vpu_top (
         .ctl_fire_vx     (strip_fire_vx[1]),
         .ctl_fire_row    (strip_fire_row[7:4]),
         .ctl_sh_field    (strip_sh_field[5:3]),
-        .ctl_sh_slice    (strip_sh_slice[9:5]),
-        .ctl_sh_lane     (strip_sh_lane[3:2]),
         .ctl_old_take    (strip_old_take[1]),
         .ctl_old_row     (strip_old_row[7:4]),
         .ctl_probe       (strip_probe[1]),
         .ctl_wr_valid    (strip_wr_valid[1]),
-        .ctl_wr_first    (strip_wr_first[1]),
         .ctl_wr_commit   (strip_wr_commit[1]),
         .ctl_wr_old      (strip_wr_old[1]),
+        .ctl_wr_bk       (strip_wr_bk[1]),
+        .ctl_wr_lag      (strip_wr_lag[1]),
         .ctl_wr_reg      (strip_wr_reg[9:5]),
         .ctl_wr_row      (strip_wr_row[7:4]),
         .ctl_wr_lo       (strip_wr_lo[21:11]),
@@ -506,6 +552,14 @@ module vpu_top (
         .ctl_func        (strip_func[11:8]),
         .ctl_masked      (strip_masked[2]),
         .ctl_scalar      (strip_scalar[191:128]),
+        .ctl_bk_zip      (strip_bk_zip[2]),
+        .ctl_bk_mask     (strip_bk_mask[2]),
+        .ctl_bk_wr       (strip_bk_wr[2]),
+        .ctl_bk_wr_slot  (strip_bk_wr_slot[5:4]),
+        .ctl_bk_wr_idx   (strip_bk_wr_idx[8:6]),
+        .ctl_bk_rd       (strip_bk_rd[2]),
+        .ctl_bk_rd_slot  (strip_bk_rd_slot[5:4]),
+        .ctl_bk_rd_idx   (strip_bk_rd_idx[8:6]),
         .ctl_rd_valid    (strip_rd_valid[2]),
         .ctl_rd_reg      (strip_rd_reg[14:10]),
         .ctl_rd_row      (strip_rd_row[11:8]),
@@ -517,15 +571,14 @@ module vpu_top (
         .ctl_fire_vx     (strip_fire_vx[2]),
         .ctl_fire_row    (strip_fire_row[11:8]),
         .ctl_sh_field    (strip_sh_field[8:6]),
-        .ctl_sh_slice    (strip_sh_slice[14:10]),
-        .ctl_sh_lane     (strip_sh_lane[5:4]),
         .ctl_old_take    (strip_old_take[2]),
         .ctl_old_row     (strip_old_row[11:8]),
         .ctl_probe       (strip_probe[2]),
         .ctl_wr_valid    (strip_wr_valid[2]),
-        .ctl_wr_first    (strip_wr_first[2]),
         .ctl_wr_commit   (strip_wr_commit[2]),
         .ctl_wr_old      (strip_wr_old[2]),
+        .ctl_wr_bk       (strip_wr_bk[2]),
+        .ctl_wr_lag      (strip_wr_lag[2]),
         .ctl_wr_reg      (strip_wr_reg[14:10]),
         .ctl_wr_row      (strip_wr_row[11:8]),
         .ctl_wr_lo       (strip_wr_lo[32:22]),
@@ -552,6 +605,14 @@ module vpu_top (
         .ctl_func        (strip_func[15:12]),
         .ctl_masked      (strip_masked[3]),
         .ctl_scalar      (strip_scalar[255:192]),
+        .ctl_bk_zip      (strip_bk_zip[3]),
+        .ctl_bk_mask     (strip_bk_mask[3]),
+        .ctl_bk_wr       (strip_bk_wr[3]),
+        .ctl_bk_wr_slot  (strip_bk_wr_slot[7:6]),
+        .ctl_bk_wr_idx   (strip_bk_wr_idx[11:9]),
+        .ctl_bk_rd       (strip_bk_rd[3]),
+        .ctl_bk_rd_slot  (strip_bk_rd_slot[7:6]),
+        .ctl_bk_rd_idx   (strip_bk_rd_idx[11:9]),
         .ctl_rd_valid    (strip_rd_valid[3]),
         .ctl_rd_reg      (strip_rd_reg[19:15]),
         .ctl_rd_row      (strip_rd_row[15:12]),
@@ -563,15 +624,14 @@ module vpu_top (
         .ctl_fire_vx     (strip_fire_vx[3]),
         .ctl_fire_row    (strip_fire_row[15:12]),
         .ctl_sh_field    (strip_sh_field[11:9]),
-        .ctl_sh_slice    (strip_sh_slice[19:15]),
-        .ctl_sh_lane     (strip_sh_lane[7:6]),
         .ctl_old_take    (strip_old_take[3]),
         .ctl_old_row     (strip_old_row[15:12]),
         .ctl_probe       (strip_probe[3]),
         .ctl_wr_valid    (strip_wr_valid[3]),
-        .ctl_wr_first    (strip_wr_first[3]),
         .ctl_wr_commit   (strip_wr_commit[3]),
         .ctl_wr_old      (strip_wr_old[3]),
+        .ctl_wr_bk       (strip_wr_bk[3]),
+        .ctl_wr_lag      (strip_wr_lag[3]),
         .ctl_wr_reg      (strip_wr_reg[19:15]),
         .ctl_wr_row      (strip_wr_row[15:12]),
         .ctl_wr_lo       (strip_wr_lo[43:33]),
@@ -599,16 +659,17 @@ module vpu_top (
 
     // SHIFTER
     vpu_shifter u_shifter (
-        .clk        (clk),
-        .rst_n      (rst_q),
-        .scan_en    (scan_en),
-        .beat_valid (beat_valid),
-        .amount     (shift_amount),
-        .in_data    (lane_out_data),
-        .in_be      (lane_out_be),
-        .out_data   (rot_data),
-        .out_be     (rot_be),
-        .out_valid  (rot_valid)
+        .clk         (clk),
+        .rst_n       (rst_q),
+        .scan_en     (scan_en),
+        .beat_valid  (beat_valid),
+        .byte_step   (shift_step),
+        .lane_select (shift_select),
+        .in_data     (lane_out_data),
+        .in_be       (lane_out_be),
+        .out_data    (rot_data),
+        .out_be      (rot_be),
+        .out_valid   (rot_valid)
     );
 
     // TRANSPOSE AND STAGING BUFFERS
