@@ -412,10 +412,11 @@ lanes' port registers) were set for an outline of about 510 um and were
 missed at 609 um after 21 clock-stage trials. We derive both again for the
 release 1.1 outline of 696.6 x 139.3 um, from what the top's tree must reach
 and from what the shifter's port-register paths can give up. Every figure
-of the 1.0 build below is from flat timing at ``39eedb4`` (``make
-flat-timing`` on the sign-off netlists and parasitics of runs 41 and 42,
-whose logs print the shares and the worst port-register paths) unless a
-clock stage is named.
+of the 1.0 build below is from flat timing on the sign-off netlists and
+parasitics of runs 41 and 42 (build of ``39eedb4``), run again with the
+flat-timing script that prints the shares and the worst port-register
+paths, unless a clock stage is named. The lines used are kept in
+``runs/clock_budget_39eedb4.txt``.
 
 Insertion. The latest register sits behind two trees in series: the top's
 tree up to a lane's ``clk`` pin and the lane's own tree behind it. We split
@@ -438,7 +439,7 @@ stage aims at its share and leaves the margin unspent.
    * - lane's tree, ``clk`` pin to latest register
      - 177.8 to 197.7 ps (the lane's clock stage, run 40: 177.6 to 190.1 ps before derate)
      - 220 ps
-     - 2.2 times the registers and 25% longer sides add fanout and wire to the upper levels, less than one more level of 25 to 40 ps
+     - a judgment, not a derivation: 2.2 times the registers and 25% longer sides add fanout and wire to the upper levels, less than one more level of 25 to 40 ps (up to 238 ps by that argument)
    * - margin
      -
      - 15 ps
@@ -511,7 +512,9 @@ wider than the old 30 ps on the early side and narrower on the late side.
 The 1.0 build reads 40.3 ps early and 15.4 ps late at SS (36.1 and 18.6 ps
 at FF), inside it.
 
-The window rests on two conditions:
+The window rests on three conditions, and flat timing's setup and hold
+checks on the routed levels, not the window, decide whether the ports are
+met:
 
 * The C4 estimate is for a rotator wire repeated at the plan's rate. The
   1.0 path spends 440 ps in slew repeaters over about 200 um, since repair
@@ -524,8 +527,21 @@ The window rests on two conditions:
   which would bound the early side at about 7 ps. The window assumes that
   the fill registers stand over the strip between their two lanes.
 
-The control words (C0) have 522 ps of setup at SS and 45.2 ps of hold at FF
-and do not bind.
+* The C4 growth of 47 um is for the cited path, which starts just east of
+  a lane's middle pin group. The far bytes (byte 15 of ``u_lane3``, with
+  the byte-rotate wrap into column 0, and byte 0 of ``u_lane0``) grow by
+  about 62 um, 35 ps with 5 ps of derate. The 1.0 records list no far-byte
+  C4 path under 60 ps at equal clocks, so the late side holds only if that
+  stays true on the new outline.
+
+The control words (C0) have 522 ps of setup at SS and do not bind. Their
+hold at FF (45.2 ps, ``c1_scalar[26]`` of ``u_lane3``) was read with the
+lanes 3 to 36 ps early against the strip control registers. At equal clocks
+it is 9 to 42 ps, and with the lanes 20 ps late it can fall to -11 ps. The
+control registers stand under their lane pins, so these are short paths,
+and the top's hold repair mends them with delay cells as it does the macro
+inputs. The late side therefore costs hold buffers on the control words,
+not a limit, and we keep it at 20 ps from C4 setup.
 
 Each level's clock stage must meet its figure on its own estimate (SS,
 late arrivals with the derate), and flat timing on the routed levels holds
