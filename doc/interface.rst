@@ -138,7 +138,10 @@ below vstart are never written. Elements from vl up are tail elements, and
 masked-off elements are inactive. A tail element is left unchanged when
 ``ta`` = 0 and may be written with the operation's result when ``ta`` = 1;
 likewise for inactive elements and ``ma``. A row of 512 bits that holds no
-body element is never written. ``vl`` = 0 writes nothing and completes.
+element from vstart to vl - 1 (for ``ZIP``, no destination element from
+vstart*nf to vl*nf - 1) is never written, and under ``ma`` = 0 nor is a row
+whose elements are all masked off. Under ``ma`` = 1 such a row may be
+written, since its elements are agnostic. ``vl`` = 0 writes nothing and completes.
 
 Mask bits are held in the lanes' mask buffers, one bit per element position of
 a register. ``MSET vs1`` sets the bit of every element i at width eew to
@@ -281,8 +284,8 @@ Resets
   the scoreboard, the staging buffer pointers, the scalar result and every
   counter and probe. The lanes' pipelines reset at E2, from a second register
   stage of the reset. The contents of the vector registers and mask buffers
-  are kept, except that a row whose write was in flight at E0 may hold its old
-  or its new value.
+  are kept, except that each 128-bit lane slice of a row whose write was in
+  flight at E0 holds its old or its new value, so such a row may mix them.
 * The minimum length is 2 cycles (rst_n low at two successive edges).
 * After the first edge at which ``rst_n`` is high again, ``issue_ready`` is
   high in the next cycle, so an operation offered in the first cycle after

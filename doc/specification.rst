@@ -238,7 +238,8 @@ Cycles, with T(w) the cycle (C1) of beat 0 of window w, always even:
   ``2*(w mod 2) + b``, as entry q, at the end of C6.
 * ``UNZIP`` commits: ``i = 0 .. 2*nf - 1`` at ``T(w) + 2*nf + 1 + i``, block
   ``b = (i + 1) mod 2`` and field ``f = i / 2``. The commit is a beat without
-  a move: in each lane j whose slice (D + f, 2w + b, j) holds a body element,
+  a move: in each lane j whose slice (D + f, 2w + b, j) holds an element
+  from lo to hi - 1,
   the buffer read of sub-entry f of the block's slot in C5 is merged in C6
   into the write register in place of ``shf_in``. A commit writes row
   ``2w + b`` in a cycle of that row's parity, so its write is never held.
@@ -249,13 +250,20 @@ Cycles, with T(w) the cycle (C1) of beat 0 of window w, always even:
   block's slot in C2 and unpacks it in C3 into ``shf_out``. Destination lane
   y merges it in C6 into the write register as destination group row
   ``(2w + b)*nf + t/4`` (a lane with lag one cycle later, from a register
-  that holds ``shf_in`` one cycle more), unless the slice holds no body
-  element.
+  that holds ``shf_in`` one cycle more), unless the slice holds no element
+  from lo to hi - 1.
 * Next window: ``T(w + 1) = T(w) + 2*nf`` (the windows overlap: an
   ``UNZIP``'s commits of window w run beside the moves of window w + 1, a
   ``ZIP``'s field reads of window w + 1 beside the beats of window w). A
   window in which some commit needs the old value (below) is not overlapped:
   ``T(w + 1) = T(w) + 4*nf + 2``.
+
+Which slices commit. A block pass commits every slice that holds an
+element from lo to hi - 1, masked or not, since the top does not see the
+mask bits. The merge then keeps the masked-off elements where ``ma`` = 0,
+and under ``ma`` = 1 they are agnostic. A row whose elements are all masked
+off may therefore be written under ``ma`` = 1 (interface note, section
+Operations).
 
 Old values. A committed slice needs the old value when it holds a tail
 element with ``ta`` = 0, and every committed slice of a masked pass with
@@ -294,8 +302,8 @@ commit, element i of the slice, at position p of row r in lane j, so
 ``i = r*R + j*L + p``, keeps its old value when the beat says so and the
 element is not active. It is active when ``lo <= i < hi``, its bytes are
 enabled and, for a masked beat, its mask bit is set. The top sets lo and hi
-from vstart and vl, the old-value flag from ``ta``, and the masked flag from
-``vm`` and ``ma``. For a
+from vstart and vl, the old-value flag when the slice needs the old value
+(section Operation classes and schedules), and the masked flag from ``vm``. For a
 ``ZIP`` the range is by the destination index, so hi is vl*nf less the first
 element of the destination register, at most E. Every beat of the other
 operations enables every byte of its slice.
@@ -666,13 +674,19 @@ Latency probes
 
 The sequencer marks the first beat of every shifter pass. A lane pulses
 ``stat_fire_probe`` in the cycle after its read register holds a marked beat,
-and ``stat_wr_probe`` in the cycle after its write register holds one. The top
-takes the difference between the first of each and keeps the largest in
-``ROT_LAT``. For chaining it takes the difference between the producer's first
+and ``stat_wr_probe`` in the cycle after its write register holds one. In a
+block pass the write side is the destination lane's write of the marked
+beat: into its transpose buffer at the end of C6 (``UNZIP``), or into its
+write register (``ZIP``, a lane with lag one cycle later), whether or not
+the slice is committed. The top takes the difference between the first of
+each and keeps the largest in ``ROT_LAT``, so a block pass measures 4 like a
+straight pass. For chaining it takes the difference between the producer's first
 fire probe and the cycle in which the strip capture holds the first chained
 row, or, for a dependent pass released by the scoreboard, the difference
 between the producer's and the dependent's fire probes for the awaited row.
-The largest is kept in ``CHAIN_LAT``.
+The largest is kept in ``CHAIN_LAT``. A dependent of a block pass waits for
+the pass's commits through the scoreboard (section Block passes) and is not
+measured, since the producer has no fire for the awaited row.
 
 Counters. ``SHF_BEATS`` counts the beats of shifter passes (every move
 beat of a block pass and every fire of a straight pass that moves a row
@@ -749,7 +763,7 @@ port                width  stage   meaning
 ``ctl_wr_row``      4      C6      destination row
 ``ctl_wr_lo``       11     C6      first active element index
 ``ctl_wr_hi``       11     C6      active elements end before this index
-``ctl_wr_probe``    1      C6      the beat is marked for the latency probe
+``ctl_wr_probe``    1      C6      the beat is marked for the latency probe (with ``ctl_bk_wr`` in an ``UNZIP``)
 ==================  =====  ======  ===========================================================
 
 Data and status:
