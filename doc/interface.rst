@@ -184,14 +184,14 @@ last. When the port holds beats back, the unit waits as well, and a store
 may then pause between beats after ``st_ready`` returns.
 
 With the unit idle and ``st_ready`` always high, a ``STORE`` with nf = 8 and
-vl = E offers beat k in cycle 2131 + k or 2132 + k after the cycle in which
+vl = E offers beat k in cycle 229 + k or 230 + k after the cycle in which
 it is taken (the drain starts on a cycle of a fixed slot parity, so the
 offset follows the parity of that cycle), and its done pulse comes three
 cycles after ``st_last``. A
 ``LOAD`` with nf = 8 and vl = E, with each beat offered as soon as
 ``ld_ready`` allows, takes beats 0 to 127 in cycles 6 to 133, beats 128 to
 191 in cycles 199 to 262 and beats 192 to 255 in cycles 327 to 390, and its
-done pulse comes in cycle 2645. Both hold at every eew.
+done pulse comes in cycle 744. Both hold at every eew.
 
 Operations complete in issue order. ``issue_done_valid`` pulses for one cycle
 with the tag once every register write of the operation has reached the

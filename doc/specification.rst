@@ -630,17 +630,20 @@ event                                        cycle
 ``LOAD`` nf = 8, vl = E: beats 0 to 127      6 to 133, one a cycle
 ``LOAD`` nf = 8, vl = E: beats 128 to 191    199 to 262
 ``LOAD`` nf = 8, vl = E: beats 192 to 255    327 to 390
-``LOAD`` nf = 8, vl = E: done pulse          2645
-``STORE`` nf = 8, vl = E: beat k offered     2131 + k or 2132 + k, k = 0 to 255
-``STORE`` nf = 8, vl = E: ``st_last``        2386 or 2387
+``LOAD`` nf = 8, vl = E: done pulse          744
+``STORE`` nf = 8, vl = E: beat k offered     229 + k or 230 + k, k = 0 to 255
+``STORE`` nf = 8, vl = E: ``st_last``        484 or 485
 ``STORE`` nf = 8, vl = E: done pulse         3 cycles after ``st_last``
 ===========================================  ========================================
 
-Both take the same cycles at every eew. The store's first 2057 cycles are the
-``ZIP`` of the eight fields (16 blocks of 128 cycles) and the drain's start,
-and the first 74 cycles of the drain fill buffer 0. A store of more than 64
-rows no longer stops the port between blocks: the 8-register store sends its
-256 beats in 256 cycles, where the drain in blocks of 64 rows took 334.
+Both take the same cycles at every eew. The store's ``ZIP`` of the eight
+fields runs from its first read in cycle 7 or 8 to its last commit in cycle
+151 or 152 (section Block pass timing). The drain's first read follows in
+cycle 158 or 159, and its first beat is offered 71 cycles after it, once
+buffer 0 is full. The load's ``UNZIP`` runs from its first read in cycle 591,
+after the fill's last beat, to its last commit in cycle 735. A store of more
+than 64 rows no longer stops the port between blocks: the 8-register store
+sends its 256 beats in 256 cycles, where the drain in blocks of 64 rows took 334.
 A ping-pong store of at most 32 rows is slower than a split capture would be,
 since its rows come at one every two cycles and its beats can only leave
 once the buffer is full.
