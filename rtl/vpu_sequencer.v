@@ -559,7 +559,7 @@ module vpu_sequencer (
     wire follow_end = running & follow_last;
     wire follow_old = pass_old_all | (pass_old_last & (follow_window == pass_window_last));
     wire lead_wrap = lead_run & (lead_pos == pass_period_last);
-    wire follow_wrap = follow_run & (follow_pos == pass_period_last);
+    reg  follow_wrap;           // follow_run and follow_pos at the end of the period
 
     // BEAT TABLE
     // The table is read ahead and its entry held in a register. For an UNZIP
@@ -585,6 +585,7 @@ module vpu_sequencer (
         end
     end
 
+    wire        table_ahead = table_zip | (state == ST_RUN);
     wire        table_odd = pass_zip ? follow_pos[0] : lead_pos[0];
     wire        table_window_odd = pass_zip ? follow_window[0] : lead_window[0];
     wire        table_on = pass_zip ? follow_on : lead_on;
@@ -608,7 +609,7 @@ module vpu_sequencer (
     vpu_block_table u_block_table (
         .zip     (table_zip),
         .nf_code (table_nf),
-        .beat    (table_next[3:0]),
+        .beat    (table_ahead ? table_next[3:0] : 4'd1),
         .block   (ahead_block),
         .slice   (ahead_slice_low),
         .shifted (ahead_shifted),
@@ -618,7 +619,7 @@ module vpu_sequencer (
     vpu_block_table u_block_table_high (
         .zip     (table_zip_high),
         .nf_code (table_nf_high),
-        .beat    (table_next_high),
+        .beat    (table_ahead ? table_next_high : 4'd1),
         .block   (ahead_block_high),
         .slice   (ahead_slice_high),
         .shifted (ahead_shifted_high),
@@ -732,6 +733,7 @@ module vpu_sequencer (
     wire [43:0] block_wr_hi;
     wire [3:0]  block_wr_old;
     wire [7:0]  block_select;
+    wire [3:0]  block_wr_lag;
     wire [7:0]  held_dest_all;
     wire [11:0] held_entry_all;
 
@@ -743,10 +745,15 @@ module vpu_sequencer (
             // Each lane has its own copy of the direction, which every select
             // below waits for.
             reg lane_zip;
+            reg lane_shifted;
+            reg use_held;       // the lane acts a cycle after the table side's beat
 
             always @(posedge clk) begin
-                if (state == ST_PLAN)
+                if (state == ST_PLAN) begin
                     lane_zip <= plan_zip;
+                    lane_shifted <= table_shifted[l];
+                    use_held <= plan_zip ? table_shifted[l] : ~table_shifted[l];
+                end
             end
 
             // ZIP destination l and source l, for the next cycle
@@ -798,15 +805,15 @@ module vpu_sequencer (
 
             // Lead lanes read one cycle before the beat and lag lanes write one
             // cycle after it, so the others take the held copy.
-            wire       use_held = lane_zip ? table_shifted[l] : ~table_shifted[l];
-            wire [8:0] row = use_held ? held_row : move_row;
+            wire [8:0] zip_row = use_held ? held_row : zip_dst_row;
+            wire [8:0] unzip_read_row = use_held ? held_row : unzip_row;
             wire       row_active = use_held ? held_active : table_on;
             wire       row_odd = use_held ? held_odd : table_odd;
             wire       row_old = use_held ? held_old : follow_old;
 
-            wire [10:0] zip_hi = (row[8:4] == pass_last_reg) ? pass_last_hi : pass_hi;
+            wire [10:0] zip_hi = (zip_row[8:4] == pass_last_reg) ? pass_last_hi : pass_hi;
 
-            wire zip_body = ({row, LANE} <= pass_slices_last);
+            wire zip_body = ({zip_row, LANE} <= pass_slices_last);
             wire commit_body = ({commit_row, LANE} <= pass_slices_last[5:0]);
             wire zip_write = lane_zip & row_active & zip_body;
             wire commit_write = ~lane_zip & follow_on & commit_body;
@@ -815,12 +822,12 @@ module vpu_sequencer (
             // A lane's reads in one word are either the pass's own (field reads,
             // moves) or old values, so the selects need no body test.
             wire       own_read = lane_zip ? lead_on : row_active;
-            wire [4:0] wr_reg = lane_zip ? row[8:4] : pass_dst + {2'd0, commit_field};
-            wire [3:0] wr_row = lane_zip ? row[3:0] : commit_row;
+            wire [4:0] wr_reg = lane_zip ? zip_row[8:4] : pass_dst + {2'd0, commit_field};
+            wire [3:0] wr_row = lane_zip ? zip_row[3:0] : commit_row;
 
             assign block_rd_valid[l] = own_read | old_read;
-            assign block_rd_reg[5*l +: 5] = ~own_read ? wr_reg : lane_zip ? pass_src + {2'd0, field_field} : row[8:4];
-            assign block_rd_row[4*l +: 4] = ~own_read ? wr_row : lane_zip ? field_row : row[3:0];
+            assign block_rd_reg[5*l +: 5] = ~own_read ? wr_reg : lane_zip ? pass_src + {2'd0, field_field} : unzip_read_row[8:4];
+            assign block_rd_row[4*l +: 4] = ~own_read ? wr_row : lane_zip ? field_row : unzip_read_row[3:0];
             assign block_rd_port[2*l +: 2] = ~own_read ? PORT_C : (~lane_zip & row_odd) ? PORT_B : PORT_A;
 
             assign block_fire[l] = lane_zip ? follow_on : held_active;
@@ -840,6 +847,7 @@ module vpu_sequencer (
             assign block_wr_hi[11*l +: 11] = lane_zip ? zip_hi : pass_hi;
             assign block_wr_old[l] = lane_zip ? row_old : follow_old;
 
+            assign block_wr_lag[l] = lane_zip & lane_shifted;
             assign block_select[2*l +: 2] = lane_zip ? zip_dst_from : encode(held_from);
         end
     endgenerate
@@ -847,7 +855,6 @@ module vpu_sequencer (
     wire block_shift = pass_zip ? follow_on : held_active;
     wire block_busy = pass_zip ? follow_run : held_busy;
     wire block_last = pass_zip ? held_end : follow_last;
-    wire [3:0] block_wr_lag = pass_zip ? table_shifted : 4'd0;
 
     // The probe marks an UNZIP's first beat, whose buffer writes take the
     // write side, and the beat of a ZIP in which lane 0 sends block slice 0
@@ -1170,6 +1177,7 @@ module vpu_sequencer (
     reg        push_done;
     reg  [3:0] push_wait;
     reg        pass_done;          // last beat of a pass decided in the last cycle
+    reg        decode_done;        // an operation decoded in the last cycle writes nothing
 
     wire done_pop = (done_count != 3'd0) & (done_wait[done_head] == 4'd0);
 
@@ -1196,10 +1204,14 @@ module vpu_sequencer (
     end
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             pass_done <= 1'b0;
-        else
+            decode_done <= 1'b0;
+        end
+        else begin
             pass_done <= next_last & (pass_after == AFTER_DONE);
+            decode_done <= (state == ST_DECODE) & (illegal | nothing);
+        end
     end
 
     always @(posedge clk) begin
@@ -1214,7 +1226,7 @@ module vpu_sequencer (
     end
 
     // OPERATION STATE MACHINE
-    wire take = (state == ST_IDLE) & head_valid & ((done_count + {2'd0, pass_done}) < 3'd3);
+    wire take = (state == ST_IDLE) & head_valid & ((done_count < 3'd2) | ((done_count == 3'd2) & ~pass_done & ~decode_done));
 
     assign head_take = take;
 
@@ -1223,7 +1235,7 @@ module vpu_sequencer (
     always @* begin
         push_done = 1'b0;
         push_wait = 4'd0;
-        if ((state == ST_DECODE) & (illegal | nothing)) begin
+        if (decode_done) begin
             push_done = 1'b1;
         end
         if (pass_done) begin
@@ -1591,9 +1603,10 @@ module vpu_sequencer (
     end
 
     // WINDOW COUNTERS
-    // Positions move from the start on. No window ends in the cycle of the
-    // start, so window counts and bases change only in ST_RUN, away from the
-    // start decision.
+    // The leader moves from the start on. The follower, the table position
+    // and every window count and base change only in ST_RUN, away from the
+    // late start decision: no window ends in the cycle of the start, and the
+    // follower waits at least four cycles.
     wire [5:0] lead_after = (lead_next == pass_period_last) ? 6'd0 : lead_next + 6'd1;
     wire [5:0] follow_after = (follow_next == pass_period_last) ? 6'd0 : follow_next + 6'd1;
     wire [5:0] table_after = (table_next == pass_period_last) ? 6'd0 : table_next + 6'd1;
@@ -1603,24 +1616,29 @@ module vpu_sequencer (
             lead_run <= 1'b1;
             lead_pos <= 6'd0;
             lead_next <= 6'd1;
+        end
+        else if (block & lead_run) begin
+            if (lead_end) begin
+                lead_run <= 1'b0;
+            end
+            else begin
+                lead_pos <= lead_next;
+                lead_next <= lead_after;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == ST_PLAN) begin
             follow_run <= 1'b0;
             follow_pos <= 6'd0;
             follow_next <= 6'd0;
-            follow_wait <= {1'b0, op_nf, 1'b0} + (plan_zip ? 5'd3 : 5'd4);
-            table_next <= plan_zip ? 6'd0 : 6'd1;
-            table_next_high <= plan_zip ? 4'd0 : 4'd1;
+            follow_wrap <= 1'b0;
+            follow_wait <= {1'b0, op_nf, 1'b0} + (plan_zip ? 5'd2 : 5'd3);
+            table_next <= plan_zip ? 6'd0 : 6'd2;
+            table_next_high <= plan_zip ? 4'd0 : 4'd2;
         end
-        else if (block) begin
-            if (lead_run) begin
-                if (lead_end) begin
-                    lead_run <= 1'b0;
-                end
-                else begin
-                    lead_pos <= lead_next;
-                    lead_next <= lead_after;
-                end
-            end
-
+        else if (block_kind & (state == ST_RUN)) begin
             if (follow_wait != 5'd0) begin
                 follow_wait <= follow_wait - 5'd1;
                 if (follow_wait == 5'd1) begin
@@ -1632,27 +1650,24 @@ module vpu_sequencer (
             if (follow_run) begin
                 if (follow_end) begin
                     follow_run <= 1'b0;
+                    follow_wrap <= 1'b0;
                 end
                 else begin
                     follow_pos <= follow_next;
                     follow_next <= follow_after;
+                    follow_wrap <= (follow_next == pass_period_last);
                 end
             end
 
-            // A ZIP's table position runs two cycles ahead of its follower.
-            if (~table_zip) begin
-                if (lead_run) begin
-                    table_next <= lead_after;
-                    table_next_high <= lead_after[3:0];
-                end
+            // An UNZIP's table position is the leader's one cycle on, a ZIP's
+            // the follower's two cycles on.
+            if (~table_zip | (follow_wait == 5'd1) | follow_run) begin
+                table_next <= table_after;
+                table_next_high <= table_after[3:0];
             end
             else if (follow_wait == 5'd2) begin
                 table_next <= 6'd1;
                 table_next_high <= 4'd1;
-            end
-            else if ((follow_wait == 5'd1) | follow_run) begin
-                table_next <= table_after;
-                table_next_high <= table_after[3:0];
             end
         end
     end
