@@ -34,11 +34,11 @@ module vpu_tb;
   // IDLE 8-REGISTER TRANSFERS
   // Cycles after the take of a STORE or LOAD with nf = 8 and vl = E on an
   // idle unit, from the interface note, section Operations.
-  localparam int STORE_BEAT0 = 2131;   // or one more, by the parity of the issue cycle
+  localparam int STORE_BEAT0 = 229;    // or one more, by the parity of the issue cycle
   localparam int LOAD_BEAT0  = 6;      // beats 0 to 127 one a cycle
   localparam int LOAD_BEAT128 = 199;   // beats 128 to 191 one a cycle
   localparam int LOAD_BEAT192 = 327;   // beats 192 to 255 one a cycle
-  localparam int LOAD_DONE   = 2645;
+  localparam int LOAD_DONE   = 744;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -694,6 +694,7 @@ module vpu_tb;
         int st [64];
         bit any_body = 1'b0;
         bit any_maybe = 1'b0;
+        bit any_inactive = 1'b0;
         for (int q = 0; q < rl; q++) begin
           int i = r*rl + q;
           st[q] = el_state(i, (zip_nf > 0) ? (zip_base + i) / zip_nf : i, eew, vstart, vl, vm);
@@ -701,8 +702,11 @@ module vpu_tb;
             any_body = 1'b1;
           if (st[q] == ST_MAYBE)
             any_maybe = 1'b1;
+          if (st[q] == ST_INACTIVE)
+            any_inactive = 1'b1;
         end
-        if (!any_body && !any_maybe)
+        // Under ma = 1 a row whose elements are all masked off may be written.
+        if (!any_body && !any_maybe && !(ma && any_inactive))
           continue;
         for (int q = 0; q < rl; q++) begin
           int i = r*rl + q;
@@ -1638,8 +1642,8 @@ module vpu_tb;
       // the transposes alone are measured by the rotate probe
       rd(A_ROT_LAT, rot);
       note($sformatf("ROT_LAT after the block passes alone: %0d", rot));
-      if (rot == 0 || rot > 4)
-        fail($sformatf("ROT_LAT is %0d after the block passes alone, expected 1 to 4", rot));
+      if (rot != 4)
+        fail($sformatf("ROT_LAT is %0d after the block passes alone, expected 4", rot));
 
       // a store chained behind a move and a one-row dependent move pair
       for (int k = 0; k < 2; k++) begin
@@ -1657,8 +1661,8 @@ module vpu_tb;
       rd(A_BANK_STALLS, stalls);
       rd(A_ROT_LAT, rot);
       rd(A_CHAIN_LAT, chain);
-      if (rot == 0 || rot > 4)
-        fail($sformatf("ROT_LAT is %0d after the workload, expected 1 to 4", rot));
+      if (rot != 4)
+        fail($sformatf("ROT_LAT is %0d after the workload, expected 4", rot));
       if (chain == 0 || chain > 6)
         fail($sformatf("CHAIN_LAT is %0d after the workload, expected 1 to 6", chain));
       if (busy == 0) begin
