@@ -7,7 +7,7 @@ module vpu_sequencer (
     // ISSUE BUFFER
     input  wire          head_valid,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [95:0]   head_op,           // ma and bits 95:69 unused
+    input  wire [95:0]   head_op,           // bits 95:69 unused
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [63:0]   head_scalar,
     output wire          head_take,
@@ -207,6 +207,7 @@ module vpu_sequencer (
     reg  [2:0]  op_nf;          // fields minus one
     reg         op_vm;
     reg         op_ta;
+    reg         op_ma;
     reg  [10:0] op_vl;
     reg  [10:0] op_vstart;
     reg  [5:0]  op_amount;
@@ -235,11 +236,8 @@ module vpu_sequencer (
 
     wire        nothing    = (op_code != OP_MVXS) & (op_code != OP_MSET) & ((op_vl == 11'd0) | (op_vstart >= op_vl));
 
-    // Masked-off elements keep their old value under ma = 1 too. The lanes
-    // would otherwise write results into a row whose elements are all masked
-    // off, and such a row holds no body element and must stay unwritten. This
-    // holds for block passes as well, so every masked block pass reads old
-    // values and runs its windows alone.
+    // A straight pass keeps masked-off elements under ma = 1 too, as it did
+    // before block passes. A block pass keeps them only under ma = 0.
     wire        masked_policy = ~op_vm;
     wire        needs_old  = (op_vstart != 11'd0) | masked_policy | (~op_ta & (op_vl != elements));
 
@@ -299,14 +297,14 @@ module vpu_sequencer (
     wire plan_old = decoded_needs_old & ~store_zip;
 
     // A block pass reads old values where a committed slice has a tail with
-    // ta = 0 (the last window) or is masked (every window). The scratch group
-    // of a STORE is left undefined, so its ZIP reads none.
-    wire block_mask_old = masked_policy;
+    // ta = 0 (the last window) or is masked with ma = 0 (every window). The
+    // scratch group of a STORE is left undefined, so its ZIP reads none.
+    wire block_mask_old = ~op_vm & ~op_ma;
     wire block_tail_old = ~op_ta & (plan_zip ? (decoded_bytes[3:0] != 4'd0) : decoded_field_part) & ~store_zip;
     wire [2:0] zip_last_reg = (op_eew == 2'd0) ? elements_less[12:10] : (op_eew == 2'd1) ? elements_less[11:9]
                             : (op_eew == 2'd2) ? elements_less[10:8] : elements_less[9:7];
     wire [10:0] zip_last_hi = (elements_less[10:0] & (elements - 11'd1)) + 11'd1;
-    wire [4:0] block_src = plan_zip ? op_vs1 : load_second ? op_vt : op_vs1;
+    wire [4:0] block_src = load_second ? op_vt : op_vs1;
     wire [4:0] block_dst = store_zip ? op_vt : op_vd;
 
     // PASS CONFIGURATION
@@ -1380,6 +1378,7 @@ module vpu_sequencer (
             op_nf <= head_op[32:30];
             op_vm <= head_op[33];
             op_ta <= head_op[34];
+            op_ma <= head_op[35];
             op_vl <= head_op[46:36];
             op_vstart <= head_op[57:47];
             op_amount <= head_op[63:58];
