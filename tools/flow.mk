@@ -60,3 +60,8 @@ endef
 # SIMULATION
 # Four-state run of a file list: $(call four_state,FILE_LIST,TOP,SEED)
 four_state = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
+
+# Two-state build of a testbench through the simulator's Verilator interface:
+# $(call two_state_build,FILES,TOP,FOLDER,DEFINES)
+two_state_build = $(SIM_EXE) verilate --binary --timing --x-assign unique -O1 -Wno-fatal -Wno-lint -Wno-style \
+    $(4) --top-module $(2) --Mdir $(3) -o bench -j $(THREADS) $(1)
