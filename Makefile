@@ -21,7 +21,7 @@ TOP  := $(BUILD)/vpu_top
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
-        bench bench-lane bench-top early early-lane early-top early-placed lock design ci ci-mutants ci-flow signoff clean FORCE
+        bench bench-lane bench-top bench-fullrate bench-fullrate-case early early-lane early-top early-placed lock design ci ci-mutants ci-flow signoff clean FORCE
 
 all: lane top
 
@@ -235,6 +235,28 @@ mutants:
 
 bench: bench-lane bench-top
 
+MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x256.v
+
+# Full-rate run: the bench reads the lanes' control ports, which the sign-off's
+# bench may not do, so it is built here with the taps compiled in. The bad run
+# drops one slice from a beat of every pass and must fail.
+FULLRATE := $(BUILD)/tb/fullrate
+
+$(FULLRATE)/bench: $(TOP_RTL) tb/vpu_tb.sv $(MACRO_MODELS) tb/macros/icg_cells.v
+	@mkdir -p $(@D)
+	$(call two_state_build,$(MACRO_MODELS) tb/macros/icg_cells.v $(TOP_RTL) tb/vpu_tb.sv,vpu_tb,$(@D),-DVPU_TB_LANE_TAPS) > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+bench-fullrate: $(FULLRATE)/bench
+	$< +test=fullrate +period_ns=0.943 | tee $(FULLRATE)/fullrate.log | tail -3
+	@grep -qx 'BENCH PASS' $(FULLRATE)/fullrate.log && ! grep -q 'BENCH FAIL' $(FULLRATE)/fullrate.log
+
+bench-fullrate-case: $(FULLRATE)/bench
+	@$< +test=fullrate +fullrate_miscount +period_ns=0.943 > $(FULLRATE)/fullrate_bad.log 2>&1; \
+	    if grep -qx 'BENCH PASS' $(FULLRATE)/fullrate_bad.log; then \
+	        echo "bench-fullrate-case: the run with a slice dropped passed" >&2; exit 1; fi; \
+	    grep -m1 'moves 3 slices' $(FULLRATE)/fullrate_bad.log; echo "bench-fullrate-case: the dropped slice was caught"
+
 early-lane: $(LANE)/synth.v
 	$(call signoff_run,vpu_lane) --early $< --out $(BUILD)/signoff/vpu_lane.early
 
@@ -293,7 +315,7 @@ check-floorplan-top-case: $(TOP)/3_place.odb
 	    if [ $$status -ne 1 ]; then echo "check-floorplan-top-case: expected status 1, got $$status" >&2; exit 1; fi
 
 # The mutant run takes about as long as the rest of CI, so it runs beside it.
-CI_FLOW := setup bench place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
+CI_FLOW := setup bench bench-fullrate place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
 
 ci:
 	$(MAKE) --no-print-directory -k -j 2 ci-mutants ci-flow
@@ -307,7 +329,6 @@ ci-flow:
 # The whole flow at both levels, then sign-off, the lane first.
 # OWN CHECKS
 CHECKS := $(BUILD)/checks
-MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x256.v
 SIGNOFF_OUT := $(BUILD)/signoff
 
 check-slvt:
@@ -362,7 +383,7 @@ flat-timing:
 	        $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; done; done; exit $$status
 
-own-checks: check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing
+own-checks: check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate
 
 # Worst setup and hold paths of both levels' last sign-off runs. The truncated
 # report must be refused first.
@@ -376,7 +397,7 @@ pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
 	cp $(LANE)/pictures/6_final.png doc/pictures/vpu_lane.png
 	cp $(TOP)/pictures/6_final.png doc/pictures/vpu_top.png
 
-own-check-cases: check-slvt-case check-reset-x-case check-scan-case check-floorplan-case
+own-check-cases: check-slvt-case check-reset-x-case check-scan-case check-floorplan-case bench-fullrate-case
 
 # Every run goes on after a failed one, so that one call gives every verdict.
 signoff: all
