@@ -24,8 +24,8 @@ lib = { slow = "build/vpu_lane/views/vpu_lane_SS.lib", typical = "build/vpu_lane
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["issue_op[35]", "issue_op[69]", "issue_op[70]", "issue_op[71]", "issue_op[72]", "issue_op[73]", "issue_op[74]", "issue_op[75]", "issue_op[76]", "issue_op[77]", "issue_op[78]", "issue_op[79]", "issue_op[80]", "issue_op[81]", "issue_op[82]", "issue_op[83]", "issue_op[84]", "issue_op[85]", "issue_op[86]", "issue_op[87]", "issue_op[88]", "issue_op[89]", "issue_op[90]", "issue_op[91]", "issue_op[92]", "issue_op[93]", "issue_op[94]", "issue_op[95]"]
-reason = "Bits 95 to 69 of an operation are reserved and ignored by the interface. Bit 35 (ma) is read by nothing because the unit keeps masked-off elements under ma = 1 as well, which a mask-agnostic policy allows."
+names = ["issue_op[69]", "issue_op[70]", "issue_op[71]", "issue_op[72]", "issue_op[73]", "issue_op[74]", "issue_op[75]", "issue_op[76]", "issue_op[77]", "issue_op[78]", "issue_op[79]", "issue_op[80]", "issue_op[81]", "issue_op[82]", "issue_op[83]", "issue_op[84]", "issue_op[85]", "issue_op[86]", "issue_op[87]", "issue_op[88]", "issue_op[89]", "issue_op[90]", "issue_op[91]", "issue_op[92]", "issue_op[93]", "issue_op[94]", "issue_op[95]"]
+reason = "Bits 95 to 69 of an operation are reserved and ignored by the interface."
 
 # MODES
 [[mode]]
