@@ -21,7 +21,7 @@ TOP  := $(BUILD)/vpu_top
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
-        bench bench-lane bench-top bench-fullrate bench-fullrate-case early early-lane early-top early-placed lock design ci ci-mutants ci-flow signoff clean FORCE
+        bench bench-lane bench-top bench-fullrate bench-fullrate-case check-transpose-buffer check-transpose-buffer-case early early-lane early-top early-placed lock design ci ci-mutants ci-flow signoff clean FORCE
 
 all: lane top
 
@@ -315,7 +315,7 @@ check-floorplan-top-case: $(TOP)/3_place.odb
 	    if [ $$status -ne 1 ]; then echo "check-floorplan-top-case: expected status 1, got $$status" >&2; exit 1; fi
 
 # The mutant run takes about as long as the rest of CI, so it runs beside it.
-CI_FLOW := setup bench bench-fullrate place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
+CI_FLOW := setup bench bench-fullrate check-transpose-buffer place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
 
 ci:
 	$(MAKE) --no-print-directory -k -j 2 ci-mutants ci-flow
@@ -339,6 +339,15 @@ check-slvt-case:
 	    if [ $$status -ne 1 ]; then echo "check-slvt-case: expected status 1, got $$status" >&2; exit 1; fi
 
 RESET_X_SOURCES ?= $(TOP_RTL) $(MACRO_MODELS) tb/macros/icg_cells.v
+# Lane transpose buffer and block shuffle against the specification's formulas.
+TRANSPOSE_BUFFER_SOURCES = $(LANE_RTL) tb/macros/fakeram_256x64.v tb/macros/icg_cells.v
+
+check-transpose-buffer:
+	tests/transpose_buffer/run.sh $(CHECKS)/transpose_buffer '$(call four_state,$(CHECKS)/transpose_buffer/files.f,transpose_buffer_tb,1)' $(TRANSPOSE_BUFFER_SOURCES)
+
+check-transpose-buffer-case:
+	tests/transpose_buffer/run.sh --bad $(CHECKS)/transpose_buffer_case '$(call four_state,$(CHECKS)/transpose_buffer_case/files.f,transpose_buffer_tb,1)' $(TRANSPOSE_BUFFER_SOURCES)
+
 check-reset-x:
 	scripts/check_reset_x.sh $(CHECKS)/reset_x '$(call four_state,$(CHECKS)/reset_x/files.f,reset_x_tb,1)' $(RESET_X_SOURCES)
 
@@ -383,7 +392,7 @@ flat-timing:
 	        $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; done; done; exit $$status
 
-own-checks: check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate
+own-checks: check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate check-transpose-buffer
 
 # Worst setup and hold paths of both levels' last sign-off runs. The truncated
 # report must be refused first.
@@ -397,7 +406,7 @@ pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
 	cp $(LANE)/pictures/6_final.png doc/pictures/vpu_lane.png
 	cp $(TOP)/pictures/6_final.png doc/pictures/vpu_top.png
 
-own-check-cases: check-slvt-case check-reset-x-case check-scan-case check-floorplan-case bench-fullrate-case
+own-check-cases: check-slvt-case check-reset-x-case check-scan-case check-floorplan-case bench-fullrate-case check-transpose-buffer-case
 
 # Every run goes on after a failed one, so that one call gives every verdict.
 signoff: all
