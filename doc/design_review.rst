@@ -185,3 +185,100 @@ README names.
      - low
      - ``make paths`` prints the three worst setup paths (SS, func) and hold paths (FF) of each level from a sign-off run, and the final records carry them. **Fixed.**
      - run records
+
+Review of the full-rate transposes
+----------------------------------
+
+The block passes of release 1.1 replaced the gather passes after a review of
+the plan's section on full-rate transposes, which gave F1 to F5. Once the
+specification held the block passes, a second reviewer with no part in them
+read it against the requirements and the interface note, worked cases by
+script from the specification's text and its beat tables (not from the
+model), and gave T1 to T6. The same reviewer checked the plan's clock budget
+derivation (V4a to V4d). Each row gives the fix as it stands in the
+specification or the plan and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A bank pair that depends on the register number breaks straight passes: a move from v1 to v2 writes row 0 of v2 in the cycle that reads row 7 of v1 from the same pair, and a one-row chain reads at 7.
+     - high
+     - The pair stays on row bit 0. A window holds one block of each row parity in four slots of eight sub-entries, and its commits alternate between the pairs (specification, section Operation classes and schedules, Block passes). **Fixed.**
+     - ``make check-model`` (check ``block``: bank rule over 2,352 cases and 15,792 joins); bench ``bank_stalls`` 0 and ``chain_latency`` 6
+   * - F2
+     - With ``SHF_BUSY`` counting move beats only, a masked ``UNZIP`` with ``ma`` = 0 at nf 3 reads 512 while it commits at 256.
+     - high
+     - ``SHF_BUSY`` counts every cycle from a pass's first beat to its last, idle cycles included (section Latency probes, Counters). **Fixed.**
+     - bench run ``masked`` (221, 236 and 258 bits a cycle at ``ma`` = 0, to the cycle); ``make bench-fullrate``
+   * - F3
+     - A move right behind an ``UNZIP`` of nf 8 writes while the lanes still commit, and an ``UNZIP`` of nf 2 behind it finds no free slot.
+     - medium
+     - The next operation's first read comes at least two cycles after the block pass's last action; the waits for every pair of neighbours are in the specification's Block pass timing. **Fixed.**
+     - ``make check-model`` (1,316 neighbour pairs over gaps of 0 to 11, 210 dependents); bench ``workload`` (mixed nf back to back)
+   * - F4
+     - The fill can't merge under a widened mask, since at nf 3 a fill beat's bytes belong to segments whose mask bits sit in another lane.
+     - medium
+     - The mask is applied in the final ``UNZIP``'s merge, where the bit sits in the destination lane, and a masked pass with ``ma`` = 0 runs its windows alone. **Fixed**, and T1 completes it for ``ta`` = 1.
+     - bench ``masked`` (loads, ``UNZIP`` and ``ZIP`` at nf 2, 3 and 8, ``ma`` and ``ta`` 0 and 1)
+   * - F5
+     - With the probe's write side at the write register, a block pass shows 2 x nf + 1 cycles against the bound of 4.
+     - medium
+     - The write side of a block pass is the destination's buffer write (``UNZIP``) or write register (``ZIP``), whether or not the slice commits. The first review of the specification found this missing (T4); it is now in section Latency probes. **Fixed.**
+     - bench ``workload`` (``rotate_latency`` 4 on the transposes alone)
+   * - T1
+     - The merge took the old-value flag from ``ta`` alone, so a ``ZIP`` of nf 2 with ``ma`` = 0 and ``ta`` = 1 would overwrite masked-off segments.
+     - high
+     - The flag is set when the slice needs the old value (section Merge). **Fixed** in the specification; the RTL sets it for every commit of a window that reads old values.
+     - bench ``masked`` (``ma`` = 0 with ``ta`` = 1)
+   * - T2
+     - Under ``ma`` = 1 a block pass writes rows whose elements are all masked off, since the top does not see the mask bits, while the interface note said such rows are never written.
+     - medium
+     - The interface note allows it under ``ma`` = 1, where the elements are agnostic (section Operations). **Fixed** as a change of the interface note.
+     - bench ``masked`` (the reference lets those elements take either value)
+   * - T3
+     - ``SHF_COMMITS`` on a masked pass was ill-defined (commits of active elements only, which the top can't count).
+     - low
+     - A block pass commits every slice with an element from lo to hi - 1, and the counter counts those. **Fixed.**
+     - bench ``masked`` rate check
+   * - T4
+     - F5 was not in the specification.
+     - medium
+     - See F5. **Fixed.**
+     - bench ``workload``
+   * - T5
+     - A reset in the middle of a ``ZIP`` can leave a row with new data in one lane and old in another, against the interface note's "old or new value" of the row.
+     - low
+     - The interface note gives the rule per 128-bit lane slice. **Fixed** as a statement.
+     - bench ``reset_core`` (the reference takes every register that a cut operation may have written as undefined)
+   * - T6
+     - ``CHAIN_LAT`` behind a block pass was undefined.
+     - low
+     - Dependents of block passes wait through the scoreboard and are not measured. **Fixed** as a statement.
+     - specification, section Latency probes
+   * - V4a
+     - The port-register slacks behind the clock budgets were not in the runs that the plan cited.
+     - medium
+     - The flat-timing lines used are recorded in ``runs/clock_budget_39eedb4.txt``. **Fixed.**
+     - the record
+   * - V4b
+     - The control words' hold at FF (45.2 ps) was read with the lanes early; at equal clocks and the lanes 20 ps late it can fall below zero.
+     - medium
+     - The plan says so; those short paths take hold buffers from the top's repair, and flat timing's hold check decides. **Fixed** as a statement.
+     - own check ``make flat-timing`` (hold)
+   * - V4c
+     - The early side of the window (60 ps) assumes fill registers over the strip between their lanes, which nothing enforces; with the 1.0 placement it would be about 7 ps.
+     - medium
+     - The plan lists it as a condition of the window; flat timing's setup check on the fill paths decides. **Open** as a condition.
+     - own check ``make flat-timing`` (setup)
+   * - V4d
+     - The C4 wire growth of 47 um fits only the cited path; the far bytes grow by about 62 um.
+     - low
+     - The plan lists it as a condition. **Open** as a condition.
+     - own check ``make flat-timing`` (setup)

@@ -18,8 +18,13 @@ set lane_channel 10.0                ;# between lanes and east of u_lane3
 # left 41 violations in the strip after detailed routing. At 128 rows the
 # router left about 30 shorts and spacing faults at lane M5 pins beside the
 # lanes' VSS straps. 120 rows (32.4 um) routed clean. Each row widens the
-# outline by 1.35 um.
-set strip_rows 120
+# outline by 1.35 um. With the block passes the top holds about 15% more
+# cells in the strip, and at 120 rows the first global routes overflowed by
+# 277,566 tracks, mostly horizontal in the middle of the strip, which left
+# -208 ps after repair. At 140 rows 101 tracks stayed over; at 150 rows the
+# first routes overflowed by 198,208, 40 tracks stayed and repair reached
+# -15 ps.
+set strip_rows 150
 
 # LANE BANK COLUMNS
 set bank_halo_x 1.5                  ;# row cut on the pin side of each bank column
