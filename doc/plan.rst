@@ -42,10 +42,24 @@ Levels and sizes
 Together that is 104,000 placed cells and 20 macros. Both levels have the
 modes ``func`` and ``shift``.
 
+Release 1.1 adds the transpose buffer to each lane (specification, section
+Operation classes and schedules, Block passes), 4,096 flops behind 512 byte
+clock gates with eight byte rotators, and the lane's planned size follows
+its first synthesis with the buffer (``COLLECTOR_ENTRIES`` = 1, high
+effort): 27,729 cells, 7,288 of them registers, and 4,386.5 um² of cells
+beside 2,751.9 um² of banks. With about 1,500 hold buffers on the bank
+inputs we plan the lane at 29,500 placed cells, and its scan netlist of
+4,917.8 um² sets an outline of about 12,700 um² at 52%. The top's first
+synthesis with the block passes has 29,735 cells. All levels then come to
+about 148,000 placed cells, under the locked settings of 44,000 a lane and
+32,000 at the top, but well above the 104,000 planned for release 1.0.
+
 * ``COLLECTOR_ENTRIES`` (entries per operand-collector read port) is the
   parameter that moves the lane's size most. It is planned at 2 and may be 1
-  to 4. We set it once, after the first synthesis, to the value whose lane
-  comes nearest 22,000 cells. The lane is instantiated with no parameter
+  to 4. We set it after the first synthesis, to the value whose lane comes
+  nearest 22,000 cells, and again after the first synthesis with the
+  transpose buffer, where 1 gives the fewest (27,729 cells, against 28,331,
+  28,637 and 29,994 for 2 to 4) and none comes near 22,000. The lane is instantiated with no parameter
   override. Throughput does not depend on it (the specification, section
   Pipeline).
 * The withdrawn shape ``fakeram_256x128`` is left out of the build's copy of
