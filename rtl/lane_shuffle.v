@@ -113,18 +113,27 @@ module lane_shuffle (
         end
     endfunction
 
-    // SOURCE TABLE
-    function automatic [128*CODES-1:0] source_table;
+    // SOURCE TABLES
+    // The data and mask nibbles are kept in two tables of 32,768 bits, since one
+    // constant of 65,536 bits is beyond what the testbench's simulator takes.
+    function automatic [64*CODES-1:0] source_table;
         input integer codes;
+        input integer part;             // 0 data nibbles, 1 mask nibbles
         integer code;
+        integer d;
+        reg [127:0] sources;
         begin
             source_table = 0;
-            for (code = 0; code < codes; code = code + 1)
-                source_table[128*code +: 128] = byte_sources(code);
+            for (code = 0; code < codes; code = code + 1) begin
+                sources = byte_sources(code);
+                for (d = 0; d < 16; d = d + 1)
+                    source_table[64*code + 4*d +: 4] = sources[8*d + 4*part +: 4];
+            end
         end
     endfunction
 
-    localparam [128*CODES-1:0] SOURCE_TABLE = source_table(CODES);
+    localparam [64*CODES-1:0] DATA_TABLE = source_table(CODES, 0);
+    localparam [64*CODES-1:0] MASK_TABLE = source_table(CODES, 1);
 
     // TABLE CODE (C2)
     // Each bit of the code feeds most of the table, so the code is held twice, once for
@@ -148,8 +157,8 @@ module lane_shuffle (
         block <= base_unpack | (base_mode == MODE_PACK);
     end
 
-    wire [127:0] data_source = SOURCE_TABLE[128*data_code +: 128];
-    wire [127:0] mask_source = SOURCE_TABLE[128*mask_code +: 128];
+    wire [63:0] data_source = DATA_TABLE[64*data_code +: 64];
+    wire [63:0] mask_source = MASK_TABLE[64*mask_code +: 64];
 
     // DESCRIPTOR DECODE (C2)
     reg [3:0]  next_source [0:15];
@@ -159,10 +168,10 @@ module lane_shuffle (
 
     always @* begin
         for (d = 0; d < 16; d = d + 1) begin
-            next_source[d] = block ? data_source[8*d +: 4] : d[3:0];
+            next_source[d] = block ? data_source[4*d +: 4] : d[3:0];
             case (mode)
                 MODE_PASS, MODE_ALU, MODE_PACK: next_enable[d] = 1'b1;
-                MODE_UNPACK: next_enable[d] = ~block_mask | source_mask[mask_source[8*d + 4 +: 4]];
+                MODE_UNPACK: next_enable[d] = ~block_mask | source_mask[mask_source[4*d +: 4]];
                 default: next_enable[d] = 1'b0;
             endcase
         end

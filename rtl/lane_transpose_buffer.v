@@ -125,20 +125,24 @@ module lane_transpose_buffer (
         end
     endfunction
 
-    // PLAN TABLE
+    // PLAN TABLES
     // The plan is a constant table of the nine code bits, so synthesis folds the
-    // formulas into plain logic and simulators evaluate them once.
-    function automatic [20*SUBS*CODES-1:0] plan_table;
+    // formulas into plain logic and simulators evaluate them once. There is one
+    // table for each sub-entry, since one constant of all eight (81,920 bits) is
+    // beyond what the testbench's simulator takes.
+    function automatic [20*CODES-1:0] plan_table;
         input integer codes;
+        input integer sub;
         integer code;
+        reg [20*SUBS-1:0] plans;
         begin
             plan_table = 0;
-            for (code = 0; code < codes; code = code + 1)
-                plan_table[20*SUBS*code +: 20*SUBS] = write_plans(code);
+            for (code = 0; code < codes; code = code + 1) begin
+                plans = write_plans(code);
+                plan_table[20*code +: 20] = plans[20*sub +: 20];
+            end
         end
     endfunction
-
-    localparam [20*SUBS*CODES-1:0] PLAN_TABLE = plan_table(CODES);
 
     // PLAN REGISTERS
     // Each bit of the code feeds most of the table, so the code is held once for each
@@ -160,14 +164,16 @@ module lane_transpose_buffer (
             planned_code[9*copy +: 9] <= {plan_zip, plan_eew, plan_nf, plan_index};
     end
 
-    reg [20*SUBS-1:0] plan;
+    wire [20*SUBS-1:0] plan;
 
-    integer entry;
+    genvar entry;
+    generate
+        for (entry = 0; entry < SUBS; entry = entry + 1) begin : g_plan
+            localparam [20*CODES-1:0] PLAN_TABLE = plan_table(CODES, entry);
 
-    always @* begin
-        for (entry = 0; entry < SUBS; entry = entry + 1)
-            plan[20*entry +: 20] = PLAN_TABLE[20*(SUBS*planned_code[9*(entry/2) +: 9] + entry) +: 20];
-    end
+            assign plan[20*entry +: 20] = PLAN_TABLE[20*planned_code[9*(entry/2) +: 9] +: 20];
+        end
+    endgenerate
 
     // WRITE REGISTERS
     // Each byte of each sub-entry of each slot has its own clock gate, so the storage
