@@ -392,7 +392,7 @@ flat-timing:
 	        $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; done; done; exit $$status
 
-own-checks: check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate check-transpose-buffer
+own-checks: check-power-sources check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate check-transpose-buffer
 
 # Worst setup and hold paths of both levels' last sign-off runs. The truncated
 # report must be refused first.

@@ -39,3 +39,24 @@ Notes:
   about 7 ps short before placement.
 * The counts will change while the RTL is completed. The table is rebuilt by
   ``make collector-sizes``.
+
+Release 1.1, with the transpose buffer
+--------------------------------------
+
+``make collector-sizes`` on the lane with the transpose buffer and the block
+pack and unpack modes (``7e48443`` to ``c856011``), SS, high effort, ideal
+clocks:
+
+=======  ======  ============  =====  ===========================
+entries  cells   area (um2)    SLVT   worst slack, ideal (ps)
+=======  ======  ============  =====  ===========================
+1        27,729  7,138.4       2.6%   -4.1
+2        28,331  7,299.5       3.0%   -4.3
+3        28,637  7,416.2       2.4%   +5.7
+4        29,994  7,655.9       3.5%   +19.0
+=======  ======  ============  =====  ===========================
+
+One entry comes nearest 22,000 cells, though none comes near it, and is set
+in ``vpu_lane.v`` (``927e93e``). The -4.1 ps path runs from the ALU's
+function register into ``shf_out``, logic that the buffer did not change,
+and the layout closes it.
