@@ -23,8 +23,11 @@ set lane_channel 10.0                ;# between lanes and east of u_lane3
 # 277,566 tracks, mostly horizontal in the middle of the strip, which left
 # -208 ps after repair. At 140 rows 101 tracks stayed over; at 150 rows the
 # first routes overflowed by 198,208, 40 tracks stayed and repair reached
-# -15 ps.
-set strip_rows 150
+# -15 ps, but a second build of the same design reached only -271 ps, with
+# 57 tracks over and the capture-to-store paths detoured. At 170 rows one
+# track stayed and repair reached +3.4 ps. At 190 rows the lane is too low
+# for its taps beside the bank stack.
+set strip_rows 170
 
 # LANE BANK COLUMNS
 set bank_halo_x 1.5                  ;# row cut on the pin side of each bank column
