@@ -26,10 +26,18 @@ t1       place density 0.40   202,190          168 (stage stops)        --      
 t2       place density 0.30   210,542          108 (stage stops)        --                     --
 s140     140 rows             --               101 (stage stops)        --                     --
 s150     150 rows             198,208          40                       -155.0                 -15.1
+s170     170 rows             175,534          1                        -85.7                  +3.4
+s190     190 rows             --               --                       --                     --
 =======  ===================  ===============  =======================  ====================  ================
 
 A lower placement density spread the strip's cells but not its wires, and
-cost setup at placement (t1 +13.8 ps, t2 -20.0 ps against +55.0 ps). We took
-150 rows. The top's die became 691.2 x 138.2 um and the lane 130.4 x 97.2
-um, and the worst path after repair is the capture register to the store
-buffers (-15.1 ps), the class that the ECO stage mended in release 1.0.
+cost setup at placement (t1 +13.8 ps, t2 -20.0 ps against +55.0 ps). At 190
+rows the lane came out too low for its taps beside the bank stack and its
+placement stopped.
+
+We first took 150 rows. The whole build at 150 rows routed with no violation
+and left +5.6 ps after the ECO stage (sign-off ``slack`` +1.2 ps). After a
+change of the lane's tables that kept its logic, a second build at 150 rows
+overflowed by 57 tracks and missed setup by 271 ps after repair, on the
+capture registers' paths to the store buffers (30 buffers over about
+450 um), and was stopped. 150 rows was marginal, so we took 170. At 170 rows the top's die is 704.7 x 140.9 um and the lane 134.1 x 94.5 um.
