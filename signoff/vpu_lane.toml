@@ -101,8 +101,8 @@ load_ff = 4.0
 
 [[allow]]
 what = "unread_input"
-names = ["ctl_old_row[2]", "ctl_old_row[3]"]
-reason = "With four collector entries a port's entry is the row modulo 4, so only bits 1:0 of the old-destination row select an entry. The port carries the whole row so that the lane serves every COLLECTOR_ENTRIES value from 1 to 4."
+names = ["ctl_old_row[0]", "ctl_old_row[1]", "ctl_old_row[2]", "ctl_old_row[3]"]
+reason = "A port's entry is the row modulo COLLECTOR_ENTRIES, which is 1, so the old-destination row selects nothing. The port carries the whole row so that the lane serves every COLLECTOR_ENTRIES value from 1 to 4."
 
 # FAULTS
 # The synthesis rule deletes a netlist that names the withdrawn shape, so the
