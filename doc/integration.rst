@@ -1,7 +1,7 @@
 Edenton-VPU integration notes
 =============================
 
-``vpu_top`` is a hard block of about 510 x 102 um, placed between the scalar
+``vpu_top`` is a hard block of 704.7 x 140.9 um, placed between the scalar
 core to the north and the L2 slice with the load-store unit to the south. It
 runs on the core clock at 943 ps, makes its own AXI4-Lite clock from it, and
 holds its own power grid up to M9. The meaning of every port and register is
@@ -22,7 +22,7 @@ Ports
      - budget
    * - clock
      - ``clk``
-     - north, x = 205 um
+     - north, x = 283.8 um
      -
      -
    * - reset
@@ -66,8 +66,9 @@ Ports
      - ``clk`` in shift
      - 3.0 ns of 10 ns
 
-The north pins lie above the east region (x = 420 to 510 um) and the load and
-store pins below it. The scan pins are on the south edge west of the load and
+The north pins lie above the east region (x = 577 to 705 um) and the load and
+store pins below it (``ld_data`` at x = 601.6 to 615.2 um, ``st_data`` at
+617.1 to 676.6 um). The scan pins are on the south edge west of the load and
 store pins.
 
 Budgets are the external delays that the block allows on each side, input
@@ -78,13 +79,14 @@ each input and 4 fF on each output.
 Clocks
 ------
 
-``clk`` is the only clock input. The plan allows an insertion delay of at
-most 350 ps at SS inside the block, with the registers of the strip and the
-lanes' port registers within 30 ps of each other. The release build
-(``39eedb4``) misses both: flat timing reads 374.1 ps to the latest register
-at SS and 40.3 ps of skew at SS, 36.1 ps at FF (``runs/flat_timing.txt``),
-and the block is not signed off on them. The block's Liberty view carries the insertion as built, so the
-parent balances against that figure.
+``clk`` is the only clock input. Release 1.1 derives the clock budgets again
+for its outline (the plan, section Clocks): an insertion delay of at most
+445 ps at SS inside the block (210 ps in the top's tree to the lanes' clock
+pins, 220 ps in a lane's own tree, 15 ps of margin), and the lanes' port
+registers clocked from 60 ps before to 20 ps after the strip registers.
+The chip's clock tree balances the block against its insertion as built,
+which the block's Liberty view carries. The figures of the release build are
+in the README.
 
 ``axi_clk`` is ``clk`` gated by a clock gate whose enable register samples
 ``axil_clk_en``. The chip's clock controller drives ``axil_clk_en`` high in
@@ -238,8 +240,8 @@ straps, and it uses M8 and M9 for its own grid, so the chip routes no signal
 over it. The chip's bumps for each rail are on a 50 um pitch with 16 um pads
 over the block, and each pad must land on the block's M9 straps under it.
 The block's drop figures take VDD pads centred at x = 25 + 50k um and VSS
-pads at x = 50 + 50k um, in rows at y = 25 and 75 um of its outline; each
-pad then covers three M9 straps of its net. Another bump array needs its
+pads at x = 50 + 50k um, in rows at y = 25, 75 and 125 um of its outline;
+each pad then covers three M9 straps of its net. Another bump array needs its
 own feed points in the block's sign-off configuration.
 
 The static drop inside the block is at most 3% of the supply per rail from
