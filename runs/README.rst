@@ -52,6 +52,13 @@ run    commit    what                                   stage reached   WNS     
 41     39eedb4   lane whole sign-off, recorded          SIGNOFF PASS    +26.8       0         +8.0    0         0    8,941        ``release_1.0.rst``
 42     39eedb4   top whole sign-off, recorded           SIGNOFF OPEN    +29.4       0         +9.7    95        0    74,140       ``release_1.0.rst``
 43     39eedb4   flat timing across both levels         own check       +22.6       0         +8.0    --        --   74,140       ``flat_timing.txt``
+44     0642477   lane and top with the block passes     stopped         -207.7      -39,083   +25.7   38        --   89,673       ``top_strip.rst``
+45     scratch   top strip and density trials           global route    --          --        --      --        --   --           ``top_strip.rst``
+46     52df810   top, strip of 150 rows (flow)          ECO             +5.6        0         +10.6   40        0    95,551       ``top_strip.rst``
+47     62bdf0f   top, strip of 150 rows, second         stopped         -271.3      -96,903   +17.4   57        --   95,551       ``top_strip.rst``
+48     scratch   top strip of 170 and 190 rows          global route    +3.4        0         +25.2   1         --   99,321       ``top_strip.rst``
+49     f48f299   lane and top, strip of 170 rows        ECO             +3.0        0         +10.2   1         0    99,321       ``top_strip.rst``
+50     1f4ac44   lane whole sign-off, recorded          SIGNOFF PASS    +72.6       0         +7.7    0         0    12,676       ``signoff_vpu_lane_1.1.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements

@@ -2,20 +2,21 @@ name,figure,value
 vpu_lane,bench_bank_stalls,0
 vpu_lane,bench_chain_latency,6
 vpu_lane,bench_rotate_latency,4
-vpu_lane,bench_shifter_bits_per_cycle,38
-vpu_lane,bench_shifter_useful_bits_per_cycle,53
-vpu_lane,cell_area_um2,3267.13
-vpu_lane,core_area_um2,8848.78
-vpu_lane,die_area_um2,8941.27
+vpu_lane,bench_shifter_bits_per_cycle,512
+vpu_lane,bench_shifter_useful_bits_per_cycle,512
+vpu_lane,bench_workload_bits_per_cycle,206
+vpu_lane,cell_area_um2,5436.26
+vpu_lane,core_area_um2,12562.8
+vpu_lane,die_area_um2,12675.9
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,2
-vpu_lane,hold_slack_ns,0.008015
+vpu_lane,hold_slack_ns,0.007699
 vpu_lane,period_ns,0.943
-vpu_lane,power_mw,28.7489
-vpu_lane,setup_slack_ns,0.026797
-vpu_lane,synth_cells,19598
-vpu_lane,timed_endpoints,15122
-vpu_lane,wire_length_um,171792
+vpu_lane,power_mw,32.3281
+vpu_lane,setup_slack_ns,0.072566
+vpu_lane,synth_cells,27583
+vpu_lane,timed_endpoints,31356
+vpu_lane,wire_length_um,288396
 vpu_top,bench_bank_stalls,0
 vpu_top,bench_chain_latency,6
 vpu_top,bench_rotate_latency,4
