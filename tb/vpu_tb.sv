@@ -2059,6 +2059,7 @@ module vpu_tb;
       dependents_of_short_producers();
       stores_past_the_producer();
       stores_behind_a_gather();
+      stores_behind_an_unzip();
       stores_of_changing_length();
       readback_range(1, 24);
       final_checks();
@@ -2166,6 +2167,21 @@ module vpu_tb;
         int st_eew = urand(0, 3);
         issue(op_group(OP_ZIP, eew, 3, 0, 13, urand(16 * rl / 3 + 1, 17 * rl / 3)));
         issue(op_store(st_eew, 1, 1, 31, elems(st_eew)));
+      end
+    endtask
+
+    // With vl no larger than a slice, an UNZIP commits in lane 0 alone, and its
+    // last action commits row 0 of the last field. A store of that row taken
+    // right behind it is held back only by the scoreboard until the commit has
+    // reached the write register. The first four write v0 and v1.
+    task stores_behind_an_unzip();
+      for (int k = 0; k < 8; k++) begin
+        int eew = k % 4;
+        int nf = (k < 4) ? 2 : urand(2, 4);
+        int vd = (k < 4) ? 0 : 7;
+        int st_eew = urand(0, 3);
+        issue(op_group(OP_UNZIP, eew, nf, vd, 20, urand(1, 16 >> eew)));
+        issue(op_store(st_eew, 1, vd + nf - 1, 31, row_elems(st_eew)));
       end
     endtask
 
