@@ -59,6 +59,8 @@ run    commit    what                                   stage reached   WNS     
 48     scratch   top strip of 170 and 190 rows          global route    +3.4        0         +25.2   1         --   99,321       ``top_strip.rst``
 49     f48f299   lane and top, strip of 170 rows        ECO             +3.0        0         +10.2   1         0    99,321       ``top_strip.rst``
 50     1f4ac44   lane whole sign-off, recorded          SIGNOFF PASS    +72.6       0         +7.7    0         0    12,676       ``signoff_vpu_lane_1.1.txt``
+51     8f4f38e   top whole sign-off, recorded           SIGNOFF PASS    +5.8        0         +6.6    1         0    99,321       ``signoff_vpu_top_1.1.txt``
+52     8f4f38e   flat timing across both levels         own check       +8.9        0         +7.7    --        --   99,321       ``flat_timing_1.1.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -73,5 +75,9 @@ before the goal was listed). Runs 40 to 43 are the release: ``make signoff``
 from a clean checkout stopped at the lane's ``record`` check, since
 ``signoff.csv`` still held the figures of ``418de79``, and runs 41 and 42 are
 the whole runs made again with ``--record`` on the same build. Run 38 left
-9,376 router violations in the top. The sign-off figures of the latest runs
-are in ``signoff.csv``.
+9,376 router violations in the top. Runs 44 to 52 are release 1.1: run 44 was
+stopped in detailed routing with about 10,000 violations, run 47 at global
+route, and run 49 is the build that runs 50 to 52 judge. Run 52 fails only
+the strip-to-lane window's late side at FF (25.3 ps against 20 ps), which
+``signoff/pending`` lists. The sign-off figures of the latest runs are in
+``signoff.csv``.

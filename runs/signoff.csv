@@ -20,17 +20,18 @@ vpu_lane,wire_length_um,288396
 vpu_top,bench_bank_stalls,0
 vpu_top,bench_chain_latency,6
 vpu_top,bench_rotate_latency,4
-vpu_top,bench_shifter_bits_per_cycle,38
-vpu_top,bench_shifter_useful_bits_per_cycle,53
-vpu_top,cell_area_um2,8318.65
-vpu_top,core_area_um2,73732.3
-vpu_top,die_area_um2,74139.7
+vpu_top,bench_shifter_bits_per_cycle,512
+vpu_top,bench_shifter_useful_bits_per_cycle,512
+vpu_top,bench_workload_bits_per_cycle,206
+vpu_top,cell_area_um2,8622.99
+vpu_top,core_area_um2,98848.9
+vpu_top,die_area_um2,99320.4
 vpu_top,excepted_endpoints,0
 vpu_top,exceptions,2
-vpu_top,hold_slack_ns,0.009709
+vpu_top,hold_slack_ns,0.006587
 vpu_top,period_ns,0.943
-vpu_top,power_mw,162.146
-vpu_top,setup_slack_ns,0.02939
-vpu_top,synth_cells,27454
-vpu_top,timed_endpoints,37062
-vpu_top,wire_length_um,1.04071e+06
+vpu_top,power_mw,177.159
+vpu_top,setup_slack_ns,0.005793
+vpu_top,synth_cells,29736
+vpu_top,timed_endpoints,38638
+vpu_top,wire_length_um,1.11761e+06
