@@ -158,7 +158,7 @@ README names.
    * - V4
      - Flat clock insertion was 349.8 ps of 350, reached only by resizing clock leaves in the ECO stage.
      - medium
-     - See ``runs/clock_margin.rst`` and ``runs/lane_clock.rst``. Copies of the lane's clock gates at their register clusters cut the lane's own insertion from 203.4 to 167.6 ps. The top's tree did not follow. Twenty-one clock-stage trials (a tree built by script, a dedicated lane branch, gates moved or copied by the router or by script, one gate per lane column on the shifter register, cluster sizes, skew limits, larger and SLVT buffers, routed and timed flat, and the clock pin over another channel) gave no margin: the tree builder balances the top's registers to its deepest branch of nine or ten cells. The ECO stage no longer resizes leaves. **Open**, listed in ``signoff/pending``; the figures of the final build are in the README.
+     - Twenty-one clock-stage trials at the 1.0 outline gave no margin (``runs/clock_margin.rst``). For release 1.1 the plan derives the budgets again for the new outline (section Clocks: 445 ps of insertion as a top share of 210 ps, a lane share of 220 ps and 15 ps of margin; lane port registers from 60 ps before to 20 ps after the strip registers), checked by the second reviewer (V4a to V4d). Flat timing on the release 1.1 build (run 52) reads 395.1 ps of insertion, 49.9 ps under the limit, and meets the window at SS (22.2 ps early, 19.0 ps late), but the late side at FF is 25.3 ps against 20. **Open** for the window at FF, listed in ``signoff/pending``.
      - own check ``make flat-timing``
    * - V5
      - The move to gather passes, the global parity rule and the scratch group went into the specification without the review that architecture changes need.
