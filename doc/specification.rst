@@ -794,11 +794,13 @@ The rotator moves the 512-bit row and its 64 byte enables: output byte
 ``(b + amount) mod 64`` takes input byte b. The amount is ``16 * ((y - x) mod 4)``
 for a rotated block beat, ``amount * sb`` bytes (mod 64) for ``ROTATE`` and 0
 otherwise. The first half of the rotator lies before the shifter register
-(C4) and the second half after it (C5). Beside the second half, each lane's
-strip column has a slice select that takes any one of the four source
-slices held in the shifter register (a block beat of nf = 2, 3, 6 or 7).
-Under each lane a mux selects the rotator output, the slice select or the
-fill data for that lane's ``shf_in``.
+(C4) and the second half after it (C5). The second half is a 4:1 select of
+whole lane slices in each destination lane's strip column, steered by a
+registered source lane for that column: a rotation sets the four selects to
+one amount, and a block beat of nf = 2, 3, 6 or 7 sets each from the beat
+table, so the slice select adds no level to the C5 path. Under each lane a
+mux selects the rotator output or the fill data for that lane's
+``shf_in``.
 
 Clocks and resets
 -----------------
