@@ -314,14 +314,16 @@ check-floorplan-top-case: $(TOP)/3_place.odb
 	    $(PNR) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad_top/check_floorplan.log 2>&1; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "check-floorplan-top-case: expected status 1, got $$status" >&2; exit 1; fi
 
-# The mutant run takes about as long as the rest of CI, so it runs beside it.
+# The mutant run takes about as long as the rest of CI, so it runs beside it,
+# with the cores that the flow leaves free.
+MUTANT_CORES ?= $(SIGNOFF_CORES)
 CI_FLOW := setup bench bench-fullrate check-transpose-buffer place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
 
 ci:
 	$(MAKE) --no-print-directory -k -j 2 ci-mutants ci-flow
 
 ci-mutants:
-	$(MAKE) --no-print-directory -j 1 mutants
+	$(MAKE) --no-print-directory -j 1 mutants SIGNOFF_CORES=$(MUTANT_CORES)
 
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 -k $(CI_FLOW)
