@@ -157,8 +157,9 @@ $(eval $(call layout_stage,vpu_top,clock,4_cts.odb,3_place.odb,$(TOP_STAGE_FILES
 $(eval $(call layout_stage,vpu_top,route,5_route.odb,4_cts.odb,$(TOP_STAGE_FILES)))
 $(eval $(call layout_stage,vpu_top,final,6_final.odb,5_route.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds $(PICTURE_FILES) $(GDS_FILES)))
 $(eval $(call layout_stage,vpu_lane,eco,7_eco.odb,6_final.odb,$(GDS_FILES)))
-$(eval $(call layout_stage,vpu_top,views,views/vpu_top.lef,7_eco.odb,$(TOP_STAGE_FILES)))
+$(eval $(call layout_stage,vpu_top,views,views/vpu_top.lef,8_balance.odb,$(TOP_STAGE_FILES)))
 $(eval $(call layout_stage,vpu_top,eco,7_eco.odb,6_final.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds $(GDS_FILES)))
+$(eval $(call layout_stage,vpu_top,balance,8_balance.odb,7_eco.odb,$(TOP_STAGE_FILES) $(LANE)/6_final.gds $(GDS_FILES)))
 
 # The place stage also writes its DEF, and the final stage its DEF and GDS.
 $(LANE)/3_place.def $(TOP)/3_place.def: %/3_place.def: %/3_place.odb
@@ -168,6 +169,8 @@ $(LANE)/6_final.def $(LANE)/6_final.gds: $(LANE)/6_final.odb
 $(TOP)/6_final.def $(TOP)/6_final.gds: $(TOP)/6_final.odb
 	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
 $(TOP)/7_eco.def $(TOP)/7_eco.gds $(TOP)/7_eco.v: $(TOP)/7_eco.odb
+	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
+$(TOP)/8_balance.def $(TOP)/8_balance.gds $(TOP)/8_balance.v: $(TOP)/8_balance.odb
 	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
 $(LANE_VIEWS)/vpu_lane_SS.lib $(LANE_VIEWS)/vpu_lane_TT.lib $(LANE_VIEWS)/vpu_lane_FF.lib: $(LANE_LEF)
 	@[ -s $@ ] || { echo "the lane's views were written without $@" >&2; exit 1; }
@@ -186,11 +189,11 @@ lane: $(LANE)/6_final.def $(LANE)/6_final.gds lane-views check-withdrawn
 
 # The top's synthesis must see the lane's finished views, so it waits for them.
 top: lane
-	$(MAKE) --no-print-directory $(TOP)/7_eco.def $(TOP)/7_eco.gds
+	$(MAKE) --no-print-directory $(TOP)/8_balance.def $(TOP)/8_balance.gds
 	$(MAKE) --no-print-directory check-withdrawn
 
 # CHECKS
-NETLISTS = $(wildcard $(LANE)/synth.v $(TOP)/synth.v $(LANE)/*_final.v $(TOP)/*_final.v $(TOP)/7_eco.v)
+NETLISTS = $(wildcard $(LANE)/synth.v $(TOP)/synth.v $(LANE)/*_final.v $(TOP)/*_final.v $(TOP)/7_eco.v $(TOP)/8_balance.v)
 
 check-withdrawn: check-withdrawn-case
 	@[ -n "$(NETLISTS)" ] || { echo "check-withdrawn: no netlist is built yet" >&2; exit 1; }
@@ -334,7 +337,7 @@ CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
 
 check-slvt:
-	scripts/check_slvt.py $(LANE)/synth.v $(TOP)/synth.v $(wildcard $(LANE)/6_final.def $(TOP)/7_eco.def)
+	scripts/check_slvt.py $(LANE)/synth.v $(TOP)/synth.v $(wildcard $(LANE)/6_final.def $(TOP)/8_balance.def)
 
 check-slvt-case:
 	@scripts/check_slvt.py tests/cases/slvt/slvt_heavy.v; status=$$?; \
@@ -367,7 +370,7 @@ check-reset-x-case:
 $(CHECKS)/vpu_lane_final.v: $(LANE)/6_final.odb
 	@mkdir -p $(@D)
 	$(call export_netlist,$<,$@)
-$(CHECKS)/vpu_top_final.v: $(TOP)/7_eco.odb
+$(CHECKS)/vpu_top_final.v: $(TOP)/8_balance.odb
 	@mkdir -p $(@D)
 	$(call export_netlist,$<,$@)
 

@@ -591,6 +591,16 @@ the lanes' pins 20 to 30 ps later than flat timing and its latest register
 about 10 ps later, while the lane's clock stage read within 2 ps of flat
 timing, so a top stage that meets its shares leaves more than the margin.
 
+The tree builder balances the strip and the lanes at SS, while the window
+holds at FF too. One set of RC rules serves both corners, so a gated strip
+branch made mostly of cells arrives early at FF against one made mostly of
+wire, and on the release 1.1 build the strip's registers spread 33 ps at FF
+against 24 ps at SS. A clock balance stage after the top's ECO therefore
+delays the earliest strip branches by 8 to 10 ps at FF with eight buffers
+on the routed tree (``runs/strip_window.rst``). It costs about 3 ps of setup
+at SS, since the top's port budgets count from the mean arrival of its port
+registers, and about 2 ps of hold at FF.
+
 Power
 -----
 

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Every view comes from the final database of its level: the lane's final
-# stage and the top's ECO stage.
+# stage and the top's clock balance stage after its ECO.
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_LEVELS := vpu_lane vpu_top
 HANDOFF_MODES  := func shift
@@ -9,8 +9,8 @@ PYTHON_EXE     ?= python3
 
 $(eval $(call layout_stage,vpu_lane,netlists,views/vpu_lane_pwr.v,6_final.odb,flow/vpu_lane/setup.tcl))
 $(eval $(call layout_stage,vpu_lane,views_spef,views/vpu_lane_FF.spef,6_final.odb,flow/vpu_lane/setup.tcl))
-$(eval $(call layout_stage,vpu_top,netlists,views/vpu_top_pwr.v,7_eco.odb,flow/vpu_top/setup.tcl))
-$(eval $(call layout_stage,vpu_top,views_spef,views/vpu_top_FF.spef,7_eco.odb,flow/vpu_top/setup.tcl))
+$(eval $(call layout_stage,vpu_top,netlists,views/vpu_top_pwr.v,8_balance.odb,flow/vpu_top/setup.tcl))
+$(eval $(call layout_stage,vpu_top,views_spef,views/vpu_top_FF.spef,8_balance.odb,flow/vpu_top/setup.tcl))
 
 $(LANE_VIEWS)/vpu_lane.v: $(LANE_VIEWS)/vpu_lane_pwr.v
 	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
@@ -25,7 +25,7 @@ $(TOP)/views/vpu_top_SS.lib $(TOP)/views/vpu_top_TT.lib $(TOP)/views/vpu_top_FF.
 
 # SOURCES BY LEVEL
 handoff_gds_vpu_lane := $(LANE)/6_final.gds
-handoff_gds_vpu_top  := $(TOP)/7_eco.gds
+handoff_gds_vpu_top  := $(TOP)/8_balance.gds
 handoff_views_vpu_lane := $(LANE_VIEWS)
 handoff_views_vpu_top  := $(TOP)/views
 

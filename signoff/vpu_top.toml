@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/vpu_top/synth.v"
-def = "build/vpu_top/7_eco.def"
-gds = "build/vpu_top/7_eco.gds"
+def = "build/vpu_top/8_balance.def"
+gds = "build/vpu_top/8_balance.gds"
 
 # MACROS
 [[macro]]

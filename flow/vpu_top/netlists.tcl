@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/route.tcl
 source $flow_dir/lib/final.tcl
 
-read_db $build_dir/7_eco.odb
+read_db $build_dir/8_balance.odb
 set view_dir $build_dir/views
 file mkdir $view_dir
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-# Hand-off views of the top, from the ECO stage's database. Each corner's
+# Hand-off views of the top, from the clock balance stage's database. Each corner's
 # timing view is written in a session that loads that corner alone, since
 # with several loaded the fast view takes the slow clock-to-output. Called
 # without VIEW_CORNER, the script runs itself once for each corner.
@@ -27,7 +27,7 @@ set suffix [dict get $view_corners $corner]
 foreach lib [concat $corner_libs($corner) $lib_dir/$buffer_master.lib $lane_dir/views/${lane_master}_$suffix.lib] {
   read_liberty $lib
 }
-read_db $build_dir/7_eco.odb
+read_db $build_dir/8_balance.odb
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
 set channel [open $func_sdc]

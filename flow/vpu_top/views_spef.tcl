@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build_dir/7_eco.odb
+read_db $build_dir/8_balance.odb
 set view_dir $build_dir/views
 set view_corners {slow SS typical TT fast FF}
 file mkdir $view_dir
