@@ -14,30 +14,35 @@ HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 
 LANE_FILES = ["vpu_lane.v", "lane_banks.v", "lane_sram_256x64.v", "lane_collector.v",
-              "lane_shuffle.v", "lane_alu.v", "lane_merge.v", "lane_control.v"]
+              "lane_transpose_buffer.v", "lane_shuffle.v", "lane_alu.v", "lane_merge.v",
+              "lane_control.v"]
 
 # SCOPES
 # scan_en is either a free input of the miter or tied low, as in functional mode.
+# Yosys's own reader cannot evaluate the constant functions that build the lane's
+# plan and source tables, so those scopes are read with the slang plugin.
 SCOPES = {
-    "sequencer":    dict(top="vpu_sequencer", files=["vpu_sequencer.v", "vpu_sequencer_probe.v"],
-                         ungate=False, scan_low=False, macros=False),
+    "sequencer":    dict(top="vpu_sequencer",
+                         files=["vpu_sequencer.v", "vpu_sequencer_probe.v", "vpu_block_table.v"],
+                         ungate=False, scan_low=False, macros=False, slang=False),
     "lane_control": dict(top="lane_control", files=["lane_control.v"],
-                         ungate=True, scan_low=False, macros=False),
+                         ungate=True, scan_low=False, macros=False, slang=False),
+    "lane_shuffle": dict(top="lane_shuffle", files=["lane_shuffle.v"],
+                         ungate=True, scan_low=False, macros=False, slang=True),
     "lane":         dict(top="vpu_lane", files=LANE_FILES,
-                         ungate=True, scan_low=True, macros=True),
+                         ungate=True, scan_low=True, macros=True, slang=True),
 }
 
 # MUTANTS
 # name: (scope, expected verdict, listed miss)
 MUTANTS = {
-    "top101":          ("sequencer",    "PROVED",  False),
-    "top103":          ("sequencer",    "PROVED",  False),
-    "top111":          ("sequencer",    "PROVED",  False),
-    "lane103":         ("lane_control", "PROVED",  False),
-    "lane23":          ("lane",         "PROVED",  True),
-    "lane27":          ("lane",         "DIFFERS", False),
-    "lane97":          ("lane",         "DIFFERS", False),
-    "lane105":         ("lane",         "DIFFERS", False),
+    "top100":          ("sequencer",    "PROVED",  False),
+    "top102":          ("sequencer",    "PROVED",  False),
+    "top104":          ("sequencer",    "PROVED",  False),
+    "top6":            ("lane_shuffle", "PROVED",  False),
+    "lane28":          ("lane",         "DIFFERS", False),
+    "lane91":          ("lane",         "DIFFERS", False),
+    "lane98":          ("lane",         "DIFFERS", False),
     "bad_store_chain": ("sequencer",    "DIFFERS", False),
 }
 
@@ -114,8 +119,12 @@ def prepare(side, scope, patch=None):
 
 def read_side(sources, scope, label):
     top = scope["top"]
-    lines = ["read_verilog -sv " + " ".join(str(path) for path in sources),
-             "hierarchy -check -top " + top,
+    names = " ".join(str(path) for path in sources)
+    if scope["slang"]:
+        lines = ["read_slang %s --top %s" % (names, top)]
+    else:
+        lines = ["read_verilog -sv " + names]
+    lines += ["hierarchy -check -top " + top,
              "proc; flatten; memory -nomap; memory_map; opt_clean; setundef -zero"]
     if scope["scan_low"]:
         lines.append("delete -port %s/w:scan_en; setundef -undriven -zero" % top)
@@ -128,7 +137,8 @@ def read_side(sources, scope, label):
 
 
 def miter_script(gold, gate, scope):
-    lines = read_side(gold, scope, "gold") + read_side(gate, scope, "gate")
+    lines = ["plugin -i slang"] if scope["slang"] else []
+    lines += read_side(gold, scope, "gold") + read_side(gate, scope, "gate")
     lines += ["design -copy-from gold -as gold gold",
               "design -copy-from gate -as gate gate",
               "miter -equiv -flatten gold gate miter",
@@ -137,8 +147,12 @@ def miter_script(gold, gate, scope):
         lines.append("select -assert-none miter/w:in_scan_en")
     lines += ["setundef -undriven -zero",
               "setundef -init -zero",
-              "async2sync",
-              "techmap; opt -fast; dffunmap; aigmap; opt_clean",
+              "async2sync"]
+    if scope["slang"]:
+        # The slang reader leaves the table selects 32 bits wide, and mapped at that
+        # width the lane's tables need over 20 GB.
+        lines.append("opt -fast; wreduce; peepopt; opt -fast")
+    lines += ["techmap; opt -fast; dffunmap; aigmap; opt_clean",
               "setundef -zero",
               "select -assert-count 1 miter/o:*",
               "write_aiger -zinit miter.aig",
