@@ -190,7 +190,8 @@ collects the views of each level under ``build/handoff/vpu_top/`` and
 have the same names with ``vpu_lane``.
 
 Each file is made by ``make handoff`` from the lane's final stage or the
-top's ECO stage, and the target fails when one is missing or empty.
+top's clock balance stage, the last after its ECO, and the target fails
+when one is missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +204,7 @@ top's ECO stage, and the target fails when one is missing or empty.
    * - GDS
      - ``vpu_top.gds``, ``vpu_lane.gds``
      - --
-     - top's ECO stage with the lanes' GDS merged in (checked to hold the lane's shapes four times); lane's final stage. Streamed in as the block's layout
+     - top's clock balance stage with the lanes' GDS merged in (checked to hold the lane's shapes four times); lane's final stage. Streamed in as the block's layout
    * - LEF
      - ``vpu_top.lef``, ``vpu_lane.lef``
      - --
@@ -215,7 +216,7 @@ top's ECO stage, and the target fails when one is missing or empty.
    * - netlist
      - ``vpu_top.v``, ``vpu_lane.v``
      - --
-     - ECO stage (top) and final stage (lane), without supply pins and without fill, tap and decap cells. Read by the chip's simulation and timing
+     - clock balance stage (top) and final stage (lane), without supply pins and without fill, tap and decap cells. Read by the chip's simulation and timing
    * - netlist with supplies
      - ``vpu_top_pwr.v``, ``vpu_lane_pwr.v``
      - --

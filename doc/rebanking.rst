@@ -57,8 +57,13 @@ write the other. The top keeps a free-running cycle parity, and in a cycle of
 parity s every lane reads only pair s. The bank write register writes in the
 first cycle in which its pair is not being read. A straight pass writes each
 row 7 cycles after its read, in the other parity, so the write goes at once.
-A gather commit waits at most one cycle. The rule depends on the cycle and not
-on the pass, so any idle gap between operations is safe. A second write that
+The pair is taken from row bit 0 and not from the register number, so that
+distance is the same for every source and destination register. Since
+release 1.1 the transposes are block passes through each lane's transpose
+buffer, and they keep the rule too: a move beat writes the buffer, not a
+bank, and a commit writes its row in a cycle of that row's parity, so its
+bank write is never held. The rule depends on the cycle and not on the pass,
+so any idle gap between operations is safe. A second write that
 reaches a held one would be a bank conflict, counted in ``BANK_STALLS``, and
 by the rule that count stays 0 (the specification, section The bank rule).
 

@@ -61,6 +61,9 @@ run    commit    what                                   stage reached   WNS     
 50     1f4ac44   lane whole sign-off, recorded          SIGNOFF PASS    +72.6       0         +7.7    0         0    12,676       ``signoff_vpu_lane_1.1.txt``
 51     8f4f38e   top whole sign-off, recorded           SIGNOFF PASS    +5.8        0         +6.6    1         0    99,321       ``signoff_vpu_top_1.1.txt``
 52     8f4f38e   flat timing across both levels         own check       +8.9        0         +7.7    --        --   99,321       ``flat_timing_1.1.txt``
+53     2a1192a   top clock balance stage (flow)         balance         +7.0        0         +6.9    --        0    99,321       ``strip_window.rst``
+54     2a1192a   top timing checks and flat timing      sign-off part   +8.7        0         +5.9    --        --   99,321       ``strip_window.rst``
+55     2a1192a   top whole sign-off, recorded           SIGNOFF PASS    +8.7        0         +5.9    1         0    99,321       ``signoff_vpu_top_1.1_balanced.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -79,5 +82,10 @@ the whole runs made again with ``--record`` on the same build. Run 38 left
 stopped in detailed routing with about 10,000 violations, run 47 at global
 route, and run 49 is the build that runs 50 to 52 judge. Run 52 fails only
 the strip-to-lane window's late side at FF (25.3 ps against 20 ps), which
-``signoff/pending`` lists. The sign-off figures of the latest runs are in
+``signoff/pending`` listed until run 53. Run 53 is the clock balance stage
+on the ECO database of run 49, which run 54 judged with the sign-off's
+placement, parasitics, corners, slack, electrical, routing and clocks checks
+alone and with flat timing on their parasitics (window at FF 18.3 ps late),
+and run 55 is the top's whole run on it, whose figures replace run 51's in
 ``signoff.csv``.
+The sign-off figures of the latest runs are in ``signoff.csv``.

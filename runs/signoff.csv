@@ -23,15 +23,15 @@ vpu_top,bench_rotate_latency,4
 vpu_top,bench_shifter_bits_per_cycle,512
 vpu_top,bench_shifter_useful_bits_per_cycle,512
 vpu_top,bench_workload_bits_per_cycle,206
-vpu_top,cell_area_um2,8622.99
+vpu_top,cell_area_um2,8624.48
 vpu_top,core_area_um2,98848.9
 vpu_top,die_area_um2,99320.4
 vpu_top,excepted_endpoints,0
 vpu_top,exceptions,2
-vpu_top,hold_slack_ns,0.006587
+vpu_top,hold_slack_ns,0.005866
 vpu_top,period_ns,0.943
-vpu_top,power_mw,177.159
-vpu_top,setup_slack_ns,0.005793
+vpu_top,power_mw,177.174
+vpu_top,setup_slack_ns,0.008729
 vpu_top,synth_cells,29736
 vpu_top,timed_endpoints,38638
-vpu_top,wire_length_um,1.11761e+06
+vpu_top,wire_length_um,1.11763e+06
