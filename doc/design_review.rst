@@ -158,7 +158,7 @@ README names.
    * - V4
      - Flat clock insertion was 349.8 ps of 350, reached only by resizing clock leaves in the ECO stage.
      - medium
-     - Twenty-one clock-stage trials at the 1.0 outline gave no margin (``runs/clock_margin.rst``). For release 1.1 the plan derives the budgets again for the new outline (section Clocks: 445 ps of insertion as a top share of 210 ps, a lane share of 220 ps and 15 ps of margin; lane port registers from 60 ps before to 20 ps after the strip registers), checked by the second reviewer (V4a to V4d). Flat timing on the release 1.1 build (run 52) reads 395.1 ps of insertion, 49.9 ps under the limit, and meets the window at SS (22.2 ps early, 19.0 ps late), but the late side at FF is 25.3 ps against 20. **Open** for the window at FF, listed in ``signoff/pending``.
+     - Twenty-one clock-stage trials at the 1.0 outline gave no margin (``runs/clock_margin.rst``). For release 1.1 the plan derives the budgets again for the new outline (section Clocks: 445 ps of insertion as a top share of 210 ps, a lane share of 220 ps and 15 ps of margin; lane port registers from 60 ps before to 20 ps after the strip registers), checked by the second reviewer (V4a to V4d). On the first release 1.1 build (run 52) the window's late side at FF read 25.3 ps, set by gated strip branches made mostly of cells, which are early at FF. A clock balance stage after the top's ECO delays them with eight buffers (``runs/strip_window.rst``), and flat timing then reads 404.8 ps of insertion, 40.2 ps under the limit, and the window at 32.1 and 14.3 ps at SS and 27.4 and 18.3 ps at FF. **Fixed.**
      - own check ``make flat-timing``
    * - V5
      - The move to gather passes, the global parity rule and the scratch group went into the specification without the review that architecture changes need.
@@ -168,7 +168,7 @@ README names.
    * - V6
      - Mutant survivors 92, 102 and 103 of the top's whole run had no better test, and their equivalence attempt was stopped for memory.
      - low
-     - New tests in runs chain, errors and reset_core (stores of changing length behind a chaining move, refused stores whose counts wrap, resets in gather steps and chained stores). Each survivor of ``418de79`` was then put by hand into a copy of the RTL and passed all twelve runs: none changes a port of ``vpu_top`` in a run the unit can be given, and model checking (PDR on a miter from reset) proved top 101, 103 and 111 and lane 103 unchanged, while lane 23 stayed undecided and top 18 was not tried (``tb/README.rst``, section Mutants left alive). The release runs leave lane 23, 27, 97, 103 and 105 and top 103 and 111. **Open** for lane 23 and top 18; lane 27, 97 and 105 show only at the lane's own ports.
+     - New tests in runs chain, errors and reset_core (stores of changing length behind a chaining move, refused stores whose counts wrap, resets in gather steps and chained stores). Each survivor of ``418de79`` was then put by hand into a copy of the RTL and passed all twelve runs: none changes a port of ``vpu_top`` in a run the unit can be given, and model checking (PDR on a miter from reset) proved top 101, 103 and 111 and lane 103 unchanged, while lane 23 stayed undecided and top 18 was not tried (``tb/README.rst``, section Mutants left alive). Release 1.0's runs left lane 23, 27, 97, 103 and 105 and top 103 and 111. On the release 1.1 RTL the lane's whole run leaves lane 28, 91 and 98 and the top's leaves top 6, 8, 20, 100, 102 and 104; top 109 is killed by a chain test added for it. ``make mutant-proofs`` proves top 6, 100, 102 and 104 unchanged and finds lane 28, 91 and 98 live only at the lane's own ports, which the top never drives that way; top 20 has a hand-run property proof. **Open** for top 8 (a byte's clock gate inverted), which has only the schedule argument and a watch of the twelve runs.
      - sign-off ``mutants``
    * - V7
      - The sign-off's ``rtl`` check rests 4 compare points (``u_sequencer.lane_bytes``) on random cycles, which the README did not say.

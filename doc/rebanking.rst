@@ -110,9 +110,8 @@ written in the same cycles as one bank. No latency changes.
 Measured figures
 ----------------
 
-Figures from the recorded whole sign-off runs of the release build at
-``39eedb4`` (bench runs on the RTL and the lane's sign-off timing,
-``runs/release_1.0.rst``).
+Figures from the release 1.1 build at ``d63e46e``: the bench's workload run
+and the lane's sign-off timing of its release run (``runs/release_1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -121,18 +120,18 @@ Figures from the recorded whole sign-off runs of the release build at
    * - figure
      - bound
      - measured
-   * - rotate latency (``ROT_LAT``)
+   * - rotate latency (``ROT_LAT``), transposes measured
      - 4 cycles
      - 4, run workload
    * - chain latency (``CHAIN_LAT``), worst case
      - 6 cycles
-     - 6, run workload (a chained store alone gives 3, run chain)
+     - 6, run workload
    * - bank stalls in the sustained workload (``BANK_STALLS``)
      - 0
      - 0, run workload
    * - throughput, 128 x ``SHF_COMMITS`` / ``SHF_BUSY``
      - 512 bits a cycle
-     - 38, run workload (useful bytes give 53): the transposes are still gather passes, listed in ``signoff/pending``
-   * - setup slack of the lane, worst path (not a bank read)
+     - 512, run workload, with every transpose a block pass
+   * - setup slack of the lane at SS
      - met at 943 ps
-     - +26.8 ps at SS; the worst paths run from the masked ``ZIP`` base and the element-width register to the shuffle enables, and no bank read path is among the five worst reported
+     - +72.6 ps

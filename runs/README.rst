@@ -64,6 +64,7 @@ run    commit    what                                   stage reached   WNS     
 53     2a1192a   top clock balance stage (flow)         balance         +7.0        0         +6.9    --        0    99,321       ``strip_window.rst``
 54     2a1192a   top timing checks and flat timing      sign-off part   +8.7        0         +5.9    --        --   99,321       ``strip_window.rst``
 55     2a1192a   top whole sign-off, recorded           SIGNOFF PASS    +8.7        0         +5.9    1         0    99,321       ``signoff_vpu_top_1.1_balanced.txt``
+56     d63e46e   make signoff from a clean checkout     SIGNOFF PASS    +8.7        0         +5.9    1         0    99,321       ``release_1.1.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -87,5 +88,7 @@ on the ECO database of run 49, which run 54 judged with the sign-off's
 placement, parasitics, corners, slack, electrical, routing and clocks checks
 alone and with flat timing on their parasitics (window at FF 18.3 ps late),
 and run 55 is the top's whole run on it, whose figures replace run 51's in
-``signoff.csv``.
+``signoff.csv``. Run 56 is the release build: ``make signoff`` from a clean
+checkout, with both levels' whole runs and the own checks (lane +72.6 ps,
+top +8.7 ps).
 The sign-off figures of the latest runs are in ``signoff.csv``.
