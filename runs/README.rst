@@ -65,6 +65,8 @@ run    commit    what                                   stage reached   WNS     
 54     2a1192a   top timing checks and flat timing      sign-off part   +8.7        0         +5.9    --        --   99,321       ``strip_window.rst``
 55     2a1192a   top whole sign-off, recorded           SIGNOFF PASS    +8.7        0         +5.9    1         0    99,321       ``signoff_vpu_top_1.1_balanced.txt``
 56     d63e46e   make signoff from a clean checkout     SIGNOFF PASS    +8.7        0         +5.9    1         0    99,321       ``release_1.1.rst``
+57     9883750   lane release run                       SIGNOFF PASS    +72.6       0         +7.7    0         0    12,676       ``signoff_vpu_lane_release_1.1.txt``
+58     9883750   top release run                        SIGNOFF PASS    +8.7        0         +5.9    1         0    99,321       ``signoff_vpu_top_release_1.1.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -90,5 +92,6 @@ alone and with flat timing on their parasitics (window at FF 18.3 ps late),
 and run 55 is the top's whole run on it, whose figures replace run 51's in
 ``signoff.csv``. Run 56 is the release build: ``make signoff`` from a clean
 checkout, with both levels' whole runs and the own checks (lane +72.6 ps,
-top +8.7 ps).
+top +8.7 ps), and runs 57 and 58 are the release runs on that build at the
+tagged commit.
 The sign-off figures of the latest runs are in ``signoff.csv``.

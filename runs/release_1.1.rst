@@ -5,8 +5,9 @@ Release 1.1 is the commit tagged ``v1.1``. Its design, scripts,
 configuration and sign-off figures are those of ``d63e46e``, from which the
 release build was made; the commits between them change documents and run
 records only. Both levels are **signed off**: ``vpu_lane`` and ``vpu_top``
-pass every check of ``make signoff``, and the project's own checks, flat
-timing included, all pass.
+pass every check of ``make signoff`` and of ``signoff run --release`` on the
+tagged commit, and the project's own checks, flat timing included, all
+pass.
 
 How it was made
 ---------------
@@ -36,6 +37,16 @@ the own checks, one after another.
      - every view written; the merged GDS places the lane 4 times with all its shapes
      - ``d63e46e``
      - 0.8 min
+   * - 57
+     - ``signoff run -j 8 signoff/vpu_lane.toml --release``
+     - ``SIGNOFF PASS`` (29 passed)
+     - ``9883750``
+     - 21.4 min
+   * - 58
+     - ``signoff run -j 8 signoff/vpu_top.toml --release``
+     - ``SIGNOFF PASS`` (31 passed)
+     - ``9883750``
+     - 37.4 min
 
 The rebuild took about 8 minutes of run 56, the lane's whole run about 18,
 the top's about 34 (its mutant check 33 minutes of it) and the own checks
@@ -43,6 +54,15 @@ about 3. The layouts equal those that runs 50, 53 and 55 judged: the DEF and
 netlist of every stage match byte for byte, and only the GDS files differ,
 in the date of their header. The ``record`` check of both levels passed
 against the figures that runs 50 and 55 wrote.
+
+Runs 57 and 58 ran in the same clone after it was moved to ``9883750``,
+whose changes from ``d63e46e`` are the README, three documents under
+``doc/``, the bench README and run records. ``make all`` there rebuilt
+nothing before them. ``make mutant-proofs`` and its bad case ran beside run
+57 in another work tree on the same RTL (``tb/README.rst``). Each release
+run passed every check that ``make signoff`` had passed, with the same
+figures; the verdict lines are in ``signoff_vpu_lane_release_1.1.txt`` and
+``signoff_vpu_top_release_1.1.txt``.
 
 Figures
 -------
