@@ -21,7 +21,7 @@ TOP  := $(BUILD)/vpu_top
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
-        bench bench-lane bench-top bench-fullrate bench-fullrate-case check-transpose-buffer check-transpose-buffer-case early early-lane early-top early-placed lock design ci ci-mutants ci-flow signoff clean FORCE
+        bench bench-lane bench-top bench-fullrate bench-fullrate-case check-transpose-buffer check-transpose-buffer-case early early-lane early-top early-placed lock design ci coverage ci-flow signoff clean FORCE
 
 all: lane top
 
@@ -236,6 +236,9 @@ bench-top:
 mutants:
 	$(call signoff_run,vpu_top) --only coverage,mutants --out $(BUILD)/signoff/vpu_top.mutants
 
+coverage:
+	$(call signoff_run,vpu_top) --only coverage --out $(BUILD)/signoff/vpu_top.coverage
+
 bench: bench-lane bench-top
 
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x256.v
@@ -317,16 +320,13 @@ check-floorplan-top-case: $(TOP)/3_place.odb
 	    $(PNR) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad_top/check_floorplan.log 2>&1; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "check-floorplan-top-case: expected status 1, got $$status" >&2; exit 1; fi
 
-# The mutant run takes about as long as the rest of CI, so it runs beside it,
-# with the cores that the flow leaves free.
-MUTANT_CORES ?= $(SIGNOFF_CORES)
+# The sign-off's mutant check takes about 36 minutes on this design, most of
+# it one single-threaded proof step, so CI leaves it to make signoff and
+# make mutants and runs coverage beside the flow instead.
 CI_FLOW := setup bench bench-fullrate check-transpose-buffer place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
 
 ci:
-	$(MAKE) --no-print-directory -k -j 2 ci-mutants ci-flow
-
-ci-mutants:
-	$(MAKE) --no-print-directory -j 1 mutants SIGNOFF_CORES=$(MUTANT_CORES)
+	$(MAKE) --no-print-directory -k -j 2 coverage ci-flow
 
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 -k $(CI_FLOW)
