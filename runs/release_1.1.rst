@@ -55,6 +55,14 @@ netlist of every stage match byte for byte, and only the GDS files differ,
 in the date of their header. The ``record`` check of both levels passed
 against the figures that runs 50 and 55 wrote.
 
+An earlier ``make signoff`` from a clean clone of ``af5b448``, before the
+clock balance stage, was stopped during the top's whole run and is not part
+of the release. Its lane run had ended ``SIGNOFF FAIL`` on ``rtl`` alone,
+since the check's reader was killed for memory while proof jobs of the
+mutant survivors ran beside it. Its layouts equalled those of run 49. The
+release runs above had the machine to themselves, apart from ``make
+mutant-proofs`` beside run 57.
+
 Runs 57 and 58 ran in the same clone after it was moved to ``9883750``,
 whose changes from ``d63e46e`` are the README, three documents under
 ``doc/``, the bench README and run records. ``make all`` there rebuilt
