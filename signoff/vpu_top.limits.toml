@@ -108,3 +108,7 @@ max = 4
 [[goal]]
 figure = "bench_chain_latency"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 99330
