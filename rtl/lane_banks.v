@@ -72,6 +72,7 @@ module lane_banks (
 
             lane_sram_256x64 u_bank_lo (
                 .clk     (clk),
+                .scan_en (scan_en),
                 .ce_in   (read_here[p] | write_here[p]),
                 .we_in   (write_here[p]),
                 .addr_in (pair_addr[p]),
@@ -81,6 +82,7 @@ module lane_banks (
 
             lane_sram_256x64 u_bank_hi (
                 .clk     (clk),
+                .scan_en (scan_en),
                 .ce_in   (read_here[p] | write_here[p]),
                 .we_in   (write_here[p]),
                 .addr_in (pair_addr[p]),

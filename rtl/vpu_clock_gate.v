@@ -1,7 +1,7 @@
 // Clock gate wrapper around the ASAP7 integrated clock gate cell.
 module vpu_clock_gate (
     input  wire clk,
-    input  wire enable,     // must come straight from a register
+    input  wire enable,     // registered, or a shallow decode of registers
     input  wire test_enable,
     output wire gated_clk
 );

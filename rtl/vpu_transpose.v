@@ -153,21 +153,23 @@ module vpu_transpose (
     wire [255:0] load_rdata [0:1];
 
     vpu_sram_64x256 u_load0 (
-        .clk   (clk),
-        .ce    (load_ce_q[0]),
-        .we    (load_we_q[0]),
-        .addr  (load_addr_q[0]),
-        .wdata (ld_data_q),
-        .rdata (load_rdata[0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (load_ce_q[0]),
+        .we      (load_we_q[0]),
+        .addr    (load_addr_q[0]),
+        .wdata   (ld_data_q),
+        .rdata   (load_rdata[0])
     );
 
     vpu_sram_64x256 u_load1 (
-        .clk   (clk),
-        .ce    (load_ce_q[1]),
-        .we    (load_we_q[1]),
-        .addr  (load_addr_q[1]),
-        .wdata (ld_data_q),
-        .rdata (load_rdata[1])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (load_ce_q[1]),
+        .we      (load_we_q[1]),
+        .addr    (load_addr_q[1]),
+        .wdata   (ld_data_q),
+        .rdata   (load_rdata[1])
     );
 
     // FILL PIPELINE
@@ -485,21 +487,23 @@ module vpu_transpose (
     endgenerate
 
     vpu_sram_64x256 u_store_low (
-        .clk   (clk),
-        .ce    (store_ce_q[0]),
-        .we    (store_we_q[0]),
-        .addr  (store_addr_q[0]),
-        .wdata (store_wdata[0]),
-        .rdata (store_rdata[0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (store_ce_q[0]),
+        .we      (store_we_q[0]),
+        .addr    (store_addr_q[0]),
+        .wdata   (store_wdata[0]),
+        .rdata   (store_rdata[0])
     );
 
     vpu_sram_64x256 u_store_high (
-        .clk   (clk),
-        .ce    (store_ce_q[1]),
-        .we    (store_we_q[1]),
-        .addr  (store_addr_q[1]),
-        .wdata (store_wdata[1]),
-        .rdata (store_rdata[1])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (store_ce_q[1]),
+        .we      (store_we_q[1]),
+        .addr    (store_addr_q[1]),
+        .wdata   (store_wdata[1]),
+        .rdata   (store_rdata[1])
     );
 
     // Read tags
