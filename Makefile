@@ -102,7 +102,8 @@ collector-sizes: $(foreach n,$(ENTRY_COUNTS),$(LANE)/sizing/entries_$(n)/synth.v
 LANE_VIEWS   := $(LANE)/views
 LANE_LEF     := $(LANE_VIEWS)/vpu_lane.lef
 LANE_LIB_SS  := $(LANE_VIEWS)/vpu_lane_SS.lib
-LANE_VIEW_FILES = $(LANE_LEF) $(LANE_VIEWS)/vpu_lane_SS.lib $(LANE_VIEWS)/vpu_lane_TT.lib $(LANE_VIEWS)/vpu_lane_FF.lib
+LANE_VIEW_FILES = $(LANE_LEF) $(LANE_VIEWS)/vpu_lane_SS.lib $(LANE_VIEWS)/vpu_lane_TT.lib $(LANE_VIEWS)/vpu_lane_FF.lib \
+    $(LANE_VIEWS)/vpu_lane_SS_clock.txt $(LANE_VIEWS)/vpu_lane_FF_clock.txt
 
 $(TOP)/synth.sum: FORCE $(KIT_SUM)
 	+@unlisted="$(filter-out $(TOP_RTL),$(wildcard rtl/*.v))"; \
@@ -172,7 +173,7 @@ $(TOP)/7_eco.def $(TOP)/7_eco.gds $(TOP)/7_eco.v: $(TOP)/7_eco.odb
 	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
 $(TOP)/8_balance.def $(TOP)/8_balance.gds $(TOP)/8_balance.v: $(TOP)/8_balance.odb
 	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
-$(LANE_VIEWS)/vpu_lane_SS.lib $(LANE_VIEWS)/vpu_lane_TT.lib $(LANE_VIEWS)/vpu_lane_FF.lib: $(LANE_LEF)
+$(LANE_VIEWS)/vpu_lane_SS.lib $(LANE_VIEWS)/vpu_lane_TT.lib $(LANE_VIEWS)/vpu_lane_FF.lib $(LANE_VIEWS)/vpu_lane_SS_clock.txt $(LANE_VIEWS)/vpu_lane_FF_clock.txt: $(LANE_LEF)
 	@[ -s $@ ] || { echo "the lane's views were written without $@" >&2; exit 1; }
 
 floorplan-lane: $(LANE)/2_floorplan.odb

@@ -51,7 +51,15 @@ set_load 4 [all_outputs]
 #                    465 ps for its reset tree and the reset gates.
 #   scan_*           As the top's other ports, 350 ps.
 #
-# Hold budgets are 0 at every port.
+# Hold budgets count the earliest data at the lane's pins on the routed top
+# at FF, from the clock at the launching register (scripts/boundary_hold.tcl
+# on the top of release 1.1), less the window's late side of 20 ps, since a
+# lane port register may be clocked that much after the strip:
+#
+#   ctl_*, lane_id   22.0 ps (a strip control register), so 0.
+#   shf_in*          33.9 ps (a fill register), so 10.
+#   rst_n            67.8 ps (the lane reset copy), so 40.
+#   outputs, scan_*  0.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -61,7 +69,7 @@ set_input_delay {*}$outside -min 0 $control
 
 set shifter_in [get_ports shf_in*]
 set_input_delay {*}$outside -max 650 $shifter_in
-set_input_delay {*}$outside -min 0 $shifter_in
+set_input_delay {*}$outside -min 10 $shifter_in
 
 set shifter_out [get_ports shf_out*]
 set_output_delay {*}$outside -max 650 $shifter_out
@@ -73,7 +81,7 @@ set_output_delay {*}$outside -min 0 $status
 
 set reset [get_ports rst_n]
 set_input_delay {*}$outside -max 450 $reset
-set_input_delay {*}$outside -min 0 $reset
+set_input_delay {*}$outside -min 40 $reset
 
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 350 $scan_inputs

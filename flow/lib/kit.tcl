@@ -51,7 +51,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 
 # OPTIONS OF THE ROUTER
+# Settings that the stages keep in the design come as whole commands.
 set clock_tree_options {}
+set design_settings {}
 if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
   source $::env(FLOW_TOOL_OPTIONS)
 }

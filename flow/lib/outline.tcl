@@ -29,6 +29,14 @@ set lane_channel 10.0                ;# between lanes and east of u_lane3
 # for its taps beside the bank stack.
 set strip_rows 170
 
+# FROZEN LANE CORE
+# The die-area goals hold release 1.1's outlines, so the lane keeps that
+# core (133.704 x 93.960 um) whatever its netlist's area. The plan below then
+# only places the banks and checks the east region, and the floorplan
+# reports the utilization that the netlist reaches in it. Empty, the core is
+# solved from the cell area again.
+set lane_core_frozen {133.704 93.960}
+
 # LANE BANK COLUMNS
 set bank_halo_x 1.5                  ;# row cut on the pin side of each bank column
 set bank_halo_y 1.08                 ;# four rows under the lower banks
@@ -89,6 +97,10 @@ proc plan_lane_outline {cell_area bank_width bank_height buffer_width} {
   set constant [expr {4 * ($row_area + 2 * $column_width * ($stack + $bank_halo_y))}]
   set solved [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $constant)) / (2 * $aspect)}]
   set core_height [snap_up [expr {max($solved, $least_height)}] $row_height]
+  set frozen [llength $::lane_core_frozen]
+  if {$frozen} {
+    lassign $::lane_core_frozen frozen_width core_height
+  }
 
   while 1 {
     set core_y1 [expr {$core_margin_y + $core_height}]
@@ -96,11 +108,17 @@ proc plan_lane_outline {cell_area bank_width bank_height buffer_width} {
     set column_height [expr {$core_y1 - $bank_y + $bank_halo_y}]
     set column_blocked [expr {$column_width * $column_height}]
     set core_width [snap_up [expr {($row_area + 2 * $column_blocked) / $core_height}] $site_width]
+    if {$frozen} {
+      set core_width $frozen_width
+    }
     set die_width [expr {$core_width + 2 * $core_margin_x}]
     set die_height [expr {$core_height + 2 * $core_margin_y}]
     set top [plan_top_outline $die_width $die_height]
     if {[dict get $top east_width] >= $east_fixed} {
       break
+    }
+    if {$frozen} {
+      fail "the frozen lane core leaves the top's east region [dict get $top east_width] um, under $east_fixed um"
     }
     set core_height [expr {$core_height + $row_height}]
   }

@@ -55,6 +55,7 @@ proc inst_center {inst} {
 # Flops are cut into bands of the given sizes from west to east. Each band is
 # walked north on its western half and south on its eastern half, so that
 # both ends of a chain lie near the south edge, where the scan pins are.
+# Within the walk, flops on one clock net stay together.
 proc scan_bands_by_location {flops sizes} {
   set keyed {}
   foreach inst $flops {
@@ -70,13 +71,32 @@ proc scan_bands_by_location {flops sizes} {
     set half [expr {[llength $band] / 2}]
     set up [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-    set ordered {}
+    set walk {}
     foreach entry [concat $up $down] {
-      lappend ordered [lindex $entry 2]
+      lappend walk [lindex $entry 2]
     }
-    lappend bands $ordered
+    lappend bands [scan_group_by_clock $walk]
   }
   return $bands
+}
+
+# Shift paths between flops on different clock gates cross the skew between
+# gated branches, and hold repair then pads them: about 9,000 of the top's
+# 10,904 hold buffers of release 1.1 sat on SI pins of gated transpose and
+# shifter flops. A band therefore takes each clock net's flops in one run, in
+# the order of their walk, the nets in the order that the walk meets them.
+proc scan_group_by_clock {walk} {
+  set groups [dict create]
+  foreach inst $walk {
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend groups $key $inst
+  }
+  set ordered {}
+  dict for {key members} $groups {
+    lappend ordered {*}$members
+  }
+  return $ordered
 }
 
 proc equal_sizes {total count} {

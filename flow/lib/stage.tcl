@@ -44,6 +44,9 @@ proc read_constraints {sdc} {
   }
   source $::rc_script
   set_dont_use $::dont_use_cells
+  foreach command $::design_settings {
+    {*}$command
+  }
 }
 
 proc check_constraints {tag} {

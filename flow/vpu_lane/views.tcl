@@ -70,3 +70,29 @@ write_timing_model -library_name ${design}_$suffix -cell_name $design $view_dir/
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
+
+# PORT REGISTER INSERTION
+# The top builds its strip's clock to the lanes' port registers, so each
+# corner's view states their clock arrival behind the clk pin (mid of early
+# and late, in ps): the count, the mean, the earliest and the latest.
+set register_set [dict create]
+foreach cell [cells_of [all_registers -edge_triggered -clock_pins]] {
+  dict set register_set $cell 1
+}
+set port_cells [port_registers [get_ports $lane_input_ports] [get_ports $lane_output_ports] $register_set]
+set times {}
+foreach cell $port_cells {
+  set arrival [clock_arrival [get_pins $cell/CLK]]
+  if {[llength $arrival] == 0} {
+    fail "port register $cell has no clock arrival"
+  }
+  lappend times [expr {([lindex $arrival 1] + [lindex $arrival 2]) / 2.0}]
+}
+if {[llength $times] == 0} {
+  fail "no port register found"
+}
+set times [lsort -real $times]
+set channel [open $view_dir/${design}_${suffix}_clock.txt w]
+puts $channel [format "port_registers %d mean %.2f earliest %.2f latest %.2f" [llength $times] \
+  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times 0] [lindex $times end]]
+close $channel

@@ -17,6 +17,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# STRIP AGAINST THE LANES
+# The tree builder balances the strip and the lanes' clk pins at one corner.
+# Leaf nets of strip registers that the window finds early at either corner
+# get a delay buffer here, before the repairs see the tree. The balance
+# stage after the ECO does the same on extracted wires.
+set lane_names [lmap inst [find_macros $lane_master] {$inst getName}]
+lassign [balance_strip 4_cts $lane_dir/views $lane_names 2 {estimate_parasitics -placement}] strip_buffers strip_lines
+
 # REPAIR
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
@@ -32,7 +40,6 @@ check_supplies
 # the lanes' own trees lie behind their pins. On the 1.0 netlists this
 # estimate read the lanes' clk pins 20 to 30 ps later than flat timing on
 # the routed top, and the latest register about 10 ps later.
-set lane_names [lmap inst [find_macros $lane_master] {$inst getName}]
 set lane_arrivals [register_arrivals [get_pins [lmap name $lane_names {string cat $name /clk}]] slow]
 if {[dict size $lane_arrivals] != [llength $lane_names]} {
   fail "[dict size $lane_arrivals] of [llength $lane_names] lane clk pins have a clock arrival"
@@ -65,7 +72,9 @@ report_clock_budget $report_dir/4_cts_budget.rpt [list \
   [format "lane clk pins from %.1f to %.1f ps (%s), top share %.0f ps: %s" [lindex $lane_times 0] $lane_latest $lane_latest_pin \
      $top_insertion_share [budget_word $lane_latest $top_insertion_share]] \
   [format "latest own register %.1f ps at %s, limit less margin %.0f ps: %s" $own_latest $own_latest_pin $own_limit [budget_word $own_latest $own_limit]] \
-  [format "%d strip registers from %.1f to %.1f ps (mid arrivals)" [llength $strip_times] [lindex $strip_times 0] [lindex $strip_times end]]]
+  [format "%d strip registers from %.1f to %.1f ps (mid arrivals)" [llength $strip_times] [lindex $strip_times 0] [lindex $strip_times end]] \
+  [format "%d strip delay buffer(s): %s" [llength $strip_buffers] $strip_buffers] \
+  {*}$strip_lines]
 
 # SAVE
 report_stage_timing 4_cts

@@ -5,6 +5,7 @@ source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/outline.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/clock_budget.tcl
+source $flow_dir/lib/strip_clock.tcl
 
 if {$design ne "vpu_top"} {
   fail "flow/vpu_top run with DESIGN=$design"
