@@ -321,13 +321,12 @@ check-floorplan-top-case: $(TOP)/3_place.odb
 	    $(PNR) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad_top/check_floorplan.log 2>&1; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "check-floorplan-top-case: expected status 1, got $$status" >&2; exit 1; fi
 
-# The sign-off's mutant check takes about 36 minutes on this design, most of
-# it one single-threaded proof step, so CI leaves it to make signoff and
-# make mutants and runs coverage beside the flow instead.
+# The sign-off's coverage and mutant checks run beside the flow. They take
+# about 36 minutes on this design, most of it one single-threaded proof step.
 CI_FLOW := setup bench bench-fullrate check-transpose-buffer place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
 
 ci:
-	$(MAKE) --no-print-directory -k -j 2 coverage ci-flow
+	$(MAKE) --no-print-directory -k -j 2 mutants ci-flow
 
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 -k $(CI_FLOW)
