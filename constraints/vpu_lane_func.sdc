@@ -54,12 +54,13 @@ set_load 4 [all_outputs]
 # Hold budgets count the earliest data at the lane's pins on the routed top
 # at FF, from the clock at the launching register (scripts/boundary_hold.tcl
 # on the top of release 1.1), less the window's late side of 20 ps, since a
-# lane port register may be clocked that much after the strip:
+# lane port register may be clocked that much after a strip register:
 #
 #   ctl_*, lane_id   22.0 ps (a strip control register), so 0.
 #   shf_in*          33.9 ps (a fill register), so 10.
-#   rst_n            67.8 ps (the lane reset copy), so 40.
-#   outputs, scan_*  0.
+#
+# The lane reset copy is no strip register and the window does not bound its
+# clock, so rst_n keeps a hold budget of 0, as do the outputs and scan ports.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -81,7 +82,7 @@ set_output_delay {*}$outside -min 0 $status
 
 set reset [get_ports rst_n]
 set_input_delay {*}$outside -max 450 $reset
-set_input_delay {*}$outside -min 40 $reset
+set_input_delay {*}$outside -min 0 $reset
 
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 350 $scan_inputs

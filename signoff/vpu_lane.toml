@@ -33,6 +33,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # PORT BUDGETS
 # Derived from the pass pipeline in the lane's functional SDC, against 943 ps.
+# The hold budget of shf_in comes from the routed top's earliest
+# data at the lane pins less the window's late side (the plan, section
+# Timing budgets).
 [[timing.port]]
 name = "ctl_*"
 modes = ["func"]
@@ -50,7 +53,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "shf_in*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.010, 0.650]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -8,10 +8,11 @@
 # that are early at FF are found here, by timing, and each gets one delay
 # buffer, in front of its clock gate or, ungated, of its leaf net.
 
-set strip_late_aim 12.0              ;# ps, lane port registers after the earliest strip register
+set strip_late_aim 10.0              ;# ps, lane port registers after the earliest strip register
 set strip_early_aim 50.0             ;# ps, lane port registers before the latest strip register
 set strip_delay_buffer BUFx4f_ASAP7_75t_L
 set strip_least_need 3.0             ;# ps over the aim before a branch is delayed
+set strip_buffer_slow_delay 30.0     ;# ps, the delay buffer into a gate's clock pin at SS
 
 # Port register insertion of the lane behind its clk pin, from the line
 # that the lane's views write for each corner: {mean earliest latest}.
@@ -29,13 +30,13 @@ proc lane_view_insertion {view_dir suffix} {
   return [list $mean $earliest $latest]
 }
 
-# The clock gate above a register, through the tree's buffers, or else the
-# register's own leaf net: a gated branch is delayed as a whole, in front of
-# its gate, and an ungated register on its leaf net.
+# A register's leaf net and the clock gate above it, through the tree's
+# buffers, or no gate: {gate leaf}. A gated branch is delayed as a whole, in
+# front of its gate, where the window allows, and else leaf by leaf.
 proc clock_group {cell} {
   set inst [[ord::get_db_block] findInst $cell]
   set net [[$inst findITerm CLK] getNet]
-  set leaf "net [$net getName]"
+  set leaf [$net getName]
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -44,22 +45,22 @@ proc clock_group {cell} {
       }
     }
     if {$driver eq ""} {
-      return $leaf
+      break
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
-      return "gate [$driver getName]"
+      return [list [$driver getName] $leaf]
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      return $leaf
+      break
     }
     set input [$driver findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return $leaf
+      break
     }
     set net [$input getNet]
   }
-  return $leaf
+  return [list "" $leaf]
 }
 
 proc mid_of {arrival} {
@@ -68,7 +69,7 @@ proc mid_of {arrival} {
 
 # Arrivals of one scene: the lanes' port registers as {earliest latest} and
 # the strip's registers grouped by their leaf clock net, each group as
-# {earliest latest count}.
+# {earliest latest count gate}.
 proc strip_window {scene insertion lane_names} {
   lassign $insertion mean earliest latest
   set lane_first ""
@@ -100,12 +101,12 @@ proc strip_window {scene insertion lane_names} {
         continue
       }
       set time [mid_of $arrival]
-      set net [clock_group [get_full_name $cell]]
+      lassign [clock_group [get_full_name $cell]] gate net
       if {[dict exists $groups $net]} {
         lassign [dict get $groups $net] first last count
-        dict set groups $net [list [expr {min($first, $time)}] [expr {max($last, $time)}] [incr count]]
+        dict set groups $net [list [expr {min($first, $time)}] [expr {max($last, $time)}] [incr count] $gate]
       } else {
-        dict set groups $net [list $time $time 1]
+        dict set groups $net [list $time $time 1 $gate]
       }
     }
   }
@@ -127,50 +128,94 @@ proc window_sides {window} {
   return [list [expr {$strip_last - $lane_first}] [expr {$lane_last - $strip_first}]]
 }
 
-# One round: each leaf net whose earliest register sets the late side over
-# the aim at either corner gets a buffer, if the early side keeps its aim at
-# SS with that buffer's delay. Returns the new buffers.
+# The need of a group of registers over the late aim at either corner, and
+# the room that the early aim leaves its latest register at SS.
+proc group_need {fast slow windows} {
+  lassign [dict get $windows slow] slow_lane_first slow_lane_last
+  lassign [dict get $windows fast] fast_lane_first fast_lane_last
+  lassign $fast fast_first
+  lassign $slow slow_first slow_last
+  set need [expr {max($fast_lane_last - $fast_first, $slow_lane_last - $slow_first) - $::strip_late_aim}]
+  set room [expr {$::strip_early_aim - ($slow_last - $slow_lane_first)}]
+  return [list $need $room]
+}
+
+proc merge_group {a b} {
+  if {$a eq ""} {
+    return $b
+  }
+  lassign $a first last count
+  lassign $b other_first other_last other_count
+  return [list [expr {min($first, $other_first)}] [expr {max($last, $other_last)}] [expr {$count + $other_count}]]
+}
+
+proc add_strip_delay {tag kind name count need} {
+  if {$kind eq "gate"} {
+    set load [get_pins $name/CLK]
+    set split [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $load]]]
+    set buffer [insert_buffer -buffer_cell $::strip_delay_buffer -load_pins $load -buffer_name strip_delay -net_name strip_delay]
+  } else {
+    set split [[ord::get_db_block] findNet $name]
+    if {$split eq "NULL"} {
+      fail "leaf net $name not found"
+    }
+    set buffer [insert_buffer -buffer_cell $::strip_delay_buffer -net [get_nets $name] -buffer_name strip_delay -net_name strip_delay]
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  set new_net [[$inst findITerm Y] getNet]
+  $new_net setSigType CLOCK
+  if {[$split getNonDefaultRule] ne "NULL"} {
+    $new_net setNonDefaultRule [$split getNonDefaultRule]
+  }
+  puts [format "%s: %s (%s) in front of %s %s, %d registers %.1f ps over the late aim" $tag [$inst getName] $::strip_delay_buffer $kind $name $count $need]
+  return [$inst getName]
+}
+
+# One round. A gated branch whose earliest register sets the late side over
+# the aim, at either corner, gets a buffer in front of its gate if its latest
+# register at SS keeps the early aim with the buffer's delay; otherwise each
+# of its leaf nets is judged alone, as ungated leaf nets are. Returns the new
+# buffers.
 proc strip_balance_round {tag windows} {
-  lassign [dict get $windows slow] slow_lane_first slow_lane_last slow_groups
-  lassign [dict get $windows fast] fast_lane_first fast_lane_last fast_groups
-  set added {}
+  set slow_groups [lindex [dict get $windows slow] 2]
+  set fast_groups [lindex [dict get $windows fast] 2]
+  set gates [dict create]
   dict for {net group} $fast_groups {
     if {![dict exists $slow_groups $net]} {
       continue
     }
-    lassign $group fast_first fast_last count
-    lassign [dict get $slow_groups $net] slow_first slow_last
-    set need [expr {max($fast_lane_last - $fast_first, $slow_lane_last - $slow_first) - $::strip_late_aim}]
-    if {$need <= 0} {
+    set gate [lindex $group 3]
+    if {$gate ne ""} {
+      set old [list {} {}]
+      if {[dict exists $gates $gate]} {
+        set old [dict get $gates $gate]
+      }
+      dict set gates $gate [list [merge_group [lindex $old 0] $group] [merge_group [lindex $old 1] [dict get $slow_groups $net]]]
+    }
+  }
+  set added {}
+  set whole [dict create]
+  dict for {gate pair} $gates {
+    lassign $pair fast slow
+    lassign [group_need $fast $slow $windows] need room
+    if {$need >= $::strip_least_need && $room >= $::strip_buffer_slow_delay} {
+      lappend added [add_strip_delay $tag gate $gate [lindex $fast 2] $need]
+      dict set whole $gate 1
+    }
+  }
+  dict for {net group} $fast_groups {
+    if {![dict exists $slow_groups $net] || [dict exists $whole [lindex $group 3]]} {
       continue
     }
-    set room [expr {$::strip_early_aim - ($slow_last - $slow_lane_first)}]
-    set master $::strip_delay_buffer
-    # At SS a buffer adds about one and a half times what it adds at FF.
-    if {$room < 1.5 * min($need, 10.0)} {
-      puts [format "%s: %s (%d registers) is %.1f ps early, but the early side leaves %.1f ps" $tag $net $count $need $room]
-      continue
-    }
+    lassign [group_need $group [dict get $slow_groups $net] $windows] need room
     if {$need < $::strip_least_need} {
       continue
     }
-    lassign $net kind name
-    if {$kind eq "gate"} {
-      set load [get_pins $name/CLK]
-      set split [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $load]]]
-      set buffer [insert_buffer -buffer_cell $master -load_pins $load -buffer_name strip_delay -net_name strip_delay]
-    } else {
-      set split [[ord::get_db_block] findNet $name]
-      set buffer [insert_buffer -buffer_cell $master -net [get_nets $name] -buffer_name strip_delay -net_name strip_delay]
+    if {$room < $::strip_buffer_slow_delay} {
+      puts [format "%s: leaf net %s (%d registers) is %.1f ps over the late aim, but the early aim leaves %.1f ps" $tag $net [lindex $group 2] $need $room]
+      continue
     }
-    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
-    set new_net [[$inst findITerm Y] getNet]
-    $new_net setSigType CLOCK
-    if {[$split getNonDefaultRule] ne "NULL"} {
-      $new_net setNonDefaultRule [$split getNonDefaultRule]
-    }
-    lappend added [$inst getName]
-    puts [format "%s: %s (%s) in front of %s, %d registers %.1f ps early" $tag [$inst getName] $master $net $count $need]
+    lappend added [add_strip_delay $tag net $net [lindex $group 2] $need]
   }
   return $added
 }
@@ -182,7 +227,8 @@ proc read_strip_window {tag insertion lane_names} {
   foreach scene {slow fast} {
     dict set windows $scene [strip_window $scene [dict get $insertion $scene] $lane_names]
     lassign [window_sides [dict get $windows $scene]] early late
-    lappend lines [format "%s %s: lane port registers up to %.1f ps before the strip and %.1f ps after it" $tag $scene $early $late]
+    lappend lines [format "%s %s: lane port registers up to %.1f ps before the strip (aim %.0f: %s) and %.1f ps after it (aim %.0f: %s)" \
+      $tag $scene $early $::strip_early_aim [budget_word $early $::strip_early_aim] $late $::strip_late_aim [budget_word $late $::strip_late_aim]]
     puts [lindex $lines end]
   }
   return [list $windows $lines]

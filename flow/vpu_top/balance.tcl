@@ -20,6 +20,13 @@ set marks [net_marks]
 global_route -start_incremental
 set lane_names [lmap inst [find_macros $lane_master] {$inst getName}]
 lassign [balance_strip 8_balance $lane_dir/views $lane_names 1 {}] added window_before
+
+# HOLD
+# A delayed branch captures later, so paths into it lose hold. They are
+# repaired as in the ECO, before the changed nets are routed again.
+if {[llength $added] > 0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 place_changed_cells $marks
 
 # REROUTE
