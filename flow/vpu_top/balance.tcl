@@ -21,11 +21,17 @@ global_route -start_incremental
 set lane_names [lmap inst [find_macros $lane_master] {$inst getName}]
 lassign [balance_strip 8_balance $lane_dir/views $lane_names 1 {}] added window_before
 
-# HOLD
+# HOLD AND SLEW
 # A delayed branch captures later, so paths into it lose hold. They are
-# repaired as in the ECO, before the changed nets are routed again.
+# repaired as in the ECO, and the new hold buffers' loads are then held to
+# the slew and load limits with scan_en set free (the ECO stage, section
+# SLEW MISSES, gives the reason), before the changed nets are routed again.
 if {[llength $added] > 0} {
   repair_timing -hold -hold_margin $hold_margin
+  set held_ports [get_ports scan_en]
+  unset_case_analysis $held_ports
+  repair_design
+  set_case_analysis 0 $held_ports
 }
 place_changed_cells $marks
 
@@ -58,10 +64,17 @@ write_db $build_dir/8_balance.odb
 # TIMING AFTER
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 set after [report_corner_timing 8_balance]
+set held_ports [get_ports scan_en]
+unset_case_analysis $held_ports
+with_output_to_variable slew_text {report_check_types -max_slew -max_capacitance -violators}
+set_case_analysis 0 $held_ports
+set slew_after [regexp -all -line {\(VIOLATED\)} $slew_text]
+puts "balance: $slew_after pin(s) over their transition or load limit"
 lassign [read_strip_window "8_balance after" [lane_insertion $lane_dir/views] $lane_names] windows window_after
 set summary [open $report_dir/8_balance_summary.rpt w]
 puts $summary "buffers_added [llength $added] [join $added]"
 puts $summary "changed_nets [llength $changed]"
+puts $summary "slew_or_load_violations_after $slew_after"
 puts $summary [join $before \n]
 puts $summary [join $window_before \n]
 puts $summary [join $after \n]
