@@ -282,3 +282,96 @@ specification or the plan and what covers it.
      - low
      - The plan lists it as a condition. **Open** as a condition.
      - own check ``make flat-timing`` (setup)
+
+Review of release 1.1 as built, and of the recovery plan
+--------------------------------------------------------
+
+Release 1.1 was read as built (README, plan, run records, worst paths,
+pictures, flow and constraints, with the release build's final DEF counted
+by instance name and master), which gave W1 to W4. The plan's section on
+power and cell recovery was then reviewed from the requirements, the plan
+and those findings, with the built design's documents for facts, which gave
+X1 to X3. Release 1.2 answers both. Its new clock derivation and recovery
+plan were read by one more reviewer with no part in them, who worked
+concrete cases and gave Y1 onwards. Each row gives the fix as it stands at
+the commit that the README names, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The top's clock balance stage delayed points named after one build's tree and netlist (``clkbuf_7_8__f_clk/A`` and three more), so another synthesis or a moved register would stop the stage or delay a branch that needs nothing.
+     - high
+     - Each corner's lane view states its port registers' insertion; the clock stage reads the window at both corners after the tree and delays early strip branches in front of their clock gate or leaf net, found by timing and structure; the balance stage repeats one round on extracted wires. No instance or net is named (plan, section Clocks). **Fixed.**
+     - flat timing's window at SS and FF on the release build; a second build of release 1.1's RTL with the same clock scripts (``runs/strip_window_1.2.rst``)
+   * - W2
+     - CI left out the sign-off's mutant check to stay near 20 minutes.
+     - high
+     - ``make ci`` runs the coverage and mutant checks beside the flow again. The bench's runtime, the check's cause, is not shortened (see the README's open items).
+     - CI from a clean clone with an empty home folder, time in the README
+   * - W3
+     - The plan's placed-cell total left out what the top's layout adds (42,544 cells at the top, 6,340 a lane).
+     - medium
+     - The plan gives placed cells by class at both levels for releases 1.1 and 1.2 from the final DEFs (``scripts/cells_by_class.py``), and says where the additions come from. **Fixed.**
+     - plan, section Placed cells by class; README
+   * - W4
+     - The top's worst setup path ran from ``st_ready`` through a 56.2 ps hold buffer to ``u_transpose.taken_q``.
+     - low
+     - No change was made for it. On the release 1.2 build the top's worst setup paths are inputs with 64.7 ps (``issue_valid``), 67.2 ps (``st_ready``, no hold buffer) and 72.1 ps (``ld_valid``, through one 42.1 ps hold buffer), so no hold buffer sits on a path near setup. Meeting port hold by the port register's placement and clock arrival is not built. **Open** as a method.
+     - ``runs/paths_823bade.txt``
+   * - X1
+     - A tree built to the lanes' insertion at SS alone misses the window's late side at FF, since a gated strip branch speeds up by 1.67 from SS to FF and a lane port register by 1.52.
+     - high
+     - The window is read and met at both corners in the clock stage (aims of 12 ps late and 50 ps early), and the balance stage finds any early branch at FF by timing. **Fixed.**
+     - flat timing's window at SS and FF
+   * - X2
+     - With input hold budgets of 0, the lane's hold repair padded ``shf_in`` and the control words whatever the top's tree did.
+     - medium
+     - The lane's input hold budgets come from the routed top at FF less the window's late side: 10 ps for ``shf_in``, 40 ps for ``rst_n``, 0 for the control words, whose 22.0 ps leave nothing (plan, section Timing budgets). The control words' hold buffers at the top stay. **Fixed.**
+     - lane hold buffers by port group; flat timing's hold at FF
+   * - X3
+     - The top's levers alone cannot reach 10% less power: its own logic, clock and wire is 28 mW.
+     - medium
+     - Measured first: the macros' Liberty power (60.5 of the 109.2 movable mW) is clock pin energy in cycles with the enable low. Each macro's clock is gated by its chip enable in its wrapper, at both levels (plan, section Power on the workload). **Fixed.**
+     - power by class before and after (``runs/recovery_measure_1.1.rst``; runs 65 and 68 in the plan, section Power on the workload)
+   * - Y1
+     - Release 1.2 had no flat timing yet, and the balance stage read the early side at 54.2 ps at SS against its 50 ps aim; a buffer can only delay a strip group, so neither stage can pull the early side back.
+     - high
+     - Flat timing runs on the release build's sign-off netlists and parasitics and is recorded (``runs/flat_timing_1.2.txt``); both stages report each side against its aim. The early side is not moved by the flow: flat timing holds it to 60 ps. **Fixed** as a check; the early side stays a condition.
+     - ``make flat-timing`` on the release build
+   * - Y2
+     - The room check took a buffer's SS delay as 1.5 times the need, at most 15 ps, while a ``BUFx4f`` adds 22.5 to 28 ps at SS: a shifter column gate with 6 ps of room would be delayed past 60 ps early.
+     - medium
+     - The room check asks for 30 ps, the buffer's own delay into a large gate at SS. A branch that cannot take it whole is judged leaf by leaf. **Fixed.**
+     - the stages' window lines; flat timing's window
+   * - Y3
+     - The 3 ps threshold on top of the 12 ps late aim kept only 5 ps of the late side in reserve, not 8.
+     - low
+     - The late aim is 10 ps, so a group is delayed from 13 ps late and 7 ps stay in reserve, as the plan now says. **Fixed.**
+     - flat timing's window at FF
+   * - Y4
+     - The ``rst_n`` hold budget of 40 ps subtracted the window's late side, but the lane reset copy is no strip register and the window does not bound its clock. The plan also placed the control words' hold buffers at the top, where there are none.
+     - low
+     - ``rst_n`` keeps a hold budget of 0; the plan says that the control words' hold buffers are the lane's. **Fixed.**
+     - lane sign-off ``sdc`` and ``slack``; flat timing's hold at FF
+   * - Y5
+     - Sums in the measurement record: the top gains 4 clock gates, not 8 (16 are in the lanes); the hold rows by net group left out resets and scan chain ends; the top's own logic on the first build was 13.4 mW, not 13.5 (13.7 mW on the release build).
+     - low
+     - Corrected in ``runs/recovery_measure_1.1.rst`` and the plan. **Fixed.**
+     - the record
+   * - Y6
+     - The specification still said that every clock gate's enable comes from a register, and left the macros out of its list of gated units.
+     - low
+     - The specification (section Clocks and resets) lists the macros' gates and says that a bank's gate takes the bank's chip enable, a decode of registers a few gates deep. **Fixed.**
+     - lane sign-off ``slack`` (the gates' enable setup)
+   * - Y7
+     - With the macro clocks gated, the bank model's X on a clocked cycle with the enable low can no longer fire, so the bench lost its trap for a read of a stale bank output (a capture moved one cycle late after a read followed by an idle cycle now passes).
+     - low
+     - **Open.** The testbench and its macro models are locked for this job. The weakness is listed in the README.
+     - none

@@ -88,6 +88,15 @@ The chip's clock tree balances the block against its insertion as built,
 which the block's Liberty view carries. The figures of the release build are
 in the README.
 
+Inside the block, the top's tree reaches the lanes' clock pins at up to
+204.1 ps at SS, and a lane's own tree reaches its latest register 203.9 ps
+behind its pin (flat timing of release 1.2). Each lane's views state its
+port registers' clock insertion behind the pin, 175.1 ps at SS (170.2 to
+181.1) and 106.2 ps at FF (103.8 to 110.4), and the top builds its strip's
+clock to that at both corners. A lane used elsewhere must be clocked so that
+its port registers meet the registers that drive and take its shifter and
+control ports within the same window (60 ps early, 20 ps late).
+
 ``axi_clk`` is ``clk`` gated by a clock gate whose enable register samples
 ``axil_clk_en``. The chip's clock controller drives ``axil_clk_en`` high in
 every other ``clk`` cycle, and the phase matters. If the fabric's AXI clock
@@ -251,5 +260,11 @@ chip's own drop up to the bumps is outside that share. The macros draw 3 mW
 per ``fakeram_256x64`` (48 mW in the four lanes) and 5 mW per
 ``fakeram7_64x256`` (20 mW in the east region), so the east region is the
 densest load on the chip's grid under the block. The block's total power on
-the sustained workload is measured by the sign-off power check and recorded
-in the run records.
+the sustained workload is measured by the sign-off power check at TT and
+recorded in the run records: 131.8 mW in release 1.2, lanes included,
+against 177.2 mW in release 1.1. Every macro is clocked only in cycles that
+access it, so its clock pin draws power in those cycles alone (on the
+workload a bank is enabled in 31% of cycles, a staging buffer in 8 to 27%).
+A chip power estimate that scales the macros' own figures by activity
+should use those shares, while the figures above for the grid stay the
+limits' fixed ones.

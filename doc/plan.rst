@@ -54,6 +54,77 @@ synthesis with the block passes has 29,735 cells. All levels then come to
 about 148,000 placed cells, under the locked settings of 44,000 a lane and
 32,000 at the top, but well above the 104,000 planned for release 1.0.
 
+Placed cells by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout adds cells to the synthesized netlist: slew repair buffers,
+hold buffers, timing repair cells (rebuffers and rebuilt logic), port
+buffers and clock cells (tree buffers, cloned clock gates and strip delay
+buffers). ``scripts/cells_by_class.py`` counts them by instance name in the
+final DEF of each level (without macros, taps, end caps and fill). Cloned
+clock gates count as clock cells here (40 in the release 1.1 lane, 29 in
+release 1.2), so the release 1.1 lane's additions read 6,380, or 6,340
+without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - class
+     - lane, 1.1
+     - lane, 1.2
+     - top, 1.1
+     - top, 1.2
+   * - synthesized
+     - 27,542
+     - 26,738
+     - 27,887
+     - 26,870
+   * - slew repair
+     - 4
+     - 0
+     - 22,295
+     - 1,206
+   * - hold
+     - 4,016
+     - 1,196
+     - 10,904
+     - 4,134
+   * - timing repair
+     - 1,671
+     - 2,150
+     - 7,965
+     - 9,641
+   * - port buffers
+     - 455
+     - 455
+     - 723
+     - 784
+   * - clock
+     - 234
+     - 213
+     - 657
+     - 657
+   * - added by the layout
+     - 6,380
+     - 4,014
+     - 42,544
+     - 16,422
+   * - placed
+     - 33,922
+     - 30,752
+     - 70,431
+     - 43,292
+
+All levels held 206,119 placed cells in release 1.1 and hold 166,300 in
+release 1.2, against the 104,000 first estimated. At the top of release 1.1
+most of the additions came from the router's noise cures on nets into or
+over the lanes (22,893 buffers at global route) and from hold repair on
+scan links between flops under different clock gates (8,177 buffers on
+scan inputs); release 1.2 turns the cures off and stitches each clock net's
+flops in one run (``runs/recovery_measure_1.1.rst``). Synthesized counts
+fall a little in release 1.2 where timing repair rebuilt cones of logic.
+
 * ``COLLECTOR_ENTRIES`` (entries per operand-collector read port) is the
   parameter that moves the lane's size most. It is planned at 2 and may be 1
   to 4. We set it after the first synthesis, to the value whose lane comes
@@ -169,8 +240,11 @@ never passes the floorplan check, which measures the netlist itself. Each 100 um
 lane width, 0.7 um of lane height and 3.6 um of top width.
 
 The project's floorplan check measures the utilization on the scan-swapped
-netlist and holds it to 52%, and holds the outline to the one that the
-netlist's area gives. The hold buffers of the bank inputs keep a reserve of
+netlist and holds it to 52% within one point, and holds the outline to the
+one that the plan gives. From release 1.2 the die-area goals hold release
+1.1's outlines, so the plan keeps the lane's core of 133.704 x 93.960 um
+(die 134.136 x 94.500 um) and no longer solves it from the netlist's area.
+The release 1.2 lane's scan netlist fills it to 52.05%. The hold buffers of the bank inputs keep a reserve of
 rows at 40% density in front of each column's pins.
 
 Top floorplan
@@ -591,15 +665,43 @@ the lanes' pins 20 to 30 ps later than flat timing and its latest register
 about 10 ps later, while the lane's clock stage read within 2 ps of flat
 timing, so a top stage that meets its shares leaves more than the margin.
 
-The tree builder balances the strip and the lanes at SS, while the window
-holds at FF too. One set of RC rules serves both corners, so a gated strip
-branch made mostly of cells arrives early at FF against one made mostly of
-wire, and on the release 1.1 build the strip's registers spread 33 ps at FF
-against 24 ps at SS. A clock balance stage after the top's ECO therefore
-delays the earliest strip branches by 8 to 10 ps at FF with eight buffers
-on the routed tree (``runs/strip_window.rst``). It costs about 3 ps of setup
-at SS, since the top's port budgets count from the mean arrival of its port
-registers, and about 2 ps of hold at FF.
+The tree builder balances the strip and the lanes' ``clk`` pins at one
+corner, while the window must hold at SS and FF. One set of RC rules serves
+both corners, so a gated strip branch made mostly of cells arrives early at
+FF against a lane port register behind its pin: from SS to FF such a branch
+speeds up by about 1.67 and a lane port register by 1.52, and on the release
+1.1 build the window's late side read 19.0 ps at SS but 25.3 ps at FF. The
+top's tree is therefore built to the lanes' port registers at both corners:
+
+* Each corner's view of the lane states its port registers' clock arrival
+  behind the ``clk`` pin (count, mean, earliest and latest), written in the
+  same single-corner session as the timing view. On the release 1.2 lane
+  these are 175.1 ps (170.2 to 181.1) at SS and 106.2 ps (103.8 to 110.4)
+  at FF.
+* After the tree is built, the clock stage reads, at both corners, the lanes'
+  ``clk`` pin arrivals plus that insertion, and every strip register's
+  arrival. Strip registers are grouped by the clock gate above them, through
+  the tree's buffers, or by their leaf net where no gate is above them.
+* A gated branch whose earliest register lets a lane port register come
+  more than 10 ps after it, at either corner, by at least 3 ps more, gets one
+  delay buffer in front of its clock gate's clock pin, which moves the whole
+  branch, where its latest register at SS keeps the early aim with 30 ps
+  more. A branch that cannot take it whole, and every ungated register, is
+  judged by leaf net in the same way, and a leaf net gets its buffer in
+  front of it. Up to two such rounds run on placement estimates, ahead of
+  the stage's repairs.
+* The balance stage after the top's ECO repeats one round on extracted
+  wires, repairs the hold that a delayed branch costs on the paths into it,
+  routes only the changed nets, and reads the window again.
+
+The aims (10 ps late, 50 ps early) keep 10 ps of each side of the window
+for the difference between the stages' estimates and flat timing. A group
+is delayed from 13 ps late, so 7 ps of the late side stay in reserve. A
+delay buffer adds about 22 ps at SS into a register cluster and 28 ps into a
+large clock gate, so a group is delayed only where 30 ps of the early side
+are left. The stages report each side against its aim, and flat timing
+holds the limits. Every point is found by timing and by the netlist's structure, so a new
+netlist needs no edit of the clock scripts (``runs/strip_window_1.2.rst``).
 
 Power
 -----
@@ -656,6 +758,65 @@ The grid script finds the pads that fit the outline. A pad feeds every M9 strap 
 M9 straps under each pad and not one point per bump. The lanes have no feed
 points of their own and are fed over their M5 pins.
 
+Power on the workload
+---------------------
+
+The sign-off figures power at TT on the workload's activity, lanes
+included. Release 1.1 drew 177.2 mW: 4 x 32.3 mW of lanes, 20 mW of fixed
+staging-buffer figures and 27.9 mW of the top's own cells and staging
+buffers. The macros count twice in that figure, once with the fixed figure
+of the limits (68 mW over all levels, which nothing moves) and once with
+their Liberty view on the simulated activity (60.5 mW). The Liberty part is
+almost all clock pin energy, drawn in every clocked cycle, while the
+workload enables a bank in 31% of cycles and a staging buffer in 8 to 27%
+(``runs/recovery_measure_1.1.rst``).
+
+Release 1.2 recovers power and cells with the function, the bench figures
+and the outlines unchanged. Each lever comes from the power and cell
+figures of release 1.1, with its estimate written before the first layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - lever
+     - estimate
+     - release 1.2 (runs 65 and 68)
+   * - each macro's clock gated by its chip enable, in its wrapper
+     - -7.9 mW a lane, -9.9 mW at the top
+     - lane 32.3 to 24.0 mW; macros' Liberty part 12.1 to 4.2 mW a lane and 12.0 to 2.1 mW at the top
+   * - the router's noise cures off at both levels
+     - -4 mW and -20,000 cells at the top
+     - slew repair 22,295 to 1,206 cells and 4.73 to 0.61 mW at the top
+   * - scan links kept under one clock net
+     - -8,000 hold buffers at the top
+     - hold buffers 10,904 to 4,134 at the top and 4,016 to 1,196 a lane
+   * - lane input hold budgets from the top's timing
+     - a few hundred lane hold buffers
+     - included in the lane's hold count above
+   * - SLVT back to LVT where slack allows
+     - under 0.3 mW (all logic leakage is 0.60 mW at TT)
+     - not run
+
+The top draws 131.8 mW on the workload against 177.2 mW, 25.6% less, and
+its layout adds 16,422 cells against 42,544.
+
+The strip's columns, capture and fill registers are gated already. The
+power report of the first release 1.2 build shows 1,836 registers at the
+top that hold through an enable mux rather than a clock gate, drawing 2.4
+mW together (984 in the sequencer at 1.34 mW, 394 in the AXI4-Lite slave,
+266 in the issue unit, 109 in the scoreboard, 83 in the transpose), and none
+in the lanes. Gating them would save under about 1 mW, and whether each
+enable comes from a register was not checked, so register clock gating is
+not extended in release 1.2. The
+staging buffers' enables come straight from registers. A bank's enable is
+a decode of the control port registers and the bank write register a few
+gates deep, which its clock gate's latch takes in the low phase before the
+rising edge.
+
+The top's own logic, clock and wire draw 13.7 mW in release 1.2 against
+15.9 mW. The rest of its saving is in the staging buffers and the lanes.
+
 Timing budgets
 --------------
 
@@ -691,7 +852,16 @@ is the period less the budget and the 28 ps setup uncertainty.
 
 Every lane data and control port is registered inside the lane, so the lane keeps a small
 share of each crossing and the top the rest. The lane's own port budgets are
-set in its sign-off configuration from the top's placed timing.
+set in its constraints from the top's placed timing. Its input hold budgets
+are derived the same way: the earliest data at a lane pin on the routed top
+at FF, counted from the clock at the launching register
+(``scripts/boundary_hold.tcl``), less the window's late side of 20 ps,
+since a lane port register may be clocked that much after a strip register.
+On the release 1.1 top that was 22.0 ps for the control words and 33.9 ps
+for ``shf_in``, which gives hold budgets of 0 and 10 ps. The control words'
+hold buffers, which the lane's repair places at its inputs, therefore stay.
+``rst_n`` comes from the lane reset copy, which is no strip register, so the
+window does not bound its clock and its hold budget stays 0.
 
 The long paths inside are the bank read into the collectors (C2) and the
 two rotator halves (C4 and C5) of the specification, section Pipeline. The

@@ -819,9 +819,14 @@ copy one cycle later resets the lanes. ``axil_aresetn`` is registered on
 each does.
 
 Clock gates are instantiated through ``vpu_clock_gate`` for the collector
-entries, pipeline stages with a valid, the port registers, the shifter register
-and the transpose datapath. Every gate's enable comes from a register, never
-straight from a port. ``scan_en`` drives every gate's test enable.
+entries, pipeline stages with a valid, the port registers, the shifter register,
+the transpose datapath and every macro. Every gate's enable comes from a
+register, never straight from a port, except a bank's: its gate takes the
+bank's chip enable, a decode of the control port registers and the bank write
+register a few gates deep (278 ps of enable setup at SS in the lane's first
+release 1.2 sign-off run). A staging buffer's gate takes its registered chip
+enable. A macro is therefore clocked only in cycles that access it, and its
+output holds the last word read. ``scan_en`` drives every gate's test enable.
 
 Scan
 ----

@@ -67,6 +67,17 @@ run    commit    what                                   stage reached   WNS     
 56     d63e46e   make signoff from a clean checkout     SIGNOFF PASS    +8.7        0         +5.9    1         0    99,321       ``release_1.1.rst``
 57     9883750   lane release run                       SIGNOFF PASS    +72.6       0         +7.7    0         0    12,676       ``signoff_vpu_lane_release_1.1.txt``
 58     9883750   top release run                        SIGNOFF PASS    +8.7        0         +5.9    1         0    99,321       ``signoff_vpu_top_release_1.1.txt``
+59     555f33d   release 1.2, first build (flow)        balance         +40.8       0         +12.9   3         0    99,321       ``strip_window_1.2.rst``
+60     555f33d   power checks alone, both levels        sign-off part   --          --        --      --        --   --           ``recovery_measure_1.1.rst``
+61     555f33d   lane whole sign-off, recorded          SIGNOFF FAIL    +69.8       0         +2.5    5         0    12,676       ``strip_window_1.2.rst``
+62     555f33d   release 1.1 RTL, same scripts (flow)   balance         +42.2       0         +10.6   5         0    99,321       ``strip_window_1.2.rst``
+63     scratch   room of 30 ps, then leaf by leaf       balance         +34.0       0         +11.3   9         0    99,321       ``strip_window_1.2.rst``
+64     99cf5b1   release 1.2 rebuild (flow)             balance         +55.6       0         +12.3   6         0    99,321       ``strip_window_1.2.rst``
+65     99cf5b1   lane whole sign-off, recorded          SIGNOFF PASS    +58.8       0         +4.5    7         0    12,676       ``signoff_vpu_lane_1.2.txt``
+66     99cf5b1   top whole sign-off, stopped            electrical      --          --        --      6         --   99,321       ``release_1.2.rst``
+67     823bade   balance stage with slew repair (flow)  balance         +55.6       0         +12.3   6         0    99,321       ``release_1.2.rst``
+68     823bade   top whole sign-off, recorded           SIGNOFF PASS    +64.7       0         +10.3   6         0    99,321       ``signoff_vpu_top_1.2.txt``
+69     823bade   own checks with flat timing            own checks      +39.8       0         +6.7    --        --   99,321       ``flat_timing_1.2.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -94,4 +105,15 @@ and run 55 is the top's whole run on it, whose figures replace run 51's in
 checkout, with both levels' whole runs and the own checks (lane +72.6 ps,
 top +8.7 ps), and runs 57 and 58 are the release runs on that build at the
 tagged commit.
+Runs 59 to 67 are release 1.2. Run 59 is the first build with the macro
+clock gates, the noise cures off and the new scan order and strip clock,
+and run 60 its power checks alone (lane 24.05 mW, the top's own part 35.56
+mW). Run 61 failed only the ``sdc`` check, whose port budgets did not yet
+carry the lane's new hold budgets. Run 62 builds release 1.1's RTL through
+the same clock scripts. Run 63 is the balance stage on the ECO database of a
+build between runs 59 and 64, in a scratch folder. Run 66 was stopped after
+its ``electrical`` check failed on two hold buffers of the balance stage
+(32 fF against 23 fF at staging-buffer inputs), which run 67 repairs.
+Runs 65 (lane) and 68 (top) are the whole runs of the release build, and
+run 69 its own checks.
 The sign-off figures of the latest runs are in ``signoff.csv``.
