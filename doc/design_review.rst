@@ -158,7 +158,7 @@ README names.
    * - V4
      - Flat clock insertion was 349.8 ps of 350, reached only by resizing clock leaves in the ECO stage.
      - medium
-     - Twenty-one clock-stage trials at the 1.0 outline gave no margin (``runs/clock_margin.rst``). For release 1.1 the plan derives the budgets again for the new outline (section Clocks: 445 ps of insertion as a top share of 210 ps, a lane share of 220 ps and 15 ps of margin; lane port registers from 60 ps before to 20 ps after the strip registers), checked by the second reviewer (V4a to V4d). On the first release 1.1 build (run 52) the window's late side at FF read 25.3 ps, set by gated strip branches made mostly of cells, which are early at FF. A clock balance stage after the top's ECO delays them with eight buffers (``runs/strip_window.rst``), and flat timing then reads 404.8 ps of insertion, 40.2 ps under the limit, and the window at 32.1 and 14.3 ps at SS and 27.4 and 18.3 ps at FF. **Fixed.**
+     - Twenty-one clock-stage trials at the 1.0 outline gave no margin (``runs/clock_margin.rst``). For release 1.1 the plan derives the budgets again for the new outline (section Clocks: 445 ps of insertion as a top share of 210 ps, a lane share of 220 ps and 15 ps of margin; lane port registers from 60 ps before to 20 ps after the strip registers), checked by the second reviewer (V4a to V4d). On the first release 1.1 build (run 52) the window's late side at FF read 25.3 ps, set by gated strip branches made mostly of cells, which are early at FF. A clock balance stage after the top's ECO delays them with eight buffers (``runs/strip_window.rst``), and flat timing then reads 404.8 ps of insertion, 40.2 ps under the limit, and the window at 32.1 and 14.3 ps at SS and 27.4 and 18.3 ps at FF. Release 1.2 builds the strip's clock to the lanes' port registers by timing instead (W1), and flat timing reads 427.2 ps of insertion and the window at 48.5 and 18.2 ps at SS and 36.1 and 16.6 ps at FF. **Fixed.**
      - own check ``make flat-timing``
    * - V5
      - The move to gather passes, the global parity rule and the scratch group went into the specification without the review that architecture changes need.

@@ -78,6 +78,10 @@ run    commit    what                                   stage reached   WNS     
 67     823bade   balance stage with slew repair (flow)  balance         +55.6       0         +12.3   6         0    99,321       ``release_1.2.rst``
 68     823bade   top whole sign-off, recorded           SIGNOFF PASS    +64.7       0         +10.3   6         0    99,321       ``signoff_vpu_top_1.2.txt``
 69     823bade   own checks with flat timing            own checks      +39.8       0         +6.7    --        --   99,321       ``flat_timing_1.2.txt``
+70     bd9d281   make signoff from a clean checkout     SIGNOFF PASS    +64.7       0         +10.3   6         0    99,321       ``release_1.2.rst``
+71     bd9d281   lane release run                       SIGNOFF PASS    +58.8       0         +4.5    7         0    12,676       ``signoff_vpu_lane_release_1.2.txt``
+72     bd9d281   top release run                        SIGNOFF PASS    +64.7       0         +10.3   6         0    99,321       ``signoff_vpu_top_release_1.2.txt``
+73     bd9d281   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``release_1.2.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -115,5 +119,10 @@ build between runs 59 and 64, in a scratch folder. Run 66 was stopped after
 its ``electrical`` check failed on two hold buffers of the balance stage
 (32 fF against 23 fF at staging-buffer inputs), which run 67 repairs.
 Runs 65 (lane) and 68 (top) are the whole runs of the release build, and
-run 69 its own checks.
+run 69 its own checks. Run 70 is ``make signoff`` from a clean checkout of
+the tagged commit, runs 71 and 72 the release runs on that build, and run
+73 CI with the mutant check back in. Two earlier CI attempts at the same
+commit were stopped and discarded: the first ran with a cleared
+environment, and the second shared its folder and log with the first's
+leftover processes.
 The sign-off figures of the latest runs are in ``signoff.csv``.

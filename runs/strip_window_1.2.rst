@@ -61,6 +61,8 @@ The second build in the table takes release 1.1's RTL, without the macro
 clock gates and with its own synthesis, through the same clock scripts
 (``555f33d``). Its clock stage and balance stage found every branch within
 the aims and added no buffer. No clock script names an instance or a net.
+That build was judged by the balance stage's own reading alone: it had no
+sign-off run, so flat timing was not run on it.
 
 Flat timing
 -----------
