@@ -229,7 +229,7 @@ address  name             access  meaning
 0x004    ``CTRL``         RW      bit 0: counters enabled (reset 1)
 0x008    ``STATUS``       RO      bit 0: an operation is in flight; bit 1: core domain in reset
 0x00C    ``CLEAR``        WO      writing bit 0 as 1 clears every counter and probe
-0x010    ``CYCLES``       RO      ``clk`` cycles while enabled
+0x010    ``CYCLES``       RW      ``clk`` cycles while enabled, low word (reset 0)
 0x014    ``OPS``          RO      operations completed
 0x018    ``SHF_BEATS``    RO      shifter beats (rows that a pass moves through the shifter)
 0x01C    ``SHF_BUSY``     RO      cycles from the first to the last beat of each pass
@@ -240,18 +240,21 @@ address  name             access  meaning
 0x030    ``ERRORS``       RO      operations refused and loads with a wrong ``ld_last``
 0x034    ``SCRATCH``      RW      plain read-write register (reset 0)
 0x038    ``SHF_COMMITS``  RO      destination slices committed by shifter passes
+0x03C    ``CYCLES_HI``    RW      high word of the cycle count; a read returns the snapshot (reset 0)
 =======  ===============  ======  ==================================================================
 
-Counters are 32 bits and wrap. They count while ``CTRL`` bit 0 is 1.
+The cycle count is 64 bits, with ``CYCLES`` as its low word and ``CYCLES_HI``
+as its high word. The other counters are 32 bits. Every counter wraps, the
+cycle count from all ones to 0, and counts while ``CTRL`` bit 0 is 1.
 ``SHF_COMMITS`` counts one for each lane that commits a slice of a shifter
 pass (four for a row of a straight pass). Loads, stores and ``MVXS`` commit
 nothing through the shifter, except the ``MOVE``, ``UNZIP`` and ``ZIP``
 passes inside ``LOAD`` and ``STORE``. The throughput figure of the shifter is
 128 x ``SHF_COMMITS`` / ``SHF_BUSY`` bits per cycle.
 
-* A read of an unmapped address returns 0 with ``SLVERR`` (2'b10); a write to
-  an unmapped or read-only address changes nothing and returns ``SLVERR``. Other
-  accesses return ``OKAY``.
+* A read of an unmapped address (0x040 and up) returns 0 with ``SLVERR``
+  (2'b10); a write to an unmapped or read-only address changes nothing and
+  returns ``SLVERR``. Other accesses return ``OKAY``.
 * The write address and write data channels are independent. A write is
   performed when both have been taken; ``axil_bvalid`` rises in the next
   ``axi_clk`` cycle. One write and one read may be outstanding.
@@ -261,6 +264,69 @@ passes inside ``LOAD`` and ``STORE``. The throughput figure of the shifter is
   which ``axil_arvalid`` and ``axil_arready`` are both high.
 * A ``CLEAR`` write taken at an edge makes every counter and probe read 0 at
   the next edge; counting resumes from 0 after it.
+
+The 64-bit cycle count
+~~~~~~~~~~~~~~~~~~~~~~
+
+This section holds from release 1.3. At 1.06 GHz a 32-bit count wraps every
+4.05 s, so the count has a high word, and both words are writable, as RISC-V's
+``mcycle`` and ``mcycleh`` are.
+
+* Counting. At every ``clk`` edge at which ``CTRL`` bit 0 is 1, the low word
+  adds 1. The high word adds 1 at the same edge when the low word is
+  0xFFFF_FFFF before it (the carry), so the low word wraps to 0 and the high
+  word counts on. With ``CTRL`` bit 0 at 0 neither word changes and no carry
+  is taken. The count wraps from 0xFFFF_FFFF_FFFF_FFFF to 0.
+* Clearing. The core reset and a ``CLEAR`` write clear both words at the
+  edges where they clear the other counters.
+* Writes. A write to ``CYCLES`` or ``CYCLES_HI`` that is performed at an
+  ``axi_clk`` edge sets that word at the next ``clk`` edge, which is the edge
+  at which a ``CLEAR`` written there would clear the counters. Each byte whose
+  ``axil_wstrb`` bit is 1 takes the written byte, and each other byte keeps
+  the value that it holds just before that edge. The word does not count at
+  that edge, and the count goes on from the new value at the following edges.
+  The write returns ``OKAY``. If the core domain is in reset at that edge, the
+  reset wins and the write is lost.
+* Reads. A read of ``CYCLES`` returns the low word at the edge of its AR
+  transfer, as for every counter. At the same edge the high word is copied
+  into a snapshot register in the AXI domain, masked as the low word is (0
+  while the core domain is in reset). A read of ``CYCLES_HI`` returns the
+  snapshot, or 0 while the core domain is in reset. Software reads
+  ``CYCLES`` first and ``CYCLES_HI`` second, and the two words are then one
+  value of the 64-bit count, whatever happened between the two reads.
+* The snapshot is 0 after the AXI reset and is changed only by a ``CYCLES``
+  read and by the AXI reset. A ``CLEAR`` write, the core reset and writes to
+  either word leave it as it is. Before the first ``CYCLES`` read after an AXI
+  reset, ``CYCLES_HI`` reads 0.
+
+Requests that meet at one edge have these outcomes:
+
+=======================================  ====================================================================
+requests at one edge                     outcome
+=======================================  ====================================================================
+read and write of ``CYCLES``             The read returns the low word from before the write, and the snapshot
+                                         takes the high word from before it. The written value is seen from
+                                         the next ``axi_clk`` edge.
+read and write of ``CYCLES_HI``          The read returns the snapshot, which the write does not change. The
+                                         written high word is captured by the next ``CYCLES`` read.
+``CLEAR`` and a word write               They never take effect at one ``clk`` edge, because the slave
+                                         performs one write at a time and a write takes effect at the first
+                                         ``clk`` edge after it is performed. They take effect in the order of
+                                         the writes.
+write of ``CYCLES_HI`` and a carry       The high word takes the written value and the carry is dropped. The
+                                         low word wraps to 0.
+write of ``CYCLES`` and a carry          The low word takes the written value, and the high word still adds the
+                                         carry of the low word from before the edge.
+read of ``CYCLES`` and ``CLEAR``         A ``CYCLES`` read at the ``axi_clk`` edge at which a ``CLEAR`` write is
+                                         performed returns the low word from before the clear, and the
+                                         snapshot takes the high word from before it. A later ``CYCLES_HI``
+                                         read returns that high word.
+core reset and a word write              The reset wins, and the write is lost.
+=======================================  ====================================================================
+
+A pair read with a ``CLEAR``, a core reset or counting between the two reads
+is the pair from the ``CYCLES`` read. After an AXI reset between the two reads,
+``CYCLES_HI`` reads 0, since the snapshot is cleared.
 
 ``ROT_LAT`` holds the largest number of cycles, over the passes since the last
 clear, from the cycle in which a pass's first row is in a lane's read register
