@@ -17,10 +17,10 @@ SIGNOFF_CORES ?= 4
 LANE := $(BUILD)/vpu_lane
 TOP  := $(BUILD)/vpu_top
 
-.PHONY: handoff pictures check-floorplan-top check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing paths \
+.PHONY: handoff pictures check-floorplan-top check-floorplan-eco proof-cycles proof-cycles-case check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing paths \
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
-        lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
+        eco eco-src check-eco-start lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
         bench bench-lane bench-top bench-fullrate bench-fullrate-case check-transpose-buffer check-transpose-buffer-case early early-lane early-top early-placed lock design ci coverage ci-flow signoff clean FORCE
 
 all: lane top
@@ -193,6 +193,82 @@ top: lane
 	$(MAKE) --no-print-directory $(TOP)/8_balance.def $(TOP)/8_balance.gds
 	$(MAKE) --no-print-directory check-withdrawn
 
+# CYCLE COUNT ECO (release 1.3)
+# Release 1.2's RTL, bench and scripts stay as they are, so the targets above
+# rebuild its database. The RTL and bench change is a patch that is applied
+# to a copy here, and the ECO stage edits the rebuilt top after its balance
+# stage.
+ECO       := $(BUILD)/vpu_top_eco
+ECO_SRC   := $(ECO)/src
+ECO_PATCH := eco/cycle_count.patch
+ECO_TOP_RTL     := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_TOP_OWN_RTL := $(addprefix $(ECO_SRC)/,$(TOP_OWN_RTL))
+ECO_BENCH_FILES := $(wildcard tb/*.sv tb/*.rst tb/macros/*.v)
+
+$(ECO_SRC).sum: FORCE
+	$(call content_stamp,$@,$(ECO_PATCH) $(TOP_RTL) $(ECO_BENCH_FILES))
+
+$(ECO_SRC)/applied: $(ECO_SRC).sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# The patched top's synthesis, the source of the new registers' cones and the
+# sign-off's reference for the ECO.
+$(ECO)/synth.sum: FORCE $(KIT_SUM) $(ECO_SRC)/applied
+	$(call content_stamp,$@,$(ECO_TOP_OWN_RTL) $(ECO_SRC)/rtl/vpu_lane.v constraints/vpu_top_func.sdc $(TOOL_FILES) $(KIT_SUM) $(LANE_LIB_SS))
+
+$(ECO)/synth.v: $(ECO)/synth.sum $(BUILD)/kit/asap7.done $(LANE_LIB_SS)
+	printf '%s\n' $(ECO_TOP_OWN_RTL) > $(ECO)/synth_files.txt
+	$(call synthesize,vpu_top,$(ECO)/synth_files.txt,constraints/vpu_top_func.sdc,$(ECO),$(LIB_DIR)/fakeram7_64x256.lib $(LANE_LIB_SS),,)
+	scripts/check_withdrawn.sh $@
+
+# The cut-point logic on its own.
+ECO_CUT := $(ECO)/cut_points
+
+$(ECO_CUT)/synth.sum: FORCE $(KIT_SUM)
+	$(call content_stamp,$@,eco/cycle_count_cut_points.v eco/cycle_count_cut_points.sdc $(TOOL_FILES) $(KIT_SUM))
+
+$(ECO_CUT)/synth.v: $(ECO_CUT)/synth.sum $(BUILD)/kit/asap7.done
+	@mkdir -p $(@D)
+	echo eco/cycle_count_cut_points.v > $(ECO_CUT)/synth_files.txt
+	$(call synthesize,cycle_count_cut_points,$(ECO_CUT)/synth_files.txt,eco/cycle_count_cut_points.sdc,$(ECO_CUT),,,)
+
+# The start must be release 1.2's routed top before anything is changed.
+check-eco-start: $(TOP)/8_balance.def
+	python3 eco/fingerprint.py $< --expect eco/vpu_top_1.2.fingerprint
+
+ECO_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+$(ECO)/patch_plan.tcl: $(ECO)/synth.v $(ECO_CUT)/synth.v $(TOP)/8_balance.v eco/patch_plan.py eco/cycle_count_cut_points.bind
+	python3 eco/patch_plan.py --new $(ECO)/synth.v --start $(TOP)/8_balance.v \
+	    --patch $(ECO_CUT)/synth.v --binding eco/cycle_count_cut_points.bind \
+	    $(addprefix --lef ,$(ECO_LEFS)) --out $@
+
+# The ECO stage. It checks the start against release 1.2's fingerprint first.
+ECO_STAGE_FILES = eco/cycle_count.tcl flow/vpu_top/setup.tcl $(STAGE_FILES) constraints/vpu_top_func.sdc \
+    $(TOP_STAGE_FILES) $(LANE)/6_final.gds $(GDS_FILES)
+
+$(ECO)/9_cycles.odb.sum: FORCE $(KIT_SUM) $(ECO)/patch_plan.tcl
+	$(call content_stamp,$@,$(TOP)/8_balance.odb $(ECO)/patch_plan.tcl $(TOP)/scan_chains.txt $(ECO_STAGE_FILES))
+
+$(ECO)/9_cycles.odb: $(ECO)/9_cycles.odb.sum $(BUILD)/kit/asap7.done
+	python3 eco/fingerprint.py $(TOP)/8_balance.def --expect eco/vpu_top_1.2.fingerprint
+	env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(ECO) THREADS=$(THREADS) START_DB=$(TOP)/8_balance.odb \
+	    ECO_PLAN=$(ECO)/patch_plan.tcl START_CHAINS=$(TOP)/scan_chains.txt \
+	    $(PNR) eco/cycle_count.tcl 2>&1 | tee $(ECO)/cycle_count.log
+	@[ -s $@ ] || { echo "eco/cycle_count.tcl did not write $@" >&2; exit 1; }
+
+$(ECO)/9_cycles.def $(ECO)/9_cycles.gds $(ECO)/9_cycles.v $(ECO)/scan_chains.txt: $(ECO)/9_cycles.odb
+	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
+
+eco: top
+	$(MAKE) --no-print-directory $(ECO)/9_cycles.def $(ECO)/9_cycles.gds
+
 # CHECKS
 NETLISTS = $(wildcard $(LANE)/synth.v $(TOP)/synth.v $(LANE)/*_final.v $(TOP)/*_final.v $(TOP)/7_eco.v $(TOP)/8_balance.v)
 
@@ -224,21 +300,23 @@ signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(1).toml
 lock:
 	$(SIGNOFF) lock
 
-design:
-	$(call signoff_run,vpu_top) --only lock,design --out $(BUILD)/signoff/vpu_top.design
+# From release 1.3 the top as shipped is the ECO'd one, so the top's design,
+# bench, coverage and mutants are judged on the patched RTL and bench.
+design: $(ECO_SRC)/applied
+	$(call signoff_run,vpu_top_eco) --only lock,design --out $(BUILD)/signoff/vpu_top_eco.design
 
 bench-lane:
 	$(call signoff_run,vpu_lane) --only lock,design,bench --out $(BUILD)/signoff/vpu_lane.bench
 
-bench-top:
-	$(call signoff_run,vpu_top) --only lock,design,bench --out $(BUILD)/signoff/vpu_top.bench
+bench-top: $(ECO_SRC)/applied
+	$(call signoff_run,vpu_top_eco) --only lock,design,bench --out $(BUILD)/signoff/vpu_top_eco.bench
 
 # The top's bench reaches every module, so coverage and mutants are judged there.
-mutants:
-	$(call signoff_run,vpu_top) --only coverage,mutants --out $(BUILD)/signoff/vpu_top.mutants
+mutants: $(ECO_SRC)/applied
+	$(call signoff_run,vpu_top_eco) --only coverage,mutants --out $(BUILD)/signoff/vpu_top_eco.mutants
 
-coverage:
-	$(call signoff_run,vpu_top) --only coverage --out $(BUILD)/signoff/vpu_top.coverage
+coverage: $(ECO_SRC)/applied
+	$(call signoff_run,vpu_top_eco) --only coverage --out $(BUILD)/signoff/vpu_top_eco.coverage
 
 bench: bench-lane bench-top
 
@@ -249,9 +327,9 @@ MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x256.v
 # drops one slice from a beat of every pass and must fail.
 FULLRATE := $(BUILD)/tb/fullrate
 
-$(FULLRATE)/bench: $(TOP_RTL) tb/vpu_tb.sv $(MACRO_MODELS) tb/macros/icg_cells.v
+$(FULLRATE)/bench: $(ECO_SRC)/applied $(MACRO_MODELS) tb/macros/icg_cells.v
 	@mkdir -p $(@D)
-	$(call two_state_build,$(MACRO_MODELS) tb/macros/icg_cells.v $(TOP_RTL) tb/vpu_tb.sv,vpu_tb,$(@D),-DVPU_TB_LANE_TAPS) > $(@D)/build.log 2>&1 \
+	$(call two_state_build,$(MACRO_MODELS) tb/macros/icg_cells.v $(ECO_TOP_RTL) $(ECO_SRC)/tb/vpu_tb.sv,vpu_tb,$(@D),-DVPU_TB_LANE_TAPS) > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
 bench-fullrate: $(FULLRATE)/bench
@@ -267,8 +345,8 @@ bench-fullrate-case: $(FULLRATE)/bench
 early-lane: $(LANE)/synth.v
 	$(call signoff_run,vpu_lane) --early $< --out $(BUILD)/signoff/vpu_lane.early
 
-early-top: $(TOP)/synth.v
-	$(call signoff_run,vpu_top) --early $< --out $(BUILD)/signoff/vpu_top.early
+early-top: $(ECO)/synth.v
+	$(call signoff_run,vpu_top_eco) --early $< --out $(BUILD)/signoff/vpu_top_eco.early
 
 early: early-lane early-top
 
@@ -279,6 +357,13 @@ early-placed: $(LANE)/3_place.def
 check-floorplan: $(LANE)/3_place.odb
 	env DESIGN=vpu_lane KIT_DIR=$(KIT_DIR) BUILD_DIR=$(LANE) THREADS=$(THREADS) \
 	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LANE)/check_floorplan.log
+
+# The ECO'd top, with the chain table that the ECO wrote.
+check-floorplan-eco: $(ECO)/9_cycles.odb
+	appended=$$(awk '$$1 == "chain" && $$3 == "appended" {print $$4}' $(ECO)/reports/9_cycles_summary.rpt); \
+	    env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(TOP) THREADS=$(THREADS) FLOORPLAN_DB=$< \
+	    FLOORPLAN_CHAINS=$(ECO)/scan_chains.txt FLOORPLAN_APPENDED=$$appended \
+	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(ECO)/check_floorplan.log
 
 check-floorplan-top: $(TOP)/3_place.odb
 	env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(TOP) THREADS=$(THREADS) \
@@ -307,6 +392,10 @@ check-power-sources: $(TOP)/2_floorplan.odb
 # HAND-OFF VIEWS
 include scripts/handoff.mk
 
+# Proof of the cycle count on the patched slave, and its bad case.
+include tests/formal/cycle_count.mk
+proof-cycles proof-cycles-case: $(ECO_SRC)/applied
+
 # Proofs that the mutant survivors change nothing (not in CI, up to 40 minutes)
 include tests/mutants/proofs.mk
 
@@ -323,7 +412,7 @@ check-floorplan-top-case: $(TOP)/3_place.odb
 
 # The sign-off's coverage and mutant checks run beside the flow. They take
 # about 36 minutes on this design, most of it one single-threaded proof step.
-CI_FLOW := setup bench bench-fullrate check-transpose-buffer place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
+CI_FLOW := setup bench bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
 
 ci:
 	$(MAKE) --no-print-directory -k -j 2 mutants ci-flow
@@ -337,13 +426,13 @@ CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
 
 check-slvt:
-	scripts/check_slvt.py $(LANE)/synth.v $(TOP)/synth.v $(wildcard $(LANE)/6_final.def $(TOP)/8_balance.def)
+	scripts/check_slvt.py $(LANE)/synth.v $(ECO)/synth.v $(wildcard $(LANE)/6_final.def $(ECO)/9_cycles.def)
 
 check-slvt-case:
 	@scripts/check_slvt.py tests/cases/slvt/slvt_heavy.v; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "check-slvt-case: expected status 1, got $$status" >&2; exit 1; fi
 
-RESET_X_SOURCES ?= $(TOP_RTL) $(MACRO_MODELS) tb/macros/icg_cells.v
+RESET_X_SOURCES ?= $(ECO_TOP_RTL) $(MACRO_MODELS) tb/macros/icg_cells.v
 # Lane transpose buffer and block shuffle against the specification's formulas.
 TRANSPOSE_BUFFER_SOURCES = $(LANE_RTL) tb/macros/fakeram_256x64.v tb/macros/icg_cells.v
 
@@ -353,24 +442,24 @@ check-transpose-buffer:
 check-transpose-buffer-case:
 	tests/transpose_buffer/run.sh --bad $(CHECKS)/transpose_buffer_case '$(call four_state,$(CHECKS)/transpose_buffer_case/files.f,transpose_buffer_tb,1)' $(TRANSPOSE_BUFFER_SOURCES)
 
-check-reset-x:
+check-reset-x: $(ECO_SRC)/applied
 	scripts/check_reset_x.sh $(CHECKS)/reset_x '$(call four_state,$(CHECKS)/reset_x/files.f,reset_x_tb,1)' $(RESET_X_SOURCES)
 
 check-reset-x-netlist: check-scan
 	scripts/check_reset_x.sh $(CHECKS)/reset_x_netlist '$(call four_state,$(CHECKS)/reset_x_netlist/files.f,reset_x_tb,1)' \
 	    $(CHECKS)/vpu_top_final.v $(CHECKS)/vpu_lane_final.v $(CHECKS)/scan_top/cells.v $(MACRO_MODELS)
 
-check-reset-x-case:
+check-reset-x-case: $(ECO_SRC)/applied
 	@mkdir -p $(CHECKS)/reset_x_case
-	patch -s -o $(CHECKS)/reset_x_case/vpu_issue.v rtl/vpu_issue.v tests/cases/reset_x/issue_count_no_reset.patch
+	patch -s -o $(CHECKS)/reset_x_case/vpu_issue.v $(ECO_SRC)/rtl/vpu_issue.v tests/cases/reset_x/issue_count_no_reset.patch
 	@scripts/check_reset_x.sh $(CHECKS)/reset_x_case '$(call four_state,$(CHECKS)/reset_x_case/files.f,reset_x_tb,1)' \
-	    $(patsubst rtl/vpu_issue.v,$(CHECKS)/reset_x_case/vpu_issue.v,$(TOP_RTL)) $(MACRO_MODELS) tb/macros/icg_cells.v; status=$$?; \
+	    $(patsubst $(ECO_SRC)/rtl/vpu_issue.v,$(CHECKS)/reset_x_case/vpu_issue.v,$(ECO_TOP_RTL)) $(MACRO_MODELS) tb/macros/icg_cells.v; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "check-reset-x-case: expected status 1, got $$status" >&2; exit 1; fi
 
 $(CHECKS)/vpu_lane_final.v: $(LANE)/6_final.odb
 	@mkdir -p $(@D)
 	$(call export_netlist,$<,$@)
-$(CHECKS)/vpu_top_final.v: $(TOP)/8_balance.odb
+$(CHECKS)/vpu_top_final.v: $(ECO)/9_cycles.odb
 	@mkdir -p $(@D)
 	$(call export_netlist,$<,$@)
 
@@ -379,7 +468,7 @@ check-scan-lane: $(CHECKS)/vpu_lane_final.v
 	    --models tb/macros/fakeram_256x64.v --threads $(THREADS) $(CHECKS)/vpu_lane_final.v
 
 check-scan: check-scan-lane $(CHECKS)/vpu_top_final.v
-	scripts/check_scan.py --top vpu_top --chains $(TOP)/scan_chains.txt --work $(CHECKS)/scan_top \
+	scripts/check_scan.py --top vpu_top --chains $(ECO)/scan_chains.txt --work $(CHECKS)/scan_top \
 	    --models $(MACRO_MODELS) --threads $(THREADS) $(CHECKS)/vpu_top_final.v $(CHECKS)/vpu_lane_final.v
 
 check-scan-case:
@@ -391,13 +480,13 @@ flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	    env KIT_DIR=$(KIT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	        TOP_NETLIST=$(SIGNOFF_OUT)/vpu_top/layout/final.v LANE_NETLIST=$(SIGNOFF_OUT)/vpu_lane/layout/final.v \
-	        TOP_SPEF=$(SIGNOFF_OUT)/vpu_top/parasitics/$$corner.spef LANE_SPEF=$(SIGNOFF_OUT)/vpu_lane/parasitics/$$corner.spef \
+	        TOP_NETLIST=$(SIGNOFF_OUT)/vpu_top_eco/layout/final.v LANE_NETLIST=$(SIGNOFF_OUT)/vpu_lane/layout/final.v \
+	        TOP_SPEF=$(SIGNOFF_OUT)/vpu_top_eco/parasitics/$$corner.spef LANE_SPEF=$(SIGNOFF_OUT)/vpu_lane/parasitics/$$corner.spef \
 	        FLAT_REPORT=$(CHECKS)/flat_timing/$${mode}_$$corner.rpt \
 	        $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; done; done; exit $$status
 
-own-checks: check-power-sources check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate check-transpose-buffer
+own-checks: check-power-sources check-floorplan-top check-floorplan-eco check-eco-start check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case
 
 # Worst setup and hold paths of both levels' last sign-off runs. The truncated
 # report must be refused first.
@@ -414,10 +503,10 @@ pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
 own-check-cases: check-slvt-case check-reset-x-case check-scan-case check-floorplan-case bench-fullrate-case check-transpose-buffer-case
 
 # Every run goes on after a failed one, so that one call gives every verdict.
-signoff: all
+signoff: all eco
 	@status=0; \
 	    $(call signoff_run,vpu_lane) || status=1; \
-	    $(call signoff_run,vpu_top) || status=1; \
+	    $(call signoff_run,vpu_top_eco) || status=1; \
 	    $(MAKE) --no-print-directory -k own-checks || status=1; \
 	    exit $$status
 

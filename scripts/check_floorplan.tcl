@@ -29,13 +29,18 @@ proc layer_level {name} {
   return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
 }
 
-foreach path [list $build_dir/3_place.odb $build_dir/2_floorplan.v $build_dir/scan_chains.txt] {
+# An ECO's database is checked with its own chain table. Its appended
+# registers lengthen one chain, and balance is judged without them.
+set checked_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/3_place.odb"}]
+set chain_table [expr {[info exists ::env(FLOORPLAN_CHAINS)] ? $::env(FLOORPLAN_CHAINS) : "$build_dir/scan_chains.txt"}]
+set appended [expr {[info exists ::env(FLOORPLAN_APPENDED)] ? $::env(FLOORPLAN_APPENDED) : 0}]
+foreach path [list $checked_db $build_dir/2_floorplan.v $chain_table] {
   if {![file exists $path]} {
     puts "FAIL inputs: $path not found"
     exit 1
   }
 }
-read_db $build_dir/3_place.odb
+read_db $checked_db
 set block [ord::get_db_block]
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
@@ -394,9 +399,12 @@ foreach inst [$block getInsts] {
 }
 set expected [expr {$flops + ($design eq "vpu_top" ? 4 * [dict size $lane_lengths] : 0)}]
 verdict chain:coverage [expr {$chained == $expected && $plain == 0}] "$chained of $expected elements on chains, $plain flops without scan"
-set longest [tcl::mathfunc::max {*}$lengths]
+set table_lengths [dict values [read_chain_lengths $chain_table]]
+verdict chain:table [expr {$table_lengths eq $lengths}] "walked lengths $lengths, table [file tail $chain_table] $table_lengths"
+set longest [expr {[tcl::mathfunc::max {*}$lengths] - $appended}]
 set shortest [tcl::mathfunc::min {*}$lengths]
-verdict chain:balance [expr {$shortest > 0 && double($longest) / $shortest - 1 <= $chain_tolerance}] "lengths $shortest to $longest"
+verdict chain:balance [expr {$shortest > 0 && double($longest) / $shortest - 1 <= $chain_tolerance}] \
+  "lengths $shortest to [tcl::mathfunc::max {*}$lengths][expr {$appended ? ", $appended of them appended by the ECO" : ""}]"
 
 # SCAN ENABLE
 # Every test enable (flops, clock gates, lanes) comes from scan_en through
