@@ -220,11 +220,14 @@ eco-src: $(ECO_SRC)/applied
 # The patched top's synthesis, the source of the new registers' cones and the
 # sign-off's reference for the ECO.
 $(ECO)/synth.sum: FORCE $(KIT_SUM) $(ECO_SRC)/applied
-	$(call content_stamp,$@,$(ECO_TOP_OWN_RTL) $(ECO_SRC)/rtl/vpu_lane.v constraints/vpu_top_func.sdc $(TOOL_FILES) $(KIT_SUM) $(LANE_LIB_SS))
+	$(call content_stamp,$@,$(ECO_TOP_OWN_RTL) $(ECO_SRC)/rtl/vpu_lane.v constraints/vpu_top_func.sdc $(TOOL_FILES) $(KIT_SUM) $(wildcard $(LANE_LIB_SS)))
 
-$(ECO)/synth.v: $(ECO)/synth.sum $(BUILD)/kit/asap7.done $(LANE_LIB_SS)
+# As for the top, a port-only lane stands in until the lane's views exist.
+$(ECO)/synth.v: $(ECO)/synth.sum $(BUILD)/kit/asap7.done
 	printf '%s\n' $(ECO_TOP_OWN_RTL) > $(ECO)/synth_files.txt
-	$(call synthesize,vpu_top,$(ECO)/synth_files.txt,constraints/vpu_top_func.sdc,$(ECO),$(LIB_DIR)/fakeram7_64x256.lib $(LANE_LIB_SS),,)
+	$(if $(wildcard $(LANE_LIB_SS)),,$(call block_stub,vpu_lane,$(ECO_SRC)/rtl/vpu_lane.v,$(ECO)/vpu_lane_stub.v))
+	$(if $(wildcard $(LANE_LIB_SS)),,echo $(ECO)/vpu_lane_stub.v >> $(ECO)/synth_files.txt)
+	$(call synthesize,vpu_top,$(ECO)/synth_files.txt,constraints/vpu_top_func.sdc,$(ECO),$(LIB_DIR)/fakeram7_64x256.lib $(wildcard $(LANE_LIB_SS)),$(if $(wildcard $(LANE_LIB_SS)),,vpu_lane),)
 	scripts/check_withdrawn.sh $@
 
 # The cut-point logic on its own.
@@ -399,7 +402,8 @@ proof-cycles proof-cycles-case: $(ECO_SRC)/applied
 # Proofs that the mutant survivors change nothing (not in CI, up to 40 minutes)
 include tests/mutants/proofs.mk
 
-handoff: top handoff-views
+handoff: eco
+	$(MAKE) --no-print-directory handoff-views
 
 # The top's chain order, broken on the placed top (not in CI, which does not
 # place the top).

@@ -719,6 +719,25 @@ and add no commits, and a ping-pong drain takes two cycles a row.
 ``SHF_BYTES`` counts the enabled bytes of the beats and is kept as
 information.
 
+Cycle count (release 1.3). ``CYCLES`` is the low word ``cycles_q`` of a 64-bit
+count, and ``cycles_high_q`` holds its high word. The high word adds 1 when
+``CTRL`` bit 0 is 1 and the low word is all ones, from a 32-input AND of the
+low word. Both words clear with the other counters. A write to either word
+is performed in the AXI domain as any write, and flips a toggle register of
+its word there (``load_low_toggle_q``, ``load_high_toggle_q``), as ``CLEAR``
+flips its own. The core domain compares each toggle with a copy taken at
+every ``clk`` edge, so the word loads at exactly one ``clk`` edge after the
+write. The load takes its data and strobes from ``w_data_q`` and
+``w_strb_q``, which hold those of the last write until the next W transfer.
+That transfer can come only after the write response has been taken, two
+``axi_clk`` edges after the write, so the data are stable at the load edge.
+A load takes the place of counting in its word, the core reset and ``CLEAR``
+win over it, and a low-word load leaves the carry of the old low word to the
+high word. ``cycles_snapshot_q`` is an AXI-domain register that takes the
+high word, masked with the core reset, at the AR edge of a ``CYCLES`` read,
+and is cleared only by the AXI reset. The read mux returns it at 0x03C. The
+interface note gives the outcomes that software sees.
+
 Lane control interface
 ----------------------
 

@@ -8,7 +8,10 @@ set start_chain_file $::env(START_CHAINS)
 set max_new_sinks 6                  ;# new clock sinks on one leaf net
 set fill_margin 15.0                 ;# um around the new cells in which fill is lifted
 
+# The functional constraints are the first mode by name, so that the shift
+# mode can be added beside them for hold repair.
 set ::clock_tree_built 1
+set_mode func
 open_stage $start_db $func_sdc $macro_libs
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,7 +57,8 @@ proc register {name} {
   return [dict get $::registers $name]
 }
 
-# An input port is joined after its port buffer.
+# An input port is joined after its port buffer, or after the hold buffer
+# that stands in its place.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -64,7 +68,7 @@ proc port_net {name} {
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return [[$inst findITerm Y] getNet]
     }
   }
@@ -531,6 +535,15 @@ unset_case_analysis $held_ports
 repair_design
 set_case_analysis 0 $held_ports
 repair_timing -setup -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+
+# Shift mode times the AXI inputs against the mean clock arrival, not the
+# later arrival of axi_clk, so paths from those ports into new AXI-domain
+# registers have less hold slack there than in the functional mode. Their
+# hold is repaired again with the shift mode's constraints at the fast corner.
+read_sdc -mode shift constraints/vpu_top_shift.sdc
+define_scene shift_fast -mode shift -liberty [concat $corner_libs(fast) [dict get $macro_libs fast]]
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 hold_start 0
 set resized_start {}

@@ -28,8 +28,8 @@ proof-cycles:
 proof-cycles-case:
 	rm -rf $(CYCLE_PROOF_WORK)/carry_bit30
 	mkdir -p $(CYCLE_PROOF_WORK)/carry_bit30
-	cp $(CYCLE_PROOF_FILES) $(CYCLE_PROOF_WORK)/carry_bit30/
-	patch -s -o $(CYCLE_PROOF_WORK)/carry_bit30/vpu_axil.v $(ECO_SRC)/rtl/vpu_axil.v $(CYCLE_PROOF)/carry_bit30.patch
+	cp $(CYCLE_PROOF_FILES) $(ECO_SRC)/rtl/vpu_axil.v $(CYCLE_PROOF_WORK)/carry_bit30/
+	cd $(CYCLE_PROOF_WORK)/carry_bit30 && patch -s vpu_axil.v < $(CURDIR)/$(CYCLE_PROOF)/carry_bit30.patch
 	@cd $(CYCLE_PROOF_WORK)/carry_bit30 && { \
 	    sby -j 2 -f cycle_count.sby prove > sby.log 2>&1; status=$$?; \
 	    verdict=$$(cut -d' ' -f1 cycle_count_prove/status 2>/dev/null); \
