@@ -17,7 +17,7 @@ SIGNOFF_CORES ?= 4
 LANE := $(BUILD)/vpu_lane
 TOP  := $(BUILD)/vpu_top
 
-.PHONY: handoff pictures check-floorplan-top check-floorplan-eco proof-cycles proof-cycles-case check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing paths \
+.PHONY: handoff pictures check-eco-start-case check-floorplan-top check-floorplan-eco proof-cycles proof-cycles-case check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing paths \
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         eco eco-src check-eco-start lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
@@ -244,6 +244,13 @@ $(ECO_CUT)/synth.v: $(ECO_CUT)/synth.sum $(BUILD)/kit/asap7.done
 # The start must be release 1.2's routed top before anything is changed.
 check-eco-start: $(TOP)/8_balance.def
 	python3 eco/fingerprint.py $< --expect eco/vpu_top_1.2.fingerprint
+
+# A one-cell move must change the fingerprint, and the unmoved case match it.
+check-eco-start-case:
+	@python3 eco/fingerprint.py tests/cases/fingerprint/placed.def --expect tests/cases/fingerprint/placed.fingerprint
+	@python3 eco/fingerprint.py tests/cases/fingerprint/moved.def --expect tests/cases/fingerprint/placed.fingerprint 2>/dev/null; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "check-eco-start-case: expected status 1, got $$status" >&2; exit 1; fi; \
+	    echo "check-eco-start-case: the moved cell was caught"
 
 ECO_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -504,7 +511,7 @@ pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
 	cp $(LANE)/pictures/6_final.png doc/pictures/vpu_lane.png
 	cp $(TOP)/pictures/6_final.png doc/pictures/vpu_top.png
 
-own-check-cases: check-slvt-case check-reset-x-case check-scan-case check-floorplan-case bench-fullrate-case check-transpose-buffer-case
+own-check-cases: check-eco-start-case check-slvt-case check-reset-x-case check-scan-case check-floorplan-case bench-fullrate-case check-transpose-buffer-case
 
 # Every run goes on after a failed one, so that one call gives every verdict.
 signoff: all eco

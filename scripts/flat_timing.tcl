@@ -95,6 +95,43 @@ verdict hold/$mode/$corner [expr {$hold >= 0}] [format "WNS %.1f ps, TNS %.1f ps
 tee -file $report -quiet "report_checks -path_delay max -group_count 10 -format full_clock_expanded -digits 1"
 tee -file $report -append -quiet "report_checks -path_delay min -group_count 10 -format full_clock_expanded -digits 1"
 
+# PORT BUDGETS
+# The worst setup slack of the paths from and to each group of ports whose
+# input and output delays take its budget (350, 470 and 850 ps). The slack
+# check covers them; this shows each group's margin.
+if {$mode eq "func"} {
+  set port_groups {issue_scalar {issue_* scalar_*} load_store {ld_* st_*} axi {axil_*}}
+  foreach {group patterns} $port_groups {
+    set inputs {}
+    set outputs {}
+    foreach pattern $patterns {
+      foreach port [get_ports -quiet $pattern] {
+        if {[get_full_name $port] eq "axil_clk_en"} {
+          continue
+        }
+        if {[get_property $port direction] eq "input"} {
+          lappend inputs $port
+        } else {
+          lappend outputs $port
+        }
+      }
+    }
+    foreach {side ports} [list from $inputs to $outputs] {
+      set worst ""
+      foreach path [find_timing_paths -$side $ports -path_delay max -group_path_count 1 -sort_by_slack] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst eq ""} {
+        stop "no timed path $side the $group ports"
+      }
+      puts [format "INFO port_slack/$corner/$group/$side: %.1f ps" $worst]
+    }
+  }
+}
+
 # CLOCK ARRIVALS
 set clock_pins [all_registers -edge_triggered -clock_pins]
 set arrivals [register_arrivals $clock_pins]
