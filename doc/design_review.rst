@@ -375,3 +375,67 @@ the commit that the README names, and what covers it.
      - low
      - **Open.** The testbench and its macro models are locked for this job. The weakness is listed in the README.
      - none
+
+Review of release 1.2 as built, and of the cycle count ECO plan
+---------------------------------------------------------------
+
+Release 1.2 was read as built at ``2be226f`` (README, plan, review table,
+run records, worst paths, pictures, and the recovery's RTL, constraint and
+flow changes) beside a ``make signoff`` from a clean checkout of the release
+commit, which passed at both levels. That gave U1 to U4. The plan's section
+on the cycle count ECO was then reviewed by one reviewer with no part in it,
+from the requirements and that section, with the interface note, the AXI
+slave's RTL and the sign-off's notes on ECOs for facts. The reviewer worked
+cases by reading, ran no flow, and gave Z1 to Z4, each fixed in the plan
+before the ECO was built. Each row gives the fix as it stands at the commit
+that the README names, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - U1
+     - CI takes 35.6 minutes against the aim of 20, and the twelve bench runs about 90 s against the 40 s that the sign-off asks, because the lane's 512 byte clock gates simulate slowly; every mutant and gate-level run repeats that cost.
+     - medium
+     - **Open.** The testbench and RTL are locked for the ECO, so the bench's runtime is left for the job after release 1.3, at its cause and never by fewer runs or mutants. CI checks the top as shipped (the patched design's lock, design, bench, coverage and mutants) in place of release 1.2's top, so its time does not grow.
+     - CI time from a clean clone; bench run times in the sign-off log
+   * - U2
+     - The router's noise cures are off and the sign-off does not analyze crosstalk, but the integration notes did not say that the strip nets and the control words over the lanes are unanalyzed, so chip integration would assume they were checked.
+     - low
+     - The integration notes (section Crosstalk) state that coupling noise and delay were not analyzed, with the longest parallel run of each net class and its layer, measured on the routed top by ``scripts/parallel_runs.py``. **Fixed.**
+     - ``runs/coupling_1.2.rst``; the script's bad case ``tests/cases/parallel_runs/no_nets.def``
+   * - U3
+     - With the macro clocks gated, the bench lost its trap for a stale bank output (row Y7).
+     - low
+     - **Open** with U1, since the testbench is locked.
+     - row Y7
+   * - U4
+     - The README's targets table left out the port budgets (350, 470 and 850 ps), the SLVT share (at most 32%) and the lane's starting utilization (52%), which the project checks, so their margins could not be seen.
+     - low
+     - Each has a row in the README's targets table with its measured figure and the run or check behind it: the worst port slack of each group from flat timing, the SLVT share from ``make check-slvt`` and the utilization from the lane's floorplan check. **Fixed.**
+     - README, section Targets and results
+   * - Z1
+     - The bench cannot reach the carry: no run comes near 2^32 cycles, so the high word and every snapshot stay 0, and a carry from bit 30, no carry, a live high word on ``CYCLES_HI`` or no clear would pass; the 64 new flops never toggle and their mutants survive.
+     - high
+     - Both words are writable, as RISC-V's ``mcycle`` and ``mcycleh`` are, set at the ``clk`` edge after the write through the ``CLEAR`` handoff, so the bench preloads the count below the carry and the 64-bit wrap. The ceiling is 900 cells. The formal proof runs on z3. **Fixed.**
+     - the patched bench's ``axi`` run (carry, wrap, nonzero snapshot); ``make proof-cycles`` and its bad case; the ECO's mutant check
+   * - Z2
+     - A snapshot clear at the edge of its capture tears the pair: a ``CYCLES`` read and a ``CLEAR`` write at one ``axi_clk`` edge return the old low word with a cleared snapshot, a ``CLEAR`` between the reads gives {0, old low}, and a core reset at the read's edge does the same with the unmasked low word.
+     - medium
+     - The snapshot is cleared only by the AXI reset, capture has priority, and it takes the high word masked as the low word is. A pair read across a ``CLEAR`` or a core reset is the pair from before it, and the interface note states each same-edge outcome. **Fixed.**
+     - the ``axi`` run (a read and a ``CLEAR`` at one edge, ``CLEAR`` and each reset between the reads); the proof's ``snapshot_update``
+   * - Z3
+     - A 700-cell ceiling did not count the read path that copying the changed registers' cones re-adds: a new read entry changes the next state of every ``rdata_q`` flop and ``rresp_q``, whose cones are the whole read mux (about 250 cells) with about 450 counter-to-read-data nets to repair again.
+     - medium
+     - The logic patch is made at cut points at the D pins of ``rdata_q``, ``rresp_q``, the write response and the low word, and keeps the old mux. Only the new registers' cones are copied. **Fixed.**
+     - the ECO's ``[frozen]`` figures and its goal on cells added
+   * - Z4
+     - The rebuilt start database was to be compared with release 1.2's final DEF, which no commit holds, so from a clean checkout the comparison cannot run.
+     - medium
+     - A fingerprint of release 1.2's routed top (hash of the sorted cells, masters and places, with the cell and net counts) is committed with its generator, and ``make`` compares the rebuild with it before the ECO stage. **Fixed.**
+     - ``make check-eco-start``, run by ``make signoff`` from a clean checkout before the ECO

@@ -189,6 +189,35 @@ Load-store unit
   beat until it is taken. The ``STORE`` completes when its last beat has been
   taken, so a slow ``st_ready`` holds back every later operation.
 
+Cycle count
+-----------
+
+From release 1.3, ``CYCLES`` (0x010) is the low word of a 64-bit cycle count
+and ``CYCLES_HI`` (0x03C) its high word, so the count wraps after 552 years
+at 1.06 GHz instead of 4.05 s. Both words are read-write, as ``mcycle`` and
+``mcycleh`` are. The interface note gives the behaviour and the outcome of
+every pair of requests that meet at one edge.
+
+Software reads the count as a pair, ``CYCLES`` first:
+
+.. code-block:: none
+
+   low  = read(0x010)    the high word is copied into a snapshot at this read
+   high = read(0x03C)    returns that snapshot
+
+The two words are then one value of the count, whatever happens between the
+reads, so no second read of the high word is needed. Another master that
+reads ``CYCLES`` between the two reads replaces the snapshot, so masters that
+share the count must not interleave their pairs. A core reset between the
+reads leaves the pair as it was read, unless the core domain is still in
+reset at the ``CYCLES_HI`` read, which then returns 0. An AXI reset between
+them clears the snapshot, and ``CYCLES_HI`` reads 0 until the next ``CYCLES``
+read. To set the count, software writes both words. Each write takes effect
+at the next ``clk`` edge, so a carry can fall between the two writes: write
+``CYCLES`` with 0 first, then ``CYCLES_HI``, then ``CYCLES`` with the low
+word. Writes to either word return ``OKAY``, and addresses from 0x040 up
+stay unmapped.
+
 Hand-off views
 --------------
 
@@ -198,9 +227,9 @@ collects the views of each level under ``build/handoff/vpu_top/`` and
 ``build/handoff/vpu_lane/``. None of them is committed. The lane's files
 have the same names with ``vpu_lane``.
 
-Each file is made by ``make handoff`` from the lane's final stage or the
-top's clock balance stage, the last after its ECO, and the target fails
-when one is missing or empty.
+Each file is made by ``make handoff`` from the lane's final stage or, from
+release 1.3, the top's cycle count ECO, and the target fails when one is
+missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +242,7 @@ when one is missing or empty.
    * - GDS
      - ``vpu_top.gds``, ``vpu_lane.gds``
      - --
-     - top's clock balance stage with the lanes' GDS merged in (checked to hold the lane's shapes four times); lane's final stage. Streamed in as the block's layout
+     - top's cycle count ECO with the lanes' GDS merged in (checked to hold the lane's shapes four times); lane's final stage. Streamed in as the block's layout
    * - LEF
      - ``vpu_top.lef``, ``vpu_lane.lef``
      - --
@@ -225,7 +254,7 @@ when one is missing or empty.
    * - netlist
      - ``vpu_top.v``, ``vpu_lane.v``
      - --
-     - clock balance stage (top) and final stage (lane), without supply pins and without fill, tap and decap cells. Read by the chip's simulation and timing
+     - cycle count ECO (top) and final stage (lane), without supply pins and without fill, tap and decap cells. Read by the chip's simulation and timing
    * - netlist with supplies
      - ``vpu_top_pwr.v``, ``vpu_lane_pwr.v``
      - --
@@ -241,6 +270,51 @@ when one is missing or empty.
 
 The Liberty views are written from constraints without a driving cell on the
 clock port, so that the chip's clock tree is not counted twice.
+
+Crosstalk
+---------
+
+The block was routed with the router's crosstalk repair turned off, and its
+sign-off has no crosstalk analysis, neither coupling noise nor coupling
+delay. Its timing is therefore without coupling, and the chip's analysis
+must not assume that the nets below were checked. We measured, on the
+routed top of release 1.2, the longest parallel run of each net with a
+neighbour on the same layer at minimum pitch (``scripts/parallel_runs.py``,
+``runs/coupling_1.2.rst``). The strip data into and out of the lanes and
+the control words into them run mostly in the strip under the lanes, where
+neighbours run side by side for up to 85.1 um (strip data, M6) and 86.4 um
+(control words from the sequencer to the strip, M6). Over the lane
+outlines they run for at most 37.8 um. The longest runs in the block are
+between north-edge ports over lane 3 on M6 and M7, up to 138.5 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - nets
+     - count
+     - longest run, layer
+     - nets over 50 / 100 / 200 um
+   * - strip data (``shf_in``, ``shf_out``, byte enables, with buffers)
+     - 2,883
+     - 85.1 um, M6 (``u_lane0`` ``shf_in[97]`` and ``[101]``)
+     - 10 / 0 / 0
+   * - control words into the lanes (``ctl_*``, with buffers)
+     - 1,671
+     - 40.5 um, M4 (``u_lane1`` ``ctl_scalar[29]`` and ``ctl_rd_reg[0]``)
+     - 0 / 0 / 0
+   * - control words, sequencer to strip
+     - 1,735
+     - 86.4 um, M6
+     - 15 / 0 / 0
+   * - other signal nets
+     - 38,595
+     - 138.5 um, M6 (``issue_op[33]`` and ``[37]``)
+     - 86 / 4 / 0
+
+These are lengths only, with no coupling capacitance, timing windows or
+noise analysis behind them. The cycle count ECO of release 1.3 routes again
+only nets near the AXI slave in the east region, none of these classes.
 
 Power
 -----
