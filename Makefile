@@ -506,10 +506,14 @@ paths:
 	    if [ $$status -ne 1 ]; then echo "paths: the truncated report gave status $$status, not 1" >&2; exit 1; fi
 	python3 scripts/path_excerpts.py $(SIGNOFF_OUT)/vpu_lane $(SIGNOFF_OUT)/vpu_top
 
-# The committed pictures are the final stages' own.
-pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
+# The committed pictures are the lane's final stage and the top as shipped.
+$(ECO)/pictures/9_cycles.png: $(ECO)/9_cycles.odb eco/picture.tcl
+	env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(ECO) THREADS=$(THREADS) \
+	    $(PNR) eco/picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+
+pictures: $(LANE)/6_final.odb $(ECO)/pictures/9_cycles.png
 	cp $(LANE)/pictures/6_final.png doc/pictures/vpu_lane.png
-	cp $(TOP)/pictures/6_final.png doc/pictures/vpu_top.png
+	cp $(ECO)/pictures/9_cycles.png doc/pictures/vpu_top.png
 
 own-check-cases: check-eco-start-case check-slvt-case check-reset-x-case check-scan-case check-floorplan-case bench-fullrate-case check-transpose-buffer-case
 
