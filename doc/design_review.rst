@@ -438,4 +438,4 @@ that the README names, and what covers it.
      - The rebuilt start database was to be compared with release 1.2's final DEF, which no commit holds, so from a clean checkout the comparison cannot run.
      - medium
      - A fingerprint of release 1.2's routed top (hash of the sorted cells, masters and places, with the cell and net counts) is committed with its generator, and ``make`` compares the rebuild with it before the ECO stage. **Fixed.**
-     - ``make check-eco-start``, run by ``make signoff`` from a clean checkout before the ECO
+     - ``make check-eco-start``, run by ``make signoff`` from a clean checkout before the ECO; its bad case ``make check-eco-start-case``

@@ -82,6 +82,18 @@ run    commit    what                                   stage reached   WNS     
 71     bd9d281   lane release run                       SIGNOFF PASS    +58.8       0         +4.5    7         0    12,676       ``signoff_vpu_lane_release_1.2.txt``
 72     bd9d281   top release run                        SIGNOFF PASS    +64.7       0         +10.3   6         0    99,321       ``signoff_vpu_top_release_1.2.txt``
 73     bd9d281   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``release_1.2.rst``
+74     scratch   patched bench, lock, design and bench  bench           --          --        --      --        --   --           ``eco_cycles_1.3.rst``
+75     scratch   ECO, four new sinks a leaf (flow)      placement       --          --        --      --        --   99,321       ``eco_cycles_1.3.rst``
+76     scratch   ECO, tail at the port buffer (flow)    scan            --          --        --      --        --   99,321       ``eco_cycles_1.3.rst``
+77     scratch   ECO, fill put back over moved cells    fill            --          --        --      --        --   99,321       ``eco_cycles_1.3.rst``
+78     scratch   ECO to the end (flow)                  ECO             +16.7       0         +12.0   --        0    99,321       ``eco_cycles_1.3.rst``
+79     scratch   frozen and equiv on run 78             sign-off part   --          --        --      --        --   99,321       ``eco_cycles_1.3.rst``
+80     scratch   ECO, start cells locked (flow)         ECO             +15.4       0         +11.2   --        0    99,321       ``eco_cycles_1.3.rst``
+81     scratch   top ECO whole sign-off, recorded       SIGNOFF FAIL    +28.7       0         -2.1    --        0    99,321       ``signoff_vpu_top_eco_1.3.txt``
+82     scratch   shift scene replaced the func mode     repair          --          --        --      --        --   99,321       ``eco_cycles_1.3.rst``
+83     04e9c52   ECO, hold in both modes (flow)         ECO             +14.1       0         +11.2   --        0    99,321       ``eco_cycles_1.3.rst``
+84     04e9c52   top ECO sign-off but RTL-only checks   sign-off part   +27.6       0         +6.1    --        0    99,321       ``signoff_vpu_top_eco_1.3.txt``
+85     04e9c52   own checks with flat timing            own checks      +27.1       0         +3.1    --        --   99,321       ``eco_cycles_1.3.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -125,4 +137,10 @@ the tagged commit, runs 71 and 72 the release runs on that build, and run
 commit were stopped and discarded: the first ran with a cleared
 environment, and the second shared its folder and log with the first's
 leftover processes.
+Runs 74 to 84 are the cycle count ECO of release 1.3 on release 1.2's
+rebuilt top (``eco_cycles_1.3.rst``). Runs 75 to 83 build the ECO stage,
+in ``build/vpu_top_eco`` or a scratch folder, and run 81 is the ECO'd top's
+first whole sign-off; run 84 judges the final ECO build with every check
+but those that read only the RTL and bench, which run 81 passed on the same
+RTL and bench. Run 85 is the own checks on that build, flat timing included.
 The sign-off figures of the latest runs are in ``signoff.csv``.

@@ -35,3 +35,21 @@ vpu_top,setup_slack_ns,0.064654
 vpu_top,synth_cells,29774
 vpu_top,timed_endpoints,38646
 vpu_top,wire_length_um,1.08823e+06
+vpu_top_eco,bench_bank_stalls,0
+vpu_top_eco,bench_chain_latency,6
+vpu_top_eco,bench_rotate_latency,4
+vpu_top_eco,bench_shifter_bits_per_cycle,512
+vpu_top_eco,bench_shifter_useful_bits_per_cycle,512
+vpu_top_eco,bench_workload_bits_per_cycle,206
+vpu_top_eco,cell_area_um2,6395.15
+vpu_top_eco,core_area_um2,98848.9
+vpu_top_eco,die_area_um2,99320.4
+vpu_top_eco,excepted_endpoints,0
+vpu_top_eco,exceptions,2
+vpu_top_eco,hold_slack_ns,0.006059
+vpu_top_eco,period_ns,0.943
+vpu_top_eco,power_mw,131.902
+vpu_top_eco,setup_slack_ns,0.0276
+vpu_top_eco,synth_cells,30119
+vpu_top_eco,timed_endpoints,38918
+vpu_top_eco,wire_length_um,1.0954e+06
