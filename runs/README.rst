@@ -94,6 +94,10 @@ run    commit    what                                   stage reached   WNS     
 83     04e9c52   ECO, hold in both modes (flow)         ECO             +14.1       0         +11.2   --        0    99,321       ``eco_cycles_1.3.rst``
 84     04e9c52   top ECO sign-off but RTL-only checks   sign-off part   +27.6       0         +6.1    --        0    99,321       ``signoff_vpu_top_eco_1.3.txt``
 85     04e9c52   own checks with flat timing            own checks      +27.1       0         +3.1    --        --   99,321       ``eco_cycles_1.3.rst``
+86     31f94d3   make signoff from a clean checkout     SIGNOFF PASS    +27.6       0         +6.1    --        0    99,321       ``release_1.3.rst``
+87     31f94d3   lane release run                       running         --          --        --      --        --   12,676       ``release_1.3.rst``
+88     31f94d3   top release run                        not started     --          --        --      --        --   99,321       ``release_1.3.rst``
+89     31f94d3   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``release_1.3.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -142,5 +146,7 @@ rebuilt top (``eco_cycles_1.3.rst``). Runs 75 to 83 build the ECO stage,
 in ``build/vpu_top_eco`` or a scratch folder, and run 81 is the ECO'd top's
 first whole sign-off; run 84 judges the final ECO build with every check
 but those that read only the RTL and bench, which run 81 passed on the same
-RTL and bench. Run 85 is the own checks on that build, flat timing included.
+RTL and bench. Run 85 is the own checks on that build, flat timing included. Run 86 is
+``make signoff`` from a clean checkout of the tagged commit, runs 87 and 88
+the release runs on that build, and run 89 CI.
 The sign-off figures of the latest runs are in ``signoff.csv``.

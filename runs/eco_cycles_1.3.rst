@@ -69,8 +69,9 @@ slack than in the functional mode that the stage repaired. Its mutant check
 left the survivors of release 1.2 (top 6, 8, 20, 100, 102 and 104) and
 killed every mutant in the new logic, and its bench, coverage and faults
 passed. The yosys step that tries survivors for equivalence was killed
-(exit -9) while other jobs ran beside it, so survivors were not tried that
-way, as the note in ``signoff_vpu_top_eco_1.3.txt`` says.
+(exit -9), so survivors were not tried that way, as the note in
+``signoff_vpu_top_eco_1.3.txt`` says; it was killed again in run 86, alone
+on the machine.
 
 From run 83 the stage reads the shift constraints as a second mode and
 repairs hold again at the fast corner with both. The first try (run 82)
@@ -126,3 +127,11 @@ ps), load and store 66.5 / 32.4 ps (470 ps), AXI4-Lite 324.2 / 715.4 ps
 (850 ps). The scan shift simulation ran through all eight chains of the
 ECO netlist, chain 4 now 4,752 long, the proof and its bad case passed, and
 ``make bench-fullrate`` gave 112 of 112 on the patched design.
+
+Power by class of run 84 (``scripts/power_by_class.py``, mW at TT on the
+workload) against release 1.2's run 72: clock network 2.96 to 2.99,
+registers 5.42 to 5.50, combinational logic 1.67 to 1.68, every other class
+unchanged, total 131.79 to 131.90 mW. The AXI slave draws 0.53 mW of
+logic power. The 68 new registers are clocked in every cycle, as the
+slave's other registers are, and the clock network and register classes
+hold most of the 0.11 mW added.
