@@ -186,7 +186,9 @@ place-top: $(TOP)/3_place.odb $(TOP)/3_place.def
 clock-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 
-lane: $(LANE)/6_final.def $(LANE)/6_final.gds lane-views check-withdrawn
+# The withdrawn-shape check reads the netlists, so it runs after them.
+lane: $(LANE)/6_final.def $(LANE)/6_final.gds lane-views
+	$(MAKE) --no-print-directory check-withdrawn
 
 # The top's synthesis must see the lane's finished views, so it waits for them.
 top: lane
