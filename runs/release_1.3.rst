@@ -91,6 +91,21 @@ top's survivors was killed for memory (exit -9) in run 86 too.
 Release runs
 ------------
 
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 26 12 14
+
+   * - run
+     - command
+     - verdict
+     - commit
+     - wall time
+   * - 87
+     - ``signoff run -j 8 signoff/vpu_lane.toml --release``
+     - ``SIGNOFF PASS`` (29 passed)
+     - ``31f94d3``
+     - 19.4 min
+
 Run 87, ``signoff run -j 8 signoff/vpu_lane.toml --release`` on run 86's
 build, started beside the last part of CI (its mutant benches) once CI's
 memory-heavy step had ended. Run 88, the top's release run, follows it,
