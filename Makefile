@@ -17,7 +17,7 @@ SIGNOFF_CORES ?= 4
 LANE := $(BUILD)/vpu_lane
 TOP  := $(BUILD)/vpu_top
 
-.PHONY: handoff pictures check-eco-start-case check-floorplan-top check-floorplan-eco proof-cycles proof-cycles-case check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing paths \
+.PHONY: handoff pictures equiv-eco equiv-eco-case check-eco-start-case check-floorplan-top check-floorplan-eco proof-cycles proof-cycles-case check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing paths \
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
         eco eco-src check-eco-start lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
@@ -261,6 +261,28 @@ $(ECO)/patch_plan.tcl: $(ECO)/synth.v $(ECO_CUT)/synth.v $(TOP)/8_balance.v eco/
 	    --patch $(ECO_CUT)/synth.v --binding eco/cycle_count_cut_points.bind \
 	    $(addprefix --lef ,$(ECO_LEFS)) --out $@
 
+# The ECO's final netlist against the patched RTL, with the lane as a block.
+$(ECO)/equiv/9_cycles.v: $(ECO)/9_cycles.odb
+	@mkdir -p $(@D)
+	$(call export_netlist,$<,$@)
+
+equiv-eco: $(ECO)/equiv/9_cycles.v $(ECO_SRC)/applied
+	$(call prove_equal,vpu_top,$(ECO_TOP_OWN_RTL),$<,$(ECO)/equiv,$(LIB_DIR)/fakeram7_64x256.lib $(LANE_LIB_SS),$(ECO)/synth_stages)
+
+# The same netlist against RTL with the carry taken out of bit 30 must be
+# shown to differ (about 13 minutes; not in CI or the own checks). On
+# release 1.3 it ends undecided, a listed miss.
+equiv-eco-case: $(ECO)/equiv/9_cycles.v $(ECO_SRC)/applied
+	@mkdir -p $(ECO)/equiv_case
+	cp $(ECO_SRC)/rtl/vpu_axil.v $(ECO)/equiv_case/vpu_axil.v
+	cd $(ECO)/equiv_case && patch -s vpu_axil.v < $(CURDIR)/tests/formal/cycle_count/carry_bit30.patch
+	@$(call prove_equal,vpu_top,$(patsubst $(ECO_SRC)/rtl/vpu_axil.v,$(ECO)/equiv_case/vpu_axil.v,$(ECO_TOP_OWN_RTL)),$<,$(ECO)/equiv_case/job,$(LIB_DIR)/fakeram7_64x256.lib $(LANE_LIB_SS),$(ECO)/synth_stages) \
+	    > $(ECO)/equiv_case/equiv.log 2>&1; status=$$?; \
+	    grep -m1 -E "Verdict" $(ECO)/equiv_case/equiv.log; \
+	    if ! grep -q "eqcheck exit 1)" $(ECO)/equiv_case/equiv.log; then \
+	        echo "equiv-eco-case: no difference was shown (status $$status); an undecided run is no catch" >&2; exit 1; fi; \
+	    echo "equiv-eco-case: the wrong carry was found"
+
 # The ECO stage. It checks the start against release 1.2's fingerprint first.
 ECO_STAGE_FILES = eco/cycle_count.tcl flow/vpu_top/setup.tcl $(STAGE_FILES) constraints/vpu_top_func.sdc \
     $(TOP_STAGE_FILES) $(LANE)/6_final.gds $(GDS_FILES)
@@ -499,7 +521,7 @@ flat-timing:
 	        $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; done; done; exit $$status
 
-own-checks: check-power-sources check-floorplan-top check-floorplan-eco check-eco-start check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case
+own-checks: check-power-sources check-floorplan-top check-floorplan-eco check-eco-start equiv-eco check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case
 
 # Worst setup and hold paths of both levels' last sign-off runs. The truncated
 # report must be refused first.

@@ -135,3 +135,18 @@ unchanged, total 131.79 to 131.90 mW. The AXI slave draws 0.53 mW of
 logic power. The 68 new registers are clocked in every cycle, as the
 slave's other registers are, and the clock network and register classes
 hold most of the 0.11 mW added.
+
+Equivalence with the equivalence checker
+----------------------------------------
+
+``make equiv-eco`` (added after the tag, on the workspace build, whose ECO
+DEF equals the release build's) exports the ECO's final netlist and proves
+it equal to the patched RTL with the lane as a block, scan held off:
+``Verdict: EQUIVALENT (exit 0)`` in 9 s. Its bad case, ``make
+equiv-eco-case``, runs the same job against the patched RTL with the carry
+taken out of bit 30. It ran 13 minutes and ended ``INCONCLUSIVE (exit 2)``
+("no relation between the registers was found"), not with a difference,
+so this own check is **not yet seen to fail** on a bad input. The target
+accepts only a shown difference and stays as a listed miss. The sign-off's
+``equiv`` check against the patched synthesis, its ``rtl`` check against the
+patched RTL, and the proof's bad case stand beside it.
