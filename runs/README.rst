@@ -96,7 +96,7 @@ run    commit    what                                   stage reached   WNS     
 85     04e9c52   own checks with flat timing            own checks      +27.1       0         +3.1    --        --   99,321       ``eco_cycles_1.3.rst``
 86     31f94d3   make signoff from a clean checkout     SIGNOFF PASS    +27.6       0         +6.1    --        0    99,321       ``release_1.3.rst``
 87     31f94d3   lane release run                       SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_release_1.3.txt``
-88     31f94d3   top release run                        running         --          --        --      --        --   99,321       ``release_1.3.rst``
+88     31f94d3   top release run                        SIGNOFF PASS    +27.6       0         +6.1    --        0    99,321       ``signoff_vpu_top_eco_release_1.3.txt``
 89     31f94d3   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``release_1.3.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 

@@ -105,8 +105,13 @@ Release runs
      - ``SIGNOFF PASS`` (29 passed)
      - ``31f94d3``
      - 19.4 min
+   * - 88
+     - ``signoff run -j 8 signoff/vpu_top_eco.toml --release``
+     - ``SIGNOFF PASS`` (31 passed, ``frozen`` and ``record`` among them)
+     - ``31f94d3``
+     - 31.1 min
 
-Run 87, ``signoff run -j 8 signoff/vpu_lane.toml --release`` on run 86's
-build, started beside the last part of CI (its mutant benches) once CI's
-memory-heavy step had ended. Run 88, the top's release run, follows it,
-since two sign-off runs at once do not fit in the machine's memory.
+Run 87 started beside the last part of CI (its mutant benches) once CI's
+memory-heavy step had ended, and run 88 after it, since two sign-off runs
+at once do not fit in the machine's memory. Both repeated run 86's figures
+(``signoff_vpu_lane_release_1.3.txt``, ``signoff_vpu_top_eco_release_1.3.txt``).
