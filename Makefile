@@ -17,10 +17,10 @@ SIGNOFF_CORES ?= 4
 LANE := $(BUILD)/vpu_lane
 TOP  := $(BUILD)/vpu_top
 
-.PHONY: handoff pictures equiv-eco equiv-eco-case check-eco-start-case check-floorplan-top check-floorplan-eco proof-cycles proof-cycles-case check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing paths \
+.PHONY: handoff pictures check-floorplan-top proof-cycles proof-cycles-case check-floorplan-case check-floorplan-top-case power-sources check-power-sources mutants own-checks own-check-cases check-slvt check-slvt-case check-reset-x check-reset-x-netlist check-reset-x-case check-scan check-scan-lane check-scan-case flat-timing paths \
         all lane top setup synth-lane synth-top floorplan-lane place-lane clock-lane route-lane \
         floorplan-top place-top clock-top route-top \
-        eco eco-src check-eco-start lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
+        lane-views collector-sizes check-floorplan check-withdrawn check-withdrawn-case check-model equiv-lane \
         bench bench-lane bench-top bench-fullrate bench-fullrate-case check-transpose-buffer check-transpose-buffer-case early early-lane early-top early-placed lock design ci coverage ci-flow signoff clean FORCE
 
 all: lane top
@@ -186,128 +186,22 @@ place-top: $(TOP)/3_place.odb $(TOP)/3_place.def
 clock-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 
-# The withdrawn-shape check reads the netlists, so it runs after them.
 lane: $(LANE)/6_final.def $(LANE)/6_final.gds lane-views
-	$(MAKE) --no-print-directory check-withdrawn
 
 # The top's synthesis must see the lane's finished views, so it waits for them.
 top: lane
 	$(MAKE) --no-print-directory $(TOP)/8_balance.def $(TOP)/8_balance.gds
-	$(MAKE) --no-print-directory check-withdrawn
-
-# CYCLE COUNT ECO (release 1.3)
-# Release 1.2's RTL, bench and scripts stay as they are, so the targets above
-# rebuild its database. The RTL and bench change is a patch that is applied
-# to a copy here, and the ECO stage edits the rebuilt top after its balance
-# stage.
-ECO       := $(BUILD)/vpu_top_eco
-ECO_SRC   := $(ECO)/src
-ECO_PATCH := eco/cycle_count.patch
-ECO_TOP_RTL     := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO_TOP_OWN_RTL := $(addprefix $(ECO_SRC)/,$(TOP_OWN_RTL))
-ECO_BENCH_FILES := $(wildcard tb/*.sv tb/*.rst tb/macros/*.v)
-
-$(ECO_SRC).sum: FORCE
-	$(call content_stamp,$@,$(ECO_PATCH) $(TOP_RTL) $(ECO_BENCH_FILES))
-
-$(ECO_SRC)/applied: $(ECO_SRC).sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
-eco-src: $(ECO_SRC)/applied
-
-# The patched top's synthesis, the source of the new registers' cones and the
-# sign-off's reference for the ECO.
-$(ECO)/synth.sum: FORCE $(KIT_SUM) $(ECO_SRC)/applied
-	$(call content_stamp,$@,$(ECO_TOP_OWN_RTL) $(ECO_SRC)/rtl/vpu_lane.v constraints/vpu_top_func.sdc $(TOOL_FILES) $(KIT_SUM) $(wildcard $(LANE_LIB_SS)))
-
-# As for the top, a port-only lane stands in until the lane's views exist.
-$(ECO)/synth.v: $(ECO)/synth.sum $(BUILD)/kit/asap7.done
-	printf '%s\n' $(ECO_TOP_OWN_RTL) > $(ECO)/synth_files.txt
-	$(if $(wildcard $(LANE_LIB_SS)),,$(call block_stub,vpu_lane,$(ECO_SRC)/rtl/vpu_lane.v,$(ECO)/vpu_lane_stub.v))
-	$(if $(wildcard $(LANE_LIB_SS)),,echo $(ECO)/vpu_lane_stub.v >> $(ECO)/synth_files.txt)
-	$(call synthesize,vpu_top,$(ECO)/synth_files.txt,constraints/vpu_top_func.sdc,$(ECO),$(LIB_DIR)/fakeram7_64x256.lib $(wildcard $(LANE_LIB_SS)),$(if $(wildcard $(LANE_LIB_SS)),,vpu_lane),)
-	scripts/check_withdrawn.sh $@
-
-# The cut-point logic on its own.
-ECO_CUT := $(ECO)/cut_points
-
-$(ECO_CUT)/synth.sum: FORCE $(KIT_SUM)
-	$(call content_stamp,$@,eco/cycle_count_cut_points.v eco/cycle_count_cut_points.sdc $(TOOL_FILES) $(KIT_SUM))
-
-$(ECO_CUT)/synth.v: $(ECO_CUT)/synth.sum $(BUILD)/kit/asap7.done
-	@mkdir -p $(@D)
-	echo eco/cycle_count_cut_points.v > $(ECO_CUT)/synth_files.txt
-	$(call synthesize,cycle_count_cut_points,$(ECO_CUT)/synth_files.txt,eco/cycle_count_cut_points.sdc,$(ECO_CUT),,,)
-
-# The start must be release 1.2's routed top before anything is changed.
-check-eco-start: $(TOP)/8_balance.def
-	python3 eco/fingerprint.py $< --expect eco/vpu_top_1.2.fingerprint
-
-# A one-cell move must change the fingerprint, and the unmoved case match it.
-check-eco-start-case:
-	@python3 eco/fingerprint.py tests/cases/fingerprint/placed.def --expect tests/cases/fingerprint/placed.fingerprint
-	@python3 eco/fingerprint.py tests/cases/fingerprint/moved.def --expect tests/cases/fingerprint/placed.fingerprint 2>/dev/null; status=$$?; \
-	    if [ $$status -ne 1 ]; then echo "check-eco-start-case: expected status 1, got $$status" >&2; exit 1; fi; \
-	    echo "check-eco-start-case: the moved cell was caught"
-
-ECO_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-
-$(ECO)/patch_plan.tcl: $(ECO)/synth.v $(ECO_CUT)/synth.v $(TOP)/8_balance.v eco/patch_plan.py eco/cycle_count_cut_points.bind
-	python3 eco/patch_plan.py --new $(ECO)/synth.v --start $(TOP)/8_balance.v \
-	    --patch $(ECO_CUT)/synth.v --binding eco/cycle_count_cut_points.bind \
-	    $(addprefix --lef ,$(ECO_LEFS)) --out $@
-
-# The ECO's final netlist against the patched RTL, with the lane as a block.
-$(ECO)/equiv/9_cycles.v: $(ECO)/9_cycles.odb
-	@mkdir -p $(@D)
-	$(call export_netlist,$<,$@)
-
-equiv-eco: $(ECO)/equiv/9_cycles.v $(ECO_SRC)/applied
-	$(call prove_equal,vpu_top,$(ECO_TOP_OWN_RTL),$<,$(ECO)/equiv,$(LIB_DIR)/fakeram7_64x256.lib $(LANE_LIB_SS),$(ECO)/synth_stages)
-
-# The same netlist against RTL with the carry taken out of bit 30 must be
-# shown to differ (about 13 minutes; not in CI or the own checks). On
-# release 1.3 it ends undecided, a listed miss.
-equiv-eco-case: $(ECO)/equiv/9_cycles.v $(ECO_SRC)/applied
-	@mkdir -p $(ECO)/equiv_case
-	cp $(ECO_SRC)/rtl/vpu_axil.v $(ECO)/equiv_case/vpu_axil.v
-	cd $(ECO)/equiv_case && patch -s vpu_axil.v < $(CURDIR)/tests/formal/cycle_count/carry_bit30.patch
-	@$(call prove_equal,vpu_top,$(patsubst $(ECO_SRC)/rtl/vpu_axil.v,$(ECO)/equiv_case/vpu_axil.v,$(ECO_TOP_OWN_RTL)),$<,$(ECO)/equiv_case/job,$(LIB_DIR)/fakeram7_64x256.lib $(LANE_LIB_SS),$(ECO)/synth_stages) \
-	    > $(ECO)/equiv_case/equiv.log 2>&1; status=$$?; \
-	    grep -m1 -E "Verdict" $(ECO)/equiv_case/equiv.log; \
-	    if ! grep -q "eqcheck exit 1)" $(ECO)/equiv_case/equiv.log; then \
-	        echo "equiv-eco-case: no difference was shown (status $$status); an undecided run is no catch" >&2; exit 1; fi; \
-	    echo "equiv-eco-case: the wrong carry was found"
-
-# The ECO stage. It checks the start against release 1.2's fingerprint first.
-ECO_STAGE_FILES = eco/cycle_count.tcl flow/vpu_top/setup.tcl $(STAGE_FILES) constraints/vpu_top_func.sdc \
-    $(TOP_STAGE_FILES) $(LANE)/6_final.gds $(GDS_FILES)
-
-$(ECO)/9_cycles.odb.sum: FORCE $(KIT_SUM) $(ECO)/patch_plan.tcl
-	$(call content_stamp,$@,$(TOP)/8_balance.odb $(ECO)/patch_plan.tcl $(TOP)/scan_chains.txt $(ECO_STAGE_FILES))
-
-$(ECO)/9_cycles.odb: $(ECO)/9_cycles.odb.sum $(BUILD)/kit/asap7.done
-	python3 eco/fingerprint.py $(TOP)/8_balance.def --expect eco/vpu_top_1.2.fingerprint
-	env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(ECO) THREADS=$(THREADS) START_DB=$(TOP)/8_balance.odb \
-	    ECO_PLAN=$(ECO)/patch_plan.tcl START_CHAINS=$(TOP)/scan_chains.txt \
-	    $(PNR) eco/cycle_count.tcl 2>&1 | tee $(ECO)/cycle_count.log
-	@[ -s $@ ] || { echo "eco/cycle_count.tcl did not write $@" >&2; exit 1; }
-
-$(ECO)/9_cycles.def $(ECO)/9_cycles.gds $(ECO)/9_cycles.v $(ECO)/scan_chains.txt: $(ECO)/9_cycles.odb
-	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
-
-eco: top
-	$(MAKE) --no-print-directory $(ECO)/9_cycles.def $(ECO)/9_cycles.gds
 
 # CHECKS
-NETLISTS = $(wildcard $(LANE)/synth.v $(TOP)/synth.v $(LANE)/*_final.v $(TOP)/*_final.v $(TOP)/7_eco.v $(TOP)/8_balance.v)
+# Every netlist that the flow writes at both levels and every one that is
+# handed off, named one by one: a missing one fails the check. It builds the
+# hand-off views first, so it runs after the last of them is written.
+NETLISTS = $(addprefix $(LANE)/,synth.v 2_floorplan.v 6_final.v views/vpu_lane.v views/vpu_lane_pwr.v) \
+    $(addprefix $(TOP)/,synth.v 2_floorplan.v 6_final.v 7_eco.v 8_balance.v views/vpu_top.v views/vpu_top_pwr.v) \
+    $(foreach level,vpu_lane vpu_top,$(BUILD)/handoff/$(level)/$(level).v $(BUILD)/handoff/$(level)/$(level)_pwr.v)
 
 check-withdrawn: check-withdrawn-case
-	@[ -n "$(NETLISTS)" ] || { echo "check-withdrawn: no netlist is built yet" >&2; exit 1; }
+	$(MAKE) --no-print-directory handoff
 	scripts/check_withdrawn.sh $(NETLISTS)
 
 # The known-bad netlist must be refused with status 1, not merely fail to run.
@@ -334,23 +228,21 @@ signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(1).toml
 lock:
 	$(SIGNOFF) lock
 
-# From release 1.3 the top as shipped is the ECO'd one, so the top's design,
-# bench, coverage and mutants are judged on the patched RTL and bench.
-design: $(ECO_SRC)/applied
-	$(call signoff_run,vpu_top_eco) --only lock,design --out $(BUILD)/signoff/vpu_top_eco.design
+design:
+	$(call signoff_run,vpu_top) --only lock,design --out $(BUILD)/signoff/vpu_top.design
 
 bench-lane:
 	$(call signoff_run,vpu_lane) --only lock,design,bench --out $(BUILD)/signoff/vpu_lane.bench
 
-bench-top: $(ECO_SRC)/applied
-	$(call signoff_run,vpu_top_eco) --only lock,design,bench --out $(BUILD)/signoff/vpu_top_eco.bench
+bench-top:
+	$(call signoff_run,vpu_top) --only lock,design,bench --out $(BUILD)/signoff/vpu_top.bench
 
 # The top's bench reaches every module, so coverage and mutants are judged there.
-mutants: $(ECO_SRC)/applied
-	$(call signoff_run,vpu_top_eco) --only coverage,mutants --out $(BUILD)/signoff/vpu_top_eco.mutants
+mutants:
+	$(call signoff_run,vpu_top) --only coverage,mutants --out $(BUILD)/signoff/vpu_top.mutants
 
-coverage: $(ECO_SRC)/applied
-	$(call signoff_run,vpu_top_eco) --only coverage --out $(BUILD)/signoff/vpu_top_eco.coverage
+coverage:
+	$(call signoff_run,vpu_top) --only coverage --out $(BUILD)/signoff/vpu_top.coverage
 
 bench: bench-lane bench-top
 
@@ -361,9 +253,9 @@ MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x256.v
 # drops one slice from a beat of every pass and must fail.
 FULLRATE := $(BUILD)/tb/fullrate
 
-$(FULLRATE)/bench: $(ECO_SRC)/applied $(MACRO_MODELS) tb/macros/icg_cells.v
+$(FULLRATE)/bench: $(TOP_RTL) tb/vpu_tb.sv $(MACRO_MODELS) tb/macros/icg_cells.v
 	@mkdir -p $(@D)
-	$(call two_state_build,$(MACRO_MODELS) tb/macros/icg_cells.v $(ECO_TOP_RTL) $(ECO_SRC)/tb/vpu_tb.sv,vpu_tb,$(@D),-DVPU_TB_LANE_TAPS) > $(@D)/build.log 2>&1 \
+	$(call two_state_build,$(MACRO_MODELS) tb/macros/icg_cells.v $(TOP_RTL) tb/vpu_tb.sv,vpu_tb,$(@D),-DVPU_TB_LANE_TAPS) > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
 bench-fullrate: $(FULLRATE)/bench
@@ -379,8 +271,8 @@ bench-fullrate-case: $(FULLRATE)/bench
 early-lane: $(LANE)/synth.v
 	$(call signoff_run,vpu_lane) --early $< --out $(BUILD)/signoff/vpu_lane.early
 
-early-top: $(ECO)/synth.v
-	$(call signoff_run,vpu_top_eco) --early $< --out $(BUILD)/signoff/vpu_top_eco.early
+early-top: $(TOP)/synth.v
+	$(call signoff_run,vpu_top) --early $< --out $(BUILD)/signoff/vpu_top.early
 
 early: early-lane early-top
 
@@ -391,13 +283,6 @@ early-placed: $(LANE)/3_place.def
 check-floorplan: $(LANE)/3_place.odb
 	env DESIGN=vpu_lane KIT_DIR=$(KIT_DIR) BUILD_DIR=$(LANE) THREADS=$(THREADS) \
 	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LANE)/check_floorplan.log
-
-# The ECO'd top, with the chain table that the ECO wrote.
-check-floorplan-eco: $(ECO)/9_cycles.odb
-	appended=$$(awk '$$1 == "chain" && $$3 == "appended" {print $$4}' $(ECO)/reports/9_cycles_summary.rpt); \
-	    env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(TOP) THREADS=$(THREADS) FLOORPLAN_DB=$< \
-	    FLOORPLAN_CHAINS=$(ECO)/scan_chains.txt FLOORPLAN_APPENDED=$$appended \
-	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(ECO)/check_floorplan.log
 
 check-floorplan-top: $(TOP)/3_place.odb
 	env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(TOP) THREADS=$(THREADS) \
@@ -426,14 +311,13 @@ check-power-sources: $(TOP)/2_floorplan.odb
 # HAND-OFF VIEWS
 include scripts/handoff.mk
 
-# Proof of the cycle count on the patched slave, and its bad case.
+# Proof of the cycle count, and its bad case.
 include tests/formal/cycle_count.mk
-proof-cycles proof-cycles-case: $(ECO_SRC)/applied
 
 # Proofs that the mutant survivors change nothing (not in CI, up to 40 minutes)
 include tests/mutants/proofs.mk
 
-handoff: eco
+handoff: top
 	$(MAKE) --no-print-directory handoff-views
 
 # The top's chain order, broken on the placed top (not in CI, which does not
@@ -447,7 +331,7 @@ check-floorplan-top-case: $(TOP)/3_place.odb
 
 # The sign-off's coverage and mutant checks run beside the flow. They take
 # about 36 minutes on this design, most of it one single-threaded proof step.
-CI_FLOW := setup bench bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case place-lane equiv-lane early-placed early-top check-floorplan check-withdrawn own-check-cases check-reset-x
+CI_FLOW := setup bench bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case place-lane equiv-lane early-placed early-top check-floorplan own-check-cases check-reset-x check-withdrawn
 
 ci:
 	$(MAKE) --no-print-directory -k -j 2 mutants ci-flow
@@ -461,13 +345,13 @@ CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
 
 check-slvt:
-	scripts/check_slvt.py $(LANE)/synth.v $(ECO)/synth.v $(wildcard $(LANE)/6_final.def $(ECO)/9_cycles.def)
+	scripts/check_slvt.py $(LANE)/synth.v $(TOP)/synth.v $(wildcard $(LANE)/6_final.def $(TOP)/8_balance.def)
 
 check-slvt-case:
 	@scripts/check_slvt.py tests/cases/slvt/slvt_heavy.v; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "check-slvt-case: expected status 1, got $$status" >&2; exit 1; fi
 
-RESET_X_SOURCES ?= $(ECO_TOP_RTL) $(MACRO_MODELS) tb/macros/icg_cells.v
+RESET_X_SOURCES ?= $(TOP_RTL) $(MACRO_MODELS) tb/macros/icg_cells.v
 # Lane transpose buffer and block shuffle against the specification's formulas.
 TRANSPOSE_BUFFER_SOURCES = $(LANE_RTL) tb/macros/fakeram_256x64.v tb/macros/icg_cells.v
 
@@ -477,24 +361,24 @@ check-transpose-buffer:
 check-transpose-buffer-case:
 	tests/transpose_buffer/run.sh --bad $(CHECKS)/transpose_buffer_case '$(call four_state,$(CHECKS)/transpose_buffer_case/files.f,transpose_buffer_tb,1)' $(TRANSPOSE_BUFFER_SOURCES)
 
-check-reset-x: $(ECO_SRC)/applied
+check-reset-x:
 	scripts/check_reset_x.sh $(CHECKS)/reset_x '$(call four_state,$(CHECKS)/reset_x/files.f,reset_x_tb,1)' $(RESET_X_SOURCES)
 
 check-reset-x-netlist: check-scan
 	scripts/check_reset_x.sh $(CHECKS)/reset_x_netlist '$(call four_state,$(CHECKS)/reset_x_netlist/files.f,reset_x_tb,1)' \
 	    $(CHECKS)/vpu_top_final.v $(CHECKS)/vpu_lane_final.v $(CHECKS)/scan_top/cells.v $(MACRO_MODELS)
 
-check-reset-x-case: $(ECO_SRC)/applied
+check-reset-x-case:
 	@mkdir -p $(CHECKS)/reset_x_case
-	patch -s -o $(CHECKS)/reset_x_case/vpu_issue.v $(ECO_SRC)/rtl/vpu_issue.v tests/cases/reset_x/issue_count_no_reset.patch
+	patch -s -o $(CHECKS)/reset_x_case/vpu_issue.v rtl/vpu_issue.v tests/cases/reset_x/issue_count_no_reset.patch
 	@scripts/check_reset_x.sh $(CHECKS)/reset_x_case '$(call four_state,$(CHECKS)/reset_x_case/files.f,reset_x_tb,1)' \
-	    $(patsubst $(ECO_SRC)/rtl/vpu_issue.v,$(CHECKS)/reset_x_case/vpu_issue.v,$(ECO_TOP_RTL)) $(MACRO_MODELS) tb/macros/icg_cells.v; status=$$?; \
+	    $(patsubst rtl/vpu_issue.v,$(CHECKS)/reset_x_case/vpu_issue.v,$(TOP_RTL)) $(MACRO_MODELS) tb/macros/icg_cells.v; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "check-reset-x-case: expected status 1, got $$status" >&2; exit 1; fi
 
 $(CHECKS)/vpu_lane_final.v: $(LANE)/6_final.odb
 	@mkdir -p $(@D)
 	$(call export_netlist,$<,$@)
-$(CHECKS)/vpu_top_final.v: $(ECO)/9_cycles.odb
+$(CHECKS)/vpu_top_final.v: $(TOP)/8_balance.odb
 	@mkdir -p $(@D)
 	$(call export_netlist,$<,$@)
 
@@ -503,7 +387,7 @@ check-scan-lane: $(CHECKS)/vpu_lane_final.v
 	    --models tb/macros/fakeram_256x64.v --threads $(THREADS) $(CHECKS)/vpu_lane_final.v
 
 check-scan: check-scan-lane $(CHECKS)/vpu_top_final.v
-	scripts/check_scan.py --top vpu_top --chains $(ECO)/scan_chains.txt --work $(CHECKS)/scan_top \
+	scripts/check_scan.py --top vpu_top --chains $(TOP)/scan_chains.txt --work $(CHECKS)/scan_top \
 	    --models $(MACRO_MODELS) --threads $(THREADS) $(CHECKS)/vpu_top_final.v $(CHECKS)/vpu_lane_final.v
 
 check-scan-case:
@@ -515,13 +399,13 @@ flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	    env KIT_DIR=$(KIT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	        TOP_NETLIST=$(SIGNOFF_OUT)/vpu_top_eco/layout/final.v LANE_NETLIST=$(SIGNOFF_OUT)/vpu_lane/layout/final.v \
-	        TOP_SPEF=$(SIGNOFF_OUT)/vpu_top_eco/parasitics/$$corner.spef LANE_SPEF=$(SIGNOFF_OUT)/vpu_lane/parasitics/$$corner.spef \
+	        TOP_NETLIST=$(SIGNOFF_OUT)/vpu_top/layout/final.v LANE_NETLIST=$(SIGNOFF_OUT)/vpu_lane/layout/final.v \
+	        TOP_SPEF=$(SIGNOFF_OUT)/vpu_top/parasitics/$$corner.spef LANE_SPEF=$(SIGNOFF_OUT)/vpu_lane/parasitics/$$corner.spef \
 	        FLAT_REPORT=$(CHECKS)/flat_timing/$${mode}_$$corner.rpt \
 	        $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; done; done; exit $$status
 
-own-checks: check-power-sources check-floorplan-top check-floorplan-eco check-eco-start equiv-eco check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case
+own-checks: check-power-sources check-floorplan-top check-slvt check-reset-x check-reset-x-netlist check-scan flat-timing bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case
 
 # Worst setup and hold paths of both levels' last sign-off runs. The truncated
 # report must be refused first.
@@ -530,22 +414,24 @@ paths:
 	    if [ $$status -ne 1 ]; then echo "paths: the truncated report gave status $$status, not 1" >&2; exit 1; fi
 	python3 scripts/path_excerpts.py $(SIGNOFF_OUT)/vpu_lane $(SIGNOFF_OUT)/vpu_top
 
-# The committed pictures are the lane's final stage and the top as shipped.
-$(ECO)/pictures/9_cycles.png: $(ECO)/9_cycles.odb eco/picture.tcl
-	env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(ECO) THREADS=$(THREADS) \
-	    $(PNR) eco/picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+# The committed pictures are the lane's final stage and the top as shipped,
+# its clock balance stage.
+$(TOP)/pictures/8_balance.png: $(TOP)/8_balance.odb scripts/picture_balance.tcl
+	env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(TOP) THREADS=$(THREADS) \
+	    $(PNR) scripts/picture_balance.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
 
-pictures: $(LANE)/6_final.odb $(ECO)/pictures/9_cycles.png
+pictures: $(LANE)/6_final.odb $(TOP)/pictures/8_balance.png
 	cp $(LANE)/pictures/6_final.png doc/pictures/vpu_lane.png
-	cp $(ECO)/pictures/9_cycles.png doc/pictures/vpu_top.png
+	cp $(TOP)/pictures/8_balance.png doc/pictures/vpu_top.png
 
-own-check-cases: check-eco-start-case check-slvt-case check-reset-x-case check-scan-case check-floorplan-case bench-fullrate-case check-transpose-buffer-case
+own-check-cases: check-slvt-case check-reset-x-case check-scan-case check-floorplan-case bench-fullrate-case check-transpose-buffer-case
 
 # Every run goes on after a failed one, so that one call gives every verdict.
-signoff: all eco
+signoff: all
 	@status=0; \
+	    $(MAKE) --no-print-directory check-withdrawn || status=1; \
 	    $(call signoff_run,vpu_lane) || status=1; \
-	    $(call signoff_run,vpu_top_eco) || status=1; \
+	    $(call signoff_run,vpu_top) || status=1; \
 	    $(MAKE) --no-print-directory -k own-checks || status=1; \
 	    exit $$status
 

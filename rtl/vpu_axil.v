@@ -51,6 +51,7 @@ module vpu_axil (
     localparam [11:0] ADDR_ERRORS      = 12'h030;
     localparam [11:0] ADDR_SCRATCH     = 12'h034;
     localparam [11:0] ADDR_SHF_COMMITS = 12'h038;
+    localparam [11:0] ADDR_CYCLES_HI   = 12'h03C;
 
     localparam [31:0] ID_VALUE = 32'h5650_5531;
     localparam [1:0]  OKAY     = 2'b00;
@@ -104,7 +105,9 @@ module vpu_axil (
     wire write_ctrl    = write_addr == ADDR_CTRL;
     wire write_clear   = write_addr == ADDR_CLEAR;
     wire write_scratch = write_addr == ADDR_SCRATCH;
-    wire write_mapped  = write_ctrl | write_clear | write_scratch;
+    wire write_low     = write_addr == ADDR_CYCLES;
+    wire write_high    = write_addr == ADDR_CYCLES_HI;
+    wire write_mapped  = write_ctrl | write_clear | write_scratch | write_low | write_high;
 
     always @(posedge axi_clk) begin
         if (!aresetn_q) begin
@@ -169,6 +172,27 @@ module vpu_axil (
         end
     end
 
+    // CYCLE COUNT WRITES
+    // A word write crosses as a toggle, as CLEAR does. Its data and strobes
+    // are read from w_data_q and w_strb_q, which hold them from the write
+    // until the next W transfer, and that comes after the handoff.
+    reg        load_low_toggle_q;
+    reg        load_high_toggle_q;
+
+    always @(posedge axi_clk) begin
+        if (!aresetn_q) begin
+            load_low_toggle_q  <= 1'b0;
+            load_high_toggle_q <= 1'b0;
+        end else if (write_fire) begin
+            if (write_low) begin
+                load_low_toggle_q <= ~load_low_toggle_q;
+            end
+            if (write_high) begin
+                load_high_toggle_q <= ~load_high_toggle_q;
+            end
+        end
+    end
+
     // COUNTERS AND PROBES
     // CLEAR crosses as a toggle, so the counters clear at exactly one clk edge
     // after the write, whatever the axi_clk phase. A toggle flipped by the AXI
@@ -181,6 +205,19 @@ module vpu_axil (
 
     wire clear_counters = (clear_toggle_q ^ clear_seen_q) & aresetn_q;
     wire count_enable   = ctrl_q;
+
+    reg load_low_seen_q;
+    reg load_high_seen_q;
+
+    always @(posedge clk) begin
+        load_low_seen_q  <= load_low_toggle_q;
+        load_high_seen_q <= load_high_toggle_q;
+    end
+
+    wire load_low  = (load_low_toggle_q ^ load_low_seen_q) & aresetn_q;
+    wire load_high = (load_high_toggle_q ^ load_high_seen_q) & aresetn_q;
+
+    wire [31:0] load_mask = {{8{w_strb_q[3]}}, {8{w_strb_q[2]}}, {8{w_strb_q[1]}}, {8{w_strb_q[0]}}};
 
     reg [31:0] cycles_q;
     reg [31:0] ops_q;
@@ -234,6 +271,26 @@ module vpu_axil (
                 chain_lat_q <= chain_sample;
             end
         end
+
+        // A word write takes the place of counting at its edge.
+        if (rst_n && !clear_counters && load_low) begin
+            cycles_q <= (w_data_q & load_mask) | (cycles_q & ~load_mask);
+        end
+    end
+
+    // HIGH WORD OF THE CYCLE COUNT
+    reg [31:0] cycles_high_q;
+
+    wire cycles_carry = count_enable & (&cycles_q);
+
+    always @(posedge clk) begin
+        if (!rst_n || clear_counters) begin
+            cycles_high_q <= 32'd0;
+        end else if (load_high) begin
+            cycles_high_q <= (w_data_q & load_mask) | (cycles_high_q & ~load_mask);
+        end else if (cycles_carry) begin
+            cycles_high_q <= cycles_high_q + 32'd1;
+        end
     end
 
     // READ
@@ -244,6 +301,19 @@ module vpu_axil (
     reg        read_mapped;
 
     wire [31:0] core_mask = {32{rst_n}};
+
+    // A CYCLES read takes the high word into the snapshot at its own edge, so
+    // that a later CYCLES_HI read completes the same 64-bit value. Only the
+    // AXI reset clears it.
+    reg [31:0] cycles_snapshot_q;
+
+    always @(posedge axi_clk) begin
+        if (!aresetn_q) begin
+            cycles_snapshot_q <= 32'd0;
+        end else if (ar_take && axil_araddr == ADDR_CYCLES) begin
+            cycles_snapshot_q <= cycles_high_q & core_mask;
+        end
+    end
 
     always @(*) begin
         read_mapped = 1'b1;
@@ -263,6 +333,7 @@ module vpu_axil (
             ADDR_ERRORS:      read_value = errors_q & core_mask;
             ADDR_SCRATCH:     read_value = scratch_q;
             ADDR_SHF_COMMITS: read_value = shf_commits_q & core_mask;
+            ADDR_CYCLES_HI:   read_value = cycles_snapshot_q & core_mask;
             default: begin
                 read_value  = 32'd0;
                 read_mapped = 1'b0;

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Every view comes from the final database of its level: the lane's final
-# stage and, from release 1.3, the top's cycle count ECO.
+# stage and the top's clock balance stage.
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_LEVELS := vpu_lane vpu_top
 HANDOFF_MODES  := func shift
@@ -14,30 +14,6 @@ $(eval $(call layout_stage,vpu_top,views_spef,views/vpu_top_FF.spef,8_balance.od
 
 $(LANE_VIEWS)/vpu_lane.v: $(LANE_VIEWS)/vpu_lane_pwr.v
 	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
-# The top's views from the ECO's database, through the top's own view scripts.
-ECO_VIEW_INPUTS = $(ECO)/9_cycles.odb eco/views.tcl flow/vpu_top/setup.tcl $(STAGE_FILES) constraints/vpu_top_func.sdc $(TOP_STAGE_FILES)
-
-define eco_view
-$(ECO)/views/$(2).sum: FORCE $(KIT_SUM) $(ECO)/9_cycles.odb
-	$$(call content_stamp,$$@,$(ECO_VIEW_INPUTS) flow/vpu_top/$(1).tcl)
-
-$(ECO)/views/$(2): $(ECO)/views/$(2).sum
-	env DESIGN=vpu_top KIT_DIR=$(KIT_DIR) BUILD_DIR=$(ECO) THREADS=$(THREADS) ECO_VIEW_SCRIPT=$(1) \
-	    $$(PNR) eco/views.tcl 2>&1 | tee $(ECO)/$(1).log
-	@[ -s $$@ ] || { echo "eco/views.tcl did not write $$@" >&2; exit 1; }
-endef
-
-$(eval $(call eco_view,views,vpu_top.lef))
-$(eval $(call eco_view,netlists,vpu_top_pwr.v))
-$(eval $(call eco_view,views_spef,vpu_top_FF.spef))
-
-$(ECO)/views/vpu_top.v: $(ECO)/views/vpu_top_pwr.v
-	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
-$(ECO)/views/vpu_top_SS.spef $(ECO)/views/vpu_top_TT.spef: $(ECO)/views/vpu_top_FF.spef
-	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
-$(ECO)/views/vpu_top_SS.lib $(ECO)/views/vpu_top_TT.lib $(ECO)/views/vpu_top_FF.lib: $(ECO)/views/vpu_top.lef
-	@[ -s $@ ] || { echo "the top's views were written without $@" >&2; exit 1; }
-
 $(TOP)/views/vpu_top.v: $(TOP)/views/vpu_top_pwr.v
 	@[ -s $@ ] || { echo "$< was written without $@" >&2; exit 1; }
 $(LANE_VIEWS)/vpu_lane_SS.spef $(LANE_VIEWS)/vpu_lane_TT.spef: $(LANE_VIEWS)/vpu_lane_FF.spef
@@ -49,9 +25,9 @@ $(TOP)/views/vpu_top_SS.lib $(TOP)/views/vpu_top_TT.lib $(TOP)/views/vpu_top_FF.
 
 # SOURCES BY LEVEL
 handoff_gds_vpu_lane := $(LANE)/6_final.gds
-handoff_gds_vpu_top  := $(ECO)/9_cycles.gds
+handoff_gds_vpu_top  := $(TOP)/8_balance.gds
 handoff_views_vpu_lane := $(LANE_VIEWS)
-handoff_views_vpu_top  := $(ECO)/views
+handoff_views_vpu_top  := $(TOP)/views
 
 handoff_sources = $(handoff_gds_$(1)) \
     $(handoff_views_$(1))/$(1).lef \

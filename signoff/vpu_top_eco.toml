@@ -2,9 +2,11 @@ include = ["signoff/vpu_top.limits.toml", "signoff/vpu_top_power.toml"]
 design = "designs/vpu_top_eco.json"
 patience = 2
 
-# The top as shipped from release 1.3: release 1.2's routed top with the
-# cycle count ECO (eco/cycle_count.tcl), judged against the patched RTL and
-# its synthesis.
+# Release 1.3's top: release 1.2's routed top with the cycle count ECO
+# (eco/cycle_count.tcl), judged against the patched RTL and its synthesis.
+# It runs at release 1.3 (tag v1.3), whose Makefile builds the ECO; from
+# release 1.4 the top is laid out from RTL that holds the cycle count, and
+# neither make nor CI uses this file.
 [files]
 synth = "build/vpu_top_eco/synth.v"
 def = "build/vpu_top_eco/9_cycles.def"

@@ -1,10 +1,9 @@
 # CYCLE COUNT PROOF
-# The proof runs on a copy of vpu_axil.v from ECO_SRC, and its bad case on a
-# copy with the carry taken out of bit 30. The bad case passes only on a
+# The proof runs on a copy of rtl/vpu_axil.v, and its bad case on a copy
+# with the carry taken out of bit 30. The bad case passes only on a
 # counterexample to a carry property, never on an error, a time-out or an
 # undecided induction.
 BUILD   ?= build
-ECO_SRC ?= $(BUILD)/vpu_top_eco/src
 
 CYCLE_PROOF       := tests/formal/cycle_count
 CYCLE_PROOF_WORK  := $(BUILD)/checks/proof_cycles
@@ -15,7 +14,7 @@ CYCLE_PROOF_FILES := $(addprefix $(CYCLE_PROOF)/,cycle_count.sby clocks.v cycle_
 proof-cycles:
 	rm -rf $(CYCLE_PROOF_WORK)/patched
 	mkdir -p $(CYCLE_PROOF_WORK)/patched
-	cp $(CYCLE_PROOF_FILES) $(ECO_SRC)/rtl/vpu_axil.v $(CYCLE_PROOF_WORK)/patched/
+	cp $(CYCLE_PROOF_FILES) rtl/vpu_axil.v $(CYCLE_PROOF_WORK)/patched/
 	@cd $(CYCLE_PROOF_WORK)/patched && { \
 	    sby -j 3 -f cycle_count.sby prove cover > sby.log 2>&1; status=$$?; \
 	    grep -E 'summary: (Elapsed clock|successful|engine_)|DONE' sby.log; \
@@ -28,7 +27,7 @@ proof-cycles:
 proof-cycles-case:
 	rm -rf $(CYCLE_PROOF_WORK)/carry_bit30
 	mkdir -p $(CYCLE_PROOF_WORK)/carry_bit30
-	cp $(CYCLE_PROOF_FILES) $(ECO_SRC)/rtl/vpu_axil.v $(CYCLE_PROOF_WORK)/carry_bit30/
+	cp $(CYCLE_PROOF_FILES) rtl/vpu_axil.v $(CYCLE_PROOF_WORK)/carry_bit30/
 	cd $(CYCLE_PROOF_WORK)/carry_bit30 && patch -s vpu_axil.v < $(CURDIR)/$(CYCLE_PROOF)/carry_bit30.patch
 	@cd $(CYCLE_PROOF_WORK)/carry_bit30 && { \
 	    sby -j 2 -f cycle_count.sby prove > sby.log 2>&1; status=$$?; \
