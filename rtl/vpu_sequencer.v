@@ -20,16 +20,22 @@ module vpu_sequencer (
     output wire [3:0]    sb_commit_valid,
     output wire [19:0]   sb_commit_reg,
     output wire          sb_writer_start,
-    output wire          sb_writer_straight,
+    output wire [1:0]    sb_writer_class,
     output wire [4:0]    sb_writer_reg,
-    output wire [3:0]    sb_writer_row,
+    output wire [3:0]    sb_writer_first,
+    output wire [3:0]    sb_writer_last,
+    output wire          sb_plan,
+    output wire          sb_plan_straight,
+    output wire [1:0]    sb_plan_class,
+    output wire [3:0]    sb_plan_first,
+    output wire [3:0]    sb_plan_last,
+    output wire [2:0]    sb_plan_reads,
+    output wire [14:0]   sb_plan_regs,
     output wire [31:0]   sb_read_mask,
-    output wire          sb_reader_straight,
-    output wire [4:0]    sb_reader_reg,
-    output wire [3:0]    sb_reader_row,
-    input  wire          sb_reads_clear,
-    input  wire          sb_follow_clear,
-    input  wire          sb_follow_bound,
+    output wire          sb_start,
+    input  wire          sb_reads_ok,
+    input  wire          sb_sample_valid,
+    input  wire [7:0]    sb_sample_value,
 
     // LANE CONTROL, ONE CYCLE AHEAD OF C0 (lane j in the j-th field)
     output reg  [1:0]    ctl_eew,
@@ -157,7 +163,6 @@ module vpu_sequencer (
     localparam [1:0] AFTER_MVXS    = 2'd3;
 
     localparam [3:0] ST_IDLE         = 4'd0;
-    localparam [3:0] ST_DECODE       = 4'd1;
     localparam [3:0] ST_PLAN         = 4'd2;
     localparam [3:0] ST_WAIT         = 4'd3;
     localparam [3:0] ST_RUN          = 4'd4;
@@ -179,6 +184,19 @@ module vpu_sequencer (
     localparam [2:0] CAPTURE_HOLD = 3'd7;
 
     reg [3:0] state;
+
+    // OPERATION AHEAD
+    localparam [1:0] AHEAD_EMPTY  = 2'd0;
+    localparam [1:0] AHEAD_DECODE = 2'd1;
+    localparam [1:0] AHEAD_READY  = 2'd2;
+
+    reg  [1:0] ahead;           // the operation in the op registers, taken ahead
+    reg        ahead_refused;
+    reg        ahead_illegal;
+    reg  [2:0] in_flight;       // operations from take to done pulse
+    wire       plan_new;        // the operation ahead has its first pass planned
+    wire       plan_now;
+    wire       retire;
 
     wire parity = ~slot;        // slot parity of C1 for the beat decided now
 
@@ -212,6 +230,7 @@ module vpu_sequencer (
     reg  [10:0] op_vstart;
     reg  [5:0]  op_amount;
     reg  [4:0]  op_tag;
+    reg  [4:0]  pass_tag;       // operation of the planned pass
     reg  [63:0] op_scalar;
     reg         op_chained;     // the producer before it captured its rows
     reg  [1:0]  op_phase;
@@ -369,7 +388,6 @@ module vpu_sequencer (
     reg  [2:0]  run_sub;
     reg         run_chain_store;
     reg         run_chain_mvxs;
-    reg         run_follow;
     reg         run_probe_pending;
     reg         run_busy_on;
 
@@ -388,7 +406,7 @@ module vpu_sequencer (
     // begin on even cycles (T(w)) and its first reads come one cycle (UNZIP)
     // or 2*nf + 1 cycles (ZIP) before them.
     wire gap_ok = (since_beat >= (last_gap2 ? 2'd2 : 2'd1));
-    wire reads_ok = sb_reads_clear | sb_follow_clear;
+    wire reads_ok = sb_reads_ok;
     wire parity_ok = (pass_kind == KIND_BLOCK) ? parity : (parity == pass_first[0]);
     wire mset_ok = ~pass_mset | (since_masked == 2'd3);
     wire start = (state == ST_WAIT) & gap_ok & reads_ok & parity_ok & mset_ok;
@@ -398,7 +416,6 @@ module vpu_sequencer (
     wire chain_mvxs;
     wire chain_store_now = start ? chain_store : run_chain_store;
     wire chain_mvxs_now = start ? chain_mvxs : run_chain_mvxs;
-    wire follow_now = start ? sb_follow_bound : run_follow;
 
     // STRAIGHT PASS ROWS
     wire [6:0] row_next = run_g + 7'd1;
@@ -575,7 +592,7 @@ module vpu_sequencer (
     reg  [2:0]  table_nf_high;
 
     always @(posedge clk) begin
-        if (state == ST_PLAN) begin
+        if (plan_now) begin
             table_zip <= plan_zip;
             table_nf <= op_nf;
             table_zip_high <= plan_zip;
@@ -638,7 +655,7 @@ module vpu_sequencer (
     reg  [19:0] table_slice;
 
     always @(posedge clk) begin
-        if ((state != ST_PLAN) & (table_zip | running)) begin
+        if (~plan_now & (table_zip | running)) begin
             table_block <= ahead_block;
             table_slice <= {ahead_slice_high[19:10], ahead_slice_low[9:0]};
         end
@@ -747,7 +764,7 @@ module vpu_sequencer (
             reg use_held;       // the lane acts a cycle after the table side's beat
 
             always @(posedge clk) begin
-                if (state == ST_PLAN) begin
+                if (plan_now) begin
                     lane_zip <= plan_zip;
                     lane_shifted <= table_shifted[l];
                     use_held <= plan_zip ? table_shifted[l] : ~table_shifted[l];
@@ -1025,19 +1042,37 @@ module vpu_sequencer (
     wire mark = (next_fire != 4'd0) & run_probe_pending & pass_shift & (block_kind ? block_mark : 1'b1);
 
     // The scoreboard takes commits from the control word register, a cycle
-    // after the decision, to keep the beat arithmetic off its path. A pass
-    // starts at least two cycles after the last beat, since every pass is
-    // planned in ST_PLAN first, so it always sees those commits.
+    // after the decision, to keep the beat arithmetic off its path, and
+    // counts the register busy from that cycle on.
     assign sb_commit_valid = ctl_wr_commit ? ctl_wr_valid : 4'd0;
     assign sb_commit_reg = ctl_wr_reg;
     assign sb_writer_start = (start & pass_wr) | (fill_go & (fill_count == 9'd0));
-    assign sb_writer_straight = ~fill_go & (pass_kind == KIND_STRAIGHT) & (pass_class == CLASS_1);
+    assign sb_writer_class = (fill_go | (pass_kind == KIND_BLOCK)) ? 2'd3
+                           : (pass_class == CLASS_1) ? 2'd0 : (pass_class == CLASS_3) ? 2'd2 : 2'd1;
     assign sb_writer_reg = pass_dst;
-    assign sb_writer_row = pass_first[3:0];
+    assign sb_writer_first = pass_first[3:0];
+    assign sb_writer_last = pass_last[3:0];
     assign sb_read_mask = pass_read_mask;
-    assign sb_reader_straight = (pass_kind == KIND_STRAIGHT) & (pass_class == CLASS_1) & (pass_read_src | pass_read_old);
-    assign sb_reader_reg = pass_read_old ? pass_old : (pass_src + {2'd0, pass_first[6:4]});
-    assign sb_reader_row = pass_first[3:0];
+    assign sb_start = start;
+
+    // PLANNED PASS, FOR THE SCOREBOARD
+    // Its reads on the straight schedule: the first operand, or the old value
+    // of a SPLAT, from cycle 0, the second operand or the old value of class
+    // 2 from cycle 2, and the old value of class 3 from cycle 4.
+    wire       plan_alu_vv = (op_code == OP_ALU_VV);
+    wire       plan_splat = (op_code == OP_SPLAT);
+    wire       plan_whole = (op_code == OP_MSET) | (op_code == OP_MVXS) | store_drain | load_second;
+    wire       plan_old_class = decoded_needs_old & ((op_code == OP_MOVE) | (op_code == OP_ROTATE) | (op_code == OP_ALU_VX)
+                              | (op_code == OP_ZIP) | (op_code == OP_UNZIP) | load_second);
+
+    assign sb_plan = plan_now;
+    assign sb_plan_straight = ~plan_unzip & ~plan_zip & ~store_paced;
+    assign sb_plan_class = plan_alu_vv ? (decoded_needs_old ? 2'd2 : 2'd1) : plan_old_class ? 2'd1 : 2'd0;
+    assign sb_plan_first = plan_whole ? 4'd0 : decoded_first_row;
+    assign sb_plan_last = (op_code == OP_MSET) ? 4'd15 : (op_code == OP_MVXS) ? 4'd0
+                        : store_drain ? drain_last[3:0] : decoded_last_row;
+    assign sb_plan_reads = {plan_alu_vv & decoded_needs_old, plan_alu_vv | plan_old_class, ~plan_splat | decoded_needs_old};
+    assign sb_plan_regs = {op_vd, plan_alu_vv ? op_vs2 : op_vd, plan_splat ? op_vd : load_second ? op_vt : op_vs1};
 
     // CONTROL WORD REGISTER
     always @(posedge clk) begin
@@ -1175,7 +1210,8 @@ module vpu_sequencer (
     reg        push_done;
     reg  [3:0] push_wait;
     reg        pass_done;          // last beat of a pass decided in the last cycle
-    reg        decode_done;        // an operation decoded in the last cycle writes nothing
+    reg  [4:0] pass_done_tag;
+    reg        decode_done;        // an operation retired in the last cycle writes nothing
 
     wire done_pop = (done_count != 3'd0) & (done_wait[done_head] == 4'd0);
 
@@ -1208,8 +1244,13 @@ module vpu_sequencer (
         end
         else begin
             pass_done <= next_last & (pass_after == AFTER_DONE);
-            decode_done <= (state == ST_DECODE) & (illegal | nothing);
+            decode_done <= retire;
         end
+    end
+
+    always @(posedge clk) begin
+        if (next_last)
+            pass_done_tag <= pass_tag;
     end
 
     always @(posedge clk) begin
@@ -1220,15 +1261,76 @@ module vpu_sequencer (
                 done_wait[entry] <= done_wait[entry] - 4'd1;
         end
         if (push_done)
-            done_tag_q[done_tail] <= op_tag;
+            done_tag_q[done_tail] <= decode_done ? op_tag : pass_done ? pass_done_tag : pass_tag;
     end
 
     // OPERATION STATE MACHINE
-    wire take = (state == ST_IDLE) & head_valid & ((done_count < 3'd2) | ((done_count == 3'd2) & ~pass_done & ~decode_done));
+    // The next operation is taken and decoded while the last pass of the
+    // current one runs, from its first beat on, and its first pass is planned
+    // in the cycle of that pass's last beat. An operation that is refused or
+    // writes nothing retires only once the sequencer is idle, so that
+    // completions stay in order.
+    wire last_pass = running & (pass_after == AFTER_DONE);
+    wire take = head_valid & (ahead == AHEAD_EMPTY) & (in_flight != 3'd4) & ((state == ST_IDLE) | last_pass);
+    wire ahead_legal = ~illegal & ~nothing;
+    assign retire = (((ahead == AHEAD_DECODE) & ~ahead_legal) | ((ahead == AHEAD_READY) & ahead_refused)) & (state == ST_IDLE);
 
+    assign plan_new = (ahead == AHEAD_READY) & ~ahead_refused & ((state == ST_IDLE) | (last_pass & next_last));
+    assign plan_now = (state == ST_PLAN) | plan_new;
     assign head_take = take;
 
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ahead <= AHEAD_EMPTY;
+            ahead_refused <= 1'b0;
+            ahead_illegal <= 1'b0;
+            in_flight <= 3'd0;
+        end
+        else begin
+            in_flight <= in_flight + {2'd0, take} - {2'd0, done_pop};
+            case (ahead)
+                AHEAD_EMPTY: begin
+                    if (take)
+                        ahead <= AHEAD_DECODE;
+                end
+                AHEAD_DECODE: begin
+                    ahead <= retire ? AHEAD_EMPTY : AHEAD_READY;
+                    ahead_refused <= ~ahead_legal;
+                    ahead_illegal <= illegal;
+                end
+                default: begin
+                    if (plan_new | retire)
+                        ahead <= AHEAD_EMPTY;
+                end
+            endcase
+        end
+    end
+
+    // CHAINED CONSUMER
+    // The producer's start decides the chain, and the consumer may be taken
+    // in that cycle.
+    wire chain_now = start & (chain_store | chain_mvxs);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            chain_pending <= 1'b0;
+            op_chained <= 1'b0;
+        end
+        else if (take) begin
+            op_chained <= chain_pending | chain_now;
+            chain_pending <= 1'b0;
+        end
+        else if (chain_now) begin
+            chain_pending <= 1'b1;
+        end
+    end
+
     reg illegal_pulse;
+
+    // A chained consumer can be planned in the producer's last beat, so its
+    // completion waits a cycle when the producer's is pushed.
+    wire drain_finish = (state == ST_DRAIN) & (drain_seen | drain_done) & ~pass_done;
+    wire mvxs_finish = (state == ST_MVXS_WAIT) & (mvxs_seen | mvxs_done) & ~pass_done;
 
     always @* begin
         push_done = 1'b0;
@@ -1240,10 +1342,10 @@ module vpu_sequencer (
             push_done = 1'b1;
             push_wait = DONE_AFTER_WRITE;
         end
-        if ((state == ST_DRAIN) & (drain_seen | drain_done)) begin
+        if (drain_finish) begin
             push_done = 1'b1;
         end
-        if ((state == ST_MVXS_WAIT) & (mvxs_seen | mvxs_done)) begin
+        if (mvxs_finish) begin
             push_done = 1'b1;
         end
     end
@@ -1252,60 +1354,27 @@ module vpu_sequencer (
         if (!rst_n) begin
             state <= ST_IDLE;
             op_phase <= 2'd0;
-            chain_pending <= 1'b0;
-            op_chained <= 1'b0;
             illegal_pulse <= 1'b0;
             load_start <= 1'b0;
             drain_start <= 1'b0;
             fill_count <= 9'd0;
         end
         else begin
-            illegal_pulse <= 1'b0;
+            illegal_pulse <= retire & ((ahead == AHEAD_DECODE) ? illegal : ahead_illegal);
             load_start <= 1'b0;
             drain_start <= 1'b0;
+
+            if (take)
+                op_phase <= 2'd0;
 
             if (fill_go)
                 fill_count <= fill_count + 9'd1;
 
             case (state)
-                ST_IDLE: begin
-                    if (take) begin
-                        op_chained <= chain_pending;
-                        chain_pending <= 1'b0;
-                        op_phase <= 2'd0;
-                        state <= ST_DECODE;
-                    end
-                end
-
-                ST_DECODE: begin
-                    if (illegal) begin
-                        illegal_pulse <= 1'b1;
-                        state <= ST_IDLE;
-                    end
-                    else if (nothing) begin
-                        state <= ST_IDLE;
-                    end
-                    else begin
-                        state <= ST_PLAN;
-                    end
-                end
-
-                ST_PLAN: begin
-                    if (store_paced)
-                        drain_start <= 1'b1;
-                    if ((op_code == OP_LOAD) & (op_phase == 2'd0))
-                        state <= ST_LOAD_START;
-                    else if ((op_code == OP_STORE) & op_chained)
-                        state <= ST_CAPTURE_WAIT;
-                    else if ((op_code == OP_MVXS) & op_chained)
-                        state <= ST_MVXS_WAIT;
-                    else
-                        state <= ST_WAIT;
+                ST_IDLE, ST_PLAN: begin
                 end
 
                 ST_WAIT, ST_RUN: begin
-                    if (start & (chain_store | chain_mvxs))
-                        chain_pending <= 1'b1;
                     if (running) begin
                         if (next_last) begin
                             case (pass_after)
@@ -1349,12 +1418,12 @@ module vpu_sequencer (
                 end
 
                 ST_DRAIN: begin
-                    if (drain_seen | drain_done)
+                    if (drain_finish)
                         state <= ST_IDLE;
                 end
 
                 ST_MVXS_WAIT: begin
-                    if (mvxs_seen | mvxs_done)
+                    if (mvxs_finish)
                         state <= ST_IDLE;
                 end
 
@@ -1362,6 +1431,19 @@ module vpu_sequencer (
                     state <= ST_IDLE;
                 end
             endcase
+
+            if (plan_now) begin
+                if (store_paced)
+                    drain_start <= 1'b1;
+                if ((op_code == OP_LOAD) & (op_phase == 2'd0))
+                    state <= ST_LOAD_START;
+                else if ((op_code == OP_STORE) & op_chained)
+                    state <= ST_CAPTURE_WAIT;
+                else if ((op_code == OP_MVXS) & op_chained)
+                    state <= ST_MVXS_WAIT;
+                else
+                    state <= ST_WAIT;
+            end
         end
     end
 
@@ -1388,7 +1470,7 @@ module vpu_sequencer (
     end
 
     always @(posedge clk) begin
-        if (state == ST_DECODE) begin
+        if (ahead == AHEAD_DECODE) begin
             decoded_elements <= field_elements;
             decoded_bytes <= field_elements << op_eew;
             decoded_first_row <= first_row;
@@ -1402,7 +1484,8 @@ module vpu_sequencer (
 
     // PASS PLAN
     always @(posedge clk) begin
-        if (state == ST_PLAN) begin
+        if (plan_now) begin
+            pass_tag <= op_tag;
             pass_kind <= KIND_STRAIGHT;
             pass_class <= CLASS_1;
             pass_src <= op_vs1;
@@ -1548,7 +1631,7 @@ module vpu_sequencer (
 
     // RUN STATE UPDATE
     always @(posedge clk) begin
-        if (state == ST_PLAN) begin
+        if (plan_now) begin
             if (store_drain)
                 run_g <= 7'd0;
             else if ((op_code == OP_MVXS) | (op_code == OP_MSET))
@@ -1563,7 +1646,6 @@ module vpu_sequencer (
             if (start) begin
                 run_chain_store <= chain_store;
                 run_chain_mvxs <= chain_mvxs;
-                run_follow <= sb_follow_bound;
             end
             if (mark)
                 run_probe_pending <= 1'b0;
@@ -1611,7 +1693,7 @@ module vpu_sequencer (
     wire [5:0] table_after = (table_next == pass_period_last) ? 6'd0 : table_next + 6'd1;
 
     always @(posedge clk) begin
-        if (state == ST_PLAN) begin
+        if (plan_now) begin
             lead_run <= 1'b1;
             lead_pos <= 6'd0;
             lead_next <= 6'd1;
@@ -1628,7 +1710,7 @@ module vpu_sequencer (
     end
 
     always @(posedge clk) begin
-        if (state == ST_PLAN) begin
+        if (plan_now) begin
             follow_run <= 1'b0;
             follow_pos <= 6'd0;
             follow_next <= 6'd0;
@@ -1672,7 +1754,7 @@ module vpu_sequencer (
     end
 
     always @(posedge clk) begin
-        if (state == ST_PLAN) begin
+        if (plan_now) begin
             lead_window <= 3'd0;
             follow_window <= 3'd0;
             table_base <= {plan_zip ? block_dst : block_src, 4'd0};
@@ -1737,12 +1819,12 @@ module vpu_sequencer (
             else if (capture_hold != 3'd0)
                 capture_hold <= capture_hold - 3'd1;
 
-            if (((state == ST_CAPTURE_WAIT) & (capture_hold == 3'd0) & ~drain_paced) | ((state == ST_PLAN) & store_paced))
+            if (((state == ST_CAPTURE_WAIT) & (capture_hold == 3'd0) & ~drain_paced) | (plan_now & store_paced))
                 drain_seen <= 1'b0;
             else if (drain_done)
                 drain_seen <= 1'b1;
 
-            if ((state == ST_MVXS_WAIT) & (mvxs_seen | mvxs_done))
+            if (mvxs_finish)
                 mvxs_seen <= 1'b0;
             else if (mvxs_done)
                 mvxs_seen <= 1'b1;
@@ -1753,7 +1835,7 @@ module vpu_sequencer (
     always @(posedge clk) begin
         if (state == ST_LOAD_START)
             load_beats <= bytes_less[13:5] + 9'd1;
-        if ((state == ST_PLAN) & (op_code == OP_STORE)) begin
+        if (plan_now & (op_code == OP_STORE)) begin
             drain_beats <= bytes_less[13:5] + 9'd1;
             drain_last_bytes <= {1'b0, bytes_less[4:0]} + 6'd1;
             drain_paced <= store_paced;
@@ -1807,7 +1889,7 @@ module vpu_sequencer (
         end
     end
 
-    assign status_busy = head_valid | (state != ST_IDLE) | (done_count != 3'd0);
+    assign status_busy = head_valid | (in_flight != 3'd0);
 
     // LATENCY PROBES
     vpu_sequencer_probe u_probe (
@@ -1815,9 +1897,10 @@ module vpu_sequencer (
         .rst_n         (rst_n),
         .mark_valid    (mark),
         .mark_writes   (pass_wr),
-        .mark_follow   (follow_now),
         .mark_chain    (chain_store_now | chain_mvxs_now),
         .capture_mark  (line_capture_mark[7]),
+        .release_valid (sb_sample_valid),
+        .release_value (sb_sample_value),
         .fire_probe    (stat_fire_probe),
         .wr_probe      (stat_wr_probe),
         .rot_valid     (rot_sample_valid),

@@ -6,10 +6,13 @@ module vpu_sequencer_probe (
     // MARKED BEATS, IN THE CYCLE THE SEQUENCER DECIDES THEM
     input  wire        mark_valid,
     input  wire        mark_writes,     // the beat has a destination, so a write probe follows
-    input  wire        mark_follow,     // a dependent started by the 6-cycle rule
     input  wire        mark_chain,      // a producer whose rows a chained consumer captures
 
     input  wire        capture_mark,    // C5 of the marked beat's capture
+
+    // DEPENDENT RELEASED BY THE SCOREBOARD
+    input  wire        release_valid,
+    input  wire [7:0]  release_value,
 
     // LANE PROBES
     input  wire [3:0]  fire_probe,
@@ -34,14 +37,14 @@ module vpu_sequencer_probe (
     wire wr_event = |wr_probe;
 
     // MARKS IN FLIGHT
-    reg [2:0] mark_flags [0:3];     // {chain, follow, writes}
+    reg [1:0] mark_flags [0:3];     // {chain, writes}
     reg [1:0] mark_head;
     reg [1:0] mark_tail;
     reg [2:0] mark_count;
 
     wire mark_push = mark_valid & (mark_count != 3'd4);
     wire mark_pop = fire_event & (mark_count != 3'd0);
-    wire [2:0] head_flags = mark_flags[mark_head];
+    wire [1:0] head_flags = mark_flags[mark_head];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -60,7 +63,7 @@ module vpu_sequencer_probe (
 
     always @(posedge clk) begin
         if (mark_push)
-            mark_flags[mark_tail] <= {mark_chain, mark_follow, mark_writes};
+            mark_flags[mark_tail] <= {mark_chain, mark_writes};
     end
 
     // ROTATE LATENCY
@@ -95,16 +98,15 @@ module vpu_sequencer_probe (
     // CHAIN LATENCY
     // The capture register holds the row in C6. The sample is taken a cycle
     // later, so that it counts from the read register (C3) as the fire probe
-    // counts from C4.
-    reg [7:0] last_fire;
+    // counts from C4. A released dependent's latency comes from the
+    // scoreboard, and the larger of two samples in one cycle is kept.
     reg [7:0] chain_fire;
     reg       capture_held;
+    wire [7:0] capture_latency = now - chain_fire;
     reg       capture_after;
 
     always @(posedge clk) begin
-        if (fire_event)
-            last_fire <= now;
-        if (mark_pop & head_flags[2])
+        if (mark_pop & head_flags[1])
             chain_fire <= now;
     end
 
@@ -119,17 +121,17 @@ module vpu_sequencer_probe (
             capture_held <= capture_mark;
             capture_after <= capture_held;
             rot_valid <= time_pop;
-            chain_valid <= capture_after | (mark_pop & head_flags[1]);
+            chain_valid <= capture_after | release_valid;
         end
     end
 
     always @(posedge clk) begin
         if (time_pop)
             rot_value <= now - fire_time[time_head];
-        if (capture_after)
-            chain_value <= now - chain_fire;
-        else if (mark_pop & head_flags[1])
-            chain_value <= now - last_fire;
+        if (capture_after & (~release_valid | (capture_latency > release_value)))
+            chain_value <= capture_latency;
+        else if (release_valid)
+            chain_value <= release_value;
     end
 
 endmodule

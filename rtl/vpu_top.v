@@ -95,16 +95,22 @@ module vpu_top (
     wire [3:0]   sb_commit_valid;
     wire [19:0]  sb_commit_reg;
     wire         sb_writer_start;
-    wire         sb_writer_straight;
+    wire [1:0]   sb_writer_class;
     wire [4:0]   sb_writer_reg;
-    wire [3:0]   sb_writer_row;
+    wire [3:0]   sb_writer_first;
+    wire [3:0]   sb_writer_last;
+    wire         sb_plan;
+    wire         sb_plan_straight;
+    wire [1:0]   sb_plan_class;
+    wire [3:0]   sb_plan_first;
+    wire [3:0]   sb_plan_last;
+    wire [2:0]   sb_plan_reads;
+    wire [14:0]  sb_plan_regs;
     wire [31:0]  sb_read_mask;
-    wire         sb_reader_straight;
-    wire [4:0]   sb_reader_reg;
-    wire [3:0]   sb_reader_row;
-    wire         sb_reads_clear;
-    wire         sb_follow_clear;
-    wire         sb_follow_bound;
+    wire         sb_start;
+    wire         sb_reads_ok;
+    wire         sb_sample_valid;
+    wire [7:0]   sb_sample_value;
 
     wire [1:0]   seq_eew;
     wire [2:0]   seq_nf;
@@ -197,16 +203,22 @@ module vpu_top (
         .commit_valid    (sb_commit_valid),
         .commit_reg      (sb_commit_reg),
         .writer_start    (sb_writer_start),
-        .writer_straight (sb_writer_straight),
+        .writer_class    (sb_writer_class),
         .writer_reg      (sb_writer_reg),
-        .writer_row      (sb_writer_row),
+        .writer_first    (sb_writer_first),
+        .writer_last     (sb_writer_last),
+        .plan            (sb_plan),
+        .plan_straight   (sb_plan_straight),
+        .plan_class      (sb_plan_class),
+        .plan_first      (sb_plan_first),
+        .plan_last       (sb_plan_last),
+        .plan_reads      (sb_plan_reads),
+        .plan_regs       (sb_plan_regs),
         .read_mask       (sb_read_mask),
-        .reader_straight (sb_reader_straight),
-        .reader_reg      (sb_reader_reg),
-        .reader_row      (sb_reader_row),
-        .reads_clear     (sb_reads_clear),
-        .follow_clear    (sb_follow_clear),
-        .follow_bound    (sb_follow_bound)
+        .start           (sb_start),
+        .reads_ok        (sb_reads_ok),
+        .sample_valid    (sb_sample_valid),
+        .sample_value    (sb_sample_value)
     );
 
     vpu_sequencer u_sequencer (
@@ -222,16 +234,22 @@ module vpu_top (
         .sb_commit_valid    (sb_commit_valid),
         .sb_commit_reg      (sb_commit_reg),
         .sb_writer_start    (sb_writer_start),
-        .sb_writer_straight (sb_writer_straight),
+        .sb_writer_class    (sb_writer_class),
         .sb_writer_reg      (sb_writer_reg),
-        .sb_writer_row      (sb_writer_row),
+        .sb_writer_first    (sb_writer_first),
+        .sb_writer_last     (sb_writer_last),
+        .sb_plan            (sb_plan),
+        .sb_plan_straight   (sb_plan_straight),
+        .sb_plan_class      (sb_plan_class),
+        .sb_plan_first      (sb_plan_first),
+        .sb_plan_last       (sb_plan_last),
+        .sb_plan_reads      (sb_plan_reads),
+        .sb_plan_regs       (sb_plan_regs),
         .sb_read_mask       (sb_read_mask),
-        .sb_reader_straight (sb_reader_straight),
-        .sb_reader_reg      (sb_reader_reg),
-        .sb_reader_row      (sb_reader_row),
-        .sb_reads_clear     (sb_reads_clear),
-        .sb_follow_clear    (sb_follow_clear),
-        .sb_follow_bound    (sb_follow_bound),
+        .sb_start           (sb_start),
+        .sb_reads_ok        (sb_reads_ok),
+        .sb_sample_valid    (sb_sample_valid),
+        .sb_sample_value    (sb_sample_value),
         .ctl_eew            (seq_eew),
         .ctl_nf             (seq_nf),
         .ctl_func           (seq_func),
