@@ -191,7 +191,9 @@ cycles after ``st_last``. A
 ``LOAD`` with nf = 8 and vl = E, with each beat offered as soon as
 ``ld_ready`` allows, takes beats 0 to 127 in cycles 6 to 133, beats 128 to
 191 in cycles 199 to 262 and beats 192 to 255 in cycles 327 to 390, and its
-done pulse comes in cycle 744. Both hold at every eew.
+done pulse comes in cycle 743 or 744 (the unzip of the filled scratch group
+starts on a cycle of a fixed slot parity, so this cycle too follows the
+parity of the cycle in which the ``LOAD`` is taken). Both hold at every eew.
 
 Operations complete in issue order. ``issue_done_valid`` pulses for one cycle
 with the tag once every register write of the operation has reached the

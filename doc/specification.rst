@@ -630,7 +630,7 @@ event                                        cycle
 ``LOAD`` nf = 8, vl = E: beats 0 to 127      6 to 133, one a cycle
 ``LOAD`` nf = 8, vl = E: beats 128 to 191    199 to 262
 ``LOAD`` nf = 8, vl = E: beats 192 to 255    327 to 390
-``LOAD`` nf = 8, vl = E: done pulse          744
+``LOAD`` nf = 8, vl = E: done pulse          743 or 744
 ``STORE`` nf = 8, vl = E: beat k offered     229 + k or 230 + k, k = 0 to 255
 ``STORE`` nf = 8, vl = E: ``st_last``        484 or 485
 ``STORE`` nf = 8, vl = E: done pulse         3 cycles after ``st_last``
@@ -640,10 +640,13 @@ Both take the same cycles at every eew. The store's ``ZIP`` of the eight
 fields runs from its first read in cycle 7 or 8 to its last commit in cycle
 151 or 152 (section Block pass timing). The drain's first read follows in
 cycle 158 or 159, and its first beat is offered 71 cycles after it, once
-buffer 0 is full. The load's ``UNZIP`` runs from its first read in cycle 591,
-after the fill's last beat, to its last commit in cycle 735. A store of more
-than 64 rows no longer stops the port between blocks: the 8-register store
-sends its 256 beats in 256 cycles, where the drain in blocks of 64 rows took 334.
+buffer 0 is full. The load's ``UNZIP`` starts only on a cycle of one slot
+parity, so it runs from its first read in cycle 590 or 591, after the fill's
+last beat, to its last commit in cycle 734 or 735, and the done pulse comes in
+cycle 743 or 744, by the parity of the cycle in which the ``LOAD`` is taken.
+A store of more than 64 rows no longer stops the port between blocks: the
+8-register store sends its 256 beats in 256 cycles, where the drain in blocks
+of 64 rows took 334.
 A ping-pong store of at most 32 rows is slower than a split capture would be,
 since its rows come at one every two cycles and its beats can only leave
 once the buffer is full.
