@@ -656,10 +656,12 @@ Chaining
 
 A ``STORE`` with nf = 1 or a ``MVXS`` that reads the register written by the
 operation just before it, where that operation is an unmasked ``MOVE``,
-``ROTATE``, ``ALU_VX``, ``ALU_VV`` or ``SPLAT`` with vstart = 0 and a vl no smaller than the
-consumer's, is *chained*, since every element that the consumer reads is then
-a body element of the producer and the rotated row at C5 already holds its
-final value. The producer's pass then also captures its
+``ROTATE``, ``ALU_VX``, ``ALU_VV`` or ``SPLAT`` with vstart = 0 that writes
+every byte that the consumer reads, is *chained*, since the rotated row at C5
+then already holds the final value of those bytes. The consumer reads its
+first vl x eew/8 bytes (eew/8 bytes for ``MVXS``, which reads element 0), and
+the producer writes its own first vl x eew/8 bytes or, with ``ta`` = 1, the
+whole of every row that holds its body. The producer's pass then also captures its
 rotated rows at the end of C5 into both store staging buffers (the split
 capture of section Transfers) or, for ``MVXS``,
 element 0 from the strip column under lane 0. The consumer reads no bank. Its
