@@ -155,10 +155,12 @@ Issue stage
 
 * Operations complete in issue order. ``issue_done_valid`` pulses for one
   cycle with the tag and has no ready, so the core must accept every pulse.
-  The block holds up to two operations in its issue buffer.
+  The block holds up to two operations in its issue buffer, besides one that
+  the sequencer has taken from the buffer and decoded ahead and the one that
+  executes.
 * The source, destination and scratch groups of one operation must not
   overlap and must lie within v0 to v31. ``ZIP``, ``UNZIP``, ``LOAD`` and
-  ``STORE`` need vstart = 0, and ``ZIP`` and ``STORE`` must be unmasked. An
+  ``STORE`` need vstart = 0, and ``STORE`` must be unmasked. An
   operation that breaks a rule changes no register, is counted in
   ``ERRORS`` and still completes with its tag.
 * ``LOAD`` and ``STORE`` need a free scratch group of nf registers in the
@@ -177,6 +179,8 @@ Load-store unit
 * A ``LOAD`` takes ceil(vl x nf x eew / 256) beats in memory order, and
   ``ld_last`` must mark the last of them. Beats carry no tag, so loads must be
   delivered in the order in which the core issued them to the block.
+* A refused ``LOAD`` takes no beats, so the load-store unit must send none
+  for it.
 * ``ld_ready`` is high only while a ``LOAD`` executes and a staging buffer has
   room. Beats offered at other times wait.
 * A beat with ``ld_last`` that comes early ends the load, and the bytes not

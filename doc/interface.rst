@@ -156,15 +156,17 @@ segment bit is set, and its tail is the destination group's elements from
 vl*nf up.
 
 ``ZIP``, ``UNZIP``, ``LOAD`` and ``STORE`` take register groups of ``nf``
-registers. The source, destination and scratch groups of one operation must
-not overlap and must lie within v0 to v31. ``ZIP``, ``UNZIP``, ``LOAD`` and
-``STORE`` need ``vstart`` = 0, and ``STORE`` must be unmasked. The
+registers. The source, destination and scratch groups of one of these
+operations must not overlap and must lie within v0 to v31. Other operations
+may name one register as source and destination. ``ZIP``, ``UNZIP``,
+``LOAD`` and ``STORE`` need ``vstart`` = 0, and ``STORE`` must be unmasked. The
 scratch group vt of ``LOAD`` and ``STORE`` holds no defined value afterwards.
 An operation that breaks one of these rules, or has an illegal opcode, is
 counted in ``ERRORS``, changes no register and completes with its tag.
 
 ``LOAD`` takes ceil(vl * nf * eew / 256) beats from the load port, in memory
-order, and ``ld_last`` must mark the last of them. The unit stages the beats
+order, and ``ld_last`` must mark the last of them. A refused ``LOAD`` takes no
+beats, so the load-store unit must send none for it. The unit stages the beats
 in two buffers of 64 beats. Beats 0 to 127 can be taken one a cycle. A beat
 of a later block of 64 (beats ``64*n`` to ``64*n + 63``, n >= 2) is taken only
 once the unit has moved the whole of block n - 2 into its registers, which
@@ -209,7 +211,9 @@ Ordering and shared resources
   operation just before it takes the rows from the shifter, and a dependent
   lane operation reads them through the bank-write bypass.
 * ``issue_ready`` may stay high while a ``LOAD`` or ``STORE`` is in flight; the
-  unit holds up to two operations in its issue buffer.
+  unit holds up to two operations in its issue buffer, besides one that the
+  sequencer has taken from the buffer and decoded ahead and the one that
+  executes.
 * ``ld_ready`` is high only while a ``LOAD`` is executing and a staging buffer
   has room. Load beats offered at other times wait.
 * ``st_valid`` is high only while a ``STORE`` drains. A store holds its beats
