@@ -233,8 +233,11 @@ address  name             access  meaning
 =======  ===============  ======  ==================================================================
 0x000    ``ID``           RO      0x5650_5531
 0x004    ``CTRL``         RW      bit 0: counters enabled (reset 1)
-0x008    ``STATUS``       RO      bit 0: an operation is in flight; bit 1: core domain in reset
-0x00C    ``CLEAR``        WO      writing bit 0 as 1 clears every counter and probe
+0x008    ``STATUS``       RO      bit 0: 1 for a read whose AR transfer is at an edge after the one
+                                  at which an operation is taken, up to and including the edge that
+                                  starts its done pulse; bit 1: core domain in reset
+0x00C    ``CLEAR``        WO      writing bit 0 as 1, with ``axil_wstrb`` bit 0 set, clears every
+                                  counter and probe
 0x010    ``CYCLES``       RW      ``clk`` cycles while enabled, low word (reset 0)
 0x014    ``OPS``          RO      operations completed
 0x018    ``SHF_BEATS``    RO      shifter beats (rows that a pass moves through the shifter)
@@ -249,9 +252,12 @@ address  name             access  meaning
 0x03C    ``CYCLES_HI``    RW      high word of the cycle count; a read returns the snapshot (reset 0)
 =======  ===============  ======  ==================================================================
 
+Bits not listed read 0, and a read of ``CLEAR`` returns 0.
+
 The cycle count is 64 bits, with ``CYCLES`` as its low word and ``CYCLES_HI``
 as its high word. The other counters are 32 bits. Every counter wraps, the
-cycle count from all ones to 0, and counts while ``CTRL`` bit 0 is 1.
+cycle count from all ones to 0, and counts while ``CTRL`` bit 0 is 1. The
+probes take samples only while ``CTRL`` bit 0 is 1.
 ``SHF_COMMITS`` counts one for each lane that commits a slice of a shifter
 pass (four for a row of a straight pass). Loads, stores and ``MVXS`` commit
 nothing through the shifter, except the ``MOVE``, ``UNZIP`` and ``ZIP``
@@ -266,8 +272,8 @@ passes inside ``LOAD`` and ``STORE``. The throughput figure of the shifter is
   ``axi_clk`` cycle. One write and one read may be outstanding.
 * A write and a read of one register accepted at the same ``axi_clk`` edge:
   the read returns the value from before the write.
-* A counter read while it counts returns its value at the ``clk`` edge at
-  which ``axil_arvalid`` and ``axil_arready`` are both high.
+* A counter read returns the value that it holds just before the ``clk``
+  edge at which ``axil_arvalid`` and ``axil_arready`` are both high.
 * A ``CLEAR`` write taken at an edge makes every counter and probe read 0 at
   the next edge; counting resumes from 0 after it.
 
@@ -363,8 +369,10 @@ Resets
   high in the next cycle, so an operation offered in the first cycle after
   reset is taken.
 
-The AXI domain is not touched by ``rst_n``: AXI transfers go on, and the
-counters read 0 while the core domain is in reset.
+The AXI domain is not touched by ``rst_n``, and AXI transfers go on. A read
+whose AR transfer is at an edge from E1 up to and including the first edge at
+which ``rst_n`` is sampled high sees the core domain in reset, so counters
+read 0 and ``STATUS`` bit 1 is set.
 
 ``axil_aresetn`` is sampled at every ``axi_clk`` edge. If it is low at edge A0,
 a transfer at A0 is void, the AXI outputs ``axil_awready``, ``axil_wready``,
