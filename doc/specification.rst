@@ -301,9 +301,11 @@ with lag), or from the buffer read register (an ``UNZIP`` commit). On a
 commit, element i of the slice, at position p of row r in lane j, so
 ``i = r*R + j*L + p``, keeps its old value when the beat says so and the
 element is not active. It is active when ``lo <= i < hi``, its bytes are
-enabled and, for a masked beat, its mask bit is set. The top sets lo and hi
-from vstart and vl, the old-value flag when the slice needs the old value
-(section Operation classes and schedules), and the masked flag from ``vm``. For a
+enabled and, for a masked beat, its mask bit is set. Under ``ctl_wr_old`` a
+byte that is not enabled keeps its old value, whatever the other bytes of its
+element do. The top sets lo and hi from vstart and vl, the old-value flag
+when the slice needs the old value (section Operation classes and
+schedules), and the masked flag from ``vm``. For a
 ``ZIP`` the range is by the destination index, so hi is vl*nf less the first
 element of the destination register, at most E. Every beat of the other
 operations enables every byte of its slice.
@@ -808,7 +810,9 @@ port                    width   dir   meaning
 ``scan_en``             1       in    scan shift enable
 ``scan_in``             4       in    scan chain inputs
 ``scan_out``            4       out   scan chain outputs
-``clk``, ``rst_n``      1       in    clock and the top's registered core reset
+``clk``, ``rst_n``      1       in    clock and the top's registered core reset. A
+                                      control word is taken at the first edge at
+                                      which ``rst_n`` is high.
 ======================  ======  ====  =============================================
 
 Shifter
