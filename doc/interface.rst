@@ -156,15 +156,17 @@ segment bit is set, and its tail is the destination group's elements from
 vl*nf up.
 
 ``ZIP``, ``UNZIP``, ``LOAD`` and ``STORE`` take register groups of ``nf``
-registers. The source, destination and scratch groups of one operation must
-not overlap and must lie within v0 to v31. ``ZIP``, ``UNZIP``, ``LOAD`` and
-``STORE`` need ``vstart`` = 0, and ``STORE`` must be unmasked. The
+registers. The source, destination and scratch groups of one of these
+operations must not overlap and must lie within v0 to v31. Other operations
+may name one register as source and destination. ``ZIP``, ``UNZIP``,
+``LOAD`` and ``STORE`` need ``vstart`` = 0, and ``STORE`` must be unmasked. The
 scratch group vt of ``LOAD`` and ``STORE`` holds no defined value afterwards.
 An operation that breaks one of these rules, or has an illegal opcode, is
 counted in ``ERRORS``, changes no register and completes with its tag.
 
 ``LOAD`` takes ceil(vl * nf * eew / 256) beats from the load port, in memory
-order, and ``ld_last`` must mark the last of them. The unit stages the beats
+order, and ``ld_last`` must mark the last of them. A refused ``LOAD`` takes no
+beats, so the load-store unit must send none for it. The unit stages the beats
 in two buffers of 64 beats. Beats 0 to 127 can be taken one a cycle. A beat
 of a later block of 64 (beats ``64*n`` to ``64*n + 63``, n >= 2) is taken only
 once the unit has moved the whole of block n - 2 into its registers, which
@@ -191,7 +193,9 @@ cycles after ``st_last``. A
 ``LOAD`` with nf = 8 and vl = E, with each beat offered as soon as
 ``ld_ready`` allows, takes beats 0 to 127 in cycles 6 to 133, beats 128 to
 191 in cycles 199 to 262 and beats 192 to 255 in cycles 327 to 390, and its
-done pulse comes in cycle 744. Both hold at every eew.
+done pulse comes in cycle 743 or 744 (the unzip of the filled scratch group
+starts on a cycle of a fixed slot parity, so this cycle too follows the
+parity of the cycle in which the ``LOAD`` is taken). Both hold at every eew.
 
 Operations complete in issue order. ``issue_done_valid`` pulses for one cycle
 with the tag once every register write of the operation has reached the
@@ -207,7 +211,9 @@ Ordering and shared resources
   operation just before it takes the rows from the shifter, and a dependent
   lane operation reads them through the bank-write bypass.
 * ``issue_ready`` may stay high while a ``LOAD`` or ``STORE`` is in flight; the
-  unit holds up to two operations in its issue buffer.
+  unit holds up to two operations in its issue buffer, besides one that the
+  sequencer has taken from the buffer and decoded ahead and the one that
+  executes.
 * ``ld_ready`` is high only while a ``LOAD`` is executing and a staging buffer
   has room. Load beats offered at other times wait.
 * ``st_valid`` is high only while a ``STORE`` drains. A store holds its beats
@@ -227,8 +233,11 @@ address  name             access  meaning
 =======  ===============  ======  ==================================================================
 0x000    ``ID``           RO      0x5650_5531
 0x004    ``CTRL``         RW      bit 0: counters enabled (reset 1)
-0x008    ``STATUS``       RO      bit 0: an operation is in flight; bit 1: core domain in reset
-0x00C    ``CLEAR``        WO      writing bit 0 as 1 clears every counter and probe
+0x008    ``STATUS``       RO      bit 0: 1 for a read whose AR transfer is at an edge after the one
+                                  at which an operation is taken, up to and including the edge that
+                                  starts its done pulse; bit 1: core domain in reset
+0x00C    ``CLEAR``        WO      writing bit 0 as 1, with ``axil_wstrb`` bit 0 set, clears every
+                                  counter and probe
 0x010    ``CYCLES``       RW      ``clk`` cycles while enabled, low word (reset 0)
 0x014    ``OPS``          RO      operations completed
 0x018    ``SHF_BEATS``    RO      shifter beats (rows that a pass moves through the shifter)
@@ -243,9 +252,12 @@ address  name             access  meaning
 0x03C    ``CYCLES_HI``    RW      high word of the cycle count; a read returns the snapshot (reset 0)
 =======  ===============  ======  ==================================================================
 
+Bits not listed read 0, and a read of ``CLEAR`` returns 0.
+
 The cycle count is 64 bits, with ``CYCLES`` as its low word and ``CYCLES_HI``
 as its high word. The other counters are 32 bits. Every counter wraps, the
-cycle count from all ones to 0, and counts while ``CTRL`` bit 0 is 1.
+cycle count from all ones to 0, and counts while ``CTRL`` bit 0 is 1. The
+probes take samples only while ``CTRL`` bit 0 is 1.
 ``SHF_COMMITS`` counts one for each lane that commits a slice of a shifter
 pass (four for a row of a straight pass). Loads, stores and ``MVXS`` commit
 nothing through the shifter, except the ``MOVE``, ``UNZIP`` and ``ZIP``
@@ -260,8 +272,8 @@ passes inside ``LOAD`` and ``STORE``. The throughput figure of the shifter is
   ``axi_clk`` cycle. One write and one read may be outstanding.
 * A write and a read of one register accepted at the same ``axi_clk`` edge:
   the read returns the value from before the write.
-* A counter read while it counts returns its value at the ``clk`` edge at
-  which ``axil_arvalid`` and ``axil_arready`` are both high.
+* A counter read returns the value that it holds just before the ``clk``
+  edge at which ``axil_arvalid`` and ``axil_arready`` are both high.
 * A ``CLEAR`` write taken at an edge makes every counter and probe read 0 at
   the next edge; counting resumes from 0 after it.
 
@@ -357,8 +369,10 @@ Resets
   high in the next cycle, so an operation offered in the first cycle after
   reset is taken.
 
-The AXI domain is not touched by ``rst_n``: AXI transfers go on, and the
-counters read 0 while the core domain is in reset.
+The AXI domain is not touched by ``rst_n``, and AXI transfers go on. A read
+whose AR transfer is at an edge from E1 up to and including the first edge at
+which ``rst_n`` is sampled high sees the core domain in reset, so counters
+read 0 and ``STATUS`` bit 1 is set.
 
 ``axil_aresetn`` is sampled at every ``axi_clk`` edge. If it is low at edge A0,
 a transfer at A0 is void, the AXI outputs ``axil_awready``, ``axil_wready``,

@@ -301,9 +301,11 @@ with lag), or from the buffer read register (an ``UNZIP`` commit). On a
 commit, element i of the slice, at position p of row r in lane j, so
 ``i = r*R + j*L + p``, keeps its old value when the beat says so and the
 element is not active. It is active when ``lo <= i < hi``, its bytes are
-enabled and, for a masked beat, its mask bit is set. The top sets lo and hi
-from vstart and vl, the old-value flag when the slice needs the old value
-(section Operation classes and schedules), and the masked flag from ``vm``. For a
+enabled and, for a masked beat, its mask bit is set. Under ``ctl_wr_old`` a
+byte that is not enabled keeps its old value, whatever the other bytes of its
+element do. The top sets lo and hi from vstart and vl, the old-value flag
+when the slice needs the old value (section Operation classes and
+schedules), and the masked flag from ``vm``. For a
 ``ZIP`` the range is by the destination index, so hi is vl*nf less the first
 element of the destination register, at most E. Every beat of the other
 operations enables every byte of its slice.
@@ -630,7 +632,7 @@ event                                        cycle
 ``LOAD`` nf = 8, vl = E: beats 0 to 127      6 to 133, one a cycle
 ``LOAD`` nf = 8, vl = E: beats 128 to 191    199 to 262
 ``LOAD`` nf = 8, vl = E: beats 192 to 255    327 to 390
-``LOAD`` nf = 8, vl = E: done pulse          744
+``LOAD`` nf = 8, vl = E: done pulse          743 or 744
 ``STORE`` nf = 8, vl = E: beat k offered     229 + k or 230 + k, k = 0 to 255
 ``STORE`` nf = 8, vl = E: ``st_last``        484 or 485
 ``STORE`` nf = 8, vl = E: done pulse         3 cycles after ``st_last``
@@ -640,10 +642,13 @@ Both take the same cycles at every eew. The store's ``ZIP`` of the eight
 fields runs from its first read in cycle 7 or 8 to its last commit in cycle
 151 or 152 (section Block pass timing). The drain's first read follows in
 cycle 158 or 159, and its first beat is offered 71 cycles after it, once
-buffer 0 is full. The load's ``UNZIP`` runs from its first read in cycle 591,
-after the fill's last beat, to its last commit in cycle 735. A store of more
-than 64 rows no longer stops the port between blocks: the 8-register store
-sends its 256 beats in 256 cycles, where the drain in blocks of 64 rows took 334.
+buffer 0 is full. The load's ``UNZIP`` starts only on a cycle of one slot
+parity, so it runs from its first read in cycle 590 or 591, after the fill's
+last beat, to its last commit in cycle 734 or 735, and the done pulse comes in
+cycle 743 or 744, by the parity of the cycle in which the ``LOAD`` is taken.
+A store of more than 64 rows no longer stops the port between blocks: the
+8-register store sends its 256 beats in 256 cycles, where the drain in blocks
+of 64 rows took 334.
 A ping-pong store of at most 32 rows is slower than a split capture would be,
 since its rows come at one every two cycles and its beats can only leave
 once the buffer is full.
@@ -653,10 +658,12 @@ Chaining
 
 A ``STORE`` with nf = 1 or a ``MVXS`` that reads the register written by the
 operation just before it, where that operation is an unmasked ``MOVE``,
-``ROTATE``, ``ALU_VX``, ``ALU_VV`` or ``SPLAT`` with vstart = 0 and a vl no smaller than the
-consumer's, is *chained*, since every element that the consumer reads is then
-a body element of the producer and the rotated row at C5 already holds its
-final value. The producer's pass then also captures its
+``ROTATE``, ``ALU_VX``, ``ALU_VV`` or ``SPLAT`` with vstart = 0 that writes
+every byte that the consumer reads, is *chained*, since the rotated row at C5
+then already holds the final value of those bytes. The consumer reads its
+first vl x eew/8 bytes (eew/8 bytes for ``MVXS``, which reads element 0), and
+the producer writes its own first vl x eew/8 bytes or, with ``ta`` = 1, the
+whole of every row that holds its body. The producer's pass then also captures its
 rotated rows at the end of C5 into both store staging buffers (the split
 capture of section Transfers) or, for ``MVXS``,
 element 0 from the strip column under lane 0. The consumer reads no bank. Its
@@ -803,7 +810,9 @@ port                    width   dir   meaning
 ``scan_en``             1       in    scan shift enable
 ``scan_in``             4       in    scan chain inputs
 ``scan_out``            4       out   scan chain outputs
-``clk``, ``rst_n``      1       in    clock and the top's registered core reset
+``clk``, ``rst_n``      1       in    clock and the top's registered core reset. A
+                                      control word is taken at the first edge at
+                                      which ``rst_n`` is high.
 ======================  ======  ====  =============================================
 
 Shifter
