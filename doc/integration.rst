@@ -158,9 +158,10 @@ Issue stage
   The block holds up to two operations in its issue buffer, besides one that
   the sequencer has taken from the buffer and decoded ahead and the one that
   executes.
-* The source, destination and scratch groups of one operation must not
-  overlap and must lie within v0 to v31. ``ZIP``, ``UNZIP``, ``LOAD`` and
-  ``STORE`` need vstart = 0, and ``STORE`` must be unmasked. An
+* The source, destination and scratch groups of a ``ZIP``, ``UNZIP``,
+  ``LOAD`` or ``STORE`` must not overlap and must lie within v0 to v31, and
+  these operations need vstart = 0. ``STORE`` must be unmasked. Other
+  operations may name one register as source and destination. An
   operation that breaks a rule changes no register, is counted in
   ``ERRORS`` and still completes with its tag.
 * ``LOAD`` and ``STORE`` need a free scratch group of nf registers in the

@@ -350,9 +350,17 @@ ZIP    8   --       18 to 30  65            145     271    452   258
 =====  ==  =======  ========  ============  ======  =====  ====  ======
 
 The next pass. The table gives the cycles from the end of a pass to the first
-read of the pass after it, when that pass starts as early as the rules
-allow: after a class 1 pass in any cycle after its last read, after a block
-pass no earlier than two cycles after its last action. A block pass's last
+read of the pass after it that the bank rule allows: after a class 1 pass in
+any cycle after its last read, after a block pass no earlier than two cycles
+after its last action. The sequencer reaches them when the next operation is
+in the issue buffer by the first beat of the current operation's last pass
+and that pass lasts at least 3 cycles: it takes the next operation in that
+beat, decodes it in the next cycle and plans its first pass in the cycle of
+the last beat. After a class 1 pass, the next operation's first read then
+comes at least one cycle after the last read, in the first cycle of the
+needed parity, and no earlier than 3 cycles after the pass's first read. A
+``STORE`` or an ``MVXS`` that waits for its transfer, and a ``LOAD`` before
+its fill ends, take no next operation until they complete. A block pass's last
 action always lies in an even cycle. A class 1 pass from row 0 starts in an
 even cycle, an ``UNZIP`` with lead reads first in the odd cycle ``T(0) - 1``,
 a ``ZIP`` in ``T(0) - 2*nf - 1``, and any other ``UNZIP`` in ``T(0)``.
@@ -669,14 +677,38 @@ capture of section Transfers) or, for ``MVXS``,
 element 0 from the strip column under lane 0. The consumer reads no bank. Its
 chain latency is 3 cycles.
 
-Any other dependent operation reads the banks. A read of register v is issued
-only once every earlier row write of v has reached its write register (C7),
-where the bypass covers it. A class 1 pass that reads the rows that a class 1
-pass has just written, in the same order from the same first row, starts no
-earlier than 6 cycles after the producer and then keeps its rate. After a
-producer of one or a few rows, the dependent's first read therefore lies 6
-cycles after the producer's, the bound. Other dependents start when no write of
-a register that they read is in flight. A dependent held back by a long
+Any other dependent operation reads the banks. A read of a row is issued no
+earlier than the cycle in which the row's write is in its write register (C7),
+where the bypass covers it, that is at least 6 cycles after the producer's
+beat that fires the row. The scoreboard counts a register as written from the
+cycle after such a beat is decided until 5 cycles after it.
+
+The producer is the last pass that wrote a register. When it is a straight
+pass of class 1, or a short pass of class 2 or 3 (below), and no older write
+of its register was in flight when it started, a straight dependent that
+reads its register (any class, but not a paced drain) may start as soon as
+its reads of the first and of the last row that both passes touch lie at
+least 6 cycles after the producer's fires of those rows. Both passes are
+taken on their schedules of section Operation classes and schedules: the
+producer fires row r0 + k at cycle k (class 1), 2 + 2k - (k mod 2) (class 2)
+or 4 + 5k (class 3) after its first beat, and the dependent reads row r0' + k
+at k (class 1), 2k - (k mod 2) for its first operand and 2 + 2k - (k mod 2)
+for its second operand or old value (class 2), or 5k, 5k + 2 and 5k + 4
+(class 3) after its own. A dependent then keeps its rate, since no row is
+read before its write is in place. Every register that it reads besides the
+producer's must have no write in flight. Any other dependent, and every
+dependent of a block pass or a fill, starts when no register that it reads
+has a write in flight.
+
+The sequencer takes the next operation while the current one's last pass
+runs and plans its first pass in the cycle of that pass's last beat, so a
+dependent can start in the cycle after it. A *short* producer decides its
+last beat within 5 cycles of its first: a class 1 pass of up to 6 rows, a
+class 2 pass of up to 2 rows, or a class 3 pass of one row. Behind a short
+producer a dependent's first read of the producer's row lies exactly 6 cycles
+after the producer's fire of that row when the dependent is issued in time,
+which is the bound. For a class 1 producer from the dependent's first row that
+is 6 cycles after the producer's first read. A dependent held back by a long
 producer's use of the lanes waits for contention, and is outside the bound.
 
 Latency probes
@@ -692,11 +724,16 @@ the slice is committed. The top takes the difference between the first of
 each and keeps the largest in ``ROT_LAT``, so a block pass measures 4 like a
 straight pass. For chaining it takes the difference between the producer's first
 fire probe and the cycle in which the strip capture holds the first chained
-row, or, for a dependent pass released by the scoreboard, the difference
-between the producer's and the dependent's fire probes for the awaited row.
-The largest is kept in ``CHAIN_LAT``. A dependent of a block pass waits for
-the pass's commits through the scoreboard (section Block passes) and is not
-measured, since the producer has no fire for the awaited row.
+row. For a dependent that the scoreboard releases behind a short producer
+(section Chaining), the scoreboard gives the cycles from the producer's fire
+of the first row that both passes touch to the dependent's first read of it,
+as the sequencer decides them, which equals the distance between their read
+registers (C3). A release is the first cycle in which the scoreboard lets the
+dependent start: the row rule's distance is reached in that cycle, or a
+register that it reads was last written 6 cycles before. The largest sample
+is kept in ``CHAIN_LAT``. A dependent of a long producer, of a block pass or
+of a fill, or one issued after the producer's writes are in place, gives no
+sample.
 
 Counters. ``SHF_BEATS`` counts the beats of shifter passes (every move
 beat of a block pass and every fire of a straight pass that moves a row
