@@ -2069,6 +2069,7 @@ module vpu_tb;
       stores_behind_a_gather();
       stores_behind_an_unzip();
       stores_of_changing_length();
+      chain_latency_table();
       readback_range(1, 24);
       final_checks();
     endtask
@@ -2227,6 +2228,142 @@ module vpu_tb;
         issue(op_store(eew, 1, 19, 31, urand(1, ne)));
       end
       st_stall_pct = 20;
+    endtask
+
+    // CHAIN LATENCY TABLE
+    // Cycle of a pass's last beat, counted from its first read. A two-read
+    // pass fires rows in pairs over four cycles, and a last single row two
+    // cycles after its first read.
+    function int last_beat_offset(vop op);
+      int rows = (op.vl - 1) / row_elems(op.eew) + 1;
+      if (op.opcode == OP_ALU_VV)
+        return 2 * rows - 1 + rows % 2;
+      return rows - 1;
+    endfunction
+
+    // A MOVE of some rows and a dependent that reads its destination, offered
+    // in successive cycles to an idle unit with every port ready. The done
+    // pulse of either pass comes a fixed time after its last beat, so the
+    // distance of the first reads follows from the done pulses.
+    task dependent_pair(int rows, int eew, int dep_class, int src, int mid, int dst, int other,
+                        output int distance);
+      int vl = rows * row_elems(eew);
+      int st_stall = st_stall_pct;
+      int wb_stall = wb_stall_pct;
+      vop producer = new_op(OP_MOVE, eew, mid, src, vl);
+      vop dependent;
+
+      if (dep_class == 2)
+        dependent = op_alu(0, 0, eew, dst, mid, other, vl);
+      else if ((rows + eew) % 2 == 1) begin
+        dependent = new_op(OP_ROTATE, eew, dst, mid, vl);
+        dependent.amount = urand(1, 63);
+      end else
+        dependent = new_op(OP_MOVE, eew, dst, mid, vl);
+
+      drain();
+      st_stall_pct = 0;
+      wb_stall_pct = 0;
+      issue(producer);
+      issue(dependent);
+      drain();
+      st_stall_pct = st_stall;
+      wb_stall_pct = wb_stall;
+
+      distance = int'(dependent.done_edge - producer.done_edge)
+                 - (last_beat_offset(dependent) - last_beat_offset(producer));
+      if (distance != 6)
+        fail($sformatf("first read of the dependent %0d cycles after its %0d-row producer's, expected 6 (done pulses %0d cycles apart): %s",
+                       distance, rows, dependent.done_edge - producer.done_edge, dependent.describe()));
+    endtask
+
+    task expect_chain_latency(string what);
+      logic [31:0] chain;
+      rd(A_CHAIN_LAT, chain);
+      note($sformatf("CHAIN_LAT after %s: %0d", what, chain));
+      if (chain != 6)
+        fail($sformatf("CHAIN_LAT is %0d after %s, expected 6", chain, what));
+    endtask
+
+    // Each pair alone between a clear and a read of CHAIN_LAT, so the
+    // readbacks come after the read.
+    task chain_latency_table();
+      logic [31:0] chain;
+      int distance;
+      int eew, rl;
+      int st_stall = st_stall_pct;
+      int wb_stall = wb_stall_pct;
+      string consumer;
+      vop op;
+
+      st_stall_pct = 0;
+      wb_stall_pct = 0;
+      for (eew = 0; eew < 4; eew++)
+        for (int rows = 1; rows <= 6; rows++)
+          for (int dep_class = 1; dep_class <= 2; dep_class++) begin
+            clear_counters();
+            dependent_pair(rows, eew, dep_class, 1 + rows % 3, 25, 26, 4, distance);
+            rd(A_CHAIN_LAT, chain);
+            note($sformatf("chain table: %0d-row move at e%0d, class %0d dependent: first reads %0d cycles apart, CHAIN_LAT %0d",
+                           rows, 8 << eew, dep_class, distance, chain));
+            if (chain != 6)
+              fail($sformatf("CHAIN_LAT is %0d after a %0d-row move at e%0d and a class %0d dependent, expected 6",
+                             chain, rows, 8 << eew, dep_class));
+            readback_range(25, 26);
+          end
+
+      // one-row SPLAT ahead of a three-read ALU_VV
+      eew = urand(0, 3);
+      rl = row_elems(eew);
+      clear_counters();
+      op = new_op(OP_SPLAT, eew, 27, 0, rl);
+      op.scalar = rnd64();
+      issue(op);
+      op = op_alu(0, 0, eew, 28, 27, 4, rl);
+      op.ta = 0;
+      issue(op);
+      drain();
+      expect_chain_latency($sformatf("a one-row SPLAT at e%0d and an ALU_VV with the old destination", 8 << eew));
+      readback_range(27, 28);
+
+      // one-row SPLAT ahead of MSET, then a masked move under the new mask
+      eew = urand(0, 3);
+      rl = row_elems(eew);
+      load_mask_source(27, 31, eew, 50);
+      clear_counters();
+      op = new_op(OP_SPLAT, eew, 27, 0, rl);
+      op.scalar = special_scalar();
+      issue(op);
+      mset(eew, 27);
+      drain();
+      expect_chain_latency($sformatf("a one-row SPLAT at e%0d and MSET", 8 << eew));
+      op = new_op(OP_MOVE, eew, 28, 3, elems(eew));
+      op.vm = 0;
+      op.ma = 0;
+      issue(op);
+      readback_range(27, 28);
+
+      // a late-start move, which does not chain, ahead of a store and MVXS
+      for (int k = 0; k < 2; k++) begin
+        eew = urand(0, 3);
+        rl = row_elems(eew);
+        clear_counters();
+        op = new_op(OP_MOVE, eew, 27, 3, rl);
+        op.vstart = 1;
+        issue(op);
+        if (k == 0) begin
+          consumer = "a store";
+          issue(op_store(eew, 1, 27, 31, rl));
+        end else begin
+          consumer = "MVXS";
+          issue(new_op(OP_MVXS, eew, 0, 27, rl));
+        end
+        drain();
+        expect_chain_latency($sformatf("a one-row move at e%0d from element 1 and %s", 8 << eew, consumer));
+        readback(27);
+      end
+      st_stall_pct = st_stall;
+      wb_stall_pct = wb_stall;
     endtask
 
     // TEST: ELEMENT-WISE ALU
