@@ -1616,8 +1616,9 @@ module vpu_tb;
                            '{4, 8, 5, 2, 7, 3, 6}, '{3, 6, 2, 8, 5, 7, 4}};
       int kinds [4] = '{OP_LOAD, OP_ZIP, OP_UNZIP, OP_ZIP};
       int groups [3] = '{0, 8, 16};
-      logic [31:0] beats, commits, busy, bytes, stalls, rot, chain;
+      logic [31:0] beats, commits, busy, bytes, stalls, rot, chain, table_chain;
       longint first_take, last_done;
+      int eew, distance;
       vop passes[$];
       vop op;
 
@@ -1680,6 +1681,22 @@ module vpu_tb;
       if (commits == 0)
         fail("SHF_COMMITS is 0 after the workload");
 
+      // short chain latency table, at one width
+      clear_counters();
+      eew = urand(0, 3);
+      for (int k = 0; k < 12; k++) begin
+        int mid = 25 + 2 * (k % 3);
+        dependent_pair(k / 2 + 1, eew, k % 2 + 1, k, mid, mid + 1, 23 - k, distance);
+        note($sformatf("chain table: %0d-row move at e%0d, class %0d dependent: first reads %0d cycles apart",
+                       k / 2 + 1, 8 << eew, k % 2 + 1, distance));
+      end
+      rd(A_CHAIN_LAT, table_chain);
+      note($sformatf("CHAIN_LAT after the chain table at e%0d: %0d", 8 << eew, table_chain));
+      if (table_chain != 6)
+        fail($sformatf("CHAIN_LAT is %0d after the chain table at e%0d, expected 6", table_chain, 8 << eew));
+      if (table_chain > chain)
+        chain = table_chain;
+
       // The throughput figure is judged against its goal by the sign-off, so a
       // shortfall is reported and does not fail the run.
       $display("FIGURE shifter_bits_per_cycle %0d", 64'(128) * commits / busy);
@@ -1700,6 +1717,7 @@ module vpu_tb;
         note("rates of single operations need the lane taps (+define+VPU_TB_LANE_TAPS) and are left out");
 
       readback_range(0, 23);
+      readback_range(25, 30);
       final_checks();
     endtask
 
