@@ -3804,6 +3804,7 @@ module vpu_tb;
       rd(A_STATUS, d);
       if (d[0] !== 1'b0)
         fail($sformatf("STATUS is %h when idle", d));
+      status_of_lone_operations();
 
       // counting off and on
       wr(A_CTRL, 32'h0);
@@ -3826,6 +3827,99 @@ module vpu_tb;
       ops_track = 1'b0;
       readback_range(1, 8);
       final_checks();
+    endtask
+
+    // STATUS OVER LONE OPERATIONS
+    // Reads of STATUS come at every fourth clk edge at best, so each operation
+    // runs again with its reads moved until every AR edge from the take to
+    // just past the done pulse has been read, for takes on both parities.
+    // Bit 0 must be 1 from the first edge after the take up to the edge that
+    // starts the done pulse, one edge before the bench records the pulse.
+    task status_of_lone_operations();
+      string names [5] = '{"a 1-row MOVE", "a 2-row MOVE", "a 3-row MOVE", "a MOVE that writes nothing",
+                           "a refused operation"};
+      logic [31:0] d;
+      logic [1:0] resp;
+      longint e, start;
+      bit ab;
+      vop op;
+
+      for (int kind = 0; kind < 5; kind++)
+        for (int parity = 0; parity < 2; parity++) begin
+          bit seen [int];
+          int span = 0;
+          int reads = 0;
+          int tries = 0;
+          bit covered = 1'b0;
+
+          while (!covered && tries < 8) begin
+            longint ar_edges [$];
+            bit busy_bits [$];
+            longint take, pulse;
+
+            if (kind < 3)
+              op = new_op(OP_MOVE, 2, 3, 4, 16 * (kind + 1));
+            else if (kind == 3) begin
+              op = new_op(OP_MOVE, 2, 3, 4, 16);
+              op.vstart = 16;
+            end else
+              op = new_op(11, 2, 3, 4, 16);
+
+            // offered one edge before a take of the wanted parity
+            drain();
+            if (edge_n % 2 == parity)
+              step();
+            start = edge_n;
+            issue(op);
+            step((tries % 2) * 2 + (tries / 2) % 2);
+            forever begin
+              axi_read(A_STATUS, d, resp, e, ab, 0);
+              if (ab || resp !== OKAY) begin
+                fail($sformatf("STATUS read at edge %0d returned %b", e, resp));
+                break;
+              end
+              ar_edges.push_back(e);
+              busy_bits.push_back(d[0]);
+              if (op.done_edge >= 0 && e >= op.done_edge + 3)
+                break;
+              if (e > start + 400) begin
+                fail($sformatf("no done pulse for %s: %s", names[kind], op.describe()));
+                break;
+              end
+            end
+            drain();
+            take = op.accept_edge;
+            pulse = op.done_edge - 1;
+            if (take < 0 || op.done_edge < 0)
+              break;
+            if (take % 2 != parity)
+              fail($sformatf("%s offered at edge %0d taken at edge %0d", names[kind], start, take));
+
+            for (int k = 0; k < ar_edges.size(); k++)
+              if (ar_edges[k] > take) begin
+                seen[int'(ar_edges[k] - take)] = 1'b1;
+                reads++;
+                if (busy_bits[k] !== (ar_edges[k] <= pulse))
+                  fail($sformatf("STATUS bit 0 is %b at AR edge X + %0d, where X is the take of %s and its done pulse starts at X + %0d: %s",
+                                 busy_bits[k], ar_edges[k] - take, names[kind], pulse - take, op.describe()));
+              end
+
+            // every AR edge up to two past the start of the done pulse
+            if (pulse + 4 - take > span)
+              span = int'(pulse + 4 - take);
+            covered = 1'b1;
+            for (int o = 1; o <= span; o++)
+              if ((take + o) % 2 == 0 && !seen.exists(o))
+                covered = 1'b0;
+            tries++;
+          end
+          if (!covered)
+            fail($sformatf("STATUS over %s taken at edges of parity %0d: AR edges up to X + %0d not all read in %0d runs",
+                           names[kind], parity, span, tries));
+          else
+            note($sformatf("STATUS over %s taken at edges of parity %0d: %0d reads in %0d runs cover X + 1 to X + %0d",
+                           names[kind], parity, reads, tries, span));
+        end
     endtask
 
     // TEST: REFUSED OPERATIONS
