@@ -1616,8 +1616,9 @@ module vpu_tb;
                            '{4, 8, 5, 2, 7, 3, 6}, '{3, 6, 2, 8, 5, 7, 4}};
       int kinds [4] = '{OP_LOAD, OP_ZIP, OP_UNZIP, OP_ZIP};
       int groups [3] = '{0, 8, 16};
-      logic [31:0] beats, commits, busy, bytes, stalls, rot, chain;
+      logic [31:0] beats, commits, busy, bytes, stalls, rot, chain, table_chain;
       longint first_take, last_done;
+      int eew, distance;
       vop passes[$];
       vop op;
 
@@ -1680,6 +1681,22 @@ module vpu_tb;
       if (commits == 0)
         fail("SHF_COMMITS is 0 after the workload");
 
+      // short chain latency table, at one width
+      clear_counters();
+      eew = urand(0, 3);
+      for (int k = 0; k < 12; k++) begin
+        int mid = 25 + 2 * (k % 3);
+        dependent_pair(k / 2 + 1, eew, k % 2 + 1, k, mid, mid + 1, 23 - k, distance);
+        note($sformatf("chain table: %0d-row move at e%0d, class %0d dependent: first reads %0d cycles apart",
+                       k / 2 + 1, 8 << eew, k % 2 + 1, distance));
+      end
+      rd(A_CHAIN_LAT, table_chain);
+      note($sformatf("CHAIN_LAT after the chain table at e%0d: %0d", 8 << eew, table_chain));
+      if (table_chain != 6)
+        fail($sformatf("CHAIN_LAT is %0d after the chain table at e%0d, expected 6", table_chain, 8 << eew));
+      if (table_chain > chain)
+        chain = table_chain;
+
       // The throughput figure is judged against its goal by the sign-off, so a
       // shortfall is reported and does not fail the run.
       $display("FIGURE shifter_bits_per_cycle %0d", 64'(128) * commits / busy);
@@ -1700,6 +1717,7 @@ module vpu_tb;
         note("rates of single operations need the lane taps (+define+VPU_TB_LANE_TAPS) and are left out");
 
       readback_range(0, 23);
+      readback_range(25, 30);
       final_checks();
     endtask
 
@@ -2069,6 +2087,7 @@ module vpu_tb;
       stores_behind_a_gather();
       stores_behind_an_unzip();
       stores_of_changing_length();
+      chain_latency_table();
       readback_range(1, 24);
       final_checks();
     endtask
@@ -2227,6 +2246,142 @@ module vpu_tb;
         issue(op_store(eew, 1, 19, 31, urand(1, ne)));
       end
       st_stall_pct = 20;
+    endtask
+
+    // CHAIN LATENCY TABLE
+    // Cycle of a pass's last beat, counted from its first read. A two-read
+    // pass fires rows in pairs over four cycles, and a last single row two
+    // cycles after its first read.
+    function int last_beat_offset(vop op);
+      int rows = (op.vl - 1) / row_elems(op.eew) + 1;
+      if (op.opcode == OP_ALU_VV)
+        return 2 * rows - 1 + rows % 2;
+      return rows - 1;
+    endfunction
+
+    // A MOVE of some rows and a dependent that reads its destination, offered
+    // in successive cycles to an idle unit with every port ready. The done
+    // pulse of either pass comes a fixed time after its last beat, so the
+    // distance of the first reads follows from the done pulses.
+    task dependent_pair(int rows, int eew, int dep_class, int src, int mid, int dst, int other,
+                        output int distance);
+      int vl = rows * row_elems(eew);
+      int st_stall = st_stall_pct;
+      int wb_stall = wb_stall_pct;
+      vop producer = new_op(OP_MOVE, eew, mid, src, vl);
+      vop dependent;
+
+      if (dep_class == 2)
+        dependent = op_alu(0, 0, eew, dst, mid, other, vl);
+      else if ((rows + eew) % 2 == 1) begin
+        dependent = new_op(OP_ROTATE, eew, dst, mid, vl);
+        dependent.amount = urand(1, 63);
+      end else
+        dependent = new_op(OP_MOVE, eew, dst, mid, vl);
+
+      drain();
+      st_stall_pct = 0;
+      wb_stall_pct = 0;
+      issue(producer);
+      issue(dependent);
+      drain();
+      st_stall_pct = st_stall;
+      wb_stall_pct = wb_stall;
+
+      distance = int'(dependent.done_edge - producer.done_edge)
+                 - (last_beat_offset(dependent) - last_beat_offset(producer));
+      if (distance != 6)
+        fail($sformatf("first read of the dependent %0d cycles after its %0d-row producer's, expected 6 (done pulses %0d cycles apart): %s",
+                       distance, rows, dependent.done_edge - producer.done_edge, dependent.describe()));
+    endtask
+
+    task expect_chain_latency(string what);
+      logic [31:0] chain;
+      rd(A_CHAIN_LAT, chain);
+      note($sformatf("CHAIN_LAT after %s: %0d", what, chain));
+      if (chain != 6)
+        fail($sformatf("CHAIN_LAT is %0d after %s, expected 6", chain, what));
+    endtask
+
+    // Each pair alone between a clear and a read of CHAIN_LAT, so the
+    // readbacks come after the read.
+    task chain_latency_table();
+      logic [31:0] chain;
+      int distance;
+      int eew, rl;
+      int st_stall = st_stall_pct;
+      int wb_stall = wb_stall_pct;
+      string consumer;
+      vop op;
+
+      st_stall_pct = 0;
+      wb_stall_pct = 0;
+      for (eew = 0; eew < 4; eew++)
+        for (int rows = 1; rows <= 6; rows++)
+          for (int dep_class = 1; dep_class <= 2; dep_class++) begin
+            clear_counters();
+            dependent_pair(rows, eew, dep_class, 1 + rows % 3, 25, 26, 4, distance);
+            rd(A_CHAIN_LAT, chain);
+            note($sformatf("chain table: %0d-row move at e%0d, class %0d dependent: first reads %0d cycles apart, CHAIN_LAT %0d",
+                           rows, 8 << eew, dep_class, distance, chain));
+            if (chain != 6)
+              fail($sformatf("CHAIN_LAT is %0d after a %0d-row move at e%0d and a class %0d dependent, expected 6",
+                             chain, rows, 8 << eew, dep_class));
+            readback_range(25, 26);
+          end
+
+      // one-row SPLAT ahead of a three-read ALU_VV
+      eew = urand(0, 3);
+      rl = row_elems(eew);
+      clear_counters();
+      op = new_op(OP_SPLAT, eew, 27, 0, rl);
+      op.scalar = rnd64();
+      issue(op);
+      op = op_alu(0, 0, eew, 28, 27, 4, rl);
+      op.ta = 0;
+      issue(op);
+      drain();
+      expect_chain_latency($sformatf("a one-row SPLAT at e%0d and an ALU_VV with the old destination", 8 << eew));
+      readback_range(27, 28);
+
+      // one-row SPLAT ahead of MSET, then a masked move under the new mask
+      eew = urand(0, 3);
+      rl = row_elems(eew);
+      load_mask_source(27, 31, eew, 50);
+      clear_counters();
+      op = new_op(OP_SPLAT, eew, 27, 0, rl);
+      op.scalar = special_scalar();
+      issue(op);
+      mset(eew, 27);
+      drain();
+      expect_chain_latency($sformatf("a one-row SPLAT at e%0d and MSET", 8 << eew));
+      op = new_op(OP_MOVE, eew, 28, 3, elems(eew));
+      op.vm = 0;
+      op.ma = 0;
+      issue(op);
+      readback_range(27, 28);
+
+      // a late-start move, which does not chain, ahead of a store and MVXS
+      for (int k = 0; k < 2; k++) begin
+        eew = urand(0, 3);
+        rl = row_elems(eew);
+        clear_counters();
+        op = new_op(OP_MOVE, eew, 27, 3, rl);
+        op.vstart = 1;
+        issue(op);
+        if (k == 0) begin
+          consumer = "a store";
+          issue(op_store(eew, 1, 27, 31, rl));
+        end else begin
+          consumer = "MVXS";
+          issue(new_op(OP_MVXS, eew, 0, 27, rl));
+        end
+        drain();
+        expect_chain_latency($sformatf("a one-row move at e%0d from element 1 and %s", 8 << eew, consumer));
+        readback(27);
+      end
+      st_stall_pct = st_stall;
+      wb_stall_pct = wb_stall;
     endtask
 
     // TEST: ELEMENT-WISE ALU
@@ -3649,6 +3804,7 @@ module vpu_tb;
       rd(A_STATUS, d);
       if (d[0] !== 1'b0)
         fail($sformatf("STATUS is %h when idle", d));
+      status_of_lone_operations();
 
       // counting off and on
       wr(A_CTRL, 32'h0);
@@ -3671,6 +3827,99 @@ module vpu_tb;
       ops_track = 1'b0;
       readback_range(1, 8);
       final_checks();
+    endtask
+
+    // STATUS OVER LONE OPERATIONS
+    // Reads of STATUS come at every fourth clk edge at best, so each operation
+    // runs again with its reads moved until every AR edge from the take to
+    // just past the done pulse has been read, for takes on both parities.
+    // Bit 0 must be 1 from the first edge after the take up to the edge that
+    // starts the done pulse, one edge before the bench records the pulse.
+    task status_of_lone_operations();
+      string names [5] = '{"a 1-row MOVE", "a 2-row MOVE", "a 3-row MOVE", "a MOVE that writes nothing",
+                           "a refused operation"};
+      logic [31:0] d;
+      logic [1:0] resp;
+      longint e, start;
+      bit ab;
+      vop op;
+
+      for (int kind = 0; kind < 5; kind++)
+        for (int parity = 0; parity < 2; parity++) begin
+          bit seen [int];
+          int span = 0;
+          int reads = 0;
+          int tries = 0;
+          bit covered = 1'b0;
+
+          while (!covered && tries < 8) begin
+            longint ar_edges [$];
+            bit busy_bits [$];
+            longint take, pulse;
+
+            if (kind < 3)
+              op = new_op(OP_MOVE, 2, 3, 4, 16 * (kind + 1));
+            else if (kind == 3) begin
+              op = new_op(OP_MOVE, 2, 3, 4, 16);
+              op.vstart = 16;
+            end else
+              op = new_op(11, 2, 3, 4, 16);
+
+            // offered one edge before a take of the wanted parity
+            drain();
+            if (edge_n % 2 == parity)
+              step();
+            start = edge_n;
+            issue(op);
+            step((tries % 2) * 2 + (tries / 2) % 2);
+            forever begin
+              axi_read(A_STATUS, d, resp, e, ab, 0);
+              if (ab || resp !== OKAY) begin
+                fail($sformatf("STATUS read at edge %0d returned %b", e, resp));
+                break;
+              end
+              ar_edges.push_back(e);
+              busy_bits.push_back(d[0]);
+              if (op.done_edge >= 0 && e >= op.done_edge + 3)
+                break;
+              if (e > start + 400) begin
+                fail($sformatf("no done pulse for %s: %s", names[kind], op.describe()));
+                break;
+              end
+            end
+            drain();
+            take = op.accept_edge;
+            pulse = op.done_edge - 1;
+            if (take < 0 || op.done_edge < 0)
+              break;
+            if (take % 2 != parity)
+              fail($sformatf("%s offered at edge %0d taken at edge %0d", names[kind], start, take));
+
+            for (int k = 0; k < ar_edges.size(); k++)
+              if (ar_edges[k] > take) begin
+                seen[int'(ar_edges[k] - take)] = 1'b1;
+                reads++;
+                if (busy_bits[k] !== (ar_edges[k] <= pulse))
+                  fail($sformatf("STATUS bit 0 is %b at AR edge X + %0d, where X is the take of %s and its done pulse starts at X + %0d: %s",
+                                 busy_bits[k], ar_edges[k] - take, names[kind], pulse - take, op.describe()));
+              end
+
+            // every AR edge up to two past the start of the done pulse
+            if (pulse + 4 - take > span)
+              span = int'(pulse + 4 - take);
+            covered = 1'b1;
+            for (int o = 1; o <= span; o++)
+              if ((take + o) % 2 == 0 && !seen.exists(o))
+                covered = 1'b0;
+            tries++;
+          end
+          if (!covered)
+            fail($sformatf("STATUS over %s taken at edges of parity %0d: AR edges up to X + %0d not all read in %0d runs",
+                           names[kind], parity, span, tries));
+          else
+            note($sformatf("STATUS over %s taken at edges of parity %0d: %0d reads in %0d runs cover X + 1 to X + %0d",
+                           names[kind], parity, reads, tries, span));
+        end
     endtask
 
     // TEST: REFUSED OPERATIONS
