@@ -118,8 +118,8 @@ Second review
    * - S5
      - Dependent lane operations miss the 6-cycle chaining bound without any contention. A one-row ``MOVE v2, v1`` (e64, vl = 8) issues its read in cycle 1, holds it in the read register in cycle 3 and writes the bank at the end of cycle 8. A dependent ``ALU_VX v3, v2`` can read the bank only from cycle 9, so its read register holds the row in cycle 11, 8 cycles after the producer's.
      - high
-     - In C2 a read of the row held in the bank write register takes that register's data (the bank-write bypass), and the scoreboard starts a dependent one-read pass 6 cycles after its producer. The dependent read is issued in cycle 7, the producer's C7, and its read register holds the row in cycle 9, 6 cycles after the producer's (the specification, sections Pipeline and Chaining).
-     - bench run chain (``CHAIN_LAT`` at most 6), model check order with the bypass rule
+     - In C2 a read of the row held in the bank write register takes that register's data (the bank-write bypass). The scoreboard starts a straight dependent of any class once its reads of the first and last rows that it shares with the producer come at least 6 cycles after the producer's fires of them, on both passes' schedules, and the sequencer takes the next operation during the producer's pass and plans it in the producer's last beat, so behind a producer of up to 6 rows (class 1) the dependent's first read lies exactly 6 cycles after the producer's. ``CHAIN_LAT`` takes a sample from every dependent that the scoreboard releases behind such a producer (the specification, sections Pipeline, Chaining and Latency probes).
+     - bench run chain (the chain latency table: producers of 1 to 6 rows at every eew with class 1 and class 2 dependents, first reads 6 cycles apart and ``CHAIN_LAT`` 6 after each pair; one-row producers before a class 3 ``ALU_VV``, ``MSET``, an unchained ``STORE`` and ``MVXS``), run workload (the table's ``CHAIN_LAT`` in ``bench_chain_latency``), model check order with the bypass rule
 
 Review of the built design
 --------------------------
