@@ -602,7 +602,7 @@ the second capture register over reading all even rows of a block before
 the odd ones. That order needs a gap of 3 between the two halves of the
 block, so two write cycles of every block are lost and the port falls
 behind, and it no longer reads the rows in the order that the scoreboard's
-same-order rule assumes.
+row rule assumes (section Chaining).
 
 Beats leave the buffers through a queue of 9 entries of 256 bits and the
 port register, which drives ``st_data`` straight from flip-flops to keep the
