@@ -966,6 +966,12 @@ on SBY with z3, and fails on a copy with the carry taken out of bit 30. The
 equivalence check of the sign-off proves the ECO's netlist equal to the
 patched synthesis, and so the proof and the bench hold for the gates.
 
+Release 1.4 changes the sequencer and scoreboard (specification, section
+Chaining), which no small ECO can carry, so the top is laid out again by the
+flow from RTL that holds the cycle count, and the sign-off judges it with
+``signoff/vpu_top.toml``. The ECO's files stay in ``eco/`` and run at
+release 1.3 (``31f94d3``). The proof now reads ``rtl/vpu_axil.v``.
+
 Verification
 ------------
 
