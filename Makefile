@@ -370,7 +370,8 @@ check-reset-x-netlist: check-scan
 
 check-reset-x-case:
 	@mkdir -p $(CHECKS)/reset_x_case
-	patch -s -o $(CHECKS)/reset_x_case/vpu_issue.v rtl/vpu_issue.v tests/cases/reset_x/issue_count_no_reset.patch
+	cp rtl/vpu_issue.v $(CHECKS)/reset_x_case/vpu_issue.v
+	patch -s $(CHECKS)/reset_x_case/vpu_issue.v tests/cases/reset_x/issue_count_no_reset.patch
 	@scripts/check_reset_x.sh $(CHECKS)/reset_x_case '$(call four_state,$(CHECKS)/reset_x_case/files.f,reset_x_tb,1)' \
 	    $(patsubst rtl/vpu_issue.v,$(CHECKS)/reset_x_case/vpu_issue.v,$(TOP_RTL)) $(MACRO_MODELS) tb/macros/icg_cells.v; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "check-reset-x-case: expected status 1, got $$status" >&2; exit 1; fi
