@@ -194,14 +194,13 @@ top: lane
 
 # CHECKS
 # Every netlist that the flow writes at both levels and every one that is
-# handed off, named one by one: a missing one fails the check. It builds the
-# hand-off views first, so it runs after the last of them is written.
+# handed off, named one by one: a missing one fails the check. make signoff
+# and CI run it after the hand-off views, the last netlists written.
 NETLISTS = $(addprefix $(LANE)/,synth.v 2_floorplan.v 6_final.v views/vpu_lane.v views/vpu_lane_pwr.v) \
     $(addprefix $(TOP)/,synth.v 2_floorplan.v 6_final.v 7_eco.v 8_balance.v views/vpu_top.v views/vpu_top_pwr.v) \
     $(foreach level,vpu_lane vpu_top,$(BUILD)/handoff/$(level)/$(level).v $(BUILD)/handoff/$(level)/$(level)_pwr.v)
 
 check-withdrawn: check-withdrawn-case
-	$(MAKE) --no-print-directory handoff
 	scripts/check_withdrawn.sh $(NETLISTS)
 
 # The known-bad netlist must be refused with status 1, not merely fail to run.
@@ -331,7 +330,7 @@ check-floorplan-top-case: $(TOP)/3_place.odb
 
 # The sign-off's coverage and mutant checks run beside the flow. They take
 # about 36 minutes on this design, most of it one single-threaded proof step.
-CI_FLOW := setup bench bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case place-lane equiv-lane early-placed early-top check-floorplan own-check-cases check-reset-x check-withdrawn
+CI_FLOW := setup bench bench-fullrate check-transpose-buffer proof-cycles proof-cycles-case place-lane equiv-lane early-placed early-top check-floorplan own-check-cases check-reset-x handoff check-withdrawn
 
 ci:
 	$(MAKE) --no-print-directory -k -j 2 mutants ci-flow
@@ -430,7 +429,7 @@ own-check-cases: check-slvt-case check-reset-x-case check-scan-case check-floorp
 # Every run goes on after a failed one, so that one call gives every verdict.
 signoff: all
 	@status=0; \
-	    $(MAKE) --no-print-directory check-withdrawn || status=1; \
+	    { $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory check-withdrawn; } || status=1; \
 	    $(call signoff_run,vpu_lane) || status=1; \
 	    $(call signoff_run,vpu_top) || status=1; \
 	    $(MAKE) --no-print-directory -k own-checks || status=1; \

@@ -116,4 +116,4 @@ patch = "tests/faults/withdrawn_bank.patch"
 build = "test ! -L build && sed -i 's/^ fakeram_256x64 / fakeram_256x128 /' build/vpu_lane/6_final.v"
 command = "make check-withdrawn"
 says = "build/vpu_lane/6_final.v instantiates fakeram_256x128"
-needs = ["build/vpu_lane/synth.v", "build/vpu_lane/6_final.v", "build/vpu_top/synth.v", "build/vpu_top/6_final.v", "build/vpu_top/7_eco.v", "build/vpu_top/8_balance.v"]
+needs = ["build/vpu_lane/synth.v", "build/vpu_lane/2_floorplan.v", "build/vpu_lane/6_final.v", "build/vpu_lane/views/vpu_lane.v", "build/vpu_lane/views/vpu_lane_pwr.v", "build/vpu_top/synth.v", "build/vpu_top/2_floorplan.v", "build/vpu_top/6_final.v", "build/vpu_top/7_eco.v", "build/vpu_top/8_balance.v", "build/vpu_top/views/vpu_top.v", "build/vpu_top/views/vpu_top_pwr.v", "build/handoff/vpu_lane/vpu_lane.v", "build/handoff/vpu_lane/vpu_lane_pwr.v", "build/handoff/vpu_top/vpu_top.v", "build/handoff/vpu_top/vpu_top_pwr.v"]
