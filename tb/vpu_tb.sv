@@ -2416,6 +2416,24 @@ module vpu_tb;
             readback(vd, 31, (op.vl >= ne - rl) ? 1024 : ((op.vl - 1) / rl + 2) * 64);
           end
       end
+      // SEQ OF EQUAL OPERANDS
+      // Random operands are almost never equal, so every element of these
+      // compares must come out set: a register with itself, and a splat of
+      // the scalar against that scalar.
+      for (int eew = 0; eew < 4; eew++) begin
+        logic [63:0] value = rnd64();
+        op = op_alu(0, 9, eew, 10 + eew, 1 + eew, 1 + eew, elems(eew));
+        issue(op);
+        op = new_op(OP_SPLAT, eew, 14, 0, elems(eew));
+        op.scalar = value;
+        issue(op);
+        op = op_alu(1, 9, eew, 15, 14, 0, elems(eew));
+        op.scalar = value;
+        issue(op);
+        readback(10 + eew, 31);
+        readback(15, 31);
+      end
+
       readback_range(1, 4);
       readback_range(10, 17);
       final_checks();
