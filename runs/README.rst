@@ -98,6 +98,17 @@ run    commit    what                                   stage reached   WNS     
 87     31f94d3   lane release run                       SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_release_1.3.txt``
 88     31f94d3   top release run                        SIGNOFF PASS    +27.6       0         +6.1    --        0    99,321       ``signoff_vpu_top_eco_release_1.3.txt``
 89     31f94d3   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``release_1.3.rst``
+90     cbc318b   top from RTL with cycle count (flow)   balance         +39.6       0         +12.7   --        0    99,321       ``chain_latency_1.4.rst``
+91     cbc318b   chain table and STATUS reads, bench    bench FAIL      --          --        --      --        --   --           ``chain_latency_1.4.rst``
+92     9cdabf6   top, repaired sequencer (flow)         balance         +43.4       0         +10.4   --        0    99,321       ``chain_latency_1.4.rst``
+93     804a5af   top whole sign-off, recorded           SIGNOFF FAIL    +61.1       0         +9.4    --        0    99,321       ``chain_latency_1.4.rst``
+94     3af1639   lane whole sign-off, recorded          SIGNOFF FAIL    +58.8       0         +4.5    --        0    12,676       ``chain_latency_1.4.rst``
+95     f207f34   lane whole sign-off, recorded          SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``chain_latency_1.4.rst``
+96     f207f34   top whole sign-off, stopped            lock            --          --        --      --        --   99,321       ``chain_latency_1.4.rst``
+97     e5d094c   lane whole sign-off, recorded          SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_1.4.txt``
+98     e5d094c   top whole sign-off, recorded           SIGNOFF PASS    +61.1       0         +9.4    --        0    99,321       ``signoff_vpu_top_1.4.txt``
+99     e5d094c   own checks with flat timing            own checks      +51.8       0         +9.0    --        --   99,321       ``chain_latency_1.4.rst``
+100    @REL@     CI from a clean clone, empty home      @100@           --          --        --      --        --   --           ``chain_latency_1.4.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -149,4 +160,14 @@ but those that read only the RTL and bench, which run 81 passed on the same
 RTL and bench. Run 85 is the own checks on that build, flat timing included. Run 86 is
 ``make signoff`` from a clean checkout of the tagged commit, runs 87 and 88
 the release runs on that build, and run 89 CI.
+Runs 90 to 100 are release 1.4 (``chain_latency_1.4.rst``). Run 90 lays
+out the RTL with the cycle count before the repair, run 91 is the new bench
+tests on that RTL, and run 92 the repaired RTL's layout, which the later
+runs judge. Run 93 failed only ``levels``, since no run of the lane had yet
+judged its GDS on this build, and its power left the lanes out for the same
+reason. Run 94 failed only ``faults``: the withdrawn-shape check then built
+the hand-off views itself, which the fault's copy of the project cannot.
+Run 95 passed but left lane mutant 16 alive, run 96 was stopped when the
+bench gained the test that kills it, and runs 97 to 99 judge the final
+files.
 The sign-off figures of the latest runs are in ``signoff.csv``.

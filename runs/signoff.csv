@@ -4,7 +4,7 @@ vpu_lane,bench_chain_latency,6
 vpu_lane,bench_rotate_latency,4
 vpu_lane,bench_shifter_bits_per_cycle,512
 vpu_lane,bench_shifter_useful_bits_per_cycle,512
-vpu_lane,bench_workload_bits_per_cycle,206
+vpu_lane,bench_workload_bits_per_cycle,208
 vpu_lane,cell_area_um2,5205.72
 vpu_lane,core_area_um2,12562.8
 vpu_lane,die_area_um2,12675.9
@@ -12,7 +12,7 @@ vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,2
 vpu_lane,hold_slack_ns,0.004488
 vpu_lane,period_ns,0.943
-vpu_lane,power_mw,23.9996
+vpu_lane,power_mw,23.9405
 vpu_lane,setup_slack_ns,0.058751
 vpu_lane,synth_cells,27566
 vpu_lane,timed_endpoints,31342
@@ -22,19 +22,19 @@ vpu_top,bench_chain_latency,6
 vpu_top,bench_rotate_latency,4
 vpu_top,bench_shifter_bits_per_cycle,512
 vpu_top,bench_shifter_useful_bits_per_cycle,512
-vpu_top,bench_workload_bits_per_cycle,206
-vpu_top,cell_area_um2,6318.53
+vpu_top,bench_workload_bits_per_cycle,208
+vpu_top,cell_area_um2,6547.02
 vpu_top,core_area_um2,98848.9
 vpu_top,die_area_um2,99320.4
 vpu_top,excepted_endpoints,0
 vpu_top,exceptions,2
-vpu_top,hold_slack_ns,0.010319
+vpu_top,hold_slack_ns,0.009371
 vpu_top,period_ns,0.943
-vpu_top,power_mw,131.786
-vpu_top,setup_slack_ns,0.064654
-vpu_top,synth_cells,29774
-vpu_top,timed_endpoints,38646
-vpu_top,wire_length_um,1.08823e+06
+vpu_top,power_mw,131.835
+vpu_top,setup_slack_ns,0.061094
+vpu_top,synth_cells,29486
+vpu_top,timed_endpoints,39166
+vpu_top,wire_length_um,1.07446e+06
 vpu_top_eco,bench_bank_stalls,0
 vpu_top_eco,bench_chain_latency,6
 vpu_top_eco,bench_rotate_latency,4
