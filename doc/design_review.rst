@@ -402,7 +402,7 @@ that the README names, and what covers it.
    * - U1
      - CI takes 35.6 minutes against the aim of 20, and the twelve bench runs about 90 s against the 40 s that the sign-off asks, because the lane's 512 byte clock gates simulate slowly; every mutant and gate-level run repeats that cost.
      - medium
-     - **Open.** The testbench and RTL are locked for the ECO, so the bench's runtime is left for the job after release 1.3, at its cause and never by fewer runs or mutants. CI checks the top as shipped (the patched design's lock, design, bench, coverage and mutants) in place of release 1.2's top, so its time does not grow.
+     - **Open.** Release 1.4 changes the RTL and bench only for its chain latency, ``STATUS`` and mutant repairs, so the bench's runtime (about 51 s in runs 97 and 98) is still left for a later job, at its cause and never by fewer runs or mutants. CI checks the top's RTL, bench, coverage and mutants once, and its flow part now builds both levels to the hand-off views (33.5 minutes, run 100).
      - CI time from a clean clone; bench run times in the sign-off log
    * - U2
      - The router's noise cures are off and the sign-off does not analyze crosstalk, but the integration notes did not say that the strip nets and the control words over the lanes are unanalyzed, so chip integration would assume they were checked.
@@ -438,4 +438,4 @@ that the README names, and what covers it.
      - The rebuilt start database was to be compared with release 1.2's final DEF, which no commit holds, so from a clean checkout the comparison cannot run.
      - medium
      - A fingerprint of release 1.2's routed top (hash of the sorted cells, masters and places, with the cell and net counts) is committed with its generator, and ``make`` compares the rebuild with it before the ECO stage. **Fixed.**
-     - ``make check-eco-start``, run by ``make signoff`` from a clean checkout before the ECO; its bad case ``make check-eco-start-case``
+     - ``make check-eco-start``, run by ``make signoff`` from a clean checkout before the ECO; its bad case ``make check-eco-start-case`` (release 1.3; from release 1.4 the top is laid out from RTL and the check is not run)

@@ -299,8 +299,9 @@ This section holds from release 1.3. At 1.06 GHz a 32-bit count wraps every
   that edge, and the count goes on from the new value at the following edges.
   The write returns ``OKAY``. If the core domain is in reset at that edge, the
   reset wins and the write is lost.
-* Reads. A read of ``CYCLES`` returns the low word at the edge of its AR
-  transfer, as for every counter. At the same edge the high word is copied
+* Reads. A read of ``CYCLES`` returns the low word as it holds just before
+  the edge of its AR transfer, as for every counter. At that edge the high
+  word, as it holds just before it, is copied
   into a snapshot register in the AXI domain, masked as the low word is (0
   while the core domain is in reset). A read of ``CYCLES_HI`` returns the
   snapshot, or 0 while the core domain is in reset. Software reads

@@ -1044,8 +1044,8 @@ prints it as ``shifter_useful_bits_per_cycle``. A separate short test checks
 the two latency probes against the pipeline registers.
 
 Sign-off is the installed ``signoff`` command, run on
-``signoff/vpu_lane.toml`` and then on ``signoff/vpu_top.toml`` (release 1.2)
-or ``signoff/vpu_top_eco.toml`` (from release 1.3, the top as shipped). At the top
+``signoff/vpu_lane.toml`` and then on ``signoff/vpu_top.toml``. Release
+1.3's ECO'd top was judged by ``signoff/vpu_top_eco.toml``. At the top
 it also holds the bench figures to their goals: ``shifter_bits_per_cycle`` at
 least 512, ``bank_stalls`` 0, ``rotate_latency`` at most 4 and
 ``chain_latency`` at most 6.

@@ -654,9 +654,8 @@ buffer 0 is full. The load's ``UNZIP`` starts only on a cycle of one slot
 parity, so it runs from its first read in cycle 590 or 591, after the fill's
 last beat, to its last commit in cycle 734 or 735, and the done pulse comes in
 cycle 743 or 744, by the parity of the cycle in which the ``LOAD`` is taken.
-A store of more than 64 rows no longer stops the port between blocks: the
-8-register store sends its 256 beats in 256 cycles, where the drain in blocks
-of 64 rows took 334.
+A store of more than 64 rows does not stop the port between blocks: the
+8-register store sends its 256 beats in 256 cycles.
 A ping-pong store of at most 32 rows is slower than a split capture would be,
 since its rows come at one every two cycles and its beats can only leave
 once the buffer is full.

@@ -108,7 +108,7 @@ run    commit    what                                   stage reached   WNS     
 97     e5d094c   lane whole sign-off, recorded          SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_1.4.txt``
 98     e5d094c   top whole sign-off, recorded           SIGNOFF PASS    +61.1       0         +9.4    --        0    99,321       ``signoff_vpu_top_1.4.txt``
 99     e5d094c   own checks with flat timing            own checks      +51.8       0         +9.0    --        --   99,321       ``chain_latency_1.4.rst``
-100    @REL@     CI from a clean clone, empty home      @100@           --          --        --      --        --   --           ``chain_latency_1.4.rst``
+100    e298c77   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``chain_latency_1.4.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements

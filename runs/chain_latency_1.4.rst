@@ -129,8 +129,14 @@ run    commit    what                                           result
 97     e5d094c   lane whole sign-off, recorded                  ``SIGNOFF PASS`` (29 passed)
 98     e5d094c   top whole sign-off, recorded                   ``SIGNOFF PASS`` (30 passed)
 99     e5d094c   ``make own-checks``                            every check passes
-100    @REL@     CI from a clean clone, empty home folder       @100@
+100    e298c77   CI from a clean clone, empty home folder       passed, exit 0, 33.5 min
 =====  ========  =============================================  ============================================
+
+Run 100 is ``.ci/run`` (``make -k ci`` at ``THREADS=4``) in a clean clone
+of ``e298c77`` with an empty home folder: exit 0 after 2,007 s. Its flow part
+now builds both levels to the hand-off views, and its withdrawn-shape check
+read all 16 netlists. ``lock`` reads N/A in the clone, which has no lock
+folder beside it; it passed in the working copy in runs 97 and 98.
 
 Runs 90 and 92 are the flow from an empty build folder at ``THREADS=8``;
 each took about 10 minutes from synthesis to the balance stage. On the RTL
