@@ -109,6 +109,8 @@ run    commit    what                                   stage reached   WNS     
 98     e5d094c   top whole sign-off, recorded           SIGNOFF PASS    +61.1       0         +9.4    --        0    99,321       ``signoff_vpu_top_1.4.txt``
 99     e5d094c   own checks with flat timing            own checks      +51.8       0         +9.0    --        --   99,321       ``chain_latency_1.4.rst``
 100    e298c77   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``chain_latency_1.4.rst``
+101    e298c77   lane release run                       SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_release_1.4.txt``
+102    e298c77   top release run                        SIGNOFF PASS    +61.1       0         +9.4    --        0    99,321       ``signoff_vpu_top_release_1.4.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -160,7 +162,7 @@ but those that read only the RTL and bench, which run 81 passed on the same
 RTL and bench. Run 85 is the own checks on that build, flat timing included. Run 86 is
 ``make signoff`` from a clean checkout of the tagged commit, runs 87 and 88
 the release runs on that build, and run 89 CI.
-Runs 90 to 100 are release 1.4 (``chain_latency_1.4.rst``). Run 90 lays
+Runs 90 to 102 are release 1.4 (``chain_latency_1.4.rst``). Run 90 lays
 out the RTL with the cycle count before the repair, run 91 is the new bench
 tests on that RTL, and run 92 the repaired RTL's layout, which the later
 runs judge. Run 93 failed only ``levels``, since no run of the lane had yet
@@ -168,6 +170,7 @@ judged its GDS on this build, and its power left the lanes out for the same
 reason. Run 94 failed only ``faults``: the withdrawn-shape check then built
 the hand-off views itself, which the fault's copy of the project cannot.
 Run 95 passed but left lane mutant 16 alive, run 96 was stopped when the
-bench gained the test that kills it, and runs 97 to 99 judge the final
-files.
+bench gained the test that kills it, runs 97 to 99 judge the final
+files, run 100 is CI, and runs 101 and 102 are the release runs at the
+release commit.
 The sign-off figures of the latest runs are in ``signoff.csv``.

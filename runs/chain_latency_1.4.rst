@@ -130,6 +130,8 @@ run    commit    what                                           result
 98     e5d094c   top whole sign-off, recorded                   ``SIGNOFF PASS`` (30 passed)
 99     e5d094c   ``make own-checks``                            every check passes
 100    e298c77   CI from a clean clone, empty home folder       passed, exit 0, 33.5 min
+101    e298c77   ``signoff run --release``, lane                ``SIGNOFF PASS`` (30 passed, ``record`` 20 of 20)
+102    e298c77   ``signoff run --release``, top                 ``SIGNOFF PASS`` (31 passed, ``record`` 20 of 20)
 =====  ========  =============================================  ============================================
 
 Run 100 is ``.ci/run`` (``make -k ci`` at ``THREADS=4``) in a clean clone
