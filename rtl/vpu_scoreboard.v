@@ -106,13 +106,6 @@ module vpu_scoreboard (
         end
     end
 
-    // A short producer decides its last beat within 5 cycles of its first, so
-    // it leaves the lanes in time for a dependent at the bound.
-    wire last_short = (last_class == 2'd0) ? ((last_last - last_first) <= 4'd5)
-                    : (last_class == 2'd1) ? ((last_last - last_first) <= 4'd1)
-                    : (last_class == 2'd2) ? (last_last == last_first)
-                    : 1'b0;
-
     // SCHEDULES
     // Fire of the producer's row k after its first beat, and read of the
     // dependent's row k after its first beat on its first stream.
@@ -141,11 +134,13 @@ module vpu_scoreboard (
     endfunction
 
     // DEPENDENT PLANNED
-    // The rule is checked at the first and last rows that both passes touch.
-    // Against a class 1 producer the first row binds; against a short class 2
-    // or 3 producer those are all its rows. Any other producer, or a register
-    // that an older pass was still writing when the producer started, leaves
-    // the dependent to the register rule.
+    // The dependent's read of a row less the producer's fire of it changes
+    // monotonically over the rows that both passes touch, except between two
+    // class 2 passes, where it repeats every two rows. The rule is therefore
+    // checked at the first common row and at the last, or, between two class
+    // 2 passes, at the row after the first. A block pass or a fill as
+    // producer, or a register that an older pass was still writing when the
+    // producer started, leaves the dependent to the register rule.
     wire [4:0] stream_reg [0:2];
     assign stream_reg[0] = plan_regs[4:0];
     assign stream_reg[1] = plan_regs[9:5];
@@ -157,22 +152,28 @@ module vpu_scoreboard (
     wire [3:0] common_first = (plan_first > last_first) ? plan_first : last_first;
     wire [3:0] common_last = (plan_last < last_last) ? plan_last : last_last;
     wire       overlap = (common_first <= common_last);
+    wire       alternating = (last_class == 2'd1) & (plan_class == 2'd1);
+    wire [3:0] common_other = ~alternating ? common_last
+                            : (common_first == common_last) ? common_first : common_first + 4'd1;
 
     wire [7:0] fire_first = fire_at(last_class, common_first - last_first);
-    wire [7:0] fire_last = fire_at(last_class, common_last - last_first);
+    wire [7:0] fire_other = fire_at(last_class, common_other - last_first);
     wire [7:0] read_first = stream_offset + read_at(plan_class, common_first - plan_first);
-    wire [7:0] read_last = stream_offset + read_at(plan_class, common_last - plan_first);
+    wire [7:0] read_other = stream_offset + read_at(plan_class, common_other - plan_first);
 
     // distances that the dependent's start must keep from the producer's
     wire [8:0] need_first = {1'b0, BYPASS_DISTANCE} + {1'b0, fire_first} - {1'b0, read_first};
-    wire [8:0] need_last = {1'b0, BYPASS_DISTANCE} + {1'b0, fire_last} - {1'b0, read_last};
+    wire [8:0] need_other = {1'b0, BYPASS_DISTANCE} + {1'b0, fire_other} - {1'b0, read_other};
     wire [7:0] need_first_clip = need_first[8] ? 8'd0 : need_first[7:0];
-    wire [7:0] need_last_clip = need_last[8] ? 8'd0 : need_last[7:0];
+    wire [7:0] need_other_clip = need_other[8] ? 8'd0 : need_other[7:0];
+    wire       first_binds = (need_first_clip >= need_other_clip);
+
+    wire rule_applies = plan_straight & (|reads_last) & last_clean & (last_class != 2'd3);
 
     reg         rows_rule;      // the row rule applies to the planned pass
     reg  [7:0]  need;
     reg         measured;       // a release gives a latency sample
-    reg  [7:0]  read_less_fire; // first common row: dependent's read less producer's fire
+    reg  [7:0]  read_less_fire; // row that binds: dependent's read less producer's fire
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -180,16 +181,15 @@ module vpu_scoreboard (
             measured <= 1'b0;
         end
         else if (plan) begin
-            rows_rule <= plan_straight & (|reads_last) & last_clean & (last_class != 2'd3)
-                       & ((last_class == 2'd0) | last_short);
-            measured <= plan_straight & (|reads_last) & overlap & last_short;
+            rows_rule <= rule_applies;
+            measured <= rule_applies & overlap;
         end
     end
 
     always @(posedge clk) begin
         if (plan) begin
-            need <= ~overlap ? 8'd0 : (need_first_clip > need_last_clip) ? need_first_clip : need_last_clip;
-            read_less_fire <= read_first - fire_first;
+            need <= ~overlap ? 8'd0 : first_binds ? need_first_clip : need_other_clip;
+            read_less_fire <= first_binds ? read_first - fire_first : read_other - fire_other;
         end
     end
 
@@ -203,8 +203,24 @@ module vpu_scoreboard (
 
     // The scoreboard releases a pass when it lets it start in the first cycle
     // that it allows: the row rule's distance is reached now, or a register
-    // that it reads was written 6 cycles ago.
-    wire released = (rows_clear & (since_start == need)) | (reads_ok & ((busy_before & ~busy & read_mask) != 32'd0));
+    // that it reads was written 6 cycles ago, and it did not allow the start
+    // in the cycle before (other than in the cycle in which it was planned).
+    reg ok_before;
+    reg planned_before;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ok_before <= 1'b0;
+            planned_before <= 1'b0;
+        end
+        else begin
+            ok_before <= reads_ok;
+            planned_before <= plan;
+        end
+    end
+
+    wire released = ((rows_clear & (since_start == need)) | (reads_ok & ((busy_before & ~busy & read_mask) != 32'd0)))
+                  & ~(ok_before & ~planned_before);
 
     assign sample_valid = start & released & measured;
     assign sample_value = since_start + read_less_fire;

@@ -1690,6 +1690,12 @@ module vpu_tb;
         note($sformatf("chain table: %0d-row move at e%0d, class %0d dependent: first reads %0d cycles apart",
                        k / 2 + 1, 8 << eew, k % 2 + 1, distance));
       end
+      for (int k = 0; k < 6; k++) begin
+        int mid = 25 + 2 * (k % 3);
+        alu_pair(k % 4 + 1, eew, k / 4 + 2, k, mid, mid + 1, 17 - 2 * k, distance);
+        note($sformatf("chain table: %0d-row class %0d ALU_VV at e%0d, class %0d dependent: row 0 read %0d cycles after its fire",
+                       k % 4 + 1, k / 4 + 2, 8 << eew, k / 4 + 2, distance));
+      end
       rd(A_CHAIN_LAT, table_chain);
       note($sformatf("CHAIN_LAT after the chain table at e%0d: %0d", 8 << eew, table_chain));
       if (table_chain != 6)
@@ -2295,6 +2301,40 @@ module vpu_tb;
                        distance, rows, dependent.done_edge - producer.done_edge, dependent.describe()));
     endtask
 
+    // An ALU_VV of some rows and an ALU_VV of the same shape that reads its
+    // destination as first operand, offered in successive cycles to an idle
+    // unit with every port ready. With vstart = 0 both are class 2 passes
+    // (the producer fires row k at 2 + 2k - (k mod 2) after its first beat,
+    // the dependent reads it at 2k - (k mod 2)); with vstart = 1 both read the
+    // old value and are class 3 passes (fire at 4 + 5k, read at 5k). Both have
+    // one shape, so their first beats lie as far apart as their done pulses,
+    // and every row's read lies that distance less 2 (class 2) or 4 (class 3)
+    // after its fire.
+    task alu_pair(int rows, int eew, int pass_class, int src, int mid, int dst, int other,
+                  output int distance);
+      int vl = rows * row_elems(eew);
+      int st_stall = st_stall_pct;
+      int wb_stall = wb_stall_pct;
+      vop producer = op_alu(0, 0, eew, mid, src, other, vl);
+      vop dependent = op_alu(0, 0, eew, dst, mid, other + 1, vl);
+
+      producer.vstart = pass_class - 2;
+      dependent.vstart = pass_class - 2;
+      drain();
+      st_stall_pct = 0;
+      wb_stall_pct = 0;
+      issue(producer);
+      issue(dependent);
+      drain();
+      st_stall_pct = st_stall;
+      wb_stall_pct = wb_stall;
+
+      distance = int'(dependent.done_edge - producer.done_edge) - (pass_class == 2 ? 2 : 4);
+      if (distance != 6)
+        fail($sformatf("dependent reads row 0 %0d cycles after its %0d-row class %0d producer fires it, expected 6 (done pulses %0d cycles apart): %s",
+                       distance, rows, pass_class, dependent.done_edge - producer.done_edge, dependent.describe()));
+    endtask
+
     task expect_chain_latency(string what);
       logic [31:0] chain;
       rd(A_CHAIN_LAT, chain);
@@ -2329,6 +2369,40 @@ module vpu_tb;
                              chain, rows, 8 << eew, dep_class));
             readback_range(25, 26);
           end
+
+      // class 2 producers of 1 to 4 rows and class 3 producers of 1 and 2
+      // rows, each with a dependent of its own class
+      for (eew = 0; eew < 4; eew++)
+        for (int pass_class = 2; pass_class <= 3; pass_class++)
+          for (int rows = 1; rows <= (pass_class == 2 ? 4 : 2); rows++) begin
+            clear_counters();
+            alu_pair(rows, eew, pass_class, 1 + rows % 3, 25, 26, 4, distance);
+            rd(A_CHAIN_LAT, chain);
+            note($sformatf("chain table: %0d-row class %0d ALU_VV at e%0d, class %0d dependent: row 0 read %0d cycles after its fire, CHAIN_LAT %0d",
+                           rows, pass_class, 8 << eew, pass_class, distance, chain));
+            if (chain != 6)
+              fail($sformatf("CHAIN_LAT is %0d after a %0d-row class %0d ALU_VV at e%0d and its dependent, expected 6",
+                             chain, rows, pass_class, 8 << eew));
+            readback_range(25, 26);
+          end
+
+      // Two class 2 passes whose first rows differ in parity: the dependent's
+      // reads come closest to the producer's fires at row 12, between the
+      // first and last rows that they share (11 and 13). A store of the
+      // dependent's destination and the readback show any row read before
+      // its write was in place.
+      clear_counters();
+      op = op_alu(1, 0, 3, 25, 1, 0, 105);
+      op.scalar = rnd64();
+      op.ta = 0;
+      issue(op);
+      op = new_op(OP_MOVE, 3, 26, 25, elems(3));
+      op.vstart = 90;
+      issue(op);
+      issue(op_store(3, 1, 26, 31, elems(3)));
+      drain();
+      expect_chain_latency("a 14-row ALU_VX at e64 and a MOVE of rows 11 to 15");
+      readback_range(25, 26);
 
       // one-row SPLAT ahead of a three-read ALU_VV
       eew = urand(0, 3);
