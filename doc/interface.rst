@@ -347,11 +347,11 @@ to the cycle in which it is in the destination lane's write register; the
 bound is 4. ``CHAIN_LAT`` holds the largest number of cycles from the
 cycle in which a producer's row is in its read register to the cycle in which a
 chained consumer holds it: for a ``STORE`` or ``MVXS`` the strip capture
-register, for another dependent its own read register. A dependent counts
-when it starts in the first cycle in which the row's write allows it, behind
-a producer that ends its reads within 6 cycles (a short producer of the
-specification, section Chaining). The bound is 6, and such a dependent issued
-in time meets it exactly.
+register, for another dependent its own read register, taken at the row
+whose read comes closest to its write. A dependent counts when it starts in
+the first cycle in which the writes of the rows that it reads allow it
+(specification, section Latency probes), not when the lanes or a late issue
+hold it longer. The bound is 6, and such a dependent meets it exactly.
 
 Resets
 ------

@@ -683,32 +683,38 @@ beat that fires the row. The scoreboard counts a register as written from the
 cycle after such a beat is decided until 5 cycles after it.
 
 The producer is the last pass that wrote a register. When it is a straight
-pass of class 1, or a short pass of class 2 or 3 (below), and no older write
-of its register was in flight when it started, a straight dependent that
-reads its register (any class, but not a paced drain) may start as soon as
-its reads of the first and of the last row that both passes touch lie at
-least 6 cycles after the producer's fires of those rows. Both passes are
-taken on their schedules of section Operation classes and schedules: the
-producer fires row r0 + k at cycle k (class 1), 2 + 2k - (k mod 2) (class 2)
-or 4 + 5k (class 3) after its first beat, and the dependent reads row r0' + k
-at k (class 1), 2k - (k mod 2) for its first operand and 2 + 2k - (k mod 2)
-for its second operand or old value (class 2), or 5k, 5k + 2 and 5k + 4
-(class 3) after its own. A dependent then keeps its rate, since no row is
-read before its write is in place. Every register that it reads besides the
-producer's must have no write in flight. Any other dependent, and every
-dependent of a block pass or a fill, starts when no register that it reads
-has a write in flight.
+pass of class 1, 2 or 3 and no older write of its register was in flight
+when it started, a straight dependent that reads its register (any class,
+but not a paced drain) may start as soon as its read of every row that both
+passes touch lies at least 6 cycles after the producer's fire of that row.
+Both passes are taken on their schedules of section Operation classes and
+schedules: the producer fires row r0 + k at cycle k (class 1), 2 + 2k - (k
+mod 2) (class 2) or 4 + 5k (class 3) after its first beat, and the
+dependent reads row r0' + k at k (class 1), 2k - (k mod 2) for its first
+operand and 2 + 2k - (k mod 2) for its second operand or old value (class
+2), or 5k, 5k + 2 and 5k + 4 (class 3) after its own. Over the rows that
+both passes touch, the read less the fire of a row rises or falls
+monotonically, except between two class 2 passes, where it repeats every
+two rows, so the scoreboard takes the rule at the first common row and at
+the last or, between two class 2 passes, at the row after the first. A
+dependent then keeps its rate, since no row is read before its write is in
+place. Every register that it reads besides the producer's must have no
+write in flight. Any other dependent, and every dependent of a block pass or
+a fill, starts when no register that it reads has a write in flight.
 
 The sequencer takes the next operation while the current one's last pass
 runs and plans its first pass in the cycle of that pass's last beat, so a
-dependent can start in the cycle after it. A *short* producer decides its
-last beat within 5 cycles of its first: a class 1 pass of up to 6 rows, a
-class 2 pass of up to 2 rows, or a class 3 pass of one row. Behind a short
-producer a dependent's first read of the producer's row lies exactly 6 cycles
-after the producer's fire of that row when the dependent is issued in time,
-which is the bound. For a class 1 producer from the dependent's first row that
-is 6 cycles after the producer's first read. A dependent held back by a long
-producer's use of the lanes waits for contention, and is outside the bound.
+dependent can start in the cycle after it. A dependent issued in time then
+starts at the row rule's distance unless the producer's use of the lanes
+holds it longer (section Block pass timing, The next pass), and its read of
+the row that binds lies exactly 6 cycles after the producer's fire of that
+row, which is the bound. With a dependent of its own class the distance is
+6 cycles behind a class 1 producer, 8 behind class 2 and 10 behind class 3,
+and the lanes allow it behind a class 1 pass of up to 6 rows, a class 2
+pass of up to 4 rows and a class 3 pass of up to 2 rows. For a class 1
+producer from the dependent's first row the bound is 6 cycles after the
+producer's first read. A dependent held back by a longer producer's use of
+the lanes waits for contention, and is outside the bound.
 
 Latency probes
 --------------
@@ -723,16 +729,18 @@ the slice is committed. The top takes the difference between the first of
 each and keeps the largest in ``ROT_LAT``, so a block pass measures 4 like a
 straight pass. For chaining it takes the difference between the producer's first
 fire probe and the cycle in which the strip capture holds the first chained
-row. For a dependent that the scoreboard releases behind a short producer
-(section Chaining), the scoreboard gives the cycles from the producer's fire
-of the first row that both passes touch to the dependent's first read of it,
-as the sequencer decides them, which equals the distance between their read
-registers (C3). A release is the first cycle in which the scoreboard lets the
-dependent start: the row rule's distance is reached in that cycle, or a
-register that it reads was last written 6 cycles before. The largest sample
-is kept in ``CHAIN_LAT``. A dependent of a long producer, of a block pass or
-of a fill, or one issued after the producer's writes are in place, gives no
-sample.
+row. Behind a producer to which the row rule applies (section Chaining),
+the scoreboard gives a sample for each dependent that starts at its release:
+the cycles from the producer's fire of the row that binds, the common row at
+which the dependent's read comes closest to the fire, to the dependent's
+read of it, as the sequencer decides them, which equals the distance between
+their read registers (C3). A release is the first cycle in which the
+scoreboard lets the dependent start: the row rule's distance is reached in
+that cycle, or a register that it reads was last written 6 cycles before. The
+largest sample is kept in ``CHAIN_LAT``. A dependent that starts after its
+release (held back by the lanes, or issued after the producer's writes are in
+place), a dependent of a block pass or of a fill, and one whose producer
+started while an older write of its register was in flight give no sample.
 
 Counters. ``SHF_BEATS`` counts the beats of shifter passes (every move
 beat of a block pass and every fire of a straight pass that moves a row
