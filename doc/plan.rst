@@ -972,6 +972,10 @@ flow from RTL that holds the cycle count, and the sign-off judges it with
 ``signoff/vpu_top.toml``. The ECO's files stay in ``eco/`` and run at
 release 1.3 (``31f94d3``). The proof now reads ``rtl/vpu_axil.v``.
 
+Release 1.5 changes the scoreboard's row rule again (specification, section
+Chaining), and the top is again laid out by the flow from RTL; the lane is
+not touched.
+
 Verification
 ------------
 

@@ -111,6 +111,11 @@ run    commit    what                                   stage reached   WNS     
 100    e298c77   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``chain_latency_1.4.rst``
 101    e298c77   lane release run                       SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_release_1.4.txt``
 102    e298c77   top release run                        SIGNOFF PASS    +61.1       0         +9.4    --        0    99,321       ``signoff_vpu_top_release_1.4.txt``
+103    56c799b   bench, row rule, three RTL copies      bench           --          --        --      --        --   --           ``chain_latency_1.5.rst``
+104    56c799b   top, mended scoreboard (flow)          balance         +41.4       0         +11.7   3         0    99,321       ``chain_latency_1.5.rst``
+105    905414a   lane whole sign-off, recorded          SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_1.5.txt``
+106    905414a   top whole sign-off, recorded           SIGNOFF PASS    +57.2       0         +10.9   --        0    99,321       ``signoff_vpu_top_1.5.txt``
+107    905414a   own checks with flat timing            own checks      +29.9       0         +9.0    --        --   99,321       ``chain_latency_1.5.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
