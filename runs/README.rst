@@ -116,6 +116,9 @@ run    commit    what                                   stage reached   WNS     
 105    905414a   lane whole sign-off, recorded          SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_1.5.txt``
 106    905414a   top whole sign-off, recorded           SIGNOFF PASS    +57.2       0         +10.9   --        0    99,321       ``signoff_vpu_top_1.5.txt``
 107    905414a   own checks with flat timing            own checks      +29.9       0         +9.0    --        --   99,321       ``chain_latency_1.5.rst``
+108    907fb8a   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``chain_latency_1.5.rst``
+109    907fb8a   lane release run                       SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_release_1.5.txt``
+110    907fb8a   top release run                        SIGNOFF PASS    +57.2       0         +10.9   --        0    99,321       ``signoff_vpu_top_release_1.5.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements

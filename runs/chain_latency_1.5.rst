@@ -100,7 +100,15 @@ run    commit    what                                           result
 105    905414a   lane whole sign-off, recorded                  ``SIGNOFF PASS`` (29 passed)
 106    905414a   top whole sign-off, recorded                   ``SIGNOFF PASS`` (30 passed)
 107    905414a   ``make own-checks``                            every check passes
+108    907fb8a   CI from a clean clone, empty home folder       passed, exit 0, 31.7 min
+109    907fb8a   ``signoff run --release``, lane                ``SIGNOFF PASS`` (30 passed, ``record`` 20 of 20)
+110    907fb8a   ``signoff run --release``, top                 ``SIGNOFF PASS`` (31 passed, ``record`` 20 of 20)
 =====  ========  =============================================  ============================================
+
+Run 108 is ``.ci/run`` (``make -k ci`` at ``THREADS=4``) in a clean clone
+of ``907fb8a`` with an empty home folder: exit 0 after 1,904 s, its
+withdrawn-shape check reading all 16 netlists. Runs 109 and 110 ran at
+``-j 8`` on the build of runs 105 to 107.
 
 Run 104 is the flow at ``THREADS=8`` from synthesis of the top; the lane's
 build and views are those of release 1.4, whose inputs did not change. Runs
