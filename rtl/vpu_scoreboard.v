@@ -37,7 +37,6 @@ module vpu_scoreboard (
     // arrives here in T+1 and counts down from T+2, so the register reads
     // busy from T+1 to T+5.
     localparam [2:0] HOLD = 3'd4;
-    localparam [7:0] BYPASS_DISTANCE = 8'd6;
 
     // WRITES IN FLIGHT
     reg  [2:0]  hold [0:31];
@@ -73,27 +72,63 @@ module vpu_scoreboard (
             busy_before <= busy;
     end
 
-    // LAST WRITING PASS
+    // LAST TWO WRITING PASSES
+    // The sequencer runs one pass at a time, so every beat of a pass is
+    // decided before the next pass starts, and two writes of one row land in
+    // the order of their passes. The row rule is kept against the last
+    // writing pass and the one before it. A straight pass is usable as a
+    // producer when no older write of its register was in flight at its start
+    // (clean), or when the only older one was the pass before it, itself
+    // clean and straight: a row that the last pass wrote is then read after
+    // its write, which lands after the older one, and a row that only the
+    // older pass wrote keeps that pass's own rule. The pass before the last
+    // is usable behind a straight last pass, which writes its own register
+    // alone, and on the last pass's register only where the last is usable.
     reg  [1:0]  last_class;
     reg  [4:0]  last_reg;
     reg  [3:0]  last_first;
     reg  [3:0]  last_last;
-    reg         last_clean;     // no older write to its register was in flight at its start
+    reg         last_clean;     // straight, and no older write of its register in flight at its start
+    reg         last_ok;        // usable as a producer
     reg  [7:0]  since_start;    // cycles since its first beat, saturating
 
-    wire [3:0]  writer_rows = writer_last - writer_first;
+    reg  [1:0]  prev_class;
+    reg  [4:0]  prev_reg;
+    reg  [3:0]  prev_first;
+    reg  [3:0]  prev_last;
+    reg         prev_ok;
+    reg  [7:0]  since_prev;     // cycles since the first beat of the pass before the last, saturating
+    reg  [31:0] cover_mask;     // registers whose writes in flight the row rule covers
+
+    wire        writer_straight = (writer_class != 2'd3);
+    wire        writer_clean = writer_straight & ~busy[writer_reg];
+    wire        writer_ok = writer_clean | (writer_straight & last_clean & (last_reg == writer_reg));
+    wire        prev_ok_next = last_clean & writer_straight & ((last_reg != writer_reg) | writer_ok);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             last_class <= 2'd3;
+            last_clean <= 1'b0;
+            last_ok <= 1'b0;
+            prev_ok <= 1'b0;
+            cover_mask <= 32'd0;
             since_start <= 8'hff;
+            since_prev <= 8'hff;
         end
         else if (writer_start) begin
             last_class <= writer_class;
+            last_clean <= writer_clean;
+            last_ok <= writer_ok;
+            prev_ok <= prev_ok_next;
+            cover_mask <= (writer_ok ? (32'd1 << writer_reg) : 32'd0) | (prev_ok_next ? (32'd1 << last_reg) : 32'd0);
             since_start <= 8'd1;
+            since_prev <= (since_start == 8'hff) ? 8'hff : since_start + 8'd1;
         end
-        else if (since_start != 8'hff) begin
-            since_start <= since_start + 8'd1;
+        else begin
+            if (since_start != 8'hff)
+                since_start <= since_start + 8'd1;
+            if (since_prev != 8'hff)
+                since_prev <= since_prev + 8'd1;
         end
     end
 
@@ -102,13 +137,160 @@ module vpu_scoreboard (
             last_reg <= writer_reg;
             last_first <= writer_first;
             last_last <= writer_last;
-            last_clean <= ~busy[writer_reg];
+            prev_class <= last_class;
+            prev_reg <= last_reg;
+            prev_first <= last_first;
+            prev_last <= last_last;
         end
     end
 
-    // SCHEDULES
-    // Fire of the producer's row k after its first beat, and read of the
-    // dependent's row k after its first beat on its first stream.
+    // DEPENDENT PLANNED
+    // The dependent's read of a row less the producer's fire of it changes
+    // monotonically over the rows that both passes touch, except between two
+    // class 2 passes, where it repeats every two rows. The rule is therefore
+    // checked at the first common row and at the last, or, between two class
+    // 2 passes, at the row after the first. It is checked against each usable
+    // producer whose register the dependent reads, on the dependent's first
+    // stream that reads it; a register written by any other pass keeps the
+    // dependent to the register rule.
+    wire [4:0] stream_reg [0:2];
+    assign stream_reg[0] = plan_regs[4:0];
+    assign stream_reg[1] = plan_regs[9:5];
+    assign stream_reg[2] = plan_regs[14:10];
+
+    wire        rule_last;
+    wire        overlap_last;
+    wire [7:0]  need_last;
+    wire [7:0]  rlf_last;
+    wire        rule_prev;
+    wire        overlap_prev;
+    wire [7:0]  need_prev;
+    wire [7:0]  rlf_prev;
+
+    vpu_scoreboard_rows u_rows_last (
+        .plan_straight  (plan_straight),
+        .plan_class     (plan_class),
+        .plan_first     (plan_first),
+        .plan_last      (plan_last),
+        .plan_reads     (plan_reads & {stream_reg[2] == last_reg, stream_reg[1] == last_reg, stream_reg[0] == last_reg}),
+        .producer_ok    (last_ok),
+        .producer_class (last_class),
+        .producer_first (last_first),
+        .producer_last  (last_last),
+        .applies        (rule_last),
+        .overlap        (overlap_last),
+        .need           (need_last),
+        .read_less_fire (rlf_last)
+    );
+
+    vpu_scoreboard_rows u_rows_prev (
+        .plan_straight  (plan_straight),
+        .plan_class     (plan_class),
+        .plan_first     (plan_first),
+        .plan_last      (plan_last),
+        .plan_reads     (plan_reads & {stream_reg[2] == prev_reg, stream_reg[1] == prev_reg, stream_reg[0] == prev_reg}),
+        .producer_ok    (prev_ok),
+        .producer_class (prev_class),
+        .producer_first (prev_first),
+        .producer_last  (prev_last),
+        .applies        (rule_prev),
+        .overlap        (overlap_prev),
+        .need           (need_prev),
+        .read_less_fire (rlf_prev)
+    );
+
+    reg         rows_rule;      // the row rule applies to the planned pass
+    reg         measured_last;  // a release can give a latency sample against the last pass
+    reg         measured_prev;  // or against the one before it
+    reg  [7:0]  need_l;         // distances from each producer's first beat
+    reg  [7:0]  need_p;
+    reg  [7:0]  rlf_l;          // row that binds: dependent's read less producer's fire
+    reg  [7:0]  rlf_p;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rows_rule <= 1'b0;
+            measured_last <= 1'b0;
+            measured_prev <= 1'b0;
+        end
+        else if (plan) begin
+            rows_rule <= rule_last | rule_prev;
+            measured_last <= rule_last & overlap_last;
+            measured_prev <= rule_prev & overlap_prev;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (plan) begin
+            need_l <= rule_last ? need_last : 8'd0;
+            need_p <= rule_prev ? need_prev : 8'd0;
+            rlf_l <= rlf_last;
+            rlf_p <= rlf_prev;
+        end
+    end
+
+    // START RULES
+    wire [31:0] pending = busy & read_mask;
+
+    wire reads_clear = (pending == 32'd0);
+    wire rows_clear = rows_rule & ((pending & ~cover_mask) == 32'd0) & (since_start >= need_l) & (since_prev >= need_p);
+    assign reads_ok = reads_clear | rows_clear;
+
+    // The scoreboard releases a pass when it lets it start in the first cycle
+    // that it allows: the row rule's distance is reached now, or a register
+    // that it reads was written 6 cycles ago, and it did not allow the start
+    // in the cycle before (other than in the cycle in which it was planned).
+    reg ok_before;
+    reg planned_before;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ok_before <= 1'b0;
+            planned_before <= 1'b0;
+        end
+        else begin
+            ok_before <= reads_ok;
+            planned_before <= plan;
+        end
+    end
+
+    wire reached = (since_start == need_l) | (since_prev == need_p);
+    wire released = ((rows_clear & reached) | (reads_ok & ((busy_before & ~busy & read_mask) != 32'd0)))
+                  & ~(ok_before & ~planned_before);
+
+    // The sample is the distance at the row that binds, the closer of the
+    // two producers' rows.
+    wire [7:0] distance_last = since_start + rlf_l;
+    wire [7:0] distance_prev = since_prev + rlf_p;
+    wire       take_prev = measured_prev & (~measured_last | (distance_prev < distance_last));
+
+    assign sample_valid = start & released & (measured_last | measured_prev);
+    assign sample_value = take_prev ? distance_prev : distance_last;
+
+endmodule
+
+// Row rule of a dependent against one producer: the distance from the
+// producer's first beat at which the dependent may start, so that it reads
+// each row that both touch at least 6 cycles after the producer fires it.
+module vpu_scoreboard_rows (
+    input  wire         plan_straight,
+    input  wire [1:0]   plan_class,
+    input  wire [3:0]   plan_first,
+    input  wire [3:0]   plan_last,
+    input  wire [2:0]   plan_reads,     // streams that read the producer's register
+    input  wire         producer_ok,
+    input  wire [1:0]   producer_class,
+    input  wire [3:0]   producer_first,
+    input  wire [3:0]   producer_last,
+
+    output wire         applies,
+    output wire         overlap,
+    output wire [7:0]   need,
+    output wire [7:0]   read_less_fire
+);
+
+    localparam [7:0] BYPASS_DISTANCE = 8'd6;
+
     function automatic [7:0] fire_at;
         input [1:0] class_code;
         input [3:0] k;
@@ -133,96 +315,28 @@ module vpu_scoreboard (
         end
     endfunction
 
-    // DEPENDENT PLANNED
-    // The dependent's read of a row less the producer's fire of it changes
-    // monotonically over the rows that both passes touch, except between two
-    // class 2 passes, where it repeats every two rows. The rule is therefore
-    // checked at the first common row and at the last, or, between two class
-    // 2 passes, at the row after the first. A block pass or a fill as
-    // producer, or a register that an older pass was still writing when the
-    // producer started, leaves the dependent to the register rule.
-    wire [4:0] stream_reg [0:2];
-    assign stream_reg[0] = plan_regs[4:0];
-    assign stream_reg[1] = plan_regs[9:5];
-    assign stream_reg[2] = plan_regs[14:10];
+    wire [7:0] stream_offset = plan_reads[0] ? 8'd0 : plan_reads[1] ? 8'd2 : 8'd4;
 
-    wire [2:0] reads_last = plan_reads & {stream_reg[2] == last_reg, stream_reg[1] == last_reg, stream_reg[0] == last_reg};
-    wire [7:0] stream_offset = reads_last[0] ? 8'd0 : reads_last[1] ? 8'd2 : 8'd4;
-
-    wire [3:0] common_first = (plan_first > last_first) ? plan_first : last_first;
-    wire [3:0] common_last = (plan_last < last_last) ? plan_last : last_last;
-    wire       overlap = (common_first <= common_last);
-    wire       alternating = (last_class == 2'd1) & (plan_class == 2'd1);
+    wire [3:0] common_first = (plan_first > producer_first) ? plan_first : producer_first;
+    wire [3:0] common_last = (plan_last < producer_last) ? plan_last : producer_last;
+    wire       alternating = (producer_class == 2'd1) & (plan_class == 2'd1);
     wire [3:0] common_other = ~alternating ? common_last
                             : (common_first == common_last) ? common_first : common_first + 4'd1;
 
-    wire [7:0] fire_first = fire_at(last_class, common_first - last_first);
-    wire [7:0] fire_other = fire_at(last_class, common_other - last_first);
+    wire [7:0] fire_first = fire_at(producer_class, common_first - producer_first);
+    wire [7:0] fire_other = fire_at(producer_class, common_other - producer_first);
     wire [7:0] read_first = stream_offset + read_at(plan_class, common_first - plan_first);
     wire [7:0] read_other = stream_offset + read_at(plan_class, common_other - plan_first);
 
-    // distances that the dependent's start must keep from the producer's
     wire [8:0] need_first = {1'b0, BYPASS_DISTANCE} + {1'b0, fire_first} - {1'b0, read_first};
     wire [8:0] need_other = {1'b0, BYPASS_DISTANCE} + {1'b0, fire_other} - {1'b0, read_other};
     wire [7:0] need_first_clip = need_first[8] ? 8'd0 : need_first[7:0];
     wire [7:0] need_other_clip = need_other[8] ? 8'd0 : need_other[7:0];
     wire       first_binds = (need_first_clip >= need_other_clip);
 
-    wire rule_applies = plan_straight & (|reads_last) & last_clean & (last_class != 2'd3);
-
-    reg         rows_rule;      // the row rule applies to the planned pass
-    reg  [7:0]  need;
-    reg         measured;       // a release gives a latency sample
-    reg  [7:0]  read_less_fire; // row that binds: dependent's read less producer's fire
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            rows_rule <= 1'b0;
-            measured <= 1'b0;
-        end
-        else if (plan) begin
-            rows_rule <= rule_applies;
-            measured <= rule_applies & overlap;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (plan) begin
-            need <= ~overlap ? 8'd0 : first_binds ? need_first_clip : need_other_clip;
-            read_less_fire <= first_binds ? read_first - fire_first : read_other - fire_other;
-        end
-    end
-
-    // START RULES
-    wire [31:0] last_mask = 32'd1 << last_reg;
-    wire [31:0] pending = busy & read_mask;
-
-    wire reads_clear = (pending == 32'd0);
-    wire rows_clear = rows_rule & ((pending & ~last_mask) == 32'd0) & (since_start >= need);
-    assign reads_ok = reads_clear | rows_clear;
-
-    // The scoreboard releases a pass when it lets it start in the first cycle
-    // that it allows: the row rule's distance is reached now, or a register
-    // that it reads was written 6 cycles ago, and it did not allow the start
-    // in the cycle before (other than in the cycle in which it was planned).
-    reg ok_before;
-    reg planned_before;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            ok_before <= 1'b0;
-            planned_before <= 1'b0;
-        end
-        else begin
-            ok_before <= reads_ok;
-            planned_before <= plan;
-        end
-    end
-
-    wire released = ((rows_clear & (since_start == need)) | (reads_ok & ((busy_before & ~busy & read_mask) != 32'd0)))
-                  & ~(ok_before & ~planned_before);
-
-    assign sample_valid = start & released & measured;
-    assign sample_value = since_start + read_less_fire;
+    assign overlap = (common_first <= common_last);
+    assign applies = plan_straight & (|plan_reads) & producer_ok;
+    assign need = ~overlap ? 8'd0 : first_binds ? need_first_clip : need_other_clip;
+    assign read_less_fire = first_binds ? read_first - fire_first : read_other - fire_other;
 
 endmodule

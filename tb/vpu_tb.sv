@@ -1703,6 +1703,16 @@ module vpu_tb;
       if (table_chain > chain)
         chain = table_chain;
 
+      // chains of three: a register written twice and then read, after a
+      // rewrite and after an accumulation; a dependent of the two registers
+      // that the two passes before it wrote; a row that only the older of
+      // two passes wrote (each checks its own CHAIN_LAT of 6)
+      for (int k = 0; k < 4; k++) begin
+        three_pass(k, k == 2 ? 4 : 2, eew, table_chain);
+        if (table_chain > chain)
+          chain = table_chain;
+      end
+
       // The throughput figure is judged against its goal by the sign-off, so a
       // shortfall is reported and does not fail the run.
       $display("FIGURE shifter_bits_per_cycle %0d", 64'(128) * commits / busy);
@@ -2094,6 +2104,7 @@ module vpu_tb;
       stores_behind_an_unzip();
       stores_of_changing_length();
       chain_latency_table();
+      chains_of_three();
       readback_range(1, 24);
       final_checks();
     endtask
@@ -2333,6 +2344,124 @@ module vpu_tb;
       if (distance != 6)
         fail($sformatf("dependent reads row 0 %0d cycles after its %0d-row class %0d producer fires it, expected 6 (done pulses %0d cycles apart): %s",
                        distance, rows, pass_class, dependent.done_edge - producer.done_edge, dependent.describe()));
+    endtask
+
+    // Three passes offered in successive cycles to an idle unit with every
+    // port ready: a producer A of some rows, a pass B that writes after it,
+    // and a dependent C of what A and B wrote.
+    //   kind 0: A = MOVE v25 = v1, B = MOVE v25 = v2, C = MOVE v26 = v25
+    //   kind 1: as kind 0 with B = ALU_VX v25 = v25 op x, chained behind A
+    //   kind 2: A = MOVE v25 = v1, B = MOVE v27 = v2, C = ALU_VV v26 = v25 op v27
+    //   kind 3: A = class 3 ALU_VV v25 (vstart 1) of some rows, B = MOVE
+    //           v25 = v2 of row 0, C = MOVE v26 = v25 of the last row, which
+    //           only A wrote (a class 2 pass, since it keeps the old
+    //           elements before vstart)
+    // Each is run once with C reading two other registers, which gives the
+    // start that the lanes allow C, and once as above. C must then start at
+    // the later of that and the start at which it reads every row that it
+    // shares with A and with B 6 cycles after that pass fires it, with a
+    // CHAIN_LAT sample of 6 where the rule and not the lanes sets the start.
+    // The readback afterwards shows any row read before its write was in
+    // place. Start distances follow from the done pulses, which come a fixed
+    // time after each pass's last beat.
+    function vop three_op(int kind, int which, int rows, int eew, bit control);
+      int rl = row_elems(eew);
+      int vl = rows * rl;
+      vop op;
+      case (which)
+        0: begin
+          if (kind == 3) begin
+            op = op_alu(0, urand(0, 15), eew, 25, 1, 3, vl);
+            op.vstart = 1;
+          end else
+            op = new_op(OP_MOVE, eew, 25, 1, vl);
+        end
+        1: begin
+          if (kind == 1) begin
+            op = op_alu(1, urand(0, 15), eew, 25, 25, 0, vl);
+            op.scalar = rnd64();
+          end else if (kind == 3)
+            op = new_op(OP_MOVE, eew, 25, 2, rl);
+          else
+            op = new_op(OP_MOVE, eew, kind == 2 ? 27 : 25, 2, vl);
+        end
+        default: begin
+          if (kind == 2)
+            op = op_alu(0, urand(0, 15), eew, 26, control ? 3 : 25, control ? 4 : 27, vl);
+          else begin
+            op = new_op(OP_MOVE, eew, 26, control ? 3 : 25, vl);
+            if (kind == 3)
+              op.vstart = (rows - 1) * rl;
+          end
+        end
+      endcase
+      return op;
+    endfunction
+
+    // cycles from a pass's first beat to its last: a MOVE from vstart > 0
+    // reads the old destination and runs on the class 2 schedule, an ALU_VV
+    // from vstart > 0 on the class 3 schedule
+    function int beats_of(vop op);
+      int rows = (op.vl - 1) / row_elems(op.eew) + 1 - op.vstart / row_elems(op.eew);
+      if (op.opcode == OP_ALU_VV && op.vstart != 0)
+        return 5 * rows - 1;
+      if (op.opcode == OP_ALU_VV || op.vstart != 0)
+        return 2 * rows - 1 + rows % 2;
+      return rows - 1;
+    endfunction
+
+    task three_pass(int kind, int rows, int eew, output logic [31:0] chain);
+      vop p [2][3];
+      int start_b [2];
+      int start_c [2];
+      int rule, expect_c;
+
+      for (int run = 0; run < 2; run++) begin
+        for (int w = 0; w < 3; w++)
+          p[run][w] = three_op(kind, w, rows, eew, run == 0);
+        drain();
+        clear_counters();
+        for (int w = 0; w < 3; w++)
+          issue(p[run][w]);
+        drain();
+        start_b[run] = int'(p[run][1].done_edge - p[run][0].done_edge) - (beats_of(p[run][1]) - beats_of(p[run][0]));
+        start_c[run] = int'(p[run][2].done_edge - p[run][0].done_edge) - (beats_of(p[run][2]) - beats_of(p[run][0]));
+      end
+      rd(A_CHAIN_LAT, chain);
+
+      // the row rule's start, counted from A's first beat
+      case (kind)
+        0, 1: rule = start_b[1] + 6;
+        2: rule = (start_b[1] + 4 > 6) ? start_b[1] + 4 : 6;
+        default: rule = 4 + 5 * (rows - 1) + 6;
+      endcase
+      expect_c = (start_c[0] - start_b[0] + start_b[1] > rule) ? start_c[0] - start_b[0] + start_b[1] : rule;
+      note($sformatf("chain of three %0d: %0d rows at e%0d, B %0d and C %0d cycles after A (C alone %0d after B), CHAIN_LAT %0d",
+                     kind, rows, 8 << eew, start_b[1], start_c[1], start_c[0] - start_b[0], chain));
+      if (start_c[1] != expect_c)
+        fail($sformatf("chain of three %0d, %0d rows at e%0d: C starts %0d cycles after A, expected %0d: %s",
+                       kind, rows, 8 << eew, start_c[1], expect_c, p[1][2].describe()));
+      if (expect_c == rule && chain != 6)
+        fail($sformatf("chain of three %0d, %0d rows at e%0d: CHAIN_LAT is %0d, expected 6",
+                       kind, rows, 8 << eew, chain));
+      readback_range(25, 27);
+    endtask
+
+    task chains_of_three();
+      logic [31:0] chain;
+      int st_stall = st_stall_pct;
+      int wb_stall = wb_stall_pct;
+      st_stall_pct = 0;
+      wb_stall_pct = 0;
+      for (int eew = 0; eew < 4; eew++) begin
+        for (int kind = 0; kind < 3; kind++)
+          for (int rows = 1; rows <= 6; rows++)
+            three_pass(kind, rows, eew, chain);
+        for (int rows = 2; rows <= 3; rows++)
+          three_pass(3, rows, eew, chain);
+      end
+      st_stall_pct = st_stall;
+      wb_stall_pct = wb_stall;
     endtask
 
     task expect_chain_latency(string what);
