@@ -7,6 +7,7 @@
     "rtl/vpu_sequencer_probe.v",
     "rtl/vpu_block_table.v",
     "rtl/vpu_scoreboard.v",
+    "rtl/vpu_scoreboard_rows.v",
     "rtl/vpu_shifter.v",
     "rtl/vpu_transpose.v",
     "rtl/vpu_sram_64x256.v",
