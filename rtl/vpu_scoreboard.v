@@ -74,22 +74,30 @@ module vpu_scoreboard (
 
     // LAST TWO WRITING PASSES
     // The sequencer runs one pass at a time, so every beat of a pass is
-    // decided before the next pass starts, and two writes of one row land in
-    // the order of their passes. The row rule is kept against the last
-    // writing pass and the one before it. A straight pass is usable as a
-    // producer when no older write of its register was in flight at its start
-    // (clean), or when the only older one was the pass before it, itself
-    // clean and straight: a row that the last pass wrote is then read after
-    // its write, which lands after the older one, and a row that only the
-    // older pass wrote keeps that pass's own rule. The pass before the last
-    // is usable behind a straight last pass, which writes its own register
-    // alone, and on the last pass's register only where the last is usable.
+    // decided before the next pass starts, and the writes of one row land in
+    // the order of their passes: a dependent needs to wait only for the last
+    // write of each row that it reads. The row rule is kept against the last
+    // writing pass and the one before it.
+    //   A straight pass stands alone when every older write of its register
+    //   still in flight at its start was to its own rows: none was in flight
+    //   (clean), or the last pass wrote the same register and the rows that
+    //   its writes in flight may touch (span) lie within the new pass's rows
+    //   (covers). A dependent then follows its rule alone.
+    //   A straight pass that does not stand alone is usable when the last
+    //   pass wrote the same register and stood alone: a row that only the
+    //   older pass wrote then keeps that pass's rule, and its span is the
+    //   union of both passes' rows.
+    //   The pass before the last is usable when it stood alone and the last
+    //   pass is straight, since a straight pass writes its own register alone,
+    //   and on the last pass's register only where the last is usable.
     reg  [1:0]  last_class;
     reg  [4:0]  last_reg;
     reg  [3:0]  last_first;
     reg  [3:0]  last_last;
-    reg         last_clean;     // straight, and no older write of its register in flight at its start
+    reg         last_alone;     // straight, and every older write in flight at its start was to its rows
     reg         last_ok;        // usable as a producer
+    reg  [3:0]  span_first;     // rows of its register that its writes and older ones in flight may touch
+    reg  [3:0]  span_last;
     reg  [7:0]  since_start;    // cycles since its first beat, saturating
 
     reg  [1:0]  prev_class;
@@ -101,14 +109,18 @@ module vpu_scoreboard (
     reg  [31:0] cover_mask;     // registers whose writes in flight the row rule covers
 
     wire        writer_straight = (writer_class != 2'd3);
+    wire        writer_same = (last_reg == writer_reg);
     wire        writer_clean = writer_straight & ~busy[writer_reg];
-    wire        writer_ok = writer_clean | (writer_straight & last_clean & (last_reg == writer_reg));
-    wire        prev_ok_next = last_clean & writer_straight & ((last_reg != writer_reg) | writer_ok);
+    wire        writer_covers = writer_straight & last_ok & writer_same
+                              & (writer_first <= span_first) & (writer_last >= span_last);
+    wire        writer_alone = writer_clean | writer_covers;
+    wire        writer_ok = writer_alone | (writer_straight & last_alone & writer_same);
+    wire        prev_ok_next = last_alone & writer_straight & (~writer_same | writer_ok);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             last_class <= 2'd3;
-            last_clean <= 1'b0;
+            last_alone <= 1'b0;
             last_ok <= 1'b0;
             prev_ok <= 1'b0;
             cover_mask <= 32'd0;
@@ -117,7 +129,7 @@ module vpu_scoreboard (
         end
         else if (writer_start) begin
             last_class <= writer_class;
-            last_clean <= writer_clean;
+            last_alone <= writer_alone;
             last_ok <= writer_ok;
             prev_ok <= prev_ok_next;
             cover_mask <= (writer_ok ? (32'd1 << writer_reg) : 32'd0) | (prev_ok_next ? (32'd1 << last_reg) : 32'd0);
@@ -137,6 +149,8 @@ module vpu_scoreboard (
             last_reg <= writer_reg;
             last_first <= writer_first;
             last_last <= writer_last;
+            span_first <= (~writer_alone & (span_first < writer_first)) ? span_first : writer_first;
+            span_last <= (~writer_alone & (span_last > writer_last)) ? span_last : writer_last;
             prev_class <= last_class;
             prev_reg <= last_reg;
             prev_first <= last_first;

@@ -1703,12 +1703,14 @@ module vpu_tb;
       if (table_chain > chain)
         chain = table_chain;
 
-      // chains of three: a register written twice and then read, after a
-      // rewrite and after an accumulation; a dependent of the two registers
-      // that the two passes before it wrote; a row that only the older of
-      // two passes wrote (each checks its own CHAIN_LAT of 6)
-      for (int k = 0; k < 4; k++) begin
-        three_pass(k, k == 2 ? 4 : 2, eew, table_chain);
+      // chains of three and four: a register written twice and then read,
+      // after a rewrite and after an accumulation; a dependent of the two
+      // registers that the two passes before it wrote; a row that only the
+      // older of two passes wrote; a register written three times; a row
+      // last written by a third pass over every row (each checks its own
+      // CHAIN_LAT of 6)
+      for (int k = 0; k < 6; k++) begin
+        chain_pass(k, k == 2 ? 4 : 2, eew, table_chain);
         if (table_chain > chain)
           chain = table_chain;
       end
@@ -2104,7 +2106,7 @@ module vpu_tb;
       stores_behind_an_unzip();
       stores_of_changing_length();
       chain_latency_table();
-      chains_of_three();
+      pass_chains();
       readback_range(1, 24);
       final_checks();
     endtask
@@ -2346,9 +2348,9 @@ module vpu_tb;
                        distance, rows, pass_class, dependent.done_edge - producer.done_edge, dependent.describe()));
     endtask
 
-    // Three passes offered in successive cycles to an idle unit with every
-    // port ready: a producer A of some rows, a pass B that writes after it,
-    // and a dependent C of what A and B wrote.
+    // Chains of three or four passes offered in successive cycles to an idle
+    // unit with every port ready: writers A, B (and B2) and a dependent C of
+    // what they wrote.
     //   kind 0: A = MOVE v25 = v1, B = MOVE v25 = v2, C = MOVE v26 = v25
     //   kind 1: as kind 0 with B = ALU_VX v25 = v25 op x, chained behind A
     //   kind 2: A = MOVE v25 = v1, B = MOVE v27 = v2, C = ALU_VV v26 = v25 op v27
@@ -2356,45 +2358,60 @@ module vpu_tb;
     //           v25 = v2 of row 0, C = MOVE v26 = v25 of the last row, which
     //           only A wrote (a class 2 pass, since it keeps the old
     //           elements before vstart)
+    //   kind 4: as kind 0 with B2 = ALU_VX v25 = v25 op x after B, chained
+    //           behind it: a register written three times
+    //   kind 5: as kind 3 with B2 = MOVE v25 = v3 of every row after B, so
+    //           that the row C reads was last written by B2
+    //   kind 6: as kind 3 with B2 = MOVE v25 = v3 of row 0 after B, so that
+    //           the row C reads was last written two writers before C's
+    //           producer; the scoreboard then keeps C to the register rule,
+    //           so only a start before the row rule's fails
     // Each is run once with C reading two other registers, which gives the
-    // start that the lanes allow C, and once as above. C must then start at
-    // the later of that and the start at which it reads every row that it
-    // shares with A and with B 6 cycles after that pass fires it, with a
-    // CHAIN_LAT sample of 6 where the rule and not the lanes sets the start.
-    // The readback afterwards shows any row read before its write was in
-    // place. Start distances follow from the done pulses, which come a fixed
-    // time after each pass's last beat.
-    function vop three_op(int kind, int which, int rows, int eew, bit control);
+    // start that the lanes allow C after the last writer, and once as above.
+    // C must then start at the later of that and the start at which it reads
+    // every row 6 cycles after its last write's fire, with a CHAIN_LAT sample
+    // of 6 where the rule and not the lanes sets the start. The readback
+    // afterwards shows any row read before its write was in place. Start
+    // distances follow from the done pulses, which come a fixed time after
+    // each pass's last beat.
+    function int chain_ops(int kind);
+      return kind >= 4 ? 4 : 3;
+    endfunction
+
+    function vop chain_op(int kind, int which, int rows, int eew, bit control);
       int rl = row_elems(eew);
       int vl = rows * rl;
+      int last = chain_ops(kind) - 1;
       vop op;
-      case (which)
-        0: begin
-          if (kind == 3) begin
-            op = op_alu(0, urand(0, 15), eew, 25, 1, 3, vl);
-            op.vstart = 1;
-          end else
-            op = new_op(OP_MOVE, eew, 25, 1, vl);
+      if (which == last) begin
+        if (kind == 2)
+          op = op_alu(0, urand(0, 15), eew, 26, control ? 3 : 25, control ? 4 : 27, vl);
+        else begin
+          op = new_op(OP_MOVE, eew, 26, control ? 3 : 25, vl);
+          if (kind == 3 || kind >= 5)
+            op.vstart = (rows - 1) * rl;
         end
-        1: begin
-          if (kind == 1) begin
-            op = op_alu(1, urand(0, 15), eew, 25, 25, 0, vl);
-            op.scalar = rnd64();
-          end else if (kind == 3)
-            op = new_op(OP_MOVE, eew, 25, 2, rl);
-          else
-            op = new_op(OP_MOVE, eew, kind == 2 ? 27 : 25, 2, vl);
-        end
-        default: begin
-          if (kind == 2)
-            op = op_alu(0, urand(0, 15), eew, 26, control ? 3 : 25, control ? 4 : 27, vl);
-          else begin
-            op = new_op(OP_MOVE, eew, 26, control ? 3 : 25, vl);
-            if (kind == 3)
-              op.vstart = (rows - 1) * rl;
-          end
-        end
-      endcase
+      end else if (which == 0) begin
+        if (kind == 3 || kind >= 5) begin
+          op = op_alu(0, urand(0, 15), eew, 25, 1, 3, vl);
+          op.vstart = 1;
+        end else
+          op = new_op(OP_MOVE, eew, 25, 1, vl);
+      end else if (which == 1) begin
+        if (kind == 1) begin
+          op = op_alu(1, urand(0, 15), eew, 25, 25, 0, vl);
+          op.scalar = rnd64();
+        end else if (kind == 3 || kind >= 5)
+          op = new_op(OP_MOVE, eew, 25, 2, rl);
+        else
+          op = new_op(OP_MOVE, eew, kind == 2 ? 27 : 25, 2, vl);
+      end else begin
+        if (kind == 4) begin
+          op = op_alu(1, urand(0, 15), eew, 25, 25, 0, vl);
+          op.scalar = rnd64();
+        end else
+          op = new_op(OP_MOVE, eew, 25, 4, kind == 6 ? rl : vl);
+      end
       return op;
     endfunction
 
@@ -2410,55 +2427,59 @@ module vpu_tb;
       return rows - 1;
     endfunction
 
-    task three_pass(int kind, int rows, int eew, output logic [31:0] chain);
-      vop p [2][3];
-      int start_b [2];
-      int start_c [2];
-      int rule, expect_c;
+    task chain_pass(int kind, int rows, int eew, output logic [31:0] chain);
+      int n = chain_ops(kind);
+      vop p [2][4];
+      int at [2][4];      // first beats, counted from A's
+      int rule, alone, expect_c;
 
       for (int run = 0; run < 2; run++) begin
-        for (int w = 0; w < 3; w++)
-          p[run][w] = three_op(kind, w, rows, eew, run == 0);
+        for (int w = 0; w < n; w++)
+          p[run][w] = chain_op(kind, w, rows, eew, run == 0);
         drain();
         clear_counters();
-        for (int w = 0; w < 3; w++)
+        for (int w = 0; w < n; w++)
           issue(p[run][w]);
         drain();
-        start_b[run] = int'(p[run][1].done_edge - p[run][0].done_edge) - (beats_of(p[run][1]) - beats_of(p[run][0]));
-        start_c[run] = int'(p[run][2].done_edge - p[run][0].done_edge) - (beats_of(p[run][2]) - beats_of(p[run][0]));
+        for (int w = 0; w < n; w++)
+          at[run][w] = int'(p[run][w].done_edge - p[run][0].done_edge) - (beats_of(p[run][w]) - beats_of(p[run][0]));
       end
       rd(A_CHAIN_LAT, chain);
 
       // the row rule's start, counted from A's first beat
       case (kind)
-        0, 1: rule = start_b[1] + 6;
-        2: rule = (start_b[1] + 4 > 6) ? start_b[1] + 4 : 6;
-        default: rule = 4 + 5 * (rows - 1) + 6;
+        0, 1, 4: rule = at[1][n - 2] + 6;
+        2: rule = (at[1][1] + 4 > 6) ? at[1][1] + 4 : 6;
+        3, 6: rule = 4 + 5 * (rows - 1) + 6;
+        default: rule = at[1][2] + (rows - 1) + 6;
       endcase
-      expect_c = (start_c[0] - start_b[0] + start_b[1] > rule) ? start_c[0] - start_b[0] + start_b[1] : rule;
-      note($sformatf("chain of three %0d: %0d rows at e%0d, B %0d and C %0d cycles after A (C alone %0d after B), CHAIN_LAT %0d",
-                     kind, rows, 8 << eew, start_b[1], start_c[1], start_c[0] - start_b[0], chain));
-      if (start_c[1] != expect_c)
-        fail($sformatf("chain of three %0d, %0d rows at e%0d: C starts %0d cycles after A, expected %0d: %s",
-                       kind, rows, 8 << eew, start_c[1], expect_c, p[1][2].describe()));
-      if (expect_c == rule && chain != 6)
-        fail($sformatf("chain of three %0d, %0d rows at e%0d: CHAIN_LAT is %0d, expected 6",
+      alone = at[0][n - 1] - at[0][n - 2] + at[1][n - 2];
+      expect_c = (alone > rule) ? alone : rule;
+      note($sformatf("chain of %0d kind %0d: %0d rows at e%0d, last writer %0d and C %0d cycles after A (C alone %0d after the last writer), CHAIN_LAT %0d",
+                     n, kind, rows, 8 << eew, at[1][n - 2], at[1][n - 1], at[0][n - 1] - at[0][n - 2], chain));
+      if (kind == 6 ? at[1][n - 1] < expect_c : at[1][n - 1] != expect_c)
+        fail($sformatf("chain kind %0d, %0d rows at e%0d: C starts %0d cycles after A, expected %0d: %s",
+                       kind, rows, 8 << eew, at[1][n - 1], expect_c, p[1][n - 1].describe()));
+      if (kind != 6 && expect_c == rule && chain != 6)
+        fail($sformatf("chain kind %0d, %0d rows at e%0d: CHAIN_LAT is %0d, expected 6",
                        kind, rows, 8 << eew, chain));
       readback_range(25, 27);
     endtask
 
-    task chains_of_three();
+    task pass_chains();
       logic [31:0] chain;
       int st_stall = st_stall_pct;
       int wb_stall = wb_stall_pct;
       st_stall_pct = 0;
       wb_stall_pct = 0;
       for (int eew = 0; eew < 4; eew++) begin
-        for (int kind = 0; kind < 3; kind++)
-          for (int rows = 1; rows <= 6; rows++)
-            three_pass(kind, rows, eew, chain);
-        for (int rows = 2; rows <= 3; rows++)
-          three_pass(3, rows, eew, chain);
+        for (int kind = 0; kind < 7; kind++)
+          if (kind == 3 || kind >= 5) begin
+            for (int rows = 2; rows <= 3; rows++)
+              chain_pass(kind, rows, eew, chain);
+          end else
+            for (int rows = 1; rows <= 6; rows++)
+              chain_pass(kind, rows, eew, chain);
       end
       st_stall_pct = st_stall;
       wb_stall_pct = wb_stall;
