@@ -69,6 +69,15 @@ repair_design
 set_case_analysis 0 $held_ports
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair strings its weakest delay cells onto lane inputs without
+# counting their transitions: at 81d449c the ECO's hold round left ten
+# HB1xp67 driving lane wd_in pins at 420 to 681 ps against 320 ps. The slew
+# repair runs again on what it added, and hold repair once more on what
+# that changed.
+unset_case_analysis $held_ports
+repair_design
+set_case_analysis 0 $held_ports
+repair_timing -hold -hold_margin $hold_margin
 place_changed_cells $marks
 
 # REROUTE

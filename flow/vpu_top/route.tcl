@@ -32,6 +32,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair does not count the transitions of the delay cells that it
+# adds (three HB1xp67 at 420 to 544 ps against 320 ps at 81d449c), so the
+# slew repair runs again on them.
+repair_design
 detailed_placement
 check_placement
 global_route -end_incremental
