@@ -2554,6 +2554,23 @@ module vpu_tb;
       expect_chain_latency("a 14-row ALU_VX at e64 and a MOVE of rows 11 to 15");
       readback_range(25, 26);
 
+      // The same with a one-row move to another register between them, so
+      // that the ALU_VX is the older of the two producers: its rule must
+      // still be taken at row 12, where the lanes let the move start.
+      clear_counters();
+      op = op_alu(1, 0, 3, 25, 1, 0, 105);
+      op.scalar = rnd64();
+      op.ta = 0;
+      issue(op);
+      issue(new_op(OP_MOVE, 3, 27, 2, row_elems(3)));
+      op = new_op(OP_MOVE, 3, 26, 25, elems(3));
+      op.vstart = 90;
+      issue(op);
+      issue(op_store(3, 1, 26, 31, elems(3)));
+      drain();
+      expect_chain_latency("a 14-row ALU_VX at e64, a one-row MOVE to another register and a MOVE of rows 11 to 15");
+      readback_range(25, 27);
+
       // one-row SPLAT ahead of a three-read ALU_VV
       eew = urand(0, 3);
       rl = row_elems(eew);
