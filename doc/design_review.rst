@@ -118,8 +118,8 @@ Second review
    * - S5
      - Dependent lane operations miss the 6-cycle chaining bound without any contention. A one-row ``MOVE v2, v1`` (e64, vl = 8) issues its read in cycle 1, holds it in the read register in cycle 3 and writes the bank at the end of cycle 8. A dependent ``ALU_VX v3, v2`` can read the bank only from cycle 9, so its read register holds the row in cycle 11, 8 cycles after the producer's.
      - high
-     - In C2 a read of the row held in the bank write register takes that register's data (the bank-write bypass). The scoreboard starts a straight dependent of any class behind a straight producer of any class once its read of every row that it shares with the producer comes at least 6 cycles after the producer's fire of it, on both passes' schedules, taken at the first and last common rows or, between two class 2 passes, at the first and the next; the sequencer takes the next operation during the producer's pass and plans it in the producer's last beat. So wherever the lanes are free at that distance (behind a class 1 producer of up to 6 rows, and with a dependent of its own class a class 2 producer of up to 4 rows or a class 3 producer of up to 2 rows) the dependent reads the row that binds exactly 6 cycles after the producer fires it. ``CHAIN_LAT`` takes a sample from every dependent that starts at its release by the scoreboard (the specification, sections Pipeline, Chaining and Latency probes).
-     - bench run chain (the chain latency table: class 1 producers of 1 to 6 rows at every eew with class 1 and class 2 dependents, first reads 6 cycles apart; class 2 producers of 1 to 4 rows and class 3 producers of 1 and 2 rows with dependents of their class at every eew, row 0 read 6 cycles after its fire; ``CHAIN_LAT`` 6 after each pair; one-row producers before a class 3 ``ALU_VV``, ``MSET``, an unchained ``STORE`` and ``MVXS``; a 14-row ``ALU_VX`` and a ``MOVE`` of rows 11 to 15 whose closest row is 12, with a store of its destination), run workload (the table's ``CHAIN_LAT`` in ``bench_chain_latency``), model check order with the bypass rule
+     - In C2 a read of the row held in the bank write register takes that register's data (the bank-write bypass). The scoreboard keeps the last two writing passes as producers and starts a straight dependent of any class behind a straight producer of any class once its read of every row that it shares with each producer whose register it reads comes at least 6 cycles after that producer's fire of it, on both passes' schedules, taken at the first and last common rows or, between two class 2 passes, at the first and the next; a producer whose rows cover every write of its register still in flight stands alone, and one that does not counts when the pass before it stood alone, whose rule then still holds for the rows that only it wrote; the sequencer takes the next operation during the producer's pass and plans it in the producer's last beat. So wherever the lanes are free at that distance (behind a class 1 producer of up to 6 rows, and with a dependent of its own class a class 2 producer of up to 4 rows or a class 3 producer of up to 2 rows) the dependent reads the row that binds exactly 6 cycles after the producer fires it. ``CHAIN_LAT`` takes a sample from every dependent that starts at its release by the scoreboard (the specification, sections Pipeline, Chaining and Latency probes).
+     - bench run chain (the chain latency table: class 1 producers of 1 to 6 rows at every eew with class 1 and class 2 dependents, first reads 6 cycles apart; class 2 producers of 1 to 4 rows and class 3 producers of 1 and 2 rows with dependents of their class at every eew, row 0 read 6 cycles after its fire; ``CHAIN_LAT`` 6 after each pair; one-row producers before a class 3 ``ALU_VV``, ``MSET``, an unchained ``STORE`` and ``MVXS``; a 14-row ``ALU_VX`` and a ``MOVE`` of rows 11 to 15 whose closest row is 12, with a store of its destination, alone and with a one-row move to another register between them; chains of three and four passes at every eew: a register written twice or three times by moves of 1 to 6 rows and accumulations chained behind them, then read; an ``ALU_VV`` of the registers that two moves of 1 to 6 rows wrote; a row that only an older class 3 pass wrote, or that a third pass over every row wrote last, each against the start that the lanes allow), run workload (the table's ``CHAIN_LAT`` in ``bench_chain_latency``), model check order with the bypass rule
 
 Review of the built design
 --------------------------

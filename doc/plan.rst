@@ -976,6 +976,10 @@ Release 1.5 changes the scoreboard's row rule again (specification, section
 Chaining), and the top is again laid out by the flow from RTL; the lane is
 not touched.
 
+Release 1.6 keeps the last two writing passes as producers in the
+scoreboard (specification, section Chaining), and the top is again laid out
+by the flow from RTL; the lane is not touched.
+
 Verification
 ------------
 

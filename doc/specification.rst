@@ -682,25 +682,57 @@ where the bypass covers it, that is at least 6 cycles after the producer's
 beat that fires the row. The scoreboard counts a register as written from the
 cycle after such a beat is decided until 5 cycles after it.
 
-The producer is the last pass that wrote a register. When it is a straight
-pass of class 1, 2 or 3 and no older write of its register was in flight
-when it started, a straight dependent that reads its register (any class,
-but not a paced drain) may start as soon as its read of every row that both
-passes touch lies at least 6 cycles after the producer's fire of that row.
-Both passes are taken on their schedules of section Operation classes and
-schedules: the producer fires row r0 + k at cycle k (class 1), 2 + 2k - (k
-mod 2) (class 2) or 4 + 5k (class 3) after its first beat, and the
-dependent reads row r0' + k at k (class 1), 2k - (k mod 2) for its first
-operand and 2 + 2k - (k mod 2) for its second operand or old value (class
-2), or 5k, 5k + 2 and 5k + 4 (class 3) after its own. Over the rows that
-both passes touch, the read less the fire of a row rises or falls
-monotonically, except between two class 2 passes, where it repeats every
-two rows, so the scoreboard takes the rule at the first common row and at
-the last or, between two class 2 passes, at the row after the first. A
-dependent then keeps its rate, since no row is read before its write is in
-place. Every register that it reads besides the producer's must have no
-write in flight. Any other dependent, and every dependent of a block pass or
-a fill, starts when no register that it reads has a write in flight.
+The sequencer runs one pass at a time: every beat of a pass is decided
+before the next pass starts, so the writes of one row land in the order of
+their passes, and a dependent needs to wait only for the last write of each
+row that it reads. The scoreboard keeps the last two writing passes as
+producers. A straight pass of class 1, 2 or 3 *stands alone* when every
+older write of its register still in flight when it started was to rows
+that it writes itself: none was in flight (it is clean), or the pass before
+it wrote the same register, was usable, and the rows that the register's
+writes in flight may touch (the span, below) lie within the new pass's rows
+(it covers them). A straight pass that does not stand alone is still
+usable when the pass before it wrote the same register and stood alone: a
+row that the later pass wrote is read after its write, and a row that only
+the older pass wrote keeps the older pass's rule. The span of a pass that
+stands alone is its own rows, and that of a chained pass the union of its
+rows and the older pass's. The pass before the last is a usable producer
+when it stood alone and the last pass is straight, since a straight pass
+writes its own register alone, and on the last pass's register only when
+the last pass is usable. A straight dependent (any class, but not a paced
+drain) that reads the register of a usable producer may start as soon as
+its read of every row that both passes touch lies at least 6 cycles after
+that producer's fire of the row, for each usable producer whose register it
+reads, on its first stream that reads that register. Both passes are taken
+on their schedules of section Operation classes and schedules: the producer
+fires row r0 + k at cycle k (class 1), 2 + 2k - (k mod 2) (class 2) or
+4 + 5k (class 3) after its first beat, and the dependent reads row r0' + k
+at k (class 1), 2k - (k mod 2) for its first operand and 2 + 2k - (k mod 2)
+for its second operand or old value (class 2), or 5k, 5k + 2 and 5k + 4
+(class 3) after its own. Over the rows that both passes touch, the read less
+the fire of a row rises or falls monotonically, except between two class 2
+passes, where it repeats every two rows, so the scoreboard takes the rule at
+the first common row and at the last or, between two class 2 passes, at the
+row after the first. A dependent then keeps its rate, since no row is read
+before its write is in place. Every other register that it reads must have
+no write in flight. Any other dependent, and every dependent of a block
+pass or a fill, starts when no register that it reads has a write in
+flight.
+
+Chains of passes offered to an idle unit show the rule. A register
+written twice or more and then read (``MOVE v1 = v2``, then ``MOVE v1 =
+v4`` or ``ALU_VX v1 = v1 op x`` chained behind it, as often as wanted, then
+``MOVE v3 = v1``, all over the same rows): each writer covers the one before
+it, and the reader starts 6 cycles after the last writer and reads every
+row 6 cycles after its fire. A dependent of the registers that the two
+passes before it wrote (``MOVE v1 = v2``, ``MOVE v4 = v5``, ``ALU_VV v3 = v1
+op v4``): the ``ALU_VV`` starts 4 cycles after the second ``MOVE``, where
+its second operand reads row 0 of ``v4`` 6 cycles after the fire, once the
+lanes allow it (up to 4 rows). Where an older pass wrote a row that the
+later one did not, a dependent that reads that row waits for the older
+pass's fire of it. A row whose last write is older than both producers (a
+long pass, then two shorter ones over other rows of its register) keeps the
+dependent to the register rule.
 
 The sequencer takes the next operation while the current one's last pass
 runs and plans its first pass in the cycle of that pass's last beat, so a
@@ -729,18 +761,18 @@ the slice is committed. The top takes the difference between the first of
 each and keeps the largest in ``ROT_LAT``, so a block pass measures 4 like a
 straight pass. For chaining it takes the difference between the producer's first
 fire probe and the cycle in which the strip capture holds the first chained
-row. Behind a producer to which the row rule applies (section Chaining),
+row. Behind usable producers whose registers it reads (section Chaining),
 the scoreboard gives a sample for each dependent that starts at its release:
-the cycles from the producer's fire of the row that binds, the common row at
+the cycles from a producer's fire of the row that binds, the common row at
 which the dependent's read comes closest to the fire, to the dependent's
 read of it, as the sequencer decides them, which equals the distance between
-their read registers (C3). A release is the first cycle in which the
+their read registers (C3); with two such producers, the closer of the two. A release is the first cycle in which the
 scoreboard lets the dependent start: the row rule's distance is reached in
 that cycle, or a register that it reads was last written 6 cycles before. The
 largest sample is kept in ``CHAIN_LAT``. A dependent that starts after its
 release (held back by the lanes, or issued after the producer's writes are in
-place), a dependent of a block pass or of a fill, and one whose producer
-started while an older write of its register was in flight give no sample.
+place), a dependent of a block pass or of a fill, and one that reads no
+usable producer's register give no sample.
 
 Counters. ``SHF_BEATS`` counts the beats of shifter passes (every move
 beat of a block pass and every fire of a straight pass that moves a row
@@ -924,7 +956,8 @@ Top (``vpu_top``): ``vpu_issue`` (handshake, 96-bit operation and 64-bit
 scalar capture, two-entry skid buffer), ``vpu_sequencer`` (passes, transfers,
 per-lane control words, rotate amounts, the slot parity, with the beat
 tables in ``vpu_block_table``, generated by the model), ``vpu_scoreboard``
-(writes in flight, chain start), ``vpu_shifter``, ``vpu_transpose`` (load and
+(writes in flight, the last two writing passes, chain start, with the row
+rule against each producer in ``vpu_scoreboard_rows``), ``vpu_shifter``, ``vpu_transpose`` (load and
 store staging buffers behind ``vpu_sram_64x256``, fill and drain paths, strip
 capture, scalar result), ``vpu_axil`` (slave, registers, counters, probes),
 ``vpu_clock_gate`` and ``vpu_clock_divider``.

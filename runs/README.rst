@@ -119,6 +119,18 @@ run    commit    what                                   stage reached   WNS     
 108    907fb8a   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``chain_latency_1.5.rst``
 109    907fb8a   lane release run                       SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_release_1.5.txt``
 110    907fb8a   top release run                        SIGNOFF PASS    +57.2       0         +10.9   --        0    99,321       ``signoff_vpu_top_release_1.5.txt``
+111    2f5917a   bench, two-pass scoreboard, copies     bench           --          --        --      --        --   --           ``chain_latency_1.6.rst``
+112    2f5917a   top, two-pass scoreboard (flow)        balance         +5.1        0         +12.4   --        0    99,321       ``chain_latency_1.6.rst``
+113    2f5917a   lane whole sign-off, superseded        SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``chain_latency_1.6.rst``
+114    2f5917a   top whole sign-off, stopped            slack           +7.4        0         --      --        --   99,321       ``chain_latency_1.6.rst``
+115    81d449c   bench, span scoreboard, copies         bench           --          --        --      --        --   --           ``chain_latency_1.6.rst``
+116    81d449c   top, span scoreboard (flow)            balance         +30.6       0         +11.7   --        0    99,321       ``chain_latency_1.6.rst``
+117    b1dd807   top, slew repair after hold (flow)     balance         +31.1       0         +12.3   1         0    99,321       ``chain_latency_1.6.rst``
+118    b1dd807   lane whole sign-off, recorded          SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``chain_latency_1.6.rst``
+119    b1dd807   top whole sign-off, recorded           SIGNOFF PASS    +42.9       0         +11.5   --        0    99,321       ``chain_latency_1.6.rst``
+120    fd4619e   lane whole sign-off, recorded          SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_1.6.txt``
+121    fd4619e   top whole sign-off, recorded           SIGNOFF PASS    +42.9       0         +11.5   --        0    99,321       ``signoff_vpu_top_1.6.txt``
+122    fd4619e   own checks with flat timing            own checks      +37.5       0         +9.0    --        --   99,321       ``chain_latency_1.6.rst``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -181,4 +193,15 @@ Run 95 passed but left lane mutant 16 alive, run 96 was stopped when the
 bench gained the test that kills it, runs 97 to 99 judge the final
 files, run 100 is CI, and runs 101 and 102 are the release runs at the
 release commit.
+Runs 103 to 110 are release 1.5 (``chain_latency_1.5.rst``): the bench on
+the mended scoreboard and copies (103), its layout (104), the whole runs
+(105, 106), the own checks (107), CI (108) and the release runs (109, 110).
+Runs 111 to 122 are release 1.6 (``chain_latency_1.6.rst``). Runs 111 to
+114 judged the two-pass scoreboard of ``2f5917a``, which the span
+scoreboard of ``81d449c`` replaced: run 113 passed, and run 114 was stopped
+once the bench in the working copy had moved past its RTL. Run 116 is the
+first layout of ``81d449c``, which left slew misses, and run 117 the layout
+after the flow's repair. Runs 118 and 119 passed on the files of
+``b1dd807``; runs 120 to 122 judge those of ``fd4619e``, whose bench kills
+a mutant that run 119 left.
 The sign-off figures of the latest runs are in ``signoff.csv``.

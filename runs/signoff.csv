@@ -12,7 +12,7 @@ vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,2
 vpu_lane,hold_slack_ns,0.004488
 vpu_lane,period_ns,0.943
-vpu_lane,power_mw,23.8501
+vpu_lane,power_mw,23.2188
 vpu_lane,setup_slack_ns,0.058751
 vpu_lane,synth_cells,27566
 vpu_lane,timed_endpoints,31342
@@ -23,18 +23,18 @@ vpu_top,bench_rotate_latency,4
 vpu_top,bench_shifter_bits_per_cycle,512
 vpu_top,bench_shifter_useful_bits_per_cycle,512
 vpu_top,bench_workload_bits_per_cycle,208
-vpu_top,cell_area_um2,6499.11
+vpu_top,cell_area_um2,6522.13
 vpu_top,core_area_um2,98848.9
 vpu_top,die_area_um2,99320.4
 vpu_top,excepted_endpoints,0
 vpu_top,exceptions,2
-vpu_top,hold_slack_ns,0.010946
+vpu_top,hold_slack_ns,0.011536
 vpu_top,period_ns,0.943
-vpu_top,power_mw,131.379
-vpu_top,setup_slack_ns,0.057232
-vpu_top,synth_cells,29797
-vpu_top,timed_endpoints,39174
-vpu_top,wire_length_um,1.09292e+06
+vpu_top,power_mw,129.21
+vpu_top,setup_slack_ns,0.042872
+vpu_top,synth_cells,31192
+vpu_top,timed_endpoints,39502
+vpu_top,wire_length_um,1.10765e+06
 vpu_top_eco,bench_bank_stalls,0
 vpu_top_eco,bench_chain_latency,6
 vpu_top_eco,bench_rotate_latency,4
