@@ -131,6 +131,9 @@ run    commit    what                                   stage reached   WNS     
 120    fd4619e   lane whole sign-off, recorded          SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_1.6.txt``
 121    fd4619e   top whole sign-off, recorded           SIGNOFF PASS    +42.9       0         +11.5   --        0    99,321       ``signoff_vpu_top_1.6.txt``
 122    fd4619e   own checks with flat timing            own checks      +37.5       0         +9.0    --        --   99,321       ``chain_latency_1.6.rst``
+123    f71e624   CI from a clean clone, empty home      passed          --          --        --      --        --   --           ``chain_latency_1.6.rst``
+124    f71e624   lane release run                       SIGNOFF PASS    +58.8       0         +4.5    --        0    12,676       ``signoff_vpu_lane_release_1.6.txt``
+125    f71e624   top release run                        SIGNOFF PASS    +42.9       0         +11.5   --        0    99,321       ``signoff_vpu_top_release_1.6.txt``
 =====  ========  =====================================  ==============  ==========  ========  ======  ========  ===  ===========  =============================
 
 Run 14 was reverted. Runs 9 and 10 are two of the eleven scratch placements
@@ -203,5 +206,6 @@ once the bench in the working copy had moved past its RTL. Run 116 is the
 first layout of ``81d449c``, which left slew misses, and run 117 the layout
 after the flow's repair. Runs 118 and 119 passed on the files of
 ``b1dd807``; runs 120 to 122 judge those of ``fd4619e``, whose bench kills
-a mutant that run 119 left.
+a mutant that run 119 left. Run 123 is CI and runs 124 and 125 the release
+runs at the release commit ``f71e624``.
 The sign-off figures of the latest runs are in ``signoff.csv``.

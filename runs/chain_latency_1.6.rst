@@ -126,7 +126,16 @@ run    commit    what                                           result
 122    fd4619e   own checks: ``make own-checks`` parts, and     every check passes
                  ``make flat-timing`` once both runs had
                  written their parasitics
+123    f71e624   CI from a clean clone, empty home folder       passed, exit 0, 32.1 min
+124    f71e624   ``signoff run --release``, lane                ``SIGNOFF PASS`` (30 passed, ``record`` 20 of 20)
+125    f71e624   ``signoff run --release``, top                 ``SIGNOFF PASS`` (31 passed, ``record`` 20 of 20)
 =====  ========  =============================================  ============================================
+
+Run 123 is ``.ci/run`` (``make -k ci`` at ``THREADS=4``) in a clean clone of
+``f71e624`` with an empty home folder: exit 0 after 1,928 s, its
+withdrawn-shape check reading all 16 netlists and its mutant check leaving
+the survivors of run 121. Runs 124 and 125 ran at ``-j 8`` on the build of
+runs 120 to 122.
 
 Run 112 was the first layout of the two-pass scoreboard; its worst path at
 SS was ``st_ready`` into ``u_transpose.taken_q[1]`` through four hold
